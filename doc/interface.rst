@@ -1,0 +1,356 @@
+Demodulator interface
+=====================
+
+This is what you see at the ports and registers of ``demod``. The
+specification (``doc/specification.rst``) gives the arithmetic and the
+internal timing behind it.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Clock
+     - Function
+   * - ``core_clk``
+     - in
+     - 1
+     - south
+     -
+     - core clock, 75 MHz
+   * - ``core_rst_n``
+     - in
+     - 1
+     - south
+     - async
+     - core reset, active low, at least 160 ns
+   * - ``rx_rst_n``
+     - in
+     - 1
+     - south
+     - async
+     - capture reset, active low, at least 128 ns
+   * - ``test_mode``
+     - in
+     - 1
+     - south
+     - static
+     - test clock mux, reset bypass, SRAM selects off, clock gates on
+   * - ``scan_en``
+     - in
+     - 1
+     - south
+     - static
+     - scan shift enable
+   * - ``scan_in``
+     - in
+     - 8
+     - south
+     - chain clock
+     - chain inputs; chain 6 shifts on ``core_clk`` through the test mux
+   * - ``scan_out``
+     - out
+     - 8
+     - south
+     - chain clock
+     - chain outputs
+   * - ``rx_fclk``
+     - in
+     - 1
+     - west
+     -
+     - forwarded converter clock, 62.5 MHz, 45 to 55% duty
+   * - ``rx_data``
+     - in
+     - 10
+     - west
+     - ``rx_fclk`` both edges
+     - I on the rising edge, Q on the falling edge, two's complement, valid
+       from 2.4 ns before to 2.4 ns after each edge
+   * - ``dec_ready``
+     - in
+     - 1
+     - east
+     - ``core_clk``
+     - decoder can take a word (input delay 4.7 ns)
+   * - ``dec_valid``
+     - out
+     - 1
+     - east
+     - ``core_clk``
+     - ``dec_data`` holds a word (output delay 5.3 ns)
+   * - ``dec_data``
+     - out
+     - 32
+     - east
+     - ``core_clk``
+     - metric word of one symbol
+   * - ``dec_block_start``
+     - out
+     - 1
+     - east
+     - ``core_clk``
+     - first word of a 1,024-symbol block
+   * - ``hclk``
+     - in
+     - 1
+     - north
+     -
+     - AHB clock, 50 MHz
+   * - ``hresetn``
+     - in
+     - 1
+     - north
+     - async assert, release on ``hclk``
+     - AHB reset, active low, at least 160 ns
+   * - ``hsel``, ``haddr[11:0]``, ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``,
+       ``hwdata[31:0]``, ``hready``
+     - in
+     -
+     - north
+     - ``hclk``
+     - AHB-Lite slave inputs (input delay 10 ns)
+   * - ``hburst[2:0]``, ``hprot[3:0]``, ``hmastlock``
+     - in
+     -
+     - north
+     - ``hclk``
+     - not used: every transfer is taken as single and unlocked
+   * - ``hrdata[31:0]``, ``hreadyout``, ``hresp``
+     - out
+     -
+     - north
+     - ``hclk``
+     - AHB-Lite slave outputs (output delay 10 ns)
+   * - ``irq``
+     - out
+     - 1
+     - north
+     - ``hclk``
+     - level interrupt, ``STATUS`` and ``IRQ_ENABLE``
+
+Converter port
+--------------
+
+Sample n is the I value at a rising edge of ``rx_fclk`` and the Q value at
+the falling edge that follows. Pairing starts with the sample whose I is taken
+on the third rising edge after ``rx_rst_n`` rises, and every later sample is
+paired in turn with no gap. Samples taken while the FIFO write side is in
+reset, or while the FIFO is full, are dropped a whole pair at a time.
+
+Decoder port
+------------
+
+A word moves when ``dec_valid`` and ``dec_ready`` are both high at a rising
+edge of ``core_clk``. ``dec_valid``, ``dec_data`` and ``dec_block_start`` hold
+while ``dec_ready`` is low. Each block is 1,024 words, the metrics of 1,024
+consecutive live symbols, and ``dec_block_start`` is high with its first word
+only. ``dec_ready`` may stay low for any time. Symbols that find both banks
+full are dropped and counted in ``METRIC_DROPS``, and ``METRIC_DROP`` is set.
+
+Each word holds eight 4-bit two's-complement metrics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Metric
+   * - 3:0, 7:4, 11:8, 15:12
+     - I code bits 0 to 3 (bit 0 the least significant bit of the Gray label)
+   * - 19:16, 23:20, 27:24, 31:28
+     - Q code bits 0 to 3
+
+A positive metric favours a 0.
+
+AHB-Lite slave
+--------------
+
+The slave takes 32-bit word transfers (``hsize`` = 2) with ``haddr[1:0]`` =
+0. Every other size or alignment, an address not in the table, and a write to
+a read-only register end with a two-cycle ERROR response and change nothing.
+Reads of ``CMD`` and of write-only fields return 0. An IDLE or BUSY transfer
+gets an OKAY response with no wait.
+
+Transfers to ``CMD`` and to ``TAP_DATA`` go to the core. The data phase is
+held with ``hreadyout`` low until the core acknowledges, which takes about 6
+``hclk`` cycles plus the command's own time, and ends with ERROR when the core
+domain is in reset or enters reset before the acknowledge, or when the core
+refuses the command.
+
+While ``hresetn`` is low, ``hreadyout`` is high and ``hresp`` OKAY. After the
+release the slave holds ``hreadyout`` low for a transfer taken in the first
+cycles until the rest of the slave is out of reset, and then completes it.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0xDE0D_00TT
+     - bits 7:0 ``TAPS``
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - 0
+     - bit 0 ``LMS_ENABLE``, bit 1 ``LOOP_ENABLE``
+   * - 0x008
+     - ``MU``
+     - RW
+     - 6
+     - bits 3:0 ``MU_SHIFT``
+   * - 0x00C
+     - ``LOOP_GAIN``
+     - RW
+     - 0x0C06
+     - bits 3:0 ``KP_SHIFT``, bits 11:8 ``KI_SHIFT``
+   * - 0x010
+     - ``STATUS``
+     - RW1C, RO
+     - 0
+     - sticky, write 1 to clear: bit 0 ``FIFO_OVERFLOW``, bit 1
+       ``TIMING_LOST``, bit 2 ``CMD_DROPPED``, bit 3 ``METRIC_DROP``; level,
+       read-only: bit 8 ``REPLAY_BUSY``, bit 9 ``RECORD_FULL``, bit 10
+       ``CORE_IN_RESET``, bit 11 ``CONFIG_PENDING``
+   * - 0x014
+     - ``IRQ_ENABLE``
+     - RW
+     - 0
+     - bits 3:0, one for each sticky bit of ``STATUS``
+   * - 0x018
+     - ``CMD``
+     - WO
+     -
+     - bits 3:0 opcode (1 ``SAVE``, 2 ``LOAD``, 3 ``REPLAY``, 4 ``SLIP``),
+       bits 6:4 profile, bits 11:8 pass count
+   * - 0x01C
+     - ``TAP_ADDR``
+     - RW
+     - 0
+     - bits 7:0 tap store word address
+   * - 0x020
+     - ``TAP_DATA``
+     - RW
+     -
+     - a write stores the word at ``TAP_ADDR``, a read returns it
+   * - 0x024
+     - ``FIFO_OVERFLOWS``
+     - RO
+     - 0
+     - bits 7:0 pairs dropped at the FIFO, wrapping
+   * - 0x028
+     - ``METRIC_DROPS``
+     - RO
+     - 0
+     - bits 15:0 symbols dropped at the metric buffer, wrapping
+   * - 0x02C
+     - ``ERROR_POWER``
+     - RO
+     - 0
+     - bits 25:0 error power ``P``
+
+``irq`` is high while any bit of ``STATUS[3:0] & IRQ_ENABLE[3:0]`` is set.
+
+Configuration transfer
+~~~~~~~~~~~~~~~~~~~~~~
+
+``CTRL``, ``MU`` and ``LOOP_GAIN`` form the configuration. The slave sends
+the complete configuration to the core through a four-phase handshake after
+every write to one of them and after either domain leaves reset.
+``CONFIG_PENDING`` is set until the core holds the values that the registers
+show. After a core reset the core does not adapt, run the phase loop or accept
+a command until the first configuration has arrived.
+
+Status snapshot
+~~~~~~~~~~~~~~~
+
+The slave requests a snapshot of the core's counters and levels through a
+second four-phase handshake whenever the previous one has ended, about every
+8 ``hclk`` cycles. The read-only registers and the level bits of ``STATUS``
+show the last snapshot. A sticky bit is set when a snapshot shows its counter
+changed, except for the first snapshot after a core reset, which only sets
+the reference. The count registers read 0 after a core reset.
+
+Commands
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Action
+     - Acknowledge
+     - Refused (ERROR) when
+   * - ``SAVE`` p
+     - copies the ``TAPS`` taps to profile p
+     - after the last word is written
+     - never
+   * - ``LOAD`` p
+     - loads profile p into the taps
+     - after the last tap is written
+     - never
+   * - ``REPLAY`` n
+     - replays the record n times (n = 0 is taken as 1)
+     - when the replay starts
+     - a replay is running, or ``RECORD_FULL`` is 0
+   * - ``SLIP``
+     - moves the pairing by one sample and restarts the record
+     - at once
+     - a replay is running
+   * - write ``TAP_DATA``
+     - writes one word of the tap store
+     - after the write
+     - never
+   * - read ``TAP_DATA``
+     - reads one word of the tap store
+     - with the data
+     - never
+
+The core runs one command at a time, in the order that the bus issues them.
+
+Where requests meet
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - ``SAVE``, ``LOAD`` and indirect access on the tap store
+     - serialized by the single command handshake, in bus order
+   * - a tap update and a load write on the same tap in the same cycle
+     - the load write wins, and updates computed with the old taps are
+       dropped
+   * - a tap update while a save runs
+     - dropped, so the profile is one coherent set
+   * - ``LOAD`` during a replay
+     - taken, and the replay goes on with the loaded taps
+   * - replay against live samples
+     - the FIFO is drained and live pairs are discarded during the replay,
+       and the record stays frozen until the replay ends
+   * - a full metric bank that the decoder has not freed when the other bank
+     fills
+     - symbols are dropped and counted, and the next block starts with the
+       first symbol after a bank frees
+   * - a replay or slip while a metric block is partly written
+     - the partial block is abandoned and the next block starts at its first
+       word
+   * - a command pending at a core reset
+     - dropped, the transfer ends with ERROR, ``CMD_DROPPED`` is set
+   * - a command pending at an ``hclk`` reset
+     - completes in the core, and its acknowledge is discarded
+   * - a command written after a configuration write
+     - the command waits until that configuration has arrived in the core

@@ -1,0 +1,526 @@
+Demodulator specification
+=========================
+
+The ``demod`` block is the receive demodulator of one polarization of the
+backhaul modem. It captures complex samples from the RF transceiver at two
+samples a symbol, equalizes them with a fractionally spaced FFE that LMS adapts
+from the decision error, removes the residual carrier phase with a
+decision-directed phase rotator, folds the Tomlinson-Harashima precoded
+256-QAM symbols into the precoding region and demaps them into bit metrics. The
+metrics leave in 1,024-symbol blocks on a valid/ready port to the decoder. An
+AHB-Lite slave on the fabric clock holds the configuration, the commands and
+the status.
+
+The block is one flat level in sky130hd (``sky130_fd_sc_hd``) with seven SRAM
+macros. Its ports and registers are given in the interface specification
+(``doc/interface.rst``). The bit-exact reference model in ``model/`` defines
+every rounding and saturation of the arithmetic below, and where this text and
+the model differ the model is corrected.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Edge
+     - Period
+     - Setup / hold uncertainty
+     - Logic
+   * - ``core_clk``
+     - south
+     - 13.333 ns (75 MHz)
+     - 0.4 / 0.05 ns
+     - equalizer, demapper, buffers, decoder port, FIFO read side
+   * - ``rx_fclk``
+     - west
+     - 16.0 ns (62.5 MHz), 45 to 55% duty
+     - 0.4 / 0.05 ns
+     - capture flops, sample pairing, FIFO write side
+   * - ``hclk``
+     - north
+     - 20.0 ns (50 MHz)
+     - 0.6 / 0.05 ns
+     - AHB-Lite slave, registers, interrupt
+
+The three clocks are asynchronous to each other. The constraints keep the 50%
+waveform of ``rx_fclk`` and add 0.8 ns of setup uncertainty to paths between
+its opposite edges, which covers both duty-cycle extremes.
+
+In the ``shift`` mode (``test_mode`` = 1, ``scan_en`` = 1) ``core_clk`` and
+``hclk`` run at 40 ns, and the test clock mux clocks every ``rx_fclk`` flop
+from ``core_clk``. ``test_mode`` also bypasses the reset synchronizers, forces
+every SRAM chip select inactive and enables every clock gate.
+
+Resets
+------
+
+Each domain has its own active-low reset. Each is asserted asynchronously and
+released synchronously by a ``reset_sync`` wrapper (two flops) in its own
+domain. The flops that drive SRAM pins, and the state machines that compute
+them, use a second copy of ``core_rst_n`` that is both asserted and released
+synchronously. An asynchronous clear close to a clock edge could otherwise
+give a macro a partly cleared address together with an active write.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clears
+     - Minimum length
+   * - ``core_rst_n``
+     - the core domain, the FIFO read side, the ``hclk`` side of every
+       handshake (through a synchronized copy)
+     - 160 ns (8 ``hclk`` cycles)
+   * - ``rx_rst_n``
+     - the ``rx_fclk`` domain, the FIFO (both sides)
+     - 128 ns (8 ``rx_fclk`` cycles)
+   * - ``hresetn``
+     - the ``hclk`` domain, the core side of every handshake (through a
+       synchronized copy)
+     - 160 ns (8 ``hclk`` cycles)
+
+Every clock must run during a reset. A reset shorter than its minimum length
+may leave a synchronized copy in the other domain unset.
+
+The FIFO is cleared while either of its domains is in reset, each side through
+a synchronized copy of the other side's reset, so a reset of one domain alone
+never leaves the two pointers disagreeing. The handshakes between ``hclk`` and
+``core_clk`` are four-phase and are cleared the same way.
+
+A reset of one domain alone has these effects:
+
+* ``core_rst_n`` alone: a command pending in the core is dropped, its AHB
+  transfer ends with ERROR, and the sticky ``CMD_DROPPED`` status bit is set.
+  The taps return to the centre spike, the phase loop to zero, the record to
+  empty and both metric banks to free. The partly written metric block is
+  lost. After the release the complete configuration is sent again from the
+  registers, and the core neither adapts nor accepts a command before it has
+  arrived.
+* ``rx_rst_n`` alone: the sample pairing restarts at an arbitrary sample, so
+  the core sets the sticky ``TIMING_LOST`` status bit and its interrupt. The
+  taps are then invalid until a profile load and a replay (see Recovery).
+* ``hresetn`` alone: the registers return to their reset values and are sent
+  to the core as the complete configuration once the reset ends. The core
+  keeps running with its previous configuration until then. A command pending
+  in the core completes in the core, and its acknowledge is discarded.
+
+While a domain is in reset its ports accept nothing: ``dec_valid`` is low,
+converter samples are dropped, and AHB accesses to core resources (commands and
+the tap store window) end with ERROR. The AHB address-phase and response flops
+are reset straight from ``hresetn``, which the system releases synchronously
+to ``hclk``, so the first transfer after the release is either taken or held
+off with ``hreadyout`` low until the rest of the slave leaves reset, and never
+lost.
+
+Data flow
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Domain
+     - Function
+   * - ``rx_capture``
+     - ``rx_fclk``
+     - 10 rising-edge and 10 falling-edge capture flops, Q retimed to the
+       rising edge, two consecutive samples packed into one 40-bit pair
+   * - ``sample_fifo``
+     - both
+     - 8 pairs in flops, 4-bit Gray pointers through ``sync_2ff``, whole
+       pairs dropped on overflow
+   * - ``sample_store``
+     - ``core_clk``
+     - record of the last 1,024 samples, replay, pairing slip, one pair a
+       symbol slot to the FFE
+   * - ``ffe``
+     - ``core_clk``
+     - delay line of ``TAPS`` + 8 samples, ``TAPS`` tap slices, adder tree
+   * - ``lms_update``
+     - ``core_clk``
+     - one in each tap slice, 24-bit accumulator update
+   * - ``phase_rotator``
+     - ``core_clk``
+     - NCO with proportional and integral loop, sine and cosine table,
+       rotation and rotate-back
+   * - ``thp_slicer``
+     - ``core_clk``
+     - modulo fold, 16-PAM decision per dimension, error, phase error
+   * - ``demapper``
+     - ``core_clk``
+     - max-log metrics, 4 bits for each of the 8 code bits
+   * - ``metric_buffer``
+     - ``core_clk``
+     - two 1,024-symbol banks in ping-pong
+   * - ``decoder_port``
+     - ``core_clk``
+     - block read-out through a skid buffer
+   * - ``tap_store``
+     - ``core_clk``
+     - profile save and load, indirect AHB access
+   * - ``ahb_regs``
+     - ``hclk``
+     - AHB-Lite slave, registers, interrupt, handshakes to the core
+
+Capture and pairing
+~~~~~~~~~~~~~~~~~~~
+
+A sample is the I value on ``rx_data`` at a rising edge of ``rx_fclk`` and
+the Q value at the following falling edge. Both are 10-bit two's complement.
+The falling-edge flops are retimed to the next rising edge, and two
+consecutive samples form a pair, the earlier one first. Pairing starts with
+the first sample whose I is taken on the third rising edge after ``rx_rst_n``
+rises. A pair is written into the FIFO every other ``rx_fclk`` cycle. When the
+FIFO is full the pair is dropped, the overflow count increments and pairing
+goes on, so the parity of later pairs is kept.
+
+A pair is 40 bits: ``{s1_q, s1_i, s0_q, s0_i}``, 10 bits each, with ``s0`` the
+earlier sample.
+
+Sample store and replay
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The equalizer works in symbol slots of two core cycles. In live operation the
+sample store takes at most one pair from the FIFO in each slot and passes it to
+the FFE. The same pair is written into the sample buffers at the record's
+write address: ``s0`` into sample buffer 0 and ``s1`` into sample buffer 1, as
+``{12'b0, q, i}``. The record is circular over 512 pairs (1,024 samples). A
+slot that finds the FIFO empty is a bubble.
+
+The ``SLIP`` command moves the pairing by one sample. The store keeps the later
+sample of each FIFO pair and passes ``{held s1, new s0}`` as the pair, so the
+symbol instant moves from the first to the second sample of each FIFO pair, or
+back. A slip restarts the record.
+
+``REPLAY`` with a pass count P (1 to 15) freezes the record and reads it back,
+oldest pair first, one pair a slot, P times over. The FIFO is still drained in
+every slot and its live pairs are discarded and counted, so replay never
+overflows the FIFO. The record must be full (512 pairs since the last core
+reset or slip, as ``RECORD_FULL`` shows), or the command is refused with
+ERROR. After the last pass the store returns to live pairs and restarts the
+record.
+
+Every change of sample source is a jump: the first pair after a core reset or
+after a reset of the ``rx_fclk`` domain, a slip, the start of a replay, the start of each later pass and the return to
+live pairs. The first pair after a jump carries a jump mark, which has two
+effects. First, the window of a symbol mixes old and new samples until
+``TAPS``/2 pairs of the new segment have entered, so the first ``TAPS``/2 - 1
+symbols after a jump write no tap, no phase-loop state, no error power and no
+metric. Second, the NCO phase is set for the new sample's time from the
+frequency term (see Phase loop).
+
+Symbol slot and adaptation loop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core runs a free slot phase that alternates every cycle. A pair enters the
+delay line at the clock edge that ends the second cycle of a slot. Call that
+edge the end of cycle 0 of the symbol. In a bubble only the delay line holds,
+through a ``clock_gate``. Every later stage runs in every cycle and carries a
+valid bit, so the loop latency is fixed in core cycles at any input rate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage (each ends in a register)
+   * - 1
+     - Booth encoding of the ``TAPS`` window samples
+   * - 2
+     - partial products with the tap registers, compressed to carry-save form
+   * - 3, 4
+     - adder tree and FFE output ``y``
+   * - 5, 6
+     - NCO phase to sine and cosine, rotation to ``z``
+   * - 7
+     - fold, decision, error and phase error, first levels of the rotate-back
+   * - 8
+     - rest of the rotate-back, negation, mu scaling and quantization to ``u``
+   * - 9
+     - update multiply-accumulate into every tap accumulator, phase-loop
+       update
+   * - 10
+     - first product that reads the updated taps
+
+An update therefore takes effect 10 core cycles after its sample enters the
+FFE. The next three symbols at full rate (entering at the end of cycles 2, 4
+and 6) use the old taps, and the symbol entering at the end of cycle 8 is the
+first to use the new ones.
+
+Delay line
+~~~~~~~~~~
+
+The delay line holds ``TAPS`` + 8 complex samples, ``x[0]`` the newest. When
+a pair enters, ``x[0]`` takes ``s1``, ``x[1]`` takes ``s0`` and every other
+entry moves two places down. Tap ``k`` (0 to ``TAPS`` - 1) multiplies
+``x[k]``.
+
+In the four slots that follow a symbol's entry, up to four pairs enter, so by
+cycle 9 the sample that tap ``k`` multiplied lies in ``x[k+8]``, or in
+``x[k+6]`` when one of those slots was a bubble. Each symbol carries the count
+of bubbles in those four slots. With one bubble the update takes ``x[k+6]``.
+With two or more bubbles (only when the FIFO runs dry) the update is dropped.
+At 62.5 MS/s or more a window holds at most one bubble.
+
+Number formats
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+     - Scale
+   * - sample ``x``
+     - 10-bit signed I and Q
+     - one symbol unit is 16 LSB
+   * - tap ``c``
+     - 16-bit signed I and Q
+     - 1.0 is 16,384 (bits 23:8 of the 24-bit accumulator)
+   * - FFE output ``y``, rotated ``z``
+     - 16-bit signed
+     - one symbol unit is 256 LSB
+   * - sine, cosine
+     - 10-bit signed
+     - 1.0 is 512
+   * - NCO phase
+     - 24-bit unsigned
+     - 2^24 is one turn, the top 8 bits index the table
+   * - error ``e``
+     - 9-bit signed
+     - one symbol unit is 256 LSB
+   * - update error ``u``
+     - 8-bit signed
+     - as ``e``, scaled by mu
+   * - phase error
+     - 15-bit signed
+     - ``e`` LSB times decision units
+
+Every right shift below is arithmetic and rounds toward minus infinity.
+``sat(n, v)`` limits ``v`` to the range of an ``n``-bit signed number.
+
+Arithmetic
+~~~~~~~~~~
+
+FFE output (cycles 1 to 4)::
+
+   y = sat(16, (sum over k of c[k] * x[k]) >> 10)
+
+computed for I and Q as a complex product without conjugate.
+
+Rotation (cycles 5 and 6), with ``t`` the table index (bits 23:16 of the
+phase) of the symbol's NCO phase::
+
+   COS[t] = floor(511 * cos(2 pi t / 256) + 0.5)
+   SIN[t] = floor(511 * sin(2 pi t / 256) + 0.5)
+   z_i = sat(16, (y_i * COS[t] + y_q * SIN[t]) >> 9)
+   z_q = sat(16, (y_q * COS[t] - y_i * SIN[t]) >> 9)
+
+Fold, decision and error (cycle 7) are bit selects. The fold keeps bits 12:0
+of ``z`` as a signed 13-bit value ``f``, in the range -16 to +16 symbol units.
+The decision is the odd integer ``d = 2 * (f >> 9) + 1`` (bits 12:9 of ``f``
+with a 1 appended), from -15 to +15. The error is ``e = f - 256 * d``, which
+is bits 8:0 of ``f`` with bit 8 inverted, from -256 to +255. The phase error
+is::
+
+   p = e_q * d_i - e_i * d_q
+
+Rotate-back and update error (cycles 7 and 8), with the symbol's own ``t``::
+
+   b_i = (e_i * COS[t] - e_q * SIN[t]) >> 9
+   b_q = (e_q * COS[t] + e_i * SIN[t]) >> 9
+   u   = sat(8, (-b) >> MU_SHIFT)        for I and Q
+
+Tap update (cycle 9), for each tap ``k`` with regressor ``r = x[k+8]`` or
+``x[k+6]`` as above::
+
+   a_i[k] = sat(24, a_i[k] + u_i * r_i + u_q * r_q)
+   a_q[k] = sat(24, a_q[k] + u_q * r_i - u_i * r_q)
+   c[k]   = a[k] >> 8
+
+Error power (cycle 9)::
+
+   P = P - (P >> 8) + e_i * e_i + e_q * e_q         (26-bit unsigned)
+
+Phase loop
+~~~~~~~~~~
+
+The NCO keeps a 24-bit phase ``theta`` and a 24-bit signed frequency ``f``,
+both wrapping. For each symbol that updates the loop (cycle 9, loop enabled,
+no jump suppression)::
+
+   g     = p << 6                                 (24-bit signed)
+   theta = theta + f + (g >> KP_SHIFT)
+   f     = f + (g >> KI_SHIFT)
+
+using the old ``f`` in the phase update. A symbol's rotation and rotate-back
+use the value that the ``theta`` register holds during the symbol's cycle 4,
+plus the symbol's own jump correction. A jump mark also writes that
+correction into ``theta`` at the end of the marked symbol's cycle 4. Loop
+updates (odd cycles after entry) and jump corrections (even cycles) never fall
+on the same edge. The corrections are: the start of a replay or of a later pass subtracts
+``512 * f``, and the return to live pairs adds the sum of ``f`` over every
+live pair that was discarded during the replay. A jump after a reset or a slip
+changes nothing.
+
+Demapper
+~~~~~~~~
+
+Each dimension of the folded value ``f`` carries four code bits of a 16-PAM
+point. Point ``d`` (odd, -15 to +15) has index ``i = (d + 15) / 2`` and label
+``i ^ (i >> 1)`` (Gray). Its images at ``d + 32`` and ``d - 32`` carry the same
+label, so the candidates for a dimension are -17 to +17 in steps of 2, with -17
+labelled as +15 and +17 as -15. For each code bit ``b`` (0 to 3)::
+
+   D0 = min over candidates q with label bit b = 0 of (f/256 - q)^2
+   D1 = min over candidates q with label bit b = 1 of (f/256 - q)^2
+   m  = max(-8, min(7, floor((D1 - D0) / 2)))
+
+computed exactly. A positive metric favours a 0. The metric word is
+``{m_q3, m_q2, m_q1, m_q0, m_i3, m_i2, m_i1, m_i0}``, 4 bits each with
+``m_i0`` in bits 3:0.
+
+Profiles and taps
+~~~~~~~~~~~~~~~~~
+
+After a core reset every tap is zero except tap ``TAPS``/2, which is 1.0 on I
+(accumulator 2^22). The tap store keeps profile ``p`` (0 to 7) at words
+``32p`` to ``32p + TAPS - 1``, tap ``k`` at word ``32p + k`` as
+``{c_q, c_i}``.
+
+``SAVE p`` copies the taps to the profile, one word a cycle. Tap updates are
+dropped while a save runs, so the profile is one coherent set. ``LOAD p``
+reads the profile and writes each tap accumulator as ``{c, 8'b0}``. The tap
+registers have their own enable (a valid update or a load write). A load
+write wins over an update in the same cycle, and a symbol drops its update
+when a load write fell anywhere from its cycle 2 to its cycle 9, because it
+was computed with the old taps.
+
+Metric buffer and decoder port
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Bank A is metric buffers 0 and 1 (symbols 0 to 511 and 512 to 1,023), bank B
+is buffers 2 and 3. The writer fills one bank with the metrics of live symbols
+that pass the jump suppression. When a bank is full the writer hands it to the
+decoder side and moves to the other bank if that bank is free. If it is not,
+symbols are dropped and counted until it frees, and the next block starts with
+the next symbol. A replay or a slip abandons the partly written block.
+
+The decoder side reads a full bank one word a cycle while ``dec_ready`` is
+high, through a skid buffer, and frees the bank after its last word. Block
+start marks the first word of each block.
+
+The throughput figure is the number of core cycles between the first and the
+last block start of at least three consecutive blocks, divided by the symbols
+in between. At 75 MS/s with ``dec_ready`` high it is 2.0.
+
+Recovery after a reset of ``rx_fclk``
+-------------------------------------
+
+A pairing restarts at an arbitrary sample after ``rx_rst_n``, so the symbol
+instant may move by half a symbol against the taps of a saved profile. Recover
+the link as follows:
+
+1. Wait for ``RECORD_FULL``.
+2. Load the profile and read ``ERROR_POWER`` after 512 symbols.
+3. If the error power is far above its trained value, issue ``SLIP``, wait for
+   ``RECORD_FULL`` again and load the profile again.
+4. Replay.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Macro
+     - Use
+   * - Sample buffer 0, 1
+     - ``sky130_sram_2kbyte_1rw1r_32x512_8``
+     - earlier and later sample of each pair, circular, frozen during replay
+   * - Tap store
+     - ``sky130_sram_1kbyte_1rw1r_32x256_8``
+     - eight profiles of ``TAPS`` complex taps
+   * - Metric buffer 0 to 3
+     - ``sky130_sram_2kbyte_1rw1r_32x512_8``
+     - bank A is buffers 0 and 1, bank B is buffers 2 and 3
+
+Only port 0 is used, and port 1 is tied off (``csb1`` high). Read data
+arrives after the falling edge, so every ``dout0`` bit goes straight into a
+register at the macro's pins. Chip selects are forced inactive in
+``test_mode``. The kit's SRAM Liberty is typical-only, so every SRAM timing
+figure is an estimate under the 10% derate that sign-off applies.
+
+Unit boundaries
+---------------
+
+The equalizer path (``ffe`` with its ``lms_update`` slices,
+``phase_rotator``, ``thp_slicer`` and ``demapper``) sits in the ``equalizer``
+module. Its signals to the rest of the core are listed below. Every signal is
+in the ``core_clk`` domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Dir
+     - Width
+     - Meaning
+   * - ``slot_last``
+     - out
+     - 1
+     - high in the second cycle of every symbol slot
+   * - ``pair_valid``
+     - in
+     - 1
+     - a pair enters the delay line at the end of this cycle (only with
+       ``slot_last``)
+   * - ``pair_data``
+     - in
+     - 40
+     - ``{s1_q, s1_i, s0_q, s0_i}``
+   * - ``pair_jump``
+     - in
+     - 2
+     - jump mark: 0 none, 1 reset or slip, 2 start of a replay pass, 3 return
+       to live pairs
+   * - ``pair_replay``
+     - in
+     - 1
+     - the pair comes from the record
+   * - ``live_discard``
+     - in
+     - 1
+     - one live pair was discarded during a replay (adds ``f`` to the
+       return correction)
+   * - ``lms_enable``, ``loop_enable``
+     - in
+     - 1 each
+     - configuration, already gated by the arrival of the first
+       configuration
+   * - ``mu_shift``, ``kp_shift``, ``ki_shift``
+     - in
+     - 4 each
+     - configuration
+   * - ``tap_load_we``, ``tap_load_index``, ``tap_load_data``
+     - in
+     - 1, 4, 32
+     - load write of one tap accumulator as ``{c, 8'b0}``
+   * - ``tap_save_active``
+     - in
+     - 1
+     - a save runs, updates are dropped
+   * - ``tap_read_index``, ``tap_read_data``
+     - in, out
+     - 4, 32
+     - tap ``{c_q, c_i}`` for the save, combinational
+   * - ``metric_valid``, ``metric_data``
+     - out
+     - 1, 32
+     - metric word of a live symbol that passed the jump suppression
+   * - ``error_power``
+     - out
+     - 26
+     - ``P``
