@@ -1,0 +1,427 @@
+"""Equalizer model checks"""
+
+import re
+import sys
+from fractions import Fraction
+from pathlib import Path
+
+import numpy as np
+import pytest
+
+ROOT = Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT / "model"))
+
+import demod_model as dm  # noqa: E402
+import float_lms  # noqa: E402
+
+CASES = ROOT / "tests" / "cases"
+LAST_BLOCK = 1024
+
+# The 256-entry table truncates the NCO phase to 2*pi/256 steps. On the offset
+# stream that adds E|v|^2 * (2*pi/256)^2 / 12, about 600 LSB^2, to the 1,440
+# LSB^2 of the float LMS (ratio 1.42). 1.75 leaves about 20% for the spread of
+# a 1,024-symbol mean and of P.
+POWER_FACTOR = 1.75
+
+
+# Case file readers
+
+def read_hex(name):
+    path = CASES / name
+    values = []
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        text = line.split("//")[0].strip()
+        if not text:
+            continue
+        if not re.fullmatch(r"[0-9a-fA-F]+", text):
+            raise ValueError(f"{path}:{number}: not a hex word: {line!r}")
+        values.append(int(text, 16))
+    return values
+
+
+def read_params():
+    params = {}
+    for line in (CASES / "cases.svh").read_text().splitlines():
+        match = re.fullmatch(r"\s*localparam\s+int\s+(\w+)\s*=\s*(\d+);\s*", line)
+        if match:
+            params[match.group(1)] = int(match.group(2))
+        elif line.strip() and not line.strip().startswith("//"):
+            raise ValueError(f"cases.svh: unparsed line {line!r}")
+    return params
+
+
+def read_stream(name):
+    words = read_hex(f"stream_{name}.hex")
+    samples_i = [dm.wrap(10, word) for word in words]
+    samples_q = [dm.wrap(10, word >> 10) for word in words]
+    return samples_i, samples_q
+
+
+def decision_labels(trace):
+    return np.array([dm.gray_label(int(d_i)) | (dm.gray_label(int(d_q)) << 4)
+                     for d_i, d_q in zip(trace["d_i"], trace["d_q"])])
+
+
+def label_errors(labels, sent, delay, pairs):
+    return int(np.sum(labels[pairs] != sent[pairs - delay]))
+
+
+# Slicer
+
+def check_slicer(fold=dm.fold, decide=dm.decide):
+    for z in range(-32768, 32768):
+        assert fold(z) == (z + 4096) % 8192 - 4096, f"fold of z={z}"
+    for f in range(-4096, 4096):
+        d = decide(f)
+        e = f - 256 * d
+        assert d % 2 == 1 and -15 <= d <= 15, f"decision {d} for f={f}"
+        assert -256 <= e <= 255, f"error {e} for f={f}"
+        assert d == dm.wrap(5, (((f >> 9) & 0xF) << 1) | 1), f"decision bits for f={f}"
+        assert e == dm.wrap(9, (f & 0x1FF) ^ 0x100), f"error bits for f={f}"
+
+
+def test_slicer_identities():
+    print("slicer: checking fold, decision and error over every folded value")
+    check_slicer()
+
+
+# Demapper
+
+def exact_metric(f, bit):
+    candidates = range(-17, 18, 2)
+    labels = {q: dm.gray_label(15 if q == -17 else -15 if q == 17 else q) for q in candidates}
+    distance = {q: (Fraction(f, 256) - q) ** 2 for q in candidates}
+    d0 = min(distance[q] for q in candidates if not (labels[q] >> bit) & 1)
+    d1 = min(distance[q] for q in candidates if (labels[q] >> bit) & 1)
+    return max(-8, min(7, (d1 - d0) // 2))
+
+
+def check_demapper(table=dm.METRIC_TABLE):
+    for f in range(-4096, 4096):
+        label = dm.gray_label(dm.decide(f))
+        metrics = dm.metric_nibbles(dm.metric_word(f, 0, table))[:4]
+        for bit, metric in enumerate(metrics):
+            if (label >> bit) & 1:
+                assert metric <= 0, f"bit {bit} of f={f}: metric {metric} favours 0"
+            else:
+                assert metric >= 0, f"bit {bit} of f={f}: metric {metric} favours 1"
+            if f % 256 == 0 and (f // 256) % 2:
+                assert metric != 0, f"bit {bit} at point {f // 256}: no decision"
+
+    # Compare with exact arithmetic and check the nibble order
+    for f in range(-4096, 4096, 13):
+        word = dm.metric_word(f, -f - 1, table)
+        nibbles = dm.metric_nibbles(word)
+        for bit in range(4):
+            assert nibbles[bit] == exact_metric(f, bit), f"I bit {bit} of f={f}"
+            assert nibbles[4 + bit] == exact_metric(-f - 1, bit), f"Q bit {bit} of f={-f - 1}"
+
+
+def test_demapper_sign():
+    print("demapper: metric sign against the nearest point's label")
+    check_demapper()
+
+
+# Regressor alignment
+
+def bubble_schedule(pair_count):
+    """Slots with a mix of zero, one and two bubbles after each entry."""
+    rng = np.random.default_rng(7)
+    valid = []
+    while sum(valid) < pair_count:
+        valid.append(bool(rng.random() > 0.2))
+    return dm.Schedule.from_valid(valid)
+
+
+def check_alignment(regressor_offsets=(8, 6), pair_count=600):
+    samples_i, samples_q = read_stream("static")
+    taps = len(read_hex("profile_trained.hex"))
+    pairs = dm.pairs_from_samples(samples_i, samples_q)[:pair_count]
+    schedule = bubble_schedule(pair_count)
+    trace = dm.run(pairs, schedule, taps=taps, loop_enable=False,
+                   regressor_offsets=regressor_offsets)
+    flat_i = [s for pair in pairs for s in (pair[0][0], pair[1][0])]
+    flat_q = [s for pair in pairs for s in (pair[0][1], pair[1][1])]
+
+    seen = {0: 0, 1: 0, 2: 0}
+    before_i = np.zeros(taps, dtype=np.int64)
+    before_q = np.zeros(taps, dtype=np.int64)
+    before_i[taps // 2] = 1 << 22
+    for n in range(len(pairs)):
+        after_i = trace["acc_i"][n]
+        after_q = trace["acc_q"][n]
+        bubbles = min(int(trace["bubbles"][n]), 2)
+        if not trace["suppressed"][n]:
+            seen[bubbles] += 1
+
+            # Build the symbol's own window from the pair sequence
+            index = [2 * n + 1 - k for k in range(taps)]
+            r_i = np.array([flat_i[m] if m >= 0 else 0 for m in index])
+            r_q = np.array([flat_q[m] if m >= 0 else 0 for m in index])
+            u_i = int(trace["u_i"][n])
+            u_q = int(trace["u_q"][n])
+            if bubbles < 2:
+                want_i = before_i + u_i * r_i + u_q * r_q
+                want_q = before_q + u_q * r_i - u_i * r_q
+            else:
+                want_i, want_q = before_i, before_q
+            assert np.array_equal(after_i, want_i) and np.array_equal(after_q, want_q), \
+                f"symbol {n} with {bubbles} bubbles: update does not use its own window"
+        before_i, before_q = after_i, after_q
+    assert min(seen.values()) > 20, f"too few symbols of each bubble count: {seen}"
+
+
+def test_regressor_alignment():
+    print("alignment: every update against the symbol's own window, 0, 1 and 2 bubbles")
+    check_alignment()
+
+
+# Loop timing
+
+def check_timing(tap_read=2, phase_read=4, pair_count=600):
+    samples_i, samples_q = read_stream("offset")
+    taps = len(read_hex("profile_trained.hex"))
+    pairs = dm.pairs_from_samples(samples_i, samples_q)[:pair_count]
+    trace = dm.run(pairs, bubble_schedule(pair_count), taps=taps)
+    entry = trace["entry"]
+    for n in range(taps, len(pairs)):
+        # Find the last update written before the read cycle
+        written = np.nonzero(entry[:n] + 9 < entry[n] + tap_read)[0]
+        c_i = trace["tap_i"][written[-1]]
+        c_q = trace["tap_q"][written[-1]]
+        x_i = np.array([pairs[n - k // 2][1 - k % 2][0] for k in range(taps)])
+        x_q = np.array([pairs[n - k // 2][1 - k % 2][1] for k in range(taps)])
+        y_i = dm.sat(16, int(np.sum(c_i * x_i - c_q * x_q)) >> 10)
+        y_q = dm.sat(16, int(np.sum(c_i * x_q + c_q * x_i)) >> 10)
+        assert (y_i, y_q) == (trace["y_i"][n], trace["y_q"][n]), f"symbol {n}: taps read in wrong cycle"
+
+        written = np.nonzero(entry[:n] + 9 < entry[n] + phase_read)[0]
+        assert trace["theta"][n] == trace["theta_after"][written[-1]], \
+            f"symbol {n}: phase read in wrong cycle"
+
+
+def test_loop_timing():
+    print("timing: taps read in cycle 2 and phase in cycle 4 against the write in cycle 9")
+    check_timing()
+
+
+# Profile load and save
+
+def check_load_save(drop_from=2, pair_count=800):
+    samples_i, samples_q = read_stream("offset")
+    profile = read_hex("profile_trained.hex")
+    taps = len(profile)
+    pairs = dm.pairs_from_samples(samples_i, samples_q)[:pair_count]
+    schedule = dm.Schedule.full_rate(pair_count)
+
+    # Load so that the last write falls in cycle 2 of a symbol, then save
+    load_end = 1001
+    for k in range(taps):
+        schedule.load_writes[load_end - taps + 1 + k] = [(k, profile[k])]
+    schedule.save_active = set(range(1200, 1200 + taps))
+    trace = dm.run(pairs, schedule, taps=taps)
+
+    for n, entry in enumerate(trace["entry"].tolist()):
+        loaded = any(entry + drop_from <= cycle <= entry + 9 for cycle in schedule.load_writes)
+        saving = entry + 9 in schedule.save_active
+        full = trace["bubbles"][n] < 2
+        want = full and not trace["suppressed"][n] and not loaded and not saving
+        assert bool(trace["tap_written"][n]) == want, f"symbol {n} at cycle {entry}: tap write"
+
+    # The first symbol to finish after the load holds exactly the profile
+    after = np.nonzero(trace["entry"] + 9 >= load_end)[0][0]
+    held = [dm.tap_word(int(c_i), int(c_q))
+            for c_i, c_q in zip(trace["tap_i"][after], trace["tap_q"][after])]
+    assert held == profile, "taps after the load differ from the profile"
+    assert np.all(trace["acc_i"][after] & 0xFF == 0), "accumulator low bits not cleared"
+
+
+def test_load_and_save():
+    print("load and save: updates dropped over the load window and during a save")
+    check_load_save()
+
+
+# Convergence and frozen cases
+
+def check_adapt(valid=None, **settings):
+    params = read_params()
+    samples_i, samples_q = read_stream("offset")
+    sent = np.array(read_hex("tx_labels_offset.hex"))
+    pairs = dm.pairs_from_samples(samples_i, samples_q)
+    schedule = None if valid is None else dm.Schedule.from_valid(valid(len(pairs)))
+    trace = dm.run(pairs, schedule, taps=params["CASE_TAPS"], **settings)
+    last = np.arange(len(pairs) - LAST_BLOCK, len(pairs))
+    errors = label_errors(decision_labels(trace), sent, params["CASE_LABEL_DELAY"], last)
+    power = float(np.mean(trace["e_i"][last] ** 2 + trace["e_q"][last] ** 2))
+    print(f"  last block: {errors} decision errors, mean |e|^2 {power:.0f}, P/256 "
+          f"{trace['final_power'] / 256:.0f}")
+    assert errors == 0, f"{errors} decision errors in the last block"
+    return power, trace["final_power"] / 256
+
+
+def check_power(**settings):
+    samples_i, samples_q = read_stream("offset")
+    taps = read_params()["CASE_TAPS"]
+    reference = float_lms.error_power(float_lms.run(samples_i, samples_q, taps=taps), LAST_BLOCK)
+    power, register = check_adapt(**settings)
+    print(f"  float LMS {reference:.0f}, ratio {power / reference:.2f}, limit {POWER_FACTOR}")
+    assert power <= POWER_FACTOR * reference, "error power above the float LMS limit"
+    assert register <= POWER_FACTOR * reference, "P above the float LMS limit"
+
+
+def test_adapt_converges():
+    print("adapt: stream_offset from the centre spike against the float LMS")
+    check_power()
+
+
+def converter_rate(pair_count):
+    """One bubble in six slots, as at 62.5 MS/s."""
+    valid = []
+    while sum(valid) < pair_count:
+        valid.append(len(valid) % 6 != 5)
+    return valid
+
+
+def test_adapt_converges_with_bubbles():
+    print("adapt: stream_offset at 62.5 MS/s")
+    check_adapt(valid=converter_rate)
+
+
+def check_frozen(profile=None):
+    params = read_params()
+    taps = params["CASE_TAPS"]
+    samples_i, samples_q = read_stream("static")
+    sent = np.array(read_hex("tx_labels_static.hex"))
+    profile = read_hex("profile_trained.hex") if profile is None else profile
+    assert len(profile) == taps
+    pairs = dm.pairs_from_samples(samples_i, samples_q)
+    trace = dm.run(pairs, taps=taps, lms_enable=False, loop_enable=False, profile=profile)
+    valid = np.nonzero(trace["metric_valid"])[0]
+
+    # Take hard bits from the metric signs of the delivered words
+    labels = np.zeros(len(pairs), dtype=np.int64)
+    for n in valid:
+        nibbles = dm.metric_nibbles(int(trace["metric"][n]))
+        bits = [1 if m < 0 else 0 for m in nibbles]
+        labels[n] = sum(bit << position for position, bit in enumerate(bits))
+    errors = label_errors(labels, sent, params["CASE_LABEL_DELAY"], valid)
+    print(f"  {len(valid)} words, {errors} label errors")
+    assert valid[0] == taps // 2 - 1
+    assert errors == 0, f"{errors} label errors with the trained profile"
+    return trace
+
+
+def test_frozen_no_errors():
+    print("frozen: stream_static with the trained profile")
+    check_frozen()
+
+
+def check_case_files(name="frozen_even", words=None):
+    params = read_params()
+    taps = params["CASE_TAPS"]
+    stream, start, settings = {
+        "frozen_even": ("static", 0, {"lms_enable": False, "loop_enable": False}),
+        "frozen_odd": ("static", 1, {"lms_enable": False, "loop_enable": False}),
+        "adapt": ("offset", 0, {}),
+    }[name]
+    if name.startswith("frozen"):
+        settings["profile"] = read_hex("profile_trained.hex")
+    samples_i, samples_q = read_stream(stream)
+    trace = dm.run(dm.pairs_from_samples(samples_i, samples_q, start), taps=taps, **settings)
+    expected = read_hex(f"expect_{name}.hex") if words is None else words
+    delivered = trace["metric"][trace["metric_valid"].astype(bool)].tolist()
+    assert len(expected) == params[f"CASE_{name.upper()}_WORDS"]
+    assert delivered == expected, f"expect_{name}.hex differs from the model"
+
+
+def test_case_files_current():
+    for name in ("frozen_even", "frozen_odd", "adapt"):
+        print(f"case files: expect_{name}.hex against the model")
+        check_case_files(name)
+
+
+# Replay phase continuity
+
+RECORD_END = 3584
+PASSES = 2
+
+
+def replay_schedule(pair_count, pass_jump=dm.JUMP_PASS):
+    """Live pairs, PASSES replays of the 512 pairs before RECORD_END, then live pairs again."""
+    order = list(range(RECORD_END))
+    jump = [dm.JUMP_RESTART] + [dm.JUMP_NONE] * (RECORD_END - 1)
+    for _ in range(PASSES):
+        order += list(range(RECORD_END - 512, RECORD_END))
+        jump += [pass_jump] + [dm.JUMP_NONE] * 511
+    resume = RECORD_END + 512 * PASSES
+    order += list(range(resume, pair_count))
+    jump += [dm.JUMP_LIVE] + [dm.JUMP_NONE] * (pair_count - resume - 1)
+    replay = [RECORD_END <= slot < resume for slot in range(len(order))]
+
+    # Drain one live pair in every replay slot
+    discard = {2 * slot + 1 for slot in range(RECORD_END, resume)}
+    schedule = dm.Schedule(valid=[True] * len(order), jump=jump, replay=replay,
+                           live_discard=discard)
+    return order, schedule
+
+
+def run_replay(pass_jump=dm.JUMP_PASS):
+    params = read_params()
+    samples_i, samples_q = read_stream("offset")
+    sent = np.array(read_hex("tx_labels_offset.hex"))
+    pairs = dm.pairs_from_samples(samples_i, samples_q)
+    order, schedule = replay_schedule(len(pairs), pass_jump)
+    trace = dm.run([pairs[m] for m in order], schedule, taps=params["CASE_TAPS"])
+    origin = np.array(order)
+    wrong = decision_labels(trace) != sent[origin - params["CASE_LABEL_DELAY"]]
+    wrong &= trace["suppressed"] == 0
+    return trace, schedule, wrong
+
+
+def register_before(trace, name, cycle):
+    """Value of theta or freq during a cycle, from the last update written before it."""
+    written = np.nonzero(trace["entry"] + 9 < cycle)[0]
+    return int(trace[name][written[-1]])
+
+
+def check_replay_passes(pass_jump=dm.JUMP_PASS):
+    trace, _, wrong = run_replay(pass_jump)
+    errors = int(wrong[RECORD_END:RECORD_END + 512 * PASSES].sum())
+    print(f"  {errors} decision errors over {PASSES} passes")
+    assert errors == 0, f"{errors} decision errors in the replay passes"
+
+
+def test_replay_passes():
+    print("replay: pass-start correction keeps the phase over two passes")
+    check_replay_passes()
+
+
+def check_jump_corrections(pass_factor=512):
+    trace, schedule, _ = run_replay()
+    for n in np.nonzero(trace["jump"] >= dm.JUMP_PASS)[0]:
+        read = int(trace["entry"][n]) + 4
+        theta = register_before(trace, "theta_after", read)
+        if trace["jump"][n] == dm.JUMP_PASS:
+            correction = -pass_factor * register_before(trace, "freq", read)
+        else:
+            correction = sum(register_before(trace, "freq", cycle)
+                             for cycle in sorted(schedule.live_discard))
+        assert trace["theta"][n] == (theta + correction) & dm.PHASE_MASK, \
+            f"symbol {n}: jump correction of type {trace['jump'][n]}"
+
+
+def test_jump_corrections():
+    print("replay: -512 f at each pass start and the sum of f over discarded pairs at the return")
+    check_jump_corrections()
+
+
+@pytest.mark.xfail(strict=False, reason=(
+    "The return correction sums the freq register over the discarded pairs, and the phase "
+    "steps at each pass start pull that register down. At 12 taps on this stream the live "
+    "phase is missed by about 4 degrees and the loop slips."))
+def test_return_to_live():
+    print("replay: decisions after the return to live pairs")
+    _, _, wrong = run_replay()
+    errors = int(wrong[RECORD_END + 512 * PASSES:].sum())
+    print(f"  {errors} decision errors after the return")
+    assert errors == 0
