@@ -1,0 +1,87 @@
+# Demodulator build
+
+FLOW_WORK ?= build/flow
+RESULTS = $(FLOW_WORK)/results/sky130hd/demod/base
+LOGS = $(FLOW_WORK)/logs/sky130hd/demod/base
+STAMPS = $(FLOW_WORK)/stamps
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_WORK)
+STAGE = scripts/run_stage.sh
+OPENROAD = openroad -no_init -no_splash -threads 8 -exit
+CHECK_ENV = RESULTS_DIR=$(RESULTS) CHECK_SDC=flow/demod_flow.sdc \
+  CHECK_LIBS="$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIBS)"
+
+RTL_FILES = $(or $(VERILOG_FILES),design.json $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+SDC_FILES = flow/demod_flow.sdc constraints/demod.sdc constraints/demod_scan.sdc constraints/demod_shift.sdc
+SRAM_SOURCES = $(wildcard $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_*kbyte_1rw1r_32x*_TT_1p8V_25C.lib) \
+               $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
+               $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef
+SRAM_LIBS = $(FLOW_WORK)/views/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
+            $(FLOW_WORK)/views/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
+FLOORPLAN_HOOKS = flow/outline.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/tapcell.tcl flow/pdn.tcl flow/pdn_keepout.tcl
+PLACE_HOOKS = flow/scan_stitch.tcl flow/check_placed.tcl
+ROUTE_HOOKS = flow/post_cts.tcl flow/global_route.tcl flow/padding.tcl
+
+.PHONY: all views synth floorplan place early check-floorplan route gds signoff ci clean-flow
+
+all: place
+
+# Views
+views:
+	@$(STAGE) views $(STAMPS)/views.sha256 flow/make_views.sh $(SRAM_SOURCES) -- \
+	  flow/make_views.sh $(FLOW_WORK)/views
+
+# Synthesis
+synth: views
+	@$(STAGE) synth $(STAMPS)/synth.sha256 $(SRAM_LIBS) flow/config.mk@Design,Views,Synthesis $(RTL_FILES) -- \
+	  $(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+
+# Floorplan, scan swap, taps and grid
+floorplan: synth
+	@$(STAGE) floorplan $(STAMPS)/floorplan.sha256 $(STAMPS)/synth.sha256 $(STAMPS)/views.sha256 flow/config.mk@Floorplan $(FLOORPLAN_HOOKS) $(SDC_FILES) -- \
+	  $(ORFS) do-floorplan
+
+# Global placement and scan stitching, then the placed-design checks
+place: floorplan
+	@$(STAGE) place $(STAMPS)/place.sha256 $(STAMPS)/floorplan.sha256 flow/config.mk@Placement $(PLACE_HOOKS) -- \
+	  $(MAKE) --no-print-directory place-stages
+	@echo "[place] global placement at $(RESULTS)/3_3_place_gp.odb"
+
+.PHONY: place-stages
+place-stages:
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(CHECK_ENV) $(OPENROAD) -log $(LOGS)/3_9_check_placed.log flow/check_placed.tcl
+
+# Constraints and taps on the placed database
+early: place
+	signoff run signoff/demod.toml --early $(RESULTS)/3_3_place_gp.odb --out build/signoff-early
+
+# Floorplan and scan targets
+check-floorplan: place
+	$(CHECK_ENV) $(OPENROAD) -log $(LOGS)/3_9_check_floorplan.log scripts/check_floorplan.tcl
+
+# Later stages, run by ORFS from the placed database
+route: place
+	@$(STAGE) route $(STAMPS)/route.sha256 $(STAMPS)/place.sha256 'flow/config.mk@Clock tree,Routing' $(ROUTE_HOOKS) $(SDC_FILES) -- \
+	  $(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-cts do-route
+
+gds: route
+	@$(STAGE) gds $(STAMPS)/gds.sha256 $(STAMPS)/route.sha256 -- \
+	  $(ORFS) do-finish
+
+signoff: gds
+	signoff run signoff/demod.toml
+
+# Continuous integration
+ci:
+	@echo "[ci] lock, design and bench"
+	signoff run signoff/demod.toml --only lock,design,bench --out build/signoff-ci
+	@echo "[ci] flow through global placement"
+	$(MAKE) --no-print-directory place
+	@echo "[ci] early sign-off on the placed database"
+	signoff run signoff/demod.toml --early $(RESULTS)/3_3_place_gp.odb --out build/signoff-ci-early
+	@echo "[ci] floorplan and scan targets"
+	$(MAKE) --no-print-directory check-floorplan
+	@echo "[ci] passed"
+
+clean-flow:
+	rm -rf $(FLOW_WORK)

@@ -1,0 +1,158 @@
+# Placed design checks
+
+set failures {}
+proc verdict {name problems} {
+  upvar failures failures
+  if {[llength $problems]} {
+    puts "check: $name ... FAIL"
+    foreach problem [lrange $problems 0 19] {
+      puts "  $problem"
+    }
+    if {[llength $problems] > 20} {
+      puts "  ... [expr {[llength $problems] - 20}] more"
+    }
+    lappend failures $name
+  } else {
+    puts "check: $name ... ok"
+  }
+}
+
+# Load the placed design at the slow corner
+foreach name {RESULTS_DIR CHECK_LIBS CHECK_SDC} {
+  if {![info exists ::env($name)]} {
+    puts "check: $name is not set"
+    exit 1
+  }
+}
+set database $::env(RESULTS_DIR)/3_3_place_gp.odb
+foreach file [concat [list $database $::env(CHECK_SDC)] $::env(CHECK_LIBS)] {
+  if {![file exists $file]} {
+    puts "check: missing input $file"
+    exit 1
+  }
+}
+foreach lib $::env(CHECK_LIBS) {
+  read_liberty $lib
+}
+read_db $database
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+puts "check: $database"
+
+# Record each exception while the constraints are read
+set exceptions {}
+foreach command {set_max_delay set_false_path set_multicycle_path} {
+  rename $command original_$command
+  proc $command {args} "
+    lappend ::exceptions \[list $command \$args\]
+    original_$command {*}\$args
+  "
+}
+tee -variable sdc_log -quiet {read_sdc $::env(CHECK_SDC)}
+set problems {}
+foreach line [split $sdc_log "\n"] {
+  if {[regexp {WARNING|ERROR|not found} $line]} {
+    lappend problems $line
+  }
+}
+verdict "constraints read without unmatched names" $problems
+
+# Every exception must cover at least one path
+set problems {}
+foreach exception $exceptions {
+  lassign $exception command arguments
+  set selection {}
+  foreach {option} {-from -to -through} {
+    set at [lsearch -exact $arguments $option]
+    if {$at >= 0} {
+      lappend selection $option [lindex $arguments [expr {$at + 1}]]
+    }
+  }
+  if {![llength $selection]} {
+    lappend problems "$command $arguments: no -from, -to or -through"
+    continue
+  }
+  set paths [find_timing_paths {*}$selection -path_delay max -unconstrained -group_path_count 1]
+  if {![llength $paths]} {
+    lappend problems "$command $arguments: matches no path"
+  }
+}
+verdict "[llength $exceptions] exceptions match paths" $problems
+
+# Every endpoint constrained, every register clocked, no loops
+estimate_parasitics -placement
+tee -variable setup_log -quiet {check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks}
+set problems [lsearch -all -inline -not -exact [split [string trim $setup_log] "\n"] ""]
+verdict "check_setup: unconstrained endpoints, unclocked registers, loops" $problems
+
+# Macros fixed inside the core, on the grid, apart from each other and the keep-out
+set core [$block getCoreArea]
+set macros {}
+set problems {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  lappend macros $inst
+  set box [$inst getBBox]
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    lappend problems "$name is [$inst getPlacementStatus], not fixed"
+  }
+  if {[$inst getOrient] ni {R0 R180 MX MY}} {
+    lappend problems "$name has orientation [$inst getOrient]"
+  }
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    lappend problems "$name lies outside the core"
+  }
+  if {[$box xMin] % 5 || [$box yMin] % 5} {
+    lappend problems "$name is off the 0.005 um grid"
+  }
+  foreach blockage [$block getBlockages] {
+    set other [$blockage getBBox]
+    if {![$blockage isSoft] && [$other xMin] < [$box xMax] && [$box xMin] < [$other xMax] && [$other yMin] < [$box yMax] && [$box yMin] < [$other yMax]} {
+      lappend problems "$name overlaps a placement blockage"
+    }
+  }
+}
+for {set i 0} {$i < [llength $macros]} {incr i} {
+  for {set j [expr {$i + 1}]} {$j < [llength $macros]} {incr j} {
+    set a [[lindex $macros $i] getBBox]
+    set b [[lindex $macros $j] getBBox]
+    if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
+      lappend problems "[[lindex $macros $i] getName] overlaps [[lindex $macros $j] getName]"
+    }
+  }
+}
+if {![llength $macros]} {
+  lappend problems "no macros in the design"
+}
+verdict "[llength $macros] macros legal" $problems
+
+# Supply pins on their nets, and both grids whole
+set problems {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [$iterm getSigType]
+    if {$type ni {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    set expected [expr {$type eq "POWER" ? "VDD" : "VSS"}]
+    if {$net eq "NULL" || [$net getName] ne $expected} {
+      lappend problems "[$inst getName]/[[$iterm getMTerm] getName] is not on $expected"
+    }
+  }
+}
+foreach net {VDD VSS} {
+  if {[catch {check_power_grid -net $net -floorplanning} message]} {
+    lappend problems "check_power_grid $net: $message"
+  }
+}
+verdict "supplies connected" $problems
+
+if {[llength $failures]} {
+  puts "check: [llength $failures] placed-design checks failed"
+  exit 1
+}
+puts "check: placed design passed"

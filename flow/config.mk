@@ -1,0 +1,84 @@
+# Demodulator flow settings
+
+# Design
+export DESIGN_NAME = demod
+export DESIGN_NICKNAME = demod
+export PLATFORM = sky130hd
+export NUM_CORES = 8
+
+export VERILOG_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+export SDC_FILE = flow/demod_flow.sdc
+export DEMOD_FLOW_SDC = flow/demod_flow.sdc
+
+# Views
+# Run-time copies of the SRAM views, made by the top Makefile: the Liberty
+# without the 0.04 ns input slew limit and the LEF with antenna gate area.
+VIEWS = $(WORK_HOME)/views
+SRAM_2K = sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_1K = sky130_sram_1kbyte_1rw1r_32x256_8
+export ADDITIONAL_LEFS = $(VIEWS)/$(SRAM_2K).lef $(VIEWS)/$(SRAM_1K).lef
+export ADDITIONAL_LIBS = $(VIEWS)/$(SRAM_2K)_TT_1p8V_25C.lib $(VIEWS)/$(SRAM_1K)_TT_1p8V_25C.lib
+
+CELL_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib \
+  $(VIEWS)/$(SRAM_2K)_TT_1p8V_25C_fast.lib $(VIEWS)/$(SRAM_1K)_TT_1p8V_25C_fast.lib
+
+# Synthesis
+# Map at the slow corner, where the clock is set. The platform assigns
+# LIB_FILES unconditionally, hence the override.
+override export LIB_FILES = $(SLOW_LIB_FILES)
+export SYNTH_HDL_FRONTEND = slang
+export ABC_CLOCK_PERIOD_IN_PS = 13333
+export ABC_AREA ?= 0
+export SYNTH_HIERARCHICAL ?= 0
+export SYNTH_ARGS ?=
+
+# Floorplan
+export PRE_FLOORPLAN_TCL = flow/outline.tcl
+export FOOTPRINT_TCL = flow/floorplan.tcl
+export POST_FLOORPLAN_TCL = flow/scan_swap.tcl
+export TAPCELL_TCL = flow/tapcell.tcl
+export PDN_TCL = flow/pdn.tcl
+export POST_PDN_TCL = flow/pdn_keepout.tcl
+export DEMOD_UTILIZATION = 0.45
+export DEMOD_ASPECT = 1.5
+export DEMOD_KEEPOUT = 180 140
+export DEMOD_MACRO_GAP = 60
+
+# Setup repair before placement sees the reset trees unbuffered and moved
+# nothing in six minutes, so drop ABC's buffers instead and let placement repair.
+export REMOVE_ABC_BUFFERS = 1
+
+# SRAMs: role, instance name key and orientation. Port 0 faces the
+# central band in both rows, and the west-face pins of the two west-corner
+# buffers face east.
+export DEMOD_MACROS = \
+  sample_buffer_0:sample_buf0:MY \
+  metric_buffer_0:metric_buf0:R0 \
+  metric_buffer_1:metric_buf1:R0 \
+  sample_buffer_1:sample_buf1:R180 \
+  tap_store:tap:R180 \
+  metric_buffer_2:metric_buf2:MX \
+  metric_buffer_3:metric_buf3:MX
+
+# Scan chains, in order of scan_in index: clock and count
+export DEMOD_SCAN_CHAINS = core_clk 6 rx_fclk 1 hclk 1
+
+# Placement
+export PLACE_DENSITY ?= 0.50
+export GPL_ROUTABILITY_DRIVEN ?= 0
+export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL = flow/padding.tcl
+
+# Clock tree
+export PRE_CTS_TCL = flow/padding.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = flow/post_cts.tcl
+export HOLD_SLACK_MARGIN ?= 0.05
+
+# Routing
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met4
+export PRE_GLOBAL_ROUTE_TCL = flow/global_route.tcl

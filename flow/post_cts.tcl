@@ -1,0 +1,9 @@
+# Constraints on the built tree
+
+# Read the SDC again so that port delays count from the mean clock arrival, then repair
+set ::clock_tree_built 1
+source $::env(DEMOD_FLOW_SDC)
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose

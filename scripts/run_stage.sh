@@ -1,0 +1,65 @@
+#!/usr/bin/env bash
+# Run a flow stage when its inputs change
+#
+# usage: run_stage.sh NAME STAMP INPUT... -- COMMAND...
+# The stamp holds the SHA-256 of the inputs' names and contents. Include the
+# previous stage's stamp among the inputs so that a change travels down. An
+# input FILE@Section,Section counts only those sections of a settings file,
+# each starting at a line '# Section' and ending at the next such line.
+set -euo pipefail
+
+name=$1
+stamp=$2
+shift 2
+inputs=()
+while [ $# -gt 0 ] && [ "$1" != "--" ]; do
+  inputs+=("$1")
+  shift
+done
+if [ $# -lt 2 ]; then
+  echo "run_stage: $name has no command" >&2
+  exit 2
+fi
+shift
+
+# Print the part of an input that counts
+content() {
+  local file=${1%%@*}
+  if [ "$file" = "$1" ]; then
+    cat "$file"
+    return
+  fi
+  local sections=${1#*@}
+  awk -v sections="$sections" '
+    BEGIN { n = split(sections, wanted, ","); for (i = 1; i <= n; i++) keep["# " wanted[i]] = 1 }
+    /^# [A-Z][a-z]+( [a-z]+)?$/ && prev == "" { inside = ($0 in keep); found += inside }
+    inside { print }
+    { prev = $0 }
+    END { if (found != n) { print "run_stage: sections missing in " FILENAME > "/dev/stderr"; exit 1 } }
+  ' "$file"
+}
+
+# Hash names and contents; a missing input stops here
+for input in "${inputs[@]}"; do
+  if [ ! -f "${input%%@*}" ]; then
+    echo "[$name] missing input ${input%%@*}" >&2
+    exit 1
+  fi
+done
+hash=$(for input in "${inputs[@]}"; do
+  printf '%s %s\n' "$input" "$(content "$input" | sha256sum | cut -d' ' -f1)"
+done | sha256sum | cut -d' ' -f1)
+
+if [ -f "$stamp" ] && [ "$(cat "$stamp")" = "$hash" ]; then
+  echo "[$name] inputs unchanged, skipped"
+  exit 0
+fi
+
+# Run, then record the hash only on success
+echo "[$name] running: $*"
+rm -f "$stamp"
+start=$(date +%s)
+"$@"
+mkdir -p "$(dirname "$stamp")"
+echo "$hash" > "$stamp"
+echo "[$name] done in $(( $(date +%s) - start )) s"

@@ -1,0 +1,182 @@
+// Equalizer trace testbench
+
+module equalizer_trace_tb;
+
+  parameter int TAPS = 12;
+
+  localparam int MAX_CYCLES = 40000;
+
+  logic        clk = 1'b0;
+  logic        rst_n = 1'b0;
+  logic        slot_last;
+  logic        pair_valid = 1'b0;
+  logic [39:0] pair_data = '0;
+  logic [1:0]  pair_jump = '0;
+  logic        pair_replay = 1'b0;
+  logic        live_discard = 1'b0;
+  logic [3:0]  mu_shift = 4'd6;
+  logic [3:0]  kp_shift = 4'd6;
+  logic [3:0]  ki_shift = 4'd12;
+  logic        tap_load_we = 1'b0;
+  logic [3:0]  tap_load_index = '0;
+  logic [31:0] tap_load_data = '0;
+  logic        tap_save_active = 1'b0;
+  logic [31:0] tap_read_data;
+  logic        metric_valid;
+  logic [31:0] metric_data;
+  logic [25:0] error_power;
+
+  always #5 clk = ~clk;
+
+  equalizer #(
+    .TAPS (TAPS)
+  ) dut (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .test_mode       (1'b0),
+    .slot_last       (slot_last),
+    .pair_valid      (pair_valid),
+    .pair_data       (pair_data),
+    .pair_jump       (pair_jump),
+    .pair_replay     (pair_replay),
+    .live_discard    (live_discard),
+    .lms_enable      (1'b1),
+    .loop_enable     (1'b1),
+    .mu_shift        (mu_shift),
+    .kp_shift        (kp_shift),
+    .ki_shift        (ki_shift),
+    .tap_load_we     (tap_load_we),
+    .tap_load_index  (tap_load_index),
+    .tap_load_data   (tap_load_data),
+    .tap_save_active (tap_save_active),
+    .tap_read_index  (4'd0),
+    .tap_read_data   (tap_read_data),
+    .metric_valid    (metric_valid),
+    .metric_data     (metric_data),
+    .error_power     (error_power)
+  );
+
+  logic [15:0] dut_tap_i [TAPS];
+  logic [15:0] dut_tap_q [TAPS];
+
+  for (genvar k = 0; k < TAPS; k++) begin : g_probe
+    assign dut_tap_i[k] = dut.u_ffe.tap_i[k];
+    assign dut_tap_q[k] = dut.u_ffe.tap_q[k];
+  end
+
+  function automatic int booth_value(input logic [3:0] one, input logic [3:0] two, input logic [3:0] neg);
+    int value;
+    value = 0;
+    for (int j = 0; j < 4; j++) begin
+      if (one[j] || two[j]) begin
+        value += (neg[j] ? -1 : 1) * (two[j] ? 2 : 1) * (1 << (2 * j));
+      end
+    end
+    return value;
+  endfunction
+
+  // Stimulus and the symbols in flight
+  logic [95:0] stimulus [MAX_CYCLES];
+  int cycles = 0;
+  int cycle = 0;
+  int trace_file;
+  int written = 0;
+  string stimulus_path;
+  string trace_path;
+
+  typedef struct {
+    int entry;
+    string text;
+  } symbol_t;
+
+  symbol_t symbols [$];
+
+  // Apply the inputs of one cycle after the falling edge
+  task automatic apply(input int index);
+    logic [95:0] word;
+    word = (index < cycles) ? stimulus[index] : '0;
+    pair_data = word[39:0];
+    pair_valid = word[40];
+    pair_jump = word[42:41];
+    pair_replay = word[43];
+    live_discard = word[44];
+    tap_load_we = word[45];
+    tap_load_index = word[49:46];
+    tap_load_data = word[81:50];
+    tap_save_active = word[82];
+  endtask
+
+  // Record each symbol at the cycles where its values stand in the registers
+  always @(posedge clk) begin
+    if (rst_n) begin
+      if (slot_last != cycle[0]) begin
+        $display("equalizer_trace_tb: slot phase differs from the cycle count at cycle %0d", cycle);
+        $finish;
+      end
+      foreach (symbols[n]) begin
+        int k;
+        k = cycle - symbols[n].entry;
+        case (k)
+          4: symbols[n].text = {symbols[n].text, $sformatf(" theta=%0d", dut.u_rotator.symbol_phase)};
+          5: symbols[n].text = {symbols[n].text, $sformatf(" y_i=%0d y_q=%0d table_index=%0d", signed'(dut.u_ffe.y_i), signed'(dut.u_ffe.y_q), dut.u_rotator.table_index)};
+          7: symbols[n].text = {symbols[n].text, $sformatf(" z_i=%0d z_q=%0d d_i=%0d d_q=%0d e_i=%0d e_q=%0d", signed'(dut.u_rotator.z_i), signed'(dut.u_rotator.z_q), signed'(dut.u_slicer.decision_i), signed'(dut.u_slicer.decision_q), signed'(dut.error_i), signed'(dut.error_q))};
+          8: symbols[n].text = {symbols[n].text, $sformatf(" f_i=%0d f_q=%0d p=%0d", signed'(dut.folded_i), signed'(dut.folded_q), signed'(dut.u_slicer.phase_error))};
+          9: symbols[n].text = {symbols[n].text, $sformatf(" u_i=%0d u_q=%0d suppressed=%0d bubbles=%0d tap_written=%0d loop_written=%0d metric_valid=%0d metric=%0d", booth_value(dut.u_i_one, dut.u_i_two, dut.u_i_neg), booth_value(dut.u_q_one, dut.u_q_two, dut.u_q_neg), dut.suppressed_stage[8], 4 - dut.pairs_in_window, dut.update_write, dut.loop_write, metric_valid, metric_data)};
+          10: begin
+            symbols[n].text = {symbols[n].text, $sformatf(" power=%0d freq=%0d taps=", error_power, signed'(dut.u_rotator.frequency))};
+            for (int j = 0; j < TAPS; j++) begin
+              symbols[n].text = {symbols[n].text, $sformatf("%0d,%0d;", signed'(dut_tap_i[j]), signed'(dut_tap_q[j]))};
+            end
+            $fdisplay(trace_file, "%s", symbols[n].text);
+            written++;
+          end
+          default: begin
+          end
+        endcase
+      end
+      while (symbols.size() > 0 && cycle - symbols[0].entry >= 10) begin
+        void'(symbols.pop_front());
+      end
+      if (pair_valid && slot_last) begin
+        symbol_t symbol;
+        symbol.entry = cycle;
+        symbol.text = $sformatf("entry=%0d jump=%0d replay=%0d", cycle, pair_jump, pair_replay);
+        symbols.push_back(symbol);
+      end
+      cycle++;
+    end
+  end
+
+  initial begin
+    if (!$value$plusargs("stimulus=%s", stimulus_path) || !$value$plusargs("trace=%s", trace_path) || !$value$plusargs("cycles=%d", cycles)) begin
+      $display("equalizer_trace_tb: needs +stimulus=, +trace= and +cycles=");
+      $finish;
+    end
+    void'($value$plusargs("mu=%d", mu_shift));
+    void'($value$plusargs("kp=%d", kp_shift));
+    void'($value$plusargs("ki=%d", ki_shift));
+    if (cycles > MAX_CYCLES) begin
+      $display("equalizer_trace_tb: %0d cycles exceed the stimulus memory", cycles);
+      $finish;
+    end
+    $readmemh(stimulus_path, stimulus, 0, cycles - 1);
+    trace_file = $fopen(trace_path, "w");
+    if (trace_file == 0) begin
+      $display("equalizer_trace_tb: cannot write %s", trace_path);
+      $finish;
+    end
+    $display("equalizer_trace_tb: TAPS %0d, %0d cycles from %s, mu %0d kp %0d ki %0d", TAPS, cycles, stimulus_path, mu_shift, kp_shift, ki_shift);
+
+    // Release the reset on a falling edge so that cycle 0 ends at the next rising edge
+    repeat (3) @(negedge clk);
+    rst_n = 1'b1;
+    for (int c = 0; c < cycles + 12; c++) begin
+      apply(c);
+      @(negedge clk);
+    end
+    $fclose(trace_file);
+    $display("equalizer_trace_tb: %0d symbols written to %s", written, trace_path);
+    $finish;
+  end
+
+endmodule

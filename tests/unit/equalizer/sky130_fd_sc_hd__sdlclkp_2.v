@@ -1,0 +1,21 @@
+// Behavioural model of the clock gate cell for the unit testbench
+
+module sky130_fd_sc_hd__sdlclkp_2 (
+  input  wire CLK,
+  input  wire GATE,
+  input  wire SCE,
+  output wire GCLK
+);
+
+  reg enable_latched;
+
+  // Pass the enable while the clock is low
+  always @(CLK or GATE or SCE) begin
+    if (!CLK) begin
+      enable_latched = GATE | SCE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule

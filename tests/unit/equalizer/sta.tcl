@@ -1,0 +1,77 @@
+# Equalizer stage timing
+
+set out $::env(OUT)
+
+read_liberty $::env(LIBERTY)
+read_verilog $out/equalizer.v
+link_design equalizer
+read_sdc $out/equalizer.sdc
+
+# Register groups by the cycle whose logic ends in them
+set stages {
+  {1 "booth encoding" {*x_i_one* *x_i_two* *x_i_neg* *x_q_one* *x_q_two* *x_q_neg*}}
+  {2 "tap products" {*product_i* *product_q*}}
+  {3 "adder tree" {*tree_i* *tree_q*}}
+  {4 "FFE output" {*u_ffe.y_i* *u_ffe.y_q*}}
+  {4 "symbol phase" {*table_index*}}
+  {5 "table, rotation rows" {*rotation_stage* *stage_cosine* *stage_sine*}}
+  {6 "rotation" {*z_i* *z_q* *back_cosine* *back_sine*}}
+  {7 "rotate-back rows" {*back_stage*}}
+  {7 "slicer, error squares" {*folded* *u_slicer.phase_error* *square_stage*}}
+  {8 "rotate-back, mu, u" {*u_i_one* *u_i_two* *u_i_neg* *u_q_one* *u_q_two* *u_q_neg*}}
+  {8 "error squares, loop input" {*square_sum* *loop_phase_error*}}
+  {8 "demapper" {*metric_data* *metric_valid*}}
+  {9 "tap update" {*accumulator_i* *accumulator_q*}}
+  {9 "phase loop" {*theta* *frequency* *return_sum*}}
+  {9 "error power" {*u_power.power*}}
+  {0 "control" {*stage* *fill_left* *load_age* *slot_*}}
+}
+
+set flops {}
+foreach cell [all_registers -cells] {
+  lappend flops [get_full_name $cell]
+}
+puts "sta: [llength $flops] registers"
+set claimed {}
+
+foreach stage $stages {
+  lassign $stage cycle name patterns
+  set pins {}
+  foreach full $flops {
+    if {[dict exists $claimed $full]} {
+      continue
+    }
+    foreach pattern $patterns {
+      if {[string match $pattern $full]} {
+        dict set claimed $full $cycle
+        lappend pins [get_pins $full/D]
+        break
+      }
+    }
+  }
+  if {[llength $pins] == 0} {
+    error "stage $cycle $name matched no register"
+  }
+  set path [find_timing_paths -to $pins -path_delay max -group_path_count 1]
+  set arrival [get_property [lindex [get_property $path points] end] arrival]
+  set slack [get_property $path slack]
+  set start [get_full_name [get_property $path startpoint]]
+  set end [get_full_name [get_property $path endpoint]]
+  puts [format "sta: cycle %s %-28s %5d D pins  arrival %6.2f ns  slack %6.2f ns  %s -> %s" $cycle $name [llength $pins] $arrival $slack $start $end]
+}
+
+# Report whatever the groups above left out
+set rest {}
+foreach full $flops {
+  if {![dict exists $claimed $full]} {
+    lappend rest $full
+  }
+}
+puts "sta: [llength $rest] registers outside the stage groups"
+foreach name [lrange $rest 0 20] {
+  puts "sta:   $name"
+}
+
+report_checks -path_delay max -group_path_count 1 -format full_clock_expanded -digits 2
+report_tns
+report_wns
