@@ -21,7 +21,7 @@ FLOORPLAN_HOOKS = flow/outline.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/ta
 PLACE_HOOKS = flow/scan_stitch.tcl flow/check_placed.tcl
 ROUTE_HOOKS = flow/post_cts.tcl flow/global_route.tcl flow/padding.tcl
 
-.PHONY: all views synth floorplan place early check-floorplan route gds signoff ci clean-flow
+.PHONY: all views synth floorplan place early check-floorplan power-sources route gds signoff ci clean-flow
 
 all: place
 
@@ -58,6 +58,10 @@ early: place
 # Floorplan and scan targets
 check-floorplan: place
 	$(CHECK_ENV) $(OPENROAD) -log $(LOGS)/3_9_check_floorplan.log scripts/check_floorplan.tcl
+
+# Feed points of the grid for signoff/demod.toml
+power-sources: floorplan
+	RESULTS_DIR=$(RESULTS) $(OPENROAD) scripts/power_sources.tcl
 
 # Later stages, run by ORFS from the placed database
 route: place

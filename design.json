@@ -22,6 +22,8 @@
     "rtl/booth_pair_rows.sv",
     "rtl/csa_tree.sv",
     "rtl/booth_sum.sv",
+    "rtl/booth8_encoder.sv",
+    "rtl/booth8_sum.sv",
     "rtl/lms_update.sv",
     "rtl/tap_slice.sv",
     "rtl/ffe.sv",
@@ -70,13 +72,33 @@
   "bench": {
     "top": "demod_tb",
     "files": [
+      "tb/case_data.sv",
+      "tb/converter_driver.sv",
+      "tb/decoder_sink.sv",
+      "tb/ahb_master.sv",
       "tb/demod_tb.sv"
     ],
-    "inc": [],
-    "data": [],
-    "seconds": 40,
+    "inc": [
+      "tests/cases",
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 12,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=throughput",
+      "+test=throughput_slow",
+      "+test=resets",
+      "+test=cmdreset",
+      "+test=replay",
+      "+test=profiles",
+      "+test=backpressure",
+      "+test=ahb",
+      "+test=duty45",
+      "+test=duty55",
+      "+test=latency"
     ]
   },
   "spec": "doc/specification.rst",

@@ -39,16 +39,8 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 puts "check: $database"
 
-# Record each exception while the constraints are read
-set exceptions {}
-foreach command {set_max_delay set_false_path set_multicycle_path} {
-  rename $command original_$command
-  proc $command {args} "
-    lappend ::exceptions \[list $command \$args\]
-    original_$command {*}\$args
-  "
-}
-tee -variable sdc_log -quiet {read_sdc $::env(CHECK_SDC)}
+# Read the constraints, stopping at names that match nothing
+tee -variable sdc_log -quiet [list read_sdc $::env(CHECK_SDC)]
 set problems {}
 foreach line [split $sdc_log "\n"] {
   if {[regexp {WARNING|ERROR|not found} $line]} {
@@ -57,36 +49,73 @@ foreach line [split $sdc_log "\n"] {
 }
 verdict "constraints read without unmatched names" $problems
 
-# Every exception must cover at least one path
+# Every exception must cover at least one path. Take them back from the
+# written SDC and evaluate their -from, -to and -through lists.
+set written [file join [file dirname $database] 3_9_check_placed.sdc]
+write_sdc $written
+set text [read [open $written]]
+regsub -all {\\\n\s*} $text " " text
+namespace eval captured {
+  variable found {}
+  foreach command {set_max_delay set_min_delay set_false_path set_multicycle_path} {
+    proc $command {args} "variable found; lappend found \[list $command \$args\]"
+  }
+}
+set exceptions 0
 set problems {}
-foreach exception $exceptions {
-  lassign $exception command arguments
+foreach line [split $text "\n"] {
+  if {![regexp {^(set_max_delay|set_min_delay|set_false_path|set_multicycle_path) } $line]} {
+    continue
+  }
+  set captured::found {}
+  namespace eval captured $line
+  lassign [lindex $captured::found 0] command arguments
+  incr exceptions
   set selection {}
-  foreach {option} {-from -to -through} {
+  foreach option {-from -to -through} {
     set at [lsearch -exact $arguments $option]
     if {$at >= 0} {
       lappend selection $option [lindex $arguments [expr {$at + 1}]]
     }
   }
   if {![llength $selection]} {
-    lappend problems "$command $arguments: no -from, -to or -through"
+    lappend problems "$line: no -from, -to or -through"
     continue
   }
-  set paths [find_timing_paths {*}$selection -path_delay max -unconstrained -group_path_count 1]
-  if {![llength $paths]} {
-    lappend problems "$command $arguments: matches no path"
+  if {![llength [find_timing_paths {*}$selection -path_delay max -unconstrained -group_path_count 1]]} {
+    lappend problems "$line: matches no path"
   }
 }
-verdict "[llength $exceptions] exceptions match paths" $problems
+verdict "$exceptions exceptions match paths" $problems
 
 # Every endpoint constrained, every register clocked, no loops
-estimate_parasitics -placement
-tee -variable setup_log -quiet {check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks}
-set problems [lsearch -all -inline -not -exact [split [string trim $setup_log] "\n"] ""]
+tee -variable setup_log -quiet [list check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks]
+# The SRAMs' unused port 1 has its clock tied low, so it is left out here
+set problems {}
+foreach line [split $setup_log "\n"] {
+  set line [string trim $line]
+  if {$line eq "" || [string match "Warning: There are*" $line] || [string match "Warning: There is*" $line]} {
+    continue
+  }
+  set iterm [$block findITerm $line]
+  if {$iterm ne "NULL" && [[$iterm getInst] getMaster] ne "NULL" && [[[$iterm getInst] getMaster] isBlock]
+      && [[$iterm getMTerm] getName] eq "clk1" && [$iterm getNet] ne "NULL"} {
+    set tied 0
+    foreach driver [[$iterm getNet] getITerms] {
+      if {[$driver isOutputSignal] && [string match *conb* [[[$driver getInst] getMaster] getName]]} {
+        set tied 1
+      }
+    }
+    if {$tied} {
+      continue
+    }
+  }
+  lappend problems $line
+}
 verdict "check_setup: unconstrained endpoints, unclocked registers, loops" $problems
 
-# Macros fixed inside the core, on the grid, apart from each other and the keep-out
-set core [$block getCoreArea]
+# Macros fixed inside the die, on the grid, apart from each other and the keep-out
+set die [$block getDieArea]
 set macros {}
 set problems {}
 foreach inst [$block getInsts] {
@@ -102,8 +131,8 @@ foreach inst [$block getInsts] {
   if {[$inst getOrient] ni {R0 R180 MX MY}} {
     lappend problems "$name has orientation [$inst getOrient]"
   }
-  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
-    lappend problems "$name lies outside the core"
+  if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+    lappend problems "$name lies outside the die"
   }
   if {[$box xMin] % 5 || [$box yMin] % 5} {
     lappend problems "$name is off the 0.005 um grid"

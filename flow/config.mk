@@ -5,14 +5,13 @@ export DESIGN_NAME = demod
 export DESIGN_NICKNAME = demod
 export PLATFORM = sky130hd
 export NUM_CORES = 8
-
 export VERILOG_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 export SDC_FILE = flow/demod_flow.sdc
 export DEMOD_FLOW_SDC = flow/demod_flow.sdc
 
 # Views
-# Run-time copies of the SRAM views, made by the top Makefile: the Liberty
-# without the 0.04 ns input slew limit and the LEF with antenna gate area.
+# The top Makefile writes run-time copies of the SRAM views: Liberty without
+# the 0.04 ns input slew limit, and LEF with an antenna gate area on inputs.
 VIEWS = $(WORK_HOME)/views
 SRAM_2K = sky130_sram_2kbyte_1rw1r_32x512_8
 SRAM_1K = sky130_sram_1kbyte_1rw1r_32x256_8
@@ -31,9 +30,16 @@ export FAST_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib \
 override export LIB_FILES = $(SLOW_LIB_FILES)
 export SYNTH_HDL_FRONTEND = slang
 export ABC_CLOCK_PERIOD_IN_PS = 13333
-export ABC_AREA ?= 0
-export SYNTH_HIERARCHICAL ?= 0
-export SYNTH_ARGS ?=
+
+# Timed after electrical repair and before placement, the default scripts left
+# core_clk at -3.0 ns with 47k cells, and an empty adder map alone at -3.6 ns.
+# With -noabc and the area script (which maps for delay) as well, the empty
+# adder map reached -0.8 ns for a quarter more cell area and 2.2 times the
+# cells. Hierarchical synthesis with the same settings gave -6.4 ns.
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 1
+export ADDER_MAP_FILE =
+export SYNTH_HIERARCHICAL = 0
 
 # Floorplan
 export PRE_FLOORPLAN_TCL = flow/outline.tcl
@@ -42,18 +48,20 @@ export POST_FLOORPLAN_TCL = flow/scan_swap.tcl
 export TAPCELL_TCL = flow/tapcell.tcl
 export PDN_TCL = flow/pdn.tcl
 export POST_PDN_TCL = flow/pdn_keepout.tcl
+
 export DEMOD_UTILIZATION = 0.45
 export DEMOD_ASPECT = 1.5
 export DEMOD_KEEPOUT = 180 140
 export DEMOD_MACRO_GAP = 60
 
-# Setup repair before placement sees the reset trees unbuffered and moved
-# nothing in six minutes, so drop ABC's buffers instead and let placement repair.
+# Setup repair before placement sees the reset and scan enable nets unbuffered
+# and moved nothing in six minutes. Drop ABC's buffers instead and let the
+# repair after placement rebuild them.
 export REMOVE_ABC_BUFFERS = 1
 
-# SRAMs: role, instance name key and orientation. Port 0 faces the
-# central band in both rows, and the west-face pins of the two west-corner
-# buffers face east.
+# Each SRAM as role, instance name key and orientation. Port 0 faces the
+# central band in both rows, and the west-face pins of the two buffers at the
+# west corners face east.
 export DEMOD_MACROS = \
   sample_buffer_0:sample_buf0:MY \
   metric_buffer_0:metric_buf0:R0 \
@@ -63,12 +71,21 @@ export DEMOD_MACROS = \
   metric_buffer_2:metric_buf2:MX \
   metric_buffer_3:metric_buf3:MX
 
-# Scan chains, in order of scan_in index: clock and count
+# Clock and chain count, in scan_in order
 export DEMOD_SCAN_CHAINS = core_clk 6 rx_fclk 1 hclk 1
 
 # Placement
-export PLACE_DENSITY ?= 0.50
-export GPL_ROUTABILITY_DRIVEN ?= 0
+export PLACE_DENSITY = 0.50
+export GPL_ROUTABILITY_DRIVEN = 0
+
+# Timing-driven placement took 42 minutes, 30 of them repairing the 5,000-pin
+# scan_en net, against 3.5 minutes without it. The resize step after
+# placement repairs the same nets.
+export GPL_TIMING_DRIVEN = 0
+
+# Buffer the ports with a plain buffer, not the platform's delay cell
+export BUFFER_PORTS_ARGS = -buffer_cell sky130_fd_sc_hd__buf_4
+
 export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = flow/padding.tcl
 
@@ -76,7 +93,7 @@ export PRE_DETAIL_PLACE_TCL = flow/padding.tcl
 export PRE_CTS_TCL = flow/padding.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/post_cts.tcl
-export HOLD_SLACK_MARGIN ?= 0.05
+export HOLD_SLACK_MARGIN = 0.05
 
 # Routing
 export MIN_ROUTING_LAYER = met1

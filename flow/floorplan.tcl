@@ -13,7 +13,7 @@ set die_x1 [expr {double([$die xMax]) / $dbu}]
 set die_y1 [expr {double([$die yMax]) / $dbu}]
 set gap $::env(DEMOD_MACRO_GAP)
 
-# Find each SRAM by master and name
+# Find the SRAMs by name
 set roles {}
 foreach entry $::env(DEMOD_MACROS) {
   lassign [split $entry :] role key orient
@@ -40,21 +40,22 @@ set sram_height [expr {double([[$macro(sample_buffer_0) getMaster] getHeight]) /
 set tap_width [expr {double([[$macro(tap_store) getMaster] getWidth]) / $dbu}]
 set tap_height [expr {double([[$macro(tap_store) getMaster] getHeight]) / $dbu}]
 
-# Lay out both rows from the plan
-# North row along the die top, which lies less than 6.9 um above the last row, metric buffers at the east end
+# Lay out the north row
+# The row ends at the die top, which lies less than 6.9 um above the last row of sites.
 set north_y [expr {$die_y1 - $sram_height}]
 set place(sample_buffer_0) [list $core_x0 $north_y]
 set place(metric_buffer_1) [list [expr {$core_x1 - $sram_width}] $north_y]
 set place(metric_buffer_0) [list [expr {$core_x1 - 2 * $sram_width - $gap}] $north_y]
 
-# South row along the core bottom, on the row edge that the outline chose. The tap store sits two rows up so that its top edge lands on the 6.9 um grid like the others.
+# Lay out the south row
+# The tap store sits two rows up so that its top edge lands on the 6.9 um grid like the others.
 set tap_lift [expr {2 * 2.72}]
 set place(sample_buffer_1) [list $core_x0 $core_y0]
 set place(tap_store) [list [expr {$core_x0 + $sram_width + $gap}] [expr {$core_y0 + $tap_lift}]]
 set place(metric_buffer_3) [list [expr {$core_x1 - $sram_width}] $core_y0]
 set place(metric_buffer_2) [list [expr {$core_x1 - 2 * $sram_width - $gap}] $core_y0]
 
-# Check the gaps that carry pins
+# Check the gaps for pins
 set north_gap_x0 [expr {$core_x0 + $sram_width}]
 set north_gap_x1 [lindex $place(metric_buffer_0) 0]
 set south_gap_x0 [expr {[lindex $place(tap_store) 0] + $tap_width}]
@@ -79,7 +80,7 @@ foreach role $roles {
     [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
 }
 
-# Keep-out for the sampling-clock PLL, centred on the west edge
+# Block the PLL keep-out, centred on the west edge
 proc microns {value} {
   upvar dbu dbu
   return [expr {round($value * $dbu)}]
@@ -98,7 +99,7 @@ puts [format "floorplan: keep-out 0 %.2f %.2f %.2f, placement and met1-met3 bloc
 set tap_x0 [lindex $place(tap_store) 0]
 odb::dbBlockage_create $block [microns $tap_x0] [microns $core_y0] [microns [expr {$tap_x0 + $tap_width}]] [microns [expr {$core_y0 + $tap_lift}]]
 
-# Keep logic out of the channels between macros
+# Keep logic out of the channels
 set south_top [expr {$core_y0 + $sram_height}]
 set channels [list \
   [expr {$core_x0 + $sram_width}] $core_y0 $tap_x0 $south_top \
@@ -110,7 +111,7 @@ foreach {x0 y0 x1 y1} $channels {
   puts [format "floorplan: soft blockage %.2f %.2f %.2f %.2f" $x0 $y0 $x1 $y1]
 }
 
-# Pins
+# Place the pins
 set pitch_vertical 4.6
 set pitch_horizontal 6.8
 proc pin_names {pattern} {
@@ -125,19 +126,23 @@ proc pin_names {pattern} {
 }
 proc place_row {names layer side first step} {
   upvar die_x1 die_x1 die_y1 die_y1
+  # Land each pin on a track of its layer: met2 x = 0.23 + 0.46 k, met3 y = 0.34 + 0.68 k
+  set track_offset [expr {$layer eq "met2" ? 0.23 : 0.34}]
+  set track_pitch [expr {$layer eq "met2" ? 0.46 : 0.68}]
   set position $first
   foreach name $names {
+    set on_track [expr {$track_offset + round(($position - $track_offset) / $track_pitch) * $track_pitch}]
     switch $side {
-      west  { place_pin -pin_name $name -layer $layer -location [list 0 $position] -pin_size {1.2 0.3} -force_to_die_boundary }
-      east  { place_pin -pin_name $name -layer $layer -location [list $die_x1 $position] -pin_size {1.2 0.3} -force_to_die_boundary }
-      south { place_pin -pin_name $name -layer $layer -location [list $position 0] -pin_size {0.28 1.2} -force_to_die_boundary }
-      north { place_pin -pin_name $name -layer $layer -location [list $position $die_y1] -pin_size {0.28 1.2} -force_to_die_boundary }
+      west  { place_pin -pin_name $name -layer $layer -location [list 0.6 $on_track] -pin_size {1.2 0.3} }
+      east  { place_pin -pin_name $name -layer $layer -location [list [expr {$die_x1 - 0.6}] $on_track] -pin_size {1.2 0.3} }
+      south { place_pin -pin_name $name -layer $layer -location [list $on_track 0.6] -pin_size {0.28 1.2} }
+      north { place_pin -pin_name $name -layer $layer -location [list $on_track [expr {$die_y1 - 0.6}]] -pin_size {0.28 1.2} }
     }
     set position [expr {$position + $step}]
   }
 }
 
-# West: rx_fclk and lanes 0-4 south of the keep-out, lanes 5-9 north of it
+# West: rx_fclk and lanes 0-4 south of the keep-out, lanes 5-9 north of it, going north
 set lanes [pin_names {rx_data[*]}]
 set south_lanes [lreverse [lrange $lanes 0 4]]
 place_row [concat [list rx_fclk] $south_lanes] met3 west [expr {$keepout_y0 - $pitch_horizontal}] -$pitch_horizontal
@@ -164,7 +169,7 @@ set decoder [concat [list dec_ready dec_valid dec_block_start] [pin_names {dec_d
 set east_first [expr {$middle_y - $pitch_horizontal * ([llength $decoder] - 1) / 2.0}]
 place_row $decoder met3 east $east_first $pitch_horizontal
 
-# Every port must have a place
+# Check that every port has a place
 set unplaced {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] ni {POWER GROUND} && [$bterm getFirstPinPlacementStatus] eq "NONE"} {

@@ -11,13 +11,19 @@ foreach {clock count} $::env(DEMOD_SCAN_CHAINS) {
     lappend chain_clocks $clock
   }
 }
+# Hooks run inside a procedure, so the tracer's tables are global
+global clock_ports traced
 set clock_ports [lsort -unique $chain_clocks]
+array unset traced
 
 # Trace a clock net back to the clock ports, counting inversions on the way
 proc clock_sources {net inverted depth} {
-  upvar clock_ports clock_ports
+  global clock_ports traced
   if {$net eq "NULL" || $depth > 40} {
     return {}
+  }
+  if {[info exists traced($net,$inverted)]} {
+    return $traced($net,$inverted)
   }
   set found {}
   foreach bterm [$net getBTerms] {
@@ -45,7 +51,8 @@ proc clock_sources {net inverted depth} {
       }
     }
   }
-  return $found
+  set traced($net,$inverted) [lsort -unique $found]
+  return $traced($net,$inverted)
 }
 
 # Sort flops into bands of 20 um, alternating direction, from south to north
@@ -242,3 +249,6 @@ foreach clock $chain_clocks {
   puts "scan_stitch: chain $index on $clock, [llength $flops] flops, from [[lindex $flops 0] getName] to [[lindex $flops end] getName]"
   incr index
 }
+
+# Connect the supplies of the new drivers and of the placer's buffers
+global_connect

@@ -1,7 +1,7 @@
 # Well taps
 
 # Cut rows at the macros, then at the hard placement blockages, which the
-# tap tool leaves whole: the keep-out must carry no met1 rail, and the strip
+# tap tool leaves whole. The keep-out must carry no met1 rail, and the strip
 # under the tap store is too short for taps.
 cut_rows -halo_width_x 2 -halo_width_y 2 -row_min_width 14
 

@@ -63,32 +63,60 @@ module demapper (
     return {4'(-delta), 8'(delta * (one_point + zero_point))};
   endfunction
 
+  logic        stage_enable;
   logic [31:0] metrics;
 
   for (genvar dimension = 0; dimension < 2; dimension++) begin : g_dimension
     logic signed [12:0] folded;
     logic [4:0]         select;
+    logic signed [12:0] stage_folded;
+    logic signed [14:0] stage_triple;
 
     assign folded = (dimension == 0) ? folded_i : folded_q;
 
     // Index by the decided level and by a positive error
     assign select = {~folded[12], folded[11:9], folded[8] & (|folded[7:0])};
 
+    // Hold f and 3f for the slopes of the second stage
+    always_ff @(posedge clk) begin
+      stage_folded <= folded;
+      stage_triple <= 15'(folded) + (15'(folded) <<< 1);
+    end
+
     for (genvar b = 0; b < 4; b++) begin : g_bit
       logic [31:0][11:0]  entries;
       logic signed [3:0]  slope;
       logic signed [7:0]  constant;
-      logic signed [16:0] product;
+      logic [2:0]         magnitude;
+      logic signed [17:0] multiple;
+      logic signed [17:0] total;
       logic signed [10:0] metric;
 
       for (genvar e = 0; e < 32; e++) begin : g_entry
         assign entries[e] = table_entry(e / 2, b, e % 2);
       end
 
-      assign slope = entries[select][11:8];
-      assign constant = entries[select][7:0];
-      assign product = slope * folded;
-      assign metric = 11'(constant) + 11'(product >>> 7);
+      // Look up the slope and constant in the first stage
+      always_ff @(posedge clk) begin
+        slope <= entries[select][11:8];
+        constant <= entries[select][7:0];
+      end
+
+      // Select slope times f in the second stage, negating through the carry in
+      assign magnitude = slope[3] ? 3'(-slope) : slope[2:0];
+
+      always_comb begin
+        case (magnitude)
+          3'd1:    multiple = 18'(stage_folded);
+          3'd2:    multiple = 18'(stage_folded) <<< 1;
+          3'd3:    multiple = 18'(stage_triple);
+          3'd4:    multiple = 18'(stage_folded) <<< 2;
+          default: multiple = 18'd0;
+        endcase
+      end
+
+      assign total = (18'(constant) <<< 7) + (multiple ^ {18{slope[3]}}) + 18'(slope[3]);
+      assign metric = 11'(total >>> 7);
 
       // Clamp to -8 to 7
       assign metrics[16*dimension+4*b +: 4] = (metric > 11'sd7) ? 4'sd7 : (metric < -11'sd8) ? -4'sd8 : metric[3:0];
@@ -97,9 +125,11 @@ module demapper (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      stage_enable <= 1'b0;
       metric_valid <= 1'b0;
     end else begin
-      metric_valid <= metric_enable;
+      stage_enable <= metric_enable;
+      metric_valid <= stage_enable;
     end
   end
 

@@ -8,14 +8,18 @@ module ffe #(
   input  logic        test_mode,
   input  logic        entry,
   input  logic [39:0] pair_data,
-  input  logic [3:0]  u_i_one,
-  input  logic [3:0]  u_i_two,
-  input  logic [3:0]  u_i_neg,
-  input  logic [3:0]  u_q_one,
-  input  logic [3:0]  u_q_two,
-  input  logic [3:0]  u_q_neg,
+  input  logic [2:0]  u_i_one,
+  input  logic [2:0]  u_i_two,
+  input  logic [2:0]  u_i_three,
+  input  logic [2:0]  u_i_four,
+  input  logic [2:0]  u_i_neg,
+  input  logic [2:0]  u_q_one,
+  input  logic [2:0]  u_q_two,
+  input  logic [2:0]  u_q_three,
+  input  logic [2:0]  u_q_four,
+  input  logic [2:0]  u_q_neg,
   input  logic        update_write,
-  input  logic        regressor_near,
+  input  logic        regressor_late,
   input  logic        tap_load_we,
   input  logic [3:0]  tap_load_index,
   input  logic [31:0] tap_load_data,
@@ -44,6 +48,8 @@ module ffe #(
   logic [TAPS-1:0][4:0]      x_q_neg;
   logic [TAPS-1:0][9:0]      regressor_i;
   logic [TAPS-1:0][9:0]      regressor_q;
+  logic [TAPS-1:0][11:0]     triple_i;
+  logic [TAPS-1:0][11:0]     triple_q;
   logic [TAPS-1:0][15:0]     tap_i;
   logic [TAPS-1:0][15:0]     tap_q;
   logic [TAPS-1:0][53:0]     product_i;
@@ -109,9 +115,22 @@ module ffe #(
 
   // Form the tap products in cycle 2 and update the taps in cycle 9
   for (genvar k = 0; k < TAPS; k++) begin : g_tap
-    // Take x[k+6] after one bubble, else x[k+8]
-    assign regressor_i[k] = regressor_near ? line_i[k+6] : line_i[k+8];
-    assign regressor_q[k] = regressor_near ? line_q[k+6] : line_q[k+8];
+    // Pick the regressor in cycle 8, before the last pair of the window moves the
+    // line: x[k+6] now becomes x[k+8] or stays x[k+6] in cycle 9, and x[k+4]
+    // becomes x[k+6] after one bubble earlier in the window.
+    logic [9:0] pick_i;
+    logic [9:0] pick_q;
+
+    assign pick_i = regressor_late ? line_i[k+6] : line_i[k+4];
+    assign pick_q = regressor_late ? line_q[k+6] : line_q[k+4];
+
+    // Form three times the regressor for the radix-8 update multiplier
+    always_ff @(posedge clk) begin
+      regressor_i[k] <= pick_i;
+      regressor_q[k] <= pick_q;
+      triple_i[k] <= 12'(signed'(pick_i)) + {pick_i[9], pick_i, 1'b0};
+      triple_q[k] <= 12'(signed'(pick_q)) + {pick_q[9], pick_q, 1'b0};
+    end
 
     tap_slice #(
       .RESET_I ((k == TAPS / 2) ? 24'h400000 : 24'h000000)
@@ -126,12 +145,18 @@ module ffe #(
       .x_q_neg      (x_q_neg[k]),
       .u_i_one      (u_i_one),
       .u_i_two      (u_i_two),
+      .u_i_three    (u_i_three),
+      .u_i_four     (u_i_four),
       .u_i_neg      (u_i_neg),
       .u_q_one      (u_q_one),
       .u_q_two      (u_q_two),
+      .u_q_three    (u_q_three),
+      .u_q_four     (u_q_four),
       .u_q_neg      (u_q_neg),
       .regressor_i  (regressor_i[k]),
       .regressor_q  (regressor_q[k]),
+      .triple_i     (triple_i[k]),
+      .triple_q     (triple_q[k]),
       .update_write (update_write),
       .load_write   (tap_load_we && tap_load_index == 4'(k)),
       .load_data    (tap_load_data),

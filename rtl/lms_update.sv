@@ -5,14 +5,20 @@ module lms_update #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic [3:0]  u_i_one,
-  input  logic [3:0]  u_i_two,
-  input  logic [3:0]  u_i_neg,
-  input  logic [3:0]  u_q_one,
-  input  logic [3:0]  u_q_two,
-  input  logic [3:0]  u_q_neg,
+  input  logic [2:0]  u_i_one,
+  input  logic [2:0]  u_i_two,
+  input  logic [2:0]  u_i_three,
+  input  logic [2:0]  u_i_four,
+  input  logic [2:0]  u_i_neg,
+  input  logic [2:0]  u_q_one,
+  input  logic [2:0]  u_q_two,
+  input  logic [2:0]  u_q_three,
+  input  logic [2:0]  u_q_four,
+  input  logic [2:0]  u_q_neg,
   input  logic [9:0]  regressor_i,
   input  logic [9:0]  regressor_q,
+  input  logic [11:0] triple_i,
+  input  logic [11:0] triple_q,
   input  logic        update_write,
   input  logic        load_write,
   input  logic [31:0] load_data,
@@ -20,10 +26,10 @@ module lms_update #(
   output logic [15:0] tap_q
 );
 
-  localparam int DIGITS = 4;
+  localparam int DIGITS = 3;
   localparam int WIDTH = 10;
   localparam int SUM_WIDTH = 25;
-  localparam int OFFSET = 2 * (1 << WIDTH) * ((4 ** DIGITS - 1) / 3);
+  localparam int OFFSET = (1 << (WIDTH + 2)) * ((8 ** DIGITS - 1) / 7);
   localparam logic [SUM_WIDTH-1:0] BIAS = SUM_WIDTH'(-OFFSET);
 
   logic [23:0] accumulator_i;
@@ -36,7 +42,7 @@ module lms_update #(
   logic [23:0] next_q;
 
   // Form a_i + u_i r_i + u_q r_q with the accumulator as one more row
-  booth_sum #(
+  booth8_sum #(
     .DIGITS    (DIGITS),
     .WIDTH     (WIDTH),
     .SUM_WIDTH (SUM_WIDTH),
@@ -45,18 +51,24 @@ module lms_update #(
   ) u_sum_i (
     .one_a          (u_i_one),
     .two_a          (u_i_two),
+    .three_a        (u_i_three),
+    .four_a         (u_i_four),
     .neg_a          (u_i_neg),
     .multiplicand_a (regressor_i),
+    .triple_a       (triple_i),
     .one_b          (u_q_one),
     .two_b          (u_q_two),
+    .three_b        (u_q_three),
+    .four_b         (u_q_four),
     .neg_b          (u_q_neg),
     .multiplicand_b (regressor_q),
+    .triple_b       (triple_q),
     .extra          (SUM_WIDTH'(signed'(accumulator_i))),
     .sums           (carry_save_i)
   );
 
   // Form a_q + u_q r_i - u_i r_q
-  booth_sum #(
+  booth8_sum #(
     .DIGITS    (DIGITS),
     .WIDTH     (WIDTH),
     .SUM_WIDTH (SUM_WIDTH),
@@ -65,12 +77,18 @@ module lms_update #(
   ) u_sum_q (
     .one_a          (u_q_one),
     .two_a          (u_q_two),
+    .three_a        (u_q_three),
+    .four_a         (u_q_four),
     .neg_a          (u_q_neg),
     .multiplicand_a (regressor_i),
+    .triple_a       (triple_i),
     .one_b          (u_i_one),
     .two_b          (u_i_two),
+    .three_b        (u_i_three),
+    .four_b         (u_i_four),
     .neg_b          (~u_i_neg),
     .multiplicand_b (regressor_q),
+    .triple_b       (triple_q),
     .extra          (SUM_WIDTH'(signed'(accumulator_q))),
     .sums           (carry_save_q)
   );

@@ -16,12 +16,16 @@ module phase_rotator (
   input  logic [3:0]  ki_shift,
   output logic [15:0] z_i,
   output logic [15:0] z_q,
-  output logic [3:0]  u_i_one,
-  output logic [3:0]  u_i_two,
-  output logic [3:0]  u_i_neg,
-  output logic [3:0]  u_q_one,
-  output logic [3:0]  u_q_two,
-  output logic [3:0]  u_q_neg
+  output logic [2:0]  u_i_one,
+  output logic [2:0]  u_i_two,
+  output logic [2:0]  u_i_three,
+  output logic [2:0]  u_i_four,
+  output logic [2:0]  u_i_neg,
+  output logic [2:0]  u_q_one,
+  output logic [2:0]  u_q_two,
+  output logic [2:0]  u_q_three,
+  output logic [2:0]  u_q_four,
+  output logic [2:0]  u_q_neg
 );
 
   localparam logic [1:0] JUMP_PASS = 2'd2;
@@ -71,10 +75,10 @@ module phase_rotator (
   logic [4:0] sine_one;
   logic [4:0] sine_two;
   logic [4:0] sine_neg;
-  logic [3*ROTATION_WIDTH-1:0] rotation_partial_i;
-  logic [3*ROTATION_WIDTH-1:0] rotation_partial_q;
-  logic [3*ROTATION_WIDTH-1:0] rotation_stage_i;
-  logic [3*ROTATION_WIDTH-1:0] rotation_stage_q;
+  logic [4*ROTATION_WIDTH-1:0] rotation_partial_i;
+  logic [4*ROTATION_WIDTH-1:0] rotation_partial_q;
+  logic [4*ROTATION_WIDTH-1:0] rotation_stage_i;
+  logic [4*ROTATION_WIDTH-1:0] rotation_stage_q;
   logic [9:0] stage_cosine;
   logic [9:0] stage_sine;
 
@@ -102,13 +106,13 @@ module phase_rotator (
     .neg   (sine_neg)
   );
 
-  // Form y_i COS + y_q SIN, stopping at three rows
+  // Form y_i COS + y_q SIN, stopping at four rows
   booth_sum #(
     .DIGITS    (5),
     .WIDTH     (16),
     .SUM_WIDTH (ROTATION_WIDTH),
     .CONSTANT  (ROTATION_BIAS),
-    .OUT_ROWS  (3)
+    .OUT_ROWS  (4)
   ) u_rotation_i (
     .one_a          (cosine_one),
     .two_a          (cosine_two),
@@ -128,7 +132,7 @@ module phase_rotator (
     .WIDTH     (16),
     .SUM_WIDTH (ROTATION_WIDTH),
     .CONSTANT  (ROTATION_BIAS),
-    .OUT_ROWS  (3)
+    .OUT_ROWS  (4)
   ) u_rotation_q (
     .one_a          (cosine_one),
     .two_a          (cosine_two),
@@ -158,7 +162,7 @@ module phase_rotator (
   logic [9:0] back_sine;
 
   csa_tree #(
-    .ROWS     (3),
+    .ROWS     (4),
     .WIDTH    (ROTATION_WIDTH),
     .OUT_ROWS (2)
   ) u_rotation_final_i (
@@ -167,7 +171,7 @@ module phase_rotator (
   );
 
   csa_tree #(
-    .ROWS     (3),
+    .ROWS     (4),
     .WIDTH    (ROTATION_WIDTH),
     .OUT_ROWS (2)
   ) u_rotation_final_q (
@@ -265,12 +269,16 @@ module phase_rotator (
   logic signed [10:0]    scaled_q;
   logic [7:0]            update_i;
   logic [7:0]            update_q;
-  logic [3:0]            update_i_one;
-  logic [3:0]            update_i_two;
-  logic [3:0]            update_i_neg;
-  logic [3:0]            update_q_one;
-  logic [3:0]            update_q_two;
-  logic [3:0]            update_q_neg;
+  logic [2:0]            update_i_one;
+  logic [2:0]            update_i_two;
+  logic [2:0]            update_i_three;
+  logic [2:0]            update_i_four;
+  logic [2:0]            update_i_neg;
+  logic [2:0]            update_q_one;
+  logic [2:0]            update_q_two;
+  logic [2:0]            update_q_three;
+  logic [2:0]            update_q_four;
+  logic [2:0]            update_q_neg;
 
   assign back_sum_i = back_stage_i[BACK_WIDTH-1:0] + back_stage_i[2*BACK_WIDTH-1:BACK_WIDTH];
   assign back_sum_q = back_stage_q[BACK_WIDTH-1:0] + back_stage_q[2*BACK_WIDTH-1:BACK_WIDTH];
@@ -279,49 +287,55 @@ module phase_rotator (
   assign update_i = (scaled_i[10:7] == {4{scaled_i[7]}}) ? scaled_i[7:0] : {scaled_i[10], {7{~scaled_i[10]}}};
   assign update_q = (scaled_q[10:7] == {4{scaled_q[7]}}) ? scaled_q[7:0] : {scaled_q[10], {7{~scaled_q[10]}}};
 
-  // Encode u for the update multipliers of every tap
-  booth_encoder #(
+  // Encode u in radix 8 for the update multipliers of every tap
+  booth8_encoder #(
     .WIDTH (8)
   ) u_encode_update_i (
     .value (update_i),
     .one   (update_i_one),
     .two   (update_i_two),
+    .three (update_i_three),
+    .four  (update_i_four),
     .neg   (update_i_neg)
   );
 
-  booth_encoder #(
+  booth8_encoder #(
     .WIDTH (8)
   ) u_encode_update_q (
     .value (update_q),
     .one   (update_q_one),
     .two   (update_q_two),
+    .three (update_q_three),
+    .four  (update_q_four),
     .neg   (update_q_neg)
   );
 
   always_ff @(posedge clk) begin
     u_i_one <= update_i_one;
     u_i_two <= update_i_two;
+    u_i_three <= update_i_three;
+    u_i_four <= update_i_four;
     u_i_neg <= update_i_neg;
     u_q_one <= update_q_one;
     u_q_two <= update_q_two;
+    u_q_three <= update_q_three;
+    u_q_four <= update_q_four;
     u_q_neg <= update_q_neg;
   end
 
-  // Hold the phase error for the loop update in cycle 9
-  logic [14:0] loop_phase_error;
+  // Scale the phase error by the loop gains in cycle 8
   logic [23:0] gain;
   logic [23:0] gain_p;
   logic [23:0] gain_i;
   logic [47:0] theta_pair;
   logic [23:0] theta_step;
 
-  always_ff @(posedge clk) begin
-    loop_phase_error <= phase_error;
-  end
+  assign gain = {{3{phase_error[14]}}, phase_error, 6'd0};
 
-  assign gain = {{3{loop_phase_error[14]}}, loop_phase_error, 6'd0};
-  assign gain_p = signed'(gain) >>> kp_shift;
-  assign gain_i = signed'(gain) >>> ki_shift;
+  always_ff @(posedge clk) begin
+    gain_p <= signed'(gain) >>> kp_shift;
+    gain_i <= signed'(gain) >>> ki_shift;
+  end
 
   // Add theta, frequency and the proportional term in carry-save form first
   csa_tree #(

@@ -1,9 +1,9 @@
 # Floorplan and scan checks
 
 set failures 0
-proc check {name ok {detail ""}} {
+proc check {name condition {detail ""}} {
   upvar failures failures
-  if {$ok} {
+  if {[uplevel 1 [list expr $condition]]} {
     puts "check: $name ... ok $detail"
   } else {
     puts "check: $name ... FAIL $detail"
@@ -209,6 +209,7 @@ foreach bterm [$block getBTerms] {
     continue
   }
   switch -glob $name {
+    rx_rst_n { set side south }
     rx_* { set side west }
     dec_* { set side east }
     h* - irq { set side north }
@@ -237,7 +238,7 @@ set below 1
 set above 1
 foreach entry $west_order {
   lassign $entry name y
-  if {[lsearch {rx_data[5] rx_data[6] rx_data[7] rx_data[8] rx_data[9]} $name] >= 0} {
+  if {[lsearch -exact {rx_data[5] rx_data[6] rx_data[7] rx_data[8] rx_data[9]} $name] >= 0} {
     set above [expr {$above && $y > [lindex $keepout 3]}]
   } else {
     set below [expr {$below && $y >= 0 && $y < [lindex $keepout 1]}]
@@ -277,13 +278,15 @@ foreach net [$block getNets] {
   }
   foreach swire [$net getSWires] {
     foreach wire [$swire getWires] {
-      if {[$wire isVia]} {
+      # Skip vias and the fill inside via stacks
+      if {[$wire isVia] || [$wire getWireShapeType] eq "DRCFILL"} {
         continue
       }
       set layer [[$wire getTechLayer] getName]
       dict incr layers $layer
-      if {$layer eq "met4" && [microns [$wire xMin]] < [lindex $keepout 2] && [microns [$wire xMax]] > [lindex $keepout 0] \
-          && [microns [$wire yMin]] < [lindex $keepout 3] && [microns [$wire yMax]] > [lindex $keepout 1]} {
+      lassign $keepout x0 y0 x1 y1
+      if {$layer eq "met4" && [microns [$wire xMin]] < $x1 - 0.001 && [microns [$wire xMax]] > $x0 + 0.001 \
+          && [microns [$wire yMin]] < $y1 - 0.001 && [microns [$wire yMax]] > $y0 + 0.001} {
         incr met4_in_keepout
       }
     }

@@ -4,8 +4,9 @@
 # usage: run_stage.sh NAME STAMP INPUT... -- COMMAND...
 # The stamp holds the SHA-256 of the inputs' names and contents. Include the
 # previous stage's stamp among the inputs so that a change travels down. An
-# input FILE@Section,Section counts only those sections of a settings file,
-# each starting at a line '# Section' and ending at the next such line.
+# input FILE@Section,Section counts only those sections of a settings file.
+# A section starts at a line '# Section', for one of the stage names below,
+# and ends at the next one.
 set -euo pipefail
 
 name=$1
@@ -32,9 +33,8 @@ content() {
   local sections=${1#*@}
   awk -v sections="$sections" '
     BEGIN { n = split(sections, wanted, ","); for (i = 1; i <= n; i++) keep["# " wanted[i]] = 1 }
-    /^# [A-Z][a-z]+( [a-z]+)?$/ && prev == "" { inside = ($0 in keep); found += inside }
+    /^# (Design|Views|Synthesis|Floorplan|Placement|Clock tree|Routing)$/ { inside = ($0 in keep); found += inside }
     inside { print }
-    { prev = $0 }
     END { if (found != n) { print "run_stage: sections missing in " FILENAME > "/dev/stderr"; exit 1 } }
   ' "$file"
 }

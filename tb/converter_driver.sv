@@ -93,6 +93,10 @@ module converter_driver (
         running = 0;
         stop_index = -1;
         wait (running);
+        if (locked) begin
+          @(posedge core_clk);
+          #(real'(phase_ps) / 1000.0);
+        end
         edge_fs = now_fs();
       end
       wait_until(edge_fs + high_fs / 2);
@@ -127,7 +131,7 @@ module converter_driver (
   task automatic pulse_reset(input real length_ns, input bit parity, input real skew_ns);
     longint cycles;
     longint first;
-    cycles = longint'((length_ns * 1.0e6 + high_fs + low_fs - 1) / (high_fs + low_fs));
+    cycles = ($rtoi(length_ns * 1.0e6) + high_fs + low_fs - 1) / (high_fs + low_fs);
     @(negedge rx_fclk);
     first = rising_edges + cycles + 3 + offset;
     if (first[0] != parity) @(negedge rx_fclk);

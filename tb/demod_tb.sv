@@ -492,11 +492,14 @@ module demod_tb;
     wait_block(block, timeout_us, what);
   endtask
 
-  task automatic expect_block_at(input int block, input bit odd, input longint first_pair, input string what);
+  task automatic expect_block_at(input int block, input bit odd, input longint first_pair, input string what,
+                                 output bit good);
     int count;
+    good = 0;
     if (!u_sink.complete(block)) return;
     count = block_mismatch(block, odd, first_pair);
-    if (count != 0) begin
+    good = count == 0;
+    if (!good) begin
       bit found_odd;
       longint found_pair;
       if (find_block(block, found_odd, found_pair))
@@ -605,7 +608,7 @@ module demod_tb;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 13.333;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     void'($urandom(seed));
-    total_ps = int'(period_ns * 1000.0 + 0.5);
+    total_ps = $rtoi(period_ns * 1000.0 + 0.5);
     core_high_ps = (total_ps + 1) / 2;
     core_low_ps = total_ps - core_high_ps;
     $display("demod_tb: test %s, core_clk %0.3f ns, seed %0d", test_name, core_period_ns(), seed);

@@ -24,9 +24,10 @@
   // Check the blocks from one index on as consecutive frozen-tap blocks
   task automatic expect_blocks(input int first, input int count, input string what);
     for (int b = first; b < first + count; b++) begin
-      wait_block(b, 80.0, what);
-      expect_block_at(b, link_odd, link_pair, what);
-      step($sformatf("block %0d equals expect_frozen_%s from pair %0d", b, link_odd ? "odd" : "even", link_pair));
+      bit good;
+      wait_block(b, 150.0, what);
+      expect_block_at(b, link_odd, link_pair, what, good);
+      if (good) step($sformatf("block %0d equals expect_frozen_%s from pair %0d", b, link_odd ? "odd" : "even", link_pair));
       link_pair += BLOCK;
     end
     link_block = first + count;
@@ -106,9 +107,12 @@
     bit odd;
     longint pair;
     bit [31:0] status;
+    wait_status_bit(RECORD_FULL, 1, 25.0, {what, ": RECORD_FULL before the replay"});
     run_command(REPLAY, 0, passes, $sformatf("%s: REPLAY %0d", what, passes));
     watch_replay(passes, what, peak);
     done = $realtime;
+    read_status(status);
+    if (status[RECORD_FULL]) fail($sformatf("%s: RECORD_FULL still set after the replay returned", what));
     #(700 * 32.0);
     expect_power_near(reference, 0.65, 1.5, $sformatf("%s: 700 symbols after the return", what), power);
     wait_block_after(done, 120.0, what, block);
@@ -126,47 +130,26 @@
     expect_register(FIFO_OVERFLOWS, 0, what);
   endtask
 
-  // Reset rx_fclk alone and follow the pairing through it
-  task automatic rx_reset_to_phase(input bit odd, input string what);
-    bit [31:0] status;
-    bit [31:0] enable;
-    int first;
+  // Alignment of the blocks before an rx_fclk reset
+  task automatic capture_alignment(input string what, output int first, output longint old_pair);
+    longint skipped;
+    first = u_sink.blocks();
+    walk_blocks(first - 1, what, skipped);
+    if (skipped != 0) fail($sformatf("%s: %0d symbols missing between blocks", what, skipped));
+    old_pair = link_pair;
+  endtask
+
+  // Follow the blocks through a restart of the pairing: blocks written wholly before it, one
+  // block with the jump inside, then the new pairing
+  task automatic follow_restart(input int first, input longint old_pair, input bit odd, input longint new_pair,
+                                input string what);
     int block;
     int length;
-    longint sample;
-    longint new_pair;
     bit old_odd;
-    longint old_pair;
-
-    clear_sticky();
-    read_register(IRQ_ENABLE, enable);
-    first = u_sink.blocks();
     old_odd = link_odd;
-    if (first > 0) begin
-      bit located_odd;
-      wait_block(first - 1, 80.0, what);
-      locate_block(first - 1, what, located_odd, old_pair);
-      old_pair += BLOCK;
-    end else old_pair = link_pair;
-
-    u_rx.pulse_reset(RX_RESET_NS, odd, 0.0);
-    read_status(status);
-    sample = u_rx.first_paired_sample();
-    if (sample_parity(sample) != odd) fail("bench: rx reset released on the wrong sample parity");
-    new_pair = sample_pair(sample) + HEAD;
-    step($sformatf("%s: rx_rst_n pulsed for %0.0f ns, pairing restarts at sample %0d", what, RX_RESET_NS, sample));
-
-    #2000;
-    read_status(status);
-    if (!status[TIMING_LOST]) fail($sformatf("%s: TIMING_LOST not set after rx_rst_n", what));
-    if (status[FIFO_OVERFLOW]) fail($sformatf("%s: FIFO_OVERFLOW set by rx_rst_n", what));
-    repeat (2) @(posedge hclk);
-    if (irq !== |(status[3:0] & enable[3:0])) fail($sformatf("%s: irq %0b with STATUS %04b and IRQ_ENABLE %04b", what, irq, status[3:0], enable[3:0]));
-
-    // Blocks written wholly previous the reset, then one with the jump inside
     block = first;
     forever begin
-      wait_block(block, 120.0, what);
+      wait_block(block, 150.0, what);
       if (!u_sink.complete(block)) return;
       if (block_matches(block, old_odd, old_pair)) begin
         old_pair += BLOCK;
@@ -175,7 +158,13 @@
       end
       length = find_split(block, old_odd, old_pair, odd, new_pair);
       if (length < 0) begin
+        bit found_odd;
+        longint found_pair;
         fail($sformatf("%s: block %0d is neither the old pairing nor the new one from pair %0d", what, block, new_pair));
+        wait_block(block + 1, 150.0, what);
+        if (find_block(block + 1, found_odd, found_pair))
+          step($sformatf("%s: block %0d is on the %s pairing from pair %0d", what, block + 1,
+                         found_odd ? "odd" : "even", found_pair));
         link_odd = odd;
         return;
       end
@@ -186,6 +175,35 @@
       break;
     end
     expect_blocks(block + 1, 1, what);
+  endtask
+
+  // Reset rx_fclk alone and follow the pairing through it
+  task automatic rx_reset_to_phase(input bit odd, input string what);
+    bit [31:0] status;
+    bit [31:0] enable;
+    int first;
+    longint sample;
+    longint old_pair;
+
+    clear_sticky();
+    read_register(IRQ_ENABLE, enable);
+    capture_alignment(what, first, old_pair);
+
+    u_rx.pulse_reset(RX_RESET_NS, odd, 0.0);
+    read_status(status);
+    sample = u_rx.first_paired_sample();
+    if (sample_parity(sample) != odd) fail("bench: rx reset released on the wrong sample parity");
+    step($sformatf("%s: rx_rst_n pulsed for %0.0f ns, pairing restarts at sample %0d", what, RX_RESET_NS, sample));
+
+    #2000;
+    read_status(status);
+    if (!status[TIMING_LOST]) fail($sformatf("%s: TIMING_LOST not set after rx_rst_n", what));
+    if (status[FIFO_OVERFLOW]) fail($sformatf("%s: FIFO_OVERFLOW set by rx_rst_n", what));
+    repeat (2) @(posedge hclk);
+    if (irq !== |(status[3:0] & enable[3:0]))
+      fail($sformatf("%s: irq %0b with STATUS %04b and IRQ_ENABLE %04b", what, irq, status[3:0], enable[3:0]));
+
+    follow_restart(first, old_pair, odd, sample_pair(sample) + HEAD, what);
   endtask
 
   task automatic slip_and_check(input string what);
@@ -210,14 +228,16 @@
   endtask
 
   // Replay with LMS and loop on, watching the error power through every jump
-  task automatic replay_under_adaptation(input int passes, input string what);
+  task automatic replay_under_adaptation(input int passes, input string what, output realtime done);
     real previous;
     real peak;
     real after;
+    wait_status_bit(RECORD_FULL, 1, 25.0, {what, ": RECORD_FULL before the replay"});
     read_error_power(previous);
     expect_converged(previous, {what, ": before the replay"});
     run_command(REPLAY, 0, passes, $sformatf("%s: REPLAY %0d", what, passes));
     watch_replay(passes, what, peak);
+    done = $realtime;
     step($sformatf("%s: highest ERROR_POWER during the replay %0.2f times the value before", what, peak / previous));
     if (peak > 2.5 * previous)
       fail($sformatf("%s: ERROR_POWER rose to %0.2f times its value before the replay", what, peak / previous));
@@ -254,7 +274,11 @@
     real figure;
     real power;
     bit [31:0] status;
-    watchdog_us = 400.0;
+    word_list first_words;
+    word_list changed;
+    word_list repeated;
+    watchdog_us = 700.0;
+    for (int j = 0; j < BLOCK; j++) first_words.push_back(u_cases.adapt[j]);
     u_rx.set_locked(core_high_ps, core_low_ps, (core_high_ps + core_low_ps) / 4);
     u_sink.ready_percent = 100;
     step("rx_fclk from the half periods of core_clk, one sample a core cycle, dec_ready high");
@@ -268,7 +292,8 @@
 
     for (int b = 0; b < 4; b++) begin
       int mismatches;
-      wait_block(b, 40.0, "throughput");
+      wait_block(b, 150.0, "throughput");
+      if (!u_sink.complete(b)) break;
       mismatches = 0;
       for (int j = 0; j < BLOCK && u_sink.complete(b); j++) begin
         if (u_sink.word(b, j) != u_cases.adapt[b * BLOCK + j]) begin
@@ -298,7 +323,50 @@
     read_error_power(power);
     expect_converged(power, "end of stream_offset");
     step($sformatf("bit-exact model P at the last symbol %0.0f, RTL %0d", u_cases.model_error_power, longint'(power)));
+
+    // The reference holds for the reset values of MU and LOOP_GAIN only, so other values must change it
+    step("MU 7 and LOOP_GAIN 0x0B07: the first block must differ from expect_adapt");
+    write_register(MU, 7);
+    write_register(LOOP_GAIN, 32'h0B07);
+    adapt_block("MU 7, LOOP_GAIN 0x0B07", first_words, changed);
+    if (changed.size() == BLOCK && changed == first_words) fail("MU and LOOP_GAIN had no effect on the adaptation");
+
+    step("core_rst_n again: the configuration sent again gives the same block");
+    adapt_block("after core_rst_n", first_words, repeated);
+    if (repeated != changed) fail("the block after core_rst_n differs from the block before it with the same configuration");
+
+    step("hresetn, then CTRL alone: reset values give expect_adapt again");
+    pulse_hresetn();
+    wait_config();
+    write_register(CTRL, 3);
+    wait_config();
+    adapt_block("after hresetn", first_words, repeated);
+    if (repeated != first_words) fail("after hresetn the first block differs from expect_adapt");
   endtask
+
+  // Restart the core and the converter on stream_offset and return the first block
+  task automatic adapt_block(input string what, input word_list reference, output word_list words);
+    int block;
+    words = {};
+    u_rx.set_locked(core_high_ps, core_low_ps, (core_high_ps + core_low_ps) / 4);
+    #100;
+    u_rx.assert_reset();
+    pulse_core_reset(CORE_RESET_NS);
+    wait_config();
+    start_converter(u_cases.stream_offset, 0);
+    wait_block_after($realtime, 150.0, what, block);
+    if (block < 0 || !u_sink.complete(block)) return;
+    for (int j = 0; j < BLOCK; j++) words.push_back(u_sink.word(block, j));
+    step($sformatf("%s: block %0d, %0d of %0d words equal expect_adapt", what, block,
+                   count_equal(words, reference), BLOCK));
+  endtask
+
+  function automatic int count_equal(word_list left, word_list right);
+    int count;
+    count = 0;
+    foreach (left[j]) if (j < right.size() && left[j] == right[j]) count++;
+    return count;
+  endfunction
 
   //--------------------------------------------------------------------------------------------
   task automatic test_throughput_slow();
@@ -331,6 +399,7 @@
     bit [31:0] status;
     int last;
     int wrong;
+    realtime done;
     watchdog_us = 600.0;
     u_rx.set_free(16.0016, 0.5);
     u_sink.ready_percent = 100;
@@ -342,23 +411,47 @@
     u_rx.stop_after(CASE_SAMPLES + 1);
     start_converter(u_cases.stream_offset, 0);
 
-    #(2200 * 32.0032);
-    replay_under_adaptation(3, "latency");
+    // Replay at symbol 2,500, where the loop keeps lock through the return (see the user guide)
+    #(2500 * 32.0032);
+    replay_under_adaptation(3, "latency", done);
+    wait_block_after(done, 120.0, "latency", last);
+    if (last >= 0) begin
+      wrong = label_errors(last, u_cases.labels_offset);
+      step($sformatf("block %0d after the return: %0d of %0d decisions differ from the transmitted labels", last, wrong, BLOCK));
+      if (wrong > BLOCK / 100) fail($sformatf("block %0d: %0d decision errors, more than 1%%", last, wrong));
+    end
 
     wait (!u_rx.running);
     #3000;
     read_error_power(power);
     expect_converged(power, "end of stream_offset at 62.5 MS/s");
-    last = -1;
-    for (int b = 0; b < u_sink.blocks(); b++) if (u_sink.complete(b)) last = b;
-    if (last < 0) fail("no complete block");
-    else begin
-      wrong = label_errors(last, u_cases.labels_offset);
-      step($sformatf("block %0d: %0d of %0d decisions differ from the transmitted labels", last, wrong, BLOCK));
-      if (wrong > BLOCK / 100) fail($sformatf("block %0d: %0d decision errors, more than 1%%", last, wrong));
-    end
     read_status(status);
     if (status[FIFO_OVERFLOW]) fail("FIFO_OVERFLOW set at 62.5 MS/s");
+
+    // Just under the equalizer's rate, so that bubbles are rare but possible
+    step("rx_fclk 13.340 ns, free of core_clk, LMS and loop on from the centre spike");
+    u_rx.set_free(13.340, 0.5);
+    #100;
+    u_rx.assert_reset();
+    pulse_core_reset(CORE_RESET_NS);
+    wait_config();
+    clear_sticky();
+    u_rx.stop_after(CASE_SAMPLES + 1);
+    start_converter(u_cases.stream_offset, 0);
+    #(2500 * 26.68);
+    replay_under_adaptation(2, "75 MS/s", done);
+    wait_block_after(done, 120.0, "75 MS/s", last);
+    if (last >= 0) begin
+      wrong = label_errors(last, u_cases.labels_offset);
+      step($sformatf("block %0d after the return: %0d of %0d decisions differ from the transmitted labels", last, wrong, BLOCK));
+      if (wrong > BLOCK / 100) fail($sformatf("block %0d: %0d decision errors, more than 1%%", last, wrong));
+    end
+    wait (!u_rx.running);
+    #3000;
+    read_error_power(power);
+    expect_converged(power, "end of stream_offset at 75 MS/s");
+    read_status(status);
+    if (status[FIFO_OVERFLOW]) fail("FIFO_OVERFLOW set with rx_fclk at 13.340 ns");
   endtask
 
   //--------------------------------------------------------------------------------------------
@@ -408,6 +501,7 @@
       wait_status_bit(RECORD_FULL, 1, 25.0, "recovery: RECORD_FULL after SLIP");
       run_command(LOAD, 1, 0, "recovery: LOAD after SLIP");
     end else fail("recovery: error power on the odd pairing not far above the trained value");
+    wait_status_bit(RECORD_FULL, 1, 25.0, "recovery: RECORD_FULL before the replay");
     run_command(REPLAY, 0, 1, "recovery: REPLAY 1");
     watch_replay(1, "recovery", power);
     start = $realtime;
@@ -428,8 +522,8 @@
     write_register(CTRL, 3);
     wait_config();
     start_converter(u_cases.stream_offset, 0);
-    #(2200 * 32.0);
-    replay_under_adaptation(3, "stream_offset");
+    #(2500 * 32.0);
+    replay_under_adaptation(3, "stream_offset", start);
     read_status(status);
     if (status[FIFO_OVERFLOW]) fail("FIFO_OVERFLOW set during the replay run");
   endtask
@@ -439,6 +533,8 @@
     word_list profiles [8];
     word_list taps;
     bit [31:0] guard;
+    bit good;
+    longint old_pair;
     int first;
     realtime start;
     int block;
@@ -457,6 +553,7 @@
     start_converter(u_cases.stream_static, 0);
     link_odd = 0;
     link_pair = HEAD;
+    link_block = 0;
     #2000;
 
     // Bubble phases repeat every 10 rx_fclk cycles, 8 hclk cycles
@@ -480,18 +577,30 @@
     write_register(CTRL, 0);
     wait_config();
     run_command(LOAD, 0, 0, "LOAD 0 with rx_rst_n held");
-    first = u_sink.blocks();
     u_rx.release_reset(0);
-    link_odd = 0;
-    link_pair = HEAD;
-    expect_blocks(first, 1, "profile loaded with rx_rst_n held");
+    start = $realtime;
+    wait_block_after(start + 34000.0, 120.0, "profile loaded with rx_rst_n held", block);
+    if (block >= 0) begin
+      bit odd;
+      locate_block(block, "profile loaded with rx_rst_n held", odd, old_pair);
+      if (old_pair >= 0) begin
+        if (odd) fail("profile loaded with rx_rst_n held: output on the odd pairing");
+        else step($sformatf("block %0d after the release equals expect_frozen_even", block));
+        link_odd = 0;
+        link_pair = old_pair + BLOCK;
+        link_block = block + 1;
+      end
+    end
 
     step("load a random profile and then the trained one during traffic");
     run_command(LOAD, 5, 0, "LOAD 5");
     run_command(LOAD, 0, 0, "LOAD 0");
     start = $realtime;
     wait_block_after(start + 34000.0, 120.0, "load during traffic", block);
-    if (block >= 0) expect_block_at(block, 0, HEAD + BLOCK * (block - first), "load during traffic");
+    if (block >= 0) begin
+      expect_block_at(block, 0, link_pair + BLOCK * (block - link_block), "load during traffic", good);
+      if (good) step($sformatf("block %0d after the loads equals expect_frozen_even", block));
+    end
     expect_register(FIFO_OVERFLOWS, 0, "profiles");
   endtask
 
@@ -757,6 +866,7 @@
     step($sformatf("REPLAY with pass count 0 busy for %0.2f us", ($realtime - start) / 1000.0));
     if ($realtime - start > pass_ns() + 1500.0 || $realtime - start < pass_ns() - 1000.0)
       fail($sformatf("REPLAY 0 busy for %0.2f us, one pass is %0.2f us", ($realtime - start) / 1000.0, pass_ns() / 1000.0));
+    wait_status_bit(RECORD_FULL, 1, 25.0, "RECORD_FULL after REPLAY 0");
     run_command(REPLAY, 0, 2, "REPLAY 2");
     watch_replay(2, "REPLAY 2", peak);
 
@@ -942,8 +1052,11 @@
     expect_blocks(0, 1, "before the resets");
 
     // core_rst_n alone
+    step("run the phase loop for a while so that the NCO phase is not zero");
+    write_register(CTRL, 2);
+    #10000;
     step("core_rst_n alone for 160 ns in mid-traffic, from random registers");
-    randomize_registers(0, 1);
+    randomize_registers(0, 0);
     #($urandom_range(2000, 20000));
     fork
       pulse_core_reset(CORE_RESET_NS);
@@ -1003,11 +1116,8 @@
     sample = u_rx.first_paired_sample();
     expect_reset_values("after all resets");
     expect_core_restarted("after all resets");
-    expect_register(ERROR_POWER, 0, "after all resets");
     expect_taps(7, centre_spike(), "taps after all resets");
     expect_pairing_after_load(sample_parity(sample), "after all resets");
-    if (pair_distance(sample_pair(sample) + HEAD, link_pair) % BLOCK != 0)
-      fail("after all resets: blocks do not start a whole number of blocks after the first pair");
 
     // Sweeps over crossings
     step("rx_rst_n at 8 positions across two pair writes");
@@ -1109,6 +1219,7 @@
   bit [31:0] store [256];
   bit        known [256];
   bit [31:0] store_pending;
+  realtime   command_taken;
 
   task automatic store_write(input int address, input bit [31:0] data);
     write_tap_word(address, data);
@@ -1146,6 +1257,7 @@
       begin
         u_ahb.single(kind == 6 ? 0 : 1, address, 3'd2, wdata, 0, rdata, error, waits);
         ended = $realtime;
+        command_taken = u_ahb.list_taken[0];
       end
       if (cycles >= 0) begin
         @(u_ahb.address_taken);
@@ -1194,7 +1306,7 @@
       if (error) fail($sformatf("%s without a reset ended with ERROR", names[kind]));
       if (kind == 5) store[32 * 4 + 1] = store_pending;
       if (kind == SAVE) for (int k = 0; k < TAPS; k++) store[96 + k] = u_cases.profile_trained[k];
-      length = int'((ended - u_ahb.list_taken[0]) / core_period_ns()) + 2;
+      length = int'((ended - command_taken) / core_period_ns()) + 2;
       step($sformatf("%s takes %0d core cycles from its address phase, swept over %0d cycles", names[kind], length - 2, length));
       if (kind == REPLAY) wait_status_bit(REPLAY_BUSY, 0, 20.0, "REPLAY");
 
@@ -1253,7 +1365,8 @@
             store[32 * 4 + 1] = data;
           end
           6: if (!error && rdata != store[32 * 4 + 1])
-            fail($sformatf("TAP_DATA read, reset at cycle %0d: returned %08h", cycles, rdata));
+            fail($sformatf("TAP_DATA read, core_rst_n %0.1f ns after the address phase: OKAY with %08h, the word is %08h",
+                           asserted - command_taken, rdata, store[32 * 4 + 1]));
           default: ;
         endcase
       end

@@ -122,13 +122,11 @@ module equalizer_tb;
     return word;
   endfunction
 
-  function automatic longint booth_value(input logic [3:0] one, input logic [3:0] two, input logic [3:0] neg);
+  function automatic longint booth_value(input logic [2:0] one, input logic [2:0] two, input logic [2:0] three, input logic [2:0] four, input logic [2:0] neg);
     longint value;
     value = 0;
-    for (int j = 0; j < 4; j++) begin
-      if (one[j] || two[j]) begin
-        value += (neg[j] ? -1 : 1) * (two[j] ? 2 : 1) * (longint'(1) <<< (2 * j));
-      end
+    for (int j = 0; j < 3; j++) begin
+      value += (neg[j] ? -1 : 1) * (one[j] ? 1 : two[j] ? 2 : three[j] ? 3 : four[j] ? 4 : 0) * (longint'(1) <<< (3 * j));
     end
     return value;
   endfunction
@@ -185,6 +183,7 @@ module equalizer_tb;
   int dropped_updates = 0;
   int saturated_u = 0;
   int saturated_y = 0;
+  int saturated_taps = 0;
   int jumps_seen = 0;
   bit replay_mode = 1'b0;
   int amplitude = 200;
@@ -418,12 +417,12 @@ module equalizer_tb;
           end
         end
         if (k == 9 && symbols[n].known) begin
-          if (booth_value(dut.u_i_one, dut.u_i_two, dut.u_i_neg) != symbols[n].u_i || booth_value(dut.u_q_one, dut.u_q_two, dut.u_q_neg) != symbols[n].u_q) begin
-            fail($sformatf("u %0d,%0d expected %0d,%0d", booth_value(dut.u_i_one, dut.u_i_two, dut.u_i_neg), booth_value(dut.u_q_one, dut.u_q_two, dut.u_q_neg), symbols[n].u_i, symbols[n].u_q));
+          if (booth_value(dut.u_i_one, dut.u_i_two, dut.u_i_three, dut.u_i_four, dut.u_i_neg) != symbols[n].u_i || booth_value(dut.u_q_one, dut.u_q_two, dut.u_q_three, dut.u_q_four, dut.u_q_neg) != symbols[n].u_q) begin
+            fail($sformatf("u %0d,%0d expected %0d,%0d", booth_value(dut.u_i_one, dut.u_i_two, dut.u_i_three, dut.u_i_four, dut.u_i_neg), booth_value(dut.u_q_one, dut.u_q_two, dut.u_q_three, dut.u_q_four, dut.u_q_neg), symbols[n].u_i, symbols[n].u_q));
           end
           checked_symbols++;
         end
-        if (k == 9 && !symbols[n].suppressed && !symbols[n].replay) begin
+        if (k == 10 && !symbols[n].suppressed && !symbols[n].replay) begin
           metric_expected = 1'b1;
           metric_word = symbols[n].metric;
         end
@@ -443,8 +442,15 @@ module equalizer_tb;
             int offset;
             offset = (symbols[n].pairs_after == 4) ? 8 : 6;
             for (int j = 0; j < TAPS; j++) begin
-              next_acc_i[j] = sat(24, acc_i[j] + symbols[n].u_i * line_i[j + offset] + symbols[n].u_q * line_q[j + offset]);
-              next_acc_q[j] = sat(24, acc_q[j] + symbols[n].u_q * line_i[j + offset] - symbols[n].u_i * line_q[j + offset]);
+              longint raw_i;
+              longint raw_q;
+              raw_i = acc_i[j] + symbols[n].u_i * line_i[j + offset] + symbols[n].u_q * line_q[j + offset];
+              raw_q = acc_q[j] + symbols[n].u_q * line_i[j + offset] - symbols[n].u_i * line_q[j + offset];
+              next_acc_i[j] = sat(24, raw_i);
+              next_acc_q[j] = sat(24, raw_q);
+              if (next_acc_i[j] != raw_i || next_acc_q[j] != raw_q) begin
+                saturated_taps++;
+              end
             end
             tap_writes++;
           end else if (lms_enable) begin
@@ -514,7 +520,7 @@ module equalizer_tb;
         end
         symbols.push_back(symbol);
       end
-      while (symbols.size() > 0 && cycle - symbols[0].entry >= 9) begin
+      while (symbols.size() > 0 && cycle - symbols[0].entry >= 10) begin
         void'(symbols.pop_front());
       end
       cycle++;
@@ -564,8 +570,8 @@ module equalizer_tb;
         $display("equalizer_tb: cycle %0d, %0d symbols checked, %0d tap writes, %0d errors", cycle, checked_symbols, tap_writes, errors);
       end
     end
-    $display("equalizer_tb: %0d symbols checked, %0d tap writes, %0d dropped, %0d loop writes, %0d load writes, %0d jumps, %0d saturated y, %0d saturated u",
-             checked_symbols, tap_writes, dropped_updates, loop_writes, load_writes, jumps_seen, saturated_y, saturated_u);
+    $display("equalizer_tb: %0d symbols checked, %0d tap writes, %0d dropped, %0d loop writes, %0d load writes, %0d jumps, %0d saturated y, %0d saturated u, %0d saturated taps",
+             checked_symbols, tap_writes, dropped_updates, loop_writes, load_writes, jumps_seen, saturated_y, saturated_u, saturated_taps);
     if (errors == 0 && checked_symbols > 0 && (tap_writes > 0 || !lms_enable)) begin
       $display("equalizer_tb: PASS");
     end else begin

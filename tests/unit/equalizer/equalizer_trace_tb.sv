@@ -64,13 +64,11 @@ module equalizer_trace_tb;
     assign dut_tap_q[k] = dut.u_ffe.tap_q[k];
   end
 
-  function automatic int booth_value(input logic [3:0] one, input logic [3:0] two, input logic [3:0] neg);
+  function automatic int booth_value(input logic [2:0] one, input logic [2:0] two, input logic [2:0] three, input logic [2:0] four, input logic [2:0] neg);
     int value;
     value = 0;
-    for (int j = 0; j < 4; j++) begin
-      if (one[j] || two[j]) begin
-        value += (neg[j] ? -1 : 1) * (two[j] ? 2 : 1) * (1 << (2 * j));
-      end
+    for (int j = 0; j < 3; j++) begin
+      value += (neg[j] ? -1 : 1) * (one[j] ? 1 : two[j] ? 2 : three[j] ? 3 : four[j] ? 4 : 0) * (int'(1) <<< (3 * j));
     end
     return value;
   endfunction
@@ -121,9 +119,9 @@ module equalizer_trace_tb;
           5: symbols[n].text = {symbols[n].text, $sformatf(" y_i=%0d y_q=%0d table_index=%0d", signed'(dut.u_ffe.y_i), signed'(dut.u_ffe.y_q), dut.u_rotator.table_index)};
           7: symbols[n].text = {symbols[n].text, $sformatf(" z_i=%0d z_q=%0d d_i=%0d d_q=%0d e_i=%0d e_q=%0d", signed'(dut.u_rotator.z_i), signed'(dut.u_rotator.z_q), signed'(dut.u_slicer.decision_i), signed'(dut.u_slicer.decision_q), signed'(dut.error_i), signed'(dut.error_q))};
           8: symbols[n].text = {symbols[n].text, $sformatf(" f_i=%0d f_q=%0d p=%0d", signed'(dut.folded_i), signed'(dut.folded_q), signed'(dut.u_slicer.phase_error))};
-          9: symbols[n].text = {symbols[n].text, $sformatf(" u_i=%0d u_q=%0d suppressed=%0d bubbles=%0d tap_written=%0d loop_written=%0d metric_valid=%0d metric=%0d", booth_value(dut.u_i_one, dut.u_i_two, dut.u_i_neg), booth_value(dut.u_q_one, dut.u_q_two, dut.u_q_neg), dut.suppressed_stage[8], 4 - dut.pairs_in_window, dut.update_write, dut.loop_write, metric_valid, metric_data)};
+          9: symbols[n].text = {symbols[n].text, $sformatf(" u_i=%0d u_q=%0d suppressed=%0d bubbles=%0d tap_written=%0d loop_written=%0d", booth_value(dut.u_i_one, dut.u_i_two, dut.u_i_three, dut.u_i_four, dut.u_i_neg), booth_value(dut.u_q_one, dut.u_q_two, dut.u_q_three, dut.u_q_four, dut.u_q_neg), dut.suppressed_stage[8], 4 - dut.pairs_in_window, dut.update_write, dut.loop_write)};
           10: begin
-            symbols[n].text = {symbols[n].text, $sformatf(" power=%0d freq=%0d taps=", error_power, signed'(dut.u_rotator.frequency))};
+            symbols[n].text = {symbols[n].text, $sformatf(" metric_valid=%0d metric=%0d power=%0d freq=%0d taps=", metric_valid, metric_data, error_power, signed'(dut.u_rotator.frequency))};
             for (int j = 0; j < TAPS; j++) begin
               symbols[n].text = {symbols[n].text, $sformatf("%0d,%0d;", signed'(dut_tap_i[j]), signed'(dut_tap_q[j]))};
             end

@@ -2,28 +2,41 @@
 
 set out $::env(OUT)
 
+# Buffer the high-fanout nets first when running in OpenROAD, as the block flow
+# does after floorplan; plain OpenSTA times the netlist as synthesis left it.
+set repair [expr {[info exists ::env(REPAIR)] && $::env(REPAIR)}]
+if {$repair} {
+  read_lef $::env(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
+  read_lef $::env(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
+}
 read_liberty $::env(LIBERTY)
 read_verilog $out/equalizer.v
 link_design equalizer
 read_sdc $out/equalizer.sdc
+if {$repair} {
+  repair_design -pre_placement -buffer_gain 4.0
+}
 
 # Register groups by the cycle whose logic ends in them
 set stages {
   {1 "booth encoding" {*x_i_one* *x_i_two* *x_i_neg* *x_q_one* *x_q_two* *x_q_neg*}}
   {2 "tap products" {*product_i* *product_q*}}
   {3 "adder tree" {*tree_i* *tree_q*}}
-  {4 "FFE output" {*u_ffe.y_i* *u_ffe.y_q*}}
+  {4 "FFE output" {*u_ffe?y_i* *u_ffe?y_q*}}
   {4 "symbol phase" {*table_index*}}
   {5 "table, rotation rows" {*rotation_stage* *stage_cosine* *stage_sine*}}
   {6 "rotation" {*z_i* *z_q* *back_cosine* *back_sine*}}
   {7 "rotate-back rows" {*back_stage*}}
-  {7 "slicer, error squares" {*folded* *u_slicer.phase_error* *square_stage*}}
-  {8 "rotate-back, mu, u" {*u_i_one* *u_i_two* *u_i_neg* *u_q_one* *u_q_two* *u_q_neg*}}
-  {8 "error squares, loop input" {*square_sum* *loop_phase_error*}}
-  {8 "demapper" {*metric_data* *metric_valid*}}
+  {7 "slicer, error squares" {*folded* *u_slicer?phase_error* *square_stage*}}
+  {8 "rotate-back, mu, u" {*u_i_one* *u_i_two* *u_i_three* *u_i_four* *u_i_neg* *u_q_one* *u_q_two* *u_q_three* *u_q_four* *u_q_neg*}}
+  {8 "error squares, loop gains" {*square_sum* *gain_p* *gain_i*}}
+  {8 "regressor, update arming" {*regressor_* *triple_* *update_armed*}}
+  {8 "demapper table" {*u_demapper*slope* *u_demapper*constant* *stage_folded* *stage_triple* *stage_enable*}}
+  {9 "demapper metrics" {*metric_data* *metric_valid*}}
   {9 "tap update" {*accumulator_i* *accumulator_q*}}
   {9 "phase loop" {*theta* *frequency* *return_sum*}}
-  {9 "error power" {*u_power.power*}}
+  {9 "error power" {*u_power?power*}}
+  {0 "delay line" {*line_i* *line_q*}}
   {0 "control" {*stage* *fill_left* *load_age* *slot_*}}
 }
 

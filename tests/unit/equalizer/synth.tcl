@@ -23,15 +23,21 @@ yosys synth -top equalizer -run fine: -extra-map $::env(FLOW_HOME)/platforms/com
 yosys rename -wire
 yosys opt -purge
 
-# Map full adders, flops and logic as the block flow does
-yosys extract_fa
-yosys techmap -map $::env(FLOW_HOME)/platforms/sky130hd/cells_adders_hd.v
-yosys techmap
-yosys opt -fast -purge
+# Map full adders to kit cells only when asked, as the block flow does by default
+if {$::env(ADDERS) == "extract"} {
+  yosys extract_fa
+  yosys techmap -map $::env(FLOW_HOME)/platforms/sky130hd/cells_adders_hd.v
+  yosys techmap
+  yosys opt -fast -purge
+}
+
+# Map the flops
 yosys dfflibmap -liberty $liberty {*}$dont_use_args
 yosys opt
 yosys setundef -zero
-yosys abc -script $::env(FLOW_HOME)/scripts/abc_speed.script -liberty $liberty {*}$dont_use_args -constr $out/abc.constr -D $::env(ABC_DELAY)
+
+# Map with the block flow's speed script
+yosys abc -script $::env(FLOW_HOME)/scripts/abc_speed.script -liberty $liberty {*}$dont_use_args -constr $out/abc.constr
 yosys splitnets
 yosys opt_clean -purge
 yosys hilomap -singleton -hicell sky130_fd_sc_hd__conb_1 HI -locell sky130_fd_sc_hd__conb_1 LO
