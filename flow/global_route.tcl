@@ -2,7 +2,8 @@
 
 source flow/padding.tcl
 
-# Reserve room on the lower layers, set here rather than at floorplan so that the placer does not inflate cells
+# Reserve room on the lower layers
+# These are set here, not at the floorplan, because the placer reads them too and would inflate the cells.
 set_global_routing_layer_adjustment met1 0.5
 set_global_routing_layer_adjustment met2 0.45
 set_global_routing_layer_adjustment met3 0.35

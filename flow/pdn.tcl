@@ -1,14 +1,15 @@
 # Power grid
 
-# Strap sizes. At the typical corner the block draws roughly 80 mW from 1.8 V
-# (logic plus 4 mW for each of the seven SRAMs), about 45 mA on each rail. The
-# grid is fed only where the top's ring meets the met5 straps at the east and
-# west edges, so a strap of length L = 2,830 um carries I/N to its middle, and
-# its drop is I/N x (0.0285 ohm/sq x L / w) / 8. With N = 69 straps (27.2 um
-# pitch over 1,890 um) and w = 1.6 um that is 2.7 mV, 0.15% of the supply,
-# which leaves nearly all of the 3% budget to the vias, met4 and the met1
-# rails. The met4 pitch of 27.14 um keeps a rail segment within 13.6 um of a
-# via stack. Both layers use 6% of their tracks.
+# Size the straps
+# Assume 100 mW at the typical corner, logic plus 4 mW for each of the seven
+# SRAMs, which is 56 mA on each rail at 1.8 V. The grid is fed only where the
+# top's ring meets the met5 straps at the west and east edges, so each of the
+# N straps carries I/N to its middle and drops I/N x (0.0285 ohm/sq x L / w) / 8
+# there. With L = 2,920 um, w = 1.6 um and N = 71 (27.2 um pitch over 1,945 um)
+# that is 5 mV, 0.3% of the supply, which leaves most of the 3% budget to the
+# vias, the met4 stripes and the met1 rails. The met4 pitch of 27.14 um puts
+# every rail segment within 13.6 um of a via stack. Each layer gives 6% of its
+# tracks to the grid.
 
 # Supplies
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VPWR$|^VPB$} -power

@@ -1,9 +1,11 @@
 # Constraints on the built tree
 
-# Read the SDC again so that port delays count from the mean clock arrival, then repair
+# Read the SDC again so that port delays count from the mean clock arrival
 set ::clock_tree_built 1
 source $::env(DEMOD_FLOW_SDC)
 estimate_parasitics -placement
+
+# Repair and legalize
 repair_timing_helper
 detailed_placement
 check_placement -verbose

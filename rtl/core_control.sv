@@ -231,10 +231,11 @@ module core_control (
     assign tap_write_data = current.data;
 
     // Hold the answer while acknowledged
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            command_read_data <= 32'd0;
-        end else if (run_state == RUN_TAP && tap_done) begin
+    // The answer register has no reset. An acknowledge already on its way to
+    // hclk when a core reset starts still completes the read, and it must
+    // carry the word that was read rather than a cleared one.
+    always_ff @(posedge clk) begin
+        if (run_state == RUN_TAP && tap_done) begin
             command_read_data <= tap_read_data;
         end
     end

@@ -15,8 +15,6 @@ module thp_slicer (
   localparam int OFFSET = 2 * (1 << 9) * 5;
   localparam logic [WIDTH-1:0] BIAS = WIDTH'(1 - 2 * OFFSET);
 
-  logic [4:0]  decision_i;
-  logic [4:0]  decision_q;
   logic [1:0]  level_i_one;
   logic [1:0]  level_i_two;
   logic [1:0]  level_i_neg;
@@ -26,9 +24,7 @@ module thp_slicer (
   logic [2*WIDTH-1:0] phase_pair;
   logic [WIDTH-1:0]   phase_sum;
 
-  // Fold into 13 bits, decide on the odd level and take the error
-  assign decision_i = {z_i[12:9], 1'b1};
-  assign decision_q = {z_q[12:9], 1'b1};
+  // Fold into 13 bits and take the error from the odd level that bits 12:9 decide
   assign error_i = {~z_i[8], z_i[7:0]};
   assign error_q = {~z_q[8], z_q[7:0]};
 

@@ -63,7 +63,7 @@ module ahb_master (
     hwdata = 0;
   end
 
-  // Slave outputs while hresetn is low
+  // Check the slave outputs while hresetn is low
   always @(negedge hclk) begin
     if (!hresetn && (!hreadyout || hresp)) fail("hreadyout low or hresp ERROR while hresetn is low");
   end
@@ -73,7 +73,7 @@ module ahb_master (
     if (!hresetn && (!hreadyout || hresp)) fail("hreadyout low or hresp ERROR after hresetn fell");
   end
 
-  // List building
+  // Build the transfer list
   task automatic clear();
     count = 0;
   endtask
@@ -208,7 +208,8 @@ module ahb_master (
     busy = 0;
   endtask
 
-  // Transfer server, so that the bus sequence exists once however many callers it has
+  // Serve transfers from one process. Verilator inlines every task call, and the bus sequence
+  // inlined at each of several hundred call sites would not compile in reasonable time.
   bit request;
   bit request_now;
 
@@ -224,7 +225,7 @@ module ahb_master (
     wait (!request);
   endtask
 
-  // Single transfer
+  // Run a single transfer
   task automatic single(input bit write, input bit [11:0] address, input bit [2:0] size, input bit [31:0] wdata,
                         input bit now, output bit [31:0] rdata, output bit error, output int waits);
     clear();

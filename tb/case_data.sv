@@ -121,7 +121,7 @@ module case_data;
              float_lms_error_power);
   endtask
 
-  // Frozen-tap word of a pair, pairs counted round the stream from the first pair of the
+  // Look up the frozen-tap word of a pair, counted round the stream from the first pair of the
   // pairing. Pairs whose window wraps round the stream end have no reference word.
   function automatic bit frozen_word(bit odd, longint pair, output bit [31:0] word);
     longint position;

@@ -22,7 +22,7 @@ module converter_driver (
   longint release_edge;
   longint edge_fs;
 
-  // Source data
+  // Load the source data
   task automatic use_stream(input bit [19:0] stream[$]);
     sample_count = stream.size();
     foreach (stream[n]) samples[n] = stream[n];
@@ -41,7 +41,7 @@ module converter_driver (
     return rising + offset;
   endfunction
 
-  // Clock setup
+  // Set up a free clock
   task automatic set_free(input real period_ns, input real duty);
     high_fs = longint'(period_ns * duty * 1.0e6);
     low_fs = longint'(period_ns * 1.0e6) - high_fs;
@@ -72,7 +72,7 @@ module converter_driver (
     if (delta > 0) #(real'(delta) / 1.0e6);
   endtask
 
-  // Clock and DDR data
+  // Drive the clock and the DDR data
   initial begin
     rx_fclk = 0;
     rx_data = 0;
@@ -113,7 +113,7 @@ module converter_driver (
     end
   end
 
-  // Reset control
+  // Control the reset
   task automatic assert_reset();
     rx_rst_n = 0;
   endtask
@@ -142,7 +142,7 @@ module converter_driver (
     rx_rst_n = 1;
   endtask
 
-  // Pulse the reset at the present moment
+  // Pulse the reset now
   task automatic pulse_reset_now(input real length_ns);
     rx_rst_n = 0;
     #(length_ns);

@@ -34,7 +34,7 @@ module decoder_sink (
     if (errors <= 20) $display("BENCH FAIL [%0.3f us] decoder port: %s", $realtime / 1000.0, message);
   endfunction
 
-  // Ready pattern
+  // Drive the ready pattern
   initial dec_ready = 0;
 
   always @(negedge core_clk) begin
@@ -47,7 +47,7 @@ module decoder_sink (
     if (block_first.size() > 0) block_cut[block_cut.size() - 1] = 1;
   end
 
-  // Transfers and protocol
+  // Take words and check the protocol
   always @(posedge core_clk) begin
     cycle++;
     reset_edges = core_rst_n ? 0 : reset_edges + 1;
@@ -94,7 +94,7 @@ module decoder_sink (
     block_length[open]++;
   endfunction
 
-  // Queries
+  // Report blocks
   function automatic int blocks();
     return block_first.size();
   endfunction

@@ -9,7 +9,7 @@ module demod_tb;
   localparam int PAIRS = CASE_SAMPLES / 2;
   localparam int CENTRE = TAPS / 2;
 
-  // Registers
+  // Register offsets
   localparam bit [11:0] ID = 12'h000;
   localparam bit [11:0] CTRL = 12'h004;
   localparam bit [11:0] MU = 12'h008;
@@ -23,7 +23,7 @@ module demod_tb;
   localparam bit [11:0] METRIC_DROPS = 12'h028;
   localparam bit [11:0] ERROR_POWER = 12'h02C;
 
-  // Status bits
+  // Read the status bits
   localparam int FIFO_OVERFLOW = 0;
   localparam int TIMING_LOST = 1;
   localparam int CMD_DROPPED = 2;
@@ -147,7 +147,7 @@ module demod_tb;
     .hresp     (hresp)
   );
 
-  // Reporting
+  // Report checks
   string test_name;
   int    errors;
   real   watchdog_us = 3000.0;
@@ -173,7 +173,7 @@ module demod_tb;
     $finish;
   endtask
 
-  // Clocks
+  // Generate the clocks
   real period_ns = 13.333;
   int  core_high_ps;
   int  core_low_ps;
@@ -204,7 +204,7 @@ module demod_tb;
     return real'(core_high_ps + core_low_ps) / 1000.0;
   endfunction
 
-  // Bus access
+  // Access registers
   task automatic bus(input bit write, input bit [11:0] address, input bit [2:0] size, input bit [31:0] wdata,
                      output bit [31:0] rdata, output bit error, output int waits);
     u_ahb.single(write, address, size, wdata, 0, rdata, error, waits);
@@ -239,7 +239,7 @@ module demod_tb;
     if (!error) fail($sformatf("%s: %s of 0x%03h with hsize %0d ended OKAY", what, write ? "write" : "read", address, size));
   endtask
 
-  // Commands
+  // Issue commands
   function automatic bit [31:0] command_word(int opcode, int profile, int passes);
     return {20'b0, 4'(passes), 1'b0, 3'(profile), 4'(opcode)};
   endfunction
@@ -256,7 +256,7 @@ module demod_tb;
     if (error) fail($sformatf("%s ended with ERROR", what));
   endtask
 
-  // Tap store
+  // Access the tap store
   task automatic write_tap_word(input int address, input bit [31:0] data);
     bit [31:0] rdata;
     bit error;
@@ -314,7 +314,7 @@ module demod_tb;
     if (taps != expected) fail($sformatf("%s: taps%s, expected%s", what, words_text(taps), words_text(expected)));
   endtask
 
-  // Status
+  // Read the status
   task automatic read_status(output bit [31:0] status);
     read_register(STATUS, status);
   endtask
@@ -358,7 +358,7 @@ module demod_tb;
     power = real'(data[25:0]);
   endtask
 
-  // Resets
+  // Drive the resets
   task automatic start_domains();
     core_rst_n = 0;
     hresetn = 0;
@@ -391,7 +391,7 @@ module demod_tb;
     u_rx.release_reset(first_sample);
   endtask
 
-  // Alignment of a sample to a pairing: parity, and the pair that starts with it
+  // Map a sample to its pairing and the pair that starts with it
   function automatic bit sample_parity(longint sample);
     return sample[0];
   endfunction
@@ -400,7 +400,7 @@ module demod_tb;
     return (sample - longint'(sample[0])) / 2;
   endfunction
 
-  // Blocks against the frozen-tap reference
+  // Compare blocks with the frozen-tap reference
   function automatic int block_mismatch(int block, bit odd, longint first_pair);
     int count;
     count = 0;
@@ -434,7 +434,7 @@ module demod_tb;
     return 0;
   endfunction
 
-  // Length of a prefix on one alignment followed by the rest on another, or -1
+  // Find a prefix on one alignment followed by the rest on another, or return -1
   function automatic int find_split(int block, bit old_odd, longint old_pair, bit new_odd, longint new_pair);
     int longest;
     bit [31:0] expected;
@@ -475,7 +475,7 @@ module demod_tb;
     end
   endtask
 
-  // First block that starts after a time and is complete
+  // Wait for the first block that starts after a time
   task automatic wait_block_after(input realtime start, input real timeout_us, input string what, output int block);
     realtime limit;
     limit = $realtime + timeout_us * 1000.0;
@@ -516,7 +516,7 @@ module demod_tb;
       fail($sformatf("%s: block %0d matches no frozen-tap reference", what, block));
   endtask
 
-  // Hard decisions of a block against the transmitted labels, best alignment round the stream
+  // Count hard decisions against the transmitted labels at the best alignment
   function automatic bit [7:0] hard_label(bit [31:0] word);
     bit [7:0] label;
     for (int n = 0; n < 8; n++) label[n] = word[4 * n + 3];
@@ -544,7 +544,7 @@ module demod_tb;
     return best_count;
   endfunction
 
-  // Error power against the floating-point LMS
+  // Compare the error power with the floating-point LMS
   task automatic expect_converged(input real power, input string what);
     real ratio;
     ratio = power / 256.0 / u_cases.float_lms_error_power;
@@ -553,7 +553,7 @@ module demod_tb;
     if (ratio > 2.0 || ratio < 0.5) fail($sformatf("%s: error power %0.2f times the floating-point LMS, outside 0.5 to 2.0", what, ratio));
   endtask
 
-  // Random start state
+  // Set a random start state
   bit [31:0] model_ctrl;
   bit [31:0] model_mu;
   bit [31:0] model_gain;
@@ -594,7 +594,7 @@ module demod_tb;
 
   `include "demod_tb_tests.svh"
 
-  // Run selection
+  // Select the run
   initial begin
     int seed;
     int total_ps;
@@ -634,7 +634,7 @@ module demod_tb;
     finish_run();
   end
 
-  // Watchdog
+  // Stop a hung run
   initial begin
     #1000;
     while ($realtime < watchdog_us * 1000.0) #1000;

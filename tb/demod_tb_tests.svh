@@ -1,4 +1,6 @@
-  // Shared steps
+// Demodulator testbench sequences
+
+  // Track the pairing of the frozen-tap traffic
   bit     link_odd;
   longint link_pair;
   int     link_block;
@@ -21,7 +23,7 @@
     step($sformatf("converter running, pairing from sample %0d", first_sample));
   endtask
 
-  // Check the blocks from one index on as consecutive frozen-tap blocks
+  // Check consecutive frozen-tap blocks
   task automatic expect_blocks(input int first, input int count, input string what);
     for (int b = first; b < first + count; b++) begin
       bit good;
@@ -33,7 +35,7 @@
     link_block = first + count;
   endtask
 
-  // Walk the blocks up to one index on one pairing and return the symbols skipped between them
+  // Walk the blocks on one pairing and count the symbols skipped
   task automatic walk_blocks(input int last, input string what, output longint skipped);
     skipped = 0;
     for (int b = link_block; b <= last; b++) begin
@@ -130,7 +132,7 @@
     expect_register(FIFO_OVERFLOWS, 0, what);
   endtask
 
-  // Alignment of the blocks before an rx_fclk reset
+  // Capture the alignment before an rx_fclk reset
   task automatic capture_alignment(input string what, output int first, output longint old_pair);
     longint skipped;
     first = u_sink.blocks();
@@ -248,7 +250,6 @@
       fail($sformatf("%s: ERROR_POWER after the return %0.2f times its value before the replay", what, after / previous));
   endtask
 
-  //--------------------------------------------------------------------------------------------
   task automatic test_workload();
     watchdog_us = 400.0;
     u_sink.ready_percent = 90;
@@ -258,7 +259,6 @@
     expect_quiet("workload");
   endtask
 
-  //--------------------------------------------------------------------------------------------
   task automatic test_duty(input real duty, input bit odd);
     watchdog_us = 250.0;
     u_sink.ready_percent = 90;
@@ -268,7 +268,6 @@
     expect_quiet(test_name);
   endtask
 
-  //--------------------------------------------------------------------------------------------
   task automatic test_throughput();
     longint cycles;
     real figure;
@@ -368,7 +367,6 @@
     return count;
   endfunction
 
-  //--------------------------------------------------------------------------------------------
   task automatic test_throughput_slow();
     longint cycles;
     real figure;
@@ -393,7 +391,6 @@
     if (status[FIFO_OVERFLOW]) fail("FIFO_OVERFLOW set with a slower rx_fclk");
   endtask
 
-  //--------------------------------------------------------------------------------------------
   task automatic test_latency();
     real power;
     bit [31:0] status;
@@ -411,7 +408,8 @@
     u_rx.stop_after(CASE_SAMPLES + 1);
     start_converter(u_cases.stream_offset, 0);
 
-    // Replay at symbol 2,500, where the loop keeps lock through the return (see the user guide)
+    // Replay at symbol 2,500. At some earlier starts the frequency term still lags the carrier
+    // offset, and the loop can lose lock at the return of a long replay.
     #(2500 * 32.0032);
     replay_under_adaptation(3, "latency", done);
     wait_block_after(done, 120.0, "latency", last);
@@ -454,7 +452,6 @@
     if (status[FIFO_OVERFLOW]) fail("FIFO_OVERFLOW set with rx_fclk at 13.340 ns");
   endtask
 
-  //--------------------------------------------------------------------------------------------
   task automatic test_replay();
     real trained;
     real odd_power;
@@ -487,7 +484,7 @@
     slip_and_check("SLIP to odd");
     slip_and_check("SLIP to even");
 
-    // Recovery as the specification gives it
+    // Recover as the specification gives it
     step("recovery: rx_rst_n lands on the odd pairing");
     rx_reset_to_phase(1, "recovery");
     wait_status_bit(RECORD_FULL, 1, 25.0, "recovery: RECORD_FULL");
@@ -515,7 +512,7 @@
       if (pair >= 0 && odd) fail("recovery: output still on the odd pairing");
     end
 
-    // Replays under adaptation with a carrier frequency offset
+    // Replay under adaptation with a carrier frequency offset
     step("stream_offset from the centre spike with LMS and loop on");
     u_rx.assert_reset();
     pulse_core_reset(CORE_RESET_NS);
@@ -528,7 +525,6 @@
     if (status[FIFO_OVERFLOW]) fail("FIFO_OVERFLOW set during the replay run");
   endtask
 
-  //--------------------------------------------------------------------------------------------
   task automatic test_profiles();
     word_list profiles [8];
     word_list taps;
@@ -604,7 +600,6 @@
     expect_register(FIFO_OVERFLOWS, 0, "profiles");
   endtask
 
-  //--------------------------------------------------------------------------------------------
   task automatic test_backpressure();
     longint skipped;
     bit [31:0] status;
@@ -655,7 +650,6 @@
     if (status[METRIC_DROP]) fail("METRIC_DROP set by a short stall");
   endtask
 
-  //--------------------------------------------------------------------------------------------
   task automatic test_ahb();
     bit [31:0] data;
     bit [31:0] status;
@@ -999,8 +993,7 @@
     if (u_ahb.aborted) fail("first transfer after hresetn aborted");
   endtask
 
-  //--------------------------------------------------------------------------------------------
-  // Post-reset checks of the core
+  // Check the core after its reset
   task automatic expect_core_restarted(input string what);
     bit [31:0] status;
     wait_config();
@@ -1051,7 +1044,7 @@
     bring_up_frozen(0, 16.0, 0.5, 0, u_cases.stream_static);
     expect_blocks(0, 1, "before the resets");
 
-    // core_rst_n alone
+    // Reset the core alone
     step("run the phase loop for a while so that the NCO phase is not zero");
     write_register(CTRL, 2);
     #10000;
@@ -1075,12 +1068,12 @@
     read_status(status);
     if (!status[RECORD_FULL]) fail("RECORD_FULL clear long after core_rst_n");
 
-    // rx_rst_n alone
+    // Reset rx_fclk alone
     step("rx_rst_n alone for 128 ns in mid-traffic");
     write_register(IRQ_ENABLE, $urandom_range(15) | 32'h2);
     rx_reset_to_phase(1'($urandom), "rx_rst_n alone");
 
-    // hresetn alone
+    // Reset hclk alone
     step("hresetn alone for 160 ns in mid-traffic, from random registers");
     randomize_registers(0, 0);
     first = u_sink.blocks();
@@ -1098,7 +1091,7 @@
     walk_blocks(first + 1, "across hresetn", skipped);
     if (skipped != 0) fail("hresetn alone interrupted the metric stream");
 
-    // All three together
+    // Reset all three together
     step("all three resets together at minimum length, from random registers");
     randomize_registers(1, 1);
     #($urandom_range(2000, 20000));
@@ -1119,7 +1112,7 @@
     expect_taps(7, centre_spike(), "taps after all resets");
     expect_pairing_after_load(sample_parity(sample), "after all resets");
 
-    // Sweeps over crossings
+    // Sweep resets over crossings
     step("rx_rst_n at 8 positions across two pair writes");
     for (int k = 0; k < 8; k++) begin
       clear_sticky();
@@ -1214,8 +1207,7 @@
     expect_pairing_after_load(link_odd, "end of the resets");
   endtask
 
-  //--------------------------------------------------------------------------------------------
-  // The tap store as the bench knows it
+  // Keep the expected tap store
   bit [31:0] store [256];
   bit        known [256];
   bit [31:0] store_pending;

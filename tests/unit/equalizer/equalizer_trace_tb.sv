@@ -117,7 +117,7 @@ module equalizer_trace_tb;
         case (k)
           4: symbols[n].text = {symbols[n].text, $sformatf(" theta=%0d", dut.u_rotator.symbol_phase)};
           5: symbols[n].text = {symbols[n].text, $sformatf(" y_i=%0d y_q=%0d table_index=%0d", signed'(dut.u_ffe.y_i), signed'(dut.u_ffe.y_q), dut.u_rotator.table_index)};
-          7: symbols[n].text = {symbols[n].text, $sformatf(" z_i=%0d z_q=%0d d_i=%0d d_q=%0d e_i=%0d e_q=%0d", signed'(dut.u_rotator.z_i), signed'(dut.u_rotator.z_q), signed'(dut.u_slicer.decision_i), signed'(dut.u_slicer.decision_q), signed'(dut.error_i), signed'(dut.error_q))};
+          7: symbols[n].text = {symbols[n].text, $sformatf(" z_i=%0d z_q=%0d d_i=%0d d_q=%0d e_i=%0d e_q=%0d", signed'(dut.u_rotator.z_i), signed'(dut.u_rotator.z_q), 2 * signed'(dut.u_rotator.z_i[12:9]) + 1, 2 * signed'(dut.u_rotator.z_q[12:9]) + 1, signed'(dut.error_i), signed'(dut.error_q))};
           8: symbols[n].text = {symbols[n].text, $sformatf(" f_i=%0d f_q=%0d p=%0d", signed'(dut.folded_i), signed'(dut.folded_q), signed'(dut.u_slicer.phase_error))};
           9: symbols[n].text = {symbols[n].text, $sformatf(" u_i=%0d u_q=%0d suppressed=%0d bubbles=%0d tap_written=%0d loop_written=%0d", booth_value(dut.u_i_one, dut.u_i_two, dut.u_i_three, dut.u_i_four, dut.u_i_neg), booth_value(dut.u_q_one, dut.u_q_two, dut.u_q_three, dut.u_q_four, dut.u_q_neg), dut.suppressed_stage[8], 4 - dut.pairs_in_window, dut.update_write, dut.loop_write)};
           10: begin
