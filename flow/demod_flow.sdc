@@ -4,10 +4,10 @@
 source constraints/demod.sdc
 source constraints/demod_scan.sdc
 
-# Time scan_en like a scan input against core_clk, so that its tree is built and repaired with the rest. Sign-off holds it constant in each mode.
-set_input_delay {*}[at_mean_arrival core_clk] -max 3.333 [get_ports scan_en]
-set_input_delay {*}[at_mean_arrival core_clk] -min 0.0 [get_ports scan_en]
-
-# Time test_mode against core_clk as well, so that the clock gate's test enable is checked. It has no reference pin because it selects the test clock.
-set_input_delay -clock core_clk -max 3.333 [get_ports test_mode]
-set_input_delay -clock core_clk -min 0.0 [get_ports test_mode]
+# Test inputs
+set test_inputs [get_ports {test_mode scan_en}]
+set_input_delay -clock core_clk 0.0 $test_inputs
+# The tester changes test_mode and scan_en only between shift and capture: give them one core_clk period to every enable, falling-edge and foreign flops included.
+set_max_delay 13.333 -from $test_inputs
+# The test inputs hold still around every clock edge, so they have no hold requirement.
+set_false_path -hold -from $test_inputs

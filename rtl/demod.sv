@@ -1,7 +1,7 @@
 // Receive demodulator
 
 module demod #(
-    parameter int TAPS = 12
+    parameter int TAPS = 10
 ) (
     input  logic        core_clk,
     input  logic        core_rst_n,

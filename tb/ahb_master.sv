@@ -22,7 +22,7 @@ module ahb_master (
   localparam bit [1:0] BUSY = 2'd1;
   localparam bit [1:0] NONSEQ = 2'd2;
 
-  int        count;
+  int        count = 0;
   bit [1:0]  list_trans [MAX];
   bit        list_select [MAX];
   bit        list_write [MAX];
@@ -36,12 +36,12 @@ module ahb_master (
   realtime   list_taken [MAX];
   realtime   list_end [MAX];
 
-  bit        busy;
-  bit        other_stall;
-  bit        random_attributes;
-  bit        aborted;
+  bit        busy = 0;
+  bit        other_stall = 0;
+  bit        random_attributes = 0;
+  bit        aborted = 0;
   int        timeout_cycles = 5000;
-  int        errors;
+  int        errors = 0;
   event      address_taken;
 
   assign hready = other_stall ? 1'b0 : hreadyout;
@@ -210,8 +210,8 @@ module ahb_master (
 
   // Serve transfers from one process. Verilator inlines every task call, and the bus sequence
   // inlined at each of several hundred call sites would not compile in reasonable time.
-  bit request;
-  bit request_now;
+  bit request = 0;
+  bit request_now = 0;
 
   always begin
     wait (request);

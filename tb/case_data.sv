@@ -16,10 +16,10 @@ module case_data;
   word_list  frozen_even;
   word_list  frozen_odd;
   word_list  adapt;
-  real       float_lms_error_power;
-  real       model_error_power;
-  real       model_mean_e2;
-  int        errors;
+  real       float_lms_error_power = 0;
+  real       model_error_power = 0;
+  real       model_mean_e2 = 0;
+  int        errors = 0;
 
   function automatic void fail(string message);
     errors++;

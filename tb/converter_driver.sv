@@ -9,18 +9,18 @@ module converter_driver (
   localparam int MAX_SAMPLES = 16384;
 
   bit [19:0] samples [MAX_SAMPLES];
-  int        sample_count;
+  int        sample_count = 0;
 
-  bit     running;
-  bit     locked;
+  bit     running = 0;
+  bit     locked = 0;
   longint high_fs = 64'd8000000;
   longint low_fs = 64'd8000000;
-  longint phase_ps;
-  longint rising_edges;
-  longint offset;
+  longint phase_ps = 0;
+  longint rising_edges = 0;
+  longint offset = 0;
   longint stop_index = -1;
-  longint release_edge;
-  longint edge_fs;
+  longint release_edge = 0;
+  longint edge_fs = 0;
 
   // Load the source data
   task automatic use_stream(input bit [19:0] stream[$]);

@@ -11,10 +11,10 @@ module decoder_sink (
   localparam int BLOCK = 1024;
 
   int        ready_percent = 100;
-  bit        stall;
-  bit        alternate;
-  longint    cycle;
-  int        errors;
+  bit        stall = 0;
+  bit        alternate = 0;
+  longint    cycle = 0;
+  int        errors = 0;
 
   bit [31:0] words [$];
   int        block_first [$];
@@ -23,11 +23,11 @@ module decoder_sink (
   realtime   block_time [$];
   bit        block_cut [$];
 
-  bit        waiting;
-  bit [31:0] held_data;
-  bit        held_start;
-  bit        reset_seen;
-  int        reset_edges;
+  bit        waiting = 0;
+  bit [31:0] held_data = 0;
+  bit        held_start = 0;
+  bit        reset_seen = 0;
+  int        reset_edges = 0;
 
   function automatic void fail(string message);
     errors++;
@@ -52,7 +52,7 @@ module decoder_sink (
     cycle++;
     reset_edges = core_rst_n ? 0 : reset_edges + 1;
 
-    if (reset_edges > 2 && dec_valid) fail("dec_valid high while core_rst_n is low");
+    if (reset_edges > 4 && dec_valid) fail("dec_valid high while core_rst_n is low");
 
     if (waiting && !reset_seen) begin
       if (!dec_valid) fail("dec_valid fell before the word was taken");

@@ -149,7 +149,7 @@ module demod_tb;
 
   // Report checks
   string test_name;
-  int    errors;
+  int    errors = 0;
   real   watchdog_us = 3000.0;
 
   function automatic void fail(string message);
@@ -175,8 +175,8 @@ module demod_tb;
 
   // Generate the clocks
   real period_ns = 13.333;
-  int  core_high_ps;
-  int  core_low_ps;
+  int  core_high_ps = 6667;
+  int  core_low_ps = 6666;
 
   initial begin
     core_clk = 0;

@@ -1,9 +1,9 @@
 // Demodulator testbench sequences
 
   // Track the pairing of the frozen-tap traffic
-  bit     link_odd;
-  longint link_pair;
-  int     link_block;
+  bit     link_odd = 0;
+  longint link_pair = 0;
+  int     link_block = 0;
 
   function automatic real pass_ns();
     return 512.0 * 2.0 * core_period_ns();
@@ -323,12 +323,22 @@
     expect_converged(power, "end of stream_offset");
     step($sformatf("bit-exact model P at the last symbol %0.0f, RTL %0d", u_cases.model_error_power, longint'(power)));
 
-    // The reference holds for the reset values of MU and LOOP_GAIN only, so other values must change it
-    step("MU 7 and LOOP_GAIN 0x0B07: the first block must differ from expect_adapt");
+    // The reference holds for the reset values of MU and LOOP_GAIN only, so each other value must change it
+    step("MU_SHIFT 7: the first block must differ from expect_adapt");
     write_register(MU, 7);
-    write_register(LOOP_GAIN, 32'h0B07);
-    adapt_block("MU 7, LOOP_GAIN 0x0B07", first_words, changed);
-    if (changed.size() == BLOCK && changed == first_words) fail("MU and LOOP_GAIN had no effect on the adaptation");
+    adapt_block("MU_SHIFT 7", first_words, changed);
+    if (changed == first_words) fail("MU_SHIFT 7 had no effect on the adaptation");
+
+    step("KP_SHIFT 7: the first block must differ from expect_adapt");
+    write_register(MU, 6);
+    write_register(LOOP_GAIN, 32'h0C07);
+    adapt_block("KP_SHIFT 7", first_words, changed);
+    if (changed == first_words) fail("KP_SHIFT 7 had no effect on the adaptation");
+
+    step("KI_SHIFT 11: the first block must differ from expect_adapt");
+    write_register(LOOP_GAIN, 32'h0B06);
+    adapt_block("KI_SHIFT 11", first_words, changed);
+    if (changed == first_words) fail("KI_SHIFT 11 had no effect on the adaptation");
 
     step("core_rst_n again: the configuration sent again gives the same block");
     adapt_block("after core_rst_n", first_words, repeated);
@@ -1210,8 +1220,8 @@
   // Keep the expected tap store
   bit [31:0] store [256];
   bit        known [256];
-  bit [31:0] store_pending;
-  realtime   command_taken;
+  bit [31:0] store_pending = 0;
+  realtime   command_taken = 0;
 
   task automatic store_write(input int address, input bit [31:0] data);
     write_tap_word(address, data);
@@ -1278,6 +1288,7 @@
     realtime ended;
     watchdog_us = 2500.0;
     names = '{"", "SAVE", "LOAD", "REPLAY", "SLIP", "TAP_DATA write", "TAP_DATA read"};
+    foreach (known[address]) known[address] = 0;
     kinds = '{SAVE, LOAD, REPLAY, 5, 6};
     u_sink.ready_percent = 100;
     bring_up_frozen(0, 16.0, 0.5, 0, u_cases.stream_static);

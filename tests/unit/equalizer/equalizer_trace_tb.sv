@@ -9,18 +9,18 @@ module equalizer_trace_tb;
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
   logic        slot_last;
-  logic        pair_valid = 1'b0;
-  logic [39:0] pair_data = '0;
-  logic [1:0]  pair_jump = '0;
-  logic        pair_replay = 1'b0;
-  logic        live_discard = 1'b0;
+  logic        pair_valid;
+  logic [39:0] pair_data;
+  logic [1:0]  pair_jump;
+  logic        pair_replay;
+  logic        live_discard;
   logic [3:0]  mu_shift = 4'd6;
   logic [3:0]  kp_shift = 4'd6;
   logic [3:0]  ki_shift = 4'd12;
-  logic        tap_load_we = 1'b0;
-  logic [3:0]  tap_load_index = '0;
-  logic [31:0] tap_load_data = '0;
-  logic        tap_save_active = 1'b0;
+  logic        tap_load_we;
+  logic [3:0]  tap_load_index;
+  logic [31:0] tap_load_data;
+  logic        tap_save_active;
   logic [31:0] tap_read_data;
   logic        metric_valid;
   logic [31:0] metric_data;
@@ -89,19 +89,29 @@ module equalizer_trace_tb;
 
   symbol_t symbols [$];
 
-  // Apply the inputs of one cycle after the falling edge
+  // Apply the inputs of a cycle, either after the falling edge or, with
+  // +flop_inputs, from flops on the rising edge before it as the sample store
+  // drives them, which checks that the gated delay line takes the old value
+  logic [95:0] word = '0;
+  logic [95:0] next_word = '0;
+  bit          flop_inputs = 1'b0;
+
+  always_ff @(posedge clk) begin
+    next_word <= word;
+  end
+
+  assign pair_data = flop_inputs ? next_word[39:0] : word[39:0];
+  assign pair_valid = flop_inputs ? next_word[40] : word[40];
+  assign pair_jump = flop_inputs ? next_word[42:41] : word[42:41];
+  assign pair_replay = flop_inputs ? next_word[43] : word[43];
+  assign live_discard = flop_inputs ? next_word[44] : word[44];
+  assign tap_load_we = flop_inputs ? next_word[45] : word[45];
+  assign tap_load_index = flop_inputs ? next_word[49:46] : word[49:46];
+  assign tap_load_data = flop_inputs ? next_word[81:50] : word[81:50];
+  assign tap_save_active = flop_inputs ? next_word[82] : word[82];
+
   task automatic apply(input int index);
-    logic [95:0] word;
-    word = (index < cycles) ? stimulus[index] : '0;
-    pair_data = word[39:0];
-    pair_valid = word[40];
-    pair_jump = word[42:41];
-    pair_replay = word[43];
-    live_discard = word[44];
-    tap_load_we = word[45];
-    tap_load_index = word[49:46];
-    tap_load_data = word[81:50];
-    tap_save_active = word[82];
+    word = (index >= 0 && index < cycles) ? stimulus[index] : '0;
   endtask
 
   // Record each symbol at the cycles where its values stand in the registers
@@ -153,6 +163,7 @@ module equalizer_trace_tb;
     void'($value$plusargs("mu=%d", mu_shift));
     void'($value$plusargs("kp=%d", kp_shift));
     void'($value$plusargs("ki=%d", ki_shift));
+    flop_inputs = $test$plusargs("flop_inputs");
     if (cycles > MAX_CYCLES) begin
       $display("equalizer_trace_tb: %0d cycles exceed the stimulus memory", cycles);
       $finish;
@@ -163,13 +174,15 @@ module equalizer_trace_tb;
       $display("equalizer_trace_tb: cannot write %s", trace_path);
       $finish;
     end
-    $display("equalizer_trace_tb: TAPS %0d, %0d cycles from %s, mu %0d kp %0d ki %0d", TAPS, cycles, stimulus_path, mu_shift, kp_shift, ki_shift);
+    $display("equalizer_trace_tb: TAPS %0d, %0d cycles from %s, mu %0d kp %0d ki %0d, inputs from %s", TAPS, cycles, stimulus_path, mu_shift, kp_shift, ki_shift, flop_inputs ? "flops" : "the falling edge");
 
     // Release the reset on a falling edge so that cycle 0 ends at the next rising edge
-    repeat (3) @(negedge clk);
+    repeat (2) @(negedge clk);
+    apply(flop_inputs ? 0 : -1);
+    @(negedge clk);
     rst_n = 1'b1;
     for (int c = 0; c < cycles + 12; c++) begin
-      apply(c);
+      apply(flop_inputs ? c + 1 : c);
       @(negedge clk);
     end
     $fclose(trace_file);

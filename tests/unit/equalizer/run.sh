@@ -65,6 +65,20 @@ for name in full bubbles random; do
   fi
 done
 
+# Drive the bubble case from flops on the rising edge, as the core does
+dir="$OUT/case_bubbles"
+if [ -f "$dir/stimulus.hex" ]; then
+  "$OUT/equalizer_trace_tb/Vequalizer_trace_tb" +stimulus="$dir/stimulus.hex" +trace="$dir/rtl_trace_flops.txt" +flop_inputs \
+    $(cat "$dir/settings.txt") > "$dir/sim_flops.log" 2>&1 || { echo "run: flop-driven simulation failed, see $dir/sim_flops.log"; FAILED=1; }
+  if python3 "$HERE/compare_trace.py" --taps $TAPS "$dir/model_trace.json" "$dir/rtl_trace_flops.txt" > "$dir/compare_flops.log" 2>&1; then
+    echo "run: model bubbles, inputs from flops: $(tail -1 "$dir/compare_flops.log" | sed 's/compare_trace: //')"
+  else
+    echo "run: model bubbles, inputs from flops FAILED"
+    head -12 "$dir/compare_flops.log"
+    FAILED=1
+  fi
+fi
+
 # The comparison must reject a trace with one value changed
 dir="$OUT/case_full"
 if [ -f "$dir/rtl_trace.txt" ]; then
