@@ -77,8 +77,8 @@ signoff: gds
 
 # Continuous integration
 ci:
-	@echo "[ci] lock, design and bench"
-	signoff run signoff/demod.toml --only lock,design,bench --out build/signoff-ci
+	@echo "[ci] lock, design, bench and mutants"
+	signoff run signoff/demod.toml --only lock,design,bench,mutants --out build/signoff-ci
 	@echo "[ci] flow through global placement"
 	$(MAKE) --no-print-directory place
 	@echo "[ci] early sign-off on the placed database"

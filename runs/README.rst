@@ -1,0 +1,64 @@
+Runs
+====
+
+Each row is a run that decided something. The records beside this file give
+the tool's lines, the diagnosis and the figures before and after. A dash
+means the run did not reach that stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cells / area
+   * - ``synth-taps12-stock`` (`synthesis.rst`)
+     - before 56b9abb
+     - synthesis
+     - -3.0 (after electrical repair, before placement)
+     - -
+     - -
+     - -
+     - -
+     - 51,377 cells
+   * - ``synth-taps12-speed`` (`synthesis.rst`)
+     - 454a037
+     - synthesis
+     - -0.8 (after electrical repair, before placement)
+     - -
+     - -
+     - -
+     - -
+     - 105,114 cells, 0.637 mm2 of cells
+   * - ``synth-taps10-speed`` (`synthesis.rst`)
+     - 119b3c4
+     - synthesis
+     - not measured
+     - -
+     - -
+     - -
+     - -
+     - 91,332 cells, 0.560 mm2 of cells
+   * - ``ci-119b3c4`` (`placement.rst`)
+     - 119b3c4
+     - global placement
+     - not measured
+     - not measured
+     - -
+     - -
+     - -
+     - 91,332 cells, utilization 45.02%
+   * - ``bench-119b3c4`` (`bench.rst`)
+     - 119b3c4
+     - RTL bench and mutants
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 12 of 12 runs pass
