@@ -69,8 +69,8 @@ bench run is one of the ``+test=`` runs of the top-level testbench
        use of an update at cycle 11.
      - Samples are Booth-encoded in cycle 1, and taps enter the partial
        products only in cycle 2. No multicycle exception covers a product.
-     - RTL assertion on first use at cycle 10; slow-corner placed timing with
-       no exception on tap-to-product paths
+     - RTL assertion on first use at cycle 10; the SDC has no exception on
+       tap-to-product paths (slow-corner placed timing not run yet)
    * - DR-7
      - medium
      - The stage budget left out clock-to-Q and skew, and the rotate-back
@@ -78,7 +78,8 @@ bench run is one of the ``+test=`` runs of the top-level testbench
      - Budget restated (11.3 ns of logic at zero skew, 10.7 ns at 0.6 ns).
        The rotate-back starts in cycle 7.
      - Placed slow-corner timing, worst paths into the cycle-8 and cycle-9
-       registers in the placement run record
+       registers (not run yet on the current netlist; the equalizer's own
+       stage timing is in the synthesis run record)
    * - DR-8
      - medium
      - With a bare lane of about 0.4 ns, DDR hold at the slow corner fails

@@ -428,6 +428,16 @@ the link as follows:
    ``RECORD_FULL`` again and load the profile again.
 4. Replay.
 
+Known limitation of the replay correction
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The return correction sums the frequency register over the discarded live
+pairs, and the phase steps at each pass start pull that register down during
+the replay. In the reference model, a two-pass replay on the stream with a
+frequency offset can then miss the live carrier phase by about 4 degrees at
+the return, and the phase loop slips. Holding the frequency of the replay's
+start for the sum is the candidate fix, not yet specified or built.
+
 Memories
 --------
 
