@@ -46,9 +46,9 @@ means the run did not reach that stage.
      - 91,332 cells, 0.560 mm2 of cells
    * - ``ci-119b3c4`` (`placement.rst`)
      - 119b3c4
-     - global placement
-     - not measured
-     - not measured
+     - global placement, repair outside CI
+     - -0.028 (-2.68 before timing repair)
+     - -0.09
      - -
      - -
      - -

@@ -20,34 +20,32 @@ Scan, from the floorplan and scan check::
    check: chain 6 on rx_fclk ... ok (406 flops, 10 falling at the head)
    check: chain 7 on hclk ... ok (210 flops, 0 falling at the head)
 
-Placed timing of this netlist was not measured. The global placement report
-of ORFS times the design before electrical repair, so its slack (-224 ns on
-an earlier netlist) says nothing about the logic. An earlier netlist at
-``TAPS`` = 12 with ``fa`` cells, repaired with ``repair_design`` after global
-placement (1,933 s), gave:
+Placed timing at the slow corner (ideal clocks, 5% OCV and 10% on the SRAMs,
+locked uncertainty, scan flops and clock gate in) was measured on this
+netlist outside CI:
 
 .. list-table::
    :header-rows: 1
 
-   * - Clock
-     - WNS (ns)
-     - TNS (ns)
-     - Violating endpoints
-   * - ``core_clk``
-     - -8.063
-     - -2,668.68
-     - 1,833
-   * - ``rx_fclk``
-     - -1.028
-     - -231.69
-     - 356
-   * - ``hclk``
-     - +0.293
-     - 0
-     - 0
+   * - Step
+     - ``core_clk`` WNS / TNS (ns, endpoints)
+     - ``rx_fclk``
+     - ``hclk``
+   * - ORFS electrical repair after global placement
+     - -2.68 / -603.7 (474)
+     - -0.115 / -0.32 (4)
+     - +4.09
+   * - plus detailed placement and timing repair (not in the committed flow)
+     - -0.028 / -0.09 (5)
+     - -0.024 / -0.05 (2)
+     - +4.22
 
-Its worst path ran through a five-deep chain of ``fa`` cells into a tap
-accumulator, which the speed settings of ``synthesis.rst`` remove. The
-placed slack of the current netlist, the worst loop-stage paths into the
-cycle-8 and cycle-9 registers, and the layout picture after placement are
+An earlier run read -8.06 ns on ``core_clk``. Its worst path ran from
+``scan_en`` into the scan enable of a falling-edge flop in half a cycle, a
+fault of the flow constraints. ``flow/demod_flow.sdc`` now gives ``scan_en``
+and ``test_mode`` one ``core_clk`` period with no hold check. The remaining
+``rx_fclk`` misses are capture flops, where the 0.8 ns duty-cycle allowance
+also applies to the ``rx_data`` input paths. The electrical repair step takes
+about 32 minutes, so CI stops before it. The worst loop-stage paths into the
+cycle-8 and cycle-9 registers and the layout picture after placement are
 still to be produced.

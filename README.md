@@ -27,7 +27,7 @@ Figures come from commit 119b3c4 and the runs named in `runs/`.
 | Cells | planned 38,000 | 91,332 at 10 taps with the speed settings | `synth-taps10-speed` |
 | Utilization at the floorplan | 45% | 45.02% | `ci-119b3c4` |
 | Core outline | 1.5 x height | 2,868.1 x 1,912.2 um | `ci-119b3c4` |
-| Placed setup slack, `core_clk` | no worse than -0.67 ns | not measured | |
+| Placed setup slack, `core_clk` | no worse than -0.67 ns | -0.028 ns after placement repair (run outside CI) | `runs/placement.rst` |
 | `core_clk` skew and insertion | 0.6 ns, 3.5 ns | not built | |
 | `rx_fclk` insertion and skew | 3.0 ns, 0.5 ns | not built | |
 | Lane arrival against the ten-lane mean | within 0.5 ns | not built | |
