@@ -17,8 +17,8 @@ cleared the answer register while the acknowledge was still in the
 The answer register now has no reset, and the run passes.
 
 ``signoff run signoff/demod.toml --only mutants`` on commit 454a037
-(``TAPS`` = 12) passed in 400 s with these survivors, each still to be
-answered with a better test:
+(``TAPS`` = 12) passed in 400 s with these survivors, which are answered
+under Coverage and mutant survivors below:
 
 .. list-table::
    :header-rows: 1
@@ -48,3 +48,123 @@ frequency register over the discarded pairs while the pass-start phase steps
 pull that register down. This is a listed weakness of the specified
 correction. At 10 taps the test passed (reported as XPASS), which does not
 clear the weakness.
+
+Coverage and mutant survivors
+-----------------------------
+
+``signoff run signoff/demod.toml --only coverage`` and ``--only mutants`` were
+run on commit 4c511fe (``TAPS`` = 10). Both coverage figures were already
+above their bars of 90%, and the mutant check passed with survivors 11, 13,
+16, 21, 95, 99 and 103. Mutant 93 was caught by ``throughput``. The bench was
+then extended, and ``signoff run signoff/demod.toml --only
+design,bench,coverage,mutants`` was run on the working tree on top of commit
+4c511fe (run ``tbfinal``)::
+
+   PASS  design       14 of 14 items passed, 4 s
+   PASS  bench        17 of 17 items passed, 228 s
+   FAIL  coverage     3 of 4 items passed, 237 s
+           fail pending/*: nothing fails under the pending row demod:coverage: remove the row
+   PASS  mutants      2 of 2 items passed, 488 s
+
+The coverage check fails only on its row in ``signoff/pending``, which says
+coverage has not been measured yet. Lines and branches pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Commit 4c511fe
+     - ``tbfinal``
+   * - RTL lines
+     - 99.48% (949 of 954)
+     - 99.79% (952 of 954)
+   * - RTL branches
+     - 97.60% (407 of 417)
+     - 99.04% (413 of 417)
+   * - Mutants, all
+     - 26 of 30
+     - 27 of 30
+   * - Mutants, control
+     - 17 of 20
+     - 18 of 20
+
+In ``tbfinal`` the twelve runs take 9.2 s of simulation together.
+
+These additions to the bench raised the figures:
+
+* ``throughput`` compares the first block word by word with two new cases
+  from ``model/gen_cases.py``. ``expect_fast`` runs at ``MU_SHIFT`` 3,
+  ``KP_SHIFT`` 5 and ``KI_SHIFT`` 11, where the update error is large enough
+  to use every Booth digit of the update. ``expect_saturating`` starts from
+  ``profile_saturating``, which drives tap accumulators and rotated values
+  into saturation. It covers the saturation arms of ``lms_update`` and
+  ``phase_rotator`` and catches mutant 13.
+* ``resets`` ends with ``hresetn`` while the phase loop runs on constant
+  samples at ``KP_SHIFT`` and ``KI_SHIFT`` 15. It catches mutant 103, which
+  takes ``KP_SHIFT`` 0 from the cleared bus side while ``hresetn`` is low.
+  ``ERROR_POWER`` then fell from 20,505,088 to 17,214,675.
+* ``ahb`` adds a write to ``ID`` in the first cycle after ``hresetn`` (the
+  held ERROR response) and the first transfer after ``hresetn`` in
+  ``test_mode`` (the reset synchronizer bypass).
+* ``replay`` adds a 1-pass replay at symbol 2,000 on ``stream_offset``, and
+  the highest ``ERROR_POWER`` in the 10 us after its return must stay below
+  2.5 times its value before the replay. It reached 1.96 times. The 3-pass
+  and 2-pass replays of ``replay`` and ``latency`` keep their checks.
+* Every run asserts its resets with a falling edge 0.1 ns after the start.
+
+Four branches stay unreached. Three are the tie arm of ``table_entry`` in
+``demapper.sv`` (lines 55 and 58), a function that runs on constants only. No
+level of the 16-PAM Gray labelling has the nearest candidate of the other
+label value at equal distance above and below it, so the arm never executes.
+The fourth is ``live_discard`` high in the cycle in which the return mark
+reaches the rotator (``phase_rotator.sv`` line 370). The mark rides on the
+first live pair after the replay, four core cycles before it reaches the
+rotator, and no live pair can be discarded then. Exclusions with these
+reasons are proposed for ``signoff/demod.toml`` but have not been added. With
+them, a coverage run gave 100% of 951 lines and 100% of 411 branches.
+
+Five mutants survive ``tbfinal``. None shows at a port within the documented
+behaviour, for these reasons:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - Mutant
+     - Place
+     - Reason
+   * - 11
+     - ``sample_store.sv`` line 236, ``abandon_count`` resets to 8
+     - The extra abandon falls eight core cycles after the core reset, when
+       the metric writer is still at word 0 and no metric can have left the
+       equalizer.
+   * - 16
+     - ``core_control.sv`` line 214, ``command_seen`` stuck at 1
+     - A request falls during a command only through ``hresetn``. The
+       command then spends one more cycle in ``RUN_ACKNOWLEDGE`` with its
+       acknowledge held low, and no new request can arrive while the bus side
+       is in reset.
+   * - 21
+     - ``sync_2ff.sv`` line 15, ``u_bus_reset_sync.stage2`` stuck at 1
+     - The core-side copies of the requests follow the cleared bus side within
+       two core cycles, inside the 160 ns minimum of ``hresetn``. Only an
+       ``hresetn`` that falls while a configuration request is between the
+       two synchronizer stages makes a difference. The core then takes the
+       cleared configuration (LMS and loop off) about 160 ns early, and no
+       check can time that without a cycle-exact reference.
+   * - 95
+     - ``core_control.sv`` line 156, ``!status_acknowledge`` stuck at 1
+     - The core keeps refreshing the snapshot until the bus takes it, so the
+       bus reads values up to two ``hclk`` cycles newer. The interface gives
+       a snapshot no exact instant.
+   * - 99
+     - ``ahb_regs.sv`` line 445, ``!status_request`` stuck at 1
+     - A snapshot requested before a command's answer may then write
+       ``REPLAY_BUSY`` and ``RECORD_FULL``. At 13.333 ns and 20 ns a snapshot
+       taken in the core before the command's levels reaches ``hclk`` at
+       least one cycle ahead of the command's acknowledge, and the command's
+       levels overwrite it.
+
+Not run here: gate-level simulation of the new steps (``gatesim`` needs the
+final netlist). ``ahb`` now raises ``test_mode`` for one ``hresetn`` pulse,
+which ``gatesim`` will also exercise on the netlist.

@@ -16,6 +16,9 @@ module case_data;
   word_list  frozen_even;
   word_list  frozen_odd;
   word_list  adapt;
+  word_list  fast;
+  word_list  profile_saturating;
+  word_list  saturating;
   real       float_lms_error_power = 0;
   real       model_error_power = 0;
   real       model_mean_e2 = 0;
@@ -115,6 +118,9 @@ module case_data;
     frozen_even = read_hex("expect_frozen_even.hex", 8, CASE_FROZEN_EVEN_WORDS);
     frozen_odd = read_hex("expect_frozen_odd.hex", 8, CASE_FROZEN_ODD_WORDS);
     adapt = read_hex("expect_adapt.hex", 8, CASE_ADAPT_WORDS);
+    fast = read_hex("expect_fast.hex", 8, CASE_FAST_WORDS);
+    profile_saturating = read_hex("profile_saturating.hex", 8, CASE_PROFILE_WORDS);
+    saturating = read_hex("expect_saturating.hex", 8, CASE_SATURATING_WORDS);
     read_power("expect_power.txt");
     $display("case files: %0d samples, %0d taps, %0d + %0d frozen words, %0d adapt words, float LMS error power %0.1f",
              stream_static.size(), profile_trained.size(), frozen_even.size(), frozen_odd.size(), adapt.size(),

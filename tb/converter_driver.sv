@@ -76,6 +76,8 @@ module converter_driver (
   initial begin
     rx_fclk = 0;
     rx_data = 0;
+    rx_rst_n = 1;
+    #0.1;
     rx_rst_n = 0;
     wait (running);
     if (locked) begin

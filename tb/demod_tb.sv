@@ -599,8 +599,8 @@ module demod_tb;
     int seed;
     int total_ps;
 
-    core_rst_n = 0;
-    hresetn = 0;
+    core_rst_n = 1;
+    hresetn = 1;
     test_mode = 0;
     scan_en = 0;
     scan_in = 0;
@@ -612,6 +612,12 @@ module demod_tb;
     core_high_ps = (total_ps + 1) / 2;
     core_low_ps = total_ps - core_high_ps;
     $display("demod_tb: test %s, core_clk %0.3f ns, seed %0d", test_name, core_period_ns(), seed);
+
+    // Assert the resets with a falling edge before the first clock edge. Asynchronous clears then
+    // act at once, whatever state the flops start in.
+    #0.1;
+    core_rst_n = 0;
+    hresetn = 0;
 
     u_cases.load();
     if (u_cases.errors != 0) finish_run();

@@ -229,11 +229,17 @@
     end
   endtask
 
-  // Replay with LMS and loop on, watching the error power through every jump
-  task automatic replay_under_adaptation(input int passes, input string what, output realtime done);
+  // Replay with LMS and loop on, watching the error power through every jump. With watch_return
+  // set, the error power is also followed through the 10 us after the return. Only a 1-pass
+  // replay is held to that, because after longer replays the model itself can lose lock.
+  task automatic replay_under_adaptation(input int passes, input bit watch_return, input string what,
+                                         output realtime done);
     real previous;
     real peak;
+    real returned;
+    real power;
     real after;
+    realtime limit;
     wait_status_bit(RECORD_FULL, 1, 25.0, {what, ": RECORD_FULL before the replay"});
     read_error_power(previous);
     expect_converged(previous, {what, ": before the replay"});
@@ -243,7 +249,22 @@
     step($sformatf("%s: highest ERROR_POWER during the replay %0.2f times the value before", what, peak / previous));
     if (peak > 2.5 * previous)
       fail($sformatf("%s: ERROR_POWER rose to %0.2f times its value before the replay", what, peak / previous));
-    #(700 * 32.0);
+
+    if (watch_return) begin
+      returned = 0.0;
+      limit = $realtime + 10000.0;
+      while ($realtime < limit) begin
+        read_error_power(power);
+        if (power > returned) returned = power;
+      end
+      step($sformatf("%s: highest ERROR_POWER in the 10 us after the return %0.2f times the value before", what,
+                     returned / previous));
+      if (returned > 2.5 * previous)
+        fail($sformatf("%s: ERROR_POWER rose to %0.2f times its value before the replay after the return", what,
+                       returned / previous));
+    end
+
+    #(done + 700 * 32.0 - $realtime);
     read_error_power(after);
     step($sformatf("%s: ERROR_POWER 700 symbols after the return %0.2f times the value before", what, after / previous));
     if (after > 2.0 * previous)
@@ -326,22 +347,22 @@
     // The reference holds for the reset values of MU and LOOP_GAIN only, so each other value must change it
     step("MU_SHIFT 7: the first block must differ from expect_adapt");
     write_register(MU, 7);
-    adapt_block("MU_SHIFT 7", first_words, changed);
+    adapt_block("MU_SHIFT 7", first_words, -1, changed);
     if (changed == first_words) fail("MU_SHIFT 7 had no effect on the adaptation");
 
     step("KP_SHIFT 7: the first block must differ from expect_adapt");
     write_register(MU, 6);
     write_register(LOOP_GAIN, 32'h0C07);
-    adapt_block("KP_SHIFT 7", first_words, changed);
+    adapt_block("KP_SHIFT 7", first_words, -1, changed);
     if (changed == first_words) fail("KP_SHIFT 7 had no effect on the adaptation");
 
     step("KI_SHIFT 11: the first block must differ from expect_adapt");
     write_register(LOOP_GAIN, 32'h0B06);
-    adapt_block("KI_SHIFT 11", first_words, changed);
+    adapt_block("KI_SHIFT 11", first_words, -1, changed);
     if (changed == first_words) fail("KI_SHIFT 11 had no effect on the adaptation");
 
     step("core_rst_n again: the configuration sent again gives the same block");
-    adapt_block("after core_rst_n", first_words, repeated);
+    adapt_block("after core_rst_n", first_words, -1, repeated);
     if (repeated != changed) fail("the block after core_rst_n differs from the block before it with the same configuration");
 
     step("hresetn, then CTRL alone: reset values give expect_adapt again");
@@ -349,12 +370,42 @@
     wait_config();
     write_register(CTRL, 3);
     wait_config();
-    adapt_block("after hresetn", first_words, repeated);
+    adapt_block("after hresetn", first_words, -1, repeated);
     if (repeated != first_words) fail("after hresetn the first block differs from expect_adapt");
+
+    step($sformatf("MU_SHIFT %0d, KP_SHIFT %0d, KI_SHIFT %0d: the first block must equal expect_fast",
+                   CASE_FAST_MU_SHIFT, CASE_FAST_KP_SHIFT, CASE_FAST_KI_SHIFT));
+    write_register(MU, CASE_FAST_MU_SHIFT);
+    write_register(LOOP_GAIN, (CASE_FAST_KI_SHIFT << 8) | CASE_FAST_KP_SHIFT);
+    wait_config();
+    expect_first_block("fast gains", u_cases.fast, -1);
+
+    // Full-scale taps drive the accumulators and the rotation into saturation
+    step("the same gains from profile_saturating: the first block must equal expect_saturating");
+    write_profile(6, u_cases.profile_saturating);
+    expect_first_block("saturating taps", u_cases.saturating, 6);
   endtask
 
-  // Restart the core and the converter on stream_offset and return the first block
-  task automatic adapt_block(input string what, input word_list reference, output word_list words);
+  // Compare the first block after a restart word by word with a reference case
+  task automatic expect_first_block(input string what, input word_list reference, input int profile);
+    word_list words;
+    int wrong;
+    adapt_block(what, reference, profile, words);
+    if (words.size() != BLOCK) return;
+    wrong = 0;
+    foreach (words[j]) begin
+      if (words[j] != reference[j]) begin
+        wrong++;
+        if (wrong <= 3) fail($sformatf("%s: word %0d is %08h, the reference has %08h", what, j, words[j], reference[j]));
+      end
+    end
+    if (wrong > 0) fail($sformatf("%s: %0d words of the first block differ from the reference", what, wrong));
+    else step($sformatf("%s: the first block equals the reference", what));
+  endtask
+
+  // Restart the core and the converter on stream_offset and return the first block. A profile
+  // of 0 or more is loaded while rx_rst_n is held, so the first pair meets the loaded taps.
+  task automatic adapt_block(input string what, input word_list reference, input int profile, output word_list words);
     int block;
     words = {};
     u_rx.set_locked(core_high_ps, core_low_ps, (core_high_ps + core_low_ps) / 4);
@@ -362,6 +413,7 @@
     u_rx.assert_reset();
     pulse_core_reset(CORE_RESET_NS);
     wait_config();
+    if (profile >= 0) run_command(LOAD, profile, 0, $sformatf("%s: LOAD %0d", what, profile));
     start_converter(u_cases.stream_offset, 0);
     wait_block_after($realtime, 150.0, what, block);
     if (block < 0 || !u_sink.complete(block)) return;
@@ -421,7 +473,7 @@
     // Replay at symbol 2,500. At some earlier starts the frequency term still lags the carrier
     // offset, and the loop can lose lock at the return of a long replay.
     #(2500 * 32.0032);
-    replay_under_adaptation(3, "latency", done);
+    replay_under_adaptation(3, 0, "latency", done);
     wait_block_after(done, 120.0, "latency", last);
     if (last >= 0) begin
       wrong = label_errors(last, u_cases.labels_offset);
@@ -447,7 +499,7 @@
     u_rx.stop_after(CASE_SAMPLES + 1);
     start_converter(u_cases.stream_offset, 0);
     #(2500 * 26.68);
-    replay_under_adaptation(2, "75 MS/s", done);
+    replay_under_adaptation(2, 0, "75 MS/s", done);
     wait_block_after(done, 120.0, "75 MS/s", last);
     if (last >= 0) begin
       wrong = label_errors(last, u_cases.labels_offset);
@@ -530,7 +582,15 @@
     wait_config();
     start_converter(u_cases.stream_offset, 0);
     #(2500 * 32.0);
-    replay_under_adaptation(3, "stream_offset", start);
+    replay_under_adaptation(3, 0, "stream_offset", start);
+
+    step("stream_offset again from the centre spike, a 1-pass replay at symbol 2,000");
+    u_rx.assert_reset();
+    pulse_core_reset(CORE_RESET_NS);
+    wait_config();
+    start_converter(u_cases.stream_offset, 0);
+    #(2000 * 32.0);
+    replay_under_adaptation(1, 1, "stream_offset, one pass", start);
     read_status(status);
     if (status[FIFO_OVERFLOW]) fail("FIFO_OVERFLOW set during the replay run");
   endtask
@@ -669,6 +729,7 @@
     int waits_read;
     int waits_slip;
     int waits_save;
+    int waits_test;
     word_list first_taps;
     word_list second_taps;
     bit [11:0] writable [5];
@@ -706,6 +767,12 @@
     step("ID read in the first hclk cycle after hresetn");
     pulse_hresetn_with(0, ID, 0, data, error);
     if (error || data != (32'hDE0D_0000 | TAPS)) fail($sformatf("first read after hresetn returned %08h, error %0b", data, error));
+    wait_config();
+
+    step("write to ID in the first hclk cycle after hresetn");
+    pulse_hresetn_with(1, ID, 32'h0, data, error);
+    if (!error) fail("write to ID in the first hclk cycle after hresetn ended OKAY");
+    expect_register(ID, 32'hDE0D_0000 | TAPS, "after a write to ID in the first hclk cycle");
     wait_config();
 
     step("TAP_DATA write in the first hclk cycle after hresetn");
@@ -988,6 +1055,35 @@
     run_command(SAVE, 6, 0, "SAVE 6");
     read_profile(6, second_taps);
     if (first_taps != second_taps) fail("taps still adapting after hresetn cleared LMS_ENABLE");
+
+    // Stop traffic first, because test_mode also deselects the SRAMs
+    step("test_mode: hresetn bypasses its synchronizer, so the first transfer after it waits less");
+    u_rx.assert_reset();
+    u_sink.stall = 1;
+    #1000;
+    pulse_hresetn_counted(ID, data, error, waits);
+    if (error || data != (32'hDE0D_0000 | TAPS)) fail($sformatf("ID read after hresetn returned %08h, error %0b", data, error));
+    wait_config();
+    test_mode = 1;
+    pulse_hresetn_counted(ID, data, error, waits_test);
+    if (error || data != (32'hDE0D_0000 | TAPS))
+      fail($sformatf("ID read after hresetn in test_mode returned %08h, error %0b", data, error));
+    wait_config();
+    test_mode = 0;
+    step($sformatf("first ID read after hresetn: %0d wait states, %0d in test_mode", waits, waits_test));
+    if (waits_test >= waits) fail("the first transfer after hresetn waits as long in test_mode as without it");
+  endtask
+
+  // Pulse hresetn and read in the first hclk cycle after it, counting the wait states
+  task automatic pulse_hresetn_counted(input bit [11:0] address, output bit [31:0] rdata, output bit error,
+                                       output int waits);
+    @(posedge hclk);
+    #1;
+    hresetn = 0;
+    #(H_RESET_NS);
+    hresetn = 1;
+    u_ahb.single(0, address, 3'd2, 0, 1, rdata, error, waits);
+    if (u_ahb.aborted) fail("first transfer after hresetn aborted");
   endtask
 
   // Pulse hresetn and start a transfer in the first hclk cycle after it
@@ -1215,6 +1311,40 @@
       read_tap_word(0, data);
     end
     expect_pairing_after_load(link_odd, "end of the resets");
+
+    gains_through_hresetn();
+  endtask
+
+  // With the centre spike, the constant sample (4, 29) leaves e = (-193, 207) and a phase error
+  // of 400 at table index 0. That moves the NCO by nothing at KP_SHIFT and KI_SHIFT 15, but by
+  // 25,600 a symbol at KP_SHIFT 0. ERROR_POWER settles at 256 times 80,098 plus at most 255, and
+  // any later change of the table index moves it.
+  task automatic gains_through_hresetn();
+    localparam real SETTLED = 256.0 * 80098.0;
+    word_list samples;
+    real settled_power;
+    real later_power;
+    samples = {(32'd29 << 10) | 32'd4};
+    step("hresetn with the phase loop on at KP_SHIFT and KI_SHIFT 15, constant samples");
+    u_rx.assert_reset();
+    pulse_core_reset(CORE_RESET_NS);
+    write_register(LOOP_GAIN, 32'h0F0F);
+    write_register(CTRL, 2);
+    wait_config();
+    start_converter(samples, 0);
+    #(4000 * 32.0);
+    read_error_power(settled_power);
+    if (settled_power < SETTLED || settled_power > SETTLED + 255.0)
+      fail($sformatf("constant samples: ERROR_POWER %0d, expected %0.0f to %0.0f", longint'(settled_power), SETTLED,
+                     SETTLED + 255.0));
+    pulse_hresetn();
+    wait_config();
+    #(500 * 32.0);
+    read_error_power(later_power);
+    step($sformatf("ERROR_POWER %0d before hresetn, %0d after it with the loop off", longint'(settled_power),
+                   longint'(later_power)));
+    if (later_power != settled_power)
+      fail("ERROR_POWER changed across hresetn, so the NCO moved while the core kept its configuration");
   endtask
 
   // Keep the expected tap store
