@@ -172,17 +172,23 @@ foreach clock $chain_clocks {
   set flops [lindex $order($clock) $taken($clock)]
   incr taken($clock)
 
-  # Keep a synchronizer's first stage off the end of the chain
-  if {[regexp {(^|\.)stage1} [[lindex $flops end] getName]]} {
-    for {set i [expr {[llength $flops] - 2}]} {$i >= 0} {incr i -1} {
-      if {![regexp {(^|\.)stage1} [[lindex $flops $i] getName]]} {
-        set tail [lindex $flops $i]
-        set flops [lreplace $flops $i $i]
-        lappend flops $tail
-        break
-      }
+  # End the chain on a flop with an asynchronous reset or set, never on a synchronizer's first stage
+  # A flop without one can load SRAM data in every cycle, so scan_out would stay unknown after reset.
+  set tail_index -1
+  for {set i [expr {[llength $flops] - 1}]} {$i >= 0} {incr i -1} {
+    set candidate [lindex $flops $i]
+    set has_reset [expr {[$candidate findITerm RESET_B] ne "NULL" || [$candidate findITerm SET_B] ne "NULL"}]
+    if {$has_reset && ![regexp {(^|\.)stage1} [$candidate getName]]} {
+      set tail_index $i
+      break
     }
   }
+  if {$tail_index < 0} {
+    utl::error FLW 934 "scan_stitch: chain $index has no flop with a reset to end on"
+  }
+  set tail [lindex $flops $tail_index]
+  set flops [lreplace $flops $tail_index $tail_index]
+  lappend flops $tail
 
   # Chain input, through the port buffer if there is one
   set in_net [port_net "scan_in\[$index\]"]

@@ -6,6 +6,7 @@ module ahb_regs #(
     input  logic        hclk,
     input  logic        hresetn,
     input  logic        bus_rst_n,
+    input  logic        test_mode,
     input  logic        hsel,
     input  logic [11:0] haddr,
     input  logic [1:0]  htrans,
@@ -277,7 +278,8 @@ module ahb_regs #(
         .q     (core_running)
     );
 
-    assign handshake_rst_n = bus_rst_n & core_running;
+    // Bypass the core reset copy in test mode, since its synchronizer is in a scan chain
+    assign handshake_rst_n = bus_rst_n & (core_running | test_mode);
 
     // Bring the acknowledges across
     sync_2ff #(.WIDTH(3)) u_acknowledge_sync (

@@ -5,6 +5,7 @@ module core_control (
     input  logic        rst_n,
     input  logic        sync_rst_n,
     input  logic        bus_rst_n,
+    input  logic        test_mode,
 
     input  logic        config_request,
     input  demod_pkg::config_t  config_data,
@@ -81,7 +82,8 @@ module core_control (
         .q     (bus_running)
     );
 
-    assign handshake_rst_n = rst_n & bus_running;
+    // Bypass the bus reset copy in test mode, since its synchronizer is in a scan chain
+    assign handshake_rst_n = rst_n & (bus_running | test_mode);
 
     // Bring the requests across
     sync_2ff #(.WIDTH(3)) u_request_sync (

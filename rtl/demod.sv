@@ -165,6 +165,7 @@ module demod #(
     );
 
     sample_fifo u_sample_fifo (
+        .test_mode     (test_mode),
         .write_clk     (rx_clock),
         .write_rst_n   (rx_reset_n),
         .pair_write    (pair_write),
@@ -289,6 +290,7 @@ module demod #(
         .rst_n               (core_reset_n),
         .sync_rst_n          (core_sync_reset_n),
         .bus_rst_n           (bus_reset_n),
+        .test_mode           (test_mode),
         .config_request      (config_request),
         .config_data         (config_data),
         .config_acknowledge  (config_acknowledge),
@@ -331,6 +333,7 @@ module demod #(
         .hclk                (hclk),
         .hresetn             (hresetn),
         .bus_rst_n           (bus_reset_n),
+        .test_mode           (test_mode),
         .hsel                (hsel),
         .haddr               (haddr),
         .htrans              (htrans),

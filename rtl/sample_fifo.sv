@@ -1,6 +1,7 @@
 // Sample pair FIFO
 
 module sample_fifo (
+    input  logic        test_mode,
     input  logic        write_clk,
     input  logic        write_rst_n,
     input  logic        pair_write,
@@ -49,7 +50,8 @@ module sample_fifo (
         .q     (read_running)
     );
 
-    assign write_side_rst_n = write_rst_n & read_running;
+    // Bypass the other side's reset copy in test mode, since its synchronizer is in a scan chain
+    assign write_side_rst_n = write_rst_n & (read_running | test_mode);
 
     // Bring the read pointer across
     sync_2ff #(.WIDTH(4)) u_read_pointer_sync (
@@ -113,7 +115,7 @@ module sample_fifo (
         .q     (write_running)
     );
 
-    assign read_side_rst_n = read_rst_n & write_running;
+    assign read_side_rst_n = read_rst_n & (write_running | test_mode);
 
     // Bring the write pointer and overflow toggle across
     sync_2ff #(.WIDTH(4)) u_write_pointer_sync (

@@ -460,6 +460,9 @@ if {$stitched == 0} {
     if {[llength $flops] && [regexp {(^|\.)stage1} [[lindex $flops end] getName]]} {
       lappend problems "ends on a synchronizer's first stage"
     }
+    if {[llength $flops] && [[lindex $flops end] findITerm RESET_B] eq "NULL" && [[lindex $flops end] findITerm SET_B] eq "NULL"} {
+      lappend problems "ends on a flop without reset"
+    }
     set falling [llength [lsearch -all $edges 1]]
     check "chain $index on $clock" {![llength $problems] && [llength $flops] > 0} \
       "([llength $flops] flops, $falling falling at the head) [join $problems {, }]"

@@ -71,6 +71,7 @@ module fifo_tb;
     );
 
     sample_fifo u_fifo (
+        .test_mode     (1'b0),
         .write_clk     (rx_clock),
         .write_rst_n   (rx_reset_n),
         .pair_write    (pair_write),

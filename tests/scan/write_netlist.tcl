@@ -1,0 +1,4 @@
+# Netlist from a database
+
+read_db $::env(SCAN_DB)
+write_verilog $::env(SCAN_NETLIST)
