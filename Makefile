@@ -19,9 +19,12 @@ SRAM_LIBS = $(FLOW_WORK)/views/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
             $(FLOW_WORK)/views/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
 FLOORPLAN_HOOKS = flow/outline.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/tapcell.tcl flow/pdn.tcl flow/pdn_keepout.tcl
 PLACE_HOOKS = flow/scan_stitch.tcl flow/check_placed.tcl
-ROUTE_HOOKS = flow/post_cts.tcl flow/global_route.tcl flow/padding.tcl
+PLACED_HOOKS = flow/padding.tcl flow/pre_repair.tcl flow/report_placed.tcl
+CTS_HOOKS = flow/clock_trees.tcl flow/post_cts.tcl flow/padding.tcl
+ROUTE_HOOKS = flow/global_route.tcl flow/post_global_route.tcl flow/padding.tcl
 
-.PHONY: all views synth floorplan place early check-floorplan power-sources route gds signoff ci clean-flow
+.PHONY: all views synth floorplan place placed early check-floorplan power-sources cts grt route gds \
+  scan-flush four-state picture-placed picture-routed signoff ci clean-flow
 
 all: place
 
@@ -52,8 +55,8 @@ place-stages:
 	$(CHECK_ENV) $(OPENROAD) -log $(LOGS)/3_9_check_placed.log flow/check_placed.tcl
 
 # Constraints and taps on the placed database
-early: place
-	signoff run signoff/demod.toml --early $(RESULTS)/3_3_place_gp.odb --out build/signoff-early
+early: placed
+	signoff run signoff/demod.toml --early $(RESULTS)/3_place.odb --out build/signoff-early
 
 # Floorplan and scan targets
 check-floorplan: place
@@ -63,28 +66,71 @@ check-floorplan: place
 power-sources: floorplan
 	RESULTS_DIR=$(RESULTS) $(OPENROAD) scripts/power_sources.tcl
 
-# Later stages, run by ORFS from the placed database
-route: place
-	@$(STAGE) route $(STAMPS)/route.sha256 $(STAMPS)/place.sha256 'flow/config.mk@Clock tree,Routing' $(ROUTE_HOOKS) $(SDC_FILES) -- \
-	  $(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-cts do-route
+# Electrical and timing repair, detailed placement, and the placed reports
+placed: place
+	@$(STAGE) placed $(STAMPS)/placed.sha256 $(STAMPS)/place.sha256 flow/config.mk@Placement $(PLACED_HOOKS) $(SDC_FILES) -- \
+	  $(MAKE) --no-print-directory placed-stages
 
+.PHONY: placed-stages
+placed-stages:
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place.sdc do-3_6_place_repair_timing
+	cp $(RESULTS)/3_6_place_repair_timing.odb $(RESULTS)/3_place.odb
+
+# Clock trees and the repair after them
+cts: placed
+	@$(STAGE) cts $(STAMPS)/cts.sha256 $(STAMPS)/placed.sha256 'flow/config.mk@Clock tree' $(CTS_HOOKS) $(SDC_FILES) -- \
+	  $(ORFS) do-cts
+
+# Global routing with its repair, then detailed routing
+grt: cts
+	@$(STAGE) grt $(STAMPS)/grt.sha256 $(STAMPS)/cts.sha256 flow/config.mk@Routing $(ROUTE_HOOKS) -- \
+	  $(ORFS) do-5_1_grt
+
+route: grt
+	@$(STAGE) route $(STAMPS)/route.sha256 $(STAMPS)/grt.sha256 -- \
+	  $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Fill, final reports and GDS
 gds: route
 	@$(STAGE) gds $(STAMPS)/gds.sha256 $(STAMPS)/route.sha256 -- \
-	  $(ORFS) do-finish
+	  $(ORFS) do-finish do-gds
 
+# Scan flush and four-state reset check on a netlist written from a database
+CHECK_ODB ?= $(RESULTS)/3_place.odb
+CHECK_NAME = $(basename $(notdir $(CHECK_ODB)))
+
+scan-flush:
+	scripts/scan_flush.sh $(CHECK_ODB)
+
+four-state: scan-flush
+	FOUR_STATE_WORK=build/fourstate/$(CHECK_NAME) scripts/four_state.sh build/scan/$(CHECK_NAME)/$(CHECK_NAME).v
+
+# Layout pictures for runs/
+picture-placed: placed
+	PICTURE_ODB=$(RESULTS)/3_place.odb PICTURE_KIND=placed PICTURE_PIXELS=1400 PICTURE_PNG=runs/pictures/placed.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash scripts/layout_picture.tcl
+
+picture-routed: gds
+	PICTURE_ODB=$(RESULTS)/6_final.odb PICTURE_KIND=routed PICTURE_PIXELS=1400 PICTURE_PNG=runs/pictures/routed.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash scripts/layout_picture.tcl
+
+# Whole sign-off and the project's own reports on the final database
 signoff: gds
-	signoff run signoff/demod.toml
+	signoff run signoff/demod.toml --out build/signoff
+	$(MAKE) --no-print-directory scan-flush four-state CHECK_ODB=$(RESULTS)/6_final.odb
 
 # Continuous integration
 ci:
-	@echo "[ci] lock, design, bench and mutants"
-	signoff run signoff/demod.toml --only lock,design,bench,mutants --out build/signoff-ci
-	@echo "[ci] flow through global placement"
-	$(MAKE) --no-print-directory place
+	@echo "[ci] lock, design, bench, coverage and mutants"
+	signoff run signoff/demod.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
+	@echo "[ci] flow through placement and its timing repair"
+	$(MAKE) --no-print-directory placed
 	@echo "[ci] early sign-off on the placed database"
-	signoff run signoff/demod.toml --early $(RESULTS)/3_3_place_gp.odb --out build/signoff-ci-early
+	signoff run signoff/demod.toml --early $(RESULTS)/3_place.odb --out build/signoff-ci-early
 	@echo "[ci] floorplan and scan targets"
 	$(MAKE) --no-print-directory check-floorplan
+	@echo "[ci] scan flush and four-state reset check on the placed netlist"
+	$(MAKE) --no-print-directory scan-flush four-state
 	@echo "[ci] passed"
 
 clean-flow:

@@ -89,8 +89,13 @@ export BUFFER_PORTS_ARGS = -buffer_cell sky130_fd_sc_hd__buf_4
 export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = flow/padding.tcl
 
+# Repair setup after detailed placement, as the tree step will, and report the loop stages
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = flow/pre_repair.tcl
+export POST_REPAIR_TIMING_POST_PLACE_TCL = flow/report_placed.tcl
+
 # Clock tree
-export PRE_CTS_TCL = flow/padding.tcl
+# The trunk, branch roots and the nets that get a tree are set in the hook.
+export PRE_CTS_TCL = flow/clock_trees.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.05
@@ -99,3 +104,4 @@ export HOLD_SLACK_MARGIN = 0.05
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
 export PRE_GLOBAL_ROUTE_TCL = flow/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = flow/post_global_route.tcl
