@@ -23,7 +23,7 @@ PLACED_HOOKS = flow/padding.tcl flow/pre_repair.tcl flow/report_placed.tcl
 CTS_HOOKS = flow/clock_trees.tcl flow/post_cts.tcl flow/padding.tcl
 ROUTE_HOOKS = flow/global_route.tcl flow/post_global_route.tcl flow/padding.tcl
 
-.PHONY: all views synth floorplan place placed early check-floorplan power-sources cts grt route gds \
+.PHONY: all views synth floorplan place placed early check-floorplan power-sources cts grt route eco gds \
   scan-flush four-state picture-placed picture-routed signoff ci clean-flow
 
 all: place
@@ -88,11 +88,16 @@ grt: cts
 
 route: grt
 	@$(STAGE) route $(STAMPS)/route.sha256 $(STAMPS)/grt.sha256 -- \
-	  $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	  $(ORFS) do-5_2_route do-5_3_fillcell do-5_route.sdc
+
+# Timing ECO on the routed database, which writes 5_route.odb
+eco: route
+	@$(STAGE) eco $(STAMPS)/eco.sha256 $(STAMPS)/route.sha256 flow/eco.tcl flow/global_route.tcl flow/padding.tcl $(SDC_FILES) -- \
+	  $(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
 # Fill, final reports and GDS
-gds: route
-	@$(STAGE) gds $(STAMPS)/gds.sha256 $(STAMPS)/route.sha256 -- \
+gds: eco
+	@$(STAGE) gds $(STAMPS)/gds.sha256 $(STAMPS)/eco.sha256 -- \
 	  $(ORFS) do-finish do-gds
 
 # Scan flush and four-state reset check on a netlist written from a database

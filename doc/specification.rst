@@ -50,8 +50,11 @@ its opposite edges, which covers both duty-cycle extremes.
 
 In the ``shift`` mode (``test_mode`` = 1, ``scan_en`` = 1) ``core_clk`` and
 ``hclk`` run at 40 ns, and the test clock mux clocks every ``rx_fclk`` flop
-from ``core_clk``. ``test_mode`` also bypasses the reset synchronizers, forces
-every SRAM chip select inactive and enables every clock gate.
+from ``core_clk``. ``test_mode`` also bypasses the reset synchronizers and the
+synchronized copies of the other domain's reset that clear the FIFO and the
+bus handshakes, forces every SRAM chip select inactive and enables every clock
+gate. Those copies come from flops in the scan chains, so without the bypass a
+shift would clear parts of the chains.
 
 Resets
 ------
@@ -462,6 +465,61 @@ arrives after the falling edge, so every ``dout0`` bit goes straight into a
 register at the macro's pins. Chip selects are forced inactive in
 ``test_mode``. The kit's SRAM Liberty is typical-only, so every SRAM timing
 figure is an estimate under the 10% derate that sign-off applies.
+
+Floorplan
+---------
+
+The core is a rectangle 1.5 times as wide as it is high. Its area is the
+synthesized cell area plus the macro area, divided by the 45% starting
+utilization, plus the keep-out. Utilization in this project is (standard-cell
+area + macro area) / (core area - keep-out area). At ``TAPS`` = 10 the cells
+take 0.560 mm2 and the macros 1.898 mm2, which gives a core of 2,868.1 x
+1,912.2 um and a die of 2,879.1 x 1,919.4 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Contents
+   * - north row, west to east
+     - sample buffer 0 (``MY``), north gap with the AHB pins and
+       ``ahb_regs``, metric buffer 0 (``R0``), metric buffer 1 (``R0``)
+   * - central band, about 1,080 um high
+     - the datapath, with the capture cluster on the keep-out's east side
+   * - south row, west to east
+     - sample buffer 1 (``R180``), tap store (``R180``), south gap with
+       ``core_clk``, the resets and the scan pins, metric buffer 2 (``MX``),
+       metric buffer 3 (``MX``)
+   * - west edge, middle
+     - keep-out of 180 x 140 um, blocked for placement and for met1 to met3
+   * - east edge, band
+     - decoder port pins
+
+Port 0 of every SRAM faces the band. The macros sit flush with the core's
+edges and at least 60 um apart, and the channels between them carry soft
+placement blockages. Signals route on met1 to met4. The grid has met1 rails,
+met4 straps at a 27.14 um pitch and met5 straps at a 27.2 um pitch that end at
+the west and east edges, where the top's ring feeds them.
+
+Clock trees
+-----------
+
+``core_clk`` enters in the middle of the south gap. A trunk of four
+``clkbuf_16`` buffers, placed by script and fixed, runs north through the gap
+to the centre of the band. The tree step then builds one tree below the trunk
+for the registers and the clock gate of the delay line, and a second one for
+the seven SRAM clock pins behind two ``clkdlybuf4s25_2`` delay cells. On its
+own the SRAM tree reached its pins 1.8 ns ahead of the registers at the slow
+corner, and the delay cells bring it to the registers' arrival.
+
+``rx_fclk`` enters just south of the keep-out and passes the test clock mux.
+The 20 capture flops are placed in one cluster on the keep-out's east side,
+lane 0 in the south row, with the mux beside them. One ``clkbuf_8`` drives
+the ten rising-edge flops and the inverters of the ten falling-edge ones, and
+no tree is built below it, which keeps the capture branch near 2.0 ns at the
+slow corner. The FIFO write side hangs on a ``clkbuf_16`` of its own with its
+own tree. Each lane's input buffer sits at its pin, and the lane nets and
+buffers are marked don't-touch, so that no repair step buffers one lane alone.
 
 Unit boundaries
 ---------------
