@@ -24,7 +24,7 @@ CTS_HOOKS = flow/clock_trees.tcl flow/post_cts.tcl flow/padding.tcl
 ROUTE_HOOKS = flow/global_route.tcl flow/post_global_route.tcl flow/padding.tcl
 
 .PHONY: all views synth floorplan place placed early check-floorplan power-sources cts grt route eco gds \
-  scan-flush four-state picture-placed picture-routed signoff ci clean-flow
+  scan-flush four-state lane-report clock-targets picture-placed picture-routed signoff ci clean-flow
 
 all: place
 
@@ -110,6 +110,21 @@ scan-flush:
 four-state: scan-flush
 	FOUR_STATE_WORK=build/fourstate/$(CHECK_NAME) scripts/four_state.sh build/scan/$(CHECK_NAME)/$(CHECK_NAME).v
 
+# Lane report and clock targets, one corner a session
+REPORT_ODB ?= $(RESULTS)/6_final.odb
+REPORT_SPEF_slow ?=
+REPORT_SPEF_fast ?=
+SRAM_FAST_LIBS = $(SRAM_LIBS:.lib=_fast.lib)
+TIMING_ENV = TIMING_ODB=$(REPORT_ODB) TIMING_SDC="constraints/demod.sdc constraints/demod_scan.sdc" \
+  TIMING_SLOW_LIBS="$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIBS)" \
+  TIMING_FAST_LIBS="$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_FAST_LIBS)" \
+  TIMING_SLOW_SPEF=$(REPORT_SPEF_slow) TIMING_FAST_SPEF=$(REPORT_SPEF_fast)
+
+lane-report clock-targets:
+	@status=0; for corner in slow fast; do \
+	  $(TIMING_ENV) TIMING_CORNER=$$corner openroad -no_init -no_splash -threads 4 -exit scripts/$(subst -,_,$@).tcl || status=1; \
+	done; exit $$status
+
 # Layout pictures for runs/
 picture-placed: placed
 	PICTURE_ODB=$(RESULTS)/3_place.odb PICTURE_KIND=placed PICTURE_PIXELS=1400 PICTURE_PNG=runs/pictures/placed.png \
@@ -123,6 +138,7 @@ picture-routed: gds
 signoff: gds
 	signoff run signoff/demod.toml --out build/signoff
 	$(MAKE) --no-print-directory scan-flush four-state CHECK_ODB=$(RESULTS)/6_final.odb
+	$(MAKE) --no-print-directory -k lane-report clock-targets
 
 # Continuous integration
 ci:
