@@ -53,6 +53,7 @@ export DEMOD_UTILIZATION = 0.45
 export DEMOD_ASPECT = 1.5
 export DEMOD_KEEPOUT = 180 140
 export DEMOD_MACRO_GAP = 60
+export DEMOD_EDGE_CHANNEL = 14
 
 # Setup repair before placement sees the reset and scan enable nets unbuffered
 # and moved nothing in six minutes. Drop ABC's buffers instead and let the

@@ -40,23 +40,37 @@ set sram_height [expr {double([[$macro(sample_buffer_0) getMaster] getHeight]) /
 set tap_width [expr {double([[$macro(tap_store) getMaster] getWidth]) / $dbu}]
 set tap_height [expr {double([[$macro(tap_store) getMaster] getHeight]) / $dbu}]
 
+# Leave a routing channel between the macros and the core edges
+# Port 1 of every SRAM is tied off, and some of its pins face the core edge:
+# with the rows flush against the edge, global routing found no track to them.
+# Each row's top edge lands 0.8 um above a line of the 6.9 um routing grid.
+set channel $::env(DEMOD_EDGE_CHANNEL)
+proc grid_top {limit} {
+  return [expr {floor(($limit - 0.8) / 6.9) * 6.9 + 0.8}]
+}
+proc grid_top_above {limit} {
+  return [expr {ceil(($limit - 0.8) / 6.9) * 6.9 + 0.8}]
+}
+set west_x [expr {$core_x0 + $channel}]
+set east_x [expr {$core_x1 - $channel}]
+
 # Lay out the north row
-# The row ends at the die top, which lies less than 6.9 um above the last row of sites.
-set north_y [expr {$die_y1 - $sram_height}]
-set place(sample_buffer_0) [list $core_x0 $north_y]
-set place(metric_buffer_1) [list [expr {$core_x1 - $sram_width}] $north_y]
-set place(metric_buffer_0) [list [expr {$core_x1 - 2 * $sram_width - $gap}] $north_y]
+set north_top [grid_top [expr {$core_y1 - $channel}]]
+set north_y [expr {$north_top - $sram_height}]
+set place(sample_buffer_0) [list $west_x $north_y]
+set place(metric_buffer_1) [list [expr {$east_x - $sram_width}] $north_y]
+set place(metric_buffer_0) [list [expr {$east_x - 2 * $sram_width - $gap}] $north_y]
 
 # Lay out the south row
-# The tap store sits two rows up so that its top edge lands on the 6.9 um grid like the others.
-set tap_lift [expr {2 * 2.72}]
-set place(sample_buffer_1) [list $core_x0 $core_y0]
-set place(tap_store) [list [expr {$core_x0 + $sram_width + $gap}] [expr {$core_y0 + $tap_lift}]]
-set place(metric_buffer_3) [list [expr {$core_x1 - $sram_width}] $core_y0]
-set place(metric_buffer_2) [list [expr {$core_x1 - 2 * $sram_width - $gap}] $core_y0]
+set south_top [grid_top_above [expr {$core_y0 + $channel + $sram_height}]]
+set south_y [expr {$south_top - $sram_height}]
+set place(sample_buffer_1) [list $west_x $south_y]
+set place(tap_store) [list [expr {$west_x + $sram_width + $gap}] [expr {$south_top - $tap_height}]]
+set place(metric_buffer_3) [list [expr {$east_x - $sram_width}] $south_y]
+set place(metric_buffer_2) [list [expr {$east_x - 2 * $sram_width - $gap}] $south_y]
 
 # Check the gaps for pins
-set north_gap_x0 [expr {$core_x0 + $sram_width}]
+set north_gap_x0 [expr {$west_x + $sram_width}]
 set north_gap_x1 [lindex $place(metric_buffer_0) 0]
 set south_gap_x0 [expr {[lindex $place(tap_store) 0] + $tap_width}]
 set south_gap_x1 [lindex $place(metric_buffer_2) 0]
@@ -95,16 +109,36 @@ foreach layer {met1 met2 met3} {
 }
 puts [format "floorplan: keep-out 0 %.2f %.2f %.2f, placement and met1-met3 blocked" $keepout_y0 $keepout_width $keepout_y1]
 
-# Block the two rows under the tap store, too short for taps
-set tap_x0 [lindex $place(tap_store) 0]
-odb::dbBlockage_create $block [microns $tap_x0] [microns $core_y0] [microns [expr {$tap_x0 + $tap_width}]] [microns [expr {$core_y0 + $tap_lift}]]
+# Block each macro together with its channels to the core edge, which are for routing alone
+set row_of [dict create sample_buffer_0 north metric_buffer_0 north metric_buffer_1 north \
+  sample_buffer_1 south tap_store south metric_buffer_2 south metric_buffer_3 south]
+foreach role $roles {
+  set box [$macro($role) getBBox]
+  set x0 [expr {double([$box xMin]) / $dbu}]
+  set y0 [expr {double([$box yMin]) / $dbu}]
+  set x1 [expr {double([$box xMax]) / $dbu}]
+  set y1 [expr {double([$box yMax]) / $dbu}]
+  if {[dict get $row_of $role] eq "north"} {
+    set y1 $core_y1
+  } else {
+    set y0 $core_y0
+  }
+  if {$x0 - $core_x0 < $channel + 1} {
+    set x0 $core_x0
+  }
+  if {$core_x1 - $x1 < $channel + 1} {
+    set x1 $core_x1
+  }
+  odb::dbBlockage_create $block [microns $x0] [microns $y0] [microns $x1] [microns $y1]
+  puts [format "floorplan: %s and its edge channels blocked, %.2f %.2f %.2f %.2f" $role $x0 $y0 $x1 $y1]
+}
 
-# Keep logic out of the channels
-set south_top [expr {$core_y0 + $sram_height}]
+# Keep logic out of the channels between macros
+set south_bottom [expr {$south_top - $sram_height}]
 set channels [list \
-  [expr {$core_x0 + $sram_width}] $core_y0 $tap_x0 $south_top \
-  [expr {$south_gap_x1 + $sram_width}] $core_y0 [lindex $place(metric_buffer_3) 0] $south_top \
-  [expr {$north_gap_x1 + $sram_width}] $north_y [lindex $place(metric_buffer_1) 0] $core_y1]
+  [expr {$west_x + $sram_width}] $south_bottom [lindex $place(tap_store) 0] $south_top \
+  [expr {$south_gap_x1 + $sram_width}] $south_bottom [lindex $place(metric_buffer_3) 0] $south_top \
+  [expr {$north_gap_x1 + $sram_width}] $north_y [lindex $place(metric_buffer_1) 0] $north_top]
 foreach {x0 y0 x1 y1} $channels {
   set blockage [odb::dbBlockage_create $block [microns $x0] [microns $y0] [microns $x1] [microns $y1]]
   $blockage setSoft

@@ -37,7 +37,7 @@ foreach line [split $text "\n"] {
     set setting($name) $value
   }
 }
-foreach name {DEMOD_UTILIZATION DEMOD_ASPECT DEMOD_KEEPOUT DEMOD_MACRO_GAP DEMOD_MACROS DEMOD_SCAN_CHAINS MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
+foreach name {DEMOD_UTILIZATION DEMOD_ASPECT DEMOD_KEEPOUT DEMOD_MACRO_GAP DEMOD_EDGE_CHANNEL DEMOD_MACROS DEMOD_SCAN_CHAINS MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
   if {![info exists setting($name)]} {
     puts "check: $config does not set $name"
     exit 1
@@ -50,6 +50,8 @@ check "utilization target 45%" {$setting(DEMOD_UTILIZATION) == 0.45} "($setting(
 check "aspect ratio 1.5" {$setting(DEMOD_ASPECT) == 1.5} "($setting(DEMOD_ASPECT))"
 check "keep-out 180 x 140 um" {[string equal [join $setting(DEMOD_KEEPOUT)] "180 140"]} "($setting(DEMOD_KEEPOUT))"
 check "macro gap at least 60 um" {$setting(DEMOD_MACRO_GAP) >= 60} "($setting(DEMOD_MACRO_GAP))"
+set channel $setting(DEMOD_EDGE_CHANNEL)
+check "routing channel at the core edges at least 10 um" {$channel >= 10} "($channel)"
 check "signal routing met1 to met4" {$setting(MIN_ROUTING_LAYER) eq "met1" && $setting(MAX_ROUTING_LAYER) eq "met4"} \
   "($setting(MIN_ROUTING_LAYER) to $setting(MAX_ROUTING_LAYER))"
 check "scan chains 0-5 core_clk, 6 rx_fclk, 7 hclk" {[join $setting(DEMOD_SCAN_CHAINS)] eq "core_clk 6 rx_fclk 1 hclk 1"} \
@@ -168,18 +170,16 @@ foreach {role row orient} $plan {
   lassign $macro($role) x0 y0 x1 y1 placed_orient
   check "$role orientation $orient" {$placed_orient eq $orient} "($placed_orient)"
   if {$row eq "north"} {
-    check "$role flush with the north edge" {abs($y1 - [microns [$die yMax]]) < 0.01}
-  } elseif {$role eq "tap_store"} {
-    check "$role two rows above the south edge" {abs($y0 - $core_y0 - 2 * $row_height) < 0.01}
+    check "$role routing channel to the north edge" {$core_y1 - $y1 >= $channel && $core_y1 - $y1 < $channel + 6.9} [format "(%.2f um)" [expr {$core_y1 - $y1}]]
   } else {
-    check "$role flush with the south edge" {abs($y0 - $core_y0) < 0.01}
+    check "$role routing channel to the south edge" {$y0 - $core_y0 >= $channel} [format "(%.2f um)" [expr {$y0 - $core_y0}]]
   }
   set offset [expr {fmod($y1, 6.9)}]
   check "$role top edge 0.8-1.5 um above the 6.9 um grid" {$offset >= 0.8 && $offset <= 1.5} [format "(%.2f)" $offset]
 }
 if {[array size macro] == 7} {
-  check "sample buffers at the west corners" {abs([lindex $macro(sample_buffer_0) 0] - $core_x0) < 0.01 && abs([lindex $macro(sample_buffer_1) 0] - $core_x0) < 0.01}
-  check "metric buffers 1 and 3 at the east end" {abs([lindex $macro(metric_buffer_1) 2] - $core_x1) < 0.01 && abs([lindex $macro(metric_buffer_3) 2] - $core_x1) < 0.01}
+  check "sample buffers at the west corners, one channel in" {abs([lindex $macro(sample_buffer_0) 0] - $core_x0 - $channel) < 0.01 && abs([lindex $macro(sample_buffer_1) 0] - $core_x0 - $channel) < 0.01}
+  check "metric buffers 1 and 3 at the east end, one channel in" {abs($core_x1 - [lindex $macro(metric_buffer_1) 2] - $channel) < 0.01 && abs($core_x1 - [lindex $macro(metric_buffer_3) 2] - $channel) < 0.01}
   foreach {west east} {sample_buffer_0 metric_buffer_0 metric_buffer_0 metric_buffer_1 sample_buffer_1 tap_store tap_store metric_buffer_2 metric_buffer_2 metric_buffer_3} {
     set width [expr {[lindex $macro($east) 0] - [lindex $macro($west) 2]}]
     check "gap from $west to $east at least 60 um" {$width >= 60} [format "(%.2f um)" $width]
