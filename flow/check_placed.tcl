@@ -137,10 +137,14 @@ foreach inst [$block getInsts] {
   if {[$box xMin] % 5 || [$box yMin] % 5} {
     lappend problems "$name is off the 0.005 um grid"
   }
+  # A hard blockage may cover a whole macro with its edge channels, never part of one
   foreach blockage [$block getBlockages] {
     set other [$blockage getBBox]
-    if {![$blockage isSoft] && [$other xMin] < [$box xMax] && [$box xMin] < [$other xMax] && [$other yMin] < [$box yMax] && [$box yMin] < [$other yMax]} {
-      lappend problems "$name overlaps a placement blockage"
+    if {[$blockage isSoft] || !([$other xMin] < [$box xMax] && [$box xMin] < [$other xMax] && [$other yMin] < [$box yMax] && [$box yMin] < [$other yMax])} {
+      continue
+    }
+    if {!([$other xMin] <= [$box xMin] && [$other yMin] <= [$box yMin] && [$other xMax] >= [$box xMax] && [$other yMax] >= [$box yMax])} {
+      lappend problems "$name partly overlaps a placement blockage"
     }
   }
 }

@@ -62,3 +62,22 @@ means the run did not reach that stage.
      - -
      - -
      - 12 of 12 runs pass
+   * - ``trial-4c511fe`` (`trial_route.rst`)
+     - 4c511fe netlist, hooks of 2e18e50
+     - global routing, stopped by GRT-0116
+     - -0.028 placed, -0.085 after the tree (shift path from ``scan_in``)
+     - -0.136 placed
+     - +0.050 after the tree's repair
+     - 393 congested cells, 378 with no capacity
+     - -
+     - 138,811 instances after placement repair
+   * - ``scan-4c511fe`` (`scan_and_reset.rst`)
+     - 4c511fe
+     - scan flush and four-state check on the placed netlist
+     - -
+     - -
+     - -
+     - -
+     - -
+     - chains 0, 1, 6, 7 failed; ``scan_out`` 1 and 5 unknown
+
