@@ -127,11 +127,11 @@ lane-report clock-targets:
 
 # Layout pictures for runs/
 picture-placed: placed
-	PICTURE_ODB=$(RESULTS)/3_place.odb PICTURE_KIND=placed PICTURE_PIXELS=1400 PICTURE_PNG=runs/pictures/placed.png \
+	PICTURE_ODB=$(RESULTS)/3_place.odb PICTURE_KIND=placed PICTURE_PIXELS=800 PICTURE_PNG=runs/pictures/placed.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash scripts/layout_picture.tcl
 
 picture-routed: gds
-	PICTURE_ODB=$(RESULTS)/6_final.odb PICTURE_KIND=routed PICTURE_PIXELS=1400 PICTURE_PNG=runs/pictures/routed.png \
+	PICTURE_ODB=$(RESULTS)/6_final.odb PICTURE_KIND=routed PICTURE_PIXELS=800 PICTURE_PNG=runs/pictures/routed.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash scripts/layout_picture.tcl
 
 # Whole sign-off and the project's own reports on the final database
