@@ -70,16 +70,18 @@ bench run is one of the ``+test=`` runs of the top-level testbench
      - Samples are Booth-encoded in cycle 1, and taps enter the partial
        products only in cycle 2. No multicycle exception covers a product.
      - RTL assertion on first use at cycle 10; the SDC has no exception on
-       tap-to-product paths (slow-corner placed timing not run yet)
+       tap-to-product paths, and placed timing at the slow corner closes
+       within 0.036 ns without one (``flow-0c0b595``, ``placement.rst``)
    * - DR-7
      - medium
      - The stage budget left out clock-to-Q and skew, and the rotate-back
        did not fit in cycle 8.
      - Budget restated (11.3 ns of logic at zero skew, 10.7 ns at 0.6 ns).
        The rotate-back starts in cycle 7.
-     - Placed slow-corner timing, worst paths into the cycle-8 and cycle-9
-       registers (not run yet on the current netlist; the equalizer's own
-       stage timing is in the synthesis run record)
+     - Placed slow-corner timing, worst paths into the cycle-8 registers
+       (+2.633 ns) and the cycle-9 registers (-0.036 ns), run
+       ``flow-0c0b595`` (``placement.rst``); routed timing in
+       ``routed.rst``
    * - DR-8
      - medium
      - With a bare lane of about 0.4 ns, DDR hold at the slow corner fails
@@ -107,8 +109,10 @@ bench run is one of the ``+test=`` runs of the top-level testbench
        the core boundary, and the die's south centre lay inside a macro.
      - Sample buffer 1 rotated by 180 degrees, ``core_clk`` in the middle of
        the south gap.
-     - CI floorplan check (orientation, pin sides); global-route overflow
-       around sample buffer 1 (not run yet)
+     - CI floorplan check (orientation, pin sides, edge channels). Global
+       routing of the trial run stopped on port-1 tie-offs at the die edges
+       of every macro, which the edge channels cured (``trial_route.rst``);
+       routed result in ``routed.rst``
    * - DR-12
      - high
      - After ``rx_rst_n`` alone the pairing may restart one sample later.

@@ -178,16 +178,18 @@ for {set lane 0} {$lane < 10} {incr lane} {
 }
 
 # Place the capture flops in one cluster on the keep-out's east side, lane 0 in the south row
-set keepout NULL
+# The keep-out is the one hard blockage that starts at the die edge, since the macro blockages start at the core edge
+set keepouts {}
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
-  if {![$blockage isSoft] && [$box xMin] <= [$core xMin]} {
-    set keepout $box
+  if {![$blockage isSoft] && [$box xMin] <= [[$block getDieArea] xMin]} {
+    lappend keepouts $box
   }
 }
-if {$keepout eq "NULL"} {
-  utl::error FLW 945 "clock_trees: keep-out blockage on the west edge not found"
+if {[llength $keepouts] != 1} {
+  utl::error FLW 945 "clock_trees: [llength $keepouts] hard blockages start at the die's west edge, 1 keep-out expected"
 }
+set keepout [lindex $keepouts 0]
 set cluster_x [expr {[$keepout xMax] + 2 * $dbu}]
 set cluster_y [expr {([$keepout yMin] + [$keepout yMax]) / 2 - 5 * $site_height}]
 for {set lane 0} {$lane < 10} {incr lane} {
