@@ -174,7 +174,7 @@ foreach {role row orient} $plan {
   } else {
     check "$role routing channel to the south edge" {$y0 - $core_y0 >= $channel} [format "(%.2f um)" [expr {$y0 - $core_y0}]]
   }
-  set offset [expr {fmod($y1, 6.9)}]
+  set offset [expr {round(1000 * fmod($y1, 6.9)) / 1000.0}]
   check "$role top edge 0.8-1.5 um above the 6.9 um grid" {$offset >= 0.8 && $offset <= 1.5} [format "(%.2f)" $offset]
 }
 if {[array size macro] == 7} {
