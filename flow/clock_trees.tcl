@@ -26,7 +26,8 @@ proc add_buffer {name master_name x y input_net} {
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input_net
-  set output_net [odb::dbNet_create $block $name]
+  # Name the net apart from the buffer, since a netlist can't give a cell and a wire one name
+  set output_net [odb::dbNet_create $block ${name}_clock]
   $output_net setSigType CLOCK
   [$inst findITerm X] connect $output_net
   return $output_net

@@ -4,8 +4,9 @@ source flow/padding.tcl
 
 # Reserve room on the lower layers
 # These are set here, not at the floorplan, because the placer reads them too and would inflate the cells.
+# With 0.45 on met2 and 0.35 on met3, seven cells still overflowed after 30 rounds, six of them on the pin row along the south macros' top edge.
 set_global_routing_layer_adjustment met1 0.5
-set_global_routing_layer_adjustment met2 0.45
-set_global_routing_layer_adjustment met3 0.35
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.3
 set_global_routing_layer_adjustment met4 0.1
 set_routing_layers -signal met1-met4 -clock met3-met4
