@@ -53,12 +53,24 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement. The RTL declares the scan ports and ties the outputs low."
 
+# Unused bus inputs
+[[allow]]
+what = "unread_input"
+names = ["hburst", "hprot", "hmastlock", "htrans[0]"]
+reason = "the AHB-Lite slave takes single word transfers with no wait on a lock, ignores the protection bits, and treats BUSY as IDLE and SEQ as NONSEQ, so only htrans[1] is read"
+
 # Resets
 [[crossing]]
 scheme = "reset"
-from = ["core_rst_n", "rx_rst_n", "hresetn"]
+from = ["core_rst_n", "rx_rst_n"]
 modes = ["func"]
 reason = "each reset is asserted asynchronously and released through reset_sync in its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["hresetn"]
+modes = ["func"]
+reason = "AHB-Lite releases HRESETn synchronously to HCLK, so the address-phase and response flops take it directly and answer the first transfer after the release; the rest of the slave takes it through reset_sync"
 
 [[crossing]]
 scheme = "other"
@@ -69,8 +81,8 @@ reason = "test_mode bypasses reset_sync so that the tester drives every reset di
 # Crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_sample_fifo.write_gray", "u_sample_fifo.read_gray"]
-reason = "Gray-coded FIFO pointers, of which one bit changes for each pair, through sync_2ff"
+from = ["u_sample_fifo.write_gray", "u_sample_fifo.read_gray", "u_sample_fifo.read_binary[3]"]
+reason = "Gray-coded FIFO pointers, of which one bit changes for each pair, through sync_2ff. The top bit of the Gray read pointer equals the binary one, and synthesis keeps one register for both."
 
 [[crossing]]
 scheme = "synchroniser"
@@ -92,6 +104,16 @@ reason = "each domain's synchronized reset clears the other side of its FIFO or 
 scheme = "qualified"
 from = ["u_sample_fifo.entries"]
 reason = "FIFO words are read only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.config_data", "u_ahb_regs.command_data"]
+reason = "configuration and command words are held from request to acknowledge of the four-phase handshake, and the core takes them on its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_control.command_read_data", "u_core_control.command_levels", "u_core_control.command_refused", "u_core_control.status_data"]
+reason = "answer, level and status words are held from acknowledge to the end of the four-phase handshake, and the bus side takes them on its synchronized acknowledge"
 
 # Power feeds at both ends of every met5 strap, where the top's ring meets the
 # block on its west and east edges. 'make power-sources' writes this list from
