@@ -21,7 +21,7 @@ FLOORPLAN_HOOKS = flow/outline.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/ta
 PLACE_HOOKS = flow/scan_stitch.tcl flow/check_placed.tcl
 PLACED_HOOKS = flow/padding.tcl flow/pre_repair.tcl flow/report_placed.tcl
 CTS_HOOKS = flow/clock_trees.tcl flow/post_cts.tcl flow/padding.tcl
-ROUTE_HOOKS = flow/global_route.tcl flow/post_global_route.tcl flow/padding.tcl
+ROUTE_HOOKS = flow/global_route.tcl flow/padding.tcl
 
 .PHONY: all views synth floorplan place placed early check-floorplan power-sources cts grt route eco gds \
   scan-flush four-state lane-report clock-targets picture-placed picture-routed signoff ci clean-flow

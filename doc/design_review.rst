@@ -80,15 +80,19 @@ bench run is one of the ``+test=`` runs of the top-level testbench
        The rotate-back starts in cycle 7.
      - Placed slow-corner timing, worst paths into the cycle-8 registers
        (+2.633 ns) and the cycle-9 registers (-0.036 ns), run
-       ``flow-0c0b595`` (``placement.rst``); routed timing in
-       ``routed.rst``
+       ``flow-0c0b595`` (``placement.rst``); after the tree and global
+       routing the worst paths are still into the tap accumulators
+       (``routing.rst``); routed timing not run yet
    * - DR-8
      - medium
      - With a bare lane of about 0.4 ns, DDR hold at the slow corner fails
        once the capture clock insertion passes about 2.6 ns.
      - Short capture branch, lanes matched to it, ``rx_data`` timed against
        the ``rx_fclk`` pin, and a lane report with the absolute mean.
-     - Routed slow- and fast-corner lane report (not run yet)
+     - Lane report on the tree database at both corners, with estimated
+       parasitics: every lane within 0.06 ns of its mean, mean-lane hold
+       margin 0.806 ns at the slow corner, capture insertion 2.03 ns
+       (``routing.rst``). The routed report is not run yet.
    * - DR-9
      - medium
      - A 45% duty waveform alone missed the 55% case on the Q retime path.
@@ -112,7 +116,7 @@ bench run is one of the ``+test=`` runs of the top-level testbench
      - CI floorplan check (orientation, pin sides, edge channels). Global
        routing of the trial run stopped on port-1 tie-offs at the die edges
        of every macro, which the edge channels cured (``trial_route.rst``);
-       routed result in ``routed.rst``
+       the frozen netlist routes globally with no overflow (``routing.rst``)
    * - DR-12
      - high
      - After ``rx_rst_n`` alone the pairing may restart one sample later.

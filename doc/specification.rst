@@ -117,6 +117,12 @@ to ``hclk``, so the first transfer after the release is either taken or held
 off with ``hreadyout`` low until the rest of the slave leaves reset, and never
 lost.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit d633930. A later change needs a reason from a
+report, a review finding or a failing test.
+
 Data flow
 ---------
 

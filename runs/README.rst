@@ -80,4 +80,31 @@ means the run did not reach that stage.
      - -
      - -
      - chains 0, 1, 6, 7 failed; ``scan_out`` 1 and 5 unknown
+   * - ``flow-0c0b595`` (`placement.rst`)
+     - 0c0b595 (RTL of d633930)
+     - placed stage
+     - -0.036
+     - -0.127
+     - -
+     - -
+     - -
+     - 90,508 cells, 0.558 mm2; 136,181 instances, utilization 47% after repair
+   * - ``flow-d9f12ed`` (`routing.rst`)
+     - d9f12ed
+     - global routing, repair; stopped in the antenna margin hook
+     - -0.161 after the tree, -0.119 after global routing
+     - -1.2 after global routing
+     - +0.050 after the tree, met after global routing
+     - 0 (82 before d9f12ed)
+     - -
+     - utilization 48.07% after the tree
+   * - ``ci-0644241``
+     - 0644241
+     - CI: bench, coverage, mutants, placed stage, scan flush, four-state
+     - as ``flow-0c0b595``
+     - -
+     - -
+     - -
+     - -
+     - all passed
 

@@ -138,6 +138,34 @@ Faulty inputs
      - set of the ``hreadyout`` flop tied high
      - ``hreadyout`` and ``hresp`` unknown, ``FOUR STATE FAIL``
 
+After the fix
+-------------
+
+Commit d633930 bypasses the reset copies in test mode and ends each chain on
+a flop with a reset. On the placed database of run ``flow-0c0b595``, and again
+in CI on commit 0644241, every chain flushes and no control output is
+unknown::
+
+   scan_flush: chain 0 delay 745: 257 bits match  ok
+   scan_flush: chain 6 delay 405: 597 bits match  ok
+   scan_flush: chain 7 delay 210: 792 bits match  ok
+   SCAN FLUSH PASS
+   four_state: 15000 samples, none unknown
+   FOUR STATE PASS
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Commit 4c511fe
+     - Commit d633930
+   * - Scan flush, chains passing
+     - 4 of 8
+     - 8 of 8
+   * - Four-state check on the placed netlist
+     - ``scan_out`` 1 and 5 unknown
+     - none unknown in 15,000 samples
+
 Run times
 ---------
 

@@ -10,65 +10,87 @@ with a decision-directed phase rotator, folds the Tomlinson-Harashima precoded
 configuration, commands and status. It is one flat sky130hd block with seven
 SRAM macros, built with OpenROAD-flow-scripts at 75 MHz at the slow corner.
 
-No layout picture is committed yet. The flow stops after global placement,
-and a picture of that stage has not been produced.
+![Placed layout](runs/pictures/placed.png)
 
-The design is **not signed off**. `signoff/pending` lists every open item.
+The picture is the placed database of run `flow-0c0b595` (`runs/placement.rst`).
+
+The design is **not signed off**, and it has not yet been routed in detail.
+The flow reaches global routing with no overflow. `signoff/pending` lists
+every open item with its figure.
+
+## RTL freeze
+
+The RTL is frozen at commit d633930, the last change that the scan flush
+called for. A later RTL change needs a reason from a report, a review finding
+or a failing test, and is recorded in `runs/`. The known limitation of the
+replay correction (specification, "Known limitation of the replay
+correction") is such a candidate.
 
 ## Targets and results
 
-Figures come from commit 119b3c4 and the runs named in `runs/`.
-
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Throughput, `bench_cycles_per_symbol` | at most 2.0 | 2.000 | `bench-119b3c4` |
-| Bench runs | all pass | 12 of 12 | `bench-119b3c4` |
-| Mutants | 26 of 30, 14 of 20 control | passed, 8 survivors listed | `runs/bench.rst` (commit 454a037) |
-| Cells | planned 38,000 | 91,332 at 10 taps with the speed settings | `synth-taps10-speed` |
-| Utilization at the floorplan | 45% | 45.02% | `ci-119b3c4` |
-| Core outline | 1.5 x height | 2,868.1 x 1,912.2 um | `ci-119b3c4` |
-| Placed setup slack, `core_clk` | no worse than -0.67 ns | -0.028 ns after placement repair (run outside CI) | `runs/placement.rst` |
-| `core_clk` skew and insertion | 0.6 ns, 3.5 ns | not built | |
-| `rx_fclk` insertion and skew | 3.0 ns, 0.5 ns | not built | |
-| Lane arrival against the ten-lane mean | within 0.5 ns | not built | |
+| Throughput, `bench_cycles_per_symbol` | at most 2.0 | 2.000 | `ci-0644241` |
+| Bench runs | all pass | 12 of 12 | `ci-0644241` |
+| Coverage | 90% of lines and branches | 99.8% of lines, 99.0% of branches | `ci-0644241` (`runs/bench.rst`) |
+| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 | `ci-0644241` (`runs/bench.rst`) |
+| Cells | planned 38,000 | 90,508 at 10 taps with the speed settings | `flow-0c0b595` (`runs/synthesis.rst`) |
+| Cell area, macro area | | 0.558 mm2, 1.898 mm2 | `flow-0c0b595` |
+| Utilization at the floorplan | 45% | 44.97% | `flow-0c0b595` |
+| Core outline | 1.5 x height | 2,868.1 x 1,912.2 um (die 2,879.1 x 1,919.4 um) | `flow-0c0b595` |
+| Placed setup slack, `core_clk` | no worse than -0.67 ns | -0.036 ns | `flow-0c0b595` (`runs/placement.rst`) |
+| `core_clk` skew and insertion | 0.6 ns, 3.5 ns | 0.559 ns, **4.993 ns (miss)** at the slow corner, tree database with estimated parasitics | `flow-d9f12ed` (`runs/routing.rst`) |
+| `rx_fclk` insertion and skew at the capture flops | 3.0 ns, 0.5 ns | 2.032 ns, 0.106 ns (tree database) | `flow-d9f12ed` |
+| Lane arrival against the ten-lane mean | within 0.5 ns | within 0.06 ns at both corners (tree database) | `flow-d9f12ed` |
+| Global-route overflow | none | none | `flow-d9f12ed` |
+| Setup slack after global routing | met | -0.119 ns on 21 endpoints (estimated parasitics) | `flow-d9f12ed` |
+| Scan flush | every chain | 8 of 8 chains on the placed netlist | `flow-0c0b595` (`runs/scan_and_reset.rst`) |
+| Control outputs after reset | never unknown | none unknown on the placed netlist | `flow-0c0b595` (`runs/scan_and_reset.rst`) |
+| Detailed routing, GDS, whole sign-off run | | not reached | `runs/routing.rst` |
 | Static IR drop | 3% per rail | not run | |
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, interface, design review table |
+| `doc/` | specification, interface, design review table, clock reports |
 | `rtl/` | SystemVerilog RTL, one module per file, top `demod` |
 | `model/` | bit-exact reference model, channel, floating-point LMS, case generator |
 | `tb/` | self-checking top-level testbench |
 | `tests/cases/` | stimulus and expected metrics written by `model/gen_cases.py` |
 | `tests/unit/` | unit benches of the equalizer and the control units |
+| `tests/scan/`, `tests/reset/` | scan flush and four-state reset benches |
 | `constraints/` | SDC for the `func` and `shift` modes and the scan ports |
-| `flow/` | ORFS configuration and Tcl hooks (outline, macros, pins, grid, taps, scan) |
-| `scripts/` | floorplan and scan check, stage runner, table generator |
+| `flow/` | ORFS configuration and Tcl hooks (outline, macros, pins, grid, taps, scan, clock trees, ECO) |
+| `scripts/` | stage runner, floorplan and scan check, scan flush, four-state check, lane and clock reports, layout picture |
 | `signoff/` | sign-off configuration, locked limits, open items |
-| `runs/` | run table and run records |
+| `runs/` | run table, run records and pictures |
 
 ## Tools
 
 You need the installed OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with
-`read_slang`, OpenROAD, Verilator, Python 3 with NumPy and pytest, the sky130A
-PDK with `sky130_fd_sc_hd` and `sky130_sram_macros` (`$PDK_ROOT`), and the
-`signoff` command, which is the project's sign-off tool. Only `SIGNOFF PASS`
-from `signoff run signoff/demod.toml` signs the block off.
+`read_slang`, OpenROAD, Verilator, Icarus Verilog, Python 3 with NumPy and
+pytest, the sky130A PDK with `sky130_fd_sc_hd` and `sky130_sram_macros`
+(`$PDK_ROOT`), and the `signoff` command, which is the project's sign-off
+tool. Only `SIGNOFF PASS` from `signoff run signoff/demod.toml` signs the
+block off.
 
 ## Use
 
 The test command is `make ci`, which `.ci/run` calls. It runs
-`signoff run signoff/demod.toml --only lock,design,bench,mutants`, the flow
-through global placement, `signoff run --early` on the placed database and
-the floorplan and scan check. Other targets:
+`signoff run signoff/demod.toml --only lock,design,bench,coverage,mutants`,
+the flow through placement and its timing repair, `signoff run --early` on
+the placed database, the floorplan and scan check, and the scan flush and
+four-state check on the placed netlist. Other targets:
 
 | Target | Does |
 |---|---|
-| `make synth`, `make floorplan`, `make place` | the flow stages into `build/flow/`, each redone when its inputs' content changes |
-| `make early` | early sign-off on the placed database |
-| `make check-floorplan` | floorplan and scan targets on the placed database |
-| `make route`, `make gds`, `make signoff` | the later stages and the whole sign-off run (not yet run through) |
+| `make synth`, `make floorplan`, `make place`, `make placed` | the flow stages into `build/flow/`, each redone when its inputs' content changes |
+| `make cts`, `make grt`, `make route`, `make eco`, `make gds` | clock trees, global and detailed routing, the timing ECO on the routed database, fill, final reports and GDS |
+| `make signoff` | the block from a clean checkout to GDS, the whole sign-off run, the scan flush and four-state check on the final netlist, and the lane and clock reports |
+| `make early`, `make check-floorplan` | early sign-off and the floorplan and scan targets on the placed database |
+| `make scan-flush`, `make four-state` | on `CHECK_ODB` (default: the placed database) |
+| `make lane-report`, `make clock-targets` | on `REPORT_ODB` (default: the final database), at both corners |
+| `make picture-placed`, `make picture-routed` | the layout pictures in `runs/pictures/` |
 
 `python3 model/gen_cases.py --taps 10` regenerates `tests/cases/`.
