@@ -107,4 +107,22 @@ means the run did not reach that stage.
      - -
      - -
      - all passed
+   * - ``flow-9b03973`` (`routing.rst`)
+     - 9b03973
+     - detailed routing, unfinished
+     - as ``flow-d9f12ed``
+     - -
+     - -
+     - 0
+     - 22,311 after iteration 2
+     - -
+   * - ``ci-9b03973``
+     - 9b03973
+     - CI: bench, coverage, mutants, placed stage, scan flush, four-state
+     - as ``flow-0c0b595``
+     - -
+     - -
+     - -
+     - -
+     - all passed
 

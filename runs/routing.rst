@@ -107,13 +107,29 @@ stage::
    ...
    [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
 
-The hook is removed. The remaining antenna violations are left to the repair
-after detailed routing, which the flow runs for up to five rounds.
+The hook is removed (commit 9b03973). Run again without it, the global-route
+stage completed in 31 minutes with the same figures, no overflow and 18
+antenna violations, which are left to the repair after detailed routing that
+the flow runs for up to five rounds.
+
+Detailed routing
+----------------
+
+Detailed routing of the global-route database (commit 9b03973, eight
+threads) was started and had not finished when the session's runs ended. Its
+first iterations::
+
+   [INFO DRT-0199]   Number of violations = 42966.    (iteration 0, 13 minutes)
+   [INFO DRT-0199]   Number of violations = 23649.    (iteration 1)
+   [INFO DRT-0199]   Number of violations = 22311.    (iteration 2)
+
+The count fell slowly after the first optimization round, so the routed
+result, its run time and its DRC count are still open.
 
 Not run
 -------
 
-Detailed routing, the ECO stage, fill, the GDS, the routed lane and clock
-reports and the whole sign-off run. The ECO script was run once on a copy of
+The rest of detailed routing, the ECO stage, fill, the GDS, the routed lane
+and clock reports and the whole sign-off run. The ECO script was run once on a copy of
 the trial's tree database, up to the start of its detailed route, which
 showed a deprecated option that is now removed.

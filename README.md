@@ -46,7 +46,7 @@ correction") is such a candidate.
 | Setup slack after global routing | met | -0.119 ns on 21 endpoints (estimated parasitics) | `flow-d9f12ed` |
 | Scan flush | every chain | 8 of 8 chains on the placed netlist | `flow-0c0b595` (`runs/scan_and_reset.rst`) |
 | Control outputs after reset | never unknown | none unknown on the placed netlist | `flow-0c0b595` (`runs/scan_and_reset.rst`) |
-| Detailed routing, GDS, whole sign-off run | | not reached | `runs/routing.rst` |
+| Detailed routing, GDS, whole sign-off run | | started, 22,311 router violations after iteration 2, not finished | `flow-9b03973` (`runs/routing.rst`) |
 | Static IR drop | 3% per rail | not run | |
 
 ## Layout of the repository
