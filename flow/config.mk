@@ -76,7 +76,11 @@ export DEMOD_MACROS = \
 export DEMOD_SCAN_CHAINS = core_clk 6 rx_fclk 1 hclk 1
 
 # Placement
-export PLACE_DENSITY = 0.50
+# At 0.50 the logic packed into 1.33 mm2 of the band, and detailed routing
+# stalled at 22,311 violations after three rounds, mostly met1 shorts at the
+# pins of two- and three-input cells. At 0.35 it covers 1.61 mm2; 0.42 gave
+# a worse setup slack after global routing. Figures in runs/routing.rst.
+export PLACE_DENSITY = 0.35
 export GPL_ROUTABILITY_DRIVEN = 0
 
 # Timing-driven placement took 42 minutes, 30 of them repairing the 5,000-pin
