@@ -87,12 +87,12 @@ grt: cts
 	  $(ORFS) do-5_1_grt
 
 route: grt
-	@$(STAGE) route $(STAMPS)/route.sha256 $(STAMPS)/grt.sha256 -- \
+	@$(STAGE) route $(STAMPS)/route.sha256 $(STAMPS)/grt.sha256 'flow/config.mk@Detailed routing' -- \
 	  $(ORFS) do-5_2_route do-5_3_fillcell do-5_route.sdc
 
 # Timing ECO on the routed database, which writes 5_route.odb
 eco: route
-	@$(STAGE) eco $(STAMPS)/eco.sha256 $(STAMPS)/route.sha256 flow/eco.tcl flow/global_route.tcl flow/padding.tcl $(SDC_FILES) -- \
+	@$(STAGE) eco $(STAMPS)/eco.sha256 $(STAMPS)/route.sha256 'flow/config.mk@Detailed routing' flow/eco.tcl flow/global_route.tcl flow/padding.tcl $(SDC_FILES) -- \
 	  $(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
 # Fill, final reports and GDS

@@ -110,3 +110,14 @@ export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
 export PRE_GLOBAL_ROUTE_TCL = flow/global_route.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -verbose
+
+# Detailed routing
+# First pass: six rounds of the router, about nine minutes each at eight
+# threads. With 10,177 markers left after the third round of a scratch run,
+# the stock 64 rounds would take hours, so this pass ends with markers left,
+# and sign-off counts them. Antenna repair after routing and the ECO's repair
+# would each route the whole marked design again, so both wait for a clean
+# route. Raise the rounds and set both back once the route converges.
+export DETAILED_ROUTE_END_ITERATION = 5
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+export DEMOD_ECO_REPAIR = 0

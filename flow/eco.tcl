@@ -16,10 +16,14 @@ set setup_before [sta::worst_slack_cmd max]
 set hold_before [sta::worst_slack_cmd min]
 puts [format "eco: routed worst setup %.3f ns, hold %.3f ns" [expr {1e9 * $setup_before}] [expr {1e9 * $hold_before}]]
 
-# Repair only what misses, with the margins of the tree step
+# Repair only what misses, with the margins of the tree step, and only when
+# the configuration allows it (DEMOD_ECO_REPAIR)
 set block [ord::get_db_block]
 set margin $::env(HOLD_SLACK_MARGIN)
-if {$setup_before < 0 || $hold_before < $margin * 1e-9} {
+set rounds $::env(DETAILED_ROUTE_END_ITERATION)
+if {!$::env(DEMOD_ECO_REPAIR)} {
+  puts "eco: repair not enabled (DEMOD_ECO_REPAIR = 0), database passed on unchanged"
+} elseif {$setup_before < 0 || $hold_before < $margin * 1e-9} {
   set count_before [llength [$block getInsts]]
   remove_fillers
   foreach inst [$block getInsts] {
@@ -54,9 +58,9 @@ if {$setup_before < 0 || $hold_before < $margin * 1e-9} {
   global_route -end_incremental
 
   # Route the changed nets again and refill the rows
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter $rounds -verbose 1
   repair_antennas
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter $rounds -verbose 1
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log

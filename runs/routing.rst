@@ -112,19 +112,102 @@ stage completed in 31 minutes with the same figures, no overflow and 18
 antenna violations, which are left to the repair after detailed routing that
 the flow runs for up to five rounds.
 
-Detailed routing
-----------------
+Detailed routing of the 50% placement
+-------------------------------------
 
 Detailed routing of the global-route database (commit 9b03973, eight
-threads) was started and had not finished when the session's runs ended. Its
-first iterations::
+threads) was started and stopped after three rounds, since its count fell
+slowly after the first optimization round::
 
    [INFO DRT-0199]   Number of violations = 42966.    (iteration 0, 13 minutes)
    [INFO DRT-0199]   Number of violations = 23649.    (iteration 1)
    [INFO DRT-0199]   Number of violations = 22311.    (iteration 2)
 
-The count fell slowly after the first optimization round, so the routed
-result, its run time and its DRC count are still open.
+A diagnostic run of the same database to the end of iteration 1 wrote the
+markers. Of 16,528 markers, 14,825 lie on met1: 9,477 shorts and 5,343
+spacing violations, all between signal nets. In 5,151 of the shorts both
+nets meet at one instance, so a pin's access crosses a wire of the same
+cell's other pin. The markers sit at the pins of the smallest cells
+(``nand2_1`` at 4,437 markers among 25,983 instances, ``nand3_1`` 2,192 among
+5,572, ``inv_1``, ``nor2_1``, ``o22ai_1``, ``xor2_1``) and are spread over
+the whole logic cluster, densest at x 800 to 1,200 um and y 600 to 1,000 um.
+Global routing had put 169,298 of its demand on met1 (31% of the derated
+resource) and left met4 at 15%.
+
+Three causes were weighed and tried in scratch runs on that database:
+
+* more met1 reserved at global routing, so that wires leave met1 at the
+  pin: 0.8 on met1 overflowed for over 30 rounds and was stopped, and 0.65
+  and 0.6 (with met3 at 0.2 and 0.15) still overflowed after four and six
+  rounds. The 50% placement has no room for it.
+* local density: in 20 um bins, the logic covered 1.33 mm2 of the band at
+  30% or more cell area, at 50% on average, with 166 bins above 70%. The
+  east part of the band held almost no logic.
+* the mapping: the speed settings of synthesis (``runs/synthesis.rst``)
+  give 26,000 ``nand2_1`` and 10,000 each of ``xor2_1`` and ``nor2_1``,
+  with about 300,000 pins. The netlist is frozen, so this stays.
+
+Placement density and met1 reservation
+--------------------------------------
+
+The placed stage was run at two lower densities from the same floorplan
+(runs ``flow-d35`` and ``flow-d42``, the working tree of commit 17c3d65
+with only ``PLACE_DENSITY`` changed):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placement density
+     - Cluster area (bins at 25% or more)
+     - Placed WNS ``core_clk``, ``rx_fclk``
+     - Setup after global routing
+     - Detailed route, iteration 0
+   * - 0.50 (``flow-9b03973``)
+     - 1.33 mm2
+     - -0.036, +0.002 ns
+     - -0.119 ns
+     - 42,966
+   * - 0.42
+     - 1.53 mm2
+     - -0.038, -0.042 ns
+     - -0.49 ns
+     - stopped in round 0
+   * - 0.35
+     - 1.61 mm2
+     - -0.073, +0.017 ns
+     - -0.17 ns
+     - 40,214
+
+Density alone cut the first round by a tenth. On the 0.35 placement,
+global routing with 0.7 on met1, 0.35 on met2, 0.15 on met3 and 0.05 on
+met4 ended with no overflow after 28 extra rounds, and moved met1's demand
+from 198,865 to 127,014. A scratch detailed route of it (six threads)::
+
+   [INFO DRT-0199]   Number of violations = 32396.    (iteration 0)
+   [INFO DRT-0199]   Number of violations = 11314.    (iteration 1)
+
+half the count of the 50% placement after the same round, and 10,177 after
+the third (iteration 2), which fell by a tenth a round as the 50% placement
+had. Most of the rest are still met1 shorts at small cells' pins, where
+met2 wires that pass over the cell leave no room for a via: a zoomed picture
+of one marker at (646.5, 591.1) um shows a pin's met1 jog crossing the
+neighbouring pin's wire under two passing met2 wires.
+
+Commit 83c681f took both settings into the flow. Its global-route stage
+routed with no overflow, but the repair on global-route parasitics (setup
+-1.615 ns on 541 endpoints before it, -0.459 ns after 860 moves) stopped::
+
+   [ERROR GRT-0183] Net _017065_: heap underflow during 3D maze routing.
+
+The net joins a ``nand2_1`` and a ``nor3_1`` at (675.3, 497.8) um, in the
+band above the south macros' pins. It is an open fault of the global router
+in this OpenROAD (26Q2) when an incremental reroute finds no path; later
+versions restore the edge and go on. The next commit sets met1 back to 0.5,
+which that stage had completed with (setup -0.17 ns after repair, 14
+antenna violations), so that the first pass reaches GDS; 0.7 on met1 waits
+for a way around the fault, such as a smaller reservation over the macro
+pin rows.
+
 
 Not run
 -------
