@@ -1,4 +1,7 @@
-# Timing ECO on the routed database
+# ECO on the routed database: finish the route, then repair timing
+#
+# The database is written before the last extraction, since
+# extract_parasitics drops the router's patches.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
@@ -10,7 +13,49 @@ set ::clock_tree_built 1
 source $::env(DEMOD_FLOW_SDC)
 set_propagated_clock [all_clocks]
 
-# Time the routed wires
+set block [ord::get_db_block]
+set rounds $::env(DETAILED_ROUTE_END_ITERATION)
+set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+
+# Markers that the route stage left, from its report
+proc marker_count {report} {
+  if {![file readable $report]} {
+    error "eco: no router report $report"
+  }
+  set count 0
+  set file [open $report]
+  while {[gets $file line] >= 0} {
+    if {[string match "violation type:*" $line]} {
+      incr count
+    }
+  }
+  close $file
+  return $count
+}
+
+# Route again where markers remain, and repair antennas, with the rows
+# emptied of fill so that diodes find room
+set markers [marker_count $::env(REPORTS_DIR)/5_route_drc.rpt]
+set antennas [check_antennas]
+puts "eco: route left $markers markers and $antennas antenna violations"
+if {$markers > 0 || $antennas > 0} {
+  remove_fillers
+  if {$markers > 0} {
+    detailed_route -output_drc $drc_report -droute_end_iter $rounds -verbose 1
+  }
+  if {[repair_antennas]} {
+    detailed_route -output_drc $drc_report -droute_end_iter $rounds -verbose 1
+  }
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+  if {[file readable $drc_report]} {
+    puts "eco: [marker_count $drc_report] markers after the route repair"
+  }
+}
+
+# Write the routed database, then time its wires
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 set setup_before [sta::worst_slack_cmd max]
 set hold_before [sta::worst_slack_cmd min]
@@ -18,9 +63,7 @@ puts [format "eco: routed worst setup %.3f ns, hold %.3f ns" [expr {1e9 * $setup
 
 # Repair only what misses, with the margins of the tree step, and only when
 # the configuration allows it (DEMOD_ECO_REPAIR)
-set block [ord::get_db_block]
 set margin $::env(HOLD_SLACK_MARGIN)
-set rounds $::env(DETAILED_ROUTE_END_ITERATION)
 if {!$::env(DEMOD_ECO_REPAIR)} {
   puts "eco: repair not enabled (DEMOD_ECO_REPAIR = 0), database passed on unchanged"
 } elseif {$setup_before < 0 || $hold_before < $margin * 1e-9} {
@@ -65,13 +108,12 @@ if {!$::env(DEMOD_ECO_REPAIR)} {
   global_connect
   check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 
-  # Time the result on new parasitics
+  # Write, then time the result on new parasitics
+  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   puts [format "eco: %d instances added, worst setup %.3f ns, hold %.3f ns" \
     [expr {[llength [$block getInsts]] - $count_before}] \
     [expr {1e9 * [sta::worst_slack_cmd max]}] [expr {1e9 * [sta::worst_slack_cmd min]}]]
 } else {
-  puts "eco: nothing to repair"
+  puts "eco: nothing to repair, 5_route.odb as written before the extraction"
 }
-
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb

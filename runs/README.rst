@@ -109,12 +109,12 @@ means the run did not reach that stage.
      - all passed
    * - ``flow-9b03973`` (`routing.rst`)
      - 9b03973
-     - detailed routing, unfinished
+     - detailed routing, stopped after iteration 2
      - as ``flow-d9f12ed``
      - -
      - -
      - 0
-     - 22,311 after iteration 2
+     - 22,311 after iteration 2 (mostly met1 shorts at small cells' pins)
      - -
    * - ``ci-9b03973``
      - 9b03973
@@ -125,4 +125,39 @@ means the run did not reach that stage.
      - -
      - -
      - all passed
-
+   * - ``flow-d42`` (`routing.rst`)
+     - 17c3d65 with placement density 0.42
+     - global routing and its repair
+     - -0.038 placed, -0.49 after global routing
+     - -
+     - -
+     - 0
+     - -
+     - logic over 1.53 mm2 of the band
+   * - ``flow-d35`` (`routing.rst`)
+     - 17c3d65 with placement density 0.35
+     - global routing and its repair; detailed routing stopped in iteration 1
+     - -0.073 placed, -0.17 after global routing
+     - -1.137 placed
+     - -
+     - 0
+     - 40,214 after iteration 0
+     - logic over 1.61 mm2 of the band
+   * - ``grt-83c681f`` (`routing.rst`)
+     - 83c681f (met1 adjustment 0.7)
+     - global routing; its repair stopped with GRT-0183
+     - -1.615 before repair, -0.459 when it stopped
+     - -
+     - -
+     - 0
+     - 11,314 after iteration 1 in a scratch route without repair
+     - -
+   * - ``ci-83c681f``
+     - 83c681f
+     - CI: bench, coverage, mutants, placed stage, scan flush, four-state
+     - -0.073 placed (as ``flow-d35``)
+     - -1.137 placed
+     - -
+     - -
+     - -
+     - all passed in 61 minutes; bench check 17 of 17 items

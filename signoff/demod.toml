@@ -1,6 +1,10 @@
 include = "signoff/demod.limits.toml"
 design = "design.json"
 
+# A flat block of 90,000 cells and seven macros on a 5.5 mm2 die: every tool
+# gets four times its default time-out
+patience = 4
+
 [files]
 synth = "build/flow/results/sky130hd/demod/base/1_2_yosys.v"
 odb = "build/flow/results/sky130hd/demod/base/6_final.odb"
