@@ -116,7 +116,9 @@ bench run is one of the ``+test=`` runs of the top-level testbench
      - CI floorplan check (orientation, pin sides, edge channels). Global
        routing of the trial run stopped on port-1 tie-offs at the die edges
        of every macro, which the edge channels cured (``trial_route.rst``);
-       the frozen netlist routes globally with no overflow (``routing.rst``)
+       the frozen netlist routes globally with no overflow, and in detail
+       to 16 router markers after six rounds at 35% placement density
+       (run ``flow-c4fa402``, ``routing.rst``)
    * - DR-12
      - high
      - After ``rx_rst_n`` alone the pairing may restart one sample later.

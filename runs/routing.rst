@@ -1,10 +1,12 @@
-Clock trees and global routing of the frozen netlist
-====================================================
+Clock trees and routing of the frozen netlist
+=============================================
 
 Run ``flow-d9f12ed`` continued run ``flow-0c0b595`` (``placement.rst``) from
 the placed database with the tree, routing and ECO hooks of the commits named
-below. It reached global routing. Detailed routing, the ECO stage, the GDS
-and the whole sign-off run were not reached in this run.
+below. It reached global routing. Its detailed route stalled (section
+"Detailed routing of the 50% placement"), and the placement was run again
+at 35% density (runs ``flow-d35`` and ``flow-c4fa402``), which routed in
+detail to 16 markers in six rounds.
 
 Clock trees
 -----------
@@ -209,10 +211,32 @@ for a way around the fault, such as a smaller reservation over the macro
 pin rows.
 
 
+Detailed routing of the 35% placement
+-------------------------------------
+
+Run ``flow-c4fa402`` routed the global-route database of the 35% placement
+(0.5 on met1, commit c4fa402) for six rounds at eight threads, in 49
+minutes::
+
+   [INFO DRT-0199]   Number of violations = 40214.    (iteration 0)
+   [INFO DRT-0199]   Number of violations = 21984.
+   [INFO DRT-0199]   Number of violations = 19676.
+   [INFO DRT-0199]   Number of violations = 2833.
+   [INFO DRT-0199]   Number of violations = 244.
+   [INFO DRT-0199]   Number of violations = 16.      (iteration 5)
+
+The count fell by an order of magnitude in the fourth round, where the
+router's later rounds change their rip-up rules; the 50% placement was
+stopped before it reached that round, so its own convergence is not known.
+The ECO stage (commit 1846b78) routes the 16 markers again and repairs
+antennas.
+
 Not run
 -------
 
-The rest of detailed routing, the ECO stage, fill, the GDS, the routed lane
-and clock reports and the whole sign-off run. The ECO script was run once on a copy of
-the trial's tree database, up to the start of its detailed route, which
-showed a deprecated option that is now removed.
+In this run: the routed timing report, the routed lane and clock reports,
+and the whole sign-off run. The scan flush and the four-state check ran on
+the placed netlist only. The ECO stage's timing repair is held
+(``DEMOD_ECO_REPAIR = 0``) until a routed timing report shows what it must
+mend; it was run once on a copy of the trial's tree database, up to the
+start of its detailed route.

@@ -14,8 +14,9 @@ SRAM macros, built with OpenROAD-flow-scripts at 75 MHz at the slow corner.
 
 The picture is the placed database of run `flow-0c0b595` (`runs/placement.rst`).
 
-The design is **not signed off**, and it has not yet been routed in detail.
-The flow reaches global routing with no overflow. `signoff/pending` lists
+The design is **not signed off**. The flow routes it in detail (16 router
+markers after six rounds, which the ECO stage routes again) and writes a
+GDS; the whole sign-off run has not been made yet. `signoff/pending` lists
 every open item with its figure.
 
 ## RTL freeze
@@ -31,22 +32,23 @@ correction") is such a candidate.
 | Target | Limit | Result | Run |
 |---|---|---|---|
 | Throughput, `bench_cycles_per_symbol` | at most 2.0 | 2.000 | `ci-0644241` |
-| Bench runs | all pass | 12 of 12 | `ci-0644241` |
+| Bench runs | all pass | 12 of 12 (bench check 17 of 17 items in `ci-83c681f`) | `ci-0644241` |
 | Coverage | 90% of lines and branches | 99.8% of lines, 99.0% of branches | `ci-0644241` (`runs/bench.rst`) |
 | Mutants | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 | `ci-0644241` (`runs/bench.rst`) |
 | Cells | planned 38,000 | 90,508 at 10 taps with the speed settings | `flow-0c0b595` (`runs/synthesis.rst`) |
 | Cell area, macro area | | 0.558 mm2, 1.898 mm2 | `flow-0c0b595` |
 | Utilization at the floorplan | 45% | 44.97% | `flow-0c0b595` |
 | Core outline | 1.5 x height | 2,868.1 x 1,912.2 um (die 2,879.1 x 1,919.4 um) | `flow-0c0b595` |
-| Placed setup slack, `core_clk` | no worse than -0.67 ns | -0.036 ns | `flow-0c0b595` (`runs/placement.rst`) |
+| Placed setup slack, `core_clk` | no worse than -0.67 ns | -0.073 ns at 35% placement density (-0.036 ns at 50%) | `ci-83c681f` (`flow-0c0b595`, `runs/placement.rst`) |
 | `core_clk` skew and insertion | 0.6 ns, 3.5 ns | 0.559 ns, **4.993 ns (miss)** at the slow corner, tree database with estimated parasitics | `flow-d9f12ed` (`runs/routing.rst`) |
 | `rx_fclk` insertion and skew at the capture flops | 3.0 ns, 0.5 ns | 2.032 ns, 0.106 ns (tree database) | `flow-d9f12ed` |
 | Lane arrival against the ten-lane mean | within 0.5 ns | within 0.06 ns at both corners (tree database) | `flow-d9f12ed` |
-| Global-route overflow | none | none | `flow-d9f12ed` |
-| Setup slack after global routing | met | -0.119 ns on 21 endpoints (estimated parasitics) | `flow-d9f12ed` |
+| Global-route overflow | none | none | `flow-d35` (`runs/routing.rst`) |
+| Setup slack after global routing | met | -0.17 ns (estimated parasitics) | `flow-d35` |
 | Scan flush | every chain | 8 of 8 chains on the placed netlist | `flow-0c0b595` (`runs/scan_and_reset.rst`) |
 | Control outputs after reset | never unknown | none unknown on the placed netlist | `flow-0c0b595` (`runs/scan_and_reset.rst`) |
-| Detailed routing, GDS, whole sign-off run | | started, 22,311 router violations after iteration 2, not finished | `flow-9b03973` (`runs/routing.rst`) |
+| Detailed routing | no marker | 16 markers after six rounds, routed again in the ECO stage | `flow-c4fa402` (`runs/routing.rst`) |
+| Whole sign-off run | SIGNOFF PASS | not run yet | |
 | Static IR drop | 3% per rail | not run | |
 
 ## Layout of the repository
