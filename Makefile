@@ -97,7 +97,7 @@ eco: route
 
 # Fill, final reports and GDS
 gds: eco
-	@$(STAGE) gds $(STAMPS)/gds.sha256 $(STAMPS)/eco.sha256 -- \
+	@$(STAGE) gds $(STAMPS)/gds.sha256 $(STAMPS)/eco.sha256 flow/config.mk@GDS -- \
 	  $(ORFS) do-finish do-gds
 
 # Scan flush and four-state reset check on a netlist written from a database

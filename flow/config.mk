@@ -120,3 +120,8 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_ste
 export DETAILED_ROUTE_END_ITERATION = 5
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export DEMOD_ECO_REPAIR = 0
+
+# GDS
+# The SRAMs' own layouts, streamed in for the macros' LEF abstracts
+export ADDITIONAL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM_2K).gds \
+  $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM_1K).gds
