@@ -228,14 +228,32 @@ minutes::
 The count fell by an order of magnitude in the fourth round, where the
 router's later rounds change their rip-up rules; the 50% placement was
 stopped before it reached that round, so its own convergence is not known.
-The ECO stage (commit 1846b78) routes the 16 markers again and repairs
-antennas.
+The ECO stage (commit 1846b78) found 16 markers and 104 nets over the
+antenna limit on the routed database, routed the markers again (80, 80,
+80, 1, 0 in five rounds), then inserted 322 diodes in one repair round and
+routed again (3,450, 784, 514, 20, 0), in 22 minutes in all::
+
+   eco: route left 16 markers and 104 antenna violations
+   [INFO GRT-0015] Inserted 322 diodes.
+   [INFO ANT-0002] Found 24 net violations.
+   eco: 0 markers after the route repair
+   eco: routed worst setup 1.166 ns, hold -0.113 ns
+
+So the route ends with no router marker and 24 nets still over the antenna
+limit, since the stage makes one repair round. Timed with the flow
+constraints on parasitics extracted by OpenRCX, at both corners at once,
+setup holds by 1.166 ns, where the estimate after global routing read
+-0.17 ns, and hold misses by 0.113 ns. The stage's timing repair is held
+(``DEMOD_ECO_REPAIR = 0``), so the hold miss stands in this run.
+
+The first GDS merge left both SRAM cells empty (no GDS named for them);
+commit d0618a3 streams their layouts in.
 
 Not run
 -------
 
-In this run: the routed timing report, the routed lane and clock reports,
-and the whole sign-off run. The scan flush and the four-state check ran on
+In this run: a routed timing report beyond the ECO stage's two worst
+slacks, the routed lane and clock reports, and the whole sign-off run. The scan flush and the four-state check ran on
 the placed netlist only. The ECO stage's timing repair is held
 (``DEMOD_ECO_REPAIR = 0``) until a routed timing report shows what it must
 mend; it was run once on a copy of the trial's tree database, up to the

@@ -14,9 +14,9 @@ SRAM macros, built with OpenROAD-flow-scripts at 75 MHz at the slow corner.
 
 The picture is the placed database of run `flow-0c0b595` (`runs/placement.rst`).
 
-The design is **not signed off**. The flow routes it in detail (16 router
-markers after six rounds, which the ECO stage routes again) and writes a
-GDS; the whole sign-off run has not been made yet. `signoff/pending` lists
+The design is **not signed off**. The flow routes it in detail with no router
+marker (24 nets still over the antenna limit, hold missed by 0.113 ns) and
+writes a GDS; the whole sign-off run has not been made yet. `signoff/pending` lists
 every open item with its figure.
 
 ## RTL freeze
@@ -47,7 +47,8 @@ correction") is such a candidate.
 | Setup slack after global routing | met | -0.17 ns (estimated parasitics) | `flow-d35` |
 | Scan flush | every chain | 8 of 8 chains on the placed netlist | `flow-0c0b595` (`runs/scan_and_reset.rst`) |
 | Control outputs after reset | never unknown | none unknown on the placed netlist | `flow-0c0b595` (`runs/scan_and_reset.rst`) |
-| Detailed routing | no marker | 16 markers after six rounds, routed again in the ECO stage | `flow-c4fa402` (`runs/routing.rst`) |
+| Detailed routing | no marker | none after the ECO stage (16 after six router rounds); 24 nets still over the antenna limit | `flow-c4fa402` (`runs/routing.rst`) |
+| Routed slack, flow constraints, OpenRCX | met | setup +1.166 ns, **hold -0.113 ns (miss)**, ECO timing repair held | `flow-c4fa402` |
 | Whole sign-off run | SIGNOFF PASS | not run yet | |
 | Static IR drop | 3% per rail | not run | |
 
