@@ -247,7 +247,13 @@ setup holds by 1.166 ns, where the estimate after global routing read
 (``DEMOD_ECO_REPAIR = 0``), so the hold miss stands in this run.
 
 The first GDS merge left both SRAM cells empty (no GDS named for them);
-commit d0618a3 streams their layouts in.
+commit d0618a3 streams their layouts in, and the GDS stage then completed.
+
+Sign-off on the final database (``signoff run --only
+placement,macros,grid,routing,antenna,structure``): placement, macros,
+grid, routing and structure pass; antenna fails on the 24 nets, the worst
+on met3 into an SRAM ``addr0`` pin (ratio 13,250 against 7,329). Figures:
+cell area 697,630 um2, signal wire 4.06 m. The other checks were not run.
 
 Not run
 -------

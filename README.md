@@ -49,7 +49,7 @@ correction") is such a candidate.
 | Control outputs after reset | never unknown | none unknown on the placed netlist | `flow-0c0b595` (`runs/scan_and_reset.rst`) |
 | Detailed routing | no marker | none after the ECO stage (16 after six router rounds); 24 nets still over the antenna limit | `flow-c4fa402` (`runs/routing.rst`) |
 | Routed slack, flow constraints, OpenRCX | met | setup +1.166 ns, **hold -0.113 ns (miss)**, ECO timing repair held | `flow-c4fa402` |
-| Whole sign-off run | SIGNOFF PASS | not run yet | |
+| Whole sign-off run | SIGNOFF PASS | not run yet; on the final database placement, macros, grid, routing and structure pass, antenna fails on 24 nets | `flow-c4fa402` |
 | Static IR drop | 3% per rail | not run | |
 
 ## Layout of the repository
