@@ -255,6 +255,63 @@ grid, routing and structure pass; antenna fails on the 24 nets, the worst
 on met3 into an SRAM ``addr0`` pin (ratio 13,250 against 7,329). Figures:
 cell area 697,630 um2, signal wire 4.06 m. The other checks were not run.
 
+The first whole sign-off run
+----------------------------
+
+Run ``signoff-46606d1`` is ``signoff run signoff/demod.toml --record`` on the
+final database and GDS of run ``flow-c4fa402`` (commit 46606d1), in both
+modes at the three corners, at seven threads, in 68 minutes (DRC alone 68
+minutes from the start, LVS 39). Its verdict line::
+
+   SIGNOFF FAIL demod (not signed off): 12 passed; failed: gatesim, equiv, rtl,
+   crossings, power, ir, drc, lvs, corners, parasitics, sdc, constrained,
+   exceptions, record; open: antenna, slack, clocks, electrical
+
+Each check under "failed" passed all its own items and failed only on its
+pending row, which no longer had a miss under it (for example ``FAIL drc 3
+of 4 items passed``, the fourth being the stale row); those rows are
+removed. ``record`` failed because ``runs/signoff.csv`` did not exist yet;
+the run wrote it. What the run found open:
+
+- antenna: the 24 nets that the ECO stage left.
+- slack: setup +0.031 ns at the slow corner, where the ECO stage's OpenRCX
+  figure was +1.166 ns (see below); hold misses on one path, ``scan_in[1]``
+  into the scan input of ``u_tap_store.read_data[31]``, by 0.010 (func, ss),
+  0.024 (func, tt) and 0.018 ns (func, ff).
+- clocks: the twenty DDR capture flops, on their own short branch, reach
+  ``rx_fclk`` 0.90 ns (ss) and 0.54 ns (tt) before the domain's mean, where
+  sign-off allows 0.5 ns for registers on port paths.
+- electrical: 468 pins over the SDC's 1.0 ns slew limit at the slow corner,
+  the worst ``scan_out[5]`` (1.319 ns) and five SRAM clock pins (1.26 to
+  1.28 ns) that one ``clkbuf_16`` at the band centre drives up to 2 mm away;
+  three SRAM ``dout0`` pins over their 27.56 fF load (worst 34.75 fF); and
+  no buffer between ``scan_in[1]``, ``[4]``, ``[5]`` and the first flop of
+  their chains.
+
+Figures: power 104.5 mW on the workload, static drop 0.26% on VDD, cell
+area 697,634 um2, wire 4.06 m, 24,558 timed endpoints. DRC and LVS pass (the
+SRAMs are the kit's black boxes; density was not checked). The scan flush
+(8 of 8 chains) and the four-state check (no control output unknown over
+3,000 cycles) pass on the final netlist.
+
+The lane and clock reports ran on the same database with sign-off's
+parasitics (slow corner maximum RC, fast corner minimum RC). Every lane is
+within 0.054 ns of its edge's mean at both corners; at the slow corner the
+mean lane has 2.113 / 2.055 ns of setup margin and 0.956 / 1.001 ns of hold
+margin (rise / fall). ``core_clk`` insertion is 4.845 ns at the slow corner
+(limit 3.5 ns; the flops from 4.301 ns, the latest an SRAM clock pin), skew
+0.544 ns; ``rx_fclk`` insertion at the capture flops 1.867 ns and skew
+0.034 ns. At the fast corner all four figures meet their limits (``core_clk``
+1.822 ns and 0.218 ns).
+
+The ECO stage's routed figures (setup +1.166 ns, hold -0.113 ns) came from
+an extraction in the same session as the edits. That extraction reorders
+each net's wires and drops the router's patches: the final database's DEF
+held 5,615 patch rectangles before ``extract_parasitics`` and 180 after. An
+extraction of the same routed database in a session of its own read
++0.319 ns and +0.008 ns (OpenRCX's nominal rules), and +0.024 ns and
++0.016 ns with the kit's maximum and minimum RC rules, close to sign-off's.
+
 Not run
 -------
 
