@@ -92,7 +92,7 @@ route: grt
 
 # Timing ECO on the routed database, which writes 5_route.odb
 eco: route
-	@$(STAGE) eco $(STAMPS)/eco.sha256 $(STAMPS)/route.sha256 'flow/config.mk@Detailed routing' flow/eco.tcl flow/global_route.tcl flow/padding.tcl $(SDC_FILES) -- \
+	@$(STAGE) eco $(STAMPS)/eco.sha256 $(STAMPS)/route.sha256 'flow/config.mk@Detailed routing,ECO' flow/eco.tcl flow/eco_extract.tcl flow/eco_edits.tcl flow/global_route.tcl flow/padding.tcl $(SDC_FILES) -- \
 	  $(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
 # Fill, final reports and GDS
@@ -135,10 +135,14 @@ picture-routed: gds
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash scripts/layout_picture.tcl
 
 # Whole sign-off and the project's own reports on the final database
+# The lane and clock reports read sign-off's parasitics of the slow corner
+# (maximum RC) and the fast one (minimum RC)
+SIGNOFF_OUT ?= build/signoff
 signoff: gds
-	signoff run signoff/demod.toml --out build/signoff
+	signoff run signoff/demod.toml --out $(SIGNOFF_OUT)
 	$(MAKE) --no-print-directory scan-flush four-state CHECK_ODB=$(RESULTS)/6_final.odb
-	$(MAKE) --no-print-directory -k lane-report clock-targets
+	$(MAKE) --no-print-directory -k lane-report clock-targets \
+	  REPORT_SPEF_slow=$(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef REPORT_SPEF_fast=$(SIGNOFF_OUT)/parasitics/ff_n40C_1v95.spef
 
 # Continuous integration
 ci:

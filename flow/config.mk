@@ -116,10 +116,27 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_ste
 # 40,214 markers after the first, 2,833 after the fourth and 16 after the
 # sixth. The ECO stage routes the last markers and repairs antennas (one
 # pass of the same rounds each), so the route stage skips the antenna loop.
-# The ECO's timing repair waits for a routed timing report.
 export DETAILED_ROUTE_END_ITERATION = 5
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
-export DEMOD_ECO_REPAIR = 0
+
+# ECO
+# Timing repair on the routed database, and rounds of antenna repair, each
+# followed by the router. One round of stock repair left 24 of 104 nets over
+# the limit, most at SRAM address pins whose diodes were too few.
+export DEMOD_ECO_REPAIR = 1
+export DEMOD_ANTENNA_ROUNDS = 3
+export DEMOD_ANTENNA_MARGIN = 30
+# Extraction for the repair: the kit's maximum and minimum RC rules
+export DEMOD_ECO_RCX_SLOW = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+export DEMOD_ECO_RCX_FAST = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
+# Edits: buffers for bare input ports, and for SRAM clock pins further than
+# this from their driver (um)
+export DEMOD_ECO_PORT_BUFFER = sky130_fd_sc_hd__buf_4
+export DEMOD_ECO_CLOCK_BUFFER = sky130_fd_sc_hd__clkbuf_16
+export DEMOD_ECO_CLOCK_DISTANCE = 500
+# Margins (%) of repair_design against the slew and capacitance limits
+export DEMOD_ECO_SLEW_MARGIN = 10
+export DEMOD_ECO_CAP_MARGIN = 10
 
 # GDS
 # The SRAMs' own layouts, streamed in for the macros' LEF abstracts

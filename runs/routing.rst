@@ -260,8 +260,8 @@ The first whole sign-off run
 
 Run ``signoff-46606d1`` is ``signoff run signoff/demod.toml --record`` on the
 final database and GDS of run ``flow-c4fa402`` (commit 46606d1), in both
-modes at the three corners, at seven threads, in 68 minutes (DRC alone 68
-minutes from the start, LVS 39). Its verdict line::
+modes at the three corners, at seven threads, in 69 minutes; LVS ended 39 minutes and DRC 68 minutes
+after the start. Its verdict line::
 
    SIGNOFF FAIL demod (not signed off): 12 passed; failed: gatesim, equiv, rtl,
    crossings, power, ir, drc, lvs, corners, parasitics, sdc, constrained,

@@ -28,14 +28,18 @@ try {
     fail "$config does not set DEMOD_UTILIZATION"
   }
 
-  # Cell and macro area
+  # Cell and macro area; fill and decap cells (class CORE SPACER) fill the
+  # rows after routing and are not counted, as the floorplan does not count them
   set cell_area 0.0
   set macro_area 0.0
+  set fill_area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
     if {[$master isBlock]} {
       set macro_area [expr {$macro_area + $area}]
+    } elseif {[$master getType] eq "CORE_SPACER"} {
+      set fill_area [expr {$fill_area + $area}]
     } else {
       set cell_area [expr {$cell_area + $area}]
     }
@@ -148,8 +152,8 @@ try {
     say [format "%-22s %7.3f ns %7.3f ns  %s" $figure $value $limit_value [expr {$ok ? "ok" : "FAIL"}]]
   }
   say [format "%-22s %9.2f%% %9.0f%%  %s" utilization $utilization [expr {100 * $target}] "starting target, no limit"]
-  say [format "utilization = (cells %.0f + macros %.0f um2) / (core %.0f - keep-out %.0f um2)" \
-    $cell_area $macro_area $core_area $keepout_area]
+  say [format "utilization = (cells %.0f + macros %.0f um2) / (core %.0f - keep-out %.0f um2); fill and decap %.0f um2 not counted" \
+    $cell_area $macro_area $core_area $keepout_area $fill_area]
   puts ""
 } on error {message} {
   puts "$report: FAIL, error: $message"

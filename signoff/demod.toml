@@ -37,6 +37,11 @@ modes = ["shift"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 
+# The converter's capture flops, clocked apart from the rest of rx_fclk
+[[timing.offset]]
+name = ["u_rx_capture.u_ddr.rise_sample*", "u_rx_capture.u_ddr.fall_sample*"]
+reason = "rx_data is timed against the rx_fclk pin, as the specification gives the converter's window there. The twenty capture flops sit on a short clock branch of their own, so that DDR hold holds at the slow corner (design review DR-8), and the rest of rx_fclk, the FIFO write side, is on another branch about 0.9 ns later at the slow corner."
+
 # SRAMs, with the flow's LEF copies that carry antenna gate areas
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
