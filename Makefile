@@ -92,7 +92,7 @@ route: grt
 
 # Timing ECO on the routed database, which writes 5_route.odb
 eco: route
-	@$(STAGE) eco $(STAMPS)/eco.sha256 $(STAMPS)/route.sha256 'flow/config.mk@Detailed routing,ECO' flow/eco.tcl flow/eco_extract.tcl flow/eco_edits.tcl flow/global_route.tcl flow/padding.tcl $(SDC_FILES) -- \
+	@$(STAGE) eco $(STAMPS)/eco.sha256 $(STAMPS)/route.sha256 'flow/config.mk@Detailed routing,ECO' flow/eco.tcl flow/eco_common.tcl flow/eco_antenna.tcl flow/eco_extract.tcl flow/eco_edits.tcl flow/global_route.tcl flow/padding.tcl $(SDC_FILES) -- \
 	  $(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
 # Fill, final reports and GDS

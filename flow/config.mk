@@ -124,8 +124,9 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # followed by the router. One round of stock repair left 24 of 104 nets over
 # the limit, most at SRAM address pins whose diodes were too few.
 export DEMOD_ECO_REPAIR = 1
-export DEMOD_ANTENNA_ROUNDS = 3
+export DEMOD_ANTENNA_ROUNDS = 2
 export DEMOD_ANTENNA_MARGIN = 30
+export DEMOD_ECO_DIODE = sky130_fd_sc_hd__diode_2
 # Extraction for the repair: the kit's maximum and minimum RC rules
 export DEMOD_ECO_RCX_SLOW = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 export DEMOD_ECO_RCX_FAST = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre

@@ -1,51 +1,13 @@
 # ECO on the routed database: finish the route, repair timing, then repair
-# antennas in rounds
+# antennas in rounds and fill
 #
-# The database is written before the last extraction, since
+# Each step writes its database. The antenna rounds and the fill run in
+# sessions of their own (flow/eco_antenna.tcl).
+# The last database is written before its extraction, since
 # extract_parasitics drops the router's patches.
 
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_route.sdc
-source flow/padding.tcl
-set_dont_use $::env(DONT_USE_CELLS)
-
-# Read the constraints again on the built tree
-set ::clock_tree_built 1
-source $::env(DEMOD_FLOW_SDC)
-set_propagated_clock [all_clocks]
-
-set block [ord::get_db_block]
-set rounds $::env(DETAILED_ROUTE_END_ITERATION)
-set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
-
-# Markers in a router report
-proc marker_count {report} {
-  if {![file readable $report]} {
-    error "eco: no router report $report"
-  }
-  set count 0
-  set file [open $report]
-  while {[gets $file line] >= 0} {
-    if {[string match "violation type:*" $line]} {
-      incr count
-    }
-  }
-  close $file
-  return $count
-}
-
-proc eco_route {} {
-  global drc_report rounds
-  detailed_route -output_drc $drc_report -droute_end_iter $rounds -verbose 1
-  puts "eco: [marker_count $drc_report] markers after the router"
-}
-
-proc eco_slack {label} {
-  set setup [sta::worst_slack_cmd max]
-  set hold [sta::worst_slack_cmd min]
-  puts [format "eco: %s worst setup %.3f ns, hold %.3f ns" $label [expr {1e9 * $setup}] [expr {1e9 * $hold}]]
-  return [list $setup $hold]
-}
+set eco_input 5_3_fillcell.odb
+source flow/eco_common.tcl
 
 # The rows are emptied of fill so that buffers and diodes find room; the
 # fill goes back at the end
@@ -134,76 +96,39 @@ if {$::env(DEMOD_ECO_REPAIR)} {
   puts "eco: timing repair not enabled (DEMOD_ECO_REPAIR = 0)"
 }
 
-# 3. Antenna repair in rounds, each followed by the router, since rerouted
-# nets can break the rule again. The repair adds no diode to a net that has
-# some already (GRT-0243), which left SRAM address nets over the limit, so
-# those nets lose their diodes and wires and are routed again first.
-proc eco_antenna_nets {report} {
-  check_antennas -report_file $report
-  set nets {}
-  set file [open $report]
-  while {[gets $file line] >= 0} {
-    if {[regexp {^Net: (\S+)} $line -> name]} {
-      lappend nets $name
-    }
-  }
-  close $file
-  return $nets
-}
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_repaired.odb
 
-set antenna_report $::env(REPORTS_DIR)/5_4_eco_antennas_round.log
-set antenna_round 0
-while {[llength [set antenna_nets [eco_antenna_nets $antenna_report]]] > 0
-       && $antenna_round < $::env(DEMOD_ANTENNA_ROUNDS)} {
-  incr antenna_round
-  puts "eco: antenna round $antenna_round with [llength $antenna_nets] nets"
-  set stripped {}
-  foreach name $antenna_nets {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      error "eco: antenna report names net $name, which the database lacks"
+# 3. Antenna repair in rounds, each step in a session of its own
+# (flow/eco_antenna.tcl): repair_antennas with a margin, then more diodes at
+# the pins of nets that still break the rule with diodes on them, which
+# repair_antennas leaves alone (GRT-0243). A session that fails leaves the
+# database before it in place, and the count of nets is read at the start
+# of each round.
+set current 5_4_eco_repaired.odb
+for {set round 1} {$round <= $::env(DEMOD_ANTENNA_ROUNDS)} {incr round} {
+  set count -1
+  foreach step {repair diodes} {
+    set output 5_4_eco_${step}_$round.odb
+    if {[catch {eco_session flow/eco_antenna.tcl ECO_STEP=$step ECO_INPUT=$current ECO_OUTPUT=$output \
+                  ECO_COUNT=$::env(RESULTS_DIR)/5_4_eco_count.txt} message]} {
+      puts "eco: antenna round $round, step $step failed ($message); $current kept"
+      continue
     }
-    set diodes {}
-    foreach iterm [$net getITerms] {
-      if {[string match "sky130_fd_sc_hd__diode_*" [[[$iterm getInst] getMaster] getName]]} {
-        lappend diodes [$iterm getInst]
-      }
-    }
-    if {[llength $diodes]} {
-      lappend stripped $net
-      foreach diode $diodes {
-        odb::dbInst_destroy $diode
+    set current $output
+    if {$step eq "repair"} {
+      set file [open $::env(RESULTS_DIR)/5_4_eco_count.txt]
+      set count [string trim [read $file]]
+      close $file
+      puts "eco: antenna round $round started with $count nets"
+      if {$count == 0} {
+        break
       }
     }
   }
-  if {[llength $stripped]} {
-    puts "eco: [llength $stripped] nets lose their diodes and are routed again"
-    global_route -start_incremental
-    foreach net $stripped {
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    global_route -end_incremental
-    eco_route
-  }
-  if {[repair_antennas -ratio_margin $::env(DEMOD_ANTENNA_MARGIN)]} {
-    eco_route
+  if {$step eq "repair" && $count == 0} {
+    break
   }
 }
-set antennas [llength [eco_antenna_nets $antenna_report]]
-puts "eco: $antennas antenna nets after $antenna_round rounds"
 
-# 4. Fill, supplies and the last reports
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
-if {[file readable $drc_report]} {
-  puts "eco: [marker_count $drc_report] markers in the last router report"
-}
-
-# Write, then time the result on new parasitics
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-eco_slack "final"
-puts "eco: [expr {[llength [$block getInsts]] - $count_before}] instances added in all"
+# 4. Fill, supplies, the last reports and 5_route.odb
+eco_session flow/eco_antenna.tcl ECO_STEP=finish ECO_INPUT=$current ECO_OUTPUT=5_route.odb

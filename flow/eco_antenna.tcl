@@ -1,0 +1,140 @@
+# One later session of the ECO stage (flow/eco.tcl)
+#
+# ECO_STEP = repair: count the nets over the antenna limit (into ECO_COUNT),
+#   then repair_antennas with a margin and the router
+# ECO_STEP = diodes: more diodes at the pins of nets that break the rule
+#   with diodes on them, which repair_antennas leaves (GRT-0243)
+# ECO_STEP = finish: fill, supplies, the antenna report, and the database,
+#   then its timing on extracted wires
+# ECO_INPUT and ECO_OUTPUT are databases in RESULTS_DIR.
+
+foreach name {ECO_STEP ECO_INPUT ECO_OUTPUT} {
+  if {![info exists ::env($name)]} {
+    error "eco_antenna: $name is not set"
+  }
+}
+set eco_input $::env(ECO_INPUT)
+source flow/eco_common.tcl
+set antenna_report $::env(REPORTS_DIR)/5_4_eco_antennas_round.log
+# Prefix of the names that this session gives, from its output, such as eco_repair_1
+set tag eco_[regsub {^5_4_eco_} [file rootname $::env(ECO_OUTPUT)] {}]
+
+switch $::env(ECO_STEP) {
+  diodes {
+    # Nets that keep breaking the rule with diodes on them get as many again
+    # (two at least) at each violating pin, legalised with every other cell
+    # locked, and are routed again
+    check_antennas -report_file $antenna_report
+    set file [open $antenna_report]
+    set pins {}
+    set net_name ""
+    set pin_name ""
+    while {[gets $file line] >= 0} {
+      if {[regexp {^Net: (\S+)} $line -> net_name]} {
+        set pin_name ""
+      } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> pin_name]} {
+      } elseif {[string match "*VIOLATED*" $line] && $pin_name ne ""} {
+        dict set pins $pin_name $net_name
+      }
+    }
+    close $file
+    set master [[ord::get_db] findMaster $::env(DEMOD_ECO_DIODE)]
+    if {$master eq "NULL"} {
+      error "eco: no cell $::env(DEMOD_ECO_DIODE)"
+    }
+    set added {}
+    set nets {}
+    set index 0
+    dict for {pin_name net_name} $pins {
+      set net [$block findNet $net_name]
+      set slash [string last "/" $pin_name]
+      set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+      if {$net eq "NULL" || $inst eq "NULL"} {
+        error "eco: antenna report names $pin_name on $net_name, which the database lacks"
+      }
+      set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+      set diodes 0
+      foreach other [$net getITerms] {
+        if {[string match "sky130_fd_sc_hd__diode_*" [[[$other getInst] getMaster] getName]]} {
+          incr diodes
+        }
+      }
+      if {$diodes == 0} {
+        continue
+      }
+      lassign [$iterm getAvgXY] ok x y
+      for {set i 0} {$i < max(2, $diodes)} {incr i} {
+        set diode [odb::dbInst_create $block $master ${tag}_diode_[incr index]]
+        if {$diode eq "NULL"} {
+          error "eco: diode ${tag}_diode_$index can't be created"
+        }
+        $diode setLocation $x $y
+        $diode setPlacementStatus PLACED
+        [$diode findITerm DIODE] connect $net
+        lappend added $diode
+      }
+      dict set nets [$net getName] $net
+    }
+    puts "eco: [llength $added] diodes added at [dict size $nets] nets that had diodes"
+    if {[llength $added]} {
+      set locked {}
+      foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $added $inst] < 0} {
+          $inst setPlacementStatus LOCKED
+          lappend locked $inst
+        }
+      }
+      detailed_placement
+      foreach inst $locked {
+        $inst setPlacementStatus PLACED
+      }
+      check_placement -verbose
+      source flow/global_route.tcl
+      global_route -start_incremental
+      foreach net [dict values $nets] {
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+      global_route -end_incremental
+      eco_route
+    }
+    orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
+  }
+  repair {
+    set file [open $::env(ECO_COUNT) w]
+    puts $file [llength [eco_antenna_nets $antenna_report]]
+    close $file
+    # repair_antennas names its diodes ANTENNA_<n> from a count of those
+    # that exist. Once an earlier step has removed some, a new name can
+    # repeat an old one, and the repair stopped with a segmentation fault in
+    # setDiodeLoc. The diodes that exist are renamed first.
+    set renamed 0
+    foreach inst [$block getInsts] {
+      if {[regexp {^ANTENNA_(\d+)$} [$inst getName] -> number]} {
+        $inst rename ${tag}_kept_$number
+        incr renamed
+      }
+    }
+    puts "eco: $renamed diodes renamed before the repair"
+    if {[repair_antennas -ratio_margin $::env(DEMOD_ANTENNA_MARGIN)]} {
+      eco_route
+    }
+    orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
+  }
+  finish {
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    set antennas [check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log]
+    puts "eco: $antennas antenna violations on the final route"
+    if {[file readable $drc_report]} {
+      puts "eco: [marker_count $drc_report] markers in the last router report"
+    }
+    orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    eco_slack "final"
+  }
+  default {
+    error "eco_antenna: unknown ECO_STEP $::env(ECO_STEP)"
+  }
+}
