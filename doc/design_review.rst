@@ -82,7 +82,11 @@ bench run is one of the ``+test=`` runs of the top-level testbench
        (+2.633 ns) and the cycle-9 registers (-0.036 ns), run
        ``flow-0c0b595`` (``placement.rst``); after the tree and global
        routing the worst paths are still into the tap accumulators
-       (``routing.rst``); routed timing not run yet
+       (``routing.rst``). Routed, in the whole sign-off runs with
+       parasitics of the slow corner's maximum RC, the worst setup path is
+       again into a tap accumulator from a rotator register: +0.031 ns in
+       ``signoff-46606d1`` and +0.007 ns in ``signoff-69e9b64`` after the
+       ECO's repairs (``routing.rst``)
    * - DR-8
      - medium
      - With a bare lane of about 0.4 ns, DDR hold at the slow corner fails
@@ -92,13 +96,24 @@ bench run is one of the ``+test=`` runs of the top-level testbench
      - Lane report on the tree database at both corners, with estimated
        parasitics: every lane within 0.06 ns of its mean, mean-lane hold
        margin 0.806 ns at the slow corner, capture insertion 2.03 ns
-       (``routing.rst``). The routed report is not run yet.
+       (``routing.rst``). On the final database of run ``flow-69e9b64``
+       with sign-off's parasitics: every lane within 0.054 ns of its
+       edge's mean at both corners, mean-lane hold margin 0.983 ns (rise)
+       and 1.018 ns (fall) and setup margin 2.089 and 2.039 ns at the slow
+       corner, capture insertion 1.840 ns; ``flow-c4fa402`` read 0.956 and
+       1.001 ns of hold margin (``routing.rst``). Sign-off's clocks check
+       passes with the capture flops listed as clocked apart for pin
+       timing (``signoff-69e9b64``)
    * - DR-9
      - medium
      - A 45% duty waveform alone missed the 55% case on the Q retime path.
      - 50% waveform with 0.8 ns more setup uncertainty between opposite edges.
      - ``func`` timing of the retime and recovery paths, and bench runs
-       ``duty45`` and ``duty55``
+       ``duty45`` and ``duty55``. Routed, in the whole sign-off run
+       ``signoff-69e9b64``: the half-cycle retime paths from the
+       falling-edge capture flops hold setup by 5.98 ns or more at the slow
+       corner with the 1.2 ns uncertainty, and recovery and removal pass
+       in both modes at all three corners (``routing.rst``)
    * - DR-10
      - medium
      - Exactly 75 MS/s through an asynchronous FIFO against a limit of

@@ -161,3 +161,39 @@ means the run did not reach that stage.
      - -
      - -
      - all passed in 61 minutes; bench check 17 of 17 items
+   * - ``flow-c4fa402`` (`routing.rst`)
+     - c4fa402 to d0618a3
+     - GDS: detailed route (six rounds), ECO route and one antenna round
+     - +1.166 (ECO stage, OpenRCX in the editing session; see ``signoff-46606d1``)
+     - 0
+     - -0.113 (same)
+     - 0
+     - 16 router markers after the route, 0 after the ECO; 24 antenna nets
+     - 697,630 um2 of cells, 4.06 m of wire
+   * - ``signoff-46606d1`` (`routing.rst`)
+     - 46606d1
+     - whole sign-off run on ``flow-c4fa402``, both modes, three corners
+     - +0.031 (func, ss)
+     - 0
+     - -0.024 (func, tt; one path from ``scan_in[1]``)
+     - 0
+     - DRC and LVS pass; 24 antenna nets; 468 slew, 3 load and 3 port-buffer misses
+     - 697,634 um2 of cells; 104.5 mW; drop 0.26%
+   * - ``flow-69e9b64`` (`routing.rst`)
+     - e4b715b, 69e9b64
+     - GDS: ECO with edits, repair and two antenna rounds on the route of ``flow-c4fa402``
+     - +0.024 before the ECO's repairs (kit's maximum RC, own session)
+     - 0
+     - +0.016 before the repairs; 98 hold buffers added
+     - 0
+     - 0 router markers; 1 antenna net (122 after the repairs)
+     - 766,384 um2 of cells with taps and diodes, utilization 48.80%
+   * - ``signoff-69e9b64`` (`routing.rst`)
+     - 69e9b64
+     - whole sign-off run on ``flow-69e9b64``, both modes, three corners
+     - +0.007 (func, ss)
+     - 0
+     - +0.026 (func, ff)
+     - 0
+     - DRC and LVS pass; 1 antenna net; slew over 1.0 ns on SRAM data inputs, 1 load miss
+     - 709,180 um2 of cells; 104.9 mW; drop 0.26%

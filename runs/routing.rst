@@ -312,12 +312,132 @@ extraction of the same routed database in a session of its own read
 +0.319 ns and +0.008 ns (OpenRCX's nominal rules), and +0.024 ns and
 +0.016 ns with the kit's maximum and minimum RC rules, close to sign-off's.
 
+The ECO stage after the first whole run
+---------------------------------------
+
+Run ``flow-69e9b64`` is the ECO stage of commits e4b715b and 69e9b64 (the
+ECO section of ``flow/config.mk`` and ``flow/eco*.tcl``), then the GDS stage.
+It answers each open item of ``signoff-46606d1`` on the routed database,
+starting again from the route stage's ``5_3_fillcell.odb``:
+
+- Timing is read from SPEF written by a session of its own
+  (``flow/eco_extract.tcl``), with the kit's maximum RC rules for the slow
+  corner and its minimum RC rules for the fast one. It read setup +0.024 ns
+  and hold +0.016 ns before any edit, against sign-off's +0.031 ns and
+  -0.024 ns on the same wires.
+- Edits (``flow/eco_edits.tcl``): a ``buf_4`` at each of ``scan_in[1]``,
+  ``[4]`` and ``[5]``; a ``clkbuf_16`` beside the driver for each SRAM clock
+  pin more than 500 um from it (all seven, 520 to 1,073 um), with the 120
+  diodes of the two old SRAM clock nets removed.
+- ``repair_design`` with a 10% margin found 412 slew and 9 load misses,
+  resized 370 cells and added 37 buffers; ``repair_timing`` found no setup
+  miss and 99 hold endpoints under the 0.05 ns margin, and added 98 hold
+  buffers. 1,542 nets were routed again (4 markers left, routed by the next
+  step).
+
+Antenna repair met two faults of the tool::
+
+   [WARNING GRT-0243] Unable to repair antennas on net with diodes.
+   Signal 11 received
+    2# odb::dbInst::getBBox()
+    3# grt::RepairAntennas::setDiodeLoc(...)
+
+``repair_antennas`` leaves a net alone once it has diodes, and those nets
+were the SRAM address nets that kept 24 misses. Removing such nets' diodes
+so that it would start again on them made it stop with a segmentation fault,
+in the same session and in a fresh one; so did a session after the clock
+nets' diodes were removed. The database then held 2,821 diodes named
+``ANTENNA_<n>`` with the highest n 2,919, and the repair names new diodes
+from a count; renaming the existing diodes before each repair removed the
+fault (a name that repeats an old one is the likely cause, not proven).
+Nets that break the rule with diodes on them now get as many diodes again,
+two at least, at each violating pin, legalised with every other cell
+locked, and are routed again (``flow/eco_antenna.tcl``, step ``diodes``).
+With a ratio margin of 30%:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Nets at the start
+     - ``repair_antennas``
+     - Left after it
+     - More diodes at nets that had some
+   * - 1
+     - 122
+     - 2,187 diodes
+     - 45
+     - 903 diodes at 45 nets
+   * - 2
+     - 17
+     - 568 diodes
+     - 9
+     - 337 diodes at 9 nets
+
+The final route has no router marker and one net over the antenna limit,
+``net2819`` on met4 into ``u_sample_store.u_sample_buf1.u_macro/addr0[1]``
+(ratio 18,744 against 15,502). The stage ran in a scratch folder on eight
+threads in two parts: its first session (edits, repair and the reroute, 45
+minutes) ran with the final scripts, but its antenna sessions read a
+setting that the running make had not exported yet, so the rounds and the
+fill were run again from the first session's database with the same
+commands (62 minutes); the results were copied into ``build/flow`` and the
+stage's stamp written. A clean build runs the stage in one go. The last
+session's own timing line (setup +1.166 ns, hold -0.053 ns) comes from
+OpenRCX in the editing session, like the first pass's, and is not used;
+the ECO extraction and sign-off read the wires in sessions of their own.
+The GDS stage took 13 minutes; its report reads setup +0.30 ns on the flow's
+nominal extraction.
+
+The final sign-off run
+----------------------
+
+Run ``signoff-69e9b64`` is ``signoff run signoff/demod.toml --record`` on
+the final database and GDS of ``flow-69e9b64``, in both modes at the three
+corners, at seven threads (75 minutes). Its verdict line::
+
+   SIGNOFF FAIL demod (not signed off): 25 passed; failed: slack, clocks;
+   open: antenna, electrical
+
+Slack and clocks failed only on their pending rows, under which nothing
+failed any more; the rows are removed. What changed against ``signoff-46606d1``:
+
+- slack: passes in both modes at all three corners; setup +0.007 ns (func,
+  slow corner, into ``g_tap[7]``'s LMS accumulator from the rotator), hold
+  +0.026 ns (func, fast corner). The ECO extraction had read +0.024 ns of
+  setup before the repairs, which added load.
+- clocks: passes, with the twenty DDR capture flops listed under
+  ``[[timing.offset]]`` as registers clocked apart for pin timing (DR-8).
+- electrical: the port buffers and the SRAM clock slew are mended, but the
+  nets that the antenna rounds loaded now miss: 170 pins over 1.0 ns at the slow corner: 133 are pins of the
+  antenna diodes themselves and 15 SRAM inputs, on the nets that the
+  diodes load, the rest buffers and flops near them; the worst the tap SRAM's ``din0`` pins (up to 1.77 ns), and
+  ``u_metric_buf2``'s ``dout0[16]`` at 28.92 fF against 27.56 fF. The
+  antenna rounds put about twenty diodes or more on each long SRAM input
+  net (2,187 on 122 nets in the first repair alone), and sign-off counts the diodes as load; ``repair_design`` ran
+  before them. A buffer beside each SRAM input pin would shorten both the
+  antenna and the loaded wire; it is the next change, not made here.
+- antenna: one net, ``net2819`` on met4 into
+  ``u_sample_buf1``'s ``addr0[1]`` (ratio 18,744 against 15,502).
+
+Unchanged: DRC and LVS pass (the SRAMs are the kit's black boxes; density
+was not checked), power 104.9 mW, static drop 0.26% on VDD and on VSS,
+the gate-level bench 24 of 24 items. The scan flush (8 of 8 chains) and the
+four-state check (no control output unknown over 3,000 cycles) pass on the
+final netlist. With sign-off's parasitics, every lane is within 0.054 ns of
+its edge's mean at both corners (mean-lane hold margin 0.983 / 1.018 ns,
+setup margin 2.089 / 2.039 ns at the slow corner); ``core_clk`` insertion
+is 4.778 ns at the slow corner against 3.5 ns (flops from 4.303 ns, the
+latest an SRAM clock pin; skew 0.476 ns), and 1.777 ns at the fast corner;
+``rx_fclk`` insertion at the capture flops 1.840 ns, skew 0.024 ns.
+Utilization is 48.80% (cells 766,384 um2 with taps and diodes, macros
+1,897,943 um2, fill and decap not counted).
+
 Not run
 -------
 
-In this run: a routed timing report beyond the ECO stage's two worst
-slacks, the routed lane and clock reports, and the whole sign-off run. The scan flush and the four-state check ran on
-the placed netlist only. The ECO stage's timing repair is held
-(``DEMOD_ECO_REPAIR = 0``) until a routed timing report shows what it must
-mend; it was run once on a copy of the trial's tree database, up to the
-start of its detailed route.
+A clock-tree change for ``core_clk`` insertion (its trunk and the tree
+below it at the slow corner) and the SRAM input buffers above need a new
+clock-tree, route and ECO pass; neither was made. The lane and clock
+reports ran once on each final database, not over a sweep of seeds or
+settings.

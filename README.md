@@ -10,14 +10,20 @@ with a decision-directed phase rotator, folds the Tomlinson-Harashima precoded
 configuration, commands and status. It is one flat sky130hd block with seven
 SRAM macros, built with OpenROAD-flow-scripts at 75 MHz at the slow corner.
 
-![Placed layout](runs/pictures/placed.png)
+![Routed layout](runs/pictures/routed.png)
 
-The picture is the placed database of run `flow-0c0b595` (`runs/placement.rst`).
+The picture is the final database of run `flow-69e9b64` (`runs/routing.rst`):
+seven SRAMs along the north and south edges, the logic in the band between
+them, routed on met1 to met4. The placed database of run `flow-0c0b595` is
+in `runs/pictures/placed.png` (`runs/placement.rst`).
 
-The design is **not signed off**. The flow routes it in detail with no router
-marker (24 nets still over the antenna limit, hold missed by 0.113 ns) and
-writes a GDS; the whole sign-off run has not been made yet. `signoff/pending` lists
-every open item with its figure.
+The design is **not signed off**. The whole sign-off run on the final
+database (`signoff-69e9b64`, `runs/routing.rst`) passes DRC, LVS, timing in
+both modes at all three corners, clocks, power and IR drop, and leaves open
+one net over the antenna limit at an SRAM address pin and slew over 1.0 ns
+on the SRAM data inputs that the antenna diodes load. `core_clk` insertion
+misses its 3.5 ns target at the slow corner. `signoff/pending` lists every
+open item with its figure.
 
 ## RTL freeze
 
@@ -40,17 +46,22 @@ correction") is such a candidate.
 | Utilization at the floorplan | 45% | 44.97% | `flow-0c0b595` |
 | Core outline | 1.5 x height | 2,868.1 x 1,912.2 um (die 2,879.1 x 1,919.4 um) | `flow-0c0b595` |
 | Placed setup slack, `core_clk` | no worse than -0.67 ns | -0.073 ns at 35% placement density (-0.036 ns at 50%) | `ci-83c681f` (`flow-0c0b595`, `runs/placement.rst`) |
-| `core_clk` skew and insertion | 0.6 ns, 3.5 ns | 0.559 ns, **4.993 ns (miss)** at the slow corner, tree database with estimated parasitics | `flow-d9f12ed` (`runs/routing.rst`) |
-| `rx_fclk` insertion and skew at the capture flops | 3.0 ns, 0.5 ns | 2.032 ns, 0.106 ns (tree database) | `flow-d9f12ed` |
-| Lane arrival against the ten-lane mean | within 0.5 ns | within 0.06 ns at both corners (tree database) | `flow-d9f12ed` |
+| `core_clk` skew and insertion | 0.6 ns, 3.5 ns | 0.476 ns, **4.778 ns (miss)** at the slow corner; 0.172 ns, 1.777 ns at the fast corner (final database, sign-off's parasitics) | `flow-69e9b64` (`runs/routing.rst`) |
+| `rx_fclk` insertion and skew at the capture flops | 3.0 ns, 0.5 ns | 1.840 ns, 0.024 ns at the slow corner (final database) | `flow-69e9b64` |
+| Lane arrival against the ten-lane mean | within 0.5 ns | within 0.054 ns at both corners; mean-lane hold margin 0.983 / 1.018 ns (rise / fall) at the slow corner (final database) | `flow-69e9b64` |
 | Global-route overflow | none | none | `flow-d35` (`runs/routing.rst`) |
 | Setup slack after global routing | met | -0.17 ns (estimated parasitics) | `flow-d35` |
-| Scan flush | every chain | 8 of 8 chains on the placed netlist | `flow-0c0b595` (`runs/scan_and_reset.rst`) |
-| Control outputs after reset | never unknown | none unknown on the placed netlist | `flow-0c0b595` (`runs/scan_and_reset.rst`) |
-| Detailed routing | no marker | none after the ECO stage (16 after six router rounds); 24 nets still over the antenna limit | `flow-c4fa402` (`runs/routing.rst`) |
-| Routed slack, flow constraints, OpenRCX | met | setup +1.166 ns, **hold -0.113 ns (miss)**, ECO timing repair held | `flow-c4fa402` |
-| Whole sign-off run | SIGNOFF PASS | not run yet; on the final database placement, macros, grid, routing and structure pass, antenna fails on 24 nets | `flow-c4fa402` |
-| Static IR drop | 3% per rail | not run | |
+| Scan flush | every chain | 8 of 8 chains on the final netlist (and on the placed netlist in CI) | `flow-69e9b64` (`runs/routing.rst`) |
+| Control outputs after reset | never unknown | none unknown over 3,000 cycles on the final netlist (and on the placed netlist in CI) | `flow-69e9b64` (`runs/routing.rst`) |
+| Detailed routing | no marker | none on the final route | `flow-69e9b64` (`runs/routing.rst`) |
+| Antenna | no violation | **1 net (miss)**: met4 into an SRAM `addr0[1]`, ratio 18,744 against 15,502 (24 nets in `flow-c4fa402`) | `signoff-69e9b64` |
+| Slack, both modes, three corners | not negative | setup +0.007 ns (func, slow corner, into a tap accumulator), hold +0.026 ns (func, fast corner); recovery, removal and pulse width pass | `signoff-69e9b64` |
+| Clocks (tree, slew, port registers) | sign-off's bars | pass; the 20 DDR capture flops listed as clocked apart for pin timing (DR-8) | `signoff-69e9b64` |
+| Electrical | Liberty and SDC limits | **slew over 1.0 ns on 170 pins at the slow corner (miss)**, 133 of them antenna diode pins on diode-loaded nets; worst 1.77 ns at the tap SRAM's `din0`; one SRAM `dout0` at 28.92 fF against 27.56 | `signoff-69e9b64` |
+| DRC, LVS | clean | pass (the SRAMs are the kit's black boxes; density not checked) | `signoff-69e9b64` |
+| Power, static IR drop | 3% per rail | 104.9 mW on the workload; static drop 0.26% on VDD and on VSS | `signoff-69e9b64` |
+| Utilization, final | 45% at the floorplan | 48.80% (cells 0.766 mm2 with taps and diodes, macros 1.898 mm2) | `flow-69e9b64` |
+| Whole sign-off run | SIGNOFF PASS | not passed: `signoff-69e9b64` ends SIGNOFF FAIL, since slack and clocks failed only on their pending rows, which are now removed; antenna and electrical stay open | `signoff-69e9b64` |
 
 ## Layout of the repository
 
