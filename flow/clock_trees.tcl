@@ -55,15 +55,19 @@ proc is_clock_sink {iterm} {
   return [expr {$driver eq "NULL" || ![string match "sky130_fd_sc_hd__conb_*" [[[$driver getInst] getMaster] getName]]}]
 }
 
-# core_clk sinks: flops, SRAM clock pins and the test clock mux, with the clock gates apart
+# core_clk sinks: flops and SRAM clock pins, with the clock gates and the
+# test clock mux apart
 set port [$block findBTerm core_clk]
 set core_net [$port getNet]
 set core_sinks {}
 set clock_gates {}
+set mux_inputs {}
 foreach iterm [$core_net getITerms] {
   if {[string match "sky130_fd_sc_hd__sdlclkp_*" [[[$iterm getInst] getMaster] getName]]} {
     lappend clock_gates [$iterm getInst]
-  } elseif {[is_clock_sink $iterm] || [[$iterm getMTerm] getName] eq "A1"} {
+  } elseif {[[$iterm getMTerm] getName] eq "A1"} {
+    lappend mux_inputs $iterm
+  } elseif {[is_clock_sink $iterm]} {
     lappend core_sinks $iterm
   }
 }
@@ -171,6 +175,13 @@ set sram_count [llength [lsearch -all [lmap iterm $core_sinks {[[$iterm getInst]
 puts [format "clock_trees: core_clk root at (%.1f, %.1f) um, %d levels below it, %d leaves for %d sinks (%d SRAM clock pins)" \
   [expr {double([lindex [$root getLocation] 0]) / $dbu}] [expr {double([lindex [$root getLocation] 1]) / $dbu}] \
   [expr {[llength $levels] / 2 - 1}] [llength $leaf_nets] [llength $core_sinks] $sram_count]
+
+# The test clock mux takes core_clk from the root net in shift mode, since
+# the rx_fclk trees below it add about as much as the levels below the root;
+# from a leaf, the FIFO's registers were 2.06 ns later than the mean of the
+# core_clk port registers in shift (signoff-006567c)
+move_sinks $mux_inputs $root_net
+puts "clock_trees: [llength $mux_inputs] test clock mux input on the root net"
 
 # Hang each clock gate on the root net, one level shallower below, so that the gate takes a level's place
 # Size the gate up and put its tree's top cell beside it, since an sdlclkp_2 driving the wire to that cell took 0.94 ns.

@@ -124,18 +124,32 @@ export POST_REPAIR_TIMING_POST_PLACE_TCL = flow/report_placed.tcl
 # below it. The tree step builds the hclk and rx_fclk FIFO trees.
 export PRE_CTS_TCL = flow/clock_trees.tcl
 export DEMOD_CLOCK_TRUNK = sky130_fd_sc_hd__clkinv_16
+# The leaves hold 16 or 17 registers (256 leaves): a clkbuf_16 reaches
+# sign-off's 150 ps clock-pin slew at the typical corner at about 0.13 pF,
+# and leaves of 33 registers (about 0.2 pF with their wire) read up to
+# 237 ps in signoff-006567c
 export DEMOD_CLOCK_LEVELS = \
   sky130_fd_sc_hd__clkinv_16 1 \
   sky130_fd_sc_hd__clkinv_16 2 \
   sky130_fd_sc_hd__clkinv_16 2 \
-  sky130_fd_sc_hd__clkbuf_16 2 \
+  sky130_fd_sc_hd__clkbuf_16 3 \
   sky130_fd_sc_hd__clkbuf_16 0
 export DEMOD_GATED_LEVELS = \
   sky130_fd_sc_hd__clkinv_16 2 \
-  sky130_fd_sc_hd__clkinv_16 2 \
+  sky130_fd_sc_hd__clkinv_16 3 \
   sky130_fd_sc_hd__clkbuf_16 0
 export DEMOD_CLOCK_GATE = sky130_fd_sc_hd__sdlclkp_4
 export SKIP_CTS_REPAIR_TIMING = 1
+# Broadcast nets rebuilt as balanced buffer trees after the tree step
+# (flow/broadcast_trees.tcl): pins, span (um, width plus height) and setup
+# slack at the driver (ns) that select a net, the largest leaf, and cells
+export DEMOD_BROADCAST_PINS = 40
+export DEMOD_BROADCAST_MAX_PINS = 400
+export DEMOD_BROADCAST_SPAN = 1000
+export DEMOD_BROADCAST_SLACK = 0.5
+export DEMOD_BROADCAST_LEAF = 24
+export DEMOD_BROADCAST_CELL = sky130_fd_sc_hd__buf_16
+export DEMOD_BROADCAST_LEAF_CELL = sky130_fd_sc_hd__buf_12
 export POST_CTS_TCL = flow/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.05
 
@@ -194,6 +208,9 @@ export DEMOD_ECO_ACCESS_TRIES = 4
 # Margins (%) of repair_design against the slew and capacitance limits
 export DEMOD_ECO_SLEW_MARGIN = 10
 export DEMOD_ECO_CAP_MARGIN = 10
+# Slew (ns) at the slow corner on extracted wires above which the slew step
+# sizes up a net's driver after the route: sign-off's 1.0 ns less a margin
+export DEMOD_ECO_SLEW_TARGET = 0.9
 
 # GDS
 # The SRAMs' own layouts, streamed in for the macros' LEF abstracts
