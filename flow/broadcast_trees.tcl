@@ -14,11 +14,14 @@
 # driver and every other cell at the mean of what it drives; detailed
 # placement legalizes afterwards.
 
-set block [ord::get_db_block]
-set db [ord::get_db]
+# The flow sources this file inside a procedure, so the shared values are global
+set ::bt_block [ord::get_db_block]
+set ::bt_db [ord::get_db]
+set ::bt_core [$::bt_block getCoreArea]
+set ::bt_site_height [[[lindex [$::bt_block getRows] 0] getSite] getHeight]
+set ::bt_added 0
+set block $::bt_block
 set dbu [$block getDbUnitsPerMicron]
-set core [$block getCoreArea]
-set site_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
 proc bt_is_buffer {inst} {
   return [string match "sky130_fd_sc_hd__buf_*" [[$inst getMaster] getName]]
@@ -99,7 +102,8 @@ proc bt_mean {points} {
 }
 
 proc bt_row_point {x y} {
-  upvar #0 core core site_height site_height
+  set core $::bt_core
+  set site_height $::bt_site_height
   set x [expr {max([$core xMin], min([$core xMax] - 20000, $x))}]
   set row [expr {int(($y - [$core yMin]) / $site_height)}]
   set y [expr {[$core yMin] + max(0, $row) * $site_height}]
@@ -109,14 +113,15 @@ proc bt_row_point {x y} {
 
 # Build one subtree below a net; returns the place of its cell
 proc bt_build {name points input_net} {
-  upvar #0 block block db db bt_added bt_added
+  set block $::bt_block
+  set db $::bt_db
   set leaf [expr {[llength $points] <= $::env(DEMOD_BROADCAST_LEAF)}]
   set master [$db findMaster [expr {$leaf ? $::env(DEMOD_BROADCAST_LEAF_CELL) : $::env(DEMOD_BROADCAST_CELL)}]]
   set inst [odb::dbInst_create $block $master $name]
   [$inst findITerm A] connect $input_net
   set output_net [odb::dbNet_create $block ${name}_net]
   [$inst findITerm X] connect $output_net
-  incr bt_added
+  incr ::bt_added
   if {$leaf} {
     foreach point $points {
       [lindex $point 2] connect $output_net
@@ -185,7 +190,6 @@ foreach net [$block getNets] {
 
 # Rebuild each: free the pins, remove the old buffers and their nets, build the tree
 set bt_index 0
-set bt_added 0
 set bt_removed 0
 foreach entry $bt_nets {
   lassign $entry net driver points buffers span slack
@@ -200,7 +204,7 @@ foreach entry $bt_nets {
     }
     incr bt_removed
   }
-  set added_before $bt_added
+  set added_before $::bt_added
   bt_build broadcast_$bt_index $points $net
   # The top cell beside the driver, so that the driver sees a short wire
   lassign [$driver getAvgXY] found x y
@@ -208,7 +212,7 @@ foreach entry $bt_nets {
   [$block findInst broadcast_$bt_index] setLocation $x $y
   puts [format "broadcast_trees: %s/%s, %d pins over %.0f um, slack %.3f ns: %d buffers replaced by %d" \
     [[$driver getInst] getName] [[$driver getMTerm] getName] [llength $points] $span $slack \
-    [llength $buffers] [expr {$bt_added - $added_before}]]
+    [llength $buffers] [expr {$::bt_added - $added_before}]]
   incr bt_index
 }
-puts "broadcast_trees: $bt_index nets rebuilt, $bt_removed buffers removed, $bt_added added"
+puts "broadcast_trees: $bt_index nets rebuilt, $bt_removed buffers removed, $::bt_added added"

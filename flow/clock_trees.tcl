@@ -105,6 +105,13 @@ proc bisect {points rounds} {
   return $groups
 }
 
+# Width plus height of the box of a point list
+proc point_span {points} {
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
 proc mean_point {points} {
   set x 0
   set y 0
@@ -124,9 +131,20 @@ proc build_tree {name points levels input_net} {
   lassign $levels master_name rounds
   set output_net [add_buffer $name $master_name 0 0 $input_net]
   if {[llength $levels] == 2} {
-    move_sinks [lmap point $points {lindex $point 2}] $output_net
+    # A leaf over a wide box is split in two at the median, each half on a
+    # cell of its own beside the other on the same input net
+    set groups [list $points]
+    if {[point_span $points] > $::env(DEMOD_CLOCK_LEAF_SPAN) * [$block getDbUnitsPerMicron] && [llength $points] > 1} {
+      set groups [bisect $points 1]
+      set split_net [add_buffer ${name}_split $master_name 0 0 $input_net]
+      move_sinks [lmap point [lindex $groups 1] {lindex $point 2}] $split_net
+      lappend leaf_nets $split_net
+      lassign [row_point {*}[mean_point [lindex $groups 1]]] x y
+      [$block findInst ${name}_split] setLocation $x $y
+    }
+    move_sinks [lmap point [lindex $groups 0] {lindex $point 2}] $output_net
     lappend leaf_nets $output_net
-    set place [mean_point $points]
+    set place [mean_point [lindex $groups 0]]
   } else {
     set children {}
     set i 0
@@ -172,9 +190,9 @@ build_tree core_clk_root [pin_points $core_sinks] $levels $trunk_net
 set root [$block findInst core_clk_root]
 set root_net [$block findNet core_clk_root_clock]
 set sram_count [llength [lsearch -all [lmap iterm $core_sinks {[[$iterm getInst] getMaster] isBlock}] 1]]
-puts [format "clock_trees: core_clk root at (%.1f, %.1f) um, %d levels below it, %d leaves for %d sinks (%d SRAM clock pins)" \
+puts [format "clock_trees: core_clk root at (%.1f, %.1f) um, %d levels below it, %d leaves for %d sinks (%d SRAM clock pins), leaves over %s um split" \
   [expr {double([lindex [$root getLocation] 0]) / $dbu}] [expr {double([lindex [$root getLocation] 1]) / $dbu}] \
-  [expr {[llength $levels] / 2 - 1}] [llength $leaf_nets] [llength $core_sinks] $sram_count]
+  [expr {[llength $levels] / 2 - 1}] [llength $leaf_nets] [llength $core_sinks] $sram_count $::env(DEMOD_CLOCK_LEAF_SPAN)]
 
 # The test clock mux takes core_clk from the root net in shift mode, since
 # the rx_fclk trees below it add about as much as the levels below the root;
@@ -391,7 +409,11 @@ if {$orphans} {
 
 # Let the tree step build the hclk and FIFO trees only
 set tree_names [lmap tree_net $cts_nets {$tree_net getName}]
+# Clusters of at most DEMOD_CTS_CLUSTER sinks within DEMOD_CTS_DIAMETER um,
+# for sign-off's 150 ps clock-pin slew at the typical corner: the tool's own
+# leaves of 14 hclk registers over 292 um read 216 ps in signoff-006567c
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
+  -sink_clustering_size $::env(DEMOD_CTS_CLUSTER) -sink_clustering_max_diameter $::env(DEMOD_CTS_DIAMETER) \
   -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
   -clk_nets $tree_names]
 puts "clock_trees: trees on $tree_names"

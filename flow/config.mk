@@ -124,21 +124,32 @@ export POST_REPAIR_TIMING_POST_PLACE_TCL = flow/report_placed.tcl
 # below it. The tree step builds the hclk and rx_fclk FIFO trees.
 export PRE_CTS_TCL = flow/clock_trees.tcl
 export DEMOD_CLOCK_TRUNK = sky130_fd_sc_hd__clkinv_16
-# The leaves hold 16 or 17 registers (256 leaves): a clkbuf_16 reaches
-# sign-off's 150 ps clock-pin slew at the typical corner at about 0.13 pF,
-# and leaves of 33 registers (about 0.2 pF with their wire) read up to
-# 237 ps in signoff-006567c
+# The leaves hold 16 or 17 registers (256 leaves) on clkinv_16: a
+# clkbuf_16 reaches sign-off's 150 ps clock-pin slew at the typical corner at
+# about 0.13 pF and a clkinv_16 at about 0.2 pF. Leaves of 33 registers on
+# clkbuf_16 (about 0.2 pF with their wire) read up to 237 ps in
+# signoff-006567c, and leaves of 16 or 17 on clkbuf_16 up to 167 ps with
+# wires estimated from the placement (run cts-clock-4)
 export DEMOD_CLOCK_LEVELS = \
   sky130_fd_sc_hd__clkinv_16 1 \
   sky130_fd_sc_hd__clkinv_16 2 \
   sky130_fd_sc_hd__clkinv_16 2 \
-  sky130_fd_sc_hd__clkbuf_16 3 \
-  sky130_fd_sc_hd__clkbuf_16 0
+  sky130_fd_sc_hd__clkinv_16 3 \
+  sky130_fd_sc_hd__clkinv_16 0
+# A leaf whose registers span more than this (um, width plus height of their
+# box) is split in two: the four leaves over 140 ps of estimated clock-pin
+# slew at the typical corner in run cts-clock-5 spanned 326 to 511 um
+export DEMOD_CLOCK_LEAF_SPAN = 300
+# The gated leaves (10 registers each) stay clkbuf_16, which keeps the
+# gated branch's inverters even
 export DEMOD_GATED_LEVELS = \
   sky130_fd_sc_hd__clkinv_16 2 \
   sky130_fd_sc_hd__clkinv_16 3 \
   sky130_fd_sc_hd__clkbuf_16 0
 export DEMOD_CLOCK_GATE = sky130_fd_sc_hd__sdlclkp_4
+# The tree step's clusters for hclk and the rx_fclk FIFO branch
+export DEMOD_CTS_CLUSTER = 10
+export DEMOD_CTS_DIAMETER = 80
 export SKIP_CTS_REPAIR_TIMING = 1
 # Broadcast nets rebuilt as balanced buffer trees after the tree step
 # (flow/broadcast_trees.tcl): pins, span (um, width plus height) and setup
@@ -187,8 +198,12 @@ export DEMOD_ECO_CLOCK_MUX = sky130_fd_sc_hd__mux2_8
 # and HOLD_MIN of hold slack in, get a clock buffer of DELAY (ns, estimated
 # at the slow corner) on their leaf, where the leaf's latency plus DELAY
 # stays under LATEST: the tree's earliest sink at 2.57 ns plus the 0.6 ns
-# skew target, less a margin, and under its latest sink (3.07 ns)
-export DEMOD_ECO_SKEW = 1
+# skew target, less a margin, and under its latest sink (3.07 ns).
+# Off: in flow-006567c the buffers added about 0.73 ns, not 0.3 ns, and took
+# core_clk skew to 0.886 ns against 0.6 ns and a port register 0.55 ns off
+# the mean; the broadcast trees of the tree stage now shorten the paths that
+# the skew served
+export DEMOD_ECO_SKEW = 0
 # clkbuf_8: about 0.25 ns at the slow corner, and under sign-off's 150 ps
 # clock-pin slew at the typical corner up to 74 fF (clkbuf_1 passes 150 ps
 # at 12 fF, fewer than seven flops)
@@ -211,6 +226,7 @@ export DEMOD_ECO_CAP_MARGIN = 10
 # Slew (ns) at the slow corner on extracted wires above which the slew step
 # sizes up a net's driver after the route: sign-off's 1.0 ns less a margin
 export DEMOD_ECO_SLEW_TARGET = 0.9
+export DEMOD_ECO_SLEW_BUFFER = sky130_fd_sc_hd__buf_8
 
 # GDS
 # The SRAMs' own layouts, streamed in for the macros' LEF abstracts

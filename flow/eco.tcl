@@ -127,13 +127,22 @@ if {$::env(DEMOD_ECO_REPAIR)} {
   orfs_write_db $::env(RESULTS_DIR)/5_4_eco_repaired.odb
 }
 
+# 2b. Slew on extracted wires: drivers of nets over DEMOD_ECO_SLEW_TARGET are
+# sized up and their nets routed again (flow/eco_antenna.tcl, ECO_STEP =
+# slew). A session that fails leaves the database before it in place.
+set current 5_4_eco_repaired.odb
+if {[catch {eco_session flow/eco_antenna.tcl ECO_STEP=slew ECO_INPUT=$current ECO_OUTPUT=5_4_eco_slew.odb} message]} {
+  puts "eco: slew step failed ($message); $current kept"
+} else {
+  set current 5_4_eco_slew.odb
+}
+
 # 3. Antenna repair in rounds, each step in a session of its own
 # (flow/eco_antenna.tcl): repair_antennas with a margin, then more diodes at
 # the pins of nets that still break the rule with diodes on them, which
 # repair_antennas leaves alone (GRT-0243). A session that fails leaves the
 # database before it in place, and the count of nets is read at the start
 # of each round.
-set current 5_4_eco_repaired.odb
 for {set round 1} {$round <= $::env(DEMOD_ANTENNA_ROUNDS)} {incr round} {
   set count -1
   foreach step {repair diodes} {

@@ -5,6 +5,11 @@
 #   then repair_antennas with a margin and the router
 # ECO_STEP = diodes: more diodes at the pins of nets that break the rule
 #   with diodes on them, which repair_antennas leaves (GRT-0243)
+# ECO_STEP = slew: on wires extracted with the kit's maximum RC, size up the
+#   driver of every net whose slew passes DEMOD_ECO_SLEW_TARGET at the slow
+#   corner (and where the strongest cell is not enough, put the farther half
+#   of the loads behind a DEMOD_ECO_SLEW_BUFFER), then legalise and route
+#   those nets again
 # ECO_STEP = finish: fill, supplies, the antenna report, and the database,
 #   then its timing on extracted wires
 # ECO_INPUT and ECO_OUTPUT are databases in RESULTS_DIR.
@@ -124,6 +129,163 @@ switch $::env(ECO_STEP) {
     }
     puts "eco: $renamed diodes renamed before the repair"
     if {[repair_antennas -ratio_margin $::env(DEMOD_ANTENNA_MARGIN)]} {
+      eco_route
+    }
+    orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
+  }
+  slew {
+    # The ECO's repair_design buffers long nets before they have wires, and
+    # so sizes the new buffers for no wire: on the final database of
+    # flow-006567c, 69 pins read over 1.0 ns of slew at the slow corner, the
+    # worst on the nets of wire buffers that the ECO had added (wire4632 to
+    # wire4647, driving up to 80 fF). Once routed, those nets have real
+    # wires, and a stronger driver of the same function mends them.
+    set spef $::env(RESULTS_DIR)/5_4_eco_slew_slow.spef
+    exec env ECO_EXTRACT_ODB=$::env(RESULTS_DIR)/$::env(ECO_INPUT) ECO_EXTRACT_SPEF=$spef \
+      ECO_EXTRACT_RULES=$::env(DEMOD_ECO_RCX_SLOW) \
+      openroad -no_init -no_splash -threads $::env(NUM_CORES) -exit flow/eco_extract.tcl >@ stdout 2>@ stderr
+    read_spef -corner slow $spef
+    set target $::env(DEMOD_ECO_SLEW_TARGET)
+    set dbu [$block getDbUnitsPerMicron]
+    # Worst slew on a net's pins over the corners, in ns: the slow corner,
+    # since the fast one has no wires in this session
+    proc net_slew {net} {
+      set worst 0.0
+      foreach iterm [$net getITerms] {
+        set slew [get_property [get_pins [$iterm getName]] slew_max]
+        set worst [expr {max($worst, $slew)}]
+      }
+      return $worst
+    }
+    proc dont_use {name} {
+      foreach pattern $::env(DONT_USE_CELLS) {
+        if {[string match $pattern $name]} {
+          return 1
+        }
+      }
+      return 0
+    }
+    # Cells of the same function, by drive strength, that the flow may use
+    proc stronger_cells {master_name} {
+      if {![regexp {^(.*_)(\d+)$} $master_name -> base size]} {
+        return {}
+      }
+      set found {}
+      foreach lib_cell [get_lib_cells -quiet */${base}*] {
+        set name [get_name $lib_cell]
+        if {[regexp "^${base}(\\d+)\$" $name -> other] && $other > $size
+            && ![dont_use $name] && [lsearch -exact $found "$other $name"] < 0} {
+          lappend found [list $other $name]
+        }
+      }
+      return [lmap pair [lsort -integer -index 0 $found] {lindex $pair 1}]
+    }
+    set over {}
+    foreach net [$block getNets] {
+      if {[$net getSigType] ni {SIGNAL CLOCK} || [$net isSpecial]} {
+        continue
+      }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set slew [net_slew $net]
+      if {$slew > $target} {
+        lappend over [list $net $driver $slew]
+      }
+    }
+    puts "eco: [llength $over] nets over $target ns of slew at the slow corner"
+    set resized {}
+    set left 0
+    foreach entry [lsort -real -decreasing -index 2 $over] {
+      lassign $entry net driver slew
+      set inst [$driver getInst]
+      set old [[$inst getMaster] getName]
+      if {[[$inst getMaster] isBlock] || [$inst isDoNotTouch]} {
+        puts [format "eco: slew %.3f ns on %s, driven by %s (%s), which stays" $slew [$net getName] [$inst getName] $old]
+        incr left
+        continue
+      }
+      set now $slew
+      foreach candidate [stronger_cells $old] {
+        replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$candidate] 0]
+        set now [net_slew $net]
+        if {$now <= $target} {
+          break
+        }
+      }
+      set new [[$inst getMaster] getName]
+      puts [format "eco: slew %.3f ns on %s: %s from %s to %s, now %.3f ns" $slew [$net getName] [$inst getName] $old $new $now]
+      if {$new ne $old} {
+        lappend resized $inst
+      }
+      if {$now > $target} {
+        # The strongest cell is not enough: the farther half of the loads
+        # get a buffer of their own at their mean
+        lassign [$driver getAvgXY] ok dx dy
+        set loads {}
+        foreach iterm [$net getITerms] {
+          if {[$iterm isInputSignal]} {
+            lassign [$iterm getAvgXY] ok x y
+            lappend loads [list [expr {abs($x - $dx) + abs($y - $dy)}] $x $y [$iterm getName]]
+          }
+        }
+        set far [lrange [lsort -integer -decreasing -index 0 $loads] 0 [expr {max(0, [llength $loads] / 2 - 1)}]]
+        set sx 0
+        set sy 0
+        foreach load $far {
+          set sx [expr {$sx + [lindex $load 1]}]
+          set sy [expr {$sy + [lindex $load 2]}]
+        }
+        set count [llength $far]
+        set name ${tag}_split_[llength $resized]
+        insert_buffer -buffer_cell $::env(DEMOD_ECO_SLEW_BUFFER) -net [get_nets [$net getName]] \
+          -load_pins [get_pins [lmap load $far {lindex $load 3}]] \
+          -location [list [expr {double($sx) / $count / $dbu}] [expr {double($sy) / $count / $dbu}]] \
+          -buffer_name $name -net_name ${name}_net
+        set now [net_slew $net]
+        puts [format "eco: %d of the loads of %s behind a %s, now %.3f ns" $count [$net getName] $::env(DEMOD_ECO_SLEW_BUFFER) $now]
+        foreach other [$block getInsts] {
+          if {[string match ${name}* [$other getName]]} {
+            lappend resized $other
+          }
+        }
+        if {$now > $target} {
+          incr left
+        }
+      }
+    }
+    puts "eco: [llength $resized] drivers sized up, $left nets left over $target ns"
+    if {[llength $resized]} {
+      set locked {}
+      foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $resized $inst] < 0} {
+          $inst setPlacementStatus LOCKED
+          lappend locked $inst
+        }
+      }
+      detailed_placement
+      foreach inst $locked {
+        $inst setPlacementStatus PLACED
+      }
+      check_placement -verbose
+      set nets {}
+      foreach inst $resized {
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set nets [$net getName] $net
+          }
+        }
+      }
+      source flow/global_route.tcl
+      global_route -start_incremental
+      foreach net [dict values $nets] {
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+      global_route -end_incremental
       eco_route
     }
     orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
