@@ -749,23 +749,31 @@ at the middle of the sinks near the band centre. Below the root, each level
 splits its sinks at the median across the longer side of their box, so
 every branch carries the same number of sinks and the buffers sit at the
 mean of what they drive. The root splits the band into an east and a west
-half, and the next three levels each have a fan-out of four. The 128 leaf
-buffers each drive 32 or 33 sinks.
+half, the next two levels each have a fan-out of four and the sixteenths a
+fan-out of eight. The 256 leaves each drive 16 or 17 sinks, and a leaf whose
+sinks span more than 300 um (width plus height of their box) is split in two
+at the median, each half on a cell of its own on the same input net: 270
+leaves on run ``cts-clock-6``. The leaf size follows sign-off's 150 ps bar on
+register clock pins at the typical corner, which a ``clkinv_16`` meets up to
+about 0.2 pF and a ``clkbuf_16`` up to about 0.13 pF.
 
 The seven SRAM ``clk0`` pins are sinks of the leaf nearest them, so they
 are clocked by the same level as the registers around them. The line clock
 gate (``u_line_gate``, an ``sdlclkp_4``) hangs on the root net beside the
 root and takes the place of the first level below it. Its 320 registers
-hang on a tree of their own that is one level shallower, with leaves of 20
-registers.
+hang on a tree of their own that is one level shallower, with leaves of
+about 10 registers on ``clkbuf_16``, so that the gated branch also passes an
+even number of inverters. The test clock mux takes ``core_clk`` (its
+``shift`` input) from the root net.
 
 ``core_clk`` stage budget
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Delays are at the slow corner (``sky130_fd_sc_hd`` ``ss_100C_1v60``) with
-the late derate, and they are measured from one cell input to the next on
-run ``cts-clock-3``. Parasitics are estimated from the placement. The span
-is the half perimeter of the net.
+Delays are at the slow corner (``sky130_fd_sc_hd`` ``ss_100C_1v60``), and
+they are measured from one cell input to the latest input that the cell
+drives on run ``cts-clock-6``, with wires estimated from the placement; the
+port row is from run ``cts-clock-3``. The span is width plus height of the
+box of the pins that the cell drives.
 
 .. list-table::
    :header-rows: 1
@@ -786,83 +794,79 @@ is the half perimeter of the net.
      - ``clkinv_16``
      - 1
      - 1
-     - 1,132
-     - 0.37
+     - 1,084
+     - 0.30
    * - Root
      - ``clkinv_16``
      - 1
-     - 2 and the clock gate
-     - 1,057
-     - 0.41
+     - 2, the clock gate and the test clock mux
+     - 1,849
+     - 0.56
    * - Half
      - ``clkinv_16``
      - 2
      - 4
-     - 1,087 to 1,134
-     - 0.56
+     - 1,084 to 1,247
+     - 0.64 to 0.67
    * - Quarter
      - ``clkinv_16``
      - 8
      - 4
-     - 437 to 786
-     - 0.38 to 0.52
+     - 453 to 988
+     - 0.49 to 0.62
    * - Sixteenth
-     - ``clkbuf_16``
+     - ``clkinv_16``
      - 32
-     - 4
-     - 172 to 749
-     - 0.39 to 0.56
+     - 8 to 10 leaves
+     - 279 to 724
+     - 0.49 to 0.72
    * - Leaf
-     - ``clkbuf_16``
-     - 128
-     - 32 or 33 sinks
-     - 116 to 862
-     - 0.38 to 0.63
+     - ``clkinv_16``
+     - 270
+     - 8 to 17 sinks
+     - 47 to 480
+     - 0.22 to 0.37
    * - Gate, in place of the half
      - ``sdlclkp_4``
      - 1
      - 1
      - 7
-     - 0.54
+     - 0.62
    * - Gated top, in place of the quarter
      - ``clkinv_16``
      - 1
      - 4
-     - 1,197
-     - 0.52
+     - 1,458
+     - 0.46
    * - Gated level, in place of the sixteenth
      - ``clkinv_16``
      - 4
-     - 4
-     - 417 to 1,059
-     - 0.35 to 0.48
+     - 8 to 11 leaves
+     - 502 to 870
+     - 0.41 to 0.52
    * - Gated leaf
      - ``clkbuf_16``
-     - 16
-     - 20 sinks
-     - up to 862
-     - up to 0.63
+     - 36
+     - 5 to 10 sinks
+     - 35 to 347
+     - 0.38 to 0.47
 
-The sums give an insertion delay from 2.68 to 3.14 ns across the sinks, so
-the latest sink is 0.37 ns inside the 3.5 ns limit and the skew of 0.46 ns
-is 0.14 ns inside the 0.6 ns limit. The earliest sinks hang on the densest
-leaves (the rotator registers), and the latest on sparse ones, where the leaf
-and the level above it drive the longest wires.
+The clock targets report gives an insertion delay from 2.93 to 3.44 ns
+across the sinks on that run, so the latest sink is 0.06 ns inside the 3.5 ns
+limit and the skew of 0.51 ns is 0.09 ns inside the 0.6 ns limit. The worst
+register clock pin reads 142 ps at the typical corner by the same estimate.
 
 ``core_clk`` useful skew
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The update digits that the rotator registers drive all ten tap slices
-across the band in one cycle, and on the routed database the late LMS
-accumulators (mostly taps 4, 5 and 9) and some FFE sums miss setup by up to
-0.34 ns, while the paths out of the same registers have 3.6 ns or more to
-spare. The ECO clocks such a register later: the missing registers of one
-leaf that keep at least 1.0 ns of setup slack out and 0.3 ns of hold slack
-in hang on one ``clkbuf_8`` beside them, on that leaf. A leaf takes the
-extra stage only where its latency plus 0.3 ns stays under 3.05 ns at the
-slow corner, below the tree's latest sink (3.07 ns), so that neither the
-insertion delay nor the skew (latest less earliest sink, against 0.6 ns)
-grows. The clock and timing reports of the final database measure both.
+The ECO can clock a register that misses setup later, through one more
+``clkbuf_8`` on its leaf (``DEMOD_ECO_SKEW``), and the setting is off. On
+run ``flow-006567c`` the buffers added about 0.73 ns where 0.3 ns was
+assumed, the ``core_clk`` skew reached 0.886 ns against 0.6 ns, and a port
+register stood 0.55 ns from the mean of the port registers against 0.5 ns.
+The paths that the skew served, from the rotator's update digits to the
+tap accumulators, are shortened at their cause instead (broadcast trees,
+below).
 
 ``core_clk`` sizing
 ~~~~~~~~~~~~~~~~~~~
@@ -878,7 +882,8 @@ and it reached 4.91 ns at the slow corner on the same placement.
 A ``clkinv_16`` is about 0.17 ns faster than a ``clkbuf_16`` at these
 loads, but its input is 38 fF against 7.5 fF. Inverters are used where the
 load is mostly wire: the trunk, the root, the halves and the quarters. The
-sixteenths and leaves, which drive many cell inputs, stay buffers. Every
+sixteenths and leaves are inverters too, since a leaf's clock-pin slew at the
+typical corner is the bar there, and the gated leaves stay buffers. Every
 path must pass an even number of inverters, and the hook stops with an
 error when a branch does not. The tree's cells are marked do-not-touch,
 because the tree step clones every clock inverter next to its loads and
@@ -902,16 +907,39 @@ The tree is set in the ``Clock tree`` section of ``flow/config.mk``:
    * - ``DEMOD_CLOCK_TRUNK``
      - ``sky130_fd_sc_hd__clkinv_16``
    * - ``DEMOD_CLOCK_LEVELS``
-     - root, half and quarter ``clkinv_16`` with 1, 2 and 2 rounds, then
-       ``clkbuf_16`` with 2 rounds, then the ``clkbuf_16`` leaf
+     - root, half, quarter and sixteenth ``clkinv_16`` with 1, 2, 2 and 3
+       rounds, then the ``clkinv_16`` leaf
+   * - ``DEMOD_CLOCK_LEAF_SPAN``
+     - 300 um
    * - ``DEMOD_GATED_LEVELS``
-     - ``clkinv_16`` with 2 rounds twice, then the ``clkbuf_16`` leaf
+     - ``clkinv_16`` with 2 and 3 rounds, then the ``clkbuf_16`` leaf
    * - ``DEMOD_CLOCK_GATE``
      - ``sky130_fd_sc_hd__sdlclkp_4``
+   * - ``DEMOD_CTS_CLUSTER``, ``DEMOD_CTS_DIAMETER``
+     - 10 sinks within 80 um, for the tree step's ``hclk`` and FIFO trees
 
 The trunk and root nets are routed at the default width and spacing. A rule
 of twice both on met3 and met4 was tried, and after the ECO's antenna repair
 the router could not reconnect the root net under it (DRT-0206).
+
+Broadcast trees
+~~~~~~~~~~~~~~~
+
+The rotator's update digits (``u_i_one``, ``u_q_neg`` and the rest) and the
+select signals decoded from them go from the band centre to 40 to 360 pins in
+all ten tap slices, over 2 to 2.5 mm of width plus height. The placed
+repair buffers such a net as a chain, up to eight buffers deep, and the worst
+setup path of ``signoff-006567c`` spent 4.3 ns in two such chains. After the
+tree step, ``flow/broadcast_trees.tcl`` removes the buffers of every net of
+a register or logic cell that reaches 40 to 400 pins over at least 1,000 um
+with setup slack under 0.5 ns at its driver, and builds a tree by median
+bisection of its pins: ``buf_16`` levels with a fan-out of four and
+``buf_12`` leaves of at most 24 pins, the top cell beside the driver. On
+run ``cts-clock-6`` it rebuilt 47 nets (492 buffers removed, 703 added), and
+the tree stage's repair started from 289 endpoints under its margin, where
+run ``cts-clock-4`` (buffer leaves, no broadcast trees) started from 449
+(``runs/setup.rst``). The 400-pin ceiling leaves the reset and scan
+nets alone.
 
 ``rx_fclk`` tree
 ~~~~~~~~~~~~~~~~

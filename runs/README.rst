@@ -278,3 +278,30 @@ means the run did not reach that stage.
      - -
      - 0 (router); antenna passes
      - clock-pin slew 236.85 ps at the typical corner on 1,958 pins; 69 slew pins over 1.0 ns; 916 supply pins on no net; ``core_clk`` skew 0.886 ns (project report)
+   * - ``cts-clock-4`` (`clock_tree.rst`)
+     - 619083d (tree only)
+     - clock trees, 256 ``clkbuf_16`` leaves of 16 or 17 registers
+     - +0.185 after the tree's repair (-0.495 before, 449 endpoints)
+     - -
+     - +0.051 after the repair, 23 hold buffers
+     - -
+     - -
+     - ``core_clk`` insertion 3.415 ns, skew 0.487 ns at the slow corner; clock-pin slew up to 167 ps at the typical corner (estimated wires)
+   * - ``cts-clock-5`` (`clock_tree.rst`)
+     - before cb292ad
+     - clock trees, ``clkinv_16`` leaves, broadcast trees
+     - not read
+     - -
+     - -
+     - -
+     - -
+     - ``core_clk`` insertion 3.339 ns, skew 0.411 ns; 16 register clock pins over 150 ps (up to 156 ps)
+   * - ``cts-clock-6`` (`clock_tree.rst`, `setup.rst`)
+     - cb292ad
+     - clock trees, 270 ``clkinv_16`` leaves (wide ones split), broadcast trees (47 nets)
+     - +0.163 after the tree's repair (-0.303 before, 289 endpoints)
+     - -
+     - +0.053 after the repair, 28 hold buffers
+     - -
+     - -
+     - ``core_clk`` insertion 3.440 ns, skew 0.511 ns at the slow corner; register clock pins up to 142 ps at the typical corner (estimated wires)

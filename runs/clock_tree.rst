@@ -189,6 +189,88 @@ sign-off's parasitics the tree gave 3.477 ns of insertion at the slow corner
 useful skew (``runs/setup.rst``); without those buffers the latest sink on
 the route was at 3.072 ns and the skew 0.503 ns (own extraction).
 
-Not yet done: more leaves with smaller spans (for example 256 leaves of
-about 16 registers), so that every clock pin stays under 150 ps at the
-typical corner, checked at the tree stage against that bar.
+Leaves for the clock-pin slew
+-----------------------------
+
+A ``clkbuf_16`` reaches 150 ps of output transition at the typical corner
+at about 0.13 pF and a ``clkinv_16`` at about 0.2 pF (the kit's typical
+Liberty). A leaf of 33 registers with its wire is about 0.2 pF. The leaf
+slews of the sign-off run's database, read with its typical SPEF, were
+0.19 to 0.30 ns on the leaves of 32 or 33 registers; the same database with
+wires estimated from the placement read 6 to 11% higher on five leaves
+compared, so the estimate at the tree stage errs on the safe side.
+
+Sign-off counts the clock pins of registers only (5,194 pins): not the
+SRAM ``clk0`` pins and not the clock pin of the line clock gate.
+
+Each attempt below ran the flow's tree stage on the main build's
+``3_place.odb`` (four threads for ``cts-clock-4``, eight for the others).
+Clock-pin slew is the worst register clock pin at the typical corner with
+wires estimated from the placement; the other figures come from the clock
+targets report at the slow and fast corners.
+
+``cts-clock-4``: 256 leaves of 16 or 17 registers on ``clkbuf_16`` (the
+sixteenths get a fan-out of eight), and the test clock mux's ``core_clk``
+input moved from a leaf to the root net (see the port-register spread in
+``shift`` below). Six leaves stayed over 150 ps.
+
+``cts-clock-5``: the sixteenths and leaves become ``clkinv_16``, so every
+register path still passes six inverters; the gated leaves (10 registers)
+stay ``clkbuf_16``, which keeps the gated branch even. The tree step's own
+trees (``hclk`` and the ``rx_fclk`` FIFO branch) get clusters of at most 10
+sinks within 80 um. This run also rebuilt the broadcast nets
+(``runs/setup.rst``). 16 register clock pins on four leaves stayed over
+150 ps; those leaves spanned 326 to 511 um.
+
+``cts-clock-6``: a leaf whose registers span more than 300 um (width plus
+height) is split in two at the median, each half on a cell of its own on
+the same input net: 14 leaves were split, 270 in all. No register clock
+pin is over 142 ps. This is the committed tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``cts-clock-4``
+     - ``cts-clock-5``
+     - ``cts-clock-6``
+   * - Leaves
+     - 256 ``clkbuf_16``
+     - 256 ``clkinv_16``
+     - 270 ``clkinv_16``
+   * - Worst register clock-pin slew, typical (limit 150 ps)
+     - 167 ps (6 leaves over)
+     - 156 ps (16 pins over)
+     - 142 ps
+   * - ``core_clk`` insertion / skew, slow (limits 3.5 / 0.6 ns)
+     - 3.415 / 0.487
+     - 3.339 / 0.411
+     - 3.440 / 0.511
+   * - ``core_clk`` insertion / skew, fast
+     - 1.456 / 0.274
+     - 1.457 / 0.275
+     - 1.495 / 0.312
+   * - ``rx_fclk`` insertion / skew at the capture flops, slow
+     - 2.203 / 0.179
+     - 2.203 / 0.179
+     - 2.203 / 0.179
+   * - Setup WNS before / after the tree stage's repair (ns)
+     - -0.495 / +0.185
+     - not read
+     - -0.303 / +0.163
+
+The stage delays of ``cts-clock-6`` at the slow corner are in the stage
+budget of the specification. Insertion at 3.44 ns leaves 60 ps to the
+limit by the estimate; the routed tree of ``flow-006567c`` read about 2%
+less than its tree-stage estimate.
+
+The port-register spread in ``shift``
+-------------------------------------
+
+In ``shift`` the test clock mux passes ``core_clk`` to the ``rx_fclk``
+trees. With its input on a leaf, the FIFO's registers were reached through a
+whole ``core_clk`` path, the mux and the FIFO tree (4.93 ns at the slow
+corner), 2.06 ns later than the mean of the ``core_clk`` port registers
+(2.87 ns), against sign-off's 1.2 ns. The mux input now hangs on the root
+net, which takes about 1.4 ns of path off the FIFO branch in ``shift``
+and changes nothing in ``func``, where the mux passes ``rx_fclk``.

@@ -167,3 +167,62 @@ keep only buffers whose sinks stay under the tree's latest sink, and add no
 skew at registers that sit on port paths; repair the slew of the nets that
 the ECO's repair buffers after its route, with extracted wires (see the
 electrical row of ``signoff/pending``).
+
+Broadcast trees at the tree stage
+---------------------------------
+
+The useful skew above treated the symptom. The cause is in the worst path
+of ``signoff-006567c``: from ``u_rotator.u_i_one[0]`` to the tap 8
+accumulator, 2.7 ns went through six buffers in a chain (``wire3251`` to
+``wire3240``, each driving 140 to 170 fF with 7 to 17 loads), then the
+decoded digit ``_094824_`` and three more buffers, 4.3 ns from the
+register's output to the first gate of the tap. A query of ``3_place.odb``
+found 27 digit nets of the rotator with 63 to 360 pins over 1.5 to 1.8 mm
+of the band (width) and buffer chains five to eight deep.
+
+``flow/broadcast_trees.tcl`` (run by ``flow/post_cts.tcl``, before the tree
+stage's repair) takes every net of a register or logic cell with 40 to 400
+pins over at least 1,000 um (width plus height) and setup slack under
+0.5 ns at its driver, removes its buffers and builds a balanced tree by
+median bisection (``buf_16`` with a fan-out of four, ``buf_12`` leaves of at
+most 24 pins, the top cell beside the driver). A first version that placed
+the top cell at the pins' mean loaded the register with 0.2 pF of wire
+(1.3 ns), and one that took any driver also rebuilt the reset net of 867
+pins, with worse timing; both were dropped before a run. A test on
+``3_place.odb`` with ideal clocks and wires estimated from the placement
+(no repair after it) moved the worst path through each of the 26 digit
+registers from a median of +0.17 ns to +0.50 ns of setup slack, the worst of
+them from -0.060 to -0.134 ns, and the total negative slack of the block
+from -1.51 to -3.03 ns, which the tree stage's repair then works on.
+
+In run ``cts-clock-6`` the script rebuilt 47 nets (492 buffers removed, 703
+added). The tree stage's repair read::
+
+   cts-clock-4 (no broadcast trees):  0* | ... | -0.495 | -109.8 | -73.4 | 449 endpoints
+                                   final | ... | +0.185 |        |       | 192 resized, 90 inserted
+   cts-clock-6 (broadcast trees):     0* | ... | -0.303 | -106.5 | -10.5 | 289 endpoints
+                                   final | ... | +0.163 |        |       | 34 resized, 47 inserted
+
+The two runs also differ in their leaves (``runs/clock_tree.rst``), so the
+comparison is not of the broadcast trees alone.
+
+Slew after the ECO's route
+--------------------------
+
+The 69 pins over 1.0 ns of slew in ``signoff-006567c`` were on nets of
+``clkbuf_1`` wire buffers that the ECO's ``repair_design`` added before the
+nets had wires, and on a few long nets of ``xor2_4`` and ``o21ai_4``
+drivers. The ECO now runs a slew step after its edit route
+(``ECO_STEP=slew`` of ``flow/eco_antenna.tcl``): it extracts the routed
+database with the kit's maximum RC rules, and every net over 0.9 ns at the
+slow corner gets the next stronger cell of its driver's function until it
+passes; where the strongest is not enough, the farther half of the loads
+get a ``buf_8`` of their own. The nets are then legalized with every other
+cell locked and routed again. On the ECO's last database of
+``flow-006567c`` (a test in a scratch folder) the step found 62 nets over
+0.9 ns, sized up 51 drivers (the eleven ``clkbuf_1`` wire buffers to
+``clkbuf_2``, from up to 1.471 ns to 0.67 ns), and routed them to 0
+markers. Four nets stayed over 1.0 ns (up to 1.028 ns, on ``xor2_4``,
+``o21ai_4`` and ``o22ai_4`` drivers), which led to the load split; a second
+pass on the first one's output, with the split, found 15 nets over 0.9 ns
+and put the farther loads of 11 behind a ``buf_8``.
