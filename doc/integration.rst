@@ -10,8 +10,8 @@ the pins: ``core_clk`` (75 MHz) on the south edge, ``rx_fclk`` (62.5 MHz,
 forwarded by the transceiver) on the west edge and ``hclk`` (50 MHz) on the
 north edge.
 
-Figures below come from the final database of run ``flow-006567c`` and its
-whole sign-off run ``signoff-006567c`` (SIGNOFF FAIL, see "Open items"),
+Figures below come from the final database of run ``flow-7e0dae8`` and its
+whole sign-off run ``signoff-7e0dae8`` (SIGNOFF FAIL, see "Open items"),
 or from the earlier ``flow-69e9b64`` and ``signoff-69e9b64``
 where a table says so; each table names its run.
 The block is not signed off. The open items are listed under "Open items",
@@ -174,7 +174,7 @@ Clocks
 
 Latency here is the arrival of the active edge at the register clock pins,
 measured from the block pin without derates, on the final database of
-``flow-006567c`` with the parasitics of ``signoff-006567c`` (maximum RC at
+``flow-7e0dae8`` with the parasitics of ``signoff-7e0dae8`` (maximum RC at
 the slow corner, nominal at the typical one, minimum RC at the fast one), as
 the hand-off writes it (``sdc/demod_clock_latency.txt``). The SRAM clock
 pins are not counted in this table.
@@ -189,29 +189,28 @@ pins are not counted in this table.
      - Fast, min / mean / max (ns)
    * - ``core_clk``
      - 4,585
-     - 2.385 / 2.694 / 3.312
-     - 1.374 / 1.548 / 1.892
-     - 0.922 / 1.046 / 1.277
+     - 2.576 / 2.872 / 3.146
+     - 1.472 / 1.646 / 1.819
+     - 0.993 / 1.117 / 1.237
    * - ``rx_fclk``
      - 406
-     - 1.243 / 2.148 / 2.211
-     - 0.680 / 1.194 / 1.231
-     - 0.442 / 0.791 / 0.816
+     - 1.272 / 2.213 / 2.278
+     - 0.700 / 1.234 / 1.271
+     - 0.454 / 0.816 / 0.841
    * - ``hclk``
      - 210
-     - 1.342 / 1.382 / 1.406
-     - 0.749 / 0.774 / 0.789
-     - 0.506 / 0.523 / 0.533
+     - 1.306 / 1.360 / 1.385
+     - 0.730 / 0.761 / 0.776
+     - 0.494 / 0.515 / 0.524
 
 The ``rx_fclk`` minimum is the capture branch of the 20 capture flops, the
 mean and maximum the FIFO write side. With the SRAM clock pins and the late
 derate counted, as the clock report counts them, ``core_clk`` reaches
-2.591 to 3.477 ns at the slow corner: the insertion meets the
-specification's 3.5 ns, and the skew of 0.886 ns misses its 0.6 ns, since
-the latest registers sit behind the ECO's useful-skew buffers
-(``runs/setup.rst``). The same run misses sign-off's clock-pin slew bar at
-the typical corner (``signoff/pending``), so these latencies will change
-with the next tree.
+2.781 to 3.304 ns at the slow corner: the insertion meets the
+specification's 3.5 ns and the skew of 0.523 ns its 0.6 ns. In ``shift``
+the test clock mux takes ``core_clk`` from the tree's root net, so the
+``rx_fclk`` registers are clocked from ``core_clk`` through a short path
+(``runs/clock_tree.rst``).
 
 The budgets of the decoder, AHB and scan ports are counted from the mean
 arrival of the port's clock at the block's registers, not from the clock
@@ -403,9 +402,9 @@ therefore estimates:
 Open items
 ----------
 
-The last whole sign-off run, ``signoff-006567c`` on the final database of
-``flow-006567c``, ends SIGNOFF FAIL. Antennas, routing, placement, DRC and LVS
-(the SRAMs as the kit's black boxes), power, hold at every corner and the
+The last whole sign-off run, ``signoff-7e0dae8`` on the final database of
+``flow-7e0dae8``, ends SIGNOFF FAIL. Antennas, placement, the power grid and
+the IR drop, power, the clock checks, hold at every corner and the
 constraint checks pass. These items are open (``signoff/pending``):
 
 .. list-table::
@@ -415,29 +414,21 @@ constraint checks pass. These items are open (``signoff/pending``):
      - Figure
      - Run
    * - Setup
-     - -0.114 ns in ``func`` at the slow corner on 12 endpoints, worst from
-       the rotator's update digits to a tap 8 LMS accumulator
-     - ``signoff-006567c``
-   * - Clocks
-     - clock-pin slew at the typical corner 236.85 ps against 150 ps on
-       1,958 of 5,194 pins; port-register arrival 0.550 ns from the mean
-       in ``func`` (0.5 ns) and 2.057 ns in ``shift`` (1.2 ns)
-     - ``signoff-006567c``
+     - -0.302 ns in ``func`` at the slow corner on 86 endpoints, worst from
+       the rotator's decoded update digits to a tap 9 LMS accumulator
+     - ``signoff-7e0dae8``
+   * - Routing, LVS and parasitics
+     - 9 nets open, left without wires by the ECO's slew step (mended in
+       the flow after the run, not yet run through it)
+     - ``signoff-7e0dae8``
    * - Electrical
-     - slew over 1.0 ns on 69 pins at the slow corner, worst 1.472 ns
-     - ``signoff-006567c``
-   * - Power grid and IR drop
-     - 916 supply pins of 229 clock and skew buffers on no net, so the drop
-       was not computed (0.26% per rail in ``signoff-69e9b64``)
-     - ``signoff-006567c``
-   * - ``core_clk`` skew
-     - 0.886 ns at the slow corner against 0.6 ns (insertion 3.477 ns
-       meets 3.5 ns)
-     - ``flow-006567c``
+     - slew over 1.0 ns on 52 pins at the slow corner, worst 1.183 ns, on
+       and around the open nets
+     - ``signoff-7e0dae8``
 
 DRC density, the inside of the SRAMs in DRC and LVS and capture timing in
-test mode were not checked. Closing these items changes the clock tree, the
-ECO and so the layout, the netlist and all views below.
+test mode were not checked. Closing these items changes the ECO and so the
+layout, the netlist and all views below.
 
 Hand-off views
 --------------

@@ -195,6 +195,11 @@ switch $::env(ECO_STEP) {
       }
     }
     puts "eco: [llength $over] nets over $target ns of slew at the slow corner"
+    # Incremental global routing starts before any edit, so that the nets
+    # of the split buffers get guides: started after them, it left those 9
+    # nets without wires in flow-7e0dae8 (open in signoff-7e0dae8)
+    source flow/global_route.tcl
+    global_route -start_incremental
     set resized {}
     set left 0
     foreach entry [lsort -real -decreasing -index 2 $over] {
@@ -278,15 +283,26 @@ switch $::env(ECO_STEP) {
           }
         }
       }
-      source flow/global_route.tcl
-      global_route -start_incremental
       foreach net [dict values $nets] {
         if {[$net getWire] ne "NULL"} {
           odb::dbWire_destroy [$net getWire]
         }
       }
-      global_route -end_incremental
+    }
+    global_route -end_incremental
+    if {[llength $resized]} {
       eco_route
+    }
+    # Every net with a driver and a load has wires
+    set bare {}
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [$net getWire] ne "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+        continue
+      }
+      lappend bare [$net getName]
+    }
+    if {[llength $bare]} {
+      error "eco: [llength $bare] nets without wires after the slew step: [lrange $bare 0 9]"
     }
     orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
   }

@@ -305,3 +305,21 @@ means the run did not reach that stage.
      - -
      - -
      - ``core_clk`` insertion 3.440 ns, skew 0.511 ns at the slow corner; register clock pins up to 142 ps at the typical corner (estimated wires)
+   * - ``flow-7e0dae8`` (`setup.rst`, `clock_tree.rst`)
+     - 7e0dae8 (flow of cb292ad)
+     - placement to GDS: tree ``cts-clock-6``, broadcast trees, global and detailed route, ECO with the slew step
+     - +0.094 routed before the ECO's repair, +0.185 after it (own extraction)
+     - 0.0 after the repair
+     - +0.065 routed
+     - none
+     - 0 markers from the route stage on its own and from every ECO route; antenna rounds 75, 12, 0 nets
+     - 40 drivers sized up and 9 nets split by the slew step
+   * - ``signoff-7e0dae8`` (`setup.rst`, `clock_tree.rst`)
+     - 7e0dae8
+     - whole sign-off run on the final database of ``flow-7e0dae8``: SIGNOFF FAIL
+     - -0.302 (func, slow corner, 86 endpoints)
+     - -11.72
+     - met at every corner
+     - -
+     - 9 open nets (routing, LVS, parasitics); antenna passes
+     - clocks, grid and IR drop pass; slew over 1.0 ns on 52 pins; project clock report, lane report, scan flush and four-state pass

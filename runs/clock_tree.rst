@@ -274,3 +274,25 @@ corner), 2.06 ns later than the mean of the ``core_clk`` port registers
 (2.87 ns), against sign-off's 1.2 ns. The mux input now hangs on the root
 net, which takes about 1.4 ns of path off the FIFO branch in ``shift``
 and changes nothing in ``func``, where the mux passes ``rx_fclk``.
+
+Sign-off of ``cts-clock-6``
+---------------------------
+
+Run ``flow-7e0dae8`` routed this tree, and its whole sign-off run
+``signoff-7e0dae8`` passes the clock checks: every register clock pin is
+under 150 ps at the typical corner, and the port registers stand within
+their bars of the mean in ``func`` and ``shift``. The project's clock report
+on the final database with sign-off's parasitics::
+
+   clock_targets: core_clk insertion       3.304 ns   3.500 ns  ok
+   clock_targets: core_clk skew            0.523 ns   0.600 ns  ok
+   clock_targets: rx_fclk insertion        1.541 ns   3.000 ns  ok
+   clock_targets: rx_fclk skew             0.205 ns   0.500 ns  ok
+   clock_targets: PASS, clock tree targets met at the slow corner
+   clock_targets: core_clk insertion       1.298 ns   3.500 ns  ok
+   clock_targets: core_clk skew            0.216 ns   0.600 ns  ok
+   clock_targets: PASS, clock tree targets met at the fast corner
+
+Before the ECO, the routed tree read with the ECO's extraction of the
+kit's maximum RC and the typical Liberty (a bound above sign-off's nominal
+RC) had its worst register clock pin at 149.8 ps.

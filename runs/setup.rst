@@ -226,3 +226,75 @@ markers. Four nets stayed over 1.0 ns (up to 1.028 ns, on ``xor2_4``,
 ``o21ai_4`` and ``o22ai_4`` drivers), which led to the load split; a second
 pass on the first one's output, with the split, found 15 nets over 0.9 ns
 and put the farther loads of 11 behind a ``buf_8``.
+
+The run with both: ``flow-7e0dae8``
+-----------------------------------
+
+Run ``flow-7e0dae8`` took the present flow from the placement through the
+ECO and GDS in the main build (tree stage ``cts-clock-6`` above, eight
+threads). Its stages, from the logs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time (s)
+     - Result
+   * - Tree stage
+     - 524
+     - 47 broadcast nets rebuilt; repair -0.303 to +0.163 ns (estimated wires)
+   * - Global route with its repair
+     - 3,852
+     - no overflow; repair from -1.077 ns (539 endpoints under the margin) to
+       -0.049 ns, 1,469 cells resized and 384 buffers; -0.12 ns and TNS
+       -1.04 ns in the stage's report
+   * - Detailed route
+     - 3,121
+     - converged on its own: 41,638 markers after the first pass, 0 at the end
+   * - ECO
+     - 4,586
+     - routed +0.094 ns of setup and +0.065 ns of hold with the kit's maximum
+       and minimum RC (``flow-006567c``: -0.340 ns); repair to +0.185 ns;
+       slew step: 40 nets over 0.9 ns, 40 drivers sized up (the worst a
+       ``clkbuf_1`` wire buffer at 3.07 ns, to 0.78 ns), the farther loads of
+       9 nets split; antenna rounds 75, 12 and 0 nets; 0 router markers
+
+The global route's repair took twice as long as in ``flow-006567c``
+because it started from -1.077 ns with 539 endpoints under its margin,
+against the tree stage's estimate of +0.163 ns: with global-route
+parasitics the new trees' long nets read slower than the placement estimate.
+
+Sign-off of ``flow-7e0dae8``
+----------------------------
+
+The whole sign-off run ``signoff-7e0dae8`` read::
+
+   FAIL  slack        44 of 45 items passed, 663 s
+         fail setup/func/ss_100C_1v60: -0.3019 ns (at least 0), u_equalizer.u_rotator.u_i_neg[2]$_DFF_P_/Q to u_equalizer.u_ffe.g_tap[9].u_slice.u_lms.accumulator_q[12]$_DFFE_PN0P_/D; 86 of 11441 endpoints miss, by 11.72 ns in all
+   FAIL  routing      5 of 6 items passed, 1110 s
+         fail opens: 9 of 95112 signal nets open: eco_slew_split_29_net4789 (eco_slew_split_294790/X on li1 at 1315.460 1095.480 um does not reach _139215_/B), ...
+
+The digit's own net now takes 1.6 ns from the register's output to the
+first decode gate (``broadcast_26`` and its levels; 2.7 ns through the
+chain of ``signoff-006567c``). The rest of the miss is in the decode: the
+select signals pass ``_095393_`` (``nand2_8``), ``_095394_`` (``inv_16``),
+``_095594_`` (``nor2_8``) and ``_095595_`` (``inv_16``), placed far apart,
+each driving a chain of two or three wire buffers, 5.0 ns from the first
+decode gate to the tap's first gate. These nets have 3 to 8 pins each, under
+the broadcast trees' 40, so the tree stage left them. The fix at the cause
+is to place the decode of the update digits with its registers, or to
+register the decoded selects at the rotator and broadcast those; neither is
+done.
+
+The ECO's own extraction read +0.185 ns after its repair. Sign-off's
+-0.302 ns was read after the slew step (40 drivers sized up, more input
+load on the nets before them), the antenna rounds (227 diodes) and with
+sign-off's extraction, and the difference has not been split among these.
+
+The slew step's nine split nets were left without wires: the step created
+its buffers before it began the incremental global route, so those nets had
+no guides and the router passed over them; routing, LVS and parasitics
+fail on them, and the electrical miss (52 pins over 1.0 ns, worst 1.183 ns
+at the input of a split buffer) sits on and around them. The step now
+begins the incremental route before any edit and fails if a net with a
+driver and a load has no wires.

@@ -12,27 +12,28 @@ SRAM macros, built with OpenROAD-flow-scripts at 75 MHz at the slow corner.
 
 ![Routed layout](runs/pictures/routed.png)
 
-The picture is the final database of run `flow-006567c` (`runs/setup.rst`):
+The picture is the final database of run `flow-7e0dae8` (`runs/setup.rst`):
 seven SRAMs along the north and south edges, the logic in the band between
 them, routed on met1 to met4. The placed database of run `flow-0c0b595` is
 in `runs/pictures/placed.png` (`runs/placement.rst`).
 
 The design is **not signed off**. The whole sign-off run on the final
-database of the present RTL and flow (`signoff-006567c`, commit 006567c)
-ends SIGNOFF FAIL. It passes the bench, coverage, mutants, equivalence,
-crossings, gate-level simulation, placement, antennas (0 nets, against 1 in
-`signoff-69e9b64`), corners, parasitics, hold at every corner and the
-constraint checks, DRC and LVS, and misses five: setup at the slow corner
-(-0.114 ns on 12 endpoints, most of them tap accumulators), clocks (clock-pin slew at the typical
-corner, 236.85 ps against 150 ps on 1,958 pins of the rebuilt `core_clk`
-tree, and port-register arrival), electrical (slew over 1.0 ns on 69 pins
-that the ECO's repair buffered), the grid (916 supply pins of the tree's
-do-not-touch cells on no net; the flow is mended, not yet run) and the IR
-drop, which that stopped. The
-project's own clock report misses the `core_clk` skew target (0.886 ns
-against 0.6 ns, from the ECO's useful skew); the lane report, the scan flush
-and the four-state check pass on the final database. `signoff/pending`
-lists every open item with its figure and cause. This run wrote the record
+database of the present RTL and flow (`signoff-7e0dae8`, commit 7e0dae8)
+ends SIGNOFF FAIL. Against `signoff-006567c` the rebuilt clock tree (270
+inverter leaves) now passes sign-off's clock checks, clock-pin slew at the
+typical corner and port-register arrival in both modes included; the grid
+and the IR drop pass (every supply pin on its net); antennas, placement,
+corners, hold at every corner, power and the bench, coverage, mutants,
+equivalence, crossings, gate-level and constraint checks pass. It misses:
+setup at the slow corner (-0.302 ns on 86 endpoints, the rotator's decoded
+update digits crossing the band), 9 open nets and their parasitics, left
+unrouted by the ECO's new slew step (mended in the flow after the run, not
+yet run through it), and slew over 1.0 ns on 52 pins around those nets.
+The project's own reports pass on the final database with sign-off's
+parasitics: `core_clk` insertion 3.304 ns and skew 0.523 ns at the slow
+corner, the lane report at both corners (within 0.080 ns), the scan flush
+(8 of 8 chains) and the four-state check. `signoff/pending` lists every open
+item with its figure and cause. This run wrote the record
 (`runs/signoff.csv`, `--record`). No release has been made: sign-off's
 `--release` fails while any item is open.
 
@@ -59,18 +60,18 @@ are listed in the specification's "Limitations of the replay correction".
 | Utilization at the floorplan | 45% | 44.97% | `flow-0c0b595` |
 | Core outline | 1.5 x height | 2,868.1 x 1,912.2 um (die 2,879.1 x 1,919.4 um) | `flow-0c0b595` |
 | Placed setup slack, `core_clk` | no worse than -0.67 ns | -0.073 ns at 35% placement density (-0.036 ns at 50%) | `ci-83c681f` (`flow-0c0b595`, `runs/placement.rst`) |
-| `core_clk` skew and insertion | 0.6 ns, 3.5 ns | insertion 3.477 ns, **skew 0.886 ns (miss)** at the slow corner with sign-off's parasitics (the latest sink is a tap accumulator behind a useful-skew buffer); 1.341 ns and 0.354 ns at the fast corner | `flow-006567c` (`runs/setup.rst`, `runs/clock_tree.rst`) |
-| `rx_fclk` insertion and skew at the capture flops | 3.0 ns, 0.5 ns | 1.527 ns, 0.222 ns at the slow corner; 0.527 ns, 0.063 ns at the fast corner (final database, sign-off's parasitics) | `flow-006567c` |
-| Lane arrival against the ten-lane mean | within 0.5 ns | PASS at both corners on the final database with sign-off's parasitics: within 0.057 ns at the slow corner and 0.022 ns at the fast one (`runs/lane_report.rst`; the run's checkout differed from commit 006567c only by the layout picture) | `flow-006567c` |
+| `core_clk` skew and insertion | 0.6 ns, 3.5 ns | insertion 3.304 ns, skew 0.523 ns at the slow corner; 1.298 ns, 0.216 ns at the fast corner (final database, sign-off's parasitics; 3.440 ns and 0.511 ns estimated at the tree stage, `cts-clock-6`) | `flow-7e0dae8` (`runs/clock_tree.rst`) |
+| `rx_fclk` insertion and skew at the capture flops | 3.0 ns, 0.5 ns | 1.541 ns, 0.205 ns at the slow corner; 0.534 ns, 0.057 ns at the fast corner (final database, sign-off's parasitics) | `flow-7e0dae8` |
+| Lane arrival against the ten-lane mean | within 0.5 ns | PASS at both corners on the final database with sign-off's parasitics: within 0.080 ns at the slow corner (`runs/lane_report.rst`) | `flow-7e0dae8` |
 | Global-route overflow | none | none | `flow-d35` (`runs/routing.rst`) |
 | Setup slack after global routing | met | -0.17 ns (estimated parasitics) | `flow-d35` |
-| Scan flush | every chain | 8 of 8 chains on the final netlist (and on the placed netlist in CI) | `flow-006567c` |
-| Control outputs after reset | never unknown | none unknown over 15,000 samples on the final netlist (and on the placed netlist in CI) | `flow-006567c` |
-| Detailed routing | no marker | none on the final route (the ECO's router in sessions of its own, `runs/setup.rst`) | `flow-006567c` |
-| Antenna | no violation | none: sign-off's antenna check passes; the ECO's rounds took 85 nets to 3 and then 0 | `signoff-006567c` (`runs/sram_pins.rst`) |
-| Slack, both modes, three corners | not negative | **setup -0.114 ns (miss)** in `func` at the slow corner, 12 of 11,444 endpoints, worst from the rotator's update digits to the tap 8 accumulator; hold and the rest pass | `signoff-006567c` (`runs/setup.rst`) |
-| Clocks (tree, slew, port registers) | sign-off's bars | **clock-pin slew 236.85 ps at the typical corner against 150 ps on 1,958 of 5,194 pins (miss)**; port-register arrival 0.550 ns from the mean in `func` (0.5 ns) and 2.057 ns in `shift` (1.2 ns) | `signoff-006567c` |
-| Electrical | Liberty and SDC limits | **slew over 1.0 ns on 69 pins at the slow corner (miss)**, worst 1.472 ns, mostly on nets of wire buffers that the ECO's repair added; no SRAM input among them (0.265 ns at most) | `signoff-006567c` |
+| Scan flush | every chain | 8 of 8 chains on the final netlist (and on the placed netlist in CI) | `flow-7e0dae8` |
+| Control outputs after reset | never unknown | none unknown on the final netlist (four-state check PASS; and on the placed netlist in CI) | `flow-7e0dae8` |
+| Detailed routing | no marker, no open | the route stage converged on its own to 0 markers; the ECO's routes ended at 0 markers, but **9 nets are open (miss)**: the ECO's slew step split their loads before its incremental route began (`runs/setup.rst`) | `signoff-7e0dae8` |
+| Antenna | no violation | none: sign-off's antenna check passes; the ECO's rounds took 75 nets to 12 and then 0 | `signoff-7e0dae8` |
+| Slack, both modes, three corners | not negative | **setup -0.302 ns (miss)** in `func` at the slow corner, 86 of 11,441 endpoints, worst from the rotator's decoded update digits to a tap 9 accumulator; hold and the rest pass (-0.114 ns on 12 endpoints in `signoff-006567c`) | `signoff-7e0dae8` (`runs/setup.rst`) |
+| Clocks (tree, slew, port registers) | sign-off's bars | pass: every register clock pin under 150 ps at the typical corner, port-register arrival within its bar in `func` and `shift` (236.85 ps on 1,958 pins and 2.057 ns in `shift` in `signoff-006567c`) | `signoff-7e0dae8` |
+| Electrical | Liberty and SDC limits | **slew over 1.0 ns on 52 pins at the slow corner (miss)**, worst 1.183 ns, on and around the 9 open nets (69 pins, 1.472 ns in `signoff-006567c`) | `signoff-7e0dae8` |
 | DRC, LVS | clean | pass (the SRAMs are the kit's black boxes; density not checked) | `signoff-006567c` |
 | Power, static IR drop | 3% per rail | 95.7 mW on the workload (estimate); **drop not computed (miss)**: the check stopped on the 229 cells whose supply pins are on no net (0.26% per rail in `signoff-69e9b64`) | `signoff-006567c` |
 | Utilization, final | 45% at the floorplan | 48.60% (cells 0.756 mm2 with taps and diodes, macros 1.898 mm2) | `flow-006567c` |
