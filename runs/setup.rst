@@ -298,3 +298,11 @@ fail on them, and the electrical miss (52 pins over 1.0 ns, worst 1.183 ns
 at the input of a split buffer) sits on and around them. The step now
 begins the incremental route before any edit and fails if a net with a
 driver and a load has no wires.
+
+A test of the mended step, in a scratch folder on the ECO database of
+``flow-7e0dae8`` before its slew step (``5_4_eco_repaired.odb``), sized up
+the same 40 drivers, split the same 9 nets and routed them to 0 markers,
+and its own check found no net with a driver and a load left without wires.
+The same check, run alone on the slew step's output of ``flow-7e0dae8``
+(``5_4_eco_slew.odb``), names the 9 nets that sign-off found open. The
+mended step has not yet run through the flow.
