@@ -144,8 +144,8 @@ one edge only, is not covered by the figures below.
 
 The chip allows 3% static drop per rail, and the drops of the top and the
 block add. The block's sign-off holds it to the whole 3%, and the split is left
-to the top. At its measured drop the block takes 0.26% and leaves
-2.74% to the grid, ring and package of the top up to the feed points.
+to the top. At its measured drop the block takes 0.24% and leaves
+2.76% to the grid, ring and package of the top up to the feed points.
 
 .. list-table::
    :header-rows: 1
@@ -155,14 +155,14 @@ to the top. At its measured drop the block takes 0.26% and leaves
      - Run
    * - Power, ``func`` mode, typical corner, ``workload`` bench run at
        13.333 ns
-     - 95.7 mW (estimate)
-     - ``signoff-006567c``
+     - 98.4 mW (estimate)
+     - ``signoff-7e0dae8``
    * - of which the SRAMs
      - 28 mW, the specification's 4 mW for each SRAM at full activity
      - ``signoff-69e9b64``
    * - Static drop, ``VDD`` and ``VSS``
-     - 0.26% each (estimate)
-     - ``signoff-69e9b64``
+     - 0.24% each (estimate)
+     - ``signoff-7e0dae8``
 
 The ``workload`` run is the sustained traffic of the top-level testbench
 with ``dec_ready`` high in 90% of cycles, simulated on the final netlist with
@@ -404,8 +404,8 @@ Open items
 
 The last whole sign-off run, ``signoff-7e0dae8`` on the final database of
 ``flow-7e0dae8``, ends SIGNOFF FAIL. Antennas, placement, the power grid and
-the IR drop, power, the clock checks, hold at every corner and the
-constraint checks pass. These items are open (``signoff/pending``):
+the IR drop, power, the clock checks, DRC (the SRAMs as the kit's black
+boxes), hold at every corner and the constraint checks pass. These items are open (``signoff/pending``):
 
 .. list-table::
    :header-rows: 1

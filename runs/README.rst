@@ -316,10 +316,10 @@ means the run did not reach that stage.
      - 40 drivers sized up and 9 nets split by the slew step
    * - ``signoff-7e0dae8`` (`setup.rst`, `clock_tree.rst`)
      - 7e0dae8
-     - whole sign-off run on the final database of ``flow-7e0dae8``: SIGNOFF FAIL
+     - whole sign-off run on the final database of ``flow-7e0dae8``: SIGNOFF FAIL, 20 checks passed
      - -0.302 (func, slow corner, 86 endpoints)
      - -11.72
      - met at every corner
      - -
-     - 9 open nets (routing, LVS, parasitics); antenna passes
-     - clocks, grid and IR drop pass; slew over 1.0 ns on 52 pins; project clock report, lane report, scan flush and four-state pass
+     - 9 open nets (routing, LVS, parasitics); DRC and antenna pass
+     - clocks, grid and IR drop (0.24%) pass but for their stale pending rows; slew over 1.0 ns on 52 pins; 98.4 mW; project clock report, lane report, scan flush and four-state pass

@@ -22,13 +22,16 @@ database of the present RTL and flow (`signoff-7e0dae8`, commit 7e0dae8)
 ends SIGNOFF FAIL. Against `signoff-006567c` the rebuilt clock tree (270
 inverter leaves) now passes sign-off's clock checks, clock-pin slew at the
 typical corner and port-register arrival in both modes included; the grid
-and the IR drop pass (every supply pin on its net); antennas, placement,
+and the IR drop (0.24% per rail) pass, every supply pin on its net; DRC, antennas, placement,
 corners, hold at every corner, power and the bench, coverage, mutants,
 equivalence, crossings, gate-level and constraint checks pass. It misses:
 setup at the slow corner (-0.302 ns on 86 endpoints, the rotator's decoded
 update digits crossing the band), 9 open nets and their parasitics, left
 unrouted by the ECO's new slew step (mended in the flow after the run, not
-yet run through it), and slew over 1.0 ns on 52 pins around those nets.
+yet run through it), with LVS and the parasitics failing on the same nets,
+and slew over 1.0 ns on 52 pins around them. Grid, IR drop and clocks also
+read FAIL in that run, only because their rows in `signoff/pending` from the
+run before had nothing left to list; the rows are removed.
 The project's own reports pass on the final database with sign-off's
 parasitics: `core_clk` insertion 3.304 ns and skew 0.523 ns at the slow
 corner, the lane report at both corners (within 0.080 ns), the scan flush
@@ -72,11 +75,11 @@ are listed in the specification's "Limitations of the replay correction".
 | Slack, both modes, three corners | not negative | **setup -0.302 ns (miss)** in `func` at the slow corner, 86 of 11,441 endpoints, worst from the rotator's decoded update digits to a tap 9 accumulator; hold and the rest pass (-0.114 ns on 12 endpoints in `signoff-006567c`) | `signoff-7e0dae8` (`runs/setup.rst`) |
 | Clocks (tree, slew, port registers) | sign-off's bars | pass: every register clock pin under 150 ps at the typical corner, port-register arrival within its bar in `func` and `shift` (236.85 ps on 1,958 pins and 2.057 ns in `shift` in `signoff-006567c`) | `signoff-7e0dae8` |
 | Electrical | Liberty and SDC limits | **slew over 1.0 ns on 52 pins at the slow corner (miss)**, worst 1.183 ns, on and around the 9 open nets (69 pins, 1.472 ns in `signoff-006567c`) | `signoff-7e0dae8` |
-| DRC, LVS | clean | pass (the SRAMs are the kit's black boxes; density not checked) | `signoff-006567c` |
-| Power, static IR drop | 3% per rail | 95.7 mW on the workload (estimate); **drop not computed (miss)**: the check stopped on the 229 cells whose supply pins are on no net (0.26% per rail in `signoff-69e9b64`) | `signoff-006567c` |
-| Utilization, final | 45% at the floorplan | 48.60% (cells 0.756 mm2 with taps and diodes, macros 1.898 mm2) | `flow-006567c` |
-| Power grid, supply pins | every cell on its supply | **916 supply pins of 229 do-not-touch cells on no net (miss)**; the ECO's last session now clears the mark around `global_connect`, not yet run through the flow | `signoff-006567c` |
-| Whole sign-off run | SIGNOFF PASS | **SIGNOFF FAIL**: 23 checks passed; grid, IR drop, slack, clocks and electrical failed; its figures are recorded in `runs/signoff.csv` (`--record`) | `signoff-006567c` |
+| DRC, LVS | clean | DRC passes (the SRAMs are the kit's black boxes; density not checked); **LVS fails (miss)** on the 9 open nets only (10 of 11 items pass) | `signoff-7e0dae8` |
+| Power, static IR drop | 3% per rail | 98.4 mW on the workload (estimate); static drop 0.24% per rail (estimate, from the SRAMs' assumed power) | `signoff-7e0dae8` |
+| Utilization, final | 45% at the floorplan | 48.88% (cells 0.771 mm2 with taps and diodes, macros 1.898 mm2; the project's clock report) | `flow-7e0dae8` |
+| Power grid, supply pins | every cell on its supply | pass: the ECO's last session clears the do-not-touch mark around `global_connect` (916 supply pins on no net in `signoff-006567c`) | `signoff-7e0dae8` |
+| Whole sign-off run | SIGNOFF PASS | **SIGNOFF FAIL**: 20 checks passed; routing, LVS and parasitics failed on the 9 open nets, slack and electrical failed as listed in `signoff/pending`, and grid, IR drop and clocks failed only because their pending rows from `signoff-006567c` had nothing left to list (the rows are now removed); its figures are recorded in `runs/signoff.csv` (`--record`) | `signoff-7e0dae8` |
 
 ## Layout of the repository
 
@@ -90,7 +93,7 @@ are listed in the specification's "Limitations of the replay correction".
 | `tests/unit/` | unit benches of the equalizer and the control units |
 | `tests/scan/`, `tests/reset/` | scan flush and four-state reset benches |
 | `constraints/` | SDC for the `func` and `shift` modes and the scan ports |
-| `flow/` | ORFS configuration and Tcl hooks (outline, macros, pins, grid, taps, scan, clock trees, ECO) |
+| `flow/` | ORFS configuration and Tcl hooks (outline, macros, pins, grid, taps, scan, clock trees, broadcast trees, ECO) |
 | `scripts/` | stage runner, floorplan and scan check, scan flush, four-state check, lane and clock reports, layout picture |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `runs/` | run table, run records and pictures |
