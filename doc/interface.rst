@@ -222,14 +222,15 @@ Registers
      - RW1C, RO
      - 0
      - sticky, write 1 to clear: bit 0 ``FIFO_OVERFLOW``, bit 1
-       ``TIMING_LOST``, bit 2 ``CMD_DROPPED``, bit 3 ``METRIC_DROP``; level,
+       ``TIMING_LOST``, bit 2 ``CMD_DROPPED``, bit 3 ``METRIC_DROP``, bit 4
+       ``REPLAY_LOST``; level,
        read-only: bit 8 ``REPLAY_BUSY``, bit 9 ``RECORD_FULL``, bit 10
        ``CORE_IN_RESET``, bit 11 ``CONFIG_PENDING``
    * - 0x014
      - ``IRQ_ENABLE``
      - RW
      - 0
-     - bits 3:0, one for each sticky bit of ``STATUS``
+     - bits 4:0, one for each sticky bit of ``STATUS``
    * - 0x018
      - ``CMD``
      - WO
@@ -262,7 +263,12 @@ Registers
      - 0
      - bits 25:0 error power ``P``
 
-``irq`` is high while any bit of ``STATUS[3:0] & IRQ_ENABLE[3:0]`` is set.
+``irq`` is high while any bit of ``STATUS[4:0] & IRQ_ENABLE[4:0]`` is set.
+A sticky bit that is set in the same ``hclk`` cycle as a write of 1 to it
+stays set.
+
+``REPLAY_LOST`` and ``IRQ_ENABLE`` bit 4 were added in release 1.1. In
+release 1.0 both read 0 and writes to them are ignored.
 
 Configuration transfer
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -281,8 +287,44 @@ The slave requests a snapshot of the core's counters and levels through a
 second four-phase handshake whenever the previous one has ended, about every
 8 ``hclk`` cycles. The read-only registers and the level bits of ``STATUS``
 show the last snapshot. A sticky bit is set when a snapshot shows its counter
-changed, except for the first snapshot after a core reset, which only sets
-the reference. The count registers read 0 after a core reset.
+changed, except for the first snapshot after a core reset or an ``hresetn``
+reset, which only sets the reference. The count registers read 0 after a core
+reset. The acknowledge of a command carries the level bits that the command
+leaves, and a snapshot requested before that acknowledge arrived does not
+update them, so ``REPLAY_BUSY`` reads 1 from the end of an accepted ``REPLAY``
+transfer.
+
+Replay loss flag
+~~~~~~~~~~~~~~~~
+
+A replay is lost when, in any ``core_clk`` cycle from the first in which the
+core is replaying to the last, a pair is dropped at the FIFO or the
+``rx_fclk`` domain is in reset. The FIFO drop counts in the cycle in which
+the core counts it in ``FIFO_OVERFLOWS``, and the reset counts while the core
+sees the ``rx_fclk`` domain in reset, which is the same condition that sets
+``TIMING_LOST``. A replay that ends lost flips a bit in the core's status
+snapshot one ``core_clk`` cycle after its last cycle, and the core reports
+the replay as running until then. The slave sets ``REPLAY_LOST`` when a
+snapshot shows that bit changed, under the same first-snapshot rule as the
+other sticky bits. The snapshot that first shows ``REPLAY_BUSY`` at 0 after a
+lost replay therefore also sets ``REPLAY_LOST``.
+
+The core takes a drop or a reset about three ``core_clk`` cycles after it
+happens at the FIFO or at ``rx_rst_n``, and the replay starts and ends a few
+cycles away from the acknowledge and from the last read of the record. An
+event within 20 ``core_clk`` cycles of either end of the replay may or may
+not count. A replay of P passes lasts 1,024 x P ``core_clk`` cycles, and the
+FIFO can only overflow when pairs arrive faster than one a slot, which needs
+``rx_fclk`` above 75 MHz.
+
+A core reset ends a replay at once. If ``REPLAY_BUSY`` is 1 when the slave
+sees the core enter reset, ``REPLAY_LOST`` is set in that ``hclk`` cycle,
+because the replay's corrections are lost with the core's state.
+
+To use the flag, clear ``REPLAY_LOST`` while no replay runs, issue
+``REPLAY`` and wait until ``REPLAY_BUSY`` reads 0. ``REPLAY_LOST`` is then 0
+for a good replay and 1 for a lost one. Write 0 to the bits of ``IRQ_ENABLE``
+and ``STATUS`` that the table does not name.
 
 Commands
 --------
@@ -354,3 +396,23 @@ Where requests meet
      - completes in the core, and its acknowledge is discarded
    * - a command written after a configuration write
      - the command waits until that configuration has arrived in the core
+   * - ``REPLAY_LOST`` set in the cycle of a write of 1 to it
+     - the set wins, and the bit reads 1
+   * - a core reset while ``REPLAY_BUSY`` reads 1
+     - the replay ends and ``REPLAY_LOST`` is set
+   * - a core reset between the start of a replay and its acknowledge
+     - the ``REPLAY`` command is dropped, so ``CMD_DROPPED`` is set and
+       ``REPLAY_LOST`` is not
+   * - an ``hresetn`` reset during a replay
+     - ``REPLAY_LOST`` is cleared with the other registers and the replay
+       runs on in the core. A lost replay that ends before the first snapshot
+       after the release is not flagged, and one that ends later is
+   * - the first snapshot after a core reset
+     - only sets the reference, so it sets no sticky bit
+   * - a refused ``REPLAY``
+     - no replay starts, and ``REPLAY_LOST`` is unchanged
+   * - a FIFO overflow counted in the last cycle of a replay
+     - counts toward that replay, and one counted in the next cycle does not
+   * - ``REPLAY`` while the ``rx_fclk`` domain is in reset
+     - refused, because the reset empties the record and ``RECORD_FULL``
+       reads 0

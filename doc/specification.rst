@@ -100,14 +100,19 @@ A reset of one domain alone has these effects:
   empty and both metric banks to free. The partly written metric block is
   lost. After the release the complete configuration is sent again from the
   registers, and the core neither adapts nor accepts a command before it has
-  arrived.
+  arrived. A replay that ``STATUS`` shows running ends, and ``REPLAY_LOST``
+  is set.
 * ``rx_rst_n`` alone: the sample pairing restarts at an arbitrary sample, so
   the core sets the sticky ``TIMING_LOST`` status bit and its interrupt. The
-  taps are then invalid until a profile load and a replay (see Recovery).
+  taps are then invalid until a profile load and a replay (see Recovery). A
+  replay that is running when the reset starts, or that the reset overlaps,
+  ends with ``REPLAY_LOST`` set.
 * ``hresetn`` alone: the registers return to their reset values and are sent
   to the core as the complete configuration once the reset ends. The core
   keeps running with its previous configuration until then. A command pending
-  in the core completes in the core, and its acknowledge is discarded.
+  in the core completes in the core, and its acknowledge is discarded. The
+  sticky status bits clear, and the first snapshot after the release sets
+  none of them.
 
 While a domain is in reset its ports accept nothing: ``dec_valid`` is low,
 converter samples are dropped, and AHB accesses to core resources (commands and
@@ -666,9 +671,9 @@ procedure given with each.
      - the return correction counts only the live pairs that were discarded,
        so pairs lost to a reset or an overflow are not corrected, and a core
        reset ends the replay with the loop, the block and ``a`` cleared
-     - if ``TIMING_LOST`` is set or the overflow count has moved when the
-       replay ends, treat the result as lost and follow the recovery steps
-       above
+     - clear ``REPLAY_LOST`` before the replay, and if it reads 1 after the
+       replay (interface specification, Replay loss flag), treat the result
+       as lost and follow the recovery steps above
 
 Memories
 --------
