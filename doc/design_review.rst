@@ -260,9 +260,10 @@ procedure that software must follow.
      - medium
      - A reset or an overflow during a replay leaves pairs that the return
        correction does not count.
-     - Open. Software treats the replay as lost when ``TIMING_LOST`` or the
-       overflow count moved.
-     - Not covered by a test
+     - Release 1.1 adds the sticky ``REPLAY_LOST`` status bit, which a lost
+       replay sets (interface specification, Replay loss flag).
+     - Patched bench runs ``replay`` and ``resets`` (table below) and
+       ``model/replay_flag.py``
    * - RC-9
      - medium
      - Same-edge and latency rules of the block and the return sum were not
@@ -291,3 +292,76 @@ procedure that software must follow.
        range, the block span, and ``a`` defined twice.
      - Given once in the specification.
      - Specification, Phase loop and Replay at a carrier offset
+
+Release 1.1: replay loss flag
+-----------------------------
+
+The change that adds ``REPLAY_LOST`` was reviewed against the requirements
+and the specification before its RTL was taken further. The findings and the
+changes that followed are below. The cases that the review worked through
+and found sound were a set and a clear in the same cycle, a refused
+``REPLAY``, an overflow in the last cycle of a replay and in the cycle after
+it, a core reset while ``REPLAY_BUSY`` reads 1, an ``hresetn`` reset during a
+replay, back-to-back lost replays, the interrupt gate and test mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 28 28
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - RL-1
+     - high
+     - The text did not say that ``REPLAY_BUSY`` follows the command's
+       acknowledge, so a reader expected it to read 0 for a snapshot period
+       after an accepted ``REPLAY`` and a good replay to be reported early.
+     - No design change: the acknowledge already carries the level bits and
+       a snapshot requested before it is not taken. The Status snapshot text
+       now says so.
+     - Patched bench run ``replay`` (``REPLAY_BUSY`` read right after the
+       transfer)
+   * - RL-2
+     - medium
+     - A snapshot taken in the cycle after a lost replay ended showed
+       ``REPLAY_BUSY`` at 0 with the old toggle. A core reset before the next
+       snapshot then lost the flag.
+     - The core reports a lost replay as running until its toggle has
+       flipped, so the first snapshot with ``REPLAY_BUSY`` at 0 also sets
+       ``REPLAY_LOST``.
+     - Patched bench run ``replay`` (flag read in the first status read that
+       shows the replay ended)
+   * - RL-3
+     - medium
+     - Software that cleared the flag at once after ``REPLAY_BUSY`` fell
+       could clear before a late set and then see a good next replay as
+       lost.
+     - Removed with RL-2. The procedure clears the flag while no replay
+       runs.
+     - Patched bench run ``replay``
+   * - RL-4
+     - medium
+     - The first-snapshot rule was given only after a core reset, so a
+       reading of the text set ``REPLAY_LOST`` on the first snapshot after
+       an ``hresetn`` reset.
+     - The text gives the rule after either reset, which is what the slave
+       does.
+     - Patched bench run ``resets``
+   * - RL-5
+     - medium
+     - The outcome of an event near either end of a replay, how to make the
+       FIFO overflow, and ``REPLAY`` during an ``rx_fclk`` reset were not
+       given.
+     - The text gives a 20-cycle window at each end in which the outcome is
+       free, the replay length, the overflow condition (``rx_fclk`` above
+       75 MHz), and that such a ``REPLAY`` is refused.
+     - Patched bench run ``replay``
+   * - RL-6
+     - low
+     - The reset list left out ``REPLAY_LOST``, and a driver of release 1.0
+       that wrote ones to unused ``IRQ_ENABLE`` bits now enables bit 4.
+     - The reset list names the flag, and the text asks for 0 in unnamed
+       bits.
+     - Specification, Resets
