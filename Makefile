@@ -12,7 +12,8 @@ OPENROAD = openroad -no_init -no_splash -threads 8 -exit
 CHECK_ENV = RESULTS_DIR=$(RESULTS) CHECK_SDC=flow/demod_flow.sdc \
   CHECK_LIBS="$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIBS)"
 
-RTL_FILES = $(or $(VERILOG_FILES),design.json $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+RTL_LIST = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_FILES = $(or $(VERILOG_FILES),design.json $(RTL_LIST))
 SDC_FILES = flow/demod_flow.sdc constraints/demod.sdc constraints/demod_scan.sdc constraints/demod_shift.sdc
 SRAM_SOURCES = $(wildcard $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_*kbyte_1rw1r_32x*_TT_1p8V_25C.lib) \
                $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
@@ -160,8 +161,10 @@ HANDOFF_SPEF_typical ?=
 HANDOFF_SPEF_fast ?=
 HANDOFF_THREADS ?= 4
 
+HANDOFF_RESULTS ?= $(RESULTS)
+
 handoff:
-	HANDOFF_ODB=$(RESULTS)/6_final.odb HANDOFF_GDS=$(RESULTS)/6_final.gds HANDOFF_VIEWS=$(FLOW_WORK)/views \
+	HANDOFF_ODB=$(HANDOFF_RESULTS)/6_final.odb HANDOFF_GDS=$(HANDOFF_RESULTS)/6_final.gds HANDOFF_VIEWS=$(FLOW_WORK)/views \
 	  HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SPEF_slow=$(HANDOFF_SPEF_slow) HANDOFF_SPEF_typical=$(HANDOFF_SPEF_typical) \
 	  HANDOFF_SPEF_fast=$(HANDOFF_SPEF_fast) HANDOFF_THREADS=$(HANDOFF_THREADS) scripts/handoff.sh
 
@@ -194,6 +197,70 @@ signoff: gds
 	$(MAKE) --no-print-directory lane-table LANE_SPEF_RUN=signoff-$(shell git rev-parse --short HEAD) \
 	  REPORT_SPEF_slow=$(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef REPORT_SPEF_fast=$(SIGNOFF_OUT)/parasitics/ff_n40C_1v95.spef
 
+# Release 1.1: the replay-lost flag, as an ECO on release 1.0's final database
+# The patches in eco/replay_lost/ apply to a copy of the frozen RTL and
+# testbench, whose synthesis is the netlist that the ECO copies logic from
+ECO_WORK = build/eco_replay_lost
+ECO_FLOW = $(ECO_WORK)/flow
+ECO_RESULTS = $(ECO_FLOW)/results/sky130hd/demod/base
+ECO_LOGS = $(ECO_FLOW)/logs/sky130hd/demod/base
+ECO_STAMPS = $(ECO_FLOW)/stamps
+ECO_PATCHES = $(sort $(wildcard eco/replay_lost/*.patch))
+ECO_RTL = $(addprefix $(ECO_WORK)/src/,$(RTL_LIST))
+ECO_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/replay_lost.mk WORK_HOME=$(ECO_FLOW)
+ECO_SCOPE = --scope u_ahb_regs --scope u_core_control
+
+.PHONY: eco-src eco-synth eco-replay-lost eco-replay-lost-stages eco-signoff release-1.1
+
+eco-src:
+	@scripts/eco_source.sh $(ECO_WORK) $(ECO_PATCHES)
+
+eco-synth: eco-src views
+	@$(STAGE) eco-synth $(ECO_STAMPS)/synth.sha256 $(SRAM_LIBS) flow/config.mk@Design,Views,Synthesis $(ECO_RTL) -- \
+	  sh -c 'flow/make_views.sh $(ECO_FLOW)/views && $(ECO_ORFS) VERILOG_FILES="$(ECO_RTL)" do-yosys-canonicalize do-yosys'
+
+# The ECO on the released final database, then fill, reports and GDS as in
+# the release. ECO_SCOPE names the instances of the modules that the patch
+# changes (scripts/eco_netlist.py).
+eco-replay-lost: eco-synth gds
+	@$(STAGE) eco-replay-lost $(ECO_STAMPS)/eco.sha256 $(ECO_STAMPS)/synth.sha256 $(STAMPS)/gds.sha256 \
+	  scripts/eco_netlist.py flow/replay_lost.mk flow/eco_logic.tcl flow/eco_logic_antenna.tcl flow/eco_common.tcl flow/eco_antenna.tcl \
+	  flow/eco_extract.tcl flow/global_route.tcl flow/padding.tcl 'flow/config.mk@Detailed routing,ECO,GDS' $(SDC_FILES) -- \
+	  $(MAKE) --no-print-directory eco-replay-lost-stages
+
+eco-replay-lost-stages:
+	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
+	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/5_9_release.odb
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
+	python3 scripts/eco_netlist.py --patched $(ECO_RESULTS)/1_2_yosys.v --released $(RESULTS)/1_2_yosys.v \
+	  --prefix eco_replay_lost $(ECO_SCOPE) --output $(ECO_RESULTS)/eco_records.tcl
+	$(ECO_ORFS) run RUN_SCRIPT=flow/eco_logic.tcl RUN_LOG_NAME_STEM=5_4_eco_logic
+	$(ECO_ORFS) do-finish do-gds
+
+# Sign-off of release 1.1 and the project's scripts on its database: scan
+# flush, four-state check, lane and clock reports with its sign-off
+# parasitics, and its hand-off views in build/handoff-1.1
+ECO_SIGNOFF_OUT ?= build/signoff-replay-lost
+ECO_SIGNOFF_FLAGS ?=
+ECO_PARASITICS = $(ECO_SIGNOFF_OUT)/parasitics
+
+# The scan and four-state benches name their work folders after the
+# database, so the ECO's final database goes there as replay_lost.odb.
+eco-signoff: eco-replay-lost
+	signoff run signoff/demod_replay_lost.toml $(ECO_SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT)
+	ln -sf flow/results/sky130hd/demod/base/6_final.odb $(ECO_WORK)/replay_lost.odb
+	$(MAKE) --no-print-directory scan-flush four-state CHECK_ODB=$(ECO_WORK)/replay_lost.odb
+	$(MAKE) --no-print-directory -k lane-report clock-targets REPORT_ODB=$(ECO_RESULTS)/6_final.odb \
+	  REPORT_SPEF_slow=$(ECO_PARASITICS)/ss_100C_1v60.spef REPORT_SPEF_fast=$(ECO_PARASITICS)/ff_n40C_1v95.spef
+	$(MAKE) --no-print-directory handoff HANDOFF_RESULTS=$(ECO_RESULTS) HANDOFF_DIR=build/handoff-1.1 \
+	  HANDOFF_SPEF_slow=$(ECO_PARASITICS)/ss_100C_1v60.spef HANDOFF_SPEF_typical=$(ECO_PARASITICS)/tt_025C_1v80.spef \
+	  HANDOFF_SPEF_fast=$(ECO_PARASITICS)/ff_n40C_1v95.spef
+
+# Both releases from a clean checkout: release 1.0 and its sign-off, then the
+# ECO of release 1.1 and its sign-off
+release-1.1: signoff
+	$(MAKE) --no-print-directory eco-signoff
+
 # Continuous integration
 # The RTL checks run beside the flow through global placement, the checks on
 # its database beside each other, and each step prints its time
@@ -202,10 +269,13 @@ TIMED = scripts/timed.sh
 
 ci:
 	@echo "[ci] RTL checks beside the flow through global placement"
-	@$(MAKE) --no-print-directory -j2 --output-sync=line ci-checks ci-flow
+	@$(MAKE) --no-print-directory -j3 --output-sync=line ci-checks ci-flow ci-eco
 	@echo "[ci] passed"
 
-.PHONY: ci-checks ci-flow
+.PHONY: ci-checks ci-flow ci-eco
+ci-eco:
+	@$(TIMED) "release 1.1: lock, design and bench on the patched RTL" \
+	  sh -c '$(MAKE) --no-print-directory eco-src && signoff run signoff/demod_replay_lost.toml --only lock,design,bench --out build/signoff-ci-eco'
 ci-checks:
 	@$(TIMED) "lock, design, bench, coverage and mutants" \
 	  signoff run signoff/demod.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
