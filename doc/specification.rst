@@ -131,6 +131,53 @@ replay's jump corrections use the phase advance (see Phase loop), because
 the loop lost lock after some replays at a carrier offset (bench run
 ``replay_return``, record in ``runs/replay.rst``).
 
+Release 1.1
+-----------
+
+Release 1.1 adds the replay loss flag (``STATUS`` bit 4 and ``IRQ_ENABLE``
+bit 4, interface specification, Replay loss flag). It is made as an ECO on
+the final database of release 1.0, whose RTL and testbench stay frozen. The
+change is a patch in ``eco/replay_lost/`` that ``make`` applies to a copy of
+the RTL and testbench.
+
+The patch adds seven registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Clock
+     - Function
+   * - ``u_core_control.replay_loss``
+     - ``core_clk``
+     - a FIFO drop or an ``rx_fclk`` reset seen during the replay
+   * - ``u_core_control.replay_lost``
+     - ``core_clk``
+     - toggle, flipped once for each lost replay
+   * - ``u_core_control.status_data[56]``
+     - ``core_clk``
+     - the toggle in the status snapshot
+   * - ``u_ahb_regs.snapshot[56]``
+     - ``hclk``
+     - the toggle as the slave last saw it
+   * - ``u_ahb_regs.replay_seen``
+     - ``hclk``
+     - ``REPLAY_BUSY`` as seen before a core reset
+   * - ``u_ahb_regs.sticky[4]``
+     - ``hclk``
+     - ``REPLAY_LOST``
+   * - ``u_ahb_regs.irq_enable[4]``
+     - ``hclk``
+     - ``IRQ_ENABLE`` bit 4
+
+The new registers are plain flops outside the scan chains, because the eight
+chains of release 1.0 are stitched into its frozen layout. The scan flush
+shifts the same eight chains as before and leaves these seven registers out.
+Their next-state logic and their outputs are neither set nor observed by a
+shift, so scan test does not reach a stuck-at fault in the flag's logic.
+The four-state check still covers ``irq`` and the other control outputs
+after reset.
+
 Data flow
 ---------
 

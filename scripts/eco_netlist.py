@@ -64,6 +64,10 @@ def parse(path):
     return cells, ports, wires
 
 
+def named(cell_name):
+    return not cell_name.startswith("_")
+
+
 def base_name(register):
     return register.split("$")[0]
 
@@ -101,7 +105,7 @@ def main():
     # no change.
     new_registers = sorted(
         name for name, (cell, _) in cells.items()
-        if is_register(cell) and not name.startswith("_") and base_name(name) not in released_signals
+        if is_register(cell) and named(name) and base_name(name) not in released_signals
         and any(name.startswith(scope + ".") for scope in arguments.scope)
     )
     if not new_registers:
@@ -176,12 +180,14 @@ def main():
         if net in ports:
             net_names.setdefault(net, f"{arguments.prefix}_net_{len(net_names)}")
 
-    # Registers that share a clock or reset net, for the leaf search
-    def siblings(net):
-        found = sorted(name for name, pin in loads.get(net, [])
-                       if is_register(cells[name][0]) and name in released_cells)
+    # Registers that take the same clock or reset on the same pin, for the
+    # leaf search. A register that reads the net on another pin, such as a
+    # reset synchronizer's data input, is no sibling.
+    def siblings(net, pin):
+        found = sorted(name for name, load_pin in loads.get(net, [])
+                       if load_pin == pin and is_register(cells[name][0]) and named(name) and name in released_cells)
         if not found:
-            sys.exit(f"eco_netlist: no released register shares net {net}")
+            sys.exit(f"eco_netlist: no released register takes net {net} on {pin}")
         return found
 
     def source(net):
@@ -189,8 +195,8 @@ def main():
             return ["local", net_names[net]]
         if net in driver:
             name, pin = driver[net]
-            if name not in released_cells:
-                sys.exit(f"eco_netlist: leaf {name} is not in the released netlist")
+            if not named(name) or name not in released_cells:
+                sys.exit(f"eco_netlist: leaf {name} is not a named cell of the released netlist")
             return ["register" if is_register(cells[name][0]) else "macro", name, pin]
         return ["port", net]
 
@@ -211,9 +217,9 @@ def main():
                     if net in net_names:
                         stream.write(f"eco_drive {quoted([cell_name, pin, net_names[net]])}\n")
                 elif pin in CLOCK_PINS:
-                    stream.write(f"eco_clock {quoted([cell_name, pin])} {{{quoted(siblings(net))}}}\n")
+                    stream.write(f"eco_clock {quoted([cell_name, pin])} {{{quoted(siblings(net, pin))}}}\n")
                 elif pin in ASYNC_PINS:
-                    stream.write(f"eco_reset {quoted([cell_name, pin])} {{{quoted(siblings(net))}}}\n")
+                    stream.write(f"eco_reset {quoted([cell_name, pin])} {{{quoted(siblings(net, pin))}}}\n")
                 else:
                     stream.write(f"eco_input {quoted([cell_name, pin])} {quoted(source(net))}\n")
         for kind, name, pin, net in endpoints:

@@ -13,10 +13,9 @@ odb = "build/eco_replay_lost/flow/results/sky130hd/demod/base/6_final.odb"
 gds = "build/eco_replay_lost/flow/results/sky130hd/demod/base/6_final.gds"
 
 # Frozen against the final database of release 1.0
-# The ECO adds the flag's registers and gates, removes the gates that only
-# the old irq and hrdata[4] logic read, and takes fill out around the new
-# cells and places it again. Nothing else may move, and the clock trees keep
-# their cells and places.
+# The ECO adds the flag's registers and gates and removes the gates that only
+# the old logic of the changed endpoints read. Nothing else may move, and the
+# clock trees keep their cells and places.
 [frozen]
 start = "build/flow/results/sky130hd/demod/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
@@ -28,9 +27,21 @@ except = [
   "u_core_control.replay_loss$_DFF_PN0_",
   "u_core_control.replay_lost$_DFFE_PN0P_",
   "u_core_control.status_data[56]$_DFFE_PN0P_",
-  "FILLER_*",
+  "_092560_",
+  "_092561_",
+  "_092562_",
+  "_092563_",
+  "_171557_",
+  "_171558_",
+  "_171588_",
+  "_171589_",
+  "_171659_",
+  "_171660_",
+  "_171661_",
+  "_171662_",
+  "_171663_",
 ]
-reason = "the seven registers of the replay-lost flag are new sinks of the core_clk and hclk trees, and fill cells are taken out around the new cells and placed again"
+reason = "the seven registers of the replay-lost flag are new sinks of the core_clk and hclk trees, and the thirteen gates that only the old next state of irq, status_data[1] and command_levels[1] and the old hrdata[4] read are removed"
 
 # Modes
 [[mode]]
