@@ -43,6 +43,24 @@ except = [
 ]
 reason = "the seven registers of the replay-lost flag are new sinks of the core_clk and hclk trees, and the thirteen gates that only the old next state of irq, status_data[1] and command_levels[1] and the old hrdata[4] read are removed"
 
+# ECO targets
+# Added cells: the 85 gates and 7 registers that the patched synthesis gives
+# the new registers and changed endpoints (scripts/eco_netlist.py), and room
+# for two antenna diodes at each of four pins
+[[goal]]
+figure = "cells_added"
+max = 100
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# Rerouted nets: the 149 nets whose pins the edit changes, and the
+# neighbours that the router moves around them (53 in the trial run)
+[[goal]]
+figure = "nets_rerouted"
+max = 250
+
 # Modes
 [[mode]]
 name = "func"
