@@ -27,7 +27,7 @@ CTS_HOOKS = flow/clock_trees.tcl flow/post_cts.tcl flow/broadcast_trees.tcl flow
 ROUTE_HOOKS = flow/global_route.tcl flow/padding.tcl
 
 .PHONY: all views synth floorplan place placed early check-floorplan power-sources cts grt route eco fix gds \
-  scan-flush four-state lane-report clock-targets lane-table handoff picture-placed picture-routed signoff ci clean-flow
+  scan-flush four-state lane-report clock-targets lane-table handoff picture-placed picture-routed picture-eco signoff ci clean-flow
 
 all: place
 
@@ -176,6 +176,14 @@ picture-placed: placed
 picture-routed: gds
 	PICTURE_ODB=$(RESULTS)/6_final.odb PICTURE_KIND=routed PICTURE_PIXELS=800 PICTURE_PNG=runs/pictures/routed.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash scripts/layout_picture.tcl
+
+# The region of the release 1.1 ECO, its new cells highlighted
+ECO_HIGHLIGHT = eco_replay_lost_* u_ahb_regs.sticky?4?* u_ahb_regs.irq_enable?4?* u_ahb_regs.snapshot?56?* \
+  u_ahb_regs.replay_seen* u_core_control.replay_lo* u_core_control.status_data?56?*
+
+picture-eco: eco-replay-lost
+	PICTURE_ODB=$(ECO_RESULTS)/6_final.odb PICTURE_KIND=placed PICTURE_PIXELS=800 PICTURE_PNG=runs/pictures/eco_replay_lost.png \
+	  PICTURE_HIGHLIGHT="$(ECO_HIGHLIGHT)" PICTURE_MARGIN=40 QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash scripts/layout_picture.tcl
 
 # Whole sign-off and the project's own reports on the final database
 # The lane and clock reports read sign-off's parasitics of the slow corner

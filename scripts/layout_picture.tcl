@@ -24,12 +24,13 @@ if {$::env(PICTURE_KIND) eq "routed"} {
 
 # Highlight the cells of an ECO and draw only the area around them
 if {[info exists ::env(PICTURE_HIGHLIGHT)] && $::env(PICTURE_HIGHLIGHT) ne ""} {
+  gui::set_display_controls "Instances/Physical/*" visible false
   set block [ord::get_db_block]
   set box {}
   foreach pattern $::env(PICTURE_HIGHLIGHT) {
     foreach inst [$block getInsts] {
       if {[string match $pattern [$inst getName]]} {
-        gui::select Inst [$inst getName] "" 0
+        select -type Inst -name [$inst getName] -highlight 0
         set bbox [$inst getBBox]
         set edges [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]]
         if {$box eq ""} {
