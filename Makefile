@@ -179,7 +179,7 @@ picture-routed: gds
 
 # The region of the release 1.1 ECO, its new cells highlighted
 ECO_HIGHLIGHT = eco_replay_lost_* u_ahb_regs.sticky?4?* u_ahb_regs.irq_enable?4?* u_ahb_regs.snapshot?56?* \
-  u_ahb_regs.replay_seen* u_core_control.replay_lo* u_core_control.status_data?56?*
+  u_ahb_regs.replay_seen* u_ahb_regs.replay_hold* u_core_control.replay_lo* u_core_control.status_data?5[67]?*
 
 picture-eco: eco-replay-lost
 	PICTURE_ODB=$(ECO_RESULTS)/6_final.odb PICTURE_KIND=placed PICTURE_PIXELS=800 PICTURE_PNG=runs/pictures/eco_replay_lost.png \

@@ -365,3 +365,17 @@ replay, back-to-back lost replays, the interrupt gate and test mode.
      - The reset list names the flag, and the text asks for 0 in unnamed
        bits.
      - Specification, Resets
+   * - RL-7
+     - high
+     - Found by the patched bench after the review, not by the reviewer. A
+       snapshot taken after the core entered reset but before the slave saw
+       it carried the cleared state. A core reset during a replay then left
+       ``REPLAY_LOST`` at 0, and one after a lost replay set it with no
+       replay running.
+     - The core marks every answer and the reset clears the mark. A snapshot
+       without it sets no ``REPLAY_LOST``, and the replay level seen before
+       it is held until the slave sees the reset. The count bits keep the
+       behaviour of release 1.0 (specification, Release 1.1).
+     - Patched bench run ``replay`` (core reset in each of the eight
+       ``hclk`` cycles of the snapshot period, during a replay and after a
+       lost one)

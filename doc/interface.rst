@@ -319,7 +319,13 @@ FIFO can only overflow when pairs arrive faster than one a slot, which needs
 
 A core reset ends a replay at once. If ``REPLAY_BUSY`` is 1 when the slave
 sees the core enter reset, ``REPLAY_LOST`` is set in that ``hclk`` cycle,
-because the replay's corrections are lost with the core's state.
+because the replay's corrections are lost with the core's state. The slave
+sees the reset two ``hclk`` cycles after the core enters it, and a snapshot
+that it takes in between carries the core's cleared state. The core marks
+every answer it sends, and the reset clears the mark, so such a snapshot
+sets no ``REPLAY_LOST`` and the replay level seen before it is kept until
+the slave sees the reset. The count bits of ``STATUS`` have no such guard
+(see Limitations).
 
 To use the flag, clear ``REPLAY_LOST`` while no replay runs, issue
 ``REPLAY`` and wait until ``REPLAY_BUSY`` reads 0. ``REPLAY_LOST`` is then 0

@@ -140,7 +140,7 @@ the final database of release 1.0, whose RTL and testbench stay frozen. The
 change is a patch in ``eco/replay_lost/`` that ``make`` applies to a copy of
 the RTL and testbench.
 
-The patch adds seven registers:
+The patch adds nine registers:
 
 .. list-table::
    :header-rows: 1
@@ -157,12 +157,18 @@ The patch adds seven registers:
    * - ``u_core_control.status_data[56]``
      - ``core_clk``
      - the toggle in the status snapshot
+   * - ``u_core_control.status_data[57]``
+     - ``core_clk``
+     - set in every answer to a snapshot request, cleared by a core reset
    * - ``u_ahb_regs.snapshot[56]``
      - ``hclk``
      - the toggle as the slave last saw it
    * - ``u_ahb_regs.replay_seen``
      - ``hclk``
      - ``REPLAY_BUSY`` as seen before a core reset
+   * - ``u_ahb_regs.replay_hold``
+     - ``hclk``
+     - a snapshot of the cleared core was taken, so ``replay_seen`` holds
    * - ``u_ahb_regs.sticky[4]``
      - ``hclk``
      - ``REPLAY_LOST``
@@ -172,11 +178,24 @@ The patch adds seven registers:
 
 The new registers are plain flops outside the scan chains, because the eight
 chains of release 1.0 are stitched into its frozen layout. The scan flush
-shifts the same eight chains as before and leaves these seven registers out.
+shifts the same eight chains as before and leaves these nine registers out.
 Their next-state logic and their outputs are neither set nor observed by a
 shift, so scan test does not reach a stuck-at fault in the flag's logic.
 The four-state check still covers ``irq`` and the other control outputs
 after reset.
+
+Two cases near a core reset keep the behaviour of release 1.0:
+
+* A snapshot that the slave takes in the two ``hclk`` cycles before it sees
+  the core enter reset holds the cleared counts. ``FIFO_OVERFLOW``,
+  ``TIMING_LOST`` and ``METRIC_DROP`` are set when their counts were not 0,
+  although the first-snapshot rule would leave them. Only ``REPLAY_LOST``
+  has the answer mark that guards against this.
+* A ``REPLAY`` whose acknowledge reaches the slave in the cycle in which the
+  slave sees the core enter reset can end with OKAY while ``REPLAY_BUSY``
+  never reads 1. The reset has ended that replay, and ``REPLAY_LOST`` is not
+  set. Software that resets the core should treat a replay issued just
+  before as lost.
 
 Data flow
 ---------

@@ -21,12 +21,14 @@ start = "build/flow/results/sky130hd/demod/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
   "u_ahb_regs.irq_enable[4]$_DFFE_PN0P_",
+  "u_ahb_regs.replay_hold$_DFF_PN0_",
   "u_ahb_regs.replay_seen$_DFF_PN0_",
   "u_ahb_regs.snapshot[56]$_DFFE_PN0P_",
   "u_ahb_regs.sticky[4]$_DFF_PN0_",
   "u_core_control.replay_loss$_DFF_PN0_",
   "u_core_control.replay_lost$_DFFE_PN0P_",
   "u_core_control.status_data[56]$_DFFE_PN0P_",
+  "u_core_control.status_data[57]$_DFFE_PN0P_",
   "_092560_",
   "_092561_",
   "_092562_",
@@ -41,15 +43,15 @@ except = [
   "_171662_",
   "_171663_",
 ]
-reason = "the seven registers of the replay-lost flag are new sinks of the core_clk and hclk trees, and the thirteen gates that only the old next state of irq, status_data[1] and command_levels[1] and the old hrdata[4] read are removed"
+reason = "the nine registers of the replay-lost flag are new sinks of the core_clk and hclk trees, and the thirteen gates that only the old next state of irq, status_data[1] and command_levels[1] and the old hrdata[4] read are removed"
 
 # ECO targets
-# Added cells: the 85 gates and 7 registers that the patched synthesis gives
+# Added cells: the 95 gates and 9 registers that the patched synthesis gives
 # the new registers and changed endpoints (scripts/eco_netlist.py), and room
 # for two antenna diodes at each of four pins
 [[goal]]
 figure = "cells_added"
-max = 100
+max = 112
 
 [[goal]]
 figure = "cells_moved"

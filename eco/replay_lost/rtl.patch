@@ -1,6 +1,6 @@
 diff -ruN a/rtl/ahb_regs.sv b/rtl/ahb_regs.sv
---- a/rtl/ahb_regs.sv	2026-12-26 00:38:01.880175531 +0000
-+++ b/rtl/ahb_regs.sv	2026-12-26 00:38:02.121652525 +0000
+--- a/rtl/ahb_regs.sv	2026-12-26 04:22:09.471259943 +0000
++++ b/rtl/ahb_regs.sv	2026-12-26 04:22:05.154723144 +0000
 @@ -55,6 +55,7 @@
      localparam int STICKY_TIMING_LOST   = 1;
      localparam int STICKY_CMD_DROPPED   = 2;
@@ -24,15 +24,16 @@ diff -ruN a/rtl/ahb_regs.sv b/rtl/ahb_regs.sv
      logic        config_dirty;
      logic        config_pending;
  
-@@ -118,6 +119,7 @@
+@@ -118,6 +119,8 @@
      logic        snapshot_valid;
      logic        snapshot_take;
      logic        request_fresh;
++    logic        replay_hold;
 +    logic        replay_seen;
  
      // Decode the address phase
      assign transfer          = hsel & hready & htrans[1];
-@@ -226,7 +228,7 @@
+@@ -226,7 +229,7 @@
              mu          <= 4'd6;
              kp          <= 4'd6;
              ki          <= 4'd12;
@@ -41,7 +42,7 @@ diff -ruN a/rtl/ahb_regs.sv b/rtl/ahb_regs.sv
              tap_address <= 8'd0;
          end else if (register_write) begin
              case (phase_index)
-@@ -241,7 +243,7 @@
+@@ -241,7 +244,7 @@
                      ki <= hwdata[11:8];
                  end
                  REG_IRQ_ENABLE: begin
@@ -50,7 +51,7 @@ diff -ruN a/rtl/ahb_regs.sv b/rtl/ahb_regs.sv
                  end
                  REG_TAP_ADDR: begin
                      tap_address <= hwdata[7:0];
-@@ -259,8 +261,8 @@
+@@ -259,8 +262,8 @@
              REG_CTRL:           hrdata = {30'd0, control};
              REG_MU:             hrdata = {28'd0, mu};
              REG_LOOP_GAIN:      hrdata = {20'd0, ki, 4'd0, kp};
@@ -61,7 +62,7 @@ diff -ruN a/rtl/ahb_regs.sv b/rtl/ahb_regs.sv
              REG_TAP_ADDR:       hrdata = {24'd0, tap_address};
              REG_TAP_DATA:       hrdata = tap_data;
              REG_FIFO_OVERFLOWS: hrdata = {24'd0, snapshot.fifo_overflows};
-@@ -439,6 +441,7 @@
+@@ -439,6 +442,7 @@
                  snapshot.metric_drops   <= status_data.metric_drops;
                  snapshot.error_power    <= status_data.error_power;
                  snapshot.timing_lost    <= status_data.timing_lost;
@@ -69,18 +70,22 @@ diff -ruN a/rtl/ahb_regs.sv b/rtl/ahb_regs.sv
                  snapshot_valid          <= 1'b1;
                  if (request_fresh && !command_complete) begin
                      snapshot.replay_busy <= status_data.replay_busy;
-@@ -451,23 +454,36 @@
+@@ -451,23 +455,40 @@
          end
      end
  
 +    // Keep the replay level seen before a core reset
 +    // The snapshot clears with the core reset, so this copy resets only with
-+    // the bus and lets a core reset during a replay mark it lost.
++    // the bus and lets a core reset during a replay mark it lost. A snapshot
++    // taken after the core reset began but before core_running falls holds
++    // the cleared answer (answered at 0), so the level is held from then on.
 +    always_ff @(posedge hclk or negedge bus_rst_n) begin
 +        if (!bus_rst_n) begin
++            replay_hold <= 1'b0;
 +            replay_seen <= 1'b0;
 +        end else begin
-+            replay_seen <= snapshot.replay_busy & core_running;
++            replay_hold <= core_running & (replay_hold | (snapshot_take & !status_data.answered));
++            replay_seen <= core_running & (replay_hold ? replay_seen : snapshot.replay_busy);
 +        end
 +    end
 +
@@ -93,7 +98,7 @@ diff -ruN a/rtl/ahb_regs.sv b/rtl/ahb_regs.sv
          sticky_set[STICKY_TIMING_LOST]   = snapshot_take & snapshot_valid & (status_data.timing_lost != snapshot.timing_lost);
          sticky_set[STICKY_CMD_DROPPED]   = command_dropped;
          sticky_set[STICKY_METRIC_DROP]   = snapshot_take & snapshot_valid & (status_data.metric_drops != snapshot.metric_drops);
-+        sticky_set[STICKY_REPLAY_LOST]   = (snapshot_take & snapshot_valid & (status_data.replay_lost != snapshot.replay_lost))
++        sticky_set[STICKY_REPLAY_LOST]   = (snapshot_take & snapshot_valid & status_data.answered & (status_data.replay_lost != snapshot.replay_lost))
 +                                         | (replay_seen & !core_running);
      end
  
@@ -110,8 +115,8 @@ diff -ruN a/rtl/ahb_regs.sv b/rtl/ahb_regs.sv
                  sticky <= sticky | sticky_set;
              end
 diff -ruN a/rtl/core_control.sv b/rtl/core_control.sv
---- a/rtl/core_control.sv	2026-12-26 00:38:01.880705275 +0000
-+++ b/rtl/core_control.sv	2026-12-26 00:48:25.906881155 +0000
+--- a/rtl/core_control.sv	2026-12-26 04:22:09.471690049 +0000
++++ b/rtl/core_control.sv	2026-12-26 04:22:05.154091530 +0000
 @@ -73,6 +73,9 @@
      logic [15:0] metric_drops;
      logic [3:0]  timing_lost;
@@ -148,7 +153,7 @@ diff -ruN a/rtl/core_control.sv b/rtl/core_control.sv
      // Answer status snapshots
      always_ff @(posedge clk or negedge handshake_rst_n) begin
          if (!handshake_rst_n) begin
-@@ -160,8 +182,9 @@
+@@ -160,8 +182,10 @@
              status_data.metric_drops   <= metric_drops;
              status_data.error_power    <= error_power;
              status_data.timing_lost    <= timing_lost;
@@ -156,10 +161,11 @@ diff -ruN a/rtl/core_control.sv b/rtl/core_control.sv
 +            status_data.replay_busy    <= replay_active;
              status_data.record_full    <= record_full;
 +            status_data.replay_lost    <= replay_lost;
++            status_data.answered       <= 1'b1;
          end
      end
  
-@@ -247,7 +270,7 @@
+@@ -247,7 +271,7 @@
          if (!rst_n) begin
              command_levels <= 2'b00;
          end else if (run_state == RUN_RESPOND) begin
@@ -169,12 +175,13 @@ diff -ruN a/rtl/core_control.sv b/rtl/core_control.sv
      end
  
 diff -ruN a/rtl/demod_pkg.sv b/rtl/demod_pkg.sv
---- a/rtl/demod_pkg.sv	2026-12-26 00:38:01.881127957 +0000
-+++ b/rtl/demod_pkg.sv	2026-12-26 00:38:02.120663491 +0000
-@@ -36,6 +36,7 @@
+--- a/rtl/demod_pkg.sv	2026-12-26 04:22:09.471981766 +0000
++++ b/rtl/demod_pkg.sv	2026-12-26 04:22:05.153518836 +0000
+@@ -36,6 +36,8 @@
  
      // Status snapshot
      typedef struct packed {
++        logic        answered;
 +        logic        replay_lost;
          logic [7:0]  fifo_overflows;
          logic [15:0] metric_drops;
