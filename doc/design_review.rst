@@ -262,7 +262,7 @@ procedure that software must follow.
        correction does not count.
      - Release 1.1 adds the sticky ``REPLAY_LOST`` status bit, which a lost
        replay sets (interface specification, Replay loss flag).
-     - Patched bench runs ``replay`` and ``resets`` (table below) and
+     - Patched bench run ``replay`` (table below) and the model checks of
        ``model/replay_flag.py``
    * - RC-9
      - medium
@@ -348,7 +348,8 @@ replay, back-to-back lost replays, the interrupt gate and test mode.
        an ``hresetn`` reset.
      - The text gives the rule after either reset, which is what the slave
        does.
-     - Patched bench run ``resets``
+     - Patched bench run ``replay`` (``hresetn`` during a lost replay that
+       ends before and after the first snapshot)
    * - RL-5
      - medium
      - The outcome of an event near either end of a replay, how to make the

@@ -409,6 +409,15 @@ in ``func`` (a scan input to a capture flop) and by +0.070 ns in
 ``signoff-release-049132b`` (``--release``, commit 049132b, release 1.0)
 on the same database ends SIGNOFF PASS with 30 checks passed.
 
+Release 1.1 adds the replay-lost flag (``STATUS`` bit 4, ``IRQ_ENABLE`` bit
+4) by an ECO on release 1.0's final database. Its pins, outline, supplies,
+clock trees and every released cell's place are those of release 1.0, which
+its sign-off checks (``[frozen]`` in ``signoff/demod_replay_lost.toml``).
+Its whole sign-off run ``signoff-rl-10ff2e1`` ends SIGNOFF PASS with 30
+checks passed, with setup +0.048089 ns and hold +0.053748 ns, and its
+release run ``signoff-release-72c0e05`` (``--release``, commit 72c0e05) ends SIGNOFF PASS with 31 checks passed. The clock and lane figures
+are those of release 1.0 to the picosecond (``runs/eco_replay_lost.rst``).
+
 What sign-off did not check: DRC density, the inside of the SRAMs in DRC
 and LVS (the kit's black boxes), and capture timing in test mode. The
 setup margin is thin, on the paths from the rotator's update digits to the
@@ -418,7 +427,12 @@ typical-only model are estimates, as listed above.
 Hand-off views
 --------------
 
-``make handoff`` writes the views into ``build/handoff/``.
+``make handoff`` writes the views of release 1.0 into ``build/handoff/``,
+and ``make eco-signoff`` writes those of release 1.1 into
+``build/handoff-1.1/`` from the ECO's final database and its sign-off
+parasitics. Use the views of release 1.1 for a chip that needs the
+replay-lost flag. The two sets have the same pins, outline and
+obstructions.
 
 .. list-table::
    :header-rows: 1

@@ -359,3 +359,57 @@ means the run did not reach that stage.
      - -
      - as ``signoff-650d6cb``
      - figures within the record's tolerance of ``runs/signoff.csv``
+   * - ``clean-46502c5``
+     - 46502c5
+     - ``make signoff`` in a fresh clone from an empty ``build/`` (3 h 12 min at eight threads): final database SHA-256 ``59afe9d91df6e6f3`` as ``flow-650d6cb``, **SIGNOFF PASS**, 30 checks passed
+     - +0.048092
+     - 0.0
+     - +0.053759
+     - none
+     - as ``signoff-650d6cb``
+     - 92,395 synthesized cells; scan flush, four-state, clock targets, lane report and hand-off views pass
+   * - ``rebuild-706a396`` (`eco_replay_lost.rst`)
+     - 706a396 (flow files of release 1.0, unchanged since 650d6cb)
+     - ``make gds`` from an empty ``build/`` on the machine of the release 1.1 ECO: final database SHA-256 ``1df84bc54c26e6d1``, not ``59afe9d91df6e6f3``, with the same figures at every step that prints one
+     - +0.027 after the ECO stage, +0.074 after the fix stage (own extraction)
+     - 0.0
+     - +0.065
+     - none
+     - 0 markers; the ECO stage's antenna rounds started with 77 and 9 nets, and the fix stage's with 0
+     - 34 drivers sized up by the slew step, 92 cells changed by the fix stage
+   * - ``signoff-rebuild-10ff2e1``
+     - 10ff2e1
+     - whole sign-off run of release 1.0 on the database of ``rebuild-706a396``: **SIGNOFF PASS**, 30 checks passed (lock and record included)
+     - +0.048092
+     - 0.0
+     - +0.053759
+     - -
+     - DRC, LVS, routing, antennas and parasitics pass
+     - figures within the record's tolerance of ``runs/signoff.csv``; its parasitics give ``runs/lane_report.rst``
+   * - ``eco-10ff2e1`` (`eco_replay_lost.rst`)
+     - 10ff2e1
+     - release 1.1 ECO (``make eco-replay-lost``) on the database of ``rebuild-706a396``
+     - +0.074 final (own extraction)
+     - 0.0
+     - +0.065
+     - none
+     - 0 markers; antenna round 1 found 1 net, 2 diodes
+     - 104 cells added, 13 removed, 162 nets routed again, 1,309 fill cells taken out
+   * - ``signoff-rl-10ff2e1`` (`eco_replay_lost.rst`)
+     - 10ff2e1
+     - whole sign-off run of release 1.1 (``signoff/demod_replay_lost.toml``, ``--record``) on the database of ``eco-10ff2e1``: **SIGNOFF PASS**, 30 checks passed
+     - +0.048089
+     - 0.0
+     - +0.053748
+     - -
+     - DRC, LVS, routing, antennas and parasitics pass; frozen: 0 changes beyond the 13 removed gates and 9 new clock sinks
+     - 104 cells added, 0 moved, 214 nets rerouted; 98.48 mW; scan flush, four-state, clock targets, lane report and hand-off views pass
+   * - ``signoff-release-72c0e05``
+     - 72c0e05 (release 1.1)
+     - ``signoff run signoff/demod_replay_lost.toml --release`` on the database of ``eco-10ff2e1``: **SIGNOFF PASS**, 31 checks passed (the locked limits and the record included)
+     - +0.048089
+     - 0.0
+     - +0.053748
+     - -
+     - as ``signoff-rl-10ff2e1``
+     - figures within the record's tolerance of ``runs/signoff.csv``

@@ -66,3 +66,10 @@ side by side and the second found no database; the ``Makefile`` now runs the
 flow's stage targets one at a time. The floorplan step (225 s, of which the floorplan session takes 164 s
 and the grid 15 s) is the next to look at; where its session spends the time
 was not measured.
+
+Release 1.1 adds a third job beside the other two, the patched bench
+(``signoff run signoff/demod_replay_lost.toml --only lock,design,bench``,
+97 s). Run ``ci-10ff2e1`` ran ``.ci/run`` end to end from a clean clone of
+commit 10ff2e1 with an empty ``HOME``, at the lowest priority beside a run of
+the flow on eight threads, and passed in 12 min 8 s. Its cores were not
+pinned.
