@@ -73,6 +73,9 @@ module core_control (
     logic [15:0] metric_drops;
     logic [3:0]  timing_lost;
     logic        rx_was_running;
+    logic        replay_loss;
+    logic        replay_lost;
+    logic        replay_active;
 
     // Clear the core side of each handshake while either domain is in reset
     sync_2ff #(.WIDTH(1)) u_bus_reset_sync (
@@ -143,6 +146,25 @@ module core_control (
         end
     end
 
+    // Flag replays that lost pairs
+    // A FIFO drop or an rx_fclk reset in any cycle of a replay marks it, and
+    // a marked replay flips replay_lost in the cycle after it ends. The
+    // replay is reported as running until then, so that no snapshot shows
+    // its end without its loss.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            replay_loss <= 1'b0;
+            replay_lost <= 1'b0;
+        end else begin
+            replay_loss <= replay_busy & (replay_loss | fifo_overflow | !rx_running);
+            if (replay_loss && !replay_busy) begin
+                replay_lost <= !replay_lost;
+            end
+        end
+    end
+
+    assign replay_active = replay_busy | replay_loss;
+
     // Answer status snapshots
     always_ff @(posedge clk or negedge handshake_rst_n) begin
         if (!handshake_rst_n) begin
@@ -160,8 +182,10 @@ module core_control (
             status_data.metric_drops   <= metric_drops;
             status_data.error_power    <= error_power;
             status_data.timing_lost    <= timing_lost;
-            status_data.replay_busy    <= replay_busy;
+            status_data.replay_busy    <= replay_active;
             status_data.record_full    <= record_full;
+            status_data.replay_lost    <= replay_lost;
+            status_data.answered       <= 1'b1;
         end
     end
 
@@ -247,7 +271,7 @@ module core_control (
         if (!rst_n) begin
             command_levels <= 2'b00;
         end else if (run_state == RUN_RESPOND) begin
-            command_levels <= {replay_busy, record_full};
+            command_levels <= {replay_active, record_full};
         end
     end
 

@@ -36,6 +36,8 @@ package demod_pkg;
 
     // Status snapshot
     typedef struct packed {
+        logic        answered;
+        logic        replay_lost;
         logic [7:0]  fifo_overflows;
         logic [15:0] metric_drops;
         logic [25:0] error_power;
