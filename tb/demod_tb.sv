@@ -28,6 +28,7 @@ module demod_tb;
   localparam int TIMING_LOST = 1;
   localparam int CMD_DROPPED = 2;
   localparam int METRIC_DROP = 3;
+  localparam int REPLAY_LOST = 4;
   localparam int REPLAY_BUSY = 8;
   localparam int RECORD_FULL = 9;
   localparam int CORE_IN_RESET = 10;
@@ -333,8 +334,20 @@ module demod_tb;
     end
   endtask
 
+  task automatic expect_replay_lost(input bit expected, input string what);
+    bit [31:0] status;
+    read_status(status);
+    if (status[REPLAY_LOST] !== expected)
+      fail($sformatf("%s: REPLAY_LOST %0b, expected %0b (STATUS %08h)", what, status[REPLAY_LOST], expected, status));
+  endtask
+
+  task automatic expect_irq(input bit expected, input string what);
+    repeat (2) @(posedge hclk);
+    if (irq !== expected) fail($sformatf("%s: irq %0b, expected %0b", what, irq, expected));
+  endtask
+
   task automatic clear_sticky();
-    write_register(STATUS, 32'hF);
+    write_register(STATUS, 32'h1F);
   endtask
 
   task automatic wait_config();
@@ -347,7 +360,7 @@ module demod_tb;
     bit [31:0] data;
     repeat (20) @(posedge hclk);
     read_status(data);
-    if (data[3:0] != 0) fail($sformatf("%s: sticky STATUS bits %04b set", what, data[3:0]));
+    if (data[4:0] != 0) fail($sformatf("%s: sticky STATUS bits %05b set", what, data[4:0]));
     expect_register(FIFO_OVERFLOWS, 0, what);
     expect_register(METRIC_DROPS, 0, what);
   endtask
@@ -564,7 +577,7 @@ module demod_tb;
     model_ctrl = {30'b0, loop_allowed & 1'($urandom), lms_allowed & 1'($urandom)};
     model_mu = $urandom_range(15);
     model_gain = {20'b0, 4'($urandom), 4'b0, 4'($urandom)};
-    model_irq = $urandom_range(15);
+    model_irq = $urandom_range(31);
     model_tap_addr = $urandom_range(255);
     write_register(CTRL, model_ctrl | ($urandom & 32'hFFFF_FFFC));
     write_register(MU, model_mu | ($urandom & 32'hFFFF_FFF0));
