@@ -27,7 +27,7 @@ CTS_HOOKS = flow/clock_trees.tcl flow/post_cts.tcl flow/broadcast_trees.tcl flow
 ROUTE_HOOKS = flow/global_route.tcl flow/padding.tcl
 
 .PHONY: all views synth floorplan place placed early check-floorplan power-sources cts grt route eco fix gds \
-  scan-flush four-state lane-report clock-targets lane-table handoff picture-placed picture-routed picture-eco signoff ci clean-flow
+  scan-flush four-state lane-report clock-targets lane-table handoff picture-placed picture-routed signoff ci clean-flow
 
 all: place
 
@@ -177,14 +177,6 @@ picture-routed: gds
 	PICTURE_ODB=$(RESULTS)/6_final.odb PICTURE_KIND=routed PICTURE_PIXELS=800 PICTURE_PNG=runs/pictures/routed.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash scripts/layout_picture.tcl
 
-# The region of the release 1.1 ECO, its new cells highlighted
-ECO_HIGHLIGHT = eco_replay_lost_* u_ahb_regs.sticky?4?* u_ahb_regs.irq_enable?4?* u_ahb_regs.snapshot?56?* \
-  u_ahb_regs.replay_seen* u_ahb_regs.replay_hold* u_core_control.replay_lo* u_core_control.status_data?5[67]?*
-
-picture-eco: eco-replay-lost
-	PICTURE_ODB=$(ECO_RESULTS)/6_final.odb PICTURE_KIND=placed PICTURE_PIXELS=800 PICTURE_PNG=runs/pictures/eco_replay_lost.png \
-	  PICTURE_HIGHLIGHT="$(ECO_HIGHLIGHT)" PICTURE_MARGIN=40 QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash scripts/layout_picture.tcl
-
 # Whole sign-off and the project's own reports on the final database
 # The lane and clock reports read sign-off's parasitics of the slow corner
 # (maximum RC) and the fast one (minimum RC)
@@ -205,70 +197,6 @@ signoff: gds
 	$(MAKE) --no-print-directory lane-table LANE_SPEF_RUN=signoff-$(shell git rev-parse --short HEAD) \
 	  REPORT_SPEF_slow=$(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef REPORT_SPEF_fast=$(SIGNOFF_OUT)/parasitics/ff_n40C_1v95.spef
 
-# Release 1.1: the replay-lost flag, as an ECO on release 1.0's final database
-# The patches in eco/replay_lost/ apply to a copy of the frozen RTL and
-# testbench, whose synthesis is the netlist that the ECO copies logic from
-ECO_WORK = build/eco_replay_lost
-ECO_FLOW = $(ECO_WORK)/flow
-ECO_RESULTS = $(ECO_FLOW)/results/sky130hd/demod/base
-ECO_LOGS = $(ECO_FLOW)/logs/sky130hd/demod/base
-ECO_STAMPS = $(ECO_FLOW)/stamps
-ECO_PATCHES = $(sort $(wildcard eco/replay_lost/*.patch))
-ECO_RTL = $(addprefix $(ECO_WORK)/src/,$(RTL_LIST))
-ECO_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/replay_lost.mk WORK_HOME=$(ECO_FLOW)
-ECO_SCOPE = --scope u_ahb_regs --scope u_core_control
-
-.PHONY: eco-src eco-synth eco-replay-lost eco-replay-lost-stages eco-signoff release-1.1
-
-eco-src:
-	@scripts/eco_source.sh $(ECO_WORK) $(ECO_PATCHES)
-
-eco-synth: eco-src views
-	@$(STAGE) eco-synth $(ECO_STAMPS)/synth.sha256 $(SRAM_LIBS) flow/config.mk@Design,Views,Synthesis $(ECO_RTL) -- \
-	  sh -c 'flow/make_views.sh $(ECO_FLOW)/views && $(ECO_ORFS) VERILOG_FILES="$(ECO_RTL)" do-yosys-canonicalize do-yosys'
-
-# The ECO on the released final database, then fill, reports and GDS as in
-# the release. ECO_SCOPE names the instances of the modules that the patch
-# changes (scripts/eco_netlist.py).
-eco-replay-lost: eco-synth gds
-	@$(STAGE) eco-replay-lost $(ECO_STAMPS)/eco.sha256 $(ECO_STAMPS)/synth.sha256 $(STAMPS)/gds.sha256 \
-	  scripts/eco_netlist.py flow/replay_lost.mk flow/eco_logic.tcl flow/eco_logic_antenna.tcl flow/eco_common.tcl flow/eco_antenna.tcl \
-	  flow/eco_extract.tcl flow/global_route.tcl flow/padding.tcl 'flow/config.mk@Detailed routing,ECO,GDS' $(SDC_FILES) -- \
-	  $(MAKE) --no-print-directory eco-replay-lost-stages
-
-eco-replay-lost-stages:
-	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
-	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/5_9_release.odb
-	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
-	python3 scripts/eco_netlist.py --patched $(ECO_RESULTS)/1_2_yosys.v --released $(RESULTS)/1_2_yosys.v \
-	  --prefix eco_replay_lost $(ECO_SCOPE) --output $(ECO_RESULTS)/eco_records.tcl
-	$(ECO_ORFS) run RUN_SCRIPT=flow/eco_logic.tcl RUN_LOG_NAME_STEM=5_4_eco_logic
-	$(ECO_ORFS) do-finish do-gds
-
-# Sign-off of release 1.1 and the project's scripts on its database: scan
-# flush, four-state check, lane and clock reports with its sign-off
-# parasitics, and its hand-off views in build/handoff-1.1
-ECO_SIGNOFF_OUT ?= build/signoff-replay-lost
-ECO_SIGNOFF_FLAGS ?=
-ECO_PARASITICS = $(ECO_SIGNOFF_OUT)/parasitics
-
-# The scan and four-state benches name their work folders after the
-# database, so the ECO's final database goes there as replay_lost.odb.
-eco-signoff: eco-replay-lost
-	signoff run signoff/demod_replay_lost.toml $(ECO_SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT)
-	ln -sf flow/results/sky130hd/demod/base/6_final.odb $(ECO_WORK)/replay_lost.odb
-	$(MAKE) --no-print-directory scan-flush four-state CHECK_ODB=$(ECO_WORK)/replay_lost.odb
-	$(MAKE) --no-print-directory -k lane-report clock-targets REPORT_ODB=$(ECO_RESULTS)/6_final.odb \
-	  REPORT_SPEF_slow=$(ECO_PARASITICS)/ss_100C_1v60.spef REPORT_SPEF_fast=$(ECO_PARASITICS)/ff_n40C_1v95.spef
-	$(MAKE) --no-print-directory handoff HANDOFF_RESULTS=$(ECO_RESULTS) HANDOFF_DIR=build/handoff-1.1 \
-	  HANDOFF_SPEF_slow=$(ECO_PARASITICS)/ss_100C_1v60.spef HANDOFF_SPEF_typical=$(ECO_PARASITICS)/tt_025C_1v80.spef \
-	  HANDOFF_SPEF_fast=$(ECO_PARASITICS)/ff_n40C_1v95.spef
-
-# Both releases from a clean checkout: release 1.0 and its sign-off, then the
-# ECO of release 1.1 and its sign-off
-release-1.1: signoff
-	$(MAKE) --no-print-directory eco-signoff
-
 # Continuous integration
 # The RTL checks run beside the flow through global placement, the checks on
 # its database beside each other, and each step prints its time
@@ -277,13 +205,10 @@ TIMED = scripts/timed.sh
 
 ci:
 	@echo "[ci] RTL checks beside the flow through global placement"
-	@$(MAKE) --no-print-directory -j3 --output-sync=line ci-checks ci-flow ci-eco
+	@$(MAKE) --no-print-directory -j3 --output-sync=line ci-checks ci-flow
 	@echo "[ci] passed"
 
-.PHONY: ci-checks ci-flow ci-eco
-ci-eco:
-	@$(TIMED) "release 1.1: lock, design and bench on the patched RTL" \
-	  sh -c '$(MAKE) --no-print-directory eco-src && signoff run signoff/demod_replay_lost.toml --only lock,design,bench --out build/signoff-ci-eco'
+.PHONY: ci-checks ci-flow
 ci-checks:
 	@$(TIMED) "lock, design, bench, coverage and mutants" \
 	  signoff run signoff/demod.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
