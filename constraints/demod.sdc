@@ -31,6 +31,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set_case_analysis 0 [get_ports test_mode]
   set_case_analysis 0 [get_ports scan_en]
+  # A scan input reaches only the SCD pin of its chain's first flop, which the scan mux ignores while scan_en is 0, so no scan_in path is real in this mode. The shift mode times them.
+  set_false_path -from [get_ports {scan_in[*]}] -to [get_pins -hierarchical */SCD]
 }
 
 # Drivers and loads

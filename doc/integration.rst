@@ -370,6 +370,19 @@ lengths were not recorded there. The top may take a quarter of the chain
 clock's period (10 ns in shift) outside the block on ``scan_in`` and on
 ``scan_out``, counted from the mean arrival of that clock.
 
+The ``func`` mode keeps these budgets on the scan ports but does not time
+a path from ``scan_in`` (a false path to the ``SCD`` pins, in
+``constraints/demod.sdc``). Each scan input reaches only the ``SCD`` pin of
+its chain's first flop, and a scan flop takes ``SCD`` only while its ``SCE``
+pin is high. In ``func`` ``scan_en``, which drives every ``SCE`` pin, is held
+at 0, so no value on ``scan_in`` can reach a register there. The ``shift``
+mode times every scan input against its chain's shift clock. In release 1.0
+the worst ``func`` setup slack, +0.048 ns, was such a path (``scan_in[6]``
+to the falling-edge capture flop at the head of chain 6, at a quarter of
+the ``rx_fclk`` period). With the exception the same database reads
++0.070 ns in ``func`` and +0.062 ns of hold (``timing-scanin-a5629d0``, a
+timing run on release 1.0's final database, ``runs/scan_and_reset.rst``).
+
 In functional operation ``test_mode`` and ``scan_en`` must be held low. The
 tester changes them only between shift and capture, and they must reach
 all flops within one ``core_clk`` period. Each chain ends on a flop with a

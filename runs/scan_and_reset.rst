@@ -194,3 +194,45 @@ The routed netlist (``6_final.odb``) does not exist yet. The flush checks
 shift only, with zero-delay cells, so it says nothing about shift timing or
 capture. The reset check leaves the AHB bus idle, so ``hreadyout`` and
 ``hresp`` are not seen during a transfer.
+
+Scan inputs in the functional mode
+----------------------------------
+
+In release 1.0 the worst setup slack of the whole sign-off run was a scan
+input in ``func`` (``signoff-650d6cb``)::
+
+   setup/func/ss_100C_1v60  0.048092 ns, scan_in[6] to u_rx_capture.u_ddr.fall_sample[0]$_DFF_N_/SCD
+
+The path runs from the south pin through three ``buf_16`` wire repeaters to
+the ``SCD`` pin of the falling-edge capture flop at the head of chain 6. It
+is launched a quarter of the ``rx_fclk`` period after a rising edge and
+captured by the falling edge of the capture branch, so it has half a cycle
+less 1.2 ns of uncertainty. ``func`` holds ``scan_en`` at 0 by case analysis,
+and ``scan_en`` drives the ``SCE`` pin of every scan flop, so the flop
+ignores ``SCD``: the path can never carry a value into a register in that
+mode. The flow's own constraints time chain 6 on ``core_clk``, which is why
+its repair never saw this path.
+
+``constraints/demod.sdc`` now makes the paths from ``scan_in`` to the
+``SCD`` pins false in ``func`` only, next to the case analysis that makes
+them so, and keeps the quarter-period budgets on every scan port as the
+specification's limits ask. ``shift`` still times every scan input. A run of
+the timing checks on release 1.0's final database with the new constraint
+(``timing-scanin-a5629d0``, ``--only slack,sdc,exceptions,constrained``)
+passed all four:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``signoff-650d6cb``
+     - ``timing-scanin-a5629d0``
+   * - worst setup, ``func``, slow corner
+     - +0.048 ns (``scan_in[6]``)
+     - +0.070 ns (``u_rotator.u_i_neg[2]`` to a tap 9 accumulator)
+   * - worst hold
+     - +0.054 ns (``scan_in[5]`` in ``func``, fast corner)
+     - +0.062 ns (``scan_in[5]`` in ``shift``, fast corner)
+   * - exceptions, excepted endpoints
+     - 20, 4,544
+     - 21, 4,552 (the eight chain heads)
