@@ -375,7 +375,9 @@ a path from ``scan_in`` (a false path to the ``SCD`` pins, in
 ``constraints/demod.sdc``). Each scan input reaches only the ``SCD`` pin of
 its chain's first flop, and a scan flop takes ``SCD`` only while its ``SCE``
 pin is high. In ``func`` ``scan_en``, which drives every ``SCE`` pin, is held
-at 0, so no value on ``scan_in`` can reach a register there. The ``shift``
+at 0, so no value on ``scan_in`` can reach a register there. The scan flush
+shows that every stitched flop shifts with ``scan_en`` at 1, and sign-off's
+gate-level runs of the bench on the final netlist hold it at 0. The ``shift``
 mode times every scan input against its chain's shift clock. In release 1.0
 the worst ``func`` setup slack, +0.048 ns, was such a path (``scan_in[6]``
 to the falling-edge capture flop at the head of chain 6, at a quarter of
