@@ -263,9 +263,9 @@ Registers
      - 0
      - bits 25:0 error power ``P``
 
-``irq`` is high while any bit of ``STATUS[4:0] & IRQ_ENABLE[4:0]`` is set.
-A sticky bit that is set in the same ``hclk`` cycle as a write of 1 to it
-stays set.
+``irq`` is high while any bit of ``STATUS[4:0] & IRQ_ENABLE[4:0]`` is set,
+one ``hclk`` cycle after a read would show it. A sticky bit that is set in
+the same ``hclk`` cycle as a write of 1 to it stays set.
 
 ``REPLAY_LOST`` and ``IRQ_ENABLE`` bit 4 were added in release 1.1. In
 release 1.0 both read 0 and writes to them are ignored.
@@ -286,13 +286,30 @@ Status snapshot
 The slave requests a snapshot of the core's counters and levels through a
 second four-phase handshake whenever the previous one has ended, about every
 8 ``hclk`` cycles. The read-only registers and the level bits of ``STATUS``
-show the last snapshot. A sticky bit is set when a snapshot shows its counter
-changed, except for the first snapshot after a core reset or an ``hresetn``
-reset, which only sets the reference. The count registers read 0 after a core
-reset. The acknowledge of a command carries the level bits that the command
-leaves, and a snapshot requested before that acknowledge arrived does not
-update them, so ``REPLAY_BUSY`` reads 1 from the end of an accepted ``REPLAY``
-transfer.
+show the last snapshot. The acknowledge of a command carries the level bits
+that the command leaves, and a snapshot requested before that acknowledge
+arrived does not update them, so ``REPLAY_BUSY`` reads 1 from the end of an
+accepted ``REPLAY`` transfer.
+
+The count bits of ``STATUS`` are ``FIFO_OVERFLOW``, ``TIMING_LOST``,
+``METRIC_DROP`` and ``REPLAY_LOST``. Each is set when a snapshot shows that
+the count behind it changed since the previous snapshot. The first snapshot
+after a core reset or an ``hresetn`` reset only sets the reference.
+
+The core marks every answer that it sends, and a core reset clears the mark.
+An answer without the mark comes from a core that a reset has cleared or is
+clearing, and the slave discards it: it loads no register and no level bit,
+sets no sticky bit and does not count as a snapshot in the rules above. The
+rest of an answer is held through a core reset, so the slave never takes a
+partly cleared one.
+
+The slave sees a core reset at the second ``hclk`` edge after ``core_rst_n``
+falls, or at the third when its synchronizer resolves late. This edge is
+called R below. From R, ``CORE_IN_RESET`` reads 1 and the count registers and
+level bits read 0. Because the answers that the slave takes in the cycles
+before R can be discarded, an event that the core counts less than 20
+``hclk`` cycles (400 ns) before ``core_rst_n`` falls may or may not set its
+count bit. An event counted earlier sets it.
 
 Replay loss flag
 ~~~~~~~~~~~~~~~~
@@ -317,15 +334,15 @@ not count. A replay of P passes lasts 1,024 x P ``core_clk`` cycles, and the
 FIFO can only overflow when pairs arrive faster than one a slot, which needs
 ``rx_fclk`` above 75 MHz.
 
-A core reset ends a replay at once. If ``REPLAY_BUSY`` is 1 when the slave
-sees the core enter reset, ``REPLAY_LOST`` is set in that ``hclk`` cycle,
-because the replay's corrections are lost with the core's state. The slave
-sees the reset two ``hclk`` cycles after the core enters it, and a snapshot
-that it takes in between carries the core's cleared state. The core marks
-every answer it sends, and the reset clears the mark, so such a snapshot
-sets no ``REPLAY_LOST`` and the replay level seen before it is kept until
-the slave sees the reset. The count bits of ``STATUS`` have no such guard
-(see Limitations).
+A core reset ends a replay at once, and the replay's corrections are lost
+with the core's state. ``REPLAY_LOST`` is set at edge R when the last replay
+level that the slave took at R or before, from a snapshot or from the
+acknowledge of a command, is 1. This covers a replay that ``REPLAY_BUSY``
+shows running, and also a ``REPLAY`` whose transfer ends at R, for which the
+reset clears ``REPLAY_BUSY`` before it ever reads 1. ``REPLAY_LOST`` reads 1
+from R, the same edge from which ``REPLAY_BUSY`` reads 0, so no read shows a
+replay that the reset ended as finished and good. "Where requests meet" gives
+the outcome of a command for each edge at which its transfer can end.
 
 To use the flag, clear ``REPLAY_LOST`` while no replay runs, issue
 ``REPLAY`` and wait until ``REPLAY_BUSY`` reads 0. ``REPLAY_LOST`` is then 0
@@ -396,8 +413,9 @@ Where requests meet
    * - a replay or slip while a metric block is partly written
      - the partial block is abandoned and the next block starts at its first
        word
-   * - a command pending at a core reset
-     - dropped, the transfer ends with ERROR, ``CMD_DROPPED`` is set
+   * - a command that the slave has not answered by edge R
+     - dropped: the ERROR response starts at edge R + 1, and
+       ``CMD_DROPPED`` reads 1 from R + 1
    * - a command pending at an ``hclk`` reset
      - completes in the core, and its acknowledge is discarded
    * - a command written after a configuration write
@@ -405,16 +423,33 @@ Where requests meet
    * - ``REPLAY_LOST`` set in the cycle of a write of 1 to it
      - the set wins, and the bit reads 1
    * - a core reset while ``REPLAY_BUSY`` reads 1
-     - the replay ends and ``REPLAY_LOST`` is set
-   * - a core reset between the start of a replay and its acknowledge
+     - the replay ends and ``REPLAY_LOST`` reads 1 from R
+   * - an accepted ``REPLAY`` whose transfer ends OKAY (``hreadyout`` high)
+       at edge R - 1 or before
+     - ``REPLAY_BUSY`` reads 1 from that edge until R, and ``REPLAY_LOST``
+       reads 1 from R
+   * - an accepted ``REPLAY`` whose transfer ends OKAY at edge R
+     - ``REPLAY_BUSY`` never reads 1, and ``REPLAY_LOST`` reads 1 from R
+   * - a core reset between the start of a replay and its acknowledge, so
+       that the slave has not answered the ``REPLAY`` by edge R
      - the ``REPLAY`` command is dropped, so ``CMD_DROPPED`` is set and
        ``REPLAY_LOST`` is not
+   * - a refused ``REPLAY`` whose ERROR response starts at edge R or before
+       (``hresp`` high)
+     - neither ``CMD_DROPPED`` nor ``REPLAY_LOST`` is set by it
+   * - a snapshot answer without the core's mark (taken in the cycles before
+       R)
+     - discarded: no register, level bit or sticky bit changes
+   * - an event counted less than 20 ``hclk`` cycles before ``core_rst_n``
+       falls
+     - its count bit may or may not be set
    * - an ``hresetn`` reset during a replay
      - ``REPLAY_LOST`` is cleared with the other registers and the replay
        runs on in the core. A lost replay that ends before the first snapshot
        after the release is not flagged, and one that ends later is
    * - the first snapshot after a core reset
-     - only sets the reference, so it sets no sticky bit
+     - only sets the reference, so it sets no sticky bit. The discarded
+       answers before R are not snapshots
    * - a refused ``REPLAY``
      - no replay starts, and ``REPLAY_LOST`` is unchanged
    * - a FIFO overflow counted in the last cycle of a replay

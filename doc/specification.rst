@@ -100,8 +100,8 @@ A reset of one domain alone has these effects:
   empty and both metric banks to free. The partly written metric block is
   lost. After the release the complete configuration is sent again from the
   registers, and the core neither adapts nor accepts a command before it has
-  arrived. A replay that ``STATUS`` shows running ends, and ``REPLAY_LOST``
-  is set.
+  arrived. A running replay ends, and ``REPLAY_LOST`` is set if the slave
+  has seen the replay start (interface specification, Replay loss flag).
 * ``rx_rst_n`` alone: the sample pairing restarts at an arbitrary sample, so
   the core sets the sticky ``TIMING_LOST`` status bit and its interrupt. The
   taps are then invalid until a profile load and a replay (see Recovery). A
@@ -129,18 +129,26 @@ The RTL is frozen at commit d633930. A later change needs a reason from a
 report, a review finding or a failing test. One such change was made: the
 replay's jump corrections use the phase advance (see Phase loop), because
 the loop lost lock after some replays at a carrier offset (bench run
-``replay_return``, record in ``runs/replay.rst``).
+``replay_return``, record in ``runs/replay.rst``). Release 2.0 changes the
+RTL again, for the reasons given in its section below.
 
-Release 1.1
+Release 2.0
 -----------
 
-Release 1.1 adds the replay loss flag (``STATUS`` bit 4 and ``IRQ_ENABLE``
-bit 4, interface specification, Replay loss flag). It is made as an ECO on
-the final database of release 1.0, whose RTL and testbench stay frozen. The
-change is a patch in ``eco/replay_lost/`` that ``make`` applies to a copy of
-the RTL and testbench.
+Release 2.0 is a full respin of the block: new synthesis, placement and
+routing in the outline, pins, macro places and power grid of release 1.0,
+at the same limits. Its RTL differs from release 1.1 as described here.
 
-The patch adds nine registers:
+Replay loss flag
+~~~~~~~~~~~~~~~~
+
+The replay loss flag (``STATUS`` bit 4 and ``IRQ_ENABLE`` bit 4, interface
+specification, Replay loss flag) is part of the RTL. Release 1.1 added it by
+an ECO, as a patch to a copy of the frozen RTL, with nine plain flops that
+the frozen layout kept outside the scan chains. In release 2.0 the flag's
+registers are swapped for scan flops and stitched into the chains like every
+other register, so scan test reaches the flag's logic and the scan flush
+covers them.
 
 .. list-table::
    :header-rows: 1
@@ -156,19 +164,18 @@ The patch adds nine registers:
      - toggle, flipped once for each lost replay
    * - ``u_core_control.status_data[56]``
      - ``core_clk``
-     - the toggle in the status snapshot
+     - the toggle in the status answer
    * - ``u_core_control.status_data[57]``
      - ``core_clk``
-     - set in every answer to a snapshot request, cleared by a core reset
+     - the answer mark, set in every answer to a snapshot request and
+       cleared by the synchronous copy of the core reset
    * - ``u_ahb_regs.snapshot[56]``
      - ``hclk``
-     - the toggle as the slave last saw it
+     - the toggle as the slave last took it
    * - ``u_ahb_regs.replay_seen``
      - ``hclk``
-     - ``REPLAY_BUSY`` as seen before a core reset
-   * - ``u_ahb_regs.replay_hold``
-     - ``hclk``
-     - a snapshot of the cleared core was taken, so ``replay_seen`` holds
+     - the last replay level that the slave took, cleared one cycle after
+       the slave sees a core reset
    * - ``u_ahb_regs.sticky[4]``
      - ``hclk``
      - ``REPLAY_LOST``
@@ -176,26 +183,43 @@ The patch adds nine registers:
      - ``hclk``
      - ``IRQ_ENABLE`` bit 4
 
-The new registers are plain flops outside the scan chains, because the eight
-chains of release 1.0 are stitched into its frozen layout. The scan flush
-shifts the same eight chains as before and leaves these nine registers out.
-Their next-state logic and their outputs are neither set nor observed by a
-shift, so scan test does not reach a stuck-at fault in the flag's logic.
-The four-state check still covers ``irq`` and the other control outputs
-after reset.
+Release 1.1 had a ninth register, ``u_ahb_regs.replay_hold``, which held
+``replay_seen`` once the slave had taken an answer of the cleared core. The
+slave now discards such an answer, so the level that it would have cleared
+stays in the snapshot until the slave sees the reset, and the register is
+removed.
 
-Two cases near a core reset keep the behaviour of release 1.0:
+Release 1.1 left two cases near a core reset as they were in release 1.0.
+Both are resolved:
 
-* A snapshot that the slave takes in the two ``hclk`` cycles before it sees
-  the core enter reset holds the cleared counts. ``FIFO_OVERFLOW``,
-  ``TIMING_LOST`` and ``METRIC_DROP`` are set when their counts were not 0,
-  although the first-snapshot rule would leave them. Only ``REPLAY_LOST``
-  has the answer mark that guards against this.
-* A ``REPLAY`` whose acknowledge reaches the slave in the cycle in which the
-  slave sees the core enter reset can end with OKAY while ``REPLAY_BUSY``
-  never reads 1. The reset has ended that replay, and ``REPLAY_LOST`` is not
-  set. Software that resets the core should treat a replay issued just
-  before as lost.
+* A snapshot that the slave took in the two ``hclk`` cycles before it saw a
+  core reset held the cleared counts and levels. It set ``FIFO_OVERFLOW``,
+  ``TIMING_LOST`` and ``METRIC_DROP`` when their counts were not 0, and a
+  read in the next cycle could show ``REPLAY_BUSY`` at 0 and ``REPLAY_LOST``
+  at 0 for a replay that the reset had ended. The slave now discards every
+  answer without the core's mark, so such an answer changes no register and
+  sets no sticky bit, and the mark guards all four count bits.
+* A ``REPLAY`` whose acknowledge the slave took in the cycle before it saw
+  the core reset ended OKAY, but the reset cleared ``REPLAY_BUSY`` before it
+  read 1, and ``REPLAY_LOST`` stayed 0. The slave now keeps the last replay
+  level that it took, the acknowledge's included, in ``replay_seen``, which
+  clears one cycle after the snapshot. ``REPLAY_LOST`` is set from it and
+  reads 1 from the edge at which ``REPLAY_BUSY`` is cleared.
+
+The mark is only safe if nothing else in an answer changes when the core
+reset asserts, because ``core_rst_n`` is asynchronous to ``hclk`` and a
+clear that falls inside the slave's capture window would resolve bit by bit.
+The answer registers of the core therefore have no reset: ``status_data``
+apart from the mark, ``command_levels``, ``command_refused`` (a register of
+its own, loaded with the levels) and ``command_read_data``. They change only
+when the core answers, and they are held from the acknowledge to the end of
+each four-phase handshake. The mark is a single flop, which the synchronous
+copy of the core reset clears within three ``core_clk`` cycles of
+``core_rst_n`` falling. Either value that the slave takes while it changes is
+safe: 0 discards a stable answer and 1 takes it. The core raises an
+acknowledge only after it has written the answer, and the slave takes an
+answer only on its synchronized acknowledge, so the slave never reads one of
+these registers before it has been written.
 
 Data flow
 ---------
