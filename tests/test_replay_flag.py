@@ -328,3 +328,188 @@ def test_replay_during_rx_reset_is_refused():
     flag.snapshot(3)
     assert flag.replay_lost
     assert not flag.replaying
+
+
+# Answers and acknowledges near a core reset
+
+COUNT_BITS = 1 << rf.FIFO_OVERFLOW | 1 << rf.TIMING_LOST | 1 << rf.METRIC_DROP
+
+
+def counted(release="2.0"):
+    """Flag past a snapshot that shows nonzero counts, with every sticky bit cleared."""
+    flag = rf.ReplayFlag(release)
+    flag.snapshot()
+    flag.fifo_overflow()
+    flag.metric_drop()
+    flag.rx_reset(True)
+    flag.rx_reset(False)
+    flag.snapshot()
+    flag.write_status(0x1F)
+    flag.fill_record()
+    return flag
+
+
+def test_unmarked_answer_sets_no_count_bit():
+    flag = counted()
+    flag.core_reset_enter()
+    flag.snapshot(2)
+    assert flag.status & 0x1F == 0
+    assert flag.count_registers == {"overflows": 1, "metric_drops": 1}
+    flag.core_reset_seen()
+    assert flag.count_registers == {"overflows": 0, "metric_drops": 0}
+    flag.snapshot(4)
+    assert flag.status & 0x1F == 0
+
+
+def test_release_1_1_sets_count_bits_on_an_unmarked_answer():
+    flag = counted("1.1")
+    flag.core_reset_enter()
+    flag.snapshot()
+    assert flag.status & 0x1F == COUNT_BITS
+    assert flag.count_registers == {"overflows": 0, "metric_drops": 0}
+
+
+def test_unmarked_answer_keeps_the_replay_level():
+    flag = counted()
+    assert flag.replay_command() == "PENDING"
+    assert flag.acknowledge() == "OKAY"
+    flag.snapshot()
+    flag.core_reset_enter()
+    flag.snapshot(2)
+    assert flag.status >> rf.REPLAY_BUSY & 1
+    assert not flag.replay_lost
+    flag.core_reset_seen()
+    assert not flag.status >> rf.REPLAY_BUSY & 1
+    assert flag.replay_lost
+
+
+def test_release_1_1_shows_a_reset_replay_as_good_for_a_cycle():
+    flag = counted("1.1")
+    assert flag.replay_command() == "PENDING"
+    flag.acknowledge()
+    flag.snapshot()
+    flag.core_reset_enter()
+    flag.snapshot()
+    assert not flag.status >> rf.REPLAY_BUSY & 1
+    assert not flag.replay_lost
+    flag.core_reset_seen()
+    assert flag.replay_lost
+
+
+def test_replay_transfer_ending_before_r():
+    flag = counted()
+    assert flag.replay_command() == "PENDING"
+    flag.core_reset_enter()
+    assert flag.acknowledge() == "OKAY"
+    assert flag.status >> rf.REPLAY_BUSY & 1
+    flag.core_reset_seen()
+    assert flag.replay_lost
+    assert not flag.status >> rf.CMD_DROPPED & 1
+
+
+def test_replay_transfer_ending_at_r():
+    for release, lost in (("2.0", True), ("1.1", False)):
+        flag = counted(release)
+        assert flag.replay_command() == "PENDING"
+        flag.core_reset_enter()
+        flag.core_reset_seen(acknowledge=True)
+        assert flag.response == "OKAY", release
+        assert flag.replay_lost == lost, release
+        assert not flag.status >> rf.CMD_DROPPED & 1, release
+        assert not flag.status >> rf.REPLAY_BUSY & 1, release
+
+
+def test_release_1_1_takes_a_cleared_acknowledge():
+    flag = counted("1.1")
+    assert flag.replay_command() == "PENDING"
+    flag.core_reset_enter()
+    assert flag.acknowledge() == "OKAY"
+    assert not flag.status >> rf.REPLAY_BUSY & 1
+    flag.core_reset_seen()
+    assert not flag.replay_lost
+
+
+def test_replay_not_answered_by_r():
+    flag = counted()
+    assert flag.replay_command() == "PENDING"
+    flag.core_reset_enter()
+    flag.snapshot()
+    flag.core_reset_seen()
+    assert flag.response == "ERROR"
+    assert flag.status & 0x1F == 1 << rf.CMD_DROPPED
+
+
+def test_refused_replay_near_the_reset():
+    for ending in ("before", "at", "after"):
+        flag = counted()
+        flag.record_full = False
+        assert flag.replay_command(wait=True) == "PENDING"
+        flag.core_reset_enter()
+        if ending == "before":
+            flag.acknowledge()
+        flag.core_reset_seen(acknowledge=ending == "at")
+        assert flag.response == "ERROR", ending
+        assert not flag.replay_lost, ending
+        assert bool(flag.status >> rf.CMD_DROPPED & 1) == (ending == "after"), ending
+
+    for release in ("2.0", "1.1"):
+        flag = counted(release)
+        flag.record_full = False
+        flag.replay_command(wait=True)
+        flag.core_reset_enter()
+        flag.acknowledge()
+        assert flag.response == ("ERROR" if release == "2.0" else "OKAY"), release
+
+
+def test_count_change_just_before_a_core_reset():
+    flag = counted()
+    flag.fifo_overflow()
+    flag.core_reset_enter()
+    flag.snapshot()
+    flag.core_reset_seen()
+    flag.snapshot(3)
+    assert not flag.status >> rf.FIFO_OVERFLOW & 1
+
+    flag = counted()
+    flag.fifo_overflow()
+    flag.snapshot()
+    flag.core_reset_enter()
+    flag.snapshot()
+    flag.core_reset_seen()
+    assert flag.status >> rf.FIFO_OVERFLOW & 1
+
+
+def reset_replay_reads(release, ack_edge, unmarked):
+    """STATUS after each edge when a core reset ends a replay; the transfer ends at R - ack_edge."""
+    flag = counted(release)
+    assert flag.replay_command() == "PENDING"
+    edges = [{} for _ in range(6)]
+    r_edge = 5
+    edges[r_edge]["core_reset_seen"] = True
+    edges[r_edge - ack_edge]["acknowledge"] = True
+    for edge in range(r_edge - unmarked, r_edge + 1):
+        edges[edge]["snapshot"] = True
+    reads = []
+    for edge, events in enumerate(edges):
+        if edge == r_edge - 2:
+            flag.core_reset_enter()
+        flag.hclk_cycle(**events)
+        reads.append(flag.status)
+    return reads
+
+
+def test_no_read_shows_a_reset_replay_as_good():
+    failing = []
+    for release in ("2.0", "1.1"):
+        for ack_edge in (0, 1, 2, 3):
+            for unmarked in (0, 1, 2):
+                reads = reset_replay_reads(release, ack_edge, unmarked)
+                good = [n for n, status in enumerate(reads) if n >= 5 - ack_edge
+                        and not status >> rf.REPLAY_BUSY & 1 and not status >> rf.REPLAY_LOST & 1]
+                print(f"release {release}, transfer ends at R-{ack_edge}, {unmarked} unmarked answers: "
+                      f"reads as good after edges {good}")
+                if good:
+                    failing.append((release, ack_edge, unmarked))
+    assert all(release == "1.1" for release, _, _ in failing)
+    assert ("1.1", 0, 0) in failing
+    assert ("1.1", 2, 1) in failing
