@@ -287,9 +287,10 @@ The slave requests a snapshot of the core's counters and levels through a
 second four-phase handshake whenever the previous one has ended, about every
 8 ``hclk`` cycles. The read-only registers and the level bits of ``STATUS``
 show the last snapshot. The acknowledge of a command carries the level bits
-that the command leaves, and a snapshot requested before that acknowledge
-arrived does not update them, so ``REPLAY_BUSY`` reads 1 from the end of an
-accepted ``REPLAY`` transfer.
+that the command leaves. A snapshot whose request overlaps a command in
+flight to the core may show the core before or after the command, so it does
+not update them. ``REPLAY_BUSY`` therefore reads 1 from the end of an
+accepted ``REPLAY`` transfer, and not before.
 
 The count bits of ``STATUS`` are ``FIFO_OVERFLOW``, ``TIMING_LOST``,
 ``METRIC_DROP`` and ``REPLAY_LOST``. Each is set when a snapshot shows that
