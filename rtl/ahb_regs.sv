@@ -103,6 +103,7 @@ module ahb_regs #(
     logic [31:0] tap_data;
     logic [4:0]  sticky;
     logic [4:0]  sticky_set;
+    logic [4:0]  sticky_shown;
     logic        config_dirty;
     logic        config_pending;
 
@@ -118,9 +119,11 @@ module ahb_regs #(
     status_t     snapshot;
     logic        snapshot_valid;
     logic        snapshot_take;
+    logic        snapshot_load;
     logic        request_fresh;
-    logic        replay_hold;
+    logic [1:0]  level_next;
     logic        replay_seen;
+    logic        replay_ended;
 
     // Decode the address phase
     assign transfer          = hsel & hready & htrans[1];
@@ -262,7 +265,7 @@ module ahb_regs #(
             REG_CTRL:           hrdata = {30'd0, control};
             REG_MU:             hrdata = {28'd0, mu};
             REG_LOOP_GAIN:      hrdata = {20'd0, ki, 4'd0, kp};
-            REG_STATUS:         hrdata = {20'd0, config_pending, !core_running, snapshot.record_full, snapshot.replay_busy, 3'd0, sticky};
+            REG_STATUS:         hrdata = {20'd0, config_pending, !core_running, snapshot.record_full, snapshot.replay_busy, 3'd0, sticky_shown};
             REG_IRQ_ENABLE:     hrdata = {27'd0, irq_enable};
             REG_TAP_ADDR:       hrdata = {24'd0, tap_address};
             REG_TAP_DATA:       hrdata = tap_data;
@@ -419,10 +422,23 @@ module ahb_regs #(
 
     // Take status snapshots back to back
     // A command answer carries the level bits it leaves behind. A snapshot
-    // requested before that answer arrived may predate the command, so its
-    // level bits are not taken.
+    // whose request overlaps a command in flight may show the core before or
+    // after the command, so its level bits are not taken. An answer without
+    // the core's mark comes from a core that a reset has cleared, and nothing
+    // of it is taken.
     assign snapshot_take    = status_request & status_seen;
+    assign snapshot_load    = snapshot_take & status_data.answered;
     assign command_complete = (core_state == CORE_REQUEST) & core_running & command_seen;
+
+    // Pick the level bits that this edge loads
+    always_comb begin
+        level_next = {snapshot.replay_busy, snapshot.record_full};
+        if (command_complete) begin
+            level_next = command_levels;
+        end else if (snapshot_load && request_fresh) begin
+            level_next = {status_data.replay_busy, status_data.record_full};
+        end
+    end
 
     always_ff @(posedge hclk or negedge handshake_rst_n) begin
         if (!handshake_rst_n) begin
@@ -431,56 +447,58 @@ module ahb_regs #(
             snapshot_valid <= 1'b0;
             request_fresh  <= 1'b0;
         end else begin
-            if (command_complete) begin
-                snapshot.replay_busy <= command_levels[1];
-                snapshot.record_full <= command_levels[0];
-                request_fresh        <= 1'b0;
+            snapshot.replay_busy <= level_next[1];
+            snapshot.record_full <= level_next[0];
+            if (command_issue) begin
+                request_fresh <= 1'b0;
             end
             if (snapshot_take) begin
-                status_request          <= 1'b0;
+                status_request <= 1'b0;
+            end else if (!status_request && !status_seen) begin
+                status_request <= 1'b1;
+                request_fresh  <= (core_state != CORE_REQUEST) & !command_issue;
+            end
+            if (snapshot_load) begin
                 snapshot.fifo_overflows <= status_data.fifo_overflows;
                 snapshot.metric_drops   <= status_data.metric_drops;
                 snapshot.error_power    <= status_data.error_power;
                 snapshot.timing_lost    <= status_data.timing_lost;
                 snapshot.replay_lost    <= status_data.replay_lost;
                 snapshot_valid          <= 1'b1;
-                if (request_fresh && !command_complete) begin
-                    snapshot.replay_busy <= status_data.replay_busy;
-                    snapshot.record_full <= status_data.record_full;
-                end
-            end else if (!status_request && !status_seen) begin
-                status_request <= 1'b1;
-                request_fresh  <= 1'b1;
             end
         end
     end
 
-    // Keep the replay level seen before a core reset
-    // The snapshot clears with the core reset, so this copy resets only with
-    // the bus and lets a core reset during a replay mark it lost. A snapshot
-    // taken after the core reset began but before core_running falls holds
-    // the cleared answer (answered at 0), so the level is held from then on.
+    // Keep the replay level through a core reset
+    // The snapshot clears on the edge at which the slave sees a core reset.
+    // This copy clears a cycle later, so that a replay ended by the reset,
+    // even one whose acknowledge arrived on that edge, shows as lost from
+    // the same edge.
     always_ff @(posedge hclk or negedge bus_rst_n) begin
         if (!bus_rst_n) begin
-            replay_hold <= 1'b0;
             replay_seen <= 1'b0;
         end else begin
-            replay_hold <= core_running & (replay_hold | (snapshot_take & !status_data.answered));
-            replay_seen <= core_running & (replay_hold ? replay_seen : snapshot.replay_busy);
+            replay_seen <= core_running & level_next[1];
         end
     end
+
+    assign replay_ended = replay_seen & !core_running;
 
     // Set sticky bits on changed counts
     // The first snapshot after either reset only sets the reference.
     always_comb begin
         sticky_set                       = 5'd0;
-        sticky_set[STICKY_FIFO_OVERFLOW] = snapshot_take & snapshot_valid & (status_data.fifo_overflows != snapshot.fifo_overflows);
-        sticky_set[STICKY_TIMING_LOST]   = snapshot_take & snapshot_valid & (status_data.timing_lost != snapshot.timing_lost);
+        sticky_set[STICKY_FIFO_OVERFLOW] = snapshot_load & snapshot_valid & (status_data.fifo_overflows != snapshot.fifo_overflows);
+        sticky_set[STICKY_TIMING_LOST]   = snapshot_load & snapshot_valid & (status_data.timing_lost != snapshot.timing_lost);
         sticky_set[STICKY_CMD_DROPPED]   = command_dropped;
-        sticky_set[STICKY_METRIC_DROP]   = snapshot_take & snapshot_valid & (status_data.metric_drops != snapshot.metric_drops);
-        sticky_set[STICKY_REPLAY_LOST]   = (snapshot_take & snapshot_valid & status_data.answered & (status_data.replay_lost != snapshot.replay_lost))
-                                         | (replay_seen & !core_running);
+        sticky_set[STICKY_METRIC_DROP]   = snapshot_load & snapshot_valid & (status_data.metric_drops != snapshot.metric_drops);
+        sticky_set[STICKY_REPLAY_LOST]   = snapshot_load & snapshot_valid & (status_data.replay_lost != snapshot.replay_lost);
     end
+
+    // Show a replay ended by the core reset from the edge that clears its level
+    // The register takes the bit one cycle later, and a write of 1 in that
+    // cycle clears it, as for a bit that was set on the edge before.
+    assign sticky_shown = sticky | {replay_ended, 4'd0};
 
     always_ff @(posedge hclk or negedge bus_rst_n) begin
         if (!bus_rst_n) begin
@@ -488,11 +506,11 @@ module ahb_regs #(
             irq    <= 1'b0;
         end else begin
             if (register_write && phase_index == REG_STATUS) begin
-                sticky <= (sticky & ~hwdata[4:0]) | sticky_set;
+                sticky <= (sticky_shown & ~hwdata[4:0]) | sticky_set;
             end else begin
-                sticky <= sticky | sticky_set;
+                sticky <= sticky_shown | sticky_set;
             end
-            irq <= |(sticky & irq_enable);
+            irq <= |(sticky_shown & irq_enable);
         end
     end
 

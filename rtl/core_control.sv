@@ -174,9 +174,14 @@ module core_control (
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            status_data <= '0;
+    // Hold the answer through a core reset
+    // core_rst_n is asynchronous to hclk, and a clear inside the bus side's
+    // capture window would resolve bit by bit. Only the mark clears, from the
+    // synchronous copy of the reset, and the bus side discards an answer
+    // without it.
+    always_ff @(posedge clk) begin
+        if (!sync_rst_n) begin
+            status_data.answered <= 1'b0;
         end else if (status_seen && !status_acknowledge) begin
             status_data.fifo_overflows <= fifo_overflows;
             status_data.metric_drops   <= metric_drops;
@@ -266,16 +271,14 @@ module core_control (
         end
     end
 
-    // Return the levels the command leaves behind
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            command_levels <= 2'b00;
-        end else if (run_state == RUN_RESPOND) begin
-            command_levels <= {replay_active, record_full};
+    // Return the levels and the refusal the command leaves behind
+    // Like the status answer, these hold through a core reset.
+    always_ff @(posedge clk) begin
+        if (run_state == RUN_RESPOND) begin
+            command_levels  <= {replay_active, record_full};
+            command_refused <= refused;
         end
     end
-
-    assign command_refused = refused;
 
     always_ff @(posedge clk or negedge handshake_rst_n) begin
         if (!handshake_rst_n) begin
