@@ -221,6 +221,24 @@ acknowledge only after it has written the answer, and the slave takes an
 answer only on its synchronized acknowledge, so the slave never reads one of
 these registers before it has been written.
 
+Update error copies
+~~~~~~~~~~~~~~~~~~~
+
+In release 1.0 the rotator encoded ``u`` and registered its radix-8 digits
+once (30 flops), and every tap read them in cycle 9. The worst ``core_clk``
+setup path of sign-off run ``signoff-650d6cb`` (+0.070 ns, from
+``u_rotator.u_i_neg[2]`` to a tap 9 accumulator) spent 6.3 ns from the digit
+register to the first gate of the tap in broadcast buffers and in select
+gates that synthesis shared among the taps, and 5.2 ns in the tap's own
+selection and adder. In release 2.0 each tap slice registers its own copy of
+``u`` at the end of cycle 8 and encodes it in cycle 9 (Symbol slot and
+adaptation loop), so the long wires move into cycle 8. On the placed design
+of run ``flow-0c0b595`` the worst path into the digit registers had 2.6 ns
+of setup slack (``runs/placement.rst``), and the encoder leaves cycle 8 for
+cycle 9, so more than that remains for the ``u`` nets to reach the ten
+slices. The loop latency stays 10 core cycles, and the arithmetic is
+unchanged.
+
 Data flow
 ---------
 
@@ -247,7 +265,8 @@ Data flow
      - delay line of ``TAPS`` + 8 samples, ``TAPS`` tap slices, adder tree
    * - ``lms_update``
      - ``core_clk``
-     - one in each tap slice, 24-bit accumulator update
+     - one in each tap slice, 24-bit accumulator update from the slice's own
+       copy of ``u``
    * - ``phase_rotator``
      - ``core_clk``
      - NCO with proportional and integral loop, sine and cosine table,
@@ -345,17 +364,48 @@ valid bit, so the loop latency is fixed in core cycles at any input rate.
    * - 7
      - fold, decision, error and phase error, first levels of the rotate-back
    * - 8
-     - rest of the rotate-back, negation, mu scaling and quantization to ``u``
+     - rest of the rotate-back, negation, mu scaling and saturation to ``u``,
+       which every tap slice registers in its own copy; regressor and update
+       arming, registered for every tap
    * - 9
-     - update multiply-accumulate into every tap accumulator, phase-loop
+     - in every tap slice, radix-8 Booth encoding of its copy of ``u`` and
+       the update multiply-accumulate into its accumulators; phase-loop
        update
    * - 10
      - first product that reads the updated taps
 
-An update therefore takes effect 10 core cycles after its sample enters the
-FFE. The next three symbols at full rate (entering at the end of cycles 2, 4
-and 6) use the old taps, and the symbol entering at the end of cycle 8 is the
-first to use the new ones.
+The loop latency follows from the table. The copies of ``u`` are loaded on
+the edge that ends cycle 8, each tap's accumulator holds the update at the
+end of cycle 9, and the first product that reads it is formed in cycle 10,
+which is cycle 2 of the symbol that entered at the end of cycle 8. An update
+therefore takes effect 10 core cycles after its sample enters the FFE. The
+next three symbols at full rate (entering at the end of cycles 2, 4 and 6)
+use the old taps, and the symbol entering at the end of cycle 8 is the first
+to use the new ones.
+
+Each tap slice holds its own copy of ``u`` (``update_i_copy`` and
+``update_q_copy``, 8 bits each) and its own radix-8 encoder ahead of its
+update multiplier, so the ten slices hold 160 copy flops. The rotator's
+cycle-8 logic ends at these copies, and ``u`` reaches them as 16 nets of ten
+loads each. The whole cycle-9 path of a tap then stays inside its slice: copy
+register, encoder, selection of the multiples, carry-save tree and the
+carry-propagate adder of the accumulator. A single register of encoded
+digits in the rotator would instead feed select logic that flat synthesis
+shares among the ten slices, and those nets cross the band in cycle 9 (see
+Release 2.0). Synthesis keeps the ten copies apart with a keep
+attribute, because it would otherwise merge equal registers, and the flow
+places each copy's flops among the cells of its own slice.
+
+The other signal that every tap reads in cycle 9 is the update enable of its
+accumulators. It gets the same treatment: each tap registers the cycle-8
+arming of the update (``u_ffe.update_armed[k]``, one flop per tap, kept apart
+in the same way) and combines it in cycle 9 with the terms that the cycle-9
+rules need (``LMS_ENABLE``, the bubble count of the window, and a save or a load
+write in that cycle). The shared net then has ten loads, and each slice forms
+the enable of its own 48 accumulator flops. The regressor select needs no
+copy, because it is read in cycle 8 and each tap registers its own
+regressor and its triple at the end of cycle 8, so no tap reads a shared
+regressor net in cycle 9.
 
 Delay line
 ~~~~~~~~~~
@@ -961,7 +1011,7 @@ assumed, the ``core_clk`` skew reached 0.886 ns against 0.6 ns, and a port
 register stood 0.55 ns from the mean of the port registers against 0.5 ns.
 The paths that the skew served, from the rotator's update digits to the
 tap accumulators, are shortened at their cause instead (broadcast trees,
-below).
+below, and from release 2.0 the per-tap copies of ``u``).
 
 ``core_clk`` sizing
 ~~~~~~~~~~~~~~~~~~~
@@ -1020,9 +1070,11 @@ the router could not reconnect the root net under it (DRT-0206).
 Broadcast trees
 ~~~~~~~~~~~~~~~
 
-The rotator's update digits (``u_i_one``, ``u_q_neg`` and the rest) and the
-select signals decoded from them go from the band centre to 40 to 360 pins in
-all ten tap slices, over 2 to 2.5 mm of width plus height. The placed
+In release 1.0 the rotator's update digits (``u_i_one``, ``u_q_neg`` and the
+rest) and the select signals decoded from them went from the band centre to
+40 to 360 pins in all ten tap slices, over 2 to 2.5 mm of width plus height.
+From release 2.0 each slice encodes its own copy of ``u``, and the ``u`` nets
+have ten loads, below the step's 40-pin floor. The placed
 repair buffers such a net as a chain, up to eight buffers deep, and the worst
 setup path of ``signoff-006567c`` spent 4.3 ns in two such chains. After the
 tree step, ``flow/broadcast_trees.tcl`` removes the buffers of every net of
