@@ -41,8 +41,8 @@ module equalizer #(
   logic [2:0] load_age;
   logic [2:0] pairs_in_window;
   logic       symbol_write;
-  logic       update_armed;
-  logic       update_write;
+  logic       update_arm;
+  logic       update_allowed;
   logic       loop_write;
   logic       advance_write;
   logic       regressor_late;
@@ -112,32 +112,19 @@ module equalizer #(
   assign regressor_late = slot_history[2:0] == 3'b111;
 
   // Arm the tap update in cycle 8 unless a load fell in cycles 2 to 8
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      update_armed <= 1'b0;
-    end else begin
-      update_armed <= valid_stage[7] & ~suppressed_stage[7] & ~tap_load_we & (load_age <= 3'd1);
-    end
-  end
+  // Each tap slice registers the arming itself.
+  assign update_arm = valid_stage[7] & ~suppressed_stage[7] & ~tap_load_we & (load_age <= 3'd1);
 
   // Decide the cycle-9 writes of the symbol in stage 8
   assign pairs_in_window = 3'(slot_history[0]) + 3'(slot_history[1]) + 3'(slot_history[2]) + 3'(slot_history[3]);
   assign symbol_write = valid_stage[8] & ~suppressed_stage[8];
-  assign update_write = update_armed & lms_enable & (pairs_in_window >= 3'd3) & ~tap_save_active & ~tap_load_we;
+  assign update_allowed = lms_enable & (pairs_in_window >= 3'd3) & ~tap_save_active & ~tap_load_we;
   assign loop_write = symbol_write & loop_enable;
   assign advance_write = loop_write & ~replay_stage[8];
 
   // Filter in cycles 1 to 4 and update the taps in cycle 9
-  logic [2:0]  u_i_one;
-  logic [2:0]  u_i_two;
-  logic [2:0]  u_i_three;
-  logic [2:0]  u_i_four;
-  logic [2:0]  u_i_neg;
-  logic [2:0]  u_q_one;
-  logic [2:0]  u_q_two;
-  logic [2:0]  u_q_three;
-  logic [2:0]  u_q_four;
-  logic [2:0]  u_q_neg;
+  logic [7:0]  update_i;
+  logic [7:0]  update_q;
   logic [15:0] y_i;
   logic [15:0] y_q;
 
@@ -149,17 +136,10 @@ module equalizer #(
     .test_mode      (test_mode),
     .entry          (entry),
     .pair_data      (pair_data),
-    .u_i_one        (u_i_one),
-    .u_i_two        (u_i_two),
-    .u_i_three      (u_i_three),
-    .u_i_four       (u_i_four),
-    .u_i_neg        (u_i_neg),
-    .u_q_one        (u_q_one),
-    .u_q_two        (u_q_two),
-    .u_q_three      (u_q_three),
-    .u_q_four       (u_q_four),
-    .u_q_neg        (u_q_neg),
-    .update_write   (update_write),
+    .update_i       (update_i),
+    .update_q       (update_q),
+    .update_arm     (update_arm),
+    .update_allowed (update_allowed),
     .regressor_late (regressor_late),
     .tap_load_we    (tap_load_we),
     .tap_load_index (tap_load_index),
@@ -198,16 +178,8 @@ module equalizer #(
     .ki_shift      (ki_shift),
     .z_i           (z_i),
     .z_q           (z_q),
-    .u_i_one       (u_i_one),
-    .u_i_two       (u_i_two),
-    .u_i_three     (u_i_three),
-    .u_i_four      (u_i_four),
-    .u_i_neg       (u_i_neg),
-    .u_q_one       (u_q_one),
-    .u_q_two       (u_q_two),
-    .u_q_three     (u_q_three),
-    .u_q_four      (u_q_four),
-    .u_q_neg       (u_q_neg)
+    .update_i      (update_i),
+    .update_q      (update_q)
   );
 
   // Fold, slice and take the errors in cycle 7

@@ -8,17 +8,10 @@ module ffe #(
   input  logic        test_mode,
   input  logic        entry,
   input  logic [39:0] pair_data,
-  input  logic [2:0]  u_i_one,
-  input  logic [2:0]  u_i_two,
-  input  logic [2:0]  u_i_three,
-  input  logic [2:0]  u_i_four,
-  input  logic [2:0]  u_i_neg,
-  input  logic [2:0]  u_q_one,
-  input  logic [2:0]  u_q_two,
-  input  logic [2:0]  u_q_three,
-  input  logic [2:0]  u_q_four,
-  input  logic [2:0]  u_q_neg,
-  input  logic        update_write,
+  input  logic [7:0]  update_i,
+  input  logic [7:0]  update_q,
+  input  logic        update_arm,
+  input  logic        update_allowed,
   input  logic        regressor_late,
   input  logic        tap_load_we,
   input  logic [3:0]  tap_load_index,
@@ -50,6 +43,8 @@ module ffe #(
   logic [TAPS-1:0][9:0]      regressor_q;
   logic [TAPS-1:0][11:0]     triple_i;
   logic [TAPS-1:0][11:0]     triple_q;
+  logic [TAPS-1:0]           update_armed;
+  logic [TAPS-1:0]           update_write;
   logic [TAPS-1:0][15:0]     tap_i;
   logic [TAPS-1:0][15:0]     tap_q;
   logic [TAPS-1:0][53:0]     product_i;
@@ -132,6 +127,20 @@ module ffe #(
       triple_q[k] <= 12'(signed'(pick_q)) + {pick_q[9], pick_q, 1'b0};
     end
 
+    // Arm this tap's update at the end of cycle 8
+    // Each tap keeps its own register, as for u, so that the enable of its
+    // 48 accumulator flops is formed inside the slice in cycle 9.
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        update_armed[k] <= 1'b0;
+      end else begin
+        update_armed[k] <= update_arm;
+      end
+    end
+
+    assign update_write[k] = update_armed[k] & update_allowed;
+
     tap_slice #(
       .RESET_I ((k == TAPS / 2) ? 24'h400000 : 24'h000000)
     ) u_slice (
@@ -143,21 +152,13 @@ module ffe #(
       .x_q_one      (x_q_one[k]),
       .x_q_two      (x_q_two[k]),
       .x_q_neg      (x_q_neg[k]),
-      .u_i_one      (u_i_one),
-      .u_i_two      (u_i_two),
-      .u_i_three    (u_i_three),
-      .u_i_four     (u_i_four),
-      .u_i_neg      (u_i_neg),
-      .u_q_one      (u_q_one),
-      .u_q_two      (u_q_two),
-      .u_q_three    (u_q_three),
-      .u_q_four     (u_q_four),
-      .u_q_neg      (u_q_neg),
+      .update_i     (update_i),
+      .update_q     (update_q),
       .regressor_i  (regressor_i[k]),
       .regressor_q  (regressor_q[k]),
       .triple_i     (triple_i[k]),
       .triple_q     (triple_q[k]),
-      .update_write (update_write),
+      .update_write (update_write[k]),
       .load_write   (tap_load_we && tap_load_index == 4'(k)),
       .load_data    (tap_load_data),
       .tap_i        (tap_i[k]),
@@ -282,12 +283,15 @@ module ffe #(
       product_reads_last_window: assert (monitor_window_match);
 
       // An update writes at the end of cycle 9 after its pair entered
-      if (update_write) begin
+      if (|update_write) begin
         update_in_cycle_nine: assert (monitor_entries[8]);
       end
 
+      // Every tap writes the same update
+      update_in_every_tap: assert (update_write == '0 || update_write == '1);
+
       // The regressor is the sample that the same tap multiplied for the symbol
-      if (update_write) begin
+      if (|update_write) begin
         regressor_matches_product: assert (monitor_regressor_match);
       end
     end

@@ -19,16 +19,8 @@ module phase_rotator (
   input  logic [3:0]  ki_shift,
   output logic [15:0] z_i,
   output logic [15:0] z_q,
-  output logic [2:0]  u_i_one,
-  output logic [2:0]  u_i_two,
-  output logic [2:0]  u_i_three,
-  output logic [2:0]  u_i_four,
-  output logic [2:0]  u_i_neg,
-  output logic [2:0]  u_q_one,
-  output logic [2:0]  u_q_two,
-  output logic [2:0]  u_q_three,
-  output logic [2:0]  u_q_four,
-  output logic [2:0]  u_q_neg
+  output logic [7:0]  update_i,
+  output logic [7:0]  update_q
 );
 
   localparam logic [1:0] JUMP_PASS = 2'd2;
@@ -272,22 +264,11 @@ module phase_rotator (
   end
 
   // Finish the rotate-back, shift by 9 + MU_SHIFT and saturate in cycle 8
+  // Every tap slice registers u at the end of the cycle and encodes its own copy.
   logic [BACK_WIDTH-1:0] back_sum_i;
   logic [BACK_WIDTH-1:0] back_sum_q;
   logic signed [10:0]    scaled_i;
   logic signed [10:0]    scaled_q;
-  logic [7:0]            update_i;
-  logic [7:0]            update_q;
-  logic [2:0]            update_i_one;
-  logic [2:0]            update_i_two;
-  logic [2:0]            update_i_three;
-  logic [2:0]            update_i_four;
-  logic [2:0]            update_i_neg;
-  logic [2:0]            update_q_one;
-  logic [2:0]            update_q_two;
-  logic [2:0]            update_q_three;
-  logic [2:0]            update_q_four;
-  logic [2:0]            update_q_neg;
 
   assign back_sum_i = back_stage_i[BACK_WIDTH-1:0] + back_stage_i[2*BACK_WIDTH-1:BACK_WIDTH];
   assign back_sum_q = back_stage_q[BACK_WIDTH-1:0] + back_stage_q[2*BACK_WIDTH-1:BACK_WIDTH];
@@ -295,42 +276,6 @@ module phase_rotator (
   assign scaled_q = signed'(back_sum_q[19:9]) >>> mu_shift;
   assign update_i = (scaled_i[10:7] == {4{scaled_i[7]}}) ? scaled_i[7:0] : {scaled_i[10], {7{~scaled_i[10]}}};
   assign update_q = (scaled_q[10:7] == {4{scaled_q[7]}}) ? scaled_q[7:0] : {scaled_q[10], {7{~scaled_q[10]}}};
-
-  // Encode u in radix 8 for the update multipliers of every tap
-  booth8_encoder #(
-    .WIDTH (8)
-  ) u_encode_update_i (
-    .value (update_i),
-    .one   (update_i_one),
-    .two   (update_i_two),
-    .three (update_i_three),
-    .four  (update_i_four),
-    .neg   (update_i_neg)
-  );
-
-  booth8_encoder #(
-    .WIDTH (8)
-  ) u_encode_update_q (
-    .value (update_q),
-    .one   (update_q_one),
-    .two   (update_q_two),
-    .three (update_q_three),
-    .four  (update_q_four),
-    .neg   (update_q_neg)
-  );
-
-  always_ff @(posedge clk) begin
-    u_i_one <= update_i_one;
-    u_i_two <= update_i_two;
-    u_i_three <= update_i_three;
-    u_i_four <= update_i_four;
-    u_i_neg <= update_i_neg;
-    u_q_one <= update_q_one;
-    u_q_two <= update_q_two;
-    u_q_three <= update_q_three;
-    u_q_four <= update_q_four;
-    u_q_neg <= update_q_neg;
-  end
 
   // Scale the phase error by the loop gains in cycle 8
   logic [23:0] gain;

@@ -11,16 +11,8 @@ module tap_slice #(
   input  logic [4:0]  x_q_one,
   input  logic [4:0]  x_q_two,
   input  logic [4:0]  x_q_neg,
-  input  logic [2:0]  u_i_one,
-  input  logic [2:0]  u_i_two,
-  input  logic [2:0]  u_i_three,
-  input  logic [2:0]  u_i_four,
-  input  logic [2:0]  u_i_neg,
-  input  logic [2:0]  u_q_one,
-  input  logic [2:0]  u_q_two,
-  input  logic [2:0]  u_q_three,
-  input  logic [2:0]  u_q_four,
-  input  logic [2:0]  u_q_neg,
+  input  logic [7:0]  update_i,
+  input  logic [7:0]  update_q,
   input  logic [9:0]  regressor_i,
   input  logic [9:0]  regressor_q,
   input  logic [11:0] triple_i,
@@ -81,22 +73,69 @@ module tap_slice #(
     product_q <= carry_save_q;
   end
 
+  // Register this slice's own copy of u at the end of cycle 8
+  // Flat synthesis would merge the ten equal copies into one register whose
+  // outputs cross the band, so keep them. The flow places each copy with its
+  // slice.
+  logic [7:0] update_i_copy;
+  logic [7:0] update_q_copy;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    update_i_copy <= update_i;
+    update_q_copy <= update_q;
+  end
+
+  // Encode the copy in radix 8 in cycle 9
+  logic [2:0] update_i_one;
+  logic [2:0] update_i_two;
+  logic [2:0] update_i_three;
+  logic [2:0] update_i_four;
+  logic [2:0] update_i_neg;
+  logic [2:0] update_q_one;
+  logic [2:0] update_q_two;
+  logic [2:0] update_q_three;
+  logic [2:0] update_q_four;
+  logic [2:0] update_q_neg;
+
+  booth8_encoder #(
+    .WIDTH (8)
+  ) u_encode_update_i (
+    .value (update_i_copy),
+    .one   (update_i_one),
+    .two   (update_i_two),
+    .three (update_i_three),
+    .four  (update_i_four),
+    .neg   (update_i_neg)
+  );
+
+  booth8_encoder #(
+    .WIDTH (8)
+  ) u_encode_update_q (
+    .value (update_q_copy),
+    .one   (update_q_one),
+    .two   (update_q_two),
+    .three (update_q_three),
+    .four  (update_q_four),
+    .neg   (update_q_neg)
+  );
+
   // Hold the accumulators and their update
   lms_update #(
     .RESET_I (RESET_I)
   ) u_lms (
     .clk          (clk),
     .rst_n        (rst_n),
-    .u_i_one      (u_i_one),
-    .u_i_two      (u_i_two),
-    .u_i_three    (u_i_three),
-    .u_i_four     (u_i_four),
-    .u_i_neg      (u_i_neg),
-    .u_q_one      (u_q_one),
-    .u_q_two      (u_q_two),
-    .u_q_three    (u_q_three),
-    .u_q_four     (u_q_four),
-    .u_q_neg      (u_q_neg),
+    .u_i_one      (update_i_one),
+    .u_i_two      (update_i_two),
+    .u_i_three    (update_i_three),
+    .u_i_four     (update_i_four),
+    .u_i_neg      (update_i_neg),
+    .u_q_one      (update_q_one),
+    .u_q_two      (update_q_two),
+    .u_q_three    (update_q_three),
+    .u_q_four     (update_q_four),
+    .u_q_neg      (update_q_neg),
     .regressor_i  (regressor_i),
     .regressor_q  (regressor_q),
     .triple_i     (triple_i),
