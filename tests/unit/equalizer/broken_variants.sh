@@ -13,7 +13,7 @@ mkdir -p "$OUT"
 
 # Variant name, file, text to replace, replacement, assertion expected to fire
 VARIANTS=$(cat <<'LIST'
-update_at_cycle_eight|equalizer.sv|assign update_write = update_armed & lms_enable|assign update_write = valid_stage[7] & ~suppressed_stage[7] & lms_enable|update_in_cycle_nine
+update_at_cycle_eight|ffe.sv|assign update_write[k] = update_armed[k] & update_allowed|assign update_write[k] = update_arm & update_allowed|update_in_cycle_nine
 regressor_one_pair_late|ffe.sv|regressor_late ? line_i[k+6] : line_i[k+4]|regressor_late ? line_i[k+4] : line_i[k+2]|regressor_matches_product
 tap_read_a_cycle_early|tap_slice.sv|    .multiplicand_a (tap_i),\n    .one_b          (x_q_one),|    .multiplicand_a (early_tap_i),\n    .one_b          (x_q_one),|first_product_reads_update_i
 LIST

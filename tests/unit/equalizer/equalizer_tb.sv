@@ -467,8 +467,8 @@ module equalizer_tb;
           end
         end
         if (k == 9 && symbols[n].known) begin
-          if (booth_value(dut.u_i_one, dut.u_i_two, dut.u_i_three, dut.u_i_four, dut.u_i_neg) != symbols[n].u_i || booth_value(dut.u_q_one, dut.u_q_two, dut.u_q_three, dut.u_q_four, dut.u_q_neg) != symbols[n].u_q) begin
-            fail($sformatf("u %0d,%0d expected %0d,%0d", booth_value(dut.u_i_one, dut.u_i_two, dut.u_i_three, dut.u_i_four, dut.u_i_neg), booth_value(dut.u_q_one, dut.u_q_two, dut.u_q_three, dut.u_q_four, dut.u_q_neg), symbols[n].u_i, symbols[n].u_q));
+          if (booth_value(dut.u_ffe.g_tap[0].u_slice.update_i_one, dut.u_ffe.g_tap[0].u_slice.update_i_two, dut.u_ffe.g_tap[0].u_slice.update_i_three, dut.u_ffe.g_tap[0].u_slice.update_i_four, dut.u_ffe.g_tap[0].u_slice.update_i_neg) != symbols[n].u_i || booth_value(dut.u_ffe.g_tap[0].u_slice.update_q_one, dut.u_ffe.g_tap[0].u_slice.update_q_two, dut.u_ffe.g_tap[0].u_slice.update_q_three, dut.u_ffe.g_tap[0].u_slice.update_q_four, dut.u_ffe.g_tap[0].u_slice.update_q_neg) != symbols[n].u_q) begin
+            fail($sformatf("u %0d,%0d expected %0d,%0d", booth_value(dut.u_ffe.g_tap[0].u_slice.update_i_one, dut.u_ffe.g_tap[0].u_slice.update_i_two, dut.u_ffe.g_tap[0].u_slice.update_i_three, dut.u_ffe.g_tap[0].u_slice.update_i_four, dut.u_ffe.g_tap[0].u_slice.update_i_neg), booth_value(dut.u_ffe.g_tap[0].u_slice.update_q_one, dut.u_ffe.g_tap[0].u_slice.update_q_two, dut.u_ffe.g_tap[0].u_slice.update_q_three, dut.u_ffe.g_tap[0].u_slice.update_q_four, dut.u_ffe.g_tap[0].u_slice.update_q_neg), symbols[n].u_i, symbols[n].u_q));
           end
           checked_symbols++;
         end

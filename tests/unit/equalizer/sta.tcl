@@ -28,7 +28,7 @@ set stages {
   {6 "rotation" {*z_i* *z_q* *back_cosine* *back_sine*}}
   {7 "rotate-back rows" {*back_stage*}}
   {7 "slicer, error squares" {*folded* *u_slicer?phase_error* *square_stage*}}
-  {8 "rotate-back, mu, u" {*u_i_one* *u_i_two* *u_i_three* *u_i_four* *u_i_neg* *u_q_one* *u_q_two* *u_q_three* *u_q_four* *u_q_neg*}}
+  {8 "rotate-back, mu, u copies" {*update_i_copy* *update_q_copy*}}
   {8 "error squares, loop gains" {*square_sum* *gain_p* *gain_i*}}
   {8 "regressor, update arming" {*regressor_* *triple_* *update_armed*}}
   {8 "demapper table" {*u_demapper*slope* *u_demapper*constant* *stage_folded* *stage_triple* *stage_enable*}}
