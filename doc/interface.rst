@@ -180,7 +180,10 @@ Transfers to ``CMD`` and to ``TAP_DATA`` go to the core. The data phase is
 held with ``hreadyout`` low until the core acknowledges, which takes about 6
 ``hclk`` cycles plus the command's own time, and ends with ERROR when the core
 domain is in reset or enters reset before the acknowledge, or when the core
-refuses the command.
+refuses the command. The slave answers such a transfer at the ``hclk`` edge
+from which ``hreadyout`` (OKAY) or ``hresp`` (ERROR) is high. An OKAY
+transfer ends one edge later, when the master samples ``hreadyout`` high, and
+an ERROR transfer ends two edges later, at the end of its second ERROR cycle.
 
 While ``hresetn`` is low, ``hreadyout`` is high and ``hresp`` OKAY. After the
 release the slave holds ``hreadyout`` low for a transfer taken in the first
@@ -307,10 +310,12 @@ partly cleared one.
 The slave sees a core reset at the second ``hclk`` edge after ``core_rst_n``
 falls, or at the third when its synchronizer resolves late. This edge is
 called R below. From R, ``CORE_IN_RESET`` reads 1 and the count registers and
-level bits read 0. Because the answers that the slave takes in the cycles
-before R can be discarded, an event that the core counts less than 20
-``hclk`` cycles (400 ns) before ``core_rst_n`` falls may or may not set its
-count bit. An event counted earlier sets it.
+level bits read 0. ``CORE_IN_RESET`` reads 0 again from the second ``hclk``
+edge after the core's own reset synchronizer releases, which is two
+``core_clk`` edges after ``core_rst_n`` rises. Because the answers that the
+slave takes in the cycles before R can be discarded, an event that the core
+counts less than 20 ``hclk`` cycles (400 ns) before ``core_rst_n`` falls may
+or may not set its count bit. An event counted earlier sets it.
 
 Replay loss flag
 ~~~~~~~~~~~~~~~~
@@ -339,11 +344,12 @@ A core reset ends a replay at once, and the replay's corrections are lost
 with the core's state. ``REPLAY_LOST`` is set at edge R when the last replay
 level that the slave took at R or before, from a snapshot or from the
 acknowledge of a command, is 1. This covers a replay that ``REPLAY_BUSY``
-shows running, and also a ``REPLAY`` whose transfer ends at R, for which the
-reset clears ``REPLAY_BUSY`` before it ever reads 1. ``REPLAY_LOST`` reads 1
-from R, the same edge from which ``REPLAY_BUSY`` reads 0, so no read shows a
-replay that the reset ended as finished and good. "Where requests meet" gives
-the outcome of a command for each edge at which its transfer can end.
+shows running, and also a ``REPLAY`` that the slave answers at R, for which
+the reset clears ``REPLAY_BUSY`` before it ever reads 1. ``REPLAY_LOST``
+reads 1 from R, the same edge from which ``REPLAY_BUSY`` reads 0, so no read
+shows a replay that the reset ended as finished and good. "Where requests
+meet" gives the outcome of a command for each edge at which the slave can
+answer it.
 
 To use the flag, clear ``REPLAY_LOST`` while no replay runs, issue
 ``REPLAY`` and wait until ``REPLAY_BUSY`` reads 0. ``REPLAY_LOST`` is then 0
@@ -415,8 +421,8 @@ Where requests meet
      - the partial block is abandoned and the next block starts at its first
        word
    * - a command that the slave has not answered by edge R
-     - dropped: the ERROR response starts at edge R + 1, and
-       ``CMD_DROPPED`` reads 1 from R + 1
+     - dropped: the slave answers ERROR at edge R + 1, the transfer ends at
+       R + 3, and ``CMD_DROPPED`` reads 1 from R + 1
    * - a command pending at an ``hclk`` reset
      - completes in the core, and its acknowledge is discarded
    * - a command written after a configuration write
@@ -425,18 +431,19 @@ Where requests meet
      - the set wins, and the bit reads 1
    * - a core reset while ``REPLAY_BUSY`` reads 1
      - the replay ends and ``REPLAY_LOST`` reads 1 from R
-   * - an accepted ``REPLAY`` whose transfer ends OKAY (``hreadyout`` high)
-       at edge R - 1 or before
-     - ``REPLAY_BUSY`` reads 1 from that edge until R, and ``REPLAY_LOST``
+   * - an accepted ``REPLAY`` that the slave answers at edge R - 1 or before
+       (the transfer ends at R or before)
+     - ``REPLAY_BUSY`` reads 1 from the answer until R, and ``REPLAY_LOST``
        reads 1 from R
-   * - an accepted ``REPLAY`` whose transfer ends OKAY at edge R
+   * - an accepted ``REPLAY`` that the slave answers at edge R (the transfer
+       ends OKAY at R + 1)
      - ``REPLAY_BUSY`` never reads 1, and ``REPLAY_LOST`` reads 1 from R
    * - a core reset between the start of a replay and its acknowledge, so
        that the slave has not answered the ``REPLAY`` by edge R
      - the ``REPLAY`` command is dropped, so ``CMD_DROPPED`` is set and
        ``REPLAY_LOST`` is not
-   * - a refused ``REPLAY`` whose ERROR response starts at edge R or before
-       (``hresp`` high)
+   * - a refused ``REPLAY`` that the slave answers at edge R or before (the
+       transfer ends with ERROR at R + 2 or before)
      - neither ``CMD_DROPPED`` nor ``REPLAY_LOST`` is set by it
    * - a snapshot answer without the core's mark (taken in the cycles before
        R)
