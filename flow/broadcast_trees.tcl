@@ -1,11 +1,12 @@
 # Balanced buffer trees for broadcast nets, sourced by flow/post_cts.tcl
 #
-# The rotator's update digits (u_i_one, u_q_neg and the rest, 27 nets) go
-# from registers at the band centre to 60 to 360 pins in all ten taps, over
-# 1.5 to 1.8 mm of the band. The placed repair buffered them as chains, five
-# to eight buffers deep on 3_place.odb of run flow-006567c, and the worst setup
-# path of signoff-006567c spent 4.3 ns of its 12.5 ns in such a chain (from
-# u_rotator.u_i_one[0] to a tap 8 LMS accumulator). Here every net whose
+# In release 1.0 the rotator's update digits (27 nets) went from registers at
+# the band centre to 60 to 360 pins in all ten taps, over 1.5 to 1.8 mm of the
+# band. The placed repair buffered them as chains, five to eight buffers deep
+# on 3_place.odb of run flow-006567c, and the worst setup path of
+# signoff-006567c spent 4.3 ns of its 12.5 ns in such a chain. Each tap now
+# registers its own copy of u, and the step serves any other net that still
+# fans out across the band. Here every net whose
 # buffered fan-out reaches at least DEMOD_BROADCAST_PINS pins over a box of
 # at least DEMOD_BROADCAST_SPAN um (width plus height), with setup slack under
 # DEMOD_BROADCAST_SLACK ns at its driver, loses its buffers and gets a tree

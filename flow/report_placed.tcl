@@ -16,7 +16,7 @@ foreach line $lines {
 }
 
 # Worst loop-stage paths into the cycle-8 and cycle-9 registers
-set cycle8 [get_pins -quiet {u_equalizer.u_rotator.u_?_*/D}]
+set cycle8 [get_pins -quiet {u_equalizer.u_ffe.g_tap*.u_slice.update_?_copy*/D}]
 set cycle9 [concat \
   [get_pins -quiet {u_equalizer.u_ffe.g_tap*.u_slice.u_lms.accumulator_*/D}] \
   [get_pins -quiet {u_equalizer.u_rotator.theta*/D u_equalizer.u_rotator.frequency*/D}]]

@@ -122,7 +122,7 @@ reason = "configuration and command words are held from request to acknowledge o
 [[crossing]]
 scheme = "qualified"
 from = ["u_core_control.command_read_data", "u_core_control.command_levels", "u_core_control.command_refused", "u_core_control.status_data"]
-reason = "answer, level and status words are held from acknowledge to the end of the four-phase handshake, and the bus side takes them on its synchronized acknowledge"
+reason = "answer, level and status words are held from acknowledge to the end of the four-phase handshake, and the bus side takes them on its synchronized acknowledge. They have no reset, so a core reset cannot change a word that the bus side is taking. Only the answer mark status_data[57] clears with the synchronous core reset, and either value that the bus side takes then is safe: 0 drops a held answer, 1 takes it"
 
 # Power feeds at both ends of every met5 strap, where the top's ring meets the
 # block on its west and east edges. 'make power-sources' writes this list from
