@@ -521,13 +521,28 @@
   endtask
 
   // Replay loss flag
-  localparam bit [31:0] CORE_RESET_BITS = (1 << REPLAY_LOST) | (1 << CMD_DROPPED) | (1 << REPLAY_BUSY) | (1 << RECORD_FULL)
-                                        | (1 << CORE_IN_RESET);
+  localparam bit [31:0] CORE_RESET_BITS = 32'h1F | (1 << REPLAY_BUSY) | (1 << RECORD_FULL) | (1 << CORE_IN_RESET);
 
   task automatic overflow_burst(input real length_ns);
     u_rx.set_free(10.0, 0.5);
     #(length_ns);
     u_rx.set_free(16.0, 0.5);
+  endtask
+
+  // Drop pairs at the FIFO and symbols at the metric buffer until both counts have moved
+  task automatic count_drops(input string what);
+    bit [31:0] drops;
+    realtime limit;
+    u_sink.stall = 1;
+    u_rx.set_free(10.0, 0.5);
+    limit = $realtime + 100000.0;
+    do begin
+      #2000;
+      read_register(METRIC_DROPS, drops);
+    end while (drops == 0 && $realtime < limit);
+    u_rx.set_free(16.0, 0.5);
+    u_sink.stall = 0;
+    if (drops == 0) fail($sformatf("%s: no symbol dropped after 100 us with dec_ready low", what));
   endtask
 
   task automatic start_replay(input string what, output realtime start);
@@ -733,9 +748,8 @@
       fail($sformatf("lost replay that ended during hresetn: STATUS %08h, expected no sticky bit and no replay", status));
     write_register(IRQ_ENABLE, 1 << REPLAY_LOST);
 
-    // Check the bits that a core reset defines while it is held. Mask the count bits and
-    // CONFIG_PENDING, because a snapshot in flight as the core enters reset can carry the counts
-    // that the reset clears, and the configuration is sent again only after the release.
+    // Check the bits that a core reset defines while it is held. Mask CONFIG_PENDING, which the
+    // interface leaves open until the configuration is sent again after the release.
     step("replay loss: core_rst_n in mid-replay in each hclk cycle of the snapshot period");
     for (int offset = 0; offset < 8; offset++) begin
       string what;
@@ -746,7 +760,7 @@
       #300;
       read_status(held);
       if ((held & CORE_RESET_BITS) != ((1 << REPLAY_LOST) | (1 << CORE_IN_RESET)))
-        fail($sformatf("%s: STATUS %08h, expected REPLAY_LOST and CORE_IN_RESET set, CMD_DROPPED, REPLAY_BUSY and RECORD_FULL clear",
+        fail($sformatf("%s: STATUS %08h, expected REPLAY_LOST and CORE_IN_RESET set, the other sticky bits, REPLAY_BUSY and RECORD_FULL clear",
                        what, held));
       if (irq !== held[REPLAY_LOST]) fail($sformatf("%s: irq %0b with REPLAY_LOST %0b", what, irq, held[REPLAY_LOST]));
       write_register(STATUS, 1 << REPLAY_LOST);
@@ -756,7 +770,7 @@
       repeat (40) @(posedge hclk);
       read_status(status);
       step($sformatf("%s: STATUS %08h in the reset, %08h after the release", what, held, status));
-      if (status[4:0] != {1'b0, held[3:0]} || status[REPLAY_BUSY])
+      if (status[4:0] != 5'b0 || status[REPLAY_BUSY])
         fail($sformatf("%s: STATUS %08h after the release, a snapshot set a sticky bit or the replay runs", what, status));
     end
 
@@ -807,12 +821,18 @@
     end
     if (same_cycle == 0 || next_cycle == 0) fail("the write of 1 never fell in the cycle of the set or the cycle after it");
 
-    // Leave at least 1 us after the end of each lost replay, so that the reset falls outside the
-    // 20 core cycles in which an event may still count toward the replay
-    step("replay loss: core_rst_n with no replay running in each hclk cycle of the snapshot period, after a lost replay");
+    // Change every count behind a sticky bit before each reset: pairs and symbols dropped with
+    // dec_ready low and rx_fclk at 10 ns, then a replay lost to an rx_fclk reset. The last event
+    // is the end of the replay, at least 1 us before the reset, which is outside the 400 ns in
+    // which a count may or may not set its bit.
+    step("first snapshot rule: core_rst_n in each hclk cycle of the snapshot period, every count changed before it");
+    write_register(IRQ_ENABLE, 32'h1F);
     for (int offset = 0; offset < 8; offset++) begin
       string what;
+      bit [31:0] overflows;
+      bit [31:0] drops;
       what = $sformatf("core_rst_n with no replay running, %0d hclk cycles after a snapshot", offset);
+      count_drops(what);
       start_replay(what, start);
       #2000;
       u_rx.pulse_reset_now(RX_RESET_NS);
@@ -820,17 +840,29 @@
       expect_lost_at_end(status, 1, what);
       #1000;
       clear_sticky();
+      read_register(FIFO_OVERFLOWS, overflows);
+      read_register(METRIC_DROPS, drops);
+      read_status(status);
+      if (overflows == 0 || drops == 0 || status[4:0] != 0)
+        fail($sformatf("%s: FIFO_OVERFLOWS %0d, METRIC_DROPS %0d and sticky bits %05b before the reset", what, overflows,
+                       drops, status[4:0]));
       assert_core_reset_at(offset, what);
       #300;
       read_status(held);
+      expect_register(FIFO_OVERFLOWS, 0, {what, ", in the reset"});
+      expect_register(METRIC_DROPS, 0, {what, ", in the reset"});
+      if ((held & CORE_RESET_BITS) != (1 << CORE_IN_RESET) || irq !== 1'b0)
+        fail($sformatf("%s: STATUS %08h and irq %0b in the reset, expected CORE_IN_RESET alone", what, held, irq));
       core_rst_n = 1;
       wait_config();
       repeat (40) @(posedge hclk);
       read_status(status);
-      step($sformatf("%s: sticky bits %05b in the reset, %05b after the release", what, held[4:0], status[4:0]));
-      if (held[REPLAY_LOST] || status[REPLAY_LOST])
-        fail($sformatf("%s: REPLAY_LOST set, STATUS %08h in the reset and %08h after the release", what, held, status));
+      step($sformatf("%s: FIFO_OVERFLOWS %0d and METRIC_DROPS %0d before it, sticky bits %05b in the reset, %05b after the release",
+                     what, overflows, drops, held[4:0], status[4:0]));
+      if (status[4:0] != 0 || irq !== 1'b0)
+        fail($sformatf("%s: sticky bits %05b and irq %0b after the release, expected none", what, status[4:0], irq));
     end
+    write_register(IRQ_ENABLE, 1 << REPLAY_LOST);
 
     step("replay loss: REPLAY while rx_rst_n is held");
     wait_status_bit(RECORD_FULL, 1, 25.0, "rx_rst_n held: RECORD_FULL");
@@ -2037,8 +2069,9 @@
             if (!error)
               step($sformatf("REPLAY, reset at cycle %0d, %0.1f ns after the transfer ended: acknowledged, REPLAY_LOST %0b",
                              cycles, asserted - ended, status[REPLAY_LOST]));
-            if (!error && asserted > ended && !status[REPLAY_LOST])
-              fail($sformatf("REPLAY, reset at cycle %0d after the transfer ended: REPLAY_LOST clear", cycles));
+            if (!error && !status[REPLAY_LOST])
+              fail($sformatf("REPLAY, reset at cycle %0d, %0.1f ns after the transfer ended OKAY: REPLAY_LOST clear", cycles,
+                             asserted - ended));
           end
           5: begin
             read_tap_word(32 * 4 + 1, data);
@@ -2057,4 +2090,125 @@
       step($sformatf("%s swept", names[kind]));
       expect_store({names[kind], " sweep"});
     end
+
+    replay_around_reset_edge();
+  endtask
+
+  // Sweep core_rst_n over a REPLAY so that its transfer ends in each hclk cycle around edge R,
+  // where the slave sees the reset. STATUS is read back to back after the transfer. Edges are
+  // counted from H0, the hclk edge 1 ns before core_rst_n falls, and a transfer or read is
+  // placed at the edge where the bench samples its end. R is H0 + 2 or H0 + 3, and the slave can
+  // drive an event at R onto the bus one edge later, so an OKAY may end up to H0 + 4. A dropped
+  // REPLAY starts its ERROR response one edge after the last edge at which an OKAY can end.
+  task automatic replay_around_reset_edge();
+    localparam int READS = 10;
+    bit [31:0] status;
+    bit [31:0] reads [READS];
+    int read_edges [READS];
+    int okay_ends [$];
+    int error_ends [$];
+    bit dropped_now;
+    realtime edge_zero;
+    int length;
+    int end_edge;
+    int first_reset_read;
+    int latest;
+    int at_latest;
+    int before_latest;
+
+    step("REPLAY with core_rst_n placed so that its transfer ends in each hclk cycle around edge R");
+    wait_status_bit(RECORD_FULL, 1, 25.0, "REPLAY around R: RECORD_FULL");
+    u_ahb.clear();
+    u_ahb.add(2, 1, 1, CMD, 3'd2, command_word(REPLAY, 0, 1));
+    u_ahb.start(0);
+    length = int'((u_ahb.list_end[0] - u_ahb.list_taken[0]) / 20.0 + 0.5);
+    step($sformatf("REPLAY around R: the transfer takes %0d hclk cycles from its address phase", length));
+    wait_status_bit(REPLAY_BUSY, 0, 20.0, "REPLAY around R: end of the replay");
+
+    for (int cycles = length - 8; cycles <= length + 1; cycles++) begin
+      wait_status_bit(RECORD_FULL, 1, 25.0, "REPLAY around R: RECORD_FULL");
+      clear_sticky();
+      u_ahb.clear();
+      u_ahb.add(2, 1, 1, CMD, 3'd2, command_word(REPLAY, 0, 1));
+      for (int n = 0; n < READS; n++) u_ahb.add(2, 1, 0, STATUS, 3'd2, 0);
+      fork
+        u_ahb.start(0);
+        begin
+          @(u_ahb.address_taken);
+          repeat (cycles) @(posedge hclk);
+          edge_zero = $realtime;
+          #1;
+          core_rst_n = 0;
+          #(CORE_RESET_NS);
+          core_rst_n = 1;
+        end
+      join
+
+      // Keep the results before the next transfer reuses the list
+      dropped_now = u_ahb.list_error[0];
+      end_edge = int'((u_ahb.list_end[0] - edge_zero) / 20.0 + 0.5);
+      for (int n = 0; n < READS; n++) begin
+        reads[n] = u_ahb.list_rdata[n + 1];
+        read_edges[n] = int'((u_ahb.list_end[n + 1] - edge_zero) / 20.0 + 0.5);
+        if (u_ahb.list_error[n + 1]) fail($sformatf("REPLAY around R: STATUS read at H0 + %0d ended with ERROR", read_edges[n]));
+      end
+
+      // Check each read taken while core_rst_n is low, which rises 1 ns after H0 + 8
+      first_reset_read = -99;
+      for (int n = READS - 1; n >= 0; n--) if (reads[n][CORE_IN_RESET] && read_edges[n] <= 8) first_reset_read = read_edges[n];
+      for (int n = 0; n < READS; n++) begin
+        if (read_edges[n] > 8) continue;
+        if (dropped_now) begin
+          if (reads[n][REPLAY_BUSY] || reads[n][REPLAY_LOST])
+            fail($sformatf("REPLAY dropped at H0 + %0d: STATUS %08h at H0 + %0d", end_edge, reads[n], read_edges[n]));
+        end else if (reads[n][REPLAY_LOST] != reads[n][CORE_IN_RESET] || reads[n][REPLAY_BUSY] == reads[n][CORE_IN_RESET]
+                     || reads[n][CMD_DROPPED])
+          fail($sformatf("REPLAY OKAY at H0 + %0d: STATUS %08h at H0 + %0d, REPLAY_LOST and REPLAY_BUSY must change with CORE_IN_RESET",
+                         end_edge, reads[n], read_edges[n]));
+        if (read_edges[n] <= 2 && reads[n][CORE_IN_RESET])
+          fail($sformatf("REPLAY around R: CORE_IN_RESET at H0 + %0d, before R", read_edges[n]));
+        if (read_edges[n] >= 6 && !reads[n][CORE_IN_RESET])
+          fail($sformatf("REPLAY around R: CORE_IN_RESET clear at H0 + %0d, after R", read_edges[n]));
+      end
+
+      // Check the outcome after the release
+      wait_config();
+      read_status(status);
+      step($sformatf("core_rst_n %0d hclk cycles after the REPLAY address phase: %s at H0 + %0d, CORE_IN_RESET first read at H0 + %0d, STATUS %08h after the release",
+                     cycles, dropped_now ? "ERROR" : "OKAY", end_edge, first_reset_read, status));
+      if (dropped_now) begin
+        error_ends.push_back(end_edge);
+        if (end_edge < 4 || end_edge > 6)
+          fail($sformatf("REPLAY dropped with its transfer ending at H0 + %0d, outside H0 + 4 to H0 + 6", end_edge));
+        if (!status[CMD_DROPPED] || status[REPLAY_LOST])
+          fail($sformatf("REPLAY dropped at H0 + %0d: STATUS %08h, expected CMD_DROPPED set and REPLAY_LOST clear", end_edge, status));
+      end else begin
+        okay_ends.push_back(end_edge);
+        if (end_edge > 4) fail($sformatf("REPLAY ended OKAY at H0 + %0d, after R", end_edge));
+        if (status[CMD_DROPPED] || !status[REPLAY_LOST])
+          fail($sformatf("REPLAY OKAY at H0 + %0d: STATUS %08h, expected REPLAY_LOST set and CMD_DROPPED clear", end_edge, status));
+      end
+      if (status[REPLAY_BUSY]) fail($sformatf("REPLAY around R: replay running after the release, STATUS %08h", status));
+    end
+
+    // Relate the dropped transfers to the latest OKAY
+    if (error_ends.size() == 0 || okay_ends.size() == 0) begin
+      fail("REPLAY around R: the sweep gave no dropped REPLAY or no OKAY");
+      return;
+    end
+    latest = error_ends[0] - 2;
+    step($sformatf("REPLAY around R: %0d dropped, ending at H0 + %0d, so an OKAY can end up to H0 + %0d", error_ends.size(),
+                   error_ends[0], latest));
+    foreach (error_ends[n])
+      if (error_ends[n] != error_ends[0]) fail($sformatf("REPLAY around R: dropped transfers end at H0 + %0d and H0 + %0d",
+                                                        error_ends[0], error_ends[n]));
+    at_latest = 0;
+    before_latest = 0;
+    foreach (okay_ends[n]) begin
+      if (okay_ends[n] > latest) fail($sformatf("REPLAY around R: OKAY at H0 + %0d, after the edge of R", okay_ends[n]));
+      if (okay_ends[n] == latest) at_latest++;
+      if (okay_ends[n] == latest - 1) before_latest++;
+    end
+    if (at_latest == 0 || before_latest == 0)
+      fail($sformatf("REPLAY around R: the sweep gave no OKAY at H0 + %0d or at H0 + %0d", latest, latest - 1));
   endtask
