@@ -107,6 +107,34 @@ export DEMOD_SRAM_DRIVER_CLEARANCE = 5
 export DEMOD_SRAM_OUTPUT_DISTANCE = 100
 export PRE_DETAIL_PLACE_TCL = flow/padding.tcl
 
+# Spare cells for metal-only ECOs (flow/spare_cells.tcl), after the repair
+# that follows global placement, since the floorplan and placed-design checks
+# of the global placement take every flop for a scan flop and every register
+# for a clocked one. Each cluster is fixed on free sites and detailed
+# placement legalizes the logic around it. At size 1, nor2, a21oi and o21ai
+# allow 45 to 50 fF at the slow corner, about the estimated wire of the reach
+# below alone, and at size 2 they allow 78 to 184 fF. The buffer, the
+# likeliest repeater of a long net, is buf_4.
+export POST_RESIZE_TCL = flow/spare_cells.tcl
+export DEMOD_SPARE_CELLS = \
+  sky130_fd_sc_hd__nand2_2 2 \
+  sky130_fd_sc_hd__nor2_2 2 \
+  sky130_fd_sc_hd__inv_2 2 \
+  sky130_fd_sc_hd__mux2_2 1 \
+  sky130_fd_sc_hd__a21oi_2 1 \
+  sky130_fd_sc_hd__o21ai_2 1 \
+  sky130_fd_sc_hd__buf_4 1 \
+  sky130_fd_sc_hd__dfrtp_2 1
+export DEMOD_SPARE_TIE = sky130_fd_sc_hd__conb_1
+# Reach (um, width plus height) from any point of the rows to a spare of each
+# kind. The clusters are laid out for the reach less the margin, which takes
+# up the spread of a cluster's cells about its centre.
+export DEMOD_SPARE_REACH = 200
+export DEMOD_SPARE_MARGIN = 20
+# Extra clusters among the cells of the modules most likely to need a
+# functional ECO
+export DEMOD_SPARE_LOCAL = u_ahb_regs 4 u_core_control 4
+
 # Repair setup to a margin at every stage, the ECO included, since the last
 # run ended at +0.007 ns at the slow corner with repair to zero
 export SETUP_SLACK_MARGIN = 0.2
