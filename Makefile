@@ -27,7 +27,7 @@ CTS_HOOKS = flow/clock_trees.tcl flow/post_cts.tcl flow/broadcast_trees.tcl flow
 ROUTE_HOOKS = flow/global_route.tcl flow/padding.tcl
 
 .PHONY: all views synth floorplan place placed early check-floorplan power-sources cts grt route eco fix gds \
-  scan-flush four-state lane-report clock-targets lane-table handoff picture-placed picture-routed signoff ci clean-flow
+  scan-flush four-state lane-report clock-targets spare-report lane-table handoff picture-placed picture-routed signoff ci clean-flow
 
 all: place
 
@@ -138,6 +138,11 @@ lane-report clock-targets:
 	  $(TIMING_ENV) TIMING_CORNER=$$corner openroad -no_init -no_splash -threads 4 -exit scripts/$(subst -,_,$@).tcl || status=1; \
 	done; exit $$status
 
+# Spare cells by kind, and how far each point of the rows lies from a free
+# spare of each kind
+spare-report:
+	SPARE_ODB=$(REPORT_ODB) openroad -no_init -no_splash -exit scripts/spare_report.tcl
+
 # Release lane table from the lane report at both corners
 LANE_RUN ?= flow-$(shell git rev-parse --short HEAD)
 LANE_SPEF_RUN ?=
@@ -191,6 +196,7 @@ signoff: gds
 	$(MAKE) --no-print-directory scan-flush four-state CHECK_ODB=$(RESULTS)/6_final.odb
 	$(MAKE) --no-print-directory -k lane-report clock-targets \
 	  REPORT_SPEF_slow=$(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef REPORT_SPEF_fast=$(SIGNOFF_OUT)/parasitics/ff_n40C_1v95.spef
+	$(MAKE) --no-print-directory spare-report
 	$(MAKE) --no-print-directory handoff \
 	  HANDOFF_SPEF_slow=$(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef HANDOFF_SPEF_typical=$(SIGNOFF_OUT)/parasitics/tt_025C_1v80.spef \
 	  HANDOFF_SPEF_fast=$(SIGNOFF_OUT)/parasitics/ff_n40C_1v95.spef
