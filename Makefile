@@ -21,7 +21,7 @@ SRAM_SOURCES = $(wildcard $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sk
 SRAM_LIBS = $(FLOW_WORK)/views/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
             $(FLOW_WORK)/views/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
 FLOORPLAN_HOOKS = flow/outline.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/tapcell.tcl flow/pdn.tcl flow/pdn_keepout.tcl
-PLACE_HOOKS = flow/scan_stitch.tcl flow/check_placed.tcl
+PLACE_HOOKS = flow/tap_copies.tcl flow/scan_stitch.tcl flow/check_placed.tcl
 PLACED_HOOKS = flow/sram_drivers.tcl flow/spare_cells.tcl flow/padding.tcl flow/pre_repair.tcl flow/report_placed.tcl
 CTS_HOOKS = flow/clock_trees.tcl flow/post_cts.tcl flow/broadcast_trees.tcl flow/padding.tcl
 ROUTE_HOOKS = flow/global_route.tcl flow/padding.tcl

@@ -94,7 +94,13 @@ export GPL_TIMING_DRIVEN = 0
 # Buffer the ports with a plain buffer, not the platform's delay cell
 export BUFFER_PORTS_ARGS = -buffer_cell sky130_fd_sc_hd__buf_4
 
-export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
+# Move each tap slice's copies of the update error u (update_i_copy and
+# update_q_copy, kept apart in synthesis) to the centre of that slice's other
+# registers, then stitch the scan chains (flow/tap_copies.tcl sources
+# flow/scan_stitch.tcl). Global placement left a tap's 16 copies 250 to
+# 640 um on average from their slice's centre, spread over 270 to 520 um.
+export POST_GLOBAL_PLACE_TCL = flow/tap_copies.tcl
+export DEMOD_TAP_COPY_FLOPS = 16
 
 # Drive every SRAM port-0 input from a buffer beside its pin, and buffer each
 # long dout0 net at its pin, before repair. The nets from the logic band run
