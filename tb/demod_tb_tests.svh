@@ -106,16 +106,29 @@
     real peak;
     real power;
     int block;
+    int first;
+    longint replay_pair;
     bit odd;
     longint pair;
     bit [31:0] status;
     wait_status_bit(RECORD_FULL, 1, 25.0, {what, ": RECORD_FULL before the replay"});
     write_register(STATUS, 1 << REPLAY_LOST);
+    first = u_sink.blocks();
+    replay_pair = live_pair();
     run_command(REPLAY, 0, passes, $sformatf("%s: REPLAY %0d", what, passes));
     watch_replay(passes, what, peak);
     done = $realtime;
     read_status(status);
     if (status[RECORD_FULL]) fail($sformatf("%s: RECORD_FULL still set after the replay returned", what));
+
+    // Replayed symbols write no metric, so a block that starts during the replay was filled before it
+    for (int b = first; b < u_sink.blocks() && u_sink.block_time[b] < done; b++) begin
+      wait_block(b, 150.0, what);
+      locate_block(b, what, odd, pair);
+      if (pair >= 0 && pair_distance(pair + BLOCK, replay_pair + 16) > PAIRS / 2)
+        fail($sformatf("%s: block %0d from pair %0d started during the replay and ends after pair %0d, where the replay began",
+                       what, b, pair, replay_pair));
+    end
     #(700 * 32.0);
     expect_power_near(reference, 0.65, 1.5, $sformatf("%s: 700 symbols after the return", what), power);
     wait_block_after(done, 120.0, what, block);
@@ -390,6 +403,198 @@
     step("the same gains from profile_saturating: the first block must equal expect_saturating");
     write_profile(6, u_cases.profile_saturating);
     expect_first_block("saturating taps", u_cases.saturating, 6);
+
+    rotating_stream();
+  endtask
+
+  // Rotating stream against the arithmetic of the specification
+  localparam int ROTATION_SAMPLES = 6144;
+  localparam int ROTATION_PAIRS_PER_TURN = 1536;
+  localparam int ROTATION_KP = 4;
+  localparam int ROTATION_KI = 9;
+
+  int cosine_table [256];
+  int sine_table [256];
+
+  function automatic int floor_shift(longint value, int shift);
+    return int'(value >>> shift);
+  endfunction
+
+  function automatic int signed_bits(longint value, int width);
+    longint field;
+    field = value & ((64'd1 << width) - 1);
+    if (field[width - 1]) field -= 64'd1 << width;
+    return int'(field);
+  endfunction
+
+  function automatic int saturate(longint value, int width);
+    longint limit;
+    limit = (64'd1 << (width - 1)) - 1;
+    if (value > limit) return int'(limit);
+    if (value < -limit - 1) return int'(-limit - 1);
+    return int'(value);
+  endfunction
+
+  function automatic longint floor_divide(longint numerator, longint denominator);
+    if (numerator >= 0) return numerator / denominator;
+    return -((-numerator + denominator - 1) / denominator);
+  endfunction
+
+  // Gray label of a candidate point, with the images beyond +-15 labelled as the far edge
+  function automatic int point_label(int point);
+    int index;
+    if (point == -17) point = 15;
+    if (point == 17) point = -15;
+    index = (point + 15) / 2;
+    return index ^ (index >> 1);
+  endfunction
+
+  function automatic bit [15:0] dimension_metrics(int folded);
+    bit [15:0] metrics;
+    for (int b = 0; b < 4; b++) begin
+      longint best [2];
+      longint metric;
+      best[0] = -1;
+      best[1] = -1;
+      for (int point = -17; point <= 17; point += 2) begin
+        longint distance;
+        int value;
+        distance = (longint'(folded) - 256 * point) * (longint'(folded) - 256 * point);
+        value = (point_label(point) >> b) & 1;
+        if (best[value] < 0 || distance < best[value]) best[value] = distance;
+      end
+      metric = floor_divide(best[1] - best[0], 2 * 65536);
+      if (metric > 7) metric = 7;
+      if (metric < -8) metric = -8;
+      metrics[4 * b +: 4] = 4'(metric);
+    end
+    return metrics;
+  endfunction
+
+  // Build the stream: random 16-PAM points in each dimension, turned by one turn every
+  // ROTATION_PAIRS_PER_TURN pairs, 16 LSB a symbol unit
+  function automatic word_list rotating_samples();
+    word_list samples;
+    int state;
+    state = 12345;
+    for (int k = 0; k < ROTATION_SAMPLES; k++) begin
+      int point_i;
+      int point_q;
+      real angle;
+      int sample_i;
+      int sample_q;
+      state = (state * 1103515245 + 12345) & 32'h7FFF_FFFF;
+      point_i = 2 * ((state >> 8) % 16) - 15;
+      state = (state * 1103515245 + 12345) & 32'h7FFF_FFFF;
+      point_q = 2 * ((state >> 8) % 16) - 15;
+      angle = 2.0 * 3.141592653589793 * real'(k) / real'(2 * ROTATION_PAIRS_PER_TURN);
+      sample_i = $floor(16.0 * (point_i * $cos(angle) - point_q * $sin(angle)) + 0.5);
+      sample_q = $floor(16.0 * (point_i * $sin(angle) + point_q * $cos(angle)) + 0.5);
+      samples.push_back({12'b0, 10'(sample_q), 10'(sample_i)});
+    end
+    return samples;
+  endfunction
+
+  // Predict the metric words of the centre spike with LMS off and the loop on at full rate.
+  // Symbol j holds pair j in x[0] and x[1], so the centre tap takes s0 of pair j - 2. A loop
+  // update at the end of cycle 9 reaches the rotation in cycle 4 three symbols later.
+  task automatic predict_rotation(input word_list samples, input int count, output word_list words,
+                                  output int indices);
+    int theta_after [$];
+    bit used [256];
+    int theta;
+    int frequency;
+    words = {};
+    theta = 0;
+    frequency = 0;
+    foreach (used[t]) used[t] = 0;
+    for (int j = 0; j < count + HEAD; j++) begin
+      int sample_i;
+      int sample_q;
+      int rotation;
+      int table_index;
+      int z_i;
+      int z_q;
+      int folded_i;
+      int folded_q;
+      int decision_i;
+      int decision_q;
+      int error_i;
+      int error_q;
+      int phase_error;
+      int gain;
+      int phase_step;
+      rotation = j - 3 >= HEAD ? theta_after[j - 3 - HEAD] : 0;
+      sample_i = j >= 2 ? signed_bits(samples[(2 * (j - 2)) % samples.size()][9:0], 10) : 0;
+      sample_q = j >= 2 ? signed_bits(samples[(2 * (j - 2)) % samples.size()][19:10], 10) : 0;
+      table_index = (rotation >> 16) & 255;
+      z_i = saturate(floor_shift(longint'(16 * sample_i) * cosine_table[table_index]
+                                 + longint'(16 * sample_q) * sine_table[table_index], 9), 16);
+      z_q = saturate(floor_shift(longint'(16 * sample_q) * cosine_table[table_index]
+                                 - longint'(16 * sample_i) * sine_table[table_index], 9), 16);
+      folded_i = signed_bits(z_i, 13);
+      folded_q = signed_bits(z_q, 13);
+      decision_i = 2 * floor_shift(folded_i, 9) + 1;
+      decision_q = 2 * floor_shift(folded_q, 9) + 1;
+      error_i = folded_i - 256 * decision_i;
+      error_q = folded_q - 256 * decision_q;
+      if (j < HEAD) continue;
+
+      used[table_index] = 1;
+      words.push_back({dimension_metrics(folded_q), dimension_metrics(folded_i)});
+      phase_error = error_q * decision_i - error_i * decision_q;
+      gain = signed_bits(longint'(phase_error) << 6, 24);
+      phase_step = signed_bits(longint'(frequency) + floor_shift(gain, ROTATION_KP), 24);
+      theta = (theta + phase_step) & 32'hFF_FFFF;
+      frequency = signed_bits(longint'(frequency) + floor_shift(gain, ROTATION_KI), 24);
+      theta_after.push_back(theta);
+    end
+    indices = 0;
+    foreach (used[t]) indices += used[t];
+  endtask
+
+  task automatic rotating_stream();
+    word_list samples;
+    word_list expected;
+    word_list words;
+    int block;
+    int wrong;
+    int indices;
+    step($sformatf("rotating stream, one turn in %0d pairs, centre spike, LMS off, loop on at KP_SHIFT %0d and KI_SHIFT %0d",
+                   ROTATION_PAIRS_PER_TURN, ROTATION_KP, ROTATION_KI));
+    for (int t = 0; t < 256; t++) begin
+      cosine_table[t] = $floor(511.0 * $cos(2.0 * 3.141592653589793 * t / 256.0) + 0.5);
+      sine_table[t] = $floor(511.0 * $sin(2.0 * 3.141592653589793 * t / 256.0) + 0.5);
+    end
+    samples = rotating_samples();
+    predict_rotation(samples, 2 * BLOCK, expected, indices);
+    step($sformatf("rotating stream: the predicted symbols use %0d of the 256 table entries", indices));
+    if (indices != 256) fail($sformatf("rotating stream: the prediction reaches only %0d table entries", indices));
+
+    u_rx.set_locked(core_high_ps, core_low_ps, (core_high_ps + core_low_ps) / 4);
+    #100;
+    u_rx.assert_reset();
+    pulse_core_reset(CORE_RESET_NS);
+    write_register(CTRL, 2);
+    write_register(MU, 6);
+    write_register(LOOP_GAIN, (ROTATION_KI << 8) | ROTATION_KP);
+    wait_config();
+    start_converter(samples, 0);
+    wait_block_after($realtime, 150.0, "rotating stream", block);
+    if (block < 0) return;
+    wait_block(block + 1, 150.0, "rotating stream");
+    if (!u_sink.complete(block + 1)) return;
+    wrong = 0;
+    for (int j = 0; j < 2 * BLOCK; j++) begin
+      bit [31:0] word;
+      word = u_sink.word(block + j / BLOCK, j % BLOCK);
+      if (word != expected[j]) begin
+        wrong++;
+        if (wrong <= 3) fail($sformatf("rotating stream: word %0d is %08h, predicted %08h", j, word, expected[j]));
+      end
+    end
+    step($sformatf("rotating stream: %0d of %0d words differ from the prediction", wrong, 2 * BLOCK));
+    if (wrong > 0) fail($sformatf("rotating stream: %0d words differ from the prediction", wrong));
   endtask
 
   // Compare the first block after a restart word by word with a reference case
@@ -457,6 +662,58 @@
     if (figure <= 2.0) fail($sformatf("cycles_per_symbol %0.4f does not exceed 2.0 with rx_fclk 1 ps longer", figure));
     read_status(status);
     if (status[FIFO_OVERFLOW]) fail("FIFO_OVERFLOW set with a slower rx_fclk");
+
+    slow_converter();
+  endtask
+
+  // Run the converter well below the equalizer's rate, so that the FIFO runs dry between pairs
+  task automatic slow_converter();
+    int first;
+    watchdog_us = $realtime / 1000.0 + 400.0;
+    step("rx_fclk at 24 ns with the trained taps: the blocks must equal expect_frozen_even");
+    u_rx.assert_reset();
+    pulse_core_reset(CORE_RESET_NS);
+    wait_config();
+    write_profile(0, u_cases.profile_trained);
+    run_command(LOAD, 0, 0, "LOAD of the trained profile");
+    u_rx.set_free(24.0, 0.5);
+    clear_sticky();
+    first = u_sink.blocks();
+    start_converter(u_cases.stream_static, 0);
+    link_odd = 0;
+    link_pair = HEAD;
+    expect_blocks(first, 2, "rx_fclk at 24 ns");
+
+    // Pairs 80 ns apart leave at most two pairs in any four slots
+    step("rx_fclk at 40 ns with LMS on: every window holds two bubbles or more, so every update is dropped");
+    u_rx.set_free(40.0, 0.5);
+    #3000;
+    write_register(CTRL, 1);
+    wait_config();
+    #30000;
+    write_register(CTRL, 0);
+    wait_config();
+    expect_taps(7, u_cases.profile_trained, "LMS on at rx_fclk 40 ns");
+
+    // Pairs exactly two slots apart leave exactly two pairs in every window. Restart the
+    // converter one core cycle later for the second try, which moves the pairs to the other slot.
+    step("rx_fclk at twice the core period, locked: every window holds two pairs, so every update is dropped");
+    for (int shift = 0; shift < 2; shift++) begin
+      int period_ps;
+      period_ps = core_high_ps + core_low_ps;
+      u_rx.stop_after(u_rx.sample_index(u_rx.rising_edges) + 2);
+      wait (!u_rx.running);
+      #1000;
+      u_rx.set_locked(period_ps, period_ps, period_ps / 4 + shift * period_ps);
+      #3000;
+      write_register(CTRL, 1);
+      wait_config();
+      #20000;
+      write_register(CTRL, 0);
+      wait_config();
+      expect_taps(7, u_cases.profile_trained, $sformatf("LMS on at rx_fclk twice the core period, start %0d", shift));
+    end
+    expect_quiet("slow rx_fclk");
   endtask
 
   task automatic test_latency();
@@ -923,6 +1180,88 @@
     write_register(IRQ_ENABLE, 32'h2);
   endtask
 
+  // Let a number of rx_fclk rising edges through and stop the clock again
+  task automatic feed_samples(input int count);
+    u_rx.stop_after(u_rx.sample_index(u_rx.rising_edges) + count);
+    u_rx.running = 1;
+    wait (!u_rx.running);
+    #1000;
+  endtask
+
+  // Replay a record whose oldest pair is the first after a slip. Taps 8 and 9 at 0.5 sum the two
+  // samples of the oldest pair in the window, and every two neighbouring samples of the stream
+  // sum to (-32, -32), which rotates onto (-1, -1) with no error. A record pair made of any
+  // other two samples gives an error, so ERROR_POWER must stay 0.
+  task automatic slip_record_replay();
+    word_list stream;
+    word_list taps;
+    bit [31:0] status;
+    real power;
+    real highest;
+    realtime start;
+    int tries;
+    step("slip record: taps 8 and 9 at 0.5, samples alternating (-32, -32) and (0, 0)");
+    taps = {};
+    for (int k = 0; k < TAPS; k++) taps.push_back(k >= TAPS - 2 ? 32'h0000_2000 : 32'h0);
+    stream = {};
+    stream.push_back({12'b0, 10'h3E0, 10'h3E0});
+    stream.push_back(32'h0);
+    u_rx.assert_reset();
+    pulse_core_reset(CORE_RESET_NS);
+    write_register(CTRL, 0);
+    wait_config();
+    write_profile(6, taps);
+    run_command(LOAD, 6, 0, "slip record: LOAD 6");
+    u_rx.set_free(16.0, 0.5);
+    start_converter(stream, 0);
+    #5000;
+
+    // Slip while rx_fclk at 12 ns keeps the FIFO full, so that the first pair after the slip
+    // follows in the next slot. Whole pairs are dropped at the FIFO, which keeps every pair sum.
+    u_rx.set_free(12.0, 0.5);
+    #3000;
+    run_command(SLIP, 0, 0, "slip record: SLIP");
+
+    // Stop the converter and let pairs in until the record is just full
+    u_rx.stop_after(u_rx.sample_index(u_rx.rising_edges) + 2);
+    wait (!u_rx.running);
+    u_rx.high_fs = 64'd8000000;
+    u_rx.low_fs = 64'd8000000;
+    #1000;
+    feed_samples(990);
+    tries = 0;
+    forever begin
+      read_status(status);
+      if (status[RECORD_FULL] || tries > 20) break;
+      feed_samples(2);
+      tries++;
+    end
+    step($sformatf("slip record: RECORD_FULL after 990 samples and %0d more pairs", tries));
+    if (!status[RECORD_FULL]) fail("slip record: RECORD_FULL not set after the slip");
+    read_error_power(power);
+    if (power != 0.0) fail($sformatf("slip record: ERROR_POWER %0d before the replay", longint'(power)));
+
+    // Replay with the converter stopped, so that no pair can overwrite the oldest one
+    run_command(REPLAY, 0, 1, "slip record: REPLAY 1");
+    start = $realtime;
+    highest = 0.0;
+    do begin
+      read_status(status);
+      read_error_power(power);
+      if (power > highest) highest = power;
+    end while (status[REPLAY_BUSY] && $realtime - start < pass_ns() + 5000.0);
+    u_rx.running = 1;
+    #5000;
+    read_error_power(power);
+    if (power > highest) highest = power;
+    step($sformatf("slip record: highest ERROR_POWER %0d through the replay", longint'(highest)));
+    if (highest != 0.0) fail($sformatf("slip record: ERROR_POWER rose to %0d, so the oldest record pair is not the first pair after the slip",
+                                       longint'(highest)));
+
+    // Clear the overflow that the 12 ns clock set on purpose
+    clear_sticky();
+  endtask
+
   task automatic test_replay();
     real trained;
     real odd_power;
@@ -985,6 +1324,7 @@
     end
 
     replay_loss_steps();
+    slip_record_replay();
 
     // Replay under adaptation with a carrier frequency offset
     step("stream_offset from the centre spike with LMS and loop on");
@@ -1303,6 +1643,7 @@
     word_list first_taps;
     word_list second_taps;
     bit [11:0] writable [5];
+    bit [11:0] others [3];
     bit [31:0] masks [5];
     bit [31:0] patterns [6];
     realtime start;
@@ -1354,6 +1695,7 @@
 
     step("write and read back every RW register");
     writable = '{CTRL, MU, LOOP_GAIN, IRQ_ENABLE, TAP_ADDR};
+    others = '{IRQ_ENABLE, TAP_ADDR, STATUS};
     masks = '{32'h3, 32'hF, 32'hF0F, 32'h1F, 32'hFF};
     patterns = '{32'hFFFF_FFFF, 32'h0, 32'hAAAA_AAAA, 32'h5555_5555, $urandom, $urandom};
     foreach (writable[r]) begin
@@ -1481,6 +1823,18 @@
     write_register(MU, 6);
     wait_config();
 
+    // Only CTRL, MU and LOOP_GAIN form the configuration, so other writes send nothing
+    step("CONFIG_PENDING stays clear after writes to IRQ_ENABLE, TAP_ADDR and STATUS");
+    foreach (others[n]) begin
+      u_ahb.clear();
+      u_ahb.add(2, 1, 1, others[n], 3'd2, 32'h0);
+      u_ahb.add(2, 1, 0, STATUS, 3'd2, 0);
+      u_ahb.add(2, 1, 0, STATUS, 3'd2, 0);
+      u_ahb.start(0);
+      if (u_ahb.list_rdata[1][CONFIG_PENDING] || u_ahb.list_rdata[2][CONFIG_PENDING])
+        fail($sformatf("CONFIG_PENDING set after a write to 0x%03h", others[n]));
+    end
+
     step("REPLAY refused while the record is empty");
     clear_sticky();
     command(REPLAY, 0, 1, error, waits);
@@ -1511,6 +1865,11 @@
     wait_status_bit(RECORD_FULL, 1, 25.0, "RECORD_FULL after REPLAY 0");
     run_command(REPLAY, 0, 2, "REPLAY 2");
     watch_replay(2, "REPLAY 2", peak);
+
+    // Four passes need bit 2 of the pass count
+    wait_status_bit(RECORD_FULL, 1, 25.0, "RECORD_FULL after REPLAY 2");
+    run_command(REPLAY, 0, 4, "REPLAY 4");
+    watch_replay(4, "REPLAY 4", peak);
 
     step("TIMING_LOST from rx_rst_n");
     clear_sticky();
@@ -1919,6 +2278,44 @@
                    longint'(later_power)));
     if (later_power != settled_power)
       fail("ERROR_POWER changed across hresetn, so the NCO moved while the core kept its configuration");
+
+    // Every phase step is 0 here, so the phase advance is 0 and no jump correction may turn the NCO
+    step("loop on at KP_SHIFT and KI_SHIFT 15 through a 2-pass replay: ERROR_POWER must not move");
+    write_register(LOOP_GAIN, 32'h0F0F);
+    write_register(CTRL, 2);
+    wait_config();
+    #(1000 * 32.0);
+    replay_on_constant(2, settled_power);
+  endtask
+
+  // Replay with ERROR_POWER read throughout, which must keep its value
+  task automatic replay_on_constant(input int passes, input real expected);
+    bit [31:0] status;
+    real power;
+    real lowest;
+    real highest;
+    realtime start;
+    wait_status_bit(RECORD_FULL, 1, 25.0, "constant samples: RECORD_FULL");
+    read_error_power(power);
+    lowest = power;
+    highest = power;
+    run_command(REPLAY, 0, passes, $sformatf("constant samples: REPLAY %0d", passes));
+    start = $realtime;
+    do begin
+      read_status(status);
+      read_error_power(power);
+      if (power < lowest) lowest = power;
+      if (power > highest) highest = power;
+    end while (status[REPLAY_BUSY] && $realtime - start < passes * pass_ns() + 5000.0);
+    #(700 * 32.0);
+    read_error_power(power);
+    if (power < lowest) lowest = power;
+    if (power > highest) highest = power;
+    step($sformatf("constant samples: ERROR_POWER from %0d to %0d through the replay, %0d before it",
+                   longint'(lowest), longint'(highest), longint'(expected)));
+    if (lowest != expected || highest != expected)
+      fail($sformatf("constant samples: ERROR_POWER moved from %0d to between %0d and %0d through a replay",
+                     longint'(expected), longint'(lowest), longint'(highest)));
   endtask
 
   // Keep the expected tap store
