@@ -695,24 +695,34 @@
     wait_config();
     expect_taps(7, u_cases.profile_trained, "LMS on at rx_fclk 40 ns");
 
-    // Pairs exactly two slots apart leave exactly two pairs in every window. Restart the
-    // converter one core cycle later for the second try, which moves the pairs to the other slot.
-    step("rx_fclk at twice the core period, locked: every window holds two pairs, so every update is dropped");
-    for (int shift = 0; shift < 2; shift++) begin
-      int period_ps;
-      period_ps = core_high_ps + core_low_ps;
-      u_rx.stop_after(u_rx.sample_index(u_rx.rising_edges) + 2);
-      wait (!u_rx.running);
-      #1000;
-      u_rx.set_locked(period_ps, period_ps, period_ps / 4 + shift * period_ps);
-      #3000;
-      write_register(CTRL, 1);
-      wait_config();
-      #20000;
-      write_register(CTRL, 0);
-      wait_config();
-      expect_taps(7, u_cases.profile_trained, $sformatf("LMS on at rx_fclk twice the core period, start %0d", shift));
-    end
+    // Send bursts of two pairs in neighbouring slots every four slots: rx_fclk locked to the core
+    // clock for four samples, then stopped for three core cycles. Every window still holds
+    // exactly two pairs, and in some the slot between them is empty.
+    step("rx_fclk at the core period in bursts of two pairs every four slots: every window holds two pairs, so every update is dropped");
+    u_rx.stop_after(u_rx.sample_index(u_rx.rising_edges) + 2);
+    wait (!u_rx.running);
+    u_rx.high_fs = longint'(core_high_ps) * 1000;
+    u_rx.low_fs = longint'(core_low_ps) * 1000;
+    u_rx.phase_ps = (core_high_ps + core_low_ps) / 4;
+    u_rx.locked = 1;
+    #1000;
+    fork
+      repeat (240) begin
+        u_rx.stop_after(u_rx.sample_index(u_rx.rising_edges) + 4);
+        u_rx.running = 1;
+        wait (!u_rx.running);
+        repeat (3) @(posedge core_clk);
+      end
+      begin
+        #3000;
+        write_register(CTRL, 1);
+        wait_config();
+        #12000;
+        write_register(CTRL, 0);
+        wait_config();
+      end
+    join
+    expect_taps(7, u_cases.profile_trained, "LMS on with bursts of two pairs");
     expect_quiet("slow rx_fclk");
   endtask
 
