@@ -85,7 +85,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 12,
+    "seconds": 14,
     "plusargs": [
       "+test=workload",
       "+test=throughput",
