@@ -184,3 +184,48 @@ phase advance stuck at 0) survived and the score was 26 of 30.
 The model tests (``python3 -m pytest tests/test_model.py``) give 34 passed in
 169 s. With ``--long`` the sweep over 8 and 15 passes fails in 24 tests, which
 stay in as the measure of the limitation on long replays.
+
+Release 2.0
+-----------
+
+Release 1.1's bench checks became the bench itself (commit c3d5897), and the
+bench then followed the interface of release 2.0: the answer mark guards all
+four count bits, and a ``REPLAY`` acknowledged as the slave sees a core
+reset ends OKAY with ``REPLAY_LOST`` set (commit 3e33c7f, see
+``tb/README.rst``, Reset edge R). Built with Verilator on release 1.1's RTL
+(commit 3b26c6a), the new checks fail as they should::
+
+   BENCH FAIL [1890.264 us] replay: core_rst_n with no replay running, 6 hclk
+   cycles after a snapshot: STATUS 00000c0b and irq 1 in the reset, expected
+   CORE_IN_RESET alone
+   BENCH FAIL [647.964 us] cmdreset: REPLAY, reset at cycle 10, -46.4 ns after
+   the transfer ended OKAY: REPLAY_LOST clear
+
+``signoff run signoff/demod.toml --only lock,design,bench,coverage -j 6`` on
+commit fac8ee9 with the RTL of release 2.0 (run ``tb-signoff``)::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 3 s
+   PASS  coverage     3 of 3 items passed, 133 s
+   PASS  bench        17 of 17 items passed, 169 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``signoff-rtl-73ccef0``
+     - ``tb-signoff``
+   * - RTL lines
+     - 99.80% (989 of 991)
+     - 99.80% (1,002 of 1,004)
+   * - RTL branches
+     - 99.08% (429 of 433)
+     - 99.09% (437 of 441)
+   * - Runs, processor time together
+     - not recorded (9.2 s on commit 4c511fe)
+     - 14.0 s
+
+The two lines and four branches left are those of commit 4c511fe: the tie
+arm of ``table_entry`` in ``demapper.sv`` and ``live_discard`` in the cycle
+of the return mark in ``phase_rotator.sv``. The mutant draws and their survivors
+are recorded in ``runs/mutants.rst``. Gate-level simulation was not run.
