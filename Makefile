@@ -13,7 +13,9 @@ CHECK_ENV = RESULTS_DIR=$(RESULTS) CHECK_SDC=flow/demod_flow.sdc \
   CHECK_LIBS="$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIBS)"
 
 RTL_LIST = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-RTL_FILES = $(or $(VERILOG_FILES),design.json $(RTL_LIST))
+# Synthesis hashes the RTL files' names, in order, and their contents, so
+# that a change of the bench entry of design.json does not synthesize again
+RTL_FILES = $(or $(VERILOG_FILES),$(RTL_LIST))
 SDC_FILES = flow/demod_flow.sdc constraints/demod.sdc constraints/demod_scan.sdc constraints/demod_shift.sdc
 SRAM_SOURCES = $(wildcard $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_*kbyte_1rw1r_32x*_TT_1p8V_25C.lib) \
                $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
