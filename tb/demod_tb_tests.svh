@@ -2501,12 +2501,12 @@
     replay_around_reset_edge();
   endtask
 
-  // Sweep core_rst_n over a REPLAY so that its transfer ends in each hclk cycle around edge R,
+  // Sweep core_rst_n over a REPLAY so that the slave answers it in each hclk cycle around edge R,
   // where the slave sees the reset. STATUS is read back to back after the transfer. Edges are
   // counted from H0, the hclk edge 1 ns before core_rst_n falls, and a transfer or read is
-  // placed at the edge where the bench samples its end. R is H0 + 2 or H0 + 3, and the slave can
-  // drive an event at R onto the bus one edge later, so an OKAY may end up to H0 + 4. A dropped
-  // REPLAY starts its ERROR response one edge after the last edge at which an OKAY can end.
+  // placed at the edge where the bench samples its end, one after the answer for OKAY and two
+  // after it for ERROR. R is H0 + 2 or H0 + 3, so an OKAY ends at H0 + 4 at the latest and a
+  // dropped REPLAY, answered at R + 1, ends at H0 + 5 or H0 + 6.
   task automatic replay_around_reset_edge();
     localparam int READS = 10;
     bit [31:0] status;
@@ -2574,7 +2574,7 @@
                          end_edge, reads[n], read_edges[n]));
         if (read_edges[n] <= 2 && reads[n][CORE_IN_RESET])
           fail($sformatf("REPLAY around R: CORE_IN_RESET at H0 + %0d, before R", read_edges[n]));
-        if (read_edges[n] >= 6 && !reads[n][CORE_IN_RESET])
+        if (read_edges[n] >= 4 && !reads[n][CORE_IN_RESET])
           fail($sformatf("REPLAY around R: CORE_IN_RESET clear at H0 + %0d, after R", read_edges[n]));
       end
 
@@ -2585,8 +2585,8 @@
                      cycles, dropped_now ? "ERROR" : "OKAY", end_edge, first_reset_read, status));
       if (dropped_now) begin
         error_ends.push_back(end_edge);
-        if (end_edge < 4 || end_edge > 6)
-          fail($sformatf("REPLAY dropped with its transfer ending at H0 + %0d, outside H0 + 4 to H0 + 6", end_edge));
+        if (end_edge < 5 || end_edge > 6)
+          fail($sformatf("REPLAY dropped with its transfer ending at H0 + %0d, expected R + 3 (H0 + 5 or 6)", end_edge));
         if (!status[CMD_DROPPED] || status[REPLAY_LOST])
           fail($sformatf("REPLAY dropped at H0 + %0d: STATUS %08h, expected CMD_DROPPED set and REPLAY_LOST clear", end_edge, status));
       end else begin
