@@ -202,12 +202,12 @@ reset ends OKAY with ``REPLAY_LOST`` set (commit 3e33c7f, see
    the transfer ended OKAY: REPLAY_LOST clear
 
 ``signoff run signoff/demod.toml --only lock,design,bench,coverage -j 6`` on
-commit fac8ee9 with the RTL of release 2.0 (run ``tb-signoff``)::
+commit 480e58e with the RTL of release 2.0 (run ``tb-signoff``)::
 
    PASS  lock         2 of 2 items passed, 0 s
    PASS  design       14 of 14 items passed, 3 s
-   PASS  coverage     3 of 3 items passed, 133 s
-   PASS  bench        17 of 17 items passed, 169 s
+   PASS  coverage     3 of 3 items passed, 161 s
+   PASS  bench        17 of 17 items passed, 183 s
 
 .. list-table::
    :header-rows: 1
@@ -223,7 +223,7 @@ commit fac8ee9 with the RTL of release 2.0 (run ``tb-signoff``)::
      - 99.09% (437 of 441)
    * - Runs, processor time together
      - not recorded (9.2 s on commit 4c511fe)
-     - 14.0 s
+     - 13.2 s
 
 The two lines and four branches left are those of commit 4c511fe: the tie
 arm of ``table_entry`` in ``demapper.sv`` and ``live_discard`` in the cycle

@@ -6,7 +6,8 @@ default draw. The runs before used the RTL of commit 3b26c6a (release 1.1's
 flag folded into the RTL) and the bench of commit c3d5897 (release 1.1's
 bench folded in). The runs after used the RTL of release 2.0 (commit
 19afe8c, answer mark, ``REPLAY`` outcome and per-tap copies of u) and the
-bench of commit fac8ee9::
+bench of commit fac8ee9 for seeds 2 and 3, and of commit 480e58e for the
+default draw. The two benches differ only in two bounds of ``cmdreset``::
 
    signoff run signoff/demod.toml --only design,bench,mutants --seed 2 -j 6 --out build/tb-mutants-seed2
    signoff run signoff/demod.toml --only design,bench,mutants --seed 3 -j 6 --out build/tb-mutants-seed3
