@@ -307,9 +307,11 @@ sets no sticky bit and does not count as a snapshot in the rules above. The
 rest of an answer is held through a core reset, so the slave never takes a
 partly cleared one.
 
-The slave sees a core reset at the second ``hclk`` edge after ``core_rst_n``
-falls, or at the third when its synchronizer resolves late. This edge is
-called R below. From R, ``CORE_IN_RESET`` reads 1 and the count registers and
+The slave's two-flop synchronizer passes a core reset at the second
+``hclk`` edge after ``core_rst_n`` falls, or at the third when it resolves
+late, and the slave acts on it at the next edge, which is called R below
+(the third or the fourth edge after the fall). A read whose data phase ends
+at R is the first to show the reset. From R, ``CORE_IN_RESET`` reads 1 and the count registers and
 level bits read 0. ``CORE_IN_RESET`` reads 0 again from the second ``hclk``
 edge after the core's own reset synchronizer releases, which is two
 ``core_clk`` edges after ``core_rst_n`` rises. Because the answers that the
