@@ -376,7 +376,133 @@ replay, back-to-back lost replays, the interrupt gate and test mode.
      - The core marks every answer and the reset clears the mark. A snapshot
        without it sets no ``REPLAY_LOST``, and the replay level seen before
        it is held until the slave sees the reset. The count bits keep the
-       behaviour of release 1.0 (specification, Release 1.1).
+       behaviour of release 1.0 (resolved in release 2.0, row RV-1).
      - Patched bench run ``replay`` (core reset in each of the eight
        ``hclk`` cycles of the snapshot period, during a replay and after a
        lost one)
+
+Release 2.0: answer mark, update error copies and spare cells
+------------------------------------------------------------
+
+The changes of release 2.0 were reviewed against the requirements and the
+specification before their RTL was written: the answer mark on every count
+bit, the outcome of a ``REPLAY`` acknowledged as the slave sees a core reset,
+a copy of the update error ``u`` in each tap slice, and the spare cells. The
+review worked through the ``hclk`` cycles around a core reset, a ``REPLAY``
+acknowledged at each of them, the loop latency table with the copies, and
+the spare-cell coverage and count. It found sound the loop latency with the
+copies (still 10 core cycles), bubbles, loads and dropped updates with the
+copies, the cycle-8 budget of the ``u`` nets (about 3.6 ns against at most
+2.2 ns of repaired wire), an ``hresetn`` reset inside the window before the
+slave sees a core reset, the ``ERROR`` case of a ``REPLAY`` cut off by the
+reset, and the spare cells' area.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 28 28
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - RV-1
+     - high
+     - An answer taken in the cycle before the slave saw a core reset held
+       the cleared core. Under the planned rule it set no sticky bit but
+       still loaded the level bits, so a read in that cycle showed
+       ``REPLAY_BUSY`` at 0 and ``REPLAY_LOST`` at 0 for a replay that the
+       reset had ended.
+     - An answer without the core's mark loads nothing: no count register,
+       level bit or sticky bit. ``REPLAY_LOST`` reads 1 from the edge at
+       which the slave sees the reset. ``replay_hold`` is removed.
+     - Bench runs ``replay`` (core reset in each ``hclk`` cycle of the
+       snapshot period, every sticky bit compared) and ``cmdreset``
+       (``STATUS`` read in every cycle around the reset); the flag model's
+       sweep (``tests/test_replay_flag.py``)
+   * - RV-2
+     - medium
+     - ``core_rst_n`` is asynchronous to ``hclk``. A clear of the core's
+       answer registers inside the slave's capture window resolves bit by
+       bit, so the slave could take the mark at 1 with a count half
+       cleared, and set ``FIFO_OVERFLOW`` or ``REPLAY_LOST`` with no event.
+     - The core's answer registers have no reset and change only when the
+       core answers. Only the mark clears, from the synchronous core reset,
+       and either value that the slave takes of it is safe.
+     - Sign-off's crossing check (the answer words as held data); four-state
+       check and gate-level runs from random starts on the final netlist.
+       A capture that resolves bit by bit is not simulated.
+   * - RV-3
+     - medium
+     - The planned ``REPLAY`` rule read the replay level from an
+       acknowledge whose payload the core reset could clear, so the
+       transfer ended OKAY and ``REPLAY_LOST`` stayed 0, and a refused
+       ``REPLAY`` could end OKAY.
+     - With the payload out of the reset, an acknowledge taken before the
+       slave sees the reset ends OKAY and sets ``REPLAY_LOST``; a command
+       still waiting ends with ERROR and ``CMD_DROPPED``. The interface
+       gives the outcome for each edge around the reset.
+     - Bench run ``cmdreset`` (``core_rst_n`` after each of ten ``hclk``
+       edges around the end of a ``REPLAY`` transfer, and in each core
+       cycle of the command)
+   * - RV-4
+     - low
+     - A count that changed in the last snapshot period before a core reset
+       was never reported, since the next answer had no mark and the first
+       after the reset only sets the reference. The interface did not say
+       so.
+     - No change to the logic. The interface gives a window before a core
+       reset in which a count change may or may not set its bit.
+     - Flag model check ``test_count_change_just_before_a_core_reset``.
+       The bench keeps its count events 1 us or more from a core reset and
+       lists an event inside the window as not checked (``tb/README.rst``)
+   * - RV-5
+     - medium
+     - A square grid of 200 um pitch leaves the centre of each square
+       exactly 200 um from the nearest cluster, with no room for the spread
+       of a cluster's cells or for legalization, and a lattice point in the
+       keep-out left the west edge beside lanes 0 to 4 250 um from a
+       cluster. The grid covered the band alone, not the north and south
+       gaps.
+     - A diagonal lattice laid out for 180 um over every row of the block,
+       points outside the rows moved into them and clusters added where a
+       point is still too far: 88 clusters, 1,056 cells, every point within
+       189 um of a spare of each kind.
+     - ``make spare-report`` (in ``make signoff``), which fails above
+       200 um (``tests/spare_report_bad.sh`` shows it fail with one cluster
+       removed)
+   * - RV-6
+     - medium
+     - The plan did not say whether scan stitching takes the spare
+       flip-flops. A spare on a chain never shifts, since its clock is
+       tied, and a spare left off the chains gives an ECO a register
+       outside them.
+     - Spares are created after stitching and are plain ``dfrtp`` cells, so
+       none is on a chain. The proposed ``sdfrtp`` spare was not taken: the
+       scan flush rejects a scan flop on no chain, and a register that an
+       ECO makes from a spare is outside the chains, which the
+       specification (Spare cells) asks the ECO's record to state.
+     - Scan flush of every chain on the final netlist; not covered: scan
+       test of logic that a future ECO builds from a spare flip-flop
+   * - RV-7
+     - medium
+     - Spare flip-flops with tied clock and reset could read as unclocked
+       registers and unconstrained endpoints in sign-off's timing checks,
+       and a constraint naming them would match nothing in CI's flow,
+       which stops before they exist.
+     - No constraint names the spares. The tree step skips clock pins
+       driven by a tie cell, and the spares carry no timing path.
+     - Sign-off's ``constrained`` (19 of 19), ``placement`` and ``routing``
+       checks on a routed trial with spares; the whole sign-off run of
+       release 2.0
+   * - RV-8
+     - medium
+     - "The nearest leaf of its domain's tree" could be a gated leaf of the
+       delay line, which stops in every bubble slot, and a leaf near the
+       150 ps clock-pin slew bar cannot take the added wire in a
+       metal-only change.
+     - The specification names the ungated ``core_clk`` leaves for a spare
+       flip-flop, a leaf with slew margin, and the reset net of each
+       domain, and asks for the clock report and a whole sign-off run
+       after each ECO.
+     - Specification, Spare cells; the sign-off run of a future ECO

@@ -1100,6 +1100,146 @@ slow corner. The FIFO write side hangs on a ``clkbuf_16`` of its own with its
 own tree. Each lane's input buffer sits at its pin, and the lane nets and
 buffers are marked don't-touch, so that no repair step buffers one lane alone.
 
+Spare cells
+-----------
+
+The block carries clusters of unused kit cells, so that a functional
+correction after tape-out can be made by changing metal alone. Every cluster
+holds the same cells, each named ``spare_<cluster>_<kind>_<n>``, and a tie
+cell ``spare_<cluster>_tie`` whose low output, net ``spare_<cluster>_low``,
+holds every input of the cluster.
+
+.. list-table:: Cells of one cluster
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Count
+   * - ``nand2``
+     - ``sky130_fd_sc_hd__nand2_2``
+     - 2
+   * - ``nor2``
+     - ``sky130_fd_sc_hd__nor2_2``
+     - 2
+   * - ``inv``
+     - ``sky130_fd_sc_hd__inv_2``
+     - 2
+   * - ``mux2``
+     - ``sky130_fd_sc_hd__mux2_2``
+     - 1
+   * - ``a21oi``
+     - ``sky130_fd_sc_hd__a21oi_2``
+     - 1
+   * - ``o21ai``
+     - ``sky130_fd_sc_hd__o21ai_2``
+     - 1
+   * - ``buf``
+     - ``sky130_fd_sc_hd__buf_4``
+     - 1
+   * - ``dfrtp``
+     - ``sky130_fd_sc_hd__dfrtp_2``
+     - 1
+   * - tie
+     - ``sky130_fd_sc_hd__conb_1``
+     - 1
+
+A spare may end up as far as 200 um from the net that it joins, which is
+about 34 fF of met1 by the flow's wire estimate. At size 1 the Liberty limits of
+``nor2``, ``a21oi`` and ``o21ai`` are 45 to 50 fF, which leaves no room for
+the loads, so the gates are size 2 (78 to 184 fF). The buffer, which an ECO
+most likely uses to drive a long net, is size 4.
+
+Ties and power
+~~~~~~~~~~~~~~
+
+Every input of a spare, the flip-flop's ``D``, ``CLK`` and ``RESET_B``
+included, is on its cluster's tie net, and every output is left open. The
+flip-flop is therefore held in reset with ``Q`` at 0 and no clock, and no
+spare switches. The spare flip-flop is a plain ``dfrtp``, not a scan
+flip-flop.
+
+Number and placement
+~~~~~~~~~~~~~~~~~~~~
+
+Every point of the standard-cell rows (the rows less the macros with their
+halos, the hard blockages of their edge channels and the keep-out) lies
+within 200 um, counted as width plus height, of the centre of a free spare of
+each kind. The clusters are laid out on a diagonal lattice for 180 um, which
+leaves 20 um for the spread of a cluster's cells about its centre. Its rows
+run along the bottom and top edges of the central band and are spaced
+evenly across it. Lattice points that fall outside the rows are moved to the
+nearest point of a row, a cluster is added wherever a point is still over
+180 um away, and every lattice cluster that the others make redundant is
+dropped. Four more clusters stand among the cells of ``u_ahb_regs`` and four
+among those of ``u_core_control``, one for each quarter of the module's cells,
+where a functional correction is most likely.
+
+.. list-table:: Spare cells of release 2.0
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - clusters on the lattice, and local
+     - 80, 8
+   * - spare cells, and tie cells
+     - 968, 88 (1,056 cells, 1.1% of the block's cells)
+   * - area
+     - 8,700 um2
+   * - largest distance to a free spare, by kind
+     - 184 to 189 um, against 200 um
+
+The flow creates the clusters after the electrical repair of the placed
+stage and before detailed placement (``flow/spare_cells.tcl``), because the
+floorplan, scan and constraint checks of the global placement take every
+flip-flop for a scan flip-flop and every register for a clocked one. Each
+cell is put on free sites and fixed there, and detailed placement legalizes
+the logic around it. The cells and their tie nets are marked do-not-touch,
+so that no repair, tree, ECO or fix step resizes, buffers, moves or removes
+them, and fill leaves their sites alone. The spares are created after scan
+stitching, and the tree step skips clock pins driven by a tie cell, so no
+spare joins a chain or a clock tree.
+
+``make spare-report`` checks the spares of any database (``REPORT_ODB``), and
+``make signoff`` runs it on the final one. It passes when every kind has its
+count times the number of clusters, every spare is fixed and do-not-touch,
+and the largest distance of each kind is within 200 um. It counts a spare as
+free while every input is on a tie net and no output is read, and measures
+each row edge exactly, adding half a row height for the points between
+edges. Sign-off needs no ``[[allow]]`` or ``[[inserted]]`` entry for the
+spares.
+
+Using a spare
+~~~~~~~~~~~~~
+
+To use spares in an ECO, you change only the wiring of their pins:
+
+#. Pick the nearest free spare of the kind, as ``make spare-report`` counts
+   it: every input on a tie net and no output read.
+#. Clear the do-not-touch mark of the spare and of its cluster's tie net.
+   OpenROAD refuses to connect or disconnect a pin of a do-not-touch cell or
+   net (ODB-0369, ODB-0370, ODB-0372).
+#. Disconnect the inputs that the new function uses from
+   ``spare_<cluster>_low`` and connect them to their nets. Inputs that the
+   function does not need stay tied.
+#. Connect the output to its loads.
+#. Route only the nets whose pins changed (incremental global routing, their
+   old wires removed, detailed routing), and set the do-not-touch marks
+   again. The cell stays fixed where it is.
+
+You clock a spare flip-flop from the nearest leaf net of its domain's tree
+that has slew margin for the added wire. For ``core_clk`` this is an ungated
+leaf (a net ``core_clk_root_*_clock``). A gated leaf (``core_clk_gated_*``)
+stops in every bubble slot and serves only logic that must hold with the
+delay line. ``RESET_B`` goes to the reset net of the logic that the
+flip-flop joins: ``core_reset_n`` or ``core_sync_reset_n`` for ``core_clk``,
+``rx_reset_n`` for ``rx_fclk`` and ``bus_reset_n`` for ``hclk``. The spare
+flip-flop has no scan input, so a register made from it is outside the scan
+chains, and the ECO's run record must say so.
+
+After the ECO, run the clock targets report, the spare report and a whole
+sign-off run with a ``[frozen]`` table again. A spare that the ECO used no
+longer counts as free, so the spare report shows where the reach is lost.
+
 Unit boundaries
 ---------------
 
