@@ -73,3 +73,12 @@ Release 1.1 adds a third job beside the other two, the patched bench
 commit 10ff2e1 with an empty ``HOME``, at the lowest priority beside a run of
 the flow on eight threads, and passed in 12 min 8 s. Its cores were not
 pinned.
+
+Release 2.0 folds the patched bench into the bench, so CI is back to two
+jobs beside each other. Run ``ci-9315637`` ran ``.ci/run`` end to end from a
+clean clone of commit 9315637 with an empty ``HOME``, unpinned, beside a run
+of the flow on eight threads, and passed in 9 min 41 s: the RTL checks
+229 s, the flow through global placement 376 s, then the floorplan and scan
+targets 45 s, early sign-off 98 s and the scan flush and four-state check
+205 s beside each other. The clone had no lock folder beside it, so
+sign-off took the lock check as not applicable there.
