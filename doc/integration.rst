@@ -332,43 +332,44 @@ tester drives the clears straight from the reset pins.
      - Shift cycles
    * - 0
      - ``core_clk``
-     - 745
-     - 745
+     - 787
+     - 787
    * - 1
      - ``core_clk``
-     - 746
-     - 746
+     - 788
+     - 788
    * - 2
      - ``core_clk``
-     - 746
-     - 746
+     - 788
+     - 788
    * - 3
      - ``core_clk``
-     - 745
-     - 745
+     - 787
+     - 787
    * - 4
      - ``core_clk``
-     - 746
-     - 746
+     - 788
+     - 788
    * - 5
      - ``core_clk``
-     - 746
-     - 746
+     - 788
+     - 788
    * - 6
      - ``core_clk`` through the test clock mux (``rx_fclk`` flops)
      - 406, of which 10 on the falling edge at its head
      - 405
    * - 7
      - ``hclk``
-     - 210
-     - 210
+     - 214
+     - 214
 
-The lengths were traced on the placed netlist of run ``scan-4c511fe``. The
-flush of ``flow-0c0b595`` shifted chains 0, 6 and 7 with the same delays, and
-on the final netlist of ``flow-69e9b64`` all eight chains flush, but their
-lengths were not recorded there. The top may take a quarter of the chain
-clock's period (10 ns in shift) outside the block on ``scan_in`` and on
-``scan_out``, counted from the mean arrival of that clock.
+The lengths are those of release 2.0, stitched in run ``flow-5ad3ab8`` and
+shifted by the scan flush of CI run ``ci-9315637`` on its global placement,
+every chain at the delay of its length. Release 1.0 had 745 or 746 flops on
+each ``core_clk`` chain and 210 on the ``hclk`` chain. The flush of the final
+netlist of release 2.0 has not been run yet. The top may take a quarter of
+the chain clock's period (10 ns in shift) outside the block on ``scan_in``
+and on ``scan_out``, counted from the mean arrival of that clock.
 
 The ``func`` mode keeps these budgets on the scan ports but does not time
 a path from ``scan_in`` (a false path to the ``SCD`` pins, in
@@ -427,11 +428,21 @@ on the same database ends SIGNOFF PASS with 30 checks passed.
 Release 1.1 adds the replay-lost flag (``STATUS`` bit 4, ``IRQ_ENABLE`` bit
 4) by an ECO on release 1.0's final database. Its pins, outline, supplies,
 clock trees and every released cell's place are those of release 1.0, which
-its sign-off checks (``[frozen]`` in ``signoff/demod_replay_lost.toml``).
+its sign-off checks (``[frozen]`` in ``signoff/demod_replay_lost.toml`` of
+commit 72c0e05).
 Its whole sign-off run ``signoff-rl-10ff2e1`` ends SIGNOFF PASS with 30
 checks passed, with setup +0.048089 ns and hold +0.053748 ns, and its
 release run ``signoff-release-72c0e05`` (``--release``, commit 72c0e05) ends SIGNOFF PASS with 31 checks passed. The clock and lane figures
 are those of release 1.0 to the picosecond (``runs/eco_replay_lost.rst``).
+
+Release 2.0 is a new layout of the same outline, pins, macro places and grid,
+and has no sign-off run yet (README). The scripts of release 1.1's functional
+ECO stay for a later one: ``scripts/eco_source.sh`` applies RTL and bench
+patches to a copy, ``scripts/eco_netlist.py`` finds the new registers and the
+cones of the changed endpoints in two synthesized netlists, and
+``flow/eco_logic.tcl`` with ``flow/eco_logic_antenna.tcl`` adds them to a
+released database and routes the changed nets. A correction in metal alone
+uses the spare cells instead (specification, Spare cells).
 
 What sign-off did not check: DRC density, the inside of the SRAMs in DRC
 and LVS (the kit's black boxes), and capture timing in test mode. The

@@ -186,7 +186,7 @@ hand-off views of release 1.1 were written from the ECO's database into
 
 The scan flush shifts all 8 chains (5,194 scan flops, unchanged) and the
 four-state check passes on the ECO's netlist. The nine new registers are
-outside the chains (specification, Release 1.1).
+outside the chains (specification of commit 72c0e05, Release 1.1).
 
 What failed on the way
 ----------------------
@@ -225,7 +225,7 @@ What was not checked
   changes in the few cycles between the core's answer and the slave taking
   it.
 * The count bits of ``STATUS`` after a snapshot of the cleared core, which
-  keep the behaviour of release 1.0 (specification, Release 1.1).
+  keep the behaviour of release 1.0 (specification of commit 72c0e05, Release 1.1).
 * The rebuild of release 1.0 on this machine (``rebuild-706a396``) gave a
   final database whose SHA-256 is ``1df84bc54c26e6d1``, not the
   ``59afe9d91df6e6f3`` of ``flow-650d6cb`` and ``clean-46502c5``. Every
