@@ -413,3 +413,48 @@ means the run did not reach that stage.
      - -
      - as ``signoff-rl-10ff2e1``
      - figures within the record's tolerance of ``runs/signoff.csv``
+   * - ``timing-scanin-a5629d0`` (`scan_and_reset.rst`)
+     - a5629d0 with the new scan constraint
+     - ``--only slack,sdc,exceptions,constrained`` on release 1.0's final database, ``func`` no longer timing ``scan_in``: 4 checks pass
+     - +0.070189 (was +0.048092)
+     - 0.0
+     - +0.062338 (was +0.053759)
+     - -
+     - -
+     - 21 exceptions, 4,552 excepted endpoints
+   * - ``tb-mutants-seed2``, ``tb-mutants-seed3``, ``tb-mutants-default`` (`mutants.rst`)
+     - 3b26c6a and fac8ee9, 480e58e
+     - mutant draws of seeds 2 and 3 and the default draw, before and after the new tests
+     - -
+     - -
+     - -
+     - -
+     - -
+     - seed 2: 26/30, 16/20 to 27/30, 19/20; seed 3: 23/30, 17/20 to 27/30, 19/20; default: 27/30, 17/20 to 28/30, 18/20
+   * - ``tb-signoff`` (`bench.rst`)
+     - 480e58e
+     - lock, design, bench and coverage on the release 2.0 RTL: pass
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 12 of 12 runs, 99.80% of lines, 99.09% of branches
+   * - ``ci-9315637`` (`ci.rst`)
+     - 9315637
+     - ``.ci/run`` from a clean clone: passed in 9 min 41 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - ``flow-5ad3ab8`` (`release2.rst`)
+     - 5ad3ab8
+     - release 2.0 through the clock trees
+     - -0.020 placed (ideal clocks); +0.184 after the tree step's repair
+     - -0.040 placed
+     - repaired at the tree step (19 buffers)
+     - -
+     - -
+     - 90,323 synthesized cells, 45.18% at the floorplan with 1,056 spare cells
