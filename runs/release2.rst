@@ -115,3 +115,79 @@ broadcast net (release 1.0 rebuilt 47, all digit nets and their decodes)::
 
 Its repair took setup from -0.165 ns to +0.184 ns (against a margin of
 0.2 ns) with propagated clocks, and inserted 19 hold buffers.
+
+Global routing
+--------------
+
+The global route has no overflow on met1 to met4 (27.2% of the capacity in
+use, 5.19 m of wire). The repair after it started at -1.520 ns with the
+global route's parasitics and ended at +0.049 ns against its 0.2 ns margin,
+and 5 more hold buffers went in. The stage took 1,722 s. In release 1.0
+(``flow-7e0dae8``) the same repair started at -1.077 ns, ended at
+-0.119 ns, and took 64 minutes of its stage.
+
+``scripts/grt_paths.tcl`` read ``5_1_grt.odb`` with the global route's
+parasitics at the slow corner (run as the flow's ``run`` target), grouping
+the 2,000 worst ``core_clk`` endpoints by their startpoint's register::
+
+   grt_paths: worst   0.038 ns  endpoints   743  from u_equalizer.u_ffe.g_tap
+   grt_paths: worst   0.081 ns  endpoints    75  from u_equalizer.u_rotator.back_stage_q
+   grt_paths: worst   0.157 ns  endpoints    75  from u_equalizer.u_rotator.back_stage_i
+   grt_paths: worst   0.236 ns  endpoints   169  from u_equalizer.u_rotator.table_index
+   grt_paths: worst path from u_equalizer.u_ffe.g_tap*.u_slice.update_?_copy*/CLK: 0.038 ns to u_equalizer.u_ffe.g_tap[5].u_slice.u_lms.accumulator_i[14]$_DFFE_PN0P_/D
+   grt_paths: worst path into the copies: 0.081 ns from u_equalizer.u_rotator.back_stage_q[8]$_DFF_P_/Q
+   grt_paths: widest net into a copy 1187 um, out of a copy 725 um (width plus height)
+
+No path starts at the rotator's digit registers any more, since they are
+gone, and no select net crosses the band: the widest net out of a copy
+spans 725 um, against 1.5 to 1.8 mm for the digit nets of release 1.0. The
+worst ``core_clk`` paths still start at the update error, now at the copies
+of a tap, and end at that tap's accumulators (+0.038 ns here, against
+-0.119 ns for the digit paths of release 1.0 at the same stage). The rest of
+such a path is the tap's own encoding, selection and adder. A slice's
+registers span 755 to 1,588 um, so a copy at their centre still drives its
+selects over several hundred microns. The next best places for the copies
+are the centres of the gates that each one drives, which was not tried. The
+cycle-8 paths into the copies, which now cross the band, hold +0.081 ns.
+
+Stage databases
+---------------
+
+Each stage printed the SHA-256 of the databases it wrote. The placement,
+placed and tree stages ran two or three times in this run, after changes to
+files that were not inputs of their result (a comment, and the bench entry
+of ``design.json``), and wrote the same bytes each time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - SHA-256, first 16 digits
+   * - ``1_synth.odb``
+     - 64d84005ce9f2a72
+   * - ``2_floorplan.odb``
+     - 264e0df4f5349898
+   * - ``3_3_place_gp.odb``
+     - 4e7ab198a0646128
+   * - ``3_4_place_resized.odb``
+     - 9b755c74ea731178
+   * - ``3_5_place_dp.odb``
+     - 4799b608a3d7a638
+   * - ``3_place.odb``
+     - bf603300ca7a537b
+   * - ``4_cts.odb``
+     - c9a92f0569824277
+   * - ``5_1_grt.odb``
+     - 9996a3515e773217
+
+Release 1.0's rebuild on this machine (``rebuild-706a396``, final database
+``1df84bc54c26e6d1``) left its stage databases in place, and their SHA-256
+digits are, for a later comparison: ``1_synth.odb`` d61a74c9e172c66b,
+``2_floorplan.odb`` edacd030a325abdf, ``3_3_place_gp.odb`` d1397b0390270979,
+``3_place.odb`` cd8edb3409fb02c5, ``4_cts.odb`` 4aeeb96ad111309c,
+``5_1_grt.odb`` 834519e1336d1b71, ``5_2_route.odb`` caee63f7a5e5b21c,
+``5_route.odb`` (after the ECO and fix stages) 1df84bc54c26e6d1. The run
+``clean-46502c5`` recorded only its final database (``59afe9d91df6e6f3``),
+so the first stage at which the two rebuilds of release 1.0 differ cannot be
+found from the records; the stage hashes now kept by ``make`` will show it
+for release 2.0.
