@@ -142,8 +142,7 @@ No path starts at the rotator's digit registers any more, since they are
 gone, and no select net crosses the band: the widest net out of a copy
 spans 725 um, against 1.5 to 1.8 mm for the digit nets of release 1.0. The
 worst ``core_clk`` paths still start at the update error, now at the copies
-of a tap, and end at that tap's accumulators (+0.038 ns here, against
--0.119 ns for the digit paths of release 1.0 at the same stage). The rest of
+of a tap, and end at that tap's accumulators (+0.038 ns here; release 1.0 read -0.119 ns at the same stage). The rest of
 such a path is the tap's own encoding, selection and adder. A slice's
 registers span 755 to 1,588 um, so a copy at their centre still drives its
 selects over several hundred microns. The next best places for the copies
