@@ -48,12 +48,26 @@ run record is `runs/release2.rst`.
 | Utilization at the floorplan | 45% | 45.02% without spares, 45.18% with them | `flow-5ad3ab8`, 5ad3ab8 |
 | Spare cells | every point of the rows within 200 um of each kind | 88 clusters, 1,056 cells, 184 to 189 um | `flow-5ad3ab8`, 5ad3ab8 |
 | Placed setup slack | no worse than -0.67 ns | -0.020 ns (release 1.0: -0.173 ns), into a tap accumulator from its own copy of u | `flow-5ad3ab8`, 5ad3ab8 |
+| Global-route overflow | none | none on met1 to met4 | `flow-5ad3ab8`, 5ad3ab8 |
+| Setup slack after global routing | met by sign-off | +0.049 ns after the repair (release 1.0: -0.119 ns); worst path from a tap's copy of u to its own accumulator, +0.038 ns read again by `scripts/grt_paths.tcl` | `flow-5ad3ab8`, 5ad3ab8 |
 | CI | about 20 minutes | 9 min 41 s | `ci-9315637`, 9315637 |
 
-Everything after global routing, the whole sign-off run and the project's
-reports on the final database are still to be run for release 2.0. Until
-then `signoff/pending` lists nothing, because no sign-off run of release 2.0
-exists to fail.
+What is open for release 2.0:
+
+* Detailed routing, the ECO and fix stages, the GDS, the whole sign-off run
+  and the project's reports on the final database have not been run, nor
+  `make signoff` from an empty `build/` and `--release`. `signoff/pending`
+  lists nothing, because no sign-off run of release 2.0 exists to fail.
+* The worst `core_clk` paths at global routing still start at the update
+  error, now at each tap's own copy of it, and end in that tap: no select
+  net crosses the band any more, but a slice spreads over up to 1.6 mm
+  (`runs/release2.rst`).
+* A spare flip-flop is not a scan flop, so logic that an ECO builds from it
+  is outside the chains (review row RV-6). The spares have not been through
+  DRC, LVS or the antenna check in a full run.
+* `CONFIG_PENDING` while `core_rst_n` is held is not specified, and the bench
+  does not check it there (`tb/README.rst`). Mutant survivors without a test
+  are listed with their reasons in `runs/mutants.rst`.
 
 ## Tools
 
