@@ -85,6 +85,11 @@ Spare cells (``flow/spare_cells.tcl``, in the placed stage)::
    spare_cells: dfrtp    88 cells, every point within 188.4 um
    spare_cells: nand2   176 cells, every point within 184.3 um
 
+``runs/pictures/placed_release2.png`` shows ``3_place.odb`` of this run
+with only the spare cells and the copies drawn: the 88 clusters as small
+marks on the lattice, in the band and in the gaps between the SRAMs, and
+the ten blocks of copies as the larger marks in the band.
+
 The placed stage's repair and report, slow corner, ideal clocks, wires
 estimated from the placement (``flow/report_placed.tcl``)::
 
