@@ -195,3 +195,50 @@ digits are, for a later comparison: ``1_synth.odb`` d61a74c9e172c66b,
 so the first stage at which the two rebuilds of release 1.0 differ cannot be
 found from the records; the stage hashes now kept by ``make`` will show it
 for release 2.0.
+
+Against release 1.1
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (``signoff-rl-10ff2e1``, ``eco-10ff2e1``)
+     - Release 2.0 so far (``flow-5ad3ab8``, ``ci-9315637``)
+   * - synthesized cells
+     - 91,454 (patched RTL; the layout is release 1.0's 92,395 and the ECO's 104)
+     - 90,323
+   * - spare cells
+     - none
+     - 1,056 in 88 clusters, 184 to 189 um to each kind
+   * - registers outside the scan chains
+     - 9 (the flag)
+     - none
+   * - utilization at the floorplan
+     - 44.63% (release 1.0)
+     - 45.18% with the spares
+   * - worst ``core_clk`` path at global routing
+     - -0.119 ns (release 1.0)
+     - +0.049 ns after the repair, from a tap's copy of ``u``
+   * - setup and hold in each mode and corner, worst path after sign-off
+     - +0.048089 ns (``scan_in[6]`` in ``func``), hold +0.053748 ns
+     - not run
+   * - ``core_clk`` insertion and skew, ``rx_fclk`` figures, lanes
+     - 3.301 and 0.528 ns; 1.540 and 0.205 ns; within 0.078 ns
+     - not run
+   * - power
+     - 98.48 mW (estimate)
+     - not run
+   * - CI
+     - 12 min 8 s (``ci-10ff2e1``)
+     - 9 min 41 s
+
+What was not run
+----------------
+
+Detailed routing, the ECO and fix stages and the GDS of this run, sign-off,
+the project's reports on the final database, and ``make signoff`` from an
+empty ``build/``. The spare cells have been through the early sign-off
+checks on a placed trial and through constrained, placement and routing on
+a routed trial of release 1.0 with spares, never through DRC, LVS or the
+antenna check.
