@@ -238,7 +238,11 @@ What was not run
 
 Detailed routing, the ECO and fix stages and the GDS of this run, sign-off,
 the project's reports on the final database, and ``make signoff`` from an
-empty ``build/``. The spare cells have been through the early sign-off
-checks on a placed trial and through constrained, placement and routing on
-a routed trial of release 1.0 with spares, never through DRC, LVS or the
-antenna check.
+empty ``build/``. The spare cells have been through sign-off's equiv, rtl,
+structure and gatesim checks and the early sign-off on placed trials, and
+through constrained, placement and routing on a routed trial of release
+1.0 with spares (scratch configurations, not committed), never through DRC,
+LVS or the antenna check. On that routed trial setup read -0.085 ns where
+release 1.0 without spares read +0.088 ns at the same stage, on the digit
+paths that release 2.0 removes; whether the spares or the trial's own
+settings caused it was not found.
