@@ -154,6 +154,22 @@ selects over several hundred microns. The next best places for the copies
 are the centres of the gates that each one drives, which was not tried. The
 cycle-8 paths into the copies, which now cross the band, hold +0.081 ns.
 
+Detailed routing
+----------------
+
+The router converged on its own to 0 markers in nine iterations, in
+1,593 s (release 1.0: 1,496 s), the same course as release 1.0's route::
+
+   [INFO DRT-0199]   Number of violations = 38885.    (iteration 0)
+   [INFO DRT-0199]   Number of violations = 20056.
+   [INFO DRT-0199]   Number of violations = 18401.
+   [INFO DRT-0199]   Number of violations = 2211.
+   [INFO DRT-0199]   Number of violations = 176.
+   [INFO DRT-0199]   Number of violations = 24.
+   [INFO DRT-0199]   Number of violations = 3.
+   [INFO DRT-0199]   Number of violations = 3.
+   [INFO DRT-0199]   Number of violations = 0.
+
 Stage databases
 ---------------
 
@@ -183,6 +199,8 @@ of ``design.json``), and wrote the same bytes each time.
      - c9a92f0569824277
    * - ``5_1_grt.odb``
      - 9996a3515e773217
+   * - ``5_2_route.odb``
+     - cac86cc9ecd3edbb
 
 Release 1.0's rebuild on this machine (``rebuild-706a396``, final database
 ``1df84bc54c26e6d1``) left its stage databases in place, and their SHA-256
@@ -236,7 +254,7 @@ Against release 1.1
 What was not run
 ----------------
 
-Detailed routing, the ECO and fix stages and the GDS of this run, sign-off,
+The ECO and fix stages and the GDS of this run, sign-off,
 the project's reports on the final database, and ``make signoff`` from an
 empty ``build/``. The spare cells have been through sign-off's equiv, rtl,
 structure and gatesim checks and the early sign-off on placed trials, and
