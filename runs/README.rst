@@ -451,10 +451,10 @@ means the run did not reach that stage.
      - -
    * - ``flow-5ad3ab8`` (`release2.rst`)
      - 5ad3ab8
-     - release 2.0 through detailed routing
-     - -0.020 placed (ideal clocks); +0.184 after the tree step's repair; +0.049 after the repair at global routing
+     - release 2.0 through the ECO stage; the fix stage stopped with EST-0104 in its slew step
+     - -0.020 placed (ideal clocks); +0.184 after the tree step's repair; +0.049 after the repair at global routing; +0.445 routed and +0.228 after the ECO (own extraction)
      - -0.040 placed
-     - repaired at the tree step and at global routing (19 and 5 buffers)
+     - +0.057 after the ECO (own extraction)
      - none
-     - 0 markers after the route stage
+     - 0 markers after the route stage and the ECO; 0 antenna violations after two rounds
      - 90,323 synthesized cells, 45.18% at the floorplan with 1,056 spare cells

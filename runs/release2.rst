@@ -170,6 +170,48 @@ The router converged on its own to 0 markers in nine iterations, in
    [INFO DRT-0199]   Number of violations = 3.
    [INFO DRT-0199]   Number of violations = 0.
 
+ECO and fix stages
+------------------
+
+The ECO stage (``flow/eco.tcl``, 2,764 s) read the route with the kit's
+maximum RC rules in a session of its own, added the port buffers and the
+test clock mux of its edits, repaired setup on the extracted wires, mended
+slew and ran two antenna rounds::
+
+   eco: route left 0 markers and 61 antenna violations
+   eco: routed worst setup 0.445 ns, hold 0.060 ns
+   eco: repaired and routed, worst setup 0.222 ns on extracted wires (slow corner)
+   eco: 46 nets over 0.9 ns of slew at the slow corner
+   eco: 46 drivers sized up, 0 nets left over 0.9 ns
+   eco: antenna round 1 started with 62 nets
+   eco: antenna round 2 started with 5 nets
+   eco: 0 antenna violations on the final route
+   eco: final, on extracted wires worst setup 0.228 ns, hold 0.057 ns
+
+The ECO of release 1.0's last flow (``flow-75b02af``, ``runs/setup.rst``)
+read +0.094 ns on its routed database and ended at +0.027 ns, with broadcast
+trees already rebuilt at the tree stage; here the route alone holds
++0.445 ns and the ECO ends at +0.228 ns.
+
+The fix stage (``flow/fix.tcl``) stopped in its slew step::
+
+   fix: worst setup 0.228 ns on extracted wires (slow corner)
+   fix: 25 nets over 0.9 ns of slew at the slow corner
+   fix: slew 1.070 ns on _050746_: _134648_ from sky130_fd_sc_hd__xor2_4 to sky130_fd_sc_hd__xor2_4, now 1.070 ns
+   [WARNING RSZ-0069] -net argument is ignored if there is only one load pin.
+   [ERROR EST-0104] inconsistent parasitics state
+   Error: eco_fix.tcl, 140 EST-0104
+
+The first net whose driver was already the strongest cell of its function
+got a ``buf_16`` beside the driver by ``insert_buffer``, on a net with a
+single load, and the next timing update stopped. The slew step of release
+1.0 inserted ten such buffers without this error; a scratch test of it on
+``flow-7e0dae8`` had met the same error once. The ECO stage's own slew step
+had left no net over 0.9 ns on its estimate, so these 25 nets come from the
+antenna diodes added after it, as in release 1.0. The cause of the error
+was not found in this session, so the run has no GDS, and the slew of those
+25 nets (up to 1.138 ns against sign-off's 1.0 ns) is not mended.
+
 Stage databases
 ---------------
 
@@ -201,6 +243,8 @@ of ``design.json``), and wrote the same bytes each time.
      - 9996a3515e773217
    * - ``5_2_route.odb``
      - cac86cc9ecd3edbb
+   * - ``5_route.odb`` (the ECO's output)
+     - b3659147ebd9e454
 
 Release 1.0's rebuild on this machine (``rebuild-706a396``, final database
 ``1df84bc54c26e6d1``) left its stage databases in place, and their SHA-256
@@ -240,7 +284,8 @@ Against release 1.1
      - +0.049 ns after the repair, from a tap's copy of ``u``
    * - setup and hold in each mode and corner, worst path after sign-off
      - +0.048089 ns (``scan_in[6]`` in ``func``), hold +0.053748 ns
-     - not run
+     - sign-off not run; the ECO's own extraction at the slow corner reads
+       +0.228 ns of setup and +0.057 ns of hold
    * - ``core_clk`` insertion and skew, ``rx_fclk`` figures, lanes
      - 3.301 and 0.528 ns; 1.540 and 0.205 ns; within 0.078 ns
      - not run
@@ -254,7 +299,7 @@ Against release 1.1
 What was not run
 ----------------
 
-The ECO and fix stages and the GDS of this run, sign-off,
+The fix stage stopped (above), so there is no GDS of this run, and sign-off,
 the project's reports on the final database, and ``make signoff`` from an
 empty ``build/``. The spare cells have been through sign-off's equiv, rtl,
 structure and gatesim checks and the early sign-off on placed trials, and

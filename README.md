@@ -50,12 +50,17 @@ run record is `runs/release2.rst`.
 | Placed setup slack | no worse than -0.67 ns | -0.020 ns (release 1.0: -0.173 ns), into a tap accumulator from its own copy of u | `flow-5ad3ab8`, 5ad3ab8 |
 | Global-route overflow | none | none on met1 to met4 | `flow-5ad3ab8`, 5ad3ab8 |
 | Setup slack after global routing | met by sign-off | +0.049 ns after the repair (release 1.0: -0.119 ns); worst path from a tap's copy of u to its own accumulator, +0.038 ns read again by `scripts/grt_paths.tcl` | `flow-5ad3ab8`, 5ad3ab8 |
-| Detailed routing | no marker | 0 markers after nine iterations of the route stage | `flow-5ad3ab8`, 5ad3ab8 |
+| Detailed routing | no marker | 0 markers after nine iterations of the route stage, and after every router call of the ECO stage | `flow-5ad3ab8`, 5ad3ab8 |
+| Setup and hold on extracted wires | met by sign-off | +0.228 ns and +0.057 ns at the end of the ECO stage, on its own extraction at the slow corner (release 1.0's flow: +0.027 ns and +0.065 ns); sign-off not run | `flow-5ad3ab8`, 5ad3ab8 |
+| Antenna | no violation | 0 after two antenna rounds of the ECO stage | `flow-5ad3ab8`, 5ad3ab8 |
 | CI | about 20 minutes | 9 min 41 s | `ci-9315637`, 9315637 |
 
 What is open for release 2.0:
 
-* The ECO and fix stages, the GDS, the whole sign-off run
+* The fix stage stopped in its slew step with EST-0104 at an
+  `insert_buffer` on a net of one load, so 25 nets stay over 0.9 ns of
+  slew (up to 1.138 ns, against sign-off's 1.0 ns) and the run has no GDS
+  (`runs/release2.rst`). The GDS, the whole sign-off run
   and the project's reports on the final database have not been run, nor
   `make signoff` from an empty `build/` and `--release`. `signoff/pending`
   lists nothing, because no sign-off run of release 2.0 exists to fail.
