@@ -208,9 +208,13 @@ single load, and the next timing update stopped. The slew step of release
 1.0 inserted ten such buffers without this error; a scratch test of it on
 ``flow-7e0dae8`` had met the same error once. The ECO stage's own slew step
 had left no net over 0.9 ns on its estimate, so these 25 nets come from the
-antenna diodes added after it, as in release 1.0. The cause of the error
-was not found in this session, so the run has no GDS, and the slew of those
-25 nets (up to 1.138 ns against sign-off's 1.0 ns) is not mended.
+antenna diodes added after it, as in release 1.0. A scratch session that
+read the same database and extraction, started the incremental route and
+put the same ``buf_16`` on the same net without the repair and the sizing
+before it did not fail (setup read +0.228 ns before and after), so the error
+depends on the edits that come first in the stage. Its cause was not found
+in this session, so the run has no GDS, and the slew of those 25 nets (up
+to 1.138 ns against sign-off's 1.0 ns) is not mended.
 
 Stage databases
 ---------------
