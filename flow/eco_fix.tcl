@@ -1,7 +1,7 @@
 # The fix stage's edit session (flow/fix.tcl): on the ECO's final database,
-# extracted again, repair setup by sizing and pin swaps, then mend the slew
-# of every net over DEMOD_ECO_SLEW_TARGET at the slow corner, then legalise
-# and route what changed
+# extracted again, mend the slew of every net over DEMOD_ECO_SLEW_TARGET at
+# the slow corner, repair setup by sizing and pin swaps, then legalise and
+# route what changed
 #
 # The ECO's slew step runs before its antenna rounds, whose diodes load the
 # nets again: on the final database of flow-75b02af, 27 pins read over
@@ -47,13 +47,8 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [eco_cell_state $inst]
 }
 
-# 1. Setup, by sizing and pin swaps only: buffering stopped in such a
-# session with RSZ-0074 (no tree from the global routes of an edited net)
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 \
-  -sequence $::env(DEMOD_FIX_MOVES) -verbose
-puts "fix: worst setup [setup_ns] ns after the repair (edited nets estimated)"
-
-# 2. Slew
+# 1. Slew, first by sizing. A driver that its strongest cell does not mend
+# is put on a list for a buffer in step 2.
 set target $::env(DEMOD_ECO_SLEW_TARGET)
 set dbu [$block getDbUnitsPerMicron]
 set over {}
@@ -72,7 +67,8 @@ foreach net [$block getNets] {
 }
 puts "fix: [llength $over] nets over $target ns of slew at the slow corner"
 set left 0
-set buffered 0
+set sized 0
+set to_buffer {}
 foreach entry [lsort -real -decreasing -index 2 $over] {
   lassign $entry net driver slew
   set inst [$driver getInst]
@@ -85,6 +81,7 @@ foreach entry [lsort -real -decreasing -index 2 $over] {
   set now $slew
   foreach candidate [stronger_cells $old] {
     replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$candidate] 0]
+    incr sized
     set now [net_slew $net]
     if {$now <= $target} {
       break
@@ -93,54 +90,83 @@ foreach entry [lsort -real -decreasing -index 2 $over] {
   set new [[$inst getMaster] getName]
   puts [format "fix: slew %.3f ns on %s: %s from %s to %s, now %.3f ns" $slew [$net getName] [$inst getName] $old $new $now]
   if {$now > $target} {
-    # The strongest cell is not enough: a buffer beside the driver takes
-    # every load, so that the driver sees only the short wire to it
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend loads [$iterm getName]
-      }
+    lappend to_buffer [$net getName]
+  }
+}
+
+# A cell replaced from Tcl leaves its nets pending in the parasitics
+# estimator, and the next command that edits under the estimator's
+# incremental update (insert_buffer, repair_timing) then stops with
+# EST-0104, inconsistent parasitics state: flow-5ad3ab8 stopped so at its
+# first buffer, and a scratch session that replaced one cell and then
+# inserted one buffer, with no other edit, stopped the same way. Sizing
+# changes no connection, so the estimate and the extraction are read again,
+# which empties that list and leaves every net on extracted wires.
+if {$sized} {
+  estimate_parasitics -placement
+  read_spef -corner slow $spef
+  puts "fix: $sized cells replaced, extraction read again, worst setup [setup_ns] ns"
+}
+
+# 2. Slew, by a buffer beside each driver on the list, which takes every
+# load, so that the driver sees only the short wire to it
+set buffered 0
+foreach net_name $to_buffer {
+  set net [$block findNet $net_name]
+  set driver [$net getFirstOutput]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [$iterm getName]
     }
-    lassign [$driver getAvgXY] ok dx dy
-    set name ${tag}_driver_$buffered
-    # With one load pin insert_buffer ignores the names given, so the new
-    # cell is found as the one that was not there before
-    set existing {}
-    foreach other [$block getInsts] {
-      dict set existing [$other getName] 1
+  }
+  lassign [$driver getAvgXY] ok dx dy
+  set name ${tag}_driver_$buffered
+  # With one load pin insert_buffer ignores the names given, so the new
+  # cell is found as the one that was not there before
+  set existing {}
+  foreach other [$block getInsts] {
+    dict set existing [$other getName] 1
+  }
+  insert_buffer -buffer_cell $::env(DEMOD_FIX_SLEW_BUFFER) -net [get_nets $net_name] \
+    -load_pins [get_pins $loads] -location [list [expr {double($dx) / $dbu}] [expr {double($dy) / $dbu}]] \
+    -buffer_name $name -net_name ${name}_net
+  incr buffered
+  set now [net_slew $net]
+  set added {}
+  foreach other [$block getInsts] {
+    if {![dict exists $existing [$other getName]]} {
+      lappend added $other
     }
-    insert_buffer -buffer_cell $::env(DEMOD_FIX_SLEW_BUFFER) -net [get_nets [$net getName]] \
-      -load_pins [get_pins $loads] -location [list [expr {double($dx) / $dbu}] [expr {double($dy) / $dbu}]] \
-      -buffer_name $name -net_name ${name}_net
-    incr buffered
-    set now [net_slew $net]
-    set added {}
-    foreach other [$block getInsts] {
-      if {![dict exists $existing [$other getName]]} {
-        lappend added $other
-      }
+  }
+  if {[llength $added] != 1} {
+    error "fix: [llength $added] cells added for the buffer of $net_name, not one"
+  }
+  set buffer [lindex $added 0]
+  set name [$buffer getName]
+  set far 0.0
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set far [net_slew [$iterm getNet]]
     }
-    if {[llength $added] != 1} {
-      error "fix: [llength $added] cells added for the buffer of [$net getName], not one"
-    }
-    set buffer [lindex $added 0]
-    set name [$buffer getName]
-    set far 0.0
-    foreach iterm [$buffer getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set far [net_slew [$iterm getNet]]
-      }
-    }
-    puts [format "fix: %d loads of %s behind %s (%s) beside its driver, now %.3f ns before it and %.3f ns after it" \
-      [llength $loads] [$net getName] $name $::env(DEMOD_FIX_SLEW_BUFFER) $now $far]
-    if {max($now, $far) > $target} {
-      incr left
-    }
+  }
+  puts [format "fix: %d loads of %s behind %s (%s) beside its driver, now %.3f ns before it and %.3f ns after it" \
+    [llength $loads] $net_name $name $::env(DEMOD_FIX_SLEW_BUFFER) $now $far]
+  if {max($now, $far) > $target} {
+    incr left
   }
 }
 puts "fix: worst setup [setup_ns] ns after the slew repair (edited nets estimated), $buffered driver buffers, $left nets left over $target ns"
 
-# 3. Legalise the changed cells with every other cell locked, and route the
+# 3. Setup, by sizing and pin swaps only: buffering stopped in such a
+# session with RSZ-0074 (no tree from the global routes of an edited net).
+# It comes after the slew steps, whose edits it sees, and edits under the
+# estimator's incremental update, which then holds no pending net.
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 \
+  -sequence $::env(DEMOD_FIX_MOVES) -verbose
+puts "fix: worst setup [setup_ns] ns after the repair (edited nets estimated)"
+
+# 4. Legalise the changed cells with every other cell locked, and route the
 # nets of their pins again
 set changed {}
 foreach inst [$block getInsts] {
