@@ -2,7 +2,7 @@
 #
 # ECO_STEP = route: the router on the edited database (see eco_route)
 # ECO_STEP = repair: count the nets over the antenna limit (into ECO_COUNT),
-#   then repair_antennas with a margin and the router
+#   then, if there are any, repair_antennas with a margin and the router
 # ECO_STEP = diodes: more diodes at the pins of nets that break the rule
 #   with diodes on them, which repair_antennas leaves (GRT-0243)
 # ECO_STEP = slew: on wires extracted with the kit's maximum RC, size up the
@@ -114,7 +114,8 @@ switch $::env(ECO_STEP) {
   }
   repair {
     set file [open $::env(ECO_COUNT) w]
-    puts $file [llength [eco_antenna_nets $antenna_report]]
+    set count [llength [eco_antenna_nets $antenna_report]]
+    puts $file $count
     close $file
     # repair_antennas names its diodes ANTENNA_<n> from a count of those
     # that exist. Once an earlier step has removed some, a new name can
@@ -128,7 +129,12 @@ switch $::env(ECO_STEP) {
       }
     }
     puts "eco: $renamed diodes renamed before the repair"
-    if {[repair_antennas -ratio_margin $::env(DEMOD_ANTENNA_MARGIN)]} {
+    # No repair on a route without violations: the repair's margin then
+    # still puts diodes on nets near the limit, and the router's new pass
+    # broke the rule on a net that had met it (flow-5ad3ab8's fix stage:
+    # the round started with 0 nets, 58 diodes went in, and the final
+    # report read one violation, on the met3 side area of an SRAM output)
+    if {$count > 0 && [repair_antennas -ratio_margin $::env(DEMOD_ANTENNA_MARGIN)]} {
       eco_route
     }
     orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
