@@ -109,30 +109,30 @@ if {$sized} {
 }
 
 # 2. Slew, by a buffer beside each driver on the list, which takes every
-# load, so that the driver sees only the short wire to it
+# load, so that the driver sees only the short wire to it. insert_buffer is
+# given the net and no load pins, so that it puts the buffer after the
+# driver: in flow-5ad3ab8's fix stage, given a net's twelve input pins as
+# load pins, it moved the eleven antenna diodes behind the buffer and left
+# the one register, 343 um away, on the driver, whose slew sign-off then read
+# at 1.074 ns. The driver's net must hold only the driver and the buffer.
 set buffered 0
 foreach net_name $to_buffer {
   set net [$block findNet $net_name]
   set driver [$net getFirstOutput]
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads [$iterm getName]
-    }
-  }
+  set loads [llength [$net getITerms]]
+  incr loads -1
   lassign [$driver getAvgXY] ok dx dy
   set name ${tag}_driver_$buffered
-  # With one load pin insert_buffer ignores the names given, so the new
-  # cell is found as the one that was not there before
+  # insert_buffer appends a number to the names given, so the new cell is
+  # found as the one that was not there before
   set existing {}
   foreach other [$block getInsts] {
     dict set existing [$other getName] 1
   }
   insert_buffer -buffer_cell $::env(DEMOD_FIX_SLEW_BUFFER) -net [get_nets $net_name] \
-    -load_pins [get_pins $loads] -location [list [expr {double($dx) / $dbu}] [expr {double($dy) / $dbu}]] \
+    -location [list [expr {double($dx) / $dbu}] [expr {double($dy) / $dbu}]] \
     -buffer_name $name -net_name ${name}_net
   incr buffered
-  set now [net_slew $net]
   set added {}
   foreach other [$block getInsts] {
     if {![dict exists $existing [$other getName]]} {
@@ -144,6 +144,12 @@ foreach net_name $to_buffer {
   }
   set buffer [lindex $added 0]
   set name [$buffer getName]
+  set near [$driver getNet]
+  set pins [lmap iterm [$near getITerms] {$iterm getName}]
+  if {[llength $pins] != 2} {
+    error "fix: the buffer $name left [llength $pins] pins on the net of its driver: $pins"
+  }
+  set now [net_slew $near]
   set far 0.0
   foreach iterm [$buffer getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -151,7 +157,7 @@ foreach net_name $to_buffer {
     }
   }
   puts [format "fix: %d loads of %s behind %s (%s) beside its driver, now %.3f ns before it and %.3f ns after it" \
-    [llength $loads] $net_name $name $::env(DEMOD_FIX_SLEW_BUFFER) $now $far]
+    $loads $net_name $name $::env(DEMOD_FIX_SLEW_BUFFER) $now $far]
   if {max($now, $far) > $target} {
     incr left
   }
