@@ -113,6 +113,19 @@ try {
 
     # OpenSTA adds source latency to the model, so none may be set
     set_clock_latency -source 0 [all_clocks]
+    # The model's arcs are tables of the load that the top adds, so the
+    # SDC's own port loads come off first, and the parasitics are read again:
+    # OpenSTA keeps a net's reduced parasitics with the port load that it
+    # had when they were first reduced, and a lower set_load alone left the
+    # arrival at irq unchanged. Written with them, every arc counted its
+    # port's SDC load before the top's: on release 2.0's database
+    # (signoff-f124488's parasitics) the slow model's irq arc read 3.201 ns
+    # at no added load, the routed database's arrival with 0.030 pF, and
+    # the check, which adds that load again, read 3.323 ns. Read again with
+    # no load, irq arrives at 3.078 ns, and at 3.199 ns with 0.030 pF.
+    set_load 0 [all_outputs]
+    read_spef $::env(HANDOFF_SPEF)
+    say "port loads removed and parasitics read again for the model"
     file mkdir $out/lib
     set lib $out/lib/demod_$corner.lib
     write_timing_model -library_name demod_$corner -cell_name demod $lib
