@@ -10,11 +10,12 @@ the pins: ``core_clk`` (75 MHz) on the south edge, ``rx_fclk`` (62.5 MHz,
 forwarded by the transceiver) on the west edge and ``hclk`` (50 MHz) on the
 north edge.
 
-Figures below come from the final database of run ``flow-650d6cb`` and its
-whole sign-off run ``signoff-650d6cb`` (SIGNOFF PASS, see "Sign-off"), or
-from the earlier ``flow-69e9b64`` and ``signoff-69e9b64`` where a table says
-so; each table names its run. The figures that rest on the SRAMs'
-typical-only model are marked as estimates.
+Figures below come from release 2.0, whose final database is that of run
+``clean-4a154c5`` (commit 4a154c5, built from an empty build folder), and
+from its whole sign-off run ``signoff-4a154c5`` (SIGNOFF PASS, see
+"Sign-off"). Each table names its run, and the few figures of earlier
+releases that remain are named where they appear. The figures that rest on
+the SRAMs' typical-only model are marked as estimates.
 
 Pins
 ----
@@ -153,29 +154,31 @@ to the top. At its measured drop the block takes 0.24% and leaves
      - Run
    * - Power, ``func`` mode, typical corner, ``workload`` bench run at
        13.333 ns
-     - 98.4 mW (estimate)
-     - ``signoff-650d6cb``
+     - 97.7 mW (estimate)
+     - ``signoff-4a154c5``
    * - of which the SRAMs
-     - 28 mW, the specification's 4 mW for each SRAM at full activity
-     - ``signoff-69e9b64``
+     - 42.0 mW (estimate), including the specification's 4 mW for each SRAM
+       at full activity
+     - ``signoff-4a154c5``
    * - Static drop, ``VDD`` and ``VSS``
-     - 0.24% each (estimate)
-     - ``signoff-650d6cb``
+     - 0.243% and 0.239% (estimate)
+     - ``signoff-4a154c5``
 
 The ``workload`` run is the sustained traffic of the top-level testbench
 with ``dec_ready`` high in 90% of cycles, simulated on the final netlist with
-its parasitics. Because the SRAM share is an assumption and not a model
-figure, the power and the drop that follows from it are estimates.
+its parasitics. Because the SRAM share rests on an assumption and not on a
+model figure, the power and the drop that follows from it are estimates.
 
 Clocks
 ------
 
 Latency here is the arrival of the active edge at the register clock pins,
 measured from the block pin without derates, on the final database of
-``flow-650d6cb`` with the parasitics of ``signoff-650d6cb`` (maximum RC at
+``clean-4a154c5`` with the parasitics of ``signoff-4a154c5`` (maximum RC at
 the slow corner, nominal at the typical one, minimum RC at the fast one), as
-the hand-off writes it (``sdc/demod_clock_latency.txt``). The SRAM clock
-pins are not counted in this table.
+the hand-off writes it (``sdc/demod_clock_latency.txt``). The ``core_clk``
+row counts 4,733 clock pins, seven more than the 4,726 flops of the clock
+report, which matches the seven SRAM clock pins.
 
 .. list-table::
    :header-rows: 1
@@ -186,29 +189,29 @@ pins are not counted in this table.
      - Typical, min / mean / max (ns)
      - Fast, min / mean / max (ns)
    * - ``core_clk``
-     - 4,585
-     - 2.566 / 2.867 / 3.143
-     - 1.466 / 1.643 / 1.817
-     - 0.990 / 1.115 / 1.235
+     - 4,733
+     - 2.638 / 2.863 / 3.267
+     - 1.509 / 1.644 / 1.822
+     - 1.023 / 1.117 / 1.208
    * - ``rx_fclk``
      - 406
-     - 1.271 / 2.212 / 2.277
-     - 0.699 / 1.233 / 1.270
-     - 0.453 / 0.815 / 0.840
+     - 1.002 / 2.006 / 2.083
+     - 0.552 / 1.122 / 1.166
+     - 0.367 / 0.751 / 0.781
    * - ``hclk``
-     - 210
-     - 1.306 / 1.360 / 1.385
-     - 0.730 / 0.761 / 0.776
-     - 0.494 / 0.515 / 0.524
+     - 214
+     - 1.351 / 1.386 / 1.416
+     - 0.757 / 0.777 / 0.795
+     - 0.510 / 0.522 / 0.533
 
 The ``rx_fclk`` minimum is the capture branch of the 20 capture flops, the
 mean and maximum the FIFO write side. With the SRAM clock pins and the late
 derate counted, as the clock report counts them, ``core_clk`` reaches
-2.773 to 3.301 ns at the slow corner: the insertion meets the
-specification's 3.5 ns and the skew of 0.528 ns its 0.6 ns. In ``shift``
-the test clock mux takes ``core_clk`` from the tree's root net, so the
-``rx_fclk`` registers are clocked from ``core_clk`` through a short path
-(``runs/clock_tree.rst``).
+2.841 to 3.430 ns at the slow corner. The insertion meets the
+specification's 3.5 ns, and the skew of 0.590 ns stays under its 0.6 ns by
+only 0.010 ns. In ``shift`` the test clock mux takes ``core_clk`` from the
+tree's root net, so the ``rx_fclk`` registers are clocked from ``core_clk``
+through a short path (``runs/clock_tree.rst``).
 
 The budgets of the decoder, AHB and scan ports are counted from the mean
 arrival of the port's clock at the block's registers, not from the clock
@@ -239,20 +242,21 @@ the short capture branch of ``rx_fclk``.
      - Fast
      - Run
    * - Worst lane against the ten-lane mean of its edge (limit 0.5 ns)
-     - within 0.054 ns
-     - within 0.054 ns
-     - ``flow-69e9b64``
-   * - Mean-lane setup margin, rising / falling edge
-     - 2.089 / 2.039 ns
-     - not recorded
-     - ``flow-69e9b64``
-   * - Mean-lane hold margin, rising / falling edge
-     - 0.983 / 1.018 ns
-     - not recorded
-     - ``flow-69e9b64``
+     - within 0.019 ns
+     - within 0.007 ns
+     - ``clean-4a154c5``
+   * - Setup slack, mean of the ten lanes, rising / falling edge
+     - 1.369 / 1.598 ns
+     - 1.301 / 1.361 ns
+     - ``clean-4a154c5``
+   * - Hold slack, mean of the ten lanes, rising / falling edge
+     - 1.779 / 1.508 ns
+     - 2.119 / 2.047 ns
+     - ``clean-4a154c5``
 
-The per-lane figures at both corners are in the per-lane arrival report
-(see "Hand-off views").
+The figures are taken from the lane report on the final database with the
+parasitics of ``signoff-4a154c5``. The per-lane figures at both corners are
+in the per-lane arrival report (see "Hand-off views").
 
 Route ``rx_fclk`` and the ten lanes from the pads to the pins as plain,
 matched wires. Add no buffer, inverter or delay cell on any of them, and
@@ -262,9 +266,9 @@ others moves that lane against the clock and comes out of the transceiver's
 share. The block cannot take it back, since its lane buffers and nets are
 fixed (marked don't-touch) and matched to a capture branch of fixed delay. A
 buffer on ``rx_fclk`` delays the capture clock against all ten lanes at once
-and eats into the hold margin of about 1 ns at the slow corner (design
-review, DR-8). The margins above are the block's slack beyond the window, and
-the top must not plan on them.
+and eats into the hold margin (design review, DR-8), which is smallest at
+the slow corner on the falling edge. The margins above are the block's slack
+beyond the window, and the top must not plan on them.
 
 The PLL in the keep-out separates lanes 5 to 9 from ``rx_fclk`` and lanes
 0 to 4. The top's wires from the pads to the pins must still be matched in
@@ -365,9 +369,9 @@ tester drives the clears straight from the reset pins.
 
 The lengths are those of release 2.0, stitched in run ``flow-5ad3ab8`` and
 shifted by the scan flush of CI run ``ci-9315637`` on its global placement,
-every chain at the delay of its length. Release 1.0 had 745 or 746 flops on
-each ``core_clk`` chain and 210 on the ``hclk`` chain. The flush of the final
-netlist of release 2.0 has not been run yet. The top may take a quarter of
+every chain at the delay of its length, and by the scan flush of the final
+netlist of ``clean-4a154c5``. Release 1.0 had 745 or 746 flops on each
+``core_clk`` chain and 210 on the ``hclk`` chain. The top may take a quarter of
 the chain clock's period (10 ns in shift) outside the block on ``scan_in``
 and on ``scan_out``, counted from the mean arrival of that clock.
 
@@ -390,9 +394,9 @@ In functional operation ``test_mode`` and ``scan_en`` must be held low. The
 tester changes them only between shift and capture, and they must reach
 all flops within one ``core_clk`` period. Each chain ends on a flop with a
 reset, and no ``scan_out`` is unknown after reset in functional operation
-(four-state check on the final netlist of ``flow-69e9b64``).
+(four-state check on the final netlist of ``clean-4a154c5``).
 
-Shift timing passes in ``signoff-69e9b64`` at all three corners. Capture with
+Shift timing passes in ``signoff-4a154c5`` at all three corners. Capture with
 ``test_mode`` high and ``scan_en`` low is not timed as a mode of its own, no
 test patterns have been generated, and the scan flush simulates the shift
 with zero-delay cells.
@@ -417,13 +421,22 @@ therefore estimates:
 Sign-off
 --------
 
-The whole sign-off run ``signoff-650d6cb`` on the final database of
-``flow-650d6cb`` ends SIGNOFF PASS: 28 checks pass and none is open
-(``signoff/pending`` is empty). Setup holds by +0.048 ns at the slow corner
-in ``func`` (a scan input to a capture flop) and by +0.070 ns in
-``core_clk``; hold by +0.054 ns at the fast corner. The release run
-``signoff-release-049132b`` (``--release``, commit 049132b, release 1.0)
-on the same database ends SIGNOFF PASS with 30 checks passed.
+Release 2.0 is a new layout of the same outline, pins, macro places and
+grid as release 1.0. The whole sign-off run ``signoff-4a154c5`` on the final
+database of ``clean-4a154c5`` ends SIGNOFF PASS with 30 checks passed and
+none open (``signoff/pending`` is empty), and so does the release run
+``signoff-release-4a154c5`` (``--release``) on the same database. Frozen,
+rebuilt, levels and faults do not apply to this block. Setup holds
+by +0.628 ns in ``func`` at the slow corner, on the path from the copy of the
+update error in tap 2 (``update_q_copy``) to that tap's accumulator. The
+worst hold slack is +0.064 ns, at the fast corner.
+
+Release 1.0's whole sign-off run ``signoff-650d6cb`` on the final database
+of ``flow-650d6cb`` ended SIGNOFF PASS with 28 checks passed. Its setup held
+by +0.048 ns in ``func`` (a scan input to a capture flop) and by +0.070 ns
+in ``core_clk``, and its hold by +0.054 ns. The release run
+``signoff-release-049132b`` (``--release``, commit 049132b) on the same
+database ended SIGNOFF PASS with 30 checks passed.
 
 Release 1.1 adds the replay-lost flag (``STATUS`` bit 4, ``IRQ_ENABLE`` bit
 4) by an ECO on release 1.0's final database. Its pins, outline, supplies,
@@ -435,30 +448,29 @@ checks passed, with setup +0.048089 ns and hold +0.053748 ns, and its
 release run ``signoff-release-72c0e05`` (``--release``, commit 72c0e05) ends SIGNOFF PASS with 31 checks passed. The clock and lane figures
 are those of release 1.0 to the picosecond (``runs/eco_replay_lost.rst``).
 
-Release 2.0 is a new layout of the same outline, pins, macro places and grid,
-and has no sign-off run yet (README). The scripts of release 1.1's functional
-ECO stay for a later one: ``scripts/eco_source.sh`` applies RTL and bench
-patches to a copy, ``scripts/eco_netlist.py`` finds the new registers and the
-cones of the changed endpoints in two synthesized netlists, and
-``flow/eco_logic.tcl`` with ``flow/eco_logic_antenna.tcl`` adds them to a
-released database and routes the changed nets. A correction in metal alone
+The scripts of release 1.1's functional ECO stay for a later one:
+``scripts/eco_source.sh`` applies RTL and bench patches to a copy,
+``scripts/eco_netlist.py`` finds the new registers and the cones of the
+changed endpoints in two synthesized netlists, and ``flow/eco_logic.tcl``
+with ``flow/eco_logic_antenna.tcl`` adds them to a released database and
+routes the changed nets. A correction in metal alone
 uses the spare cells instead (specification, Spare cells).
 
 What sign-off did not check: DRC density, the inside of the SRAMs in DRC
 and LVS (the kit's black boxes), and capture timing in test mode. The
-setup margin is thin, on the paths from the rotator's update digits to the
-tap accumulators (``runs/setup.rst``); the figures that rest on the SRAMs'
-typical-only model are estimates, as listed above.
+``core_clk`` skew at the slow corner is close to the specification's limit
+(see "Clocks"), and the figures that rest on the SRAMs' typical-only
+model are estimates, as listed above.
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views of release 1.0 into ``build/handoff/``,
-and ``make eco-signoff`` writes those of release 1.1 into
-``build/handoff-1.1/`` from the ECO's final database and its sign-off
-parasitics. Use the views of release 1.1 for a chip that needs the
-replay-lost flag. The two sets have the same pins, outline and
-obstructions.
+``make handoff`` writes the views into ``build/handoff/``. The views of
+release 2.0 are written from the final database of ``clean-4a154c5`` with
+the parasitics of ``signoff-4a154c5``. Release 2.0 has the replay-lost flag
+in its RTL, so the views of release 1.1 (``make eco-signoff`` of commit
+72c0e05, into ``build/handoff-1.1/``) are needed only for a chip that keeps
+release 1.1. All releases have the same pins, outline and obstructions.
 
 .. list-table::
    :header-rows: 1
@@ -485,17 +497,30 @@ obstructions.
 To rebuild the views from a clean checkout, run ``make signoff``, which
 builds the block to GDS, runs the whole sign-off and the project's reports,
 and ends with ``make handoff`` and ``make lane-table`` on sign-off's
-parasitics. Each view is checked as it is written: the abstract and the
-Liberty are read into OpenROAD with the block as a macro, and a port path is
-timed against the routed database.
+parasitics. Each view is checked as it is written. The abstract and the
+Liberty are read into OpenROAD with the block as a macro, and the netlist
+with the slow SPEF and the hand-off SDC gives the worst setup and hold slack
+of the routed database in both modes to within 0.005 ns.
+
+The Liberty models are written with the SDC's output loads removed and the
+parasitics read again, so that the top's load is the only load in each arc.
+Each model is checked by timing three port paths (``dec_valid``,
+``hrdata[0]`` and ``irq``) through it in a wrapper against the routed
+database, and in ``clean-4a154c5`` they agree within 0.006 ns at every
+corner. Each arc still includes the delay of the SDC's driving cell
+(``sky130_fd_sc_hd__buf_4``) at the clock pin. The check's wrapper leaves
+that cell out at the clock pins and still matches, because the routed
+reference counts it too. A top that drives the clock pins with a stronger
+tree therefore gets arcs that are pessimistic by that cell's delay, which is
+0.240 ns at ``hclk`` at the slow corner on the routed database.
 
 Two limits of the views need care. The Liberty models carry only the
-latest arrival of each clock-to-output arc, so a hold check of the top
-against a block output through them is optimistic (``hrdata[0]`` can arrive
-at 2.98 ns at the slow corner, while the model gives 5.91 ns). Time hold
-at the block's outputs with the netlist and SPEF instead. The SDC of each
-mode is written at the slow corner, and its port delays are counted from
-registers chosen there, while sign-off chooses them at each corner.
+latest arrival of each clock-to-output arc (5.655 ns after ``hclk`` for
+``hrdata[0]`` at the slow corner), so a hold check of the top against a
+block output through them is optimistic. Time hold at the block's outputs
+with the netlist and SPEF instead. The SDC of each mode is written at the
+slow corner, and its port delays are counted from registers chosen there,
+while sign-off chooses them at each corner.
 
 The per-lane arrival report is ``runs/lane_report.rst``. It gives the data
 and clock arrival at each of the 20 capture flops, each lane's deviation

@@ -451,10 +451,64 @@ means the run did not reach that stage.
      - -
    * - ``flow-5ad3ab8`` (`release2.rst`)
      - 5ad3ab8
-     - release 2.0 through the ECO stage; the fix stage stopped with EST-0104 in its slew step
+     - release 2.0 through the ECO stage; the fix stage stopped with EST-0104 in its slew step (mended by 957da46 to f124488 and run again on this build)
      - -0.020 placed (ideal clocks); +0.184 after the tree step's repair; +0.049 after the repair at global routing; +0.445 routed and +0.228 after the ECO (own extraction)
      - -0.040 placed
      - +0.057 after the ECO (own extraction)
      - none
      - 0 markers after the route stage and the ECO; 0 antenna violations after two rounds
      - 90,323 synthesized cells, 45.18% at the floorplan with 1,056 spare cells
+   * - ``signoff-957da46`` (`release2.rst`)
+     - 957da46
+     - whole sign-off on ``flow-5ad3ab8`` with the fix stage of 957da46: SIGNOFF FAIL on antenna (one SRAM output net 2% over), electrical (1.074 ns at a register left before a slew buffer) and record (release 1.0's figures)
+     - +0.625
+     - -
+     - +0.063
+     - -
+     - 0 violations
+     - 90,323 synthesized cells
+   * - ``signoff-f124488`` (`release2.rst`)
+     - f124488
+     - whole sign-off with ``--record`` on ``flow-5ad3ab8`` with the fix stage of f124488: SIGNOFF PASS, 29 checks; its figures are ``runs/signoff.csv``
+     - +0.628
+     - -
+     - +0.064
+     - -
+     - 0 violations
+     - 90,323 synthesized cells, 0.696 mm2 of cells
+   * - ``clean-4a154c5`` (`release2.rst`)
+     - 4a154c5
+     - ``make signoff`` from an empty ``build/`` in a fresh clone: GDS in 2 h 59 min, final database equal to that of ``signoff-f124488``; scan flush, four-state, clock targets, lane report, spare report and hand-off views pass
+     - +0.226 after the fix stage (own extraction)
+     - -
+     - +0.058 (own extraction)
+     - none
+     - 0 markers, 0 antenna violations
+     - 90,323 synthesized cells, 48.56% final utilization
+   * - ``signoff-4a154c5`` (`release2.rst`)
+     - 4a154c5
+     - whole sign-off of ``clean-4a154c5``: SIGNOFF PASS, 30 checks passed, none open
+     - +0.628
+     - -
+     - +0.064
+     - -
+     - 0 violations
+     - 90,323 synthesized cells, 0.696 mm2 of cells
+   * - ``signoff-release-4a154c5`` (`release2.rst`)
+     - 4a154c5
+     - ``--release`` on the same database: SIGNOFF PASS, 30 checks passed
+     - +0.628
+     - -
+     - +0.064
+     - -
+     - 0 violations
+     - -
+   * - ``ci-4a154c5`` (`ci.rst`)
+     - 4a154c5
+     - ``.ci/run`` from a clean clone with an empty ``HOME``: passed in 11 min 29 s, partly beside the last scripts of ``clean-4a154c5``
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

@@ -82,3 +82,10 @@ of the flow on eight threads, and passed in 9 min 41 s: the RTL checks
 targets 45 s, early sign-off 98 s and the scan flush and four-state check
 205 s beside each other. The clone had no lock folder beside it, so
 sign-off took the lock check as not applicable there.
+
+Run ``ci-4a154c5``, on the commit of the release 2.0 sign-off, ran
+``.ci/run`` the same way beside the last scripts of ``clean-4a154c5`` (the
+scan flush, the hand-off views and the lane table) and passed in
+11 min 29 s: the RTL checks 316 s, the flow through global placement 440 s,
+then the floorplan and scan targets 58 s, early sign-off 118 s and the scan
+flush and four-state check 249 s beside each other.

@@ -12,9 +12,9 @@ SRAM macros, built with OpenROAD-flow-scripts at 75 MHz at the slow corner.
 
 ![Routed layout](runs/pictures/routed.png)
 
-The picture is the final database of release 1.0 (run `flow-650d6cb`): seven
-SRAMs along the north and south edges, the logic in the band between them,
-routed on met1 to met4. Release 2.0 has not reached its final database yet.
+The picture is the final database of release 2.0 (run `clean-4a154c5`):
+seven SRAMs along the north and south edges, the logic in the band between
+them, routed on met1 to met4.
 
 ## Releases
 
@@ -22,55 +22,63 @@ routed on met1 to met4. Release 2.0 has not reached its final database yet.
 |---|---|---|---|
 | 1.0 | 049132b | the block as first signed off | SIGNOFF PASS, `--release` PASS (`signoff-release-049132b`) |
 | 1.1 | 72c0e05 | release 1.0 with the replay-lost flag (`STATUS` bit 4) added by a functional ECO on its final database | SIGNOFF PASS, `--release` PASS (`signoff-release-72c0e05`) |
-| 2.0 | not yet | a full-layer respin: release 1.1's flag in the RTL with the answer-mark rules of the interface specification, a copy of the update error in each tap slice, spare cells, every register on the scan chains | in progress, not signed off |
+| 2.0 | 4a154c5 | a full-layer respin: release 1.1's flag in the RTL with the answer-mark rules of the interface specification, a copy of the update error in each tap slice, spare cells, every register on the scan chains | SIGNOFF PASS (`signoff-4a154c5`), `--release` PASS (`signoff-release-4a154c5`) |
 
 To rebuild a release, check out its commit and run `make signoff` from an
-empty `build/` (about 3 h 15 min at eight threads, then sign-off). For
-release 1.1, run `make release-1.1` on commit 72c0e05, which builds release
-1.0 and then applies the ECO. The figures of releases 1.0 and 1.1 and their
-rebuild notes are in `runs/releases.rst`.
+empty `build/` (about 3 h at eight threads to the GDS, then about 50 minutes
+of sign-off and the project's scripts). For release 1.1, run
+`make release-1.1` on commit 72c0e05, which builds release 1.0 and then
+applies the ECO. The figures of releases 1.0 and 1.1 and their rebuild notes
+are in `runs/releases.rst`.
 
 ## Release 2.0
 
 The changes are specified in `doc/specification.rst` (Release 2.0, Spare
 cells) and `doc/interface.rst` (Status snapshot, Replay loss flag, Where
 requests meet), and reviewed in `doc/design_review.rst` (RV-1 to RV-8). The
-run record is `runs/release2.rst`.
+run record is `runs/release2.rst`. The final database is that of
+`clean-4a154c5`, `make signoff` from an empty `build/` in a fresh clone.
 
 | Target | Limit | Result | Run, commit |
 |---|---|---|---|
-| Bench runs | all pass | 12 of 12 runs, bench check 17 of 17 items | `tb-signoff`, 480e58e |
-| Coverage | 90% of lines and branches | 99.80% of lines, 99.09% of branches | `tb-signoff`, 480e58e |
-| Mutants, default draw | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20 | `tb-mutants-default`, 480e58e |
+| Whole sign-off run | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks passed (the record among them), none open; `make signoff` from an empty `build/` in a fresh clone | `signoff-4a154c5`, 4a154c5 |
+| Release run | SIGNOFF PASS with `--release` | **SIGNOFF PASS**, 30 checks passed | `signoff-release-4a154c5`, 4a154c5 |
+| Bench runs | all pass | 12 of 12 runs, bench check 17 of 17 items | `signoff-4a154c5`, 4a154c5 |
+| Coverage | 90% of lines and branches | 99.80% of lines, 99.09% of branches | `signoff-4a154c5`, 4a154c5 |
+| Mutants, default draw | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20 | `signoff-4a154c5`, 4a154c5 |
 | Mutants, draws of seeds 2 and 3 | same bars (a review, not a sign-off item) | 27 of 30 and 19 of 20 for each | `tb-mutants-seed2`, `tb-mutants-seed3`, fac8ee9 (`runs/mutants.rst`) |
-| Cells | ceiling 114,000 without buffers and ties | 90,323 synthesized cells | `flow-5ad3ab8`, 5ad3ab8 |
-| Copies of the update error | one per tap, kept by synthesis | 160 copy flops, 16 in each of the ten taps, and 10 arming flops | `flow-5ad3ab8`, 5ad3ab8 |
-| Utilization at the floorplan | 45% | 45.02% without spares, 45.18% with them | `flow-5ad3ab8`, 5ad3ab8 |
-| Spare cells | every point of the rows within 200 um of each kind | 88 clusters, 1,056 cells, 184 to 189 um | `flow-5ad3ab8`, 5ad3ab8 |
-| Placed setup slack | no worse than -0.67 ns | -0.020 ns (release 1.0: -0.173 ns), into a tap accumulator from its own copy of u | `flow-5ad3ab8`, 5ad3ab8 |
-| Global-route overflow | none | none on met1 to met4 | `flow-5ad3ab8`, 5ad3ab8 |
-| Setup slack after global routing | met by sign-off | +0.049 ns after the repair (release 1.0: -0.119 ns); worst path from a tap's copy of u to its own accumulator, +0.038 ns read again by `scripts/grt_paths.tcl` | `flow-5ad3ab8`, 5ad3ab8 |
-| Detailed routing | no marker | 0 markers after nine iterations of the route stage, and after every router call of the ECO stage | `flow-5ad3ab8`, 5ad3ab8 |
-| Setup and hold on extracted wires | met by sign-off | +0.228 ns and +0.057 ns at the end of the ECO stage, on its own extraction at the slow corner (release 1.0's flow: +0.027 ns and +0.065 ns); sign-off not run | `flow-5ad3ab8`, 5ad3ab8 |
-| Antenna | no violation | 0 after two antenna rounds of the ECO stage | `flow-5ad3ab8`, 5ad3ab8 |
-| CI | about 20 minutes | 9 min 41 s | `ci-9315637`, 9315637 |
+| Cells | ceiling 114,000 without buffers and ties | 90,323 synthesized cells, 87,085 without buffers and ties | `signoff-4a154c5`, 4a154c5 |
+| Copies of the update error | one per tap, kept by synthesis | 160 copy flops, 16 in each of the ten taps, and 10 arming flops | `clean-4a154c5`, 4a154c5 |
+| Utilization | 45% at the floorplan | 45.02% without spares and 45.18% with them at the floorplan, 48.56% final | `clean-4a154c5`, 4a154c5 |
+| Spare cells | every point of the rows within 200 um of each kind | 88 clusters, 1,056 cells, 184 to 189 um on the final database | `clean-4a154c5`, 4a154c5 |
+| Placed setup slack | no worse than -0.67 ns | -0.020 ns (release 1.0: -0.173 ns), into a tap accumulator from its own copy of u | `clean-4a154c5`, 4a154c5 |
+| Global-route overflow | none | none on met1 to met4 | `clean-4a154c5`, 4a154c5 |
+| Detailed routing | no marker, no open | 0 markers after nine iterations of the route stage and after every later router call; sign-off's routing check passes | `signoff-4a154c5`, 4a154c5 |
+| Slack, both modes, three corners | not negative | setup +0.628 ns in `func` at the slow corner, from tap 2's own copy of u to its accumulator (release 1.1: +0.048 ns); hold +0.064 ns at the fast corner | `signoff-4a154c5`, 4a154c5 |
+| `core_clk` insertion and skew | 3.5 ns, 0.6 ns | 3.430 ns and 0.590 ns at the slow corner, 1.268 ns and 0.157 ns at the fast corner | `clean-4a154c5`, 4a154c5 |
+| `rx_fclk` insertion and skew at the capture flops | 3.0 ns, 0.5 ns | 1.350 ns and 0.297 ns at the slow corner | `clean-4a154c5`, 4a154c5 |
+| Lane arrival against the ten-lane mean | within 0.5 ns | within 0.019 ns at the slow corner and 0.007 ns at the fast corner (`runs/lane_report.rst`) | `clean-4a154c5`, 4a154c5 |
+| Scan flush | every chain | 8 of 8 chains on the final netlist | `clean-4a154c5`, 4a154c5 |
+| Control outputs after reset | never unknown | none unknown on the final netlist | `clean-4a154c5`, 4a154c5 |
+| Antenna, electrical, DRC, LVS | clean | pass | `signoff-4a154c5`, 4a154c5 |
+| Power, static IR drop | 3% per rail | 97.7 mW on the workload (estimate), static drop 0.243% per rail (estimate) | `signoff-4a154c5`, 4a154c5 |
+| Hand-off views | checked against the routed database | three port paths through each Liberty model within 0.006 ns, the netlist with its SPEF within 0.005 ns in both modes | `clean-4a154c5`, 4a154c5 |
+| CI | about 20 minutes | 11 min 29 s, partly beside the last scripts of `clean-4a154c5` | `ci-4a154c5`, 4a154c5 |
 
 What is open for release 2.0:
 
-* The fix stage stopped in its slew step with EST-0104 at an
-  `insert_buffer` on a net of one load, so 25 nets stay over 0.9 ns of
-  slew (up to 1.138 ns, against sign-off's 1.0 ns) and the run has no GDS
-  (`runs/release2.rst`). The GDS, the whole sign-off run
-  and the project's reports on the final database have not been run, nor
-  `make signoff` from an empty `build/` and `--release`. `signoff/pending`
-  lists nothing, because no sign-off run of release 2.0 exists to fail.
-* The worst `core_clk` paths at global routing still start at the update
-  error, now at each tap's own copy of it, and end in that tap: no select
-  net crosses the band any more, but a slice spreads over up to 1.6 mm
+* The worst `core_clk` path starts at a tap's own copy of the update error
+  (tap 2, `update_q_copy[2]`) and ends in that tap. No path starts at a
+  register shared by the ten taps, and no select net crosses the band, but
+  the update error is still where the worst path begins
   (`runs/release2.rst`).
+* The `core_clk` skew at the slow corner is 0.590 ns against the
+  specification's 0.6 ns.
 * A spare flip-flop is not a scan flop, so logic that an ECO builds from it
-  is outside the chains (review row RV-6). The spares have not been through
-  DRC, LVS or the antenna check in a full run.
+  is outside the chains (review row RV-6). No ECO has used the spares yet.
+* The two builds of release 2.0 on this machine wrote different global
+  route databases with the same design in them; every later stage wrote
+  the same bytes (`runs/release2.rst`, Stage databases).
 * `CONFIG_PENDING` while `core_rst_n` is held is not specified, and the bench
   does not check it there (`tb/README.rst`). Mutant survivors without a test
   are listed with their reasons in `runs/mutants.rst`.
