@@ -10,6 +10,11 @@ synth = "build/flow/results/sky130hd/demod/base/1_2_yosys.v"
 odb = "build/flow/results/sky130hd/demod/base/6_final.odb"
 gds = "build/flow/results/sky130hd/demod/base/6_final.gds"
 
+# Workload power of release 2.1, at least 10% under release 2.0's 97.75 mW
+[[goal]]
+figure = "power_mw"
+max = 88.0
+
 # Modes
 [[mode]]
 name = "func"
