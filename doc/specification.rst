@@ -1174,6 +1174,13 @@ dropped. Four more clusters stand among the cells of ``u_ahb_regs`` and four
 among those of ``u_core_control``, one for each quarter of the module's cells,
 where a functional correction is most likely.
 
+Release 2.1 keeps the clusters of release 2.0 where they are. The flow
+settings list the 88 cluster centres that the layout above gave on release
+2.0's placement (``DEMOD_SPARE_CENTRES``, printed by
+``scripts/spare_centres.tcl``), and the flow puts each cluster's cells on the
+same sites around them. The local clusters would otherwise follow the cells
+of the two modules in the new placement.
+
 .. list-table:: Spare cells of release 2.0
    :header-rows: 1
 

@@ -186,114 +186,138 @@ proc nearest_in_area {x y limit} {
   return $best
 }
 
-# Put clusters among the cells of the control modules first, splitting the
-# largest group of a module's cells at its median until there is one group
-# per cluster
-proc split_groups {points count} {
-  set groups [list $points]
-  while {[llength $groups] < $count} {
-    set groups [lsort -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} $groups]
-    set groups [lassign $groups largest]
-    set xs [lmap point $largest {lindex $point 0}]
-    set ys [lmap point $largest {lindex $point 1}]
-    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set sorted [lsort -integer -index [expr {$wide ? 0 : 1}] $largest]
-    set half [expr {[llength $sorted] / 2}]
-    lappend groups [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]
+# Take the cluster centres from the settings where they are given, so that
+# a respin keeps the clusters of the released layout
+set given [expr {[info exists ::env(DEMOD_SPARE_CENTRES)] ? $::env(DEMOD_SPARE_CENTRES) : {}}]
+if {[llength $given]} {
+  if {[llength $given] % 2} {
+    utl::error FLW 978 "spare_cells: DEMOD_SPARE_CENTRES holds an odd count of coordinates"
   }
-  return $groups
-}
-set anchors {}
-foreach {module count} $::env(DEMOD_SPARE_LOCAL) {
-  set points {}
-  foreach inst [$block getInsts] {
-    if {[string match "${module}.*" [$inst getName]]} {
-      set box [$inst getBBox]
-      lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-    }
+  set anchors {}
+  foreach {x y} $given {
+    lappend anchors [list [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]]
   }
-  if {[llength $points] < $count} {
-    utl::error FLW 973 "spare_cells: [llength $points] cells in $module, too few for $count clusters"
-  }
-  foreach group [split_groups $points $count] {
-    set sx 0
-    set sy 0
-    foreach point $group {
-      incr sx [lindex $point 0]
-      incr sy [lindex $point 1]
-    }
-    lappend anchors [nearest_in_area [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}] Inf]
-  }
-  puts "spare_cells: $count clusters among the [llength $points] cells of $module"
-}
-set local_count [llength $anchors]
-
-# Lay out the rest on a diagonal lattice whose rows run along the bottom and
-# top edges of the band of long rows between the macros. Its diamonds tile
-# the plane when half the spacing along a row and the spacing of the rows
-# add up to twice the reach, so the rows are spaced evenly across the band
-# and the points along them as far apart as that allows.
-set core [$block getCoreArea]
-set band_bottom Inf
-set band_top -Inf
-foreach piece $pieces {
-  lassign $piece y0 y1 x0 x1
-  if {2 * ($x1 - $x0) > [$core dx]} {
-    set band_bottom [expr {min($band_bottom, $y0)}]
-    set band_top [expr {max($band_top, $y1)}]
-  }
-}
-set band_rows [expr {int(ceil(double($band_top - $band_bottom) / $lattice))}]
-set row_step [expr {($band_top - $band_bottom) / $band_rows}]
-set half_step [expr {2 * $lattice - $row_step}]
-set first_row [expr {$band_bottom - (($band_bottom - [$core yMin]) / $row_step + 1) * $row_step}]
-set pulled {}
-set placed {}
-for {set y $first_row} {$y <= [$core yMax] + $row_step} {incr y $row_step} {
-  set row_index [expr {($y - $first_row) / $row_step}]
-  for {set x [expr {[$core xMin] + ($row_index % 2 - 2) * $half_step}]} {$x <= [$core xMax] + $half_step} {incr x [expr {2 * $half_step}]} {
-    set point [nearest_in_area $x $y $lattice]
-    if {![llength $point]} {
-      continue
-    }
-    if {$point eq [list $x $y]} {
-      lappend placed $point
-    } else {
-      lappend pulled $point
-    }
-  }
-}
-set lattice_count [expr {[llength $placed] + [llength $pulled]}]
-lappend anchors {*}$pulled {*}$placed
-
-# Fill the holes that the pulled points leave, at the farthest point each
-# time. Holes of up to a micron over the lattice reach stay, and the margin
-# takes them up.
-while {1} {
   lassign [farthest $anchors] worst where
-  if {$worst <= $lattice + $dbu} {
-    break
+  puts [format "spare_cells: %d cluster centres from the settings, every point of the rows within %.1f um of one" \
+    [llength $anchors] [expr {$worst / $dbu}]]
+} else {
+  # Put clusters among the cells of the control modules first, splitting the
+  # largest group of a module's cells at its median until there is one group
+  # per cluster
+  proc split_groups {points count} {
+    set groups [list $points]
+    while {[llength $groups] < $count} {
+      set groups [lsort -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} $groups]
+      set groups [lassign $groups largest]
+      set xs [lmap point $largest {lindex $point 0}]
+      set ys [lmap point $largest {lindex $point 1}]
+      set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+      set sorted [lsort -integer -index [expr {$wide ? 0 : 1}] $largest]
+      set half [expr {[llength $sorted] / 2}]
+      lappend groups [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]
+    }
+    return $groups
   }
-  lappend anchors $where
-}
-set filled [expr {[llength $anchors] - $lattice_count - $local_count}]
+  set anchors {}
+  foreach {module count} $::env(DEMOD_SPARE_LOCAL) {
+    set points {}
+    foreach inst [$block getInsts] {
+      if {[string match "${module}.*" [$inst getName]]} {
+        set box [$inst getBBox]
+        lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      }
+    }
+    if {[llength $points] < $count} {
+      utl::error FLW 973 "spare_cells: [llength $points] cells in $module, too few for $count clusters"
+    }
+    foreach group [split_groups $points $count] {
+      set sx 0
+      set sy 0
+      foreach point $group {
+        incr sx [lindex $point 0]
+        incr sy [lindex $point 1]
+      }
+      lappend anchors [nearest_in_area [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}] Inf]
+    }
+    puts "spare_cells: $count clusters among the [llength $points] cells of $module"
+  }
+  set local_count [llength $anchors]
 
-# Drop the lattice points that the others make redundant, pulled ones first
-set index $local_count
-while {$index < [llength $anchors]} {
-  set trial [lreplace $anchors $index $index]
-  if {[lindex [farthest $trial] 0] <= $lattice + $dbu} {
-    set anchors $trial
-  } else {
-    incr index
+  # Lay out the rest on a diagonal lattice whose rows run along the bottom and
+  # top edges of the band of long rows between the macros. Its diamonds tile
+  # the plane when half the spacing along a row and the spacing of the rows
+  # add up to twice the reach, so the rows are spaced evenly across the band
+  # and the points along them as far apart as that allows.
+  set core [$block getCoreArea]
+  set band_bottom Inf
+  set band_top -Inf
+  foreach piece $pieces {
+    lassign $piece y0 y1 x0 x1
+    if {2 * ($x1 - $x0) > [$core dx]} {
+      set band_bottom [expr {min($band_bottom, $y0)}]
+      set band_top [expr {max($band_top, $y1)}]
+    }
   }
+  set band_rows [expr {int(ceil(double($band_top - $band_bottom) / $lattice))}]
+  set row_step [expr {($band_top - $band_bottom) / $band_rows}]
+  set half_step [expr {2 * $lattice - $row_step}]
+  set first_row [expr {$band_bottom - (($band_bottom - [$core yMin]) / $row_step + 1) * $row_step}]
+  set pulled {}
+  set placed {}
+  for {set y $first_row} {$y <= [$core yMax] + $row_step} {incr y $row_step} {
+    set row_index [expr {($y - $first_row) / $row_step}]
+    for {set x [expr {[$core xMin] + ($row_index % 2 - 2) * $half_step}]} {$x <= [$core xMax] + $half_step} {incr x [expr {2 * $half_step}]} {
+      set point [nearest_in_area $x $y $lattice]
+      if {![llength $point]} {
+        continue
+      }
+      if {$point eq [list $x $y]} {
+        lappend placed $point
+      } else {
+        lappend pulled $point
+      }
+    }
+  }
+  set lattice_count [expr {[llength $placed] + [llength $pulled]}]
+  lappend anchors {*}$pulled {*}$placed
+
+  # Fill the holes that the pulled points leave, at the farthest point each
+  # time. Holes of up to a micron over the lattice reach stay, and the margin
+  # takes them up.
+  while {1} {
+    lassign [farthest $anchors] worst where
+    if {$worst <= $lattice + $dbu} {
+      break
+    }
+    lappend anchors $where
+  }
+  set filled [expr {[llength $anchors] - $lattice_count - $local_count}]
+
+  # Drop the lattice points that the others make redundant, pulled ones first
+  set index $local_count
+  while {$index < [llength $anchors]} {
+    set trial [lreplace $anchors $index $index]
+    if {[lindex [farthest $trial] 0] <= $lattice + $dbu} {
+      set anchors $trial
+    } else {
+      incr index
+    }
+  }
+  lassign [farthest $anchors] worst where
+  puts [format "spare_cells: lattice rows %.1f um apart, points %.1f um apart along them" \
+    [expr {double($row_step) / $dbu}] [expr {2.0 * $half_step / $dbu}]]
+  puts [format "spare_cells: %d lattice points (%d pulled into the area), %d added in holes, %d kept with the %d local ones" \
+    $lattice_count [llength $pulled] $filled [expr {[llength $anchors] - $local_count}] $local_count]
+  puts [format "spare_cells: every point of the rows within %.1f um of a cluster centre" [expr {$worst / $dbu}]]
 }
-lassign [farthest $anchors] worst where
-puts [format "spare_cells: lattice rows %.1f um apart, points %.1f um apart along them" \
-  [expr {double($row_step) / $dbu}] [expr {2.0 * $half_step / $dbu}]]
-puts [format "spare_cells: %d lattice points (%d pulled into the area), %d added in holes, %d kept with the %d local ones" \
-  $lattice_count [llength $pulled] $filled [expr {[llength $anchors] - $local_count}] $local_count]
-puts [format "spare_cells: every point of the rows within %.1f um of a cluster centre" [expr {$worst / $dbu}]]
+
+# Print the centres, and stop there when only the layout is asked for
+foreach anchor $anchors {
+  puts [format "spare_cells: centre %.3f %.3f" [expr {[lindex $anchor 0] / double($dbu)}] [expr {[lindex $anchor 1] / double($dbu)}]]
+}
+if {[info exists ::env(DEMOD_SPARE_LAYOUT_ONLY)] && $::env(DEMOD_SPARE_LAYOUT_ONLY)} {
+  return
+}
 
 # Record the sites that fixed cells (the taps) take in each row
 set taken {}
