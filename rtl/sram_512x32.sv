@@ -11,12 +11,21 @@ module sram_512x32 (
 );
 
     logic select_n;
+    logic macro_clk;
 
     // Deselect while scan shifts
     assign select_n = csb | test_mode;
 
+    // Clock the macro only when it is selected
+    clock_gate u_macro_gate (
+        .clk       (clk),
+        .enable    (!csb),
+        .test_mode (test_mode),
+        .gated_clk (macro_clk)
+    );
+
     sky130_sram_2kbyte_1rw1r_32x512_8 u_macro (
-        .clk0   (clk),
+        .clk0   (macro_clk),
         .csb0   (select_n),
         .web0   (web),
         .wmask0 (4'b1111),

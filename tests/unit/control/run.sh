@@ -41,7 +41,7 @@ try:
     files = json.load(open(os.path.join(root, "design.json")))["files"]
 except (OSError, ValueError, KeyError):
     files = []
-ours = {"rtl/demod_pkg.sv", "rtl/sync_2ff.sv", "rtl/reset_sync.sv", "rtl/clock_mux.sv", "rtl/sram_512x32.sv",
+ours = {"rtl/demod_pkg.sv", "rtl/sync_2ff.sv", "rtl/reset_sync.sv", "rtl/clock_mux.sv", "rtl/clock_gate.sv", "rtl/sram_512x32.sv",
         "rtl/sram_256x32.sv", "rtl/ddr_capture.sv", "rtl/rx_capture.sv", "rtl/sample_fifo.sv", "rtl/sample_store.sv",
         "rtl/tap_store.sv", "rtl/metric_buffer.sv", "rtl/decoder_port.sv", "rtl/core_control.sv", "rtl/ahb_regs.sv",
         "rtl/demod.sv"}
@@ -59,15 +59,15 @@ for file in $equalizer; do
     fi
 done
 
-common="rtl/demod_pkg.sv rtl/sync_2ff.sv rtl/reset_sync.sv"
+common="rtl/demod_pkg.sv rtl/sync_2ff.sv rtl/reset_sync.sv rtl/clock_gate.sv $here/kit_cells.sv"
 srams="$build/models/sky130_sram_2kbyte_1rw1r_32x512_8.v $build/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"
 declare -A sources=(
-    [fifo_tb]="$common rtl/clock_mux.sv rtl/ddr_capture.sv rtl/rx_capture.sv rtl/sample_fifo.sv $here/kit_cells.sv"
+    [fifo_tb]="$common rtl/clock_mux.sv rtl/ddr_capture.sv rtl/rx_capture.sv rtl/sample_fifo.sv"
     [sample_store_tb]="$common rtl/sram_512x32.sv rtl/sample_store.sv $srams"
     [metric_tb]="$common rtl/sram_512x32.sv rtl/metric_buffer.sv rtl/decoder_port.sv $srams"
     [control_tb]="$common rtl/clock_mux.sv rtl/sram_512x32.sv rtl/sram_256x32.sv rtl/ddr_capture.sv rtl/rx_capture.sv
                   rtl/sample_fifo.sv rtl/sample_store.sv rtl/tap_store.sv rtl/metric_buffer.sv rtl/decoder_port.sv
-                  rtl/core_control.sv rtl/ahb_regs.sv $equalizer rtl/demod.sv $here/kit_cells.sv $srams"
+                  rtl/core_control.sv rtl/ahb_regs.sv $equalizer rtl/demod.sv $srams"
 )
 benches=${*:-"fifo_tb sample_store_tb metric_tb control_tb"}
 
