@@ -20,6 +20,7 @@ module core_control (
     output logic        status_acknowledge,
     output demod_pkg::status_t  status_data,
 
+    output logic        config_load,
     output logic        lms_enable,
     output logic        loop_enable,
     output logic [3:0]  mu_shift,
@@ -99,6 +100,8 @@ module core_control (
     // Take the configuration
     // The registers keep their values through a bus reset, and the enables
     // stay low after a core reset until the first configuration arrives.
+    assign config_load = config_seen & !config_acknowledge;
+
     always_ff @(posedge clk or negedge handshake_rst_n) begin
         if (!handshake_rst_n) begin
             config_acknowledge <= 1'b0;
@@ -115,7 +118,7 @@ module core_control (
             mu_shift       <= 4'd6;
             kp_shift       <= 4'd6;
             ki_shift       <= 4'd12;
-        end else if (config_seen && !config_acknowledge) begin
+        end else if (config_load) begin
             config_arrived <= 1'b1;
             lms_enable     <= config_data.lms_enable;
             loop_enable    <= config_data.loop_enable;

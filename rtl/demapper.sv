@@ -3,6 +3,7 @@
 module demapper (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic [12:0] folded_i,
   input  logic [12:0] folded_q,
   input  logic        metric_enable,
@@ -65,6 +66,23 @@ module demapper (
 
   logic        stage_enable;
   logic [31:0] metrics;
+  logic        lookup_clk;
+  logic        metric_clk;
+
+  // Clock the first stage for a symbol that writes a metric, the second for its word
+  clock_gate u_lookup_gate (
+    .clk       (clk),
+    .enable    (metric_enable),
+    .test_mode (test_mode),
+    .gated_clk (lookup_clk)
+  );
+
+  clock_gate u_metric_gate (
+    .clk       (clk),
+    .enable    (stage_enable),
+    .test_mode (test_mode),
+    .gated_clk (metric_clk)
+  );
 
   for (genvar dimension = 0; dimension < 2; dimension++) begin : g_dimension
     logic signed [12:0] folded;
@@ -78,7 +96,7 @@ module demapper (
     assign select = {~folded[12], folded[11:9], folded[8] & (|folded[7:0])};
 
     // Hold f and 3f for the slopes of the second stage
-    always_ff @(posedge clk) begin
+    always_ff @(posedge lookup_clk) begin
       stage_folded <= folded;
       stage_triple <= 15'(folded) + (15'(folded) <<< 1);
     end
@@ -97,7 +115,7 @@ module demapper (
       end
 
       // Look up the slope and constant in the first stage
-      always_ff @(posedge clk) begin
+      always_ff @(posedge lookup_clk) begin
         slope <= entries[select][11:8];
         constant <= entries[select][7:0];
       end
@@ -133,7 +151,7 @@ module demapper (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge metric_clk) begin
     metric_data <= metrics;
   end
 

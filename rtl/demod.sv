@@ -59,6 +59,7 @@ module demod #(
     logic [1:0]   pair_jump;
     logic         pair_replay;
     logic         live_discard;
+    logic         config_load;
     logic         lms_enable;
     logic         loop_enable;
     logic [3:0]   mu_shift;
@@ -215,6 +216,7 @@ module demod #(
         .pair_jump       (pair_jump),
         .pair_replay     (pair_replay),
         .live_discard    (live_discard),
+        .config_load     (config_load),
         .lms_enable      (lms_enable),
         .loop_enable     (loop_enable),
         .mu_shift        (mu_shift),
@@ -303,6 +305,7 @@ module demod #(
         .status_request      (status_request),
         .status_acknowledge  (status_acknowledge),
         .status_data         (status_data),
+        .config_load         (config_load),
         .lms_enable          (lms_enable),
         .loop_enable         (loop_enable),
         .mu_shift            (mu_shift),

@@ -12,6 +12,7 @@ module equalizer #(
   input  logic [1:0]  pair_jump,
   input  logic        pair_replay,
   input  logic        live_discard,
+  input  logic        config_load,
   input  logic        lms_enable,
   input  logic        loop_enable,
   input  logic [3:0]  mu_shift,
@@ -42,6 +43,7 @@ module equalizer #(
   logic [2:0] pairs_in_window;
   logic       symbol_write;
   logic       update_arm;
+  logic       update_load;
   logic       update_allowed;
   logic       loop_write;
   logic       advance_write;
@@ -115,6 +117,11 @@ module equalizer #(
   // Each tap slice registers the arming itself.
   assign update_arm = valid_stage[7] & ~suppressed_stage[7] & ~tap_load_we & (load_age <= 3'd1);
 
+  // Load the cycle-8 update registers of an armed symbol while LMS is on or may turn on
+  // A configuration loaded at the end of cycle 8 sets the LMS_ENABLE that
+  // cycle 9 uses, so its load strobe opens the gate as well.
+  assign update_load = update_arm & (lms_enable | config_load);
+
   // Decide the cycle-9 writes of the symbol in stage 8
   assign pairs_in_window = 3'(slot_history[0]) + 3'(slot_history[1]) + 3'(slot_history[2]) + 3'(slot_history[3]);
   assign symbol_write = valid_stage[8] & ~suppressed_stage[8];
@@ -135,10 +142,12 @@ module equalizer #(
     .rst_n          (rst_n),
     .test_mode      (test_mode),
     .entry          (entry),
+    .valid_stage    (valid_stage),
     .pair_data      (pair_data),
     .update_i       (update_i),
     .update_q       (update_q),
     .update_arm     (update_arm),
+    .update_load    (update_load),
     .update_allowed (update_allowed),
     .regressor_late (regressor_late),
     .tap_load_we    (tap_load_we),
@@ -162,6 +171,8 @@ module equalizer #(
   phase_rotator u_rotator (
     .clk           (clk),
     .rst_n         (rst_n),
+    .test_mode     (test_mode),
+    .valid_stage   (valid_stage),
     .rotation_jump (jump_stage[3]),
     .live_discard  (live_discard),
     .y_i           (y_i),
@@ -185,6 +196,8 @@ module equalizer #(
   // Fold, slice and take the errors in cycle 7
   thp_slicer u_slicer (
     .clk         (clk),
+    .test_mode   (test_mode),
+    .valid_stage (valid_stage),
     .z_i         (z_i),
     .z_q         (z_q),
     .error_i     (error_i),
@@ -197,6 +210,8 @@ module equalizer #(
   error_power u_power (
     .clk         (clk),
     .rst_n       (rst_n),
+    .test_mode   (test_mode),
+    .valid_stage (valid_stage),
     .error_i     (error_i),
     .error_q     (error_q),
     .power_write (symbol_write),
@@ -207,6 +222,7 @@ module equalizer #(
   demapper u_demapper (
     .clk           (clk),
     .rst_n         (rst_n),
+    .test_mode     (test_mode),
     .folded_i      (folded_i),
     .folded_q      (folded_q),
     .metric_enable (valid_stage[7] & ~suppressed_stage[7] & ~replay_stage[7]),

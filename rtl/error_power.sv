@@ -3,6 +3,8 @@
 module error_power (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
+  input  logic [8:0]  valid_stage,
   input  logic [8:0]  error_i,
   input  logic [8:0]  error_q,
   input  logic        power_write,
@@ -24,6 +26,7 @@ module error_power (
   logic [WIDTH-1:0]   square_total;
   logic [17:0]        square_sum;
   logic [51:0]        power_pair;
+  logic               square_clk;
 
   // Square the slicer errors in carry-save form in cycle 7
   booth_encoder #(
@@ -62,7 +65,14 @@ module error_power (
     .sums           (square_pair)
   );
 
-  always_ff @(posedge clk) begin
+  clock_gate u_square_gate (
+    .clk       (clk),
+    .enable    (valid_stage[6]),
+    .test_mode (test_mode),
+    .gated_clk (square_clk)
+  );
+
+  always_ff @(posedge square_clk) begin
     square_stage <= square_pair;
   end
 

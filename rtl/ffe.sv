@@ -7,10 +7,12 @@ module ffe #(
   input  logic        rst_n,
   input  logic        test_mode,
   input  logic        entry,
+  input  logic [8:0]  valid_stage,
   input  logic [39:0] pair_data,
   input  logic [7:0]  update_i,
   input  logic [7:0]  update_q,
   input  logic        update_arm,
+  input  logic        update_load,
   input  logic        update_allowed,
   input  logic        regressor_late,
   input  logic        tap_load_we,
@@ -31,6 +33,9 @@ module ffe #(
   localparam logic [TREE_ROWS*SUM_WIDTH-1:0] TREE_LIVE = {BIAS, {(2*TAPS){SUM_WIDTH'({SLICE_WIDTH{1'b1}})}}};
 
   logic                      line_clk;
+  logic                      encode_clk;
+  logic                      tree_clk;
+  logic                      output_clk;
   logic [LINE-1:0][9:0]      line_i;
   logic [LINE-1:0][9:0]      line_q;
   logic [TAPS-1:0][4:0]      x_i_one;
@@ -72,6 +77,15 @@ module ffe #(
   end
 
   // Encode the window samples in cycle 1
+  // The line moves only when a pair enters, so in any other cycle the
+  // encodings would reload the values that they hold.
+  clock_gate u_encode_gate (
+    .clk       (clk),
+    .enable    (valid_stage[0]),
+    .test_mode (test_mode),
+    .gated_clk (encode_clk)
+  );
+
   for (genvar k = 0; k < TAPS; k++) begin : g_encode
     logic [4:0] one_i;
     logic [4:0] two_i;
@@ -98,7 +112,7 @@ module ffe #(
       .neg   (neg_q)
     );
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge encode_clk) begin
       x_i_one[k] <= one_i;
       x_i_two[k] <= two_i;
       x_i_neg[k] <= neg_i;
@@ -119,8 +133,18 @@ module ffe #(
     assign pick_i = regressor_late ? line_i[k+6] : line_i[k+4];
     assign pick_q = regressor_late ? line_q[k+6] : line_q[k+4];
 
+    // Clock the update registers only for an armed symbol
+    logic update_clk;
+
+    clock_gate u_update_gate (
+      .clk       (clk),
+      .enable    (update_load),
+      .test_mode (test_mode),
+      .gated_clk (update_clk)
+    );
+
     // Form three times the regressor for the radix-8 update multiplier
-    always_ff @(posedge clk) begin
+    always_ff @(posedge update_clk) begin
       regressor_i[k] <= pick_i;
       regressor_q[k] <= pick_q;
       triple_i[k] <= 12'(signed'(pick_i)) + {pick_i[9], pick_i, 1'b0};
@@ -145,7 +169,10 @@ module ffe #(
       .RESET_I ((k == TAPS / 2) ? 24'h400000 : 24'h000000)
     ) u_slice (
       .clk          (clk),
+      .update_clk   (update_clk),
       .rst_n        (rst_n),
+      .test_mode    (test_mode),
+      .product_load (valid_stage[1]),
       .x_i_one      (x_i_one[k]),
       .x_i_two      (x_i_two[k]),
       .x_i_neg      (x_i_neg[k]),
@@ -198,7 +225,14 @@ module ffe #(
     .sums (carry_save_q)
   );
 
-  always_ff @(posedge clk) begin
+  clock_gate u_tree_gate (
+    .clk       (clk),
+    .enable    (valid_stage[2]),
+    .test_mode (test_mode),
+    .gated_clk (tree_clk)
+  );
+
+  always_ff @(posedge tree_clk) begin
     tree_i <= carry_save_i;
     tree_q <= carry_save_q;
   end
@@ -207,7 +241,14 @@ module ffe #(
   assign sum_i = tree_i[SUM_WIDTH-1:0] + tree_i[2*SUM_WIDTH-1:SUM_WIDTH];
   assign sum_q = tree_q[SUM_WIDTH-1:0] + tree_q[2*SUM_WIDTH-1:SUM_WIDTH];
 
-  always_ff @(posedge clk) begin
+  clock_gate u_output_gate (
+    .clk       (clk),
+    .enable    (valid_stage[3]),
+    .test_mode (test_mode),
+    .gated_clk (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
     y_i <= (sum_i[29:25] == {5{sum_i[25]}}) ? sum_i[25:10] : {sum_i[29], {15{~sum_i[29]}}};
     y_q <= (sum_q[29:25] == {5{sum_q[25]}}) ? sum_q[25:10] : {sum_q[29], {15{~sum_q[29]}}};
   end
@@ -279,8 +320,10 @@ module ffe #(
 
   always_ff @(posedge clk) begin
     if (rst_n && monitor_armed) begin
-      // The product stage multiplies the window that the line held one cycle earlier
-      product_reads_last_window: assert (monitor_window_match);
+      // A symbol's product stage multiplies the window that the line held one cycle earlier
+      if (monitor_entries[1]) begin
+        product_reads_last_window: assert (monitor_window_match);
+      end
 
       // An update writes at the end of cycle 9 after its pair entered
       if (|update_write) begin

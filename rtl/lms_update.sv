@@ -5,6 +5,7 @@ module lms_update #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic [2:0]  u_i_one,
   input  logic [2:0]  u_i_two,
   input  logic [2:0]  u_i_three,
@@ -40,6 +41,7 @@ module lms_update #(
   logic [SUM_WIDTH-1:0] sum_q;
   logic [23:0] next_i;
   logic [23:0] next_q;
+  logic        accumulator_clk;
 
   // Form a_i + u_i r_i + u_q r_q with the accumulator as one more row
   booth8_sum #(
@@ -99,8 +101,19 @@ module lms_update #(
   assign next_i = (sum_i[24] == sum_i[23]) ? sum_i[23:0] : {sum_i[24], {23{~sum_i[24]}}};
   assign next_q = (sum_q[24] == sum_q[23]) ? sum_q[23:0] : {sum_q[24], {23{~sum_q[24]}}};
 
+  // Clock the accumulators on a write and while the reset is held
+  // The clear is asynchronous, but a reset that is low from the start has no
+  // falling edge, and the clock edges during the reset then apply it. The
+  // update keeps its own enable, because test_mode opens the gate.
+  clock_gate u_accumulator_gate (
+    .clk       (clk),
+    .enable    (~rst_n | load_write | update_write),
+    .test_mode (test_mode),
+    .gated_clk (accumulator_clk)
+  );
+
   // Write a load ahead of an update
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge accumulator_clk or negedge rst_n) begin
     if (!rst_n) begin
       accumulator_i <= RESET_I;
       accumulator_q <= 24'd0;

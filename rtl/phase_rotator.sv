@@ -3,6 +3,8 @@
 module phase_rotator (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
+  input  logic [8:0]  valid_stage,
   input  logic [1:0]  rotation_jump,
   input  logic        live_discard,
   input  logic [15:0] y_i,
@@ -82,6 +84,7 @@ module phase_rotator (
   logic [4*ROTATION_WIDTH-1:0] rotation_stage_q;
   logic [9:0] stage_cosine;
   logic [9:0] stage_sine;
+  logic       rotation_clk;
 
   sincos_table u_table (
     .index  (table_index),
@@ -147,7 +150,14 @@ module phase_rotator (
     .sums           (rotation_partial_q)
   );
 
-  always_ff @(posedge clk) begin
+  clock_gate u_rotation_gate (
+    .clk       (clk),
+    .enable    (valid_stage[4]),
+    .test_mode (test_mode),
+    .gated_clk (rotation_clk)
+  );
+
+  always_ff @(posedge rotation_clk) begin
     rotation_stage_i <= rotation_partial_i;
     rotation_stage_q <= rotation_partial_q;
     stage_cosine <= cosine;
@@ -161,6 +171,7 @@ module phase_rotator (
   logic [ROTATION_WIDTH-1:0]   rotation_sum_q;
   logic [9:0] back_cosine;
   logic [9:0] back_sine;
+  logic       result_clk;
 
   csa_tree #(
     .ROWS     (4),
@@ -183,7 +194,14 @@ module phase_rotator (
   assign rotation_sum_i = rotation_pair_i[ROTATION_WIDTH-1:0] + rotation_pair_i[2*ROTATION_WIDTH-1:ROTATION_WIDTH];
   assign rotation_sum_q = rotation_pair_q[ROTATION_WIDTH-1:0] + rotation_pair_q[2*ROTATION_WIDTH-1:ROTATION_WIDTH];
 
-  always_ff @(posedge clk) begin
+  clock_gate u_result_gate (
+    .clk       (clk),
+    .enable    (valid_stage[5]),
+    .test_mode (test_mode),
+    .gated_clk (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
     z_i <= (rotation_sum_i[26:24] == {3{rotation_sum_i[24]}}) ? rotation_sum_i[24:9] : {rotation_sum_i[26], {15{~rotation_sum_i[26]}}};
     z_q <= (rotation_sum_q[26:24] == {3{rotation_sum_q[24]}}) ? rotation_sum_q[24:9] : {rotation_sum_q[26], {15{~rotation_sum_q[26]}}};
     back_cosine <= stage_cosine;
@@ -201,6 +219,7 @@ module phase_rotator (
   logic [2*BACK_WIDTH-1:0] back_partial_q;
   logic [2*BACK_WIDTH-1:0] back_stage_i;
   logic [2*BACK_WIDTH-1:0] back_stage_q;
+  logic                    back_clk;
 
   booth_encoder #(
     .WIDTH (10)
@@ -258,7 +277,14 @@ module phase_rotator (
     .sums           (back_partial_q)
   );
 
-  always_ff @(posedge clk) begin
+  clock_gate u_back_gate (
+    .clk       (clk),
+    .enable    (valid_stage[6]),
+    .test_mode (test_mode),
+    .gated_clk (back_clk)
+  );
+
+  always_ff @(posedge back_clk) begin
     back_stage_i <= back_partial_i;
     back_stage_q <= back_partial_q;
   end
@@ -283,10 +309,18 @@ module phase_rotator (
   logic [23:0] gain_i;
   logic [47:0] theta_pair;
   logic [23:0] theta_step;
+  logic        gain_clk;
 
   assign gain = {{3{phase_error[14]}}, phase_error, 6'd0};
 
-  always_ff @(posedge clk) begin
+  clock_gate u_gain_gate (
+    .clk       (clk),
+    .enable    (valid_stage[7]),
+    .test_mode (test_mode),
+    .gated_clk (gain_clk)
+  );
+
+  always_ff @(posedge gain_clk) begin
     gain_p <= signed'(gain) >>> kp_shift;
     gain_i <= signed'(gain) >>> ki_shift;
   end

@@ -4,7 +4,10 @@ module tap_slice #(
   parameter logic [23:0] RESET_I = 24'd0
 ) (
   input  logic        clk,
+  input  logic        update_clk,
   input  logic        rst_n,
+  input  logic        test_mode,
+  input  logic        product_load,
   input  logic [4:0]  x_i_one,
   input  logic [4:0]  x_i_two,
   input  logic [4:0]  x_i_neg,
@@ -31,6 +34,7 @@ module tap_slice #(
   localparam int SUM_WIDTH = 27;
   logic [2*SUM_WIDTH-1:0] carry_save_i;
   logic [2*SUM_WIDTH-1:0] carry_save_q;
+  logic                   product_clk;
 
   // Multiply the encoded samples with the live tap registers
   booth_sum #(
@@ -68,7 +72,14 @@ module tap_slice #(
   );
 
   // Register the carry-save pair at the end of cycle 2
-  always_ff @(posedge clk) begin
+  clock_gate u_product_gate (
+    .clk       (clk),
+    .enable    (product_load),
+    .test_mode (test_mode),
+    .gated_clk (product_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
     product_i <= carry_save_i;
     product_q <= carry_save_q;
   end
@@ -81,7 +92,7 @@ module tap_slice #(
   logic [7:0] update_q_copy;
 
   (* keep *)
-  always_ff @(posedge clk) begin
+  always_ff @(posedge update_clk) begin
     update_i_copy <= update_i;
     update_q_copy <= update_q;
   end
@@ -126,6 +137,7 @@ module tap_slice #(
   ) u_lms (
     .clk          (clk),
     .rst_n        (rst_n),
+    .test_mode    (test_mode),
     .u_i_one      (update_i_one),
     .u_i_two      (update_i_two),
     .u_i_three    (update_i_three),

@@ -2,6 +2,8 @@
 
 module thp_slicer (
   input  logic        clk,
+  input  logic        test_mode,
+  input  logic [8:0]  valid_stage,
   input  logic [15:0] z_i,
   input  logic [15:0] z_q,
   output logic [8:0]  error_i,
@@ -23,6 +25,7 @@ module thp_slicer (
   logic [1:0]  level_q_neg;
   logic [2*WIDTH-1:0] phase_pair;
   logic [WIDTH-1:0]   phase_sum;
+  logic               decision_clk;
 
   // Fold into 13 bits and take the error from the odd level that bits 12:9 decide
   assign error_i = {~z_i[8], z_i[7:0]};
@@ -69,7 +72,14 @@ module thp_slicer (
 
   assign phase_sum = phase_pair[WIDTH-1:0] + phase_pair[2*WIDTH-1:WIDTH];
 
-  always_ff @(posedge clk) begin
+  clock_gate u_decision_gate (
+    .clk       (clk),
+    .enable    (valid_stage[6]),
+    .test_mode (test_mode),
+    .gated_clk (decision_clk)
+  );
+
+  always_ff @(posedge decision_clk) begin
     folded_i <= z_i[12:0];
     folded_q <= z_q[12:0];
     phase_error <= phase_sum[14:0];

@@ -17,6 +17,7 @@ module equalizer_tb;
   logic [1:0]  pair_jump = '0;
   logic        pair_replay = 1'b0;
   logic        live_discard = 1'b0;
+  logic        config_load = 1'b0;
   logic        lms_enable = 1'b1;
   logic        loop_enable = 1'b1;
   logic [3:0]  mu_shift = 4'd6;
@@ -46,6 +47,7 @@ module equalizer_tb;
     .pair_jump       (pair_jump),
     .pair_replay     (pair_replay),
     .live_discard    (live_discard),
+    .config_load     (config_load),
     .lms_enable      (lms_enable),
     .loop_enable     (loop_enable),
     .mu_shift        (mu_shift),
@@ -205,6 +207,7 @@ module equalizer_tb;
   int load_left = 0;
   int load_scale = 0;
   int save_left = 0;
+  bit lms_toggle = 1'b0;
 
   task automatic fail(input string what);
     errors++;
@@ -283,6 +286,11 @@ module equalizer_tb;
       end
 
       tap_read_index = 4'($urandom_range(15));
+
+      // Turn LMS on or off now and then, one cycle after the load strobe as in the core
+      lms_enable = lms_toggle ? ~lms_enable : lms_enable;
+      config_load = changes && $urandom_range(1500) == 0;
+      lms_toggle = config_load && $urandom_range(3) != 0;
 
       // Change a loop setting or write it again now and then
       if (changes && $urandom_range(4000) == 0) begin
@@ -466,11 +474,18 @@ module equalizer_tb;
             fail($sformatf("phase error %0d expected %0d", signed'(dut.u_slicer.phase_error), symbols[n].p));
           end
         end
-        if (k == 9 && symbols[n].known) begin
-          if (booth_value(dut.u_ffe.g_tap[0].u_slice.update_i_one, dut.u_ffe.g_tap[0].u_slice.update_i_two, dut.u_ffe.g_tap[0].u_slice.update_i_three, dut.u_ffe.g_tap[0].u_slice.update_i_four, dut.u_ffe.g_tap[0].u_slice.update_i_neg) != symbols[n].u_i || booth_value(dut.u_ffe.g_tap[0].u_slice.update_q_one, dut.u_ffe.g_tap[0].u_slice.update_q_two, dut.u_ffe.g_tap[0].u_slice.update_q_three, dut.u_ffe.g_tap[0].u_slice.update_q_four, dut.u_ffe.g_tap[0].u_slice.update_q_neg) != symbols[n].u_q) begin
-            fail($sformatf("u %0d,%0d expected %0d,%0d", booth_value(dut.u_ffe.g_tap[0].u_slice.update_i_one, dut.u_ffe.g_tap[0].u_slice.update_i_two, dut.u_ffe.g_tap[0].u_slice.update_i_three, dut.u_ffe.g_tap[0].u_slice.update_i_four, dut.u_ffe.g_tap[0].u_slice.update_i_neg), booth_value(dut.u_ffe.g_tap[0].u_slice.update_q_one, dut.u_ffe.g_tap[0].u_slice.update_q_two, dut.u_ffe.g_tap[0].u_slice.update_q_three, dut.u_ffe.g_tap[0].u_slice.update_q_four, dut.u_ffe.g_tap[0].u_slice.update_q_neg), symbols[n].u_i, symbols[n].u_q));
+        if (k == 8 && symbols[n].known) begin
+          if (longint'(signed'(dut.update_i)) != symbols[n].u_i || longint'(signed'(dut.update_q)) != symbols[n].u_q) begin
+            fail($sformatf("u %0d,%0d expected %0d,%0d", signed'(dut.update_i), signed'(dut.update_q), symbols[n].u_i, symbols[n].u_q));
           end
           checked_symbols++;
+        end
+
+        // Copies of u behind the update gate, where the tap update reads them
+        if (k == 9 && symbols[n].known && dut.u_ffe.update_write[0]) begin
+          if (booth_value(dut.u_ffe.g_tap[0].u_slice.update_i_one, dut.u_ffe.g_tap[0].u_slice.update_i_two, dut.u_ffe.g_tap[0].u_slice.update_i_three, dut.u_ffe.g_tap[0].u_slice.update_i_four, dut.u_ffe.g_tap[0].u_slice.update_i_neg) != symbols[n].u_i || booth_value(dut.u_ffe.g_tap[0].u_slice.update_q_one, dut.u_ffe.g_tap[0].u_slice.update_q_two, dut.u_ffe.g_tap[0].u_slice.update_q_three, dut.u_ffe.g_tap[0].u_slice.update_q_four, dut.u_ffe.g_tap[0].u_slice.update_q_neg) != symbols[n].u_q) begin
+            fail($sformatf("copy of u %0d,%0d expected %0d,%0d", booth_value(dut.u_ffe.g_tap[0].u_slice.update_i_one, dut.u_ffe.g_tap[0].u_slice.update_i_two, dut.u_ffe.g_tap[0].u_slice.update_i_three, dut.u_ffe.g_tap[0].u_slice.update_i_four, dut.u_ffe.g_tap[0].u_slice.update_i_neg), booth_value(dut.u_ffe.g_tap[0].u_slice.update_q_one, dut.u_ffe.g_tap[0].u_slice.update_q_two, dut.u_ffe.g_tap[0].u_slice.update_q_three, dut.u_ffe.g_tap[0].u_slice.update_q_four, dut.u_ffe.g_tap[0].u_slice.update_q_neg), symbols[n].u_i, symbols[n].u_q));
+          end
         end
         if (k == 10 && !symbols[n].suppressed && !symbols[n].replay) begin
           metric_expected = 1'b1;

@@ -41,6 +41,7 @@ module equalizer_trace_tb;
     .pair_jump       (pair_jump),
     .pair_replay     (pair_replay),
     .live_discard    (live_discard),
+    .config_load     (1'b0),
     .lms_enable      (1'b1),
     .loop_enable     (loop_enable),
     .mu_shift        (mu_shift),
@@ -64,15 +65,6 @@ module equalizer_trace_tb;
     assign dut_tap_i[k] = dut.u_ffe.tap_i[k];
     assign dut_tap_q[k] = dut.u_ffe.tap_q[k];
   end
-
-  function automatic int booth_value(input logic [2:0] one, input logic [2:0] two, input logic [2:0] three, input logic [2:0] four, input logic [2:0] neg);
-    int value;
-    value = 0;
-    for (int j = 0; j < 3; j++) begin
-      value += (neg[j] ? -1 : 1) * (one[j] ? 1 : two[j] ? 2 : three[j] ? 3 : four[j] ? 4 : 0) * (int'(1) <<< (3 * j));
-    end
-    return value;
-  endfunction
 
   // Stimulus and the symbols in flight
   logic [95:0] stimulus [MAX_CYCLES];
@@ -132,8 +124,8 @@ module equalizer_trace_tb;
           4: symbols[n].text = {symbols[n].text, $sformatf(" theta=%0d", dut.u_rotator.symbol_phase)};
           5: symbols[n].text = {symbols[n].text, $sformatf(" y_i=%0d y_q=%0d table_index=%0d", signed'(dut.u_ffe.y_i), signed'(dut.u_ffe.y_q), dut.u_rotator.table_index)};
           7: symbols[n].text = {symbols[n].text, $sformatf(" z_i=%0d z_q=%0d d_i=%0d d_q=%0d e_i=%0d e_q=%0d", signed'(dut.u_rotator.z_i), signed'(dut.u_rotator.z_q), 2 * signed'(dut.u_rotator.z_i[12:9]) + 1, 2 * signed'(dut.u_rotator.z_q[12:9]) + 1, signed'(dut.error_i), signed'(dut.error_q))};
-          8: symbols[n].text = {symbols[n].text, $sformatf(" f_i=%0d f_q=%0d p=%0d", signed'(dut.folded_i), signed'(dut.folded_q), signed'(dut.u_slicer.phase_error))};
-          9: symbols[n].text = {symbols[n].text, $sformatf(" u_i=%0d u_q=%0d suppressed=%0d bubbles=%0d tap_written=%0d loop_written=%0d", booth_value(dut.u_ffe.g_tap[0].u_slice.update_i_one, dut.u_ffe.g_tap[0].u_slice.update_i_two, dut.u_ffe.g_tap[0].u_slice.update_i_three, dut.u_ffe.g_tap[0].u_slice.update_i_four, dut.u_ffe.g_tap[0].u_slice.update_i_neg), booth_value(dut.u_ffe.g_tap[0].u_slice.update_q_one, dut.u_ffe.g_tap[0].u_slice.update_q_two, dut.u_ffe.g_tap[0].u_slice.update_q_three, dut.u_ffe.g_tap[0].u_slice.update_q_four, dut.u_ffe.g_tap[0].u_slice.update_q_neg), dut.suppressed_stage[8], 4 - dut.pairs_in_window, dut.u_ffe.update_write[0], dut.loop_write)};
+          8: symbols[n].text = {symbols[n].text, $sformatf(" f_i=%0d f_q=%0d p=%0d u_i=%0d u_q=%0d", signed'(dut.folded_i), signed'(dut.folded_q), signed'(dut.u_slicer.phase_error), signed'(dut.update_i), signed'(dut.update_q))};
+          9: symbols[n].text = {symbols[n].text, $sformatf(" suppressed=%0d bubbles=%0d tap_written=%0d loop_written=%0d", dut.suppressed_stage[8], 4 - dut.pairs_in_window, dut.u_ffe.update_write[0], dut.loop_write)};
           10: begin
             symbols[n].text = {symbols[n].text, $sformatf(" metric_valid=%0d metric=%0d power=%0d freq=%0d advance=%0d taps=", metric_valid, metric_data, error_power, signed'(dut.u_rotator.frequency), signed'(dut.u_rotator.advance))};
             for (int j = 0; j < TAPS; j++) begin
