@@ -4,6 +4,7 @@ module decoder_port (
     input  logic         clk,
     input  logic         rst_n,
     input  logic         sync_rst_n,
+    input  logic         test_mode,
 
     input  logic [1:0]   bank_full,
     output logic         read_enable,
@@ -31,7 +32,7 @@ module decoder_port (
     read_tag_t   macro_tag;
     read_tag_t   data_tag;
 
-    logic [32:0] skid [4];
+    logic [3:0][32:0] skid;
     logic [1:0]  skid_head;
     logic [1:0]  skid_tail;
     logic [2:0]  skid_count;
@@ -41,6 +42,7 @@ module decoder_port (
     logic        skid_push;
     logic        skid_pop;
     logic [32:0] incoming;
+    logic        data_clk;
 
     // Count words owed to the output
     // Five places (output register and four skid entries) cover the three
@@ -109,9 +111,24 @@ module decoder_port (
     end
 
     // Write the tail slot on every arrival, so that dec_ready only moves pointers
-    always_ff @(posedge clk) begin
-        if (data_tag.valid) begin
-            skid[skid_tail] <= incoming;
+    // Each entry keeps its write enable, because test_mode opens the gate.
+    for (genvar index = 0; index < 4; index++) begin : g_skid
+        logic skid_write;
+        logic skid_clk;
+
+        assign skid_write = data_tag.valid && skid_tail == 2'(index);
+
+        clock_gate u_skid_gate (
+            .clk       (clk),
+            .enable    (skid_write),
+            .test_mode (test_mode),
+            .gated_clk (skid_clk)
+        );
+
+        always_ff @(posedge skid_clk) begin
+            if (skid_write) begin
+                skid[index] <= incoming;
+            end
         end
     end
 
@@ -133,7 +150,18 @@ module decoder_port (
         end
     end
 
-    always_ff @(posedge clk) begin
+    // Clock the data register while a word is waiting
+    // The gate leaves out output_free, because dec_ready comes from a port
+    // late in the cycle. The register keeps its whole enable, for that and
+    // because test_mode opens the gate.
+    clock_gate u_data_gate (
+        .clk       (clk),
+        .enable    (skid_count != 3'd0 || data_tag.valid),
+        .test_mode (test_mode),
+        .gated_clk (data_clk)
+    );
+
+    always_ff @(posedge data_clk) begin
         if (output_free) begin
             if (skid_count != 3'd0) begin
                 dec_data <= skid[skid_head][31:0];

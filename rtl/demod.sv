@@ -274,6 +274,7 @@ module demod #(
         .clk             (core_clk),
         .rst_n           (core_reset_n),
         .sync_rst_n      (core_sync_reset_n),
+        .test_mode       (test_mode),
         .bank_full       (bank_full),
         .read_enable     (read_enable),
         .read_bank       (read_bank),

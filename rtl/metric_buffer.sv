@@ -26,7 +26,7 @@ module metric_buffer (
     logic [3:0]  buffer_csb;
     logic [3:0]  buffer_web;
     logic [8:0]  buffer_address [4];
-    logic [31:0] buffer_din [4];
+    logic [3:0][31:0] buffer_din;
     logic [31:0] buffer_dout [4];
 
     // Start the block again on abandon
@@ -68,7 +68,6 @@ module metric_buffer (
                 buffer_csb[index]     <= 1'b1;
                 buffer_web[index]     <= 1'b1;
                 buffer_address[index] <= 9'd0;
-                buffer_din[index]     <= 32'd0;
             end
         end else begin
             for (int index = 0; index < 4; index++) begin
@@ -76,7 +75,6 @@ module metric_buffer (
                     buffer_csb[index]     <= 1'b0;
                     buffer_web[index]     <= 1'b0;
                     buffer_address[index] <= word[8:0];
-                    buffer_din[index]     <= metric_data;
                 end else if (read_enable && {read_bank, read_word[9]} == 2'(index)) begin
                     buffer_csb[index]     <= 1'b0;
                     buffer_web[index]     <= 1'b1;
@@ -84,6 +82,26 @@ module metric_buffer (
                 end else begin
                     buffer_csb[index] <= 1'b1;
                 end
+            end
+        end
+    end
+
+    // Clock each macro's write data on its writes and through the reset
+    for (genvar index = 0; index < 4; index++) begin : g_din
+        logic din_clk;
+
+        clock_gate u_din_gate (
+            .clk       (clk),
+            .enable    (!rst_n || (write_enable && {write_bank, word[9]} == 2'(index))),
+            .test_mode (test_mode),
+            .gated_clk (din_clk)
+        );
+
+        always_ff @(posedge din_clk) begin
+            if (!rst_n) begin
+                buffer_din[index] <= 32'd0;
+            end else begin
+                buffer_din[index] <= metric_data;
             end
         end
     end

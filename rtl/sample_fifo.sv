@@ -15,7 +15,7 @@ module sample_fifo (
     output logic        write_running
 );
 
-    logic [39:0] entries [8];
+    logic [7:0][39:0] entries;
 
     logic       read_running;
     logic       write_side_rst_n;
@@ -100,10 +100,25 @@ module sample_fifo (
         end
     end
 
-    // Store pairs
-    always_ff @(posedge write_clk) begin
-        if (accept) begin
-            entries[write_binary[2:0]] <= pair_data;
+    // Store pairs, clocking each entry only when it is written
+    // The entry keeps its write enable, because test_mode opens the gate.
+    for (genvar index = 0; index < 8; index++) begin : g_entry
+        logic entry_write;
+        logic entry_clk;
+
+        assign entry_write = accept && write_binary[2:0] == 3'(index);
+
+        clock_gate u_entry_gate (
+            .clk       (write_clk),
+            .enable    (entry_write),
+            .test_mode (test_mode),
+            .gated_clk (entry_clk)
+        );
+
+        always_ff @(posedge entry_clk) begin
+            if (entry_write) begin
+                entries[index] <= pair_data;
+            end
         end
     end
 

@@ -83,6 +83,7 @@ module metric_tb;
         .clk             (clk),
         .rst_n           (core_reset_n),
         .sync_rst_n      (sram_reset_n),
+        .test_mode       (test_mode),
         .bank_full       (bank_full),
         .read_enable     (read_enable),
         .read_bank       (read_bank),
