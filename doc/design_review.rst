@@ -506,3 +506,115 @@ reset, and the spare cells' area.
        domain, and asks for the clock report and a whole sign-off run
        after each ECO.
      - Specification, Spare cells; the sign-off run of a future ECO
+
+Release 2.1: clock gating
+-------------------------
+
+The clock gating of release 2.1 was reviewed against the requirements and
+the specification before its RTL was written. The review worked through the
+SRAM selects, each pipeline stage at full rate, in bubbles and across jumps,
+the update path with ``LMS_ENABLE`` loaded at each cycle of a symbol, the
+resets, scan, and the power and clock tree budgets. It found sound the SRAM
+accesses behind their gates, every stage at full rate and in bubbles, the
+FIFO crossing, the enables' setup and hold at the gates, ``rx_fclk`` at both
+duty extremes and the power saving needed for the goal. The rows marked as
+clock tree work are for the tree step of release 2.1, which is not built yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 28 28
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - PR-1
+     - high
+     - A gate that takes only its registers' load enable passes no edge
+       during a synchronous reset, so the metric write data kept its last
+       word through a core reset, and a gated output flag of the decoder
+       port could stay high with ``dec_ready`` low.
+     - The metric write data's gate opens while the synchronous reset is
+       held. The accumulators' gate does too, because their asynchronous
+       clear has no falling edge in a simulation that starts in reset. The
+       valid flags, pointers and counts of the decoder port stay ungated.
+     - Lockstep test, all twelve bench runs (``resets``, ``cmdreset`` and
+       ``ahb`` reset the core in traffic); equalizer unit bench, which
+       compares every accumulator from the first cycle after the reset
+   * - PR-2
+     - medium
+     - An SRAM's ``clk0`` behind a gate at the root lands anywhere in the
+       tree's insertion range, while the register at its ``dout0`` pins stays
+       on its own leaf, so the half-cycle read path or the setup at the
+       macro's inputs can lose the whole skew.
+     - Clock tree work. Each gate sits in its SRAM wrapper
+       (``u_macro_gate``), so that the tree step can place it next to the
+       macro on the branch of the leaf that clocks the ``dout0`` register.
+     - Not yet run: setup and hold of the macro paths on the tree database
+   * - PR-3
+     - medium
+     - About 29 gates on the root net push the latest ungated sink past the
+       insertion limit, and 980 product or 560 update registers behind one
+       gate need a deeper tree than the delay line's.
+     - The product, update and accumulator groups have one gate in each tap
+       slice (at most 108 flops). The largest gated group is the Booth
+       encodings (300 flops), under the delay line's tree. Where each gate
+       hangs and the stage budget are clock tree work.
+     - Not yet run: clock targets report on the tree database
+   * - PR-4
+     - medium
+     - A skew target of 0.55 ns is below release 2.0's 0.590 ns, and
+       nothing narrows the ungated tree.
+     - Clock tree work: the specification's 0.6 ns limit stands.
+     - Not yet run
+   * - PR-5
+     - medium
+     - A gate on each FIFO entry clocks the entries later than the write
+       side's other flops, and without the write multiplexer the hold
+       margin from the pair register can go negative at the fast corner,
+       in function and in shift.
+     - The entries keep their write multiplexer (see PR-7), so a cell stays
+       on the path. Taking a level's place on the FIFO branch, stitching
+       and hold repair in both modes are clock tree work.
+     - Not yet run: hold at the fast corner in both modes
+   * - PR-6
+     - medium
+     - An update gate enabled from the D input of the ``LMS_ENABLE`` flop
+       takes an ``hclk`` register into a ``core_clk`` gate, and with a
+       registered arrival it missed a configuration that turns LMS on at the
+       end of cycle 8.
+     - The enable is ``update_arm`` and (``lms_enable`` or
+       ``config_load``), all ``core_clk`` registers. ``config_load`` is the
+       core's load strobe of the configuration, and ``lms_enable`` comes
+       straight from the configuration flop.
+     - Equalizer unit bench, which turns LMS on and off with the load
+       strobe at random cycles and compares every accumulator in every
+       cycle; lockstep test
+   * - PR-7
+     - low
+     - With the test enable on ``test_mode`` the gates are open in capture,
+       so a stuck fault on an enable that only drives a gate cannot be
+       seen by a scan pattern.
+     - The test enable stays on ``test_mode``, as Clocks and modes requires.
+       The accumulators, FIFO and skid entries and ``dec_data`` keep their
+       write enable as a multiplexer, so faults on those enables remain
+       observable. The enables of the stage, update, SRAM and metric write
+       data gates are not observable in capture.
+     - Not run: no fault coverage run of the scan patterns
+   * - PR-8
+     - low
+     - The plan's rates for the decoder port, the metric write data and the
+       metric buffers were too high or too low.
+     - Clock gating gives each gate's share of edges as counted in the
+       workload run.
+     - Workload run of the testbench, with the edges of each gate counted
+   * - PR-9
+     - low
+     - The specification still said that only the delay line holds in a
+       bubble, that the SRAM ``clk0`` pins are leaf sinks, and that a gated
+       leaf stops only in bubbles.
+     - Symbol slot and adaptation loop, Memories, Clock trees and Using a
+       spare are updated. Leaf names for each gated tree are clock tree
+       work.
+     - Specification

@@ -239,6 +239,36 @@ cycle 9, so more than that remains for the ``u`` nets to reach the ten
 slices. The loop latency stays 10 core cycles, and the arithmetic is
 unchanged.
 
+Release 2.1
+-----------
+
+Release 2.1 lowers the workload power by clock gating, at the same function.
+Every port and every register that the bus reads behaves in every cycle as in
+release 2.0, and the arithmetic, the pipeline and the loop latency are
+unchanged. Release 2.0 drew 97.75 mW on the workload, and the goal of release
+2.1 is 88.0 mW. The RTL adds 65 clock gates to the delay line's (Clock
+gating) and one signal from ``core_control`` to the equalizer, the
+configuration's load strobe ``config_load``. Of the 5,344 flops of the
+synthesized netlist, 3,953 are behind a gate, against the 320 of the delay
+line in release 2.0. The registers whose load enable a gate now takes over
+keep that enable as a multiplexer, because ``test_mode`` opens every gate and
+the registers must hold in ``test_mode`` as before. Only the metric write
+data drops its enable.
+
+A register may hold another value than in release 2.0 in a cycle in which
+nothing reads it. These are the gated stage registers between symbols, the
+registers at the SRAM ``dout0`` pins between reads (a macro no longer sees
+the unselected edges after which its model drives ``dout0`` unknown), and the
+command answer after a ``SAVE``, a ``LOAD`` or a ``TAP_DATA`` write, which
+the slave does not take.
+
+The lockstep test (``tests/lockstep/run.sh``) builds the released testbench
+around a ``demod`` that runs this RTL and the RTL of release 2.0 (commit
+4a154c5, each module renamed by a prefix) on the same inputs. It runs the
+twelve runs of the testbench and stops at the first output that differs at
+an edge of any clock or 1 ps after it. ``tests/lockstep/broken.sh`` shows it
+failing on a copy with one gate enable inverted.
+
 Data flow
 ---------
 
@@ -344,9 +374,11 @@ Symbol slot and adaptation loop
 
 The core runs a free slot phase that alternates every cycle. A pair enters the
 delay line at the clock edge that ends the second cycle of a slot. Call that
-edge the end of cycle 0 of the symbol. In a bubble only the delay line holds,
-through a ``clock_gate``. Every later stage runs in every cycle and carries a
-valid bit, so the loop latency is fixed in core cycles at any input rate.
+edge the end of cycle 0 of the symbol. In a bubble the delay line holds.
+Every later stage carries a valid bit, and a symbol reaches each stage the
+same number of cycles after its entry at any input rate, so the loop latency
+is fixed in core cycles. The larger stage registers are clocked only at the
+edges at which they load a symbol (Clock gating).
 
 .. list-table::
    :header-rows: 1
@@ -400,12 +432,12 @@ The other signal that every tap reads in cycle 9 is the update enable of its
 accumulators. It gets the same treatment: each tap registers the cycle-8
 arming of the update (``u_ffe.update_armed[k]``, one flop per tap, kept apart
 in the same way) and combines it in cycle 9 with the terms that the cycle-9
-rules need (``LMS_ENABLE``, the bubble count of the window, and a save or a load
-write in that cycle). The shared net then has ten loads, and each slice forms
-the enable of its own 48 accumulator flops. The regressor select needs no
-copy, because it is read in cycle 8 and each tap registers its own
-regressor and its triple at the end of cycle 8, so no tap reads a shared
-regressor net in cycle 9.
+rules need (``LMS_ENABLE``, the bubble count of the window, and a save or a
+load write in that cycle). The shared net then has ten loads, and each slice
+forms the enable of the clock gate of its own 48 accumulator flops. The
+regressor select needs no copy, because it is read in cycle 8 and each tap
+registers its own regressor and its triple at the end of cycle 8, so no tap
+reads a shared regressor net in cycle 9.
 
 Delay line
 ~~~~~~~~~~
@@ -740,10 +772,10 @@ After a core reset every tap is zero except tap ``TAPS``/2, which is 1.0 on I
 ``SAVE p`` copies the taps to the profile, one word a cycle. Tap updates are
 dropped while a save runs, so the profile is one coherent set. ``LOAD p``
 reads the profile and writes each tap accumulator as ``{c, 8'b0}``. The tap
-registers have their own enable (a valid update or a load write). A load
-write wins over an update in the same cycle, and a symbol drops its update
-when a load write fell anywhere from its cycle 2 to its cycle 9, because it
-was computed with the old taps.
+registers have their own enable (a valid update or a load write), which also
+opens their clock gate. A load write wins over an update in the same cycle,
+and a symbol drops its update when a load write fell anywhere from its cycle 2
+to its cycle 9, because it was computed with the old taps.
 
 Metric buffer and decoder port
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -834,11 +866,13 @@ Memories
      - ``sky130_sram_2kbyte_1rw1r_32x512_8``
      - bank A is buffers 0 and 1, bank B is buffers 2 and 3
 
-Only port 0 is used, and port 1 is tied off (``csb1`` high). Read data
-arrives after the falling edge, so every ``dout0`` bit goes straight into a
-register at the macro's pins. Chip selects are forced inactive in
-``test_mode``. The kit's SRAM Liberty is typical-only, so every SRAM timing
-figure is an estimate under the 10% derate that sign-off applies.
+Only port 0 is used, and port 1 is tied off (``csb1`` high). Read data arrives
+after the falling edge, so every ``dout0`` bit goes straight into a register
+at the macro's pins. Each macro's ``clk0`` comes through its own clock gate,
+which passes only the edges at which its chip select is active (Clock gating).
+Chip selects are forced inactive in ``test_mode``, and the gates are open. The
+kit's SRAM Liberty is typical-only, so every SRAM timing figure is an estimate
+under the 10% derate that sign-off applies.
 
 Every port-0 input of an SRAM (address, data, mask, chip select, write
 enable) is driven by a ``buf_4`` placed beside its pin, within 25 um, and
@@ -848,6 +882,224 @@ the clock tree. The long wires from the logic band then end at a buffer
 input, whose gate area is four times the 0.06 um2 given to an SRAM input, so
 a few diodes protect them. Without the drivers the antenna repair hung 3,033
 diodes on 107 SRAM pin nets, and their load broke the slew limit.
+
+Clock gating
+------------
+
+Registers that carry only a symbol's data, and registers that load rarely,
+are clocked through clock gates, so that they see only the edges at which
+they load. Each gate is a ``clock_gate`` wrapper around an ``sdlclkp`` cell,
+whose latch passes the enable while the clock is low and holds it while the
+clock is high. Its test enable is ``test_mode``, so every gate is open in
+scan shift and capture, and every gated register stays a scan flop on the
+chains.
+
+Every enable is a register output or logic of registers in the gate's own
+clock domain, so it is settled while the clock is low before the edge that
+it controls. No enable depends on ``dec_ready``, which arrives late in the
+cycle from its port, or on an ``hclk`` register. The configuration's load
+strobe (``config_load``, from ``core_control``) opens the update gates in the
+cycle in which ``LMS_ENABLE`` may change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 26 26 8 16
+
+   * - Gate
+     - Enable
+     - Registers
+     - Flops
+     - Workload edges
+   * - ``u_sample_store.u_sample_buf0.u_macro_gate``, ``u_sample_buf1.u_macro_gate``
+     - ``buffer_csb`` low
+     - ``clk0`` of sample buffers 0 and 1
+     - macro
+     - 40.6%
+   * - ``u_tap_store.u_tap_ram.u_macro_gate``
+     - ``ram_csb`` low
+     - ``clk0`` of the tap store
+     - macro
+     - 0.2%
+   * - ``u_metric_buffer.u_metric_buf0.u_macro_gate`` to ``u_metric_buf3``
+     - ``buffer_csb[i]`` low
+     - ``clk0`` of metric buffer i
+     - macro
+     - 14.8% to 22.2%
+   * - ``u_equalizer.u_ffe.u_line_gate``
+     - ``entry``
+     - delay line (release 2.0)
+     - 320
+     - 40.6%
+   * - ``u_equalizer.u_ffe.u_encode_gate``
+     - ``valid_stage[0]``
+     - Booth encodings of the window (cycle 1)
+     - 300
+     - 40.6%
+   * - ``u_equalizer.u_ffe.g_tap[k].u_slice.u_product_gate``
+     - ``valid_stage[1]``
+     - ``product_i``, ``product_q`` (cycle 2)
+     - 98 each
+     - 40.6%
+   * - ``u_equalizer.u_ffe.u_tree_gate``
+     - ``valid_stage[2]``
+     - ``tree_i``, ``tree_q`` (cycle 3)
+     - 108
+     - 40.6%
+   * - ``u_equalizer.u_ffe.u_output_gate``
+     - ``valid_stage[3]``
+     - ``y_i``, ``y_q`` (cycle 4)
+     - 32
+     - 40.6%
+   * - ``u_equalizer.u_rotator.u_rotation_gate``
+     - ``valid_stage[4]``
+     - rotation rows, ``stage_cosine``, ``stage_sine`` (cycle 5)
+     - 192
+     - 40.6%
+   * - ``u_equalizer.u_rotator.u_result_gate``
+     - ``valid_stage[5]``
+     - ``z_i``, ``z_q``, ``back_cosine``, ``back_sine`` (cycle 6)
+     - 46
+     - 40.6%
+   * - ``u_equalizer.u_rotator.u_back_gate``
+     - ``valid_stage[6]``
+     - rotate-back rows (cycle 7)
+     - 70
+     - 40.6%
+   * - ``u_equalizer.u_slicer.u_decision_gate``
+     - ``valid_stage[6]``
+     - ``folded_i``, ``folded_q``, ``phase_error`` (cycle 7)
+     - 41
+     - 40.6%
+   * - ``u_equalizer.u_power.u_square_gate``
+     - ``valid_stage[6]``
+     - squares of the error (cycle 7)
+     - 33
+     - 40.6%
+   * - ``u_equalizer.u_rotator.u_gain_gate``
+     - ``valid_stage[7]``
+     - ``gain_p``, ``gain_i`` (cycle 8)
+     - 41
+     - 40.6%
+   * - ``u_equalizer.u_ffe.g_tap[k].u_update_gate``
+     - ``update_arm`` and (``lms_enable`` or ``config_load``)
+     - regressor, triple, ``update_i_copy``, ``update_q_copy`` (cycle 8)
+     - 56 each
+     - none
+   * - ``u_equalizer.u_demapper.u_lookup_gate``
+     - ``metric_enable``
+     - ``stage_folded``, ``stage_triple``, slopes and constants (cycle 8)
+     - 106
+     - 40.5%
+   * - ``u_equalizer.u_ffe.g_tap[k].u_slice.u_lms.u_accumulator_gate``
+     - reset, ``load_write`` or ``update_write``
+     - ``accumulator_i``, ``accumulator_q`` (cycle 9)
+     - 48 each
+     - 0.2%
+   * - ``u_equalizer.u_demapper.u_metric_gate``
+     - ``stage_enable``
+     - ``metric_data`` (cycle 9)
+     - 32
+     - 40.5%
+   * - ``u_metric_buffer.g_din[i].u_din_gate``
+     - reset, or a write to metric buffer i
+     - ``buffer_din[i]``
+     - 32 each
+     - 7.5% to 11.2%
+   * - ``u_decoder_port.g_skid[i].u_skid_gate``
+     - ``data_tag.valid`` with ``skid_tail`` = i
+     - ``skid[i]``
+     - 33 each
+     - 8.0% to 10.9%
+   * - ``u_decoder_port.u_data_gate``
+     - ``skid_count`` not 0, or ``data_tag.valid``
+     - ``dec_data``
+     - 32
+     - 40.9%
+   * - ``u_sample_fifo.g_entry[i].u_entry_gate`` (``rx_fclk``)
+     - ``accept`` with ``write_binary[2:0]`` = i
+     - ``entries[i]``
+     - 40 each
+     - 6.1%
+
+The flop counts are those of the synthesized netlist, and the workload edges
+are the share of clock edges with the enable high in the workload run of the
+testbench. The accumulators clear asynchronously, and their gate is also
+open while the reset is held, so that a reset that is low from the start
+still clears them. The metric write data has a synchronous reset, which its
+enable includes. The other gated registers have no reset, and every valid
+bit, pointer and flag that the enables are formed from stays on the ungated
+clock.
+
+Why the held values suffice
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A symbol that enters at the end of cycle 0 sets ``valid_stage[k]`` in its
+cycle k + 1, and the stage register of cycle k + 1 loads at the edge that
+ends that cycle. Every stage register is read in the next cycle by the next
+stage of the same symbol, and the cycle-9 writes (tap update, loop update,
+error power and metric) act only for a symbol with ``valid_stage[8]`` set.
+A gated stage register therefore holds its own symbol's value in every cycle
+in which a valid stage reads it. In the other cycles its value reaches no
+write. The rules for each gate are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Gate
+     - Why every consumer reads a loaded value
+   * - SRAM gates
+     - A macro samples its pins only at an edge with ``csb0`` low, and the gate
+       passes exactly those edges and the falling edge after each, at which the
+       macro reads or writes. The register at the ``dout0`` pins loads in every
+       cycle, but each consumer reads it only in the cycle after a read: the
+       replay output, the decoder port with ``data_tag.valid``, and the load
+       write or ``TAP_DATA`` answer of a tap store read. Whether ``dout0``
+       holds between accesses therefore matters to no consumer.
+   * - ``u_encode_gate``
+     - The line moves only when a pair enters, and the encodings load in the
+       cycle after, so after the first pair they hold the encodings of the line
+       in every cycle.
+   * - ``u_product_gate``, ``u_tree_gate``, ``u_output_gate``,
+       ``u_rotation_gate``, ``u_result_gate``, ``u_back_gate``,
+       ``u_decision_gate``, ``u_square_gate``
+     - Each loads in the symbol's cycle k + 1 with ``valid_stage[k]`` and is
+       read by the next stage of the same symbol in the next cycle, up to the
+       rotate-back rows, the squares and the decision, which cycle 8 reads.
+       ``table_index`` is not gated.
+   * - ``u_gain_gate``
+     - ``gain_p`` and ``gain_i`` are read only by a loop write (``theta``,
+       ``f``) and an advance write (held step) in cycle 9, and both need
+       ``valid_stage[8]``, which follows ``valid_stage[7]``.
+   * - ``u_update_gate``
+     - The tap update of cycle 9 writes only with ``update_armed[k]``, the
+       ``update_arm`` of cycle 8, and with the ``LMS_ENABLE`` of cycle 9. That
+       is the ``LMS_ENABLE`` of cycle 8 unless the configuration loads at the
+       end of cycle 8, with ``config_load`` high, so the gate is open at the
+       end of every cycle 8 whose update is written. The copies of ``u`` load
+       on that edge as before, and ``update_armed`` stays on the ungated clock.
+   * - ``u_lookup_gate``, ``u_metric_gate``
+     - The first stage is read in cycle 9 only to form ``metric_data``, and
+       ``metric_data`` is written into a metric buffer only with
+       ``metric_valid``. ``metric_enable`` sets ``stage_enable`` and then
+       ``metric_valid``, so each stage loads for every symbol whose metric is
+       written.
+   * - ``u_accumulator_gate``, ``u_entry_gate``, ``u_skid_gate``
+     - The enable is release 2.0's load enable of the register, which also
+       stays on the register, with the reset added for the accumulators.
+   * - ``u_data_gate``
+     - The enable holds in every cycle in which release 2.0 loaded
+       ``dec_data``, and the register keeps its own enable, which also needs
+       ``output_free``.
+   * - ``u_din_gate``
+     - The enable is release 2.0's load condition of the macro's write data,
+       with the synchronous reset added.
+
+The accumulators, the FIFO and skid entries and ``dec_data`` keep their write
+enable behind their gate, because ``test_mode`` opens every gate and these
+registers must hold in ``test_mode`` as in release 2.0. With its gate open,
+a stage register loads at every edge as it did in release 2.0, and the metric
+write data reaches no macro, because the chip selects are off.
 
 Floorplan
 ---------
@@ -902,13 +1154,16 @@ leaves on run ``cts-clock-6``. The leaf size follows sign-off's 150 ps bar on
 register clock pins at the typical corner, which a ``clkinv_16`` meets up to
 about 0.2 pF and a ``clkbuf_16`` up to about 0.13 pF.
 
-The seven SRAM ``clk0`` pins are sinks of the leaf nearest them, so they
-are clocked by the same level as the registers around them. The line clock
-gate (``u_line_gate``, an ``sdlclkp_4``) hangs on the root net beside the
-root and takes the place of the first level below it. Its 320 registers
-hang on a tree of their own that is one level shallower, with leaves of
-about 10 registers on ``clkbuf_16``, so that the gated branch also passes an
-even number of inverters. The test clock mux takes ``core_clk`` (its
+The figures of this section are those of release 2.0, which has one clock
+gate. Its seven SRAM ``clk0`` pins were sinks of the leaf nearest them, so
+they were clocked by the same level as the registers around them. From release
+2.1 each ``clk0`` pin is driven by the macro's own clock gate, and the gates
+of Clock gating need branches of their own within the same insertion and skew
+limits. The line clock gate (``u_line_gate``, an ``sdlclkp_4``) hangs on the
+root net beside the root and takes the place of the first level below it. Its
+320 registers hang on a tree of their own that is one level shallower, with
+leaves of about 10 registers on ``clkbuf_16``, so that the gated branch also
+passes an even number of inverters. The test clock mux takes ``core_clk`` (its
 ``shift`` input) from the root net.
 
 ``core_clk`` stage budget
@@ -1229,12 +1484,14 @@ To use spares in an ECO, you change only the wiring of their pins:
 You clock a spare flip-flop from the nearest leaf net of its domain's tree
 that has slew margin for the added wire. For ``core_clk`` this is an ungated
 leaf (a net ``core_clk_root_*_clock``). A gated leaf (``core_clk_gated_*``)
-stops in every bubble slot and serves only logic that must hold with the
-delay line. ``RESET_B`` goes to the reset net of the logic that the
-flip-flop joins: ``core_reset_n`` or ``core_sync_reset_n`` for ``core_clk``,
-``rx_reset_n`` for ``rx_fclk`` and ``bus_reset_n`` for ``hclk``. The spare
-flip-flop has no scan input, so a register made from it is outside the scan
-chains, and the ECO's run record must say so.
+belongs to one of the gates of Clock gating and pulses only while that gate's
+enable is high, which for the update and accumulator gates is never while LMS
+is off, so it serves only logic that must hold with that gate's registers.
+``RESET_B`` goes to the reset net of the logic that the flip-flop joins:
+``core_reset_n`` or ``core_sync_reset_n`` for ``core_clk``, ``rx_reset_n`` for
+``rx_fclk`` and ``bus_reset_n`` for ``hclk``. The spare flip-flop has no scan
+input, so a register made from it is outside the scan chains, and the ECO's
+run record must say so.
 
 After the ECO, run the clock targets report, the spare report and a whole
 sign-off run with a ``[frozen]`` table again. A spare that the ECO used no
@@ -1287,6 +1544,10 @@ in the ``core_clk`` domain.
      - 1 each
      - configuration, already gated by the arrival of the first
        configuration
+   * - ``config_load``
+     - in
+     - 1
+     - the configuration registers load at the end of this cycle
    * - ``mu_shift``, ``kp_shift``, ``ki_shift``
      - in
      - 4 each
