@@ -59,6 +59,7 @@ module demod #(
     logic [1:0]   pair_jump;
     logic         pair_replay;
     logic         live_discard;
+    logic         config_load;
     logic         lms_enable;
     logic         loop_enable;
     logic [3:0]   mu_shift;
@@ -215,6 +216,7 @@ module demod #(
         .pair_jump       (pair_jump),
         .pair_replay     (pair_replay),
         .live_discard    (live_discard),
+        .config_load     (config_load),
         .lms_enable      (lms_enable),
         .loop_enable     (loop_enable),
         .mu_shift        (mu_shift),
@@ -272,6 +274,7 @@ module demod #(
         .clk             (core_clk),
         .rst_n           (core_reset_n),
         .sync_rst_n      (core_sync_reset_n),
+        .test_mode       (test_mode),
         .bank_full       (bank_full),
         .read_enable     (read_enable),
         .read_bank       (read_bank),
@@ -303,6 +306,7 @@ module demod #(
         .status_request      (status_request),
         .status_acknowledge  (status_acknowledge),
         .status_data         (status_data),
+        .config_load         (config_load),
         .lms_enable          (lms_enable),
         .loop_enable         (loop_enable),
         .mu_shift            (mu_shift),
