@@ -29,7 +29,8 @@ CTS_HOOKS = flow/clock_trees.tcl flow/post_cts.tcl flow/broadcast_trees.tcl flow
 ROUTE_HOOKS = flow/global_route.tcl flow/padding.tcl
 
 .PHONY: all views synth floorplan place placed early check-floorplan power-sources cts grt route eco fix gds \
-  scan-flush four-state lane-report clock-targets spare-report lane-table handoff picture-placed picture-routed signoff ci clean-flow
+  scan-flush four-state lane-report clock-targets spare-report lane-table handoff picture-placed picture-routed signoff ci clean-flow \
+  lockstep power-breakdown
 
 all: place
 
@@ -204,6 +205,15 @@ signoff: gds
 	  HANDOFF_SPEF_fast=$(SIGNOFF_OUT)/parasitics/ff_n40C_1v95.spef
 	$(MAKE) --no-print-directory lane-table LANE_SPEF_RUN=signoff-$(shell git rev-parse --short HEAD) \
 	  REPORT_SPEF_slow=$(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef REPORT_SPEF_fast=$(SIGNOFF_OUT)/parasitics/ff_n40C_1v95.spef
+	$(MAKE) --no-print-directory power-breakdown
+
+# Every bench run with the RTL beside release 2.0's, outputs compared on every edge
+lockstep:
+	tests/lockstep/run.sh
+
+# Power by class, cell role and unit from a whole sign-off run
+power-breakdown:
+	python3 scripts/power_breakdown.py $(SIGNOFF_OUT)
 
 # Continuous integration
 # The RTL checks run beside the flow through global placement, the checks on
