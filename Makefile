@@ -30,7 +30,7 @@ ROUTE_HOOKS = flow/global_route.tcl flow/padding.tcl
 
 .PHONY: all views synth floorplan place placed early check-floorplan power-sources cts grt route eco fix gds \
   scan-flush four-state lane-report clock-targets spare-report lane-table handoff picture-placed picture-routed signoff ci clean-flow \
-  lockstep power-breakdown
+  lockstep power-breakdown power-estimate
 
 all: place
 
@@ -210,6 +210,13 @@ signoff: gds
 # Every bench run with the RTL beside release 2.0's, outputs compared on every edge
 lockstep:
 	tests/lockstep/run.sh
+
+# Workload power estimate of a stage database, for trials before routing
+ESTIMATE_ODB ?= $(RESULTS)/4_cts.odb
+ESTIMATE_OUT ?= build/power-estimate
+ESTIMATE_SPEF ?=
+power-estimate:
+	scripts/power_estimate.sh $(ESTIMATE_ODB) $(ESTIMATE_OUT) $(ESTIMATE_SPEF)
 
 # Power by class, cell role and unit from a whole sign-off run
 power-breakdown:
