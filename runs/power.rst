@@ -189,3 +189,52 @@ the per-instance figures before any change.
    How much of the timing repair's sizing serves only the flow's margin (the
    flow's last timing read +0.226 ns where sign-off read +0.628 ns) was not
    measured.
+
+Estimating power before routing
+-------------------------------
+
+Sign-off measures power only on a routed database, because it extracts the
+parasitics from the wires. ``make power-estimate`` (``scripts/power_estimate.sh``)
+gives a figure for any stage database. It writes the database's netlist,
+runs the released bench's workload on it in Verilator with the kit's cell
+models (zero delay), records a SAIF of every net, clocks included, and reads
+it into OpenSTA at the typical corner with parasitics estimated from the
+placement, or read from a SPEF. It adds sign-off's 4 mW for each SRAM. A run
+takes about 15 minutes, most of it Verilator's build.
+
+.. list-table:: The estimate against sign-off, release 2.0 (mW)
+   :header-rows: 1
+
+   * - Class
+     - ``signoff-4a154c5``
+     - Final database, sign-off's SPEF
+     - Tree-stage database, placement estimate
+   * - clock
+     - 12.78
+     - 12.92
+     - 13.64
+   * - sequential
+     - 19.76
+     - 19.77
+     - 19.73
+   * - combinational
+     - 23.21
+     - 23.08
+     - 22.45
+   * - macro, allowance included
+     - 41.99
+     - 41.99
+     - 42.00
+   * - total
+     - 97.75
+     - 97.76
+     - 97.81
+
+On the final database the instances differ from sign-off's table by
+0.028 mW in all. The estimate counts as clock every cell whose outputs all
+carry a clock (545 cells against sign-off's 475), which moves 0.13 mW from
+combinational to clock. On the tree stage the estimated wires put 0.86 mW
+more on the clock nets and 0.76 mW less on the logic, and the stages after
+the tree add 225 cells and the antenna diodes. The total of a tree-stage
+trial is therefore within about 0.1 mW of what sign-off reads after routing,
+on this design. The estimate leaves out glitch power, as sign-off does.
