@@ -187,3 +187,66 @@ on them. The SIN table mutant and seed 3 mutant 8 were first checked on RTL
 copies in ``build/`` with their change typed in, and the SIN change was then
 caught in the draw after as mutant 20. Gate-level simulation of the new
 runs was not run.
+
+Release 2.1
+-----------
+
+The RTL of release 2.1 (commit 1a32fdd, the clock gates) was drawn against
+the released bench of release 2.0, which is locked in this release and was
+not changed::
+
+   signoff run signoff/demod.toml --only design,bench,coverage,mutants -j 4 --out build/rtl-signoff-mut
+   signoff run signoff/demod.toml --only design,bench,mutants --seed 2 -j 4 --out build/mut-seed2
+   signoff run signoff/demod.toml --only design,bench,mutants --seed 3 -j 4 --out build/mut-seed3
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Release 2.0, all
+     - Release 2.0, control
+     - Release 2.1, all
+     - Release 2.1, control
+   * - default
+     - 28 of 30
+     - 18 of 20
+     - 27 of 30
+     - 18 of 20
+   * - seed 2
+     - 27 of 30
+     - 19 of 20
+     - 27 of 30
+     - 19 of 20
+   * - seed 3
+     - 27 of 30
+     - 19 of 20
+     - 27 of 30
+     - 19 of 20
+
+Every draw passes the bars (85% of all, 70% of control). Two survivors lie in
+logic that release 2.1 added, and the locked bench cannot catch either:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw, mutant
+     - Change
+     - Why no port or register read shows it
+   * - default 27, seed 2 27
+     - ``sram_256x32.sv`` line 22, the tap store's gate enable held open
+     - The macro then sees every edge, as in release 2.0, with the same chip
+       select. Only its clock power and the unread ``dout0`` between
+       accesses change.
+   * - seed 2, 19
+     - ``sample_fifo.sv`` line 109, the gate of FIFO entry 5 held open
+     - The entry keeps its write multiplexer behind the gate (test mode
+       opens every gate), so it loads only on its write, as before. Only
+       the entry's clock power changes.
+
+Both change the clock activity alone. A test that catches them has to count
+the edges that a gate passes, for example a bench assertion that the tap
+store's clock pulses only with its chip select low; it is left for the next
+release whose bench is open. The other survivors are in release 2.0 logic:
+default 10, 22, 97 and 104, seed 2 9 and 92, and seed 3 0, 15, 30 and 94.
+Seed 3 mutant 15 holds the shift input of the test clock mux at 1, which
+matters only in the ``shift`` mode that the bench does not run.
