@@ -238,3 +238,48 @@ more on the clock nets and 0.76 mW less on the logic, and the stages after
 the tree add 225 cells and the antenna diodes. The total of a tree-stage
 trial is therefore within about 0.1 mW of what sign-off reads after routing,
 on this design. The estimate leaves out glitch power, as sign-off does.
+
+Trial of the clock gates at the tree stage
+------------------------------------------
+
+Run ``trial-a`` took the RTL with the clock gates (commit 1a32fdd) and the
+first flow that handles gates of any size (branch commits 7a244c4 and
+f04cd45, with the tree step's net list passed without Tcl list braces)
+through synthesis, placement, repair and the tree stage, and
+``make power-estimate`` read its tree-stage database. The tree of this run
+misses the clock targets (core_clk skew 0.921 ns and insertion 3.514 ns at
+the slow corner by the clock report), so its clock figure is that of a tree
+that is still being reworked.
+
+.. list-table:: Tree-stage estimates (mW)
+   :header-rows: 1
+
+   * - Class
+     - Release 2.0 (``4_cts.odb`` of ``clean-4a154c5``)
+     - ``trial-a``
+   * - clock
+     - 13.64
+     - 13.85
+   * - sequential
+     - 19.73
+     - 10.20
+   * - combinational
+     - 22.45
+     - 15.36
+   * - macro, Liberty
+     - 14.00
+     - 3.42
+   * - SRAM allowance
+     - 28.00
+     - 28.00
+   * - total
+     - 97.81
+     - 70.82
+
+The registers lose half their power, because 3,953 of the 5,344 flops now
+see only the edges at which they load. The SRAMs keep a quarter of their
+Liberty power. The combinational logic loses 7 mW, most of it in the ten
+update multipliers, whose copies of ``u`` no longer change while LMS is off.
+The clock class stays where it was: the gated trees stop in most cycles, but
+this first tree has 857 leaves against release 2.0's 270, and its 85
+``clkinv_8`` cells above the leaves were slowed for balance.
