@@ -87,12 +87,16 @@ proc pin_points {iterms} {
   return $points
 }
 
-# Split points at the median across the longer side of their box, rounds times
+# Split points at the median across the longer side of their box, rounds times; a single point stays whole
 proc bisect {points rounds} {
   set groups [list $points]
   for {set round 0} {$round < $rounds} {incr round} {
     set next {}
     foreach group $groups {
+      if {[llength $group] < 2} {
+        lappend next $group
+        continue
+      }
       set xs [lmap point $group {lindex $point 0}]
       set ys [lmap point $group {lindex $point 1}]
       set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
@@ -125,26 +129,17 @@ proc mean_point {points} {
 # Build one subtree below a net and return the place of its top cell
 # Levels come as pairs of cell and bisection rounds below it, so 2 gives a
 # fan-out of four, and the last level drives the pins. A cell sits at the
-# mean of what it drives.
+# mean of what it drives. Each cell is listed under the number of levels
+# from it down, 1 for a leaf.
 proc build_tree {name points levels input_net} {
-  upvar 1 block block db db core core site_height site_height leaf_nets leaf_nets
+  upvar 1 block block db db core core site_height site_height leaf_nets leaf_nets level_cells level_cells
   lassign $levels master_name rounds
   set output_net [add_buffer $name $master_name 0 0 $input_net]
+  dict lappend level_cells [expr {[llength $levels] / 2}] $name
   if {[llength $levels] == 2} {
-    # A leaf over a wide box is split in two at the median, each half on a
-    # cell of its own beside the other on the same input net
-    set groups [list $points]
-    if {[point_span $points] > $::env(DEMOD_CLOCK_LEAF_SPAN) * [$block getDbUnitsPerMicron] && [llength $points] > 1} {
-      set groups [bisect $points 1]
-      set split_net [add_buffer ${name}_split $master_name 0 0 $input_net]
-      move_sinks [lmap point [lindex $groups 1] {lindex $point 2}] $split_net
-      lappend leaf_nets $split_net
-      lassign [row_point {*}[mean_point [lindex $groups 1]]] x y
-      [$block findInst ${name}_split] setLocation $x $y
-    }
-    move_sinks [lmap point [lindex $groups 0] {lindex $point 2}] $output_net
+    move_sinks [lmap point $points {lindex $point 2}] $output_net
     lappend leaf_nets $output_net
-    set place [mean_point [lindex $groups 0]]
+    set place [mean_point $points]
   } else {
     set children {}
     set i 0
@@ -159,6 +154,27 @@ proc build_tree {name points levels input_net} {
   return $place
 }
 
+# Move half of a cell's loads, split at the median, to a copy of the cell on
+# the same input net, each cell at the mean of its loads
+proc split_cell {name} {
+  upvar 1 block block db db core core site_height site_height
+  set inst [$block findInst $name]
+  set loads {}
+  foreach iterm [[$block findNet ${name}_clock] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  lassign [bisect [pin_points $loads] 1] kept moved
+  set split_net [add_buffer ${name}_split [[$inst getMaster] getName] 0 0 [[$inst findITerm A] getNet]]
+  move_sinks [lmap point $moved {lindex $point 2}] $split_net
+  foreach cell [list $inst [$block findInst ${name}_split]] group [list $kept $moved] {
+    lassign [row_point {*}[mean_point $group]] x y
+    $cell setLocation $x $y
+  }
+  return $split_net
+}
+
 # Count the inverters in a list of levels
 proc inversions {levels} {
   set count 0
@@ -171,9 +187,13 @@ proc inversions {levels} {
 # Check that the trunk and each branch keep the clock's sense
 set trunk_cell $::env(DEMOD_CLOCK_TRUNK)
 set levels $::env(DEMOD_CLOCK_LEVELS)
-set gated_levels $::env(DEMOD_GATED_LEVELS)
+set gated_trees $::env(DEMOD_GATED_TREES)
 set root_levels [lrange $levels 0 1]
-foreach {branch branch_levels} [list registers [concat $root_levels [lrange $levels 2 end]] gated [concat $root_levels $gated_levels]] {
+set branches [list registers [concat $root_levels [lrange $levels 2 end]]]
+foreach {least_sinks least_span tops gated_levels} $gated_trees {
+  lappend branches "gated ($least_sinks sinks, $least_span um)" [concat $root_levels $gated_levels]
+}
+foreach {branch branch_levels} $branches {
   if {([string match "*inv*" $trunk_cell] + [inversions $branch_levels]) % 2} {
     utl::error FLW 946 "clock_trees: the $branch branch of core_clk has an odd number of inverters"
   }
@@ -181,6 +201,7 @@ foreach {branch branch_levels} [list registers [concat $root_levels [lrange $lev
 
 # Drive the trunk from a cell at the south pin
 set leaf_nets {}
+set level_cells {}
 set port_box [$port getBBox]
 set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
 set trunk_net [add_buffer core_clk_trunk $trunk_cell $port_x [expr {[$core yMin] + 20 * $dbu}] $core_net]
@@ -190,27 +211,29 @@ build_tree core_clk_root [pin_points $core_sinks] $levels $trunk_net
 set root [$block findInst core_clk_root]
 set root_net [$block findNet core_clk_root_clock]
 set sram_count [llength [lsearch -all [lmap iterm $core_sinks {[[$iterm getInst] getMaster] isBlock}] 1]]
-puts [format "clock_trees: core_clk root at (%.1f, %.1f) um, %d levels below it, %d leaves for %d sinks (%d SRAM clock pins), leaves over %s um split" \
+puts [format "clock_trees: core_clk root at (%.1f, %.1f) um, %d levels below it, %d leaves for %d sinks (%d SRAM clock pins)" \
   [expr {double([lindex [$root getLocation] 0]) / $dbu}] [expr {double([lindex [$root getLocation] 1]) / $dbu}] \
-  [expr {[llength $levels] / 2 - 1}] [llength $leaf_nets] [llength $core_sinks] $sram_count $::env(DEMOD_CLOCK_LEAF_SPAN)]
+  [expr {[llength $levels] / 2 - 1}] [llength $leaf_nets] [llength $core_sinks] $sram_count]
 
-# The test clock mux takes core_clk from the root net in shift mode, since
-# the rx_fclk trees below it add about as much as the levels below the root;
-# from a leaf, the FIFO's registers were 2.06 ns later than the mean of the
-# core_clk port registers in shift (signoff-006567c)
-move_sinks $mux_inputs $root_net
-puts "clock_trees: [llength $mux_inputs] test clock mux input on the root net"
+# Drive the test clock mux and the clock gates from a side root beside the
+# root, so that their wire does not load the root. The mux takes core_clk
+# there in shift mode, since the rx_fclk trees below it add about as much as
+# the levels below the root; from a leaf, the FIFO's registers were 2.06 ns
+# later than the mean of the core_clk port registers in shift
+# (signoff-006567c). The mux's wire alone was half the root's load.
+lassign [$root getLocation] root_x root_y
+set side_net [add_buffer core_clk_side [lindex $levels 0] $root_x [expr {$root_y - 2 * $site_height}] $trunk_net]
+move_sinks $mux_inputs $side_net
+puts "clock_trees: [llength $mux_inputs] test clock mux input and [llength $clock_gates] clock gates on the side root"
 
-# Hang each clock gate on the root net, one level shallower below, so that the gate takes a level's place
+# Hang each clock gate on the side root, with a tree below it that is one
+# level shallower, so that the gate takes a level's place. The tree's
+# levels are those of the first row of DEMOD_GATED_TREES whose least sink
+# count and span the gate's group reaches.
 # Size the gate up and put its tree's top cell beside it, since an sdlclkp_2 driving the wire to that cell took 0.94 ns.
 set gate_master [$db findMaster $::env(DEMOD_CLOCK_GATE)]
 set gate_index 0
 foreach gate $clock_gates {
-  $gate swapMaster $gate_master
-  lassign [row_point {*}[$root getLocation]] gate_x gate_y
-  $gate setLocation $gate_x [expr {$gate_y + 2 * $site_height}]
-  [$gate findITerm CLK] disconnect
-  [$gate findITerm CLK] connect $root_net
   set gated_net [[$gate findITerm GCLK] getNet]
   set gated_sinks {}
   foreach iterm [$gated_net getITerms] {
@@ -218,20 +241,53 @@ foreach gate $clock_gates {
       lappend gated_sinks $iterm
     }
   }
+  set gated_points [pin_points $gated_sinks]
+  set span [expr {[point_span [concat $gated_points [list [list $root_x $root_y {}]]]] / $dbu}]
+  foreach {least_sinks least_span tops gated_levels} $gated_trees {
+    if {[llength $gated_sinks] >= $least_sinks && $span >= $least_span} {
+      break
+    }
+  }
+
+  $gate swapMaster $gate_master
+  lassign [row_point $root_x [expr {$root_y + (2 + $gate_index) * $site_height}]] gate_x gate_y
+  $gate setLocation $gate_x $gate_y
+  [$gate findITerm CLK] disconnect
+  [$gate findITerm CLK] connect $side_net
   set gated_name core_clk_gated_$gate_index
   set leaf_count [llength $leaf_nets]
-  build_tree $gated_name [pin_points $gated_sinks] $gated_levels $gated_net
-  [$block findInst $gated_name] setLocation $gate_x [expr {$gate_y + 4 * $site_height}]
-  puts "clock_trees: [$gate getName] beside the root, [llength $gated_sinks] pins on [expr {[llength $leaf_nets] - $leaf_count}] leaves, [expr {[llength $gated_levels] / 2}] levels below the gate"
+  build_tree $gated_name $gated_points $gated_levels $gated_net
+  set top_names [list $gated_name]
+  if {$tops == 2} {
+    split_cell $gated_name
+    lappend top_names ${gated_name}_split
+  }
+  set top_x [expr {$gate_x + [[$gate getMaster] getWidth]}]
+  foreach top_name $top_names {
+    [$block findInst $top_name] setLocation $top_x $gate_y
+    set top_x [expr {$top_x + [[[$block findInst $top_name] getMaster] getWidth]}]
+  }
+  puts [format "clock_trees: %s beside the side root, %d pins over %.0f um on %d leaves, %d top cells, levels %s" [$gate getName] \
+    [llength $gated_sinks] $span [expr {[llength $leaf_nets] - $leaf_count}] $tops [string map {sky130_fd_sc_hd__ ""} $gated_levels]]
   incr gate_index
 }
 
-# Mark the tree do-not-touch, or the tree step clones each clock inverter beside its loads
-foreach inst [$block getInsts] {
-  if {[string match core_clk_* [$inst getName]]} {
-    $inst setDoNotTouch 1
+# Split each leaf whose sinks span more than DEMOD_CLOCK_LEAF_SPAN
+set leaf_limit [expr {$::env(DEMOD_CLOCK_LEAF_SPAN) * $dbu}]
+set split_leaves 0
+foreach name [dict get $level_cells 1] {
+  set sinks {}
+  foreach iterm [[$block findNet ${name}_clock] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  if {[llength $sinks] > 1 && [point_span [pin_points $sinks]] > $leaf_limit} {
+    lappend leaf_nets [split_cell $name]
+    incr split_leaves
   }
 }
+puts "clock_trees: $split_leaves leaves over $::env(DEMOD_CLOCK_LEAF_SPAN) um split, [llength $leaf_nets] leaves in all"
 
 # rx_fclk through the test clock mux, on a capture branch and a FIFO branch
 set mux [$block findInst u_rx_clock_mux.u_mux]
@@ -375,8 +431,62 @@ set fifo_net [add_buffer rx_fclk_fifo_root sky130_fd_sc_hd__clkbuf_16 {*}[centre
 move_sinks $fifo_sinks $fifo_net
 puts "clock_trees: rx_fclk capture branch $capture_reached flops ([llength $capture_sinks] pins), FIFO branch [llength $fifo_sinks] pins"
 
-# Legalize the new buffers, then fix the tree in place
+# Legalize the new buffers
 detailed_placement
+
+# Time the trees with wires estimated from the legal placement, which
+# differed by up to 0.28 ns from the estimate before it on a tree with 20
+# gates. The estimate gives a clock net no wire while its clock is ideal.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+proc latest_sink {name} {
+  upvar 1 block block
+  set latest 0.0
+  foreach leaf [[$block findNet ${name}_clock] getITerms] {
+    if {![$leaf isInputSignal]} {
+      continue
+    }
+    foreach sink [[$block findNet [[$leaf getInst] getName]_clock] getITerms] {
+      if {[is_clock_sink $sink]} {
+        set pin [get_pins [[$sink getInst] getName]/[[$sink getMTerm] getName]]
+        set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+      }
+    }
+  }
+  return $latest
+}
+
+# Give the slower cell to each clkinv_16 above the leaves, gated or not,
+# whose latest sink is more than DEMOD_CLOCK_BALANCE ns before the latest
+# sink of the register tree. The dense middle of the band reaches its
+# registers early, since an even sink count there puts less wire on each
+# cell than in the sparse corners.
+set balance_cells {}
+set latest 0.0
+foreach name [dict get $level_cells 2] {
+  set inst [$block findInst $name]
+  if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__clkinv_16"} {
+    set sink_time [latest_sink $name]
+    lappend balance_cells [list $inst $sink_time]
+    if {[string match core_clk_root_* $name]} {
+      set latest [expr {max($latest, $sink_time)}]
+    }
+  }
+}
+set early_cell [lindex [get_lib_cells */$::env(DEMOD_CLOCK_EARLY_CELL)] 0]
+set slowed {}
+foreach entry $balance_cells {
+  lassign $entry inst sink_time
+  if {$sink_time < $latest - $::env(DEMOD_CLOCK_BALANCE)} {
+    replace_cell [get_cells [$inst getName]] $early_cell
+    lappend slowed $inst
+  }
+}
+
+unset_propagated_clock [all_clocks]
+puts [format "clock_trees: latest register %.3f ns by the estimate, %d of %d cells above the leaves slowed to %s" \
+  $latest [llength $slowed] [llength $balance_cells] [string map {sky130_fd_sc_hd__ ""} $::env(DEMOD_CLOCK_EARLY_CELL)]]
+
 foreach inst [$block getInsts] {
   if {[regexp {^(core_clk_|rx_fclk_.*_root)} [$inst getName]]} {
     $inst setPlacementStatus FIRM
@@ -386,7 +496,18 @@ foreach inst [$block getInsts] {
 # Check that every clock pin hangs on a built branch or on a net that gets a tree
 set hclk_net [[$block findBTerm hclk] getNet]
 set cts_nets [list $fifo_net $hclk_net]
-set tree_nets [concat $leaf_nets [list $root_net $capture_net] $cts_nets]
+
+# List the output net of each clock gate on those nets as well, since the
+# tree step builds no tree behind a gate whose net it is not given
+for {set i 0} {$i < [llength $cts_nets]} {incr i} {
+  foreach iterm [[lindex $cts_nets $i] getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match "sky130_fd_sc_hd__*lclkp_*" [[$inst getMaster] getName]]} {
+      lappend cts_nets [[$inst findITerm GCLK] getNet]
+    }
+  }
+}
+set tree_nets [concat $leaf_nets [list $root_net $side_net $capture_net] $cts_nets]
 set orphans 0
 foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {

@@ -174,12 +174,24 @@ export DEMOD_CLOCK_LEVELS = \
 # box) is split in two: the four leaves over 140 ps of estimated clock-pin
 # slew at the typical corner in run cts-clock-5 spanned 326 to 511 um
 export DEMOD_CLOCK_LEAF_SPAN = 300
-# The gated leaves (10 registers each) stay clkbuf_16, which keeps the
-# gated branch's inverters even
-export DEMOD_GATED_LEVELS = \
-  sky130_fd_sc_hd__clkinv_16 2 \
-  sky130_fd_sc_hd__clkinv_16 3 \
-  sky130_fd_sc_hd__clkbuf_16 0
+# A cell above the leaves whose latest register is more than this (ns) before
+# the latest one of the register tree, by the placement estimate at the slow
+# corner, becomes the smaller inverter
+export DEMOD_CLOCK_BALANCE = 0.3
+export DEMOD_CLOCK_EARLY_CELL = sky130_fd_sc_hd__clkinv_8
+# Levels below each clock gate, as rows of least sink count, least span (um,
+# width plus height of the box of the sinks and the root), top cells beside
+# the gate and the levels below each; a gate takes the first row that its
+# group reaches. Two top cells halve the wire of the widest groups for
+# about 0.05 ns more on the gate. The gated leaves stay clkbuf_16, which
+# keeps each branch's inverters even, and the small groups pass buffers
+# only, which at light loads take about as long as a level of the tree.
+export DEMOD_GATED_TREES = \
+  640 0 2 {sky130_fd_sc_hd__clkinv_16 2 sky130_fd_sc_hd__clkinv_16 4 sky130_fd_sc_hd__clkbuf_16 0} \
+  200 0 2 {sky130_fd_sc_hd__clkinv_16 2 sky130_fd_sc_hd__clkinv_16 3 sky130_fd_sc_hd__clkbuf_16 0} \
+  96 0 1 {sky130_fd_sc_hd__clkinv_16 2 sky130_fd_sc_hd__clkinv_16 2 sky130_fd_sc_hd__clkbuf_16 0} \
+  24 0 1 {sky130_fd_sc_hd__clkbuf_16 1 sky130_fd_sc_hd__clkbuf_16 2 sky130_fd_sc_hd__clkbuf_16 0} \
+  0 0 1 {sky130_fd_sc_hd__clkbuf_16 0 sky130_fd_sc_hd__clkbuf_16 0 sky130_fd_sc_hd__clkbuf_16 0 sky130_fd_sc_hd__clkbuf_16 0}
 export DEMOD_CLOCK_GATE = sky130_fd_sc_hd__sdlclkp_4
 # The tree step's clusters for hclk and the rx_fclk FIFO branch
 export DEMOD_CTS_CLUSTER = 10
