@@ -135,9 +135,12 @@ TIMING_ENV = TIMING_ODB=$(REPORT_ODB) TIMING_SDC="constraints/demod.sdc constrai
 sram-pins:
 	$(TIMING_ENV) TIMING_CORNER=slow openroad -no_init -no_splash -threads 4 -exit scripts/sram_pins.tcl
 
+# Release 2.1's core_clk margin: skew and insertion (ns) at every corner
+CLOCK_LIMITS = CORE_SKEW_LIMIT=0.55 CORE_INSERTION_LIMIT=3.45
+
 lane-report clock-targets:
 	@status=0; for corner in slow fast; do \
-	  $(TIMING_ENV) TIMING_CORNER=$$corner openroad -no_init -no_splash -threads 4 -exit scripts/$(subst -,_,$@).tcl || status=1; \
+	  $(TIMING_ENV) $(CLOCK_LIMITS) TIMING_CORNER=$$corner openroad -no_init -no_splash -threads 4 -exit scripts/$(subst -,_,$@).tcl || status=1; \
 	done; exit $$status
 
 # Spare cells by kind, and how far each point of the rows lies from a free

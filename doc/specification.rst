@@ -1056,8 +1056,14 @@ The tree is set in the ``Clock tree`` section of ``flow/config.mk``:
        rounds, then the ``clkinv_16`` leaf
    * - ``DEMOD_CLOCK_LEAF_SPAN``
      - 300 um
-   * - ``DEMOD_GATED_LEVELS``
-     - ``clkinv_16`` with 2 and 3 rounds, then the ``clkbuf_16`` leaf
+   * - ``DEMOD_CLOCK_BALANCE``, ``DEMOD_CLOCK_EARLY_CELL``
+     - a ``clkinv_16`` above the leaves whose registers are more than
+       0.3 ns early becomes a ``clkinv_8``
+   * - ``DEMOD_GATED_TREES``
+     - from 640 sinks two top cells, ``clkinv_16`` with 2 and 4 rounds;
+       from 200, two top cells, 2 and 3 rounds; from 96, 2 and 2 rounds;
+       each then the ``clkbuf_16`` leaf. From 24 sinks ``clkbuf_16`` with 1
+       and 2 rounds and the leaf; below, four ``clkbuf_16`` in a chain
    * - ``DEMOD_CLOCK_GATE``
      - ``sky130_fd_sc_hd__sdlclkp_4``
    * - ``DEMOD_CTS_CLUSTER``, ``DEMOD_CTS_DIAMETER``
