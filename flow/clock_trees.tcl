@@ -487,6 +487,14 @@ unset_propagated_clock [all_clocks]
 puts [format "clock_trees: latest register %.3f ns by the estimate, %d of %d cells above the leaves slowed to %s" \
   $latest [llength $slowed] [llength $balance_cells] [string map {sky130_fd_sc_hd__ ""} $::env(DEMOD_CLOCK_EARLY_CELL)]]
 
+# Mark the tree do-not-touch, or the tree step clones each clock inverter beside its loads
+foreach inst [$block getInsts] {
+  if {[string match core_clk_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
+# Fix the trees in place
 foreach inst [$block getInsts] {
   if {[regexp {^(core_clk_|rx_fclk_.*_root)} [$inst getName]]} {
     $inst setPlacementStatus FIRM
