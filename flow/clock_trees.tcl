@@ -166,9 +166,10 @@ proc split_cell {name} {
     }
   }
   lassign [bisect [pin_points $loads] 1] kept moved
-  set split_net [add_buffer ${name}_split [[$inst getMaster] getName] 0 0 [[$inst findITerm A] getNet]]
+  set split_name ${name}_split
+  set split_net [add_buffer $split_name [[$inst getMaster] getName] 0 0 [[$inst findITerm A] getNet]]
   move_sinks [lmap point $moved {lindex $point 2}] $split_net
-  foreach cell [list $inst [$block findInst ${name}_split]] group [list $kept $moved] {
+  foreach cell [list $inst [$block findInst $split_name]] group [list $kept $moved] {
     lassign [row_point {*}[mean_point $group]] x y
     $cell setLocation $x $y
   }
@@ -184,12 +185,44 @@ proc inversions {levels} {
   return $count
 }
 
+# Name a gate's tree after the gate, in word characters only
+proc gate_tag {gate} {
+  set path [regsub {\.u_cell$} [string map {\\ ""} [$gate getName]] ""]
+  return core_clk_[string trim [regsub -all {[^A-Za-z0-9]+} $path _] _]
+}
+
+# Clock pins of a net
+proc net_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[is_clock_sink $iterm]} {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+# Sort the clock gates into SRAM gates and register groups
+set gate_sinks {}
+set sram_gates {}
+set group_gates {}
+foreach gate $clock_gates {
+  set sinks [net_sinks [[$gate findITerm GCLK] getNet]]
+  dict set gate_sinks $gate $sinks
+  if {[lsearch -exact [lmap iterm $sinks {[[$iterm getInst] getMaster] isBlock}] 1] >= 0} {
+    lappend sram_gates $gate
+  } else {
+    lappend group_gates $gate
+  }
+}
+puts "clock_trees: [llength $clock_gates] core_clk gates, [llength $sram_gates] of them on SRAMs"
+
 # Check that the trunk and each branch keep the clock's sense
 set trunk_cell $::env(DEMOD_CLOCK_TRUNK)
 set levels $::env(DEMOD_CLOCK_LEVELS)
 set gated_trees $::env(DEMOD_GATED_TREES)
 set root_levels [lrange $levels 0 1]
-set branches [list registers [concat $root_levels [lrange $levels 2 end]]]
+set branches [list registers [concat $root_levels [lrange $levels 2 end]] quarters [lrange $levels 0 end-4]]
 foreach {least_sinks least_span tops gated_levels} $gated_trees {
   lappend branches "gated ($least_sinks sinks, $least_span um)" [concat $root_levels $gated_levels]
 }
@@ -210,37 +243,34 @@ set trunk_net [add_buffer core_clk_trunk $trunk_cell $port_x [expr {[$core yMin]
 build_tree core_clk_root [pin_points $core_sinks] $levels $trunk_net
 set root [$block findInst core_clk_root]
 set root_net [$block findNet core_clk_root_clock]
-set sram_count [llength [lsearch -all [lmap iterm $core_sinks {[[$iterm getInst] getMaster] isBlock}] 1]]
-puts [format "clock_trees: core_clk root at (%.1f, %.1f) um, %d levels below it, %d leaves for %d sinks (%d SRAM clock pins)" \
+puts [format "clock_trees: core_clk root at (%.1f, %.1f) um, %d levels below it, %d leaves for %d registers" \
   [expr {double([lindex [$root getLocation] 0]) / $dbu}] [expr {double([lindex [$root getLocation] 1]) / $dbu}] \
-  [expr {[llength $levels] / 2 - 1}] [llength $leaf_nets] [llength $core_sinks] $sram_count]
+  [expr {[llength $levels] / 2 - 1}] [llength $leaf_nets] [llength $core_sinks]]
 
-# Drive the test clock mux and the clock gates from a side root beside the
-# root, so that their wire does not load the root. The mux takes core_clk
-# there in shift mode, since the rx_fclk trees below it add about as much as
-# the levels below the root; from a leaf, the FIFO's registers were 2.06 ns
-# later than the mean of the core_clk port registers in shift
-# (signoff-006567c). The mux's wire alone was half the root's load.
+# Drive the test clock mux from a cell of its own beside the root, and the
+# clock gates from a side root there, so that neither wire loads the root.
+# The mux takes core_clk there in shift mode, since the rx_fclk trees below
+# it add about as much as the levels below the root; from a leaf, the FIFO's
+# registers were 2.06 ns later than the mean of the core_clk port registers
+# in shift (signoff-006567c). On the side root, the mux's 1.1 mm of wire to
+# the capture cluster was half of its 0.53 pF and put 0.25 ns on every gated
+# group (run hook-gp-6).
 lassign [$root getLocation] root_x root_y
+set mux_net [add_buffer core_clk_mux [lindex $levels 0] $root_x [expr {$root_y - 4 * $site_height}] $trunk_net]
+move_sinks $mux_inputs $mux_net
 set side_net [add_buffer core_clk_side [lindex $levels 0] $root_x [expr {$root_y - 2 * $site_height}] $trunk_net]
-move_sinks $mux_inputs $side_net
-puts "clock_trees: [llength $mux_inputs] test clock mux input and [llength $clock_gates] clock gates on the side root"
+puts "clock_trees: [llength $mux_inputs] test clock mux input on its own root, [llength $group_gates] clock gates on the side root"
 
-# Hang each clock gate on the side root, with a tree below it that is one
-# level shallower, so that the gate takes a level's place. The tree's
+# Hang each register group's gate on the side root, with a tree below it
+# that is one level shallower, so that the gate takes the half's place. The tree's
 # levels are those of the first row of DEMOD_GATED_TREES whose least sink
 # count and span the gate's group reaches.
 # Size the gate up and put its tree's top cell beside it, since an sdlclkp_2 driving the wire to that cell took 0.94 ns.
 set gate_master [$db findMaster $::env(DEMOD_CLOCK_GATE)]
-set gate_index 0
-foreach gate $clock_gates {
+set gate_row 2
+foreach gate $group_gates {
   set gated_net [[$gate findITerm GCLK] getNet]
-  set gated_sinks {}
-  foreach iterm [$gated_net getITerms] {
-    if {[is_clock_sink $iterm]} {
-      lappend gated_sinks $iterm
-    }
-  }
+  set gated_sinks [net_sinks $gated_net]
   set gated_points [pin_points $gated_sinks]
   set span [expr {[point_span [concat $gated_points [list [list $root_x $root_y {}]]]] / $dbu}]
   foreach {least_sinks least_span tops gated_levels} $gated_trees {
@@ -250,11 +280,11 @@ foreach gate $clock_gates {
   }
 
   $gate swapMaster $gate_master
-  lassign [row_point $root_x [expr {$root_y + (2 + $gate_index) * $site_height}]] gate_x gate_y
+  lassign [row_point $root_x [expr {$root_y + $gate_row * $site_height}]] gate_x gate_y
   $gate setLocation $gate_x $gate_y
   [$gate findITerm CLK] disconnect
   [$gate findITerm CLK] connect $side_net
-  set gated_name core_clk_gated_$gate_index
+  set gated_name [gate_tag $gate]
   set leaf_count [llength $leaf_nets]
   build_tree $gated_name $gated_points $gated_levels $gated_net
   set top_names [list $gated_name]
@@ -269,10 +299,103 @@ foreach gate $clock_gates {
   }
   puts [format "clock_trees: %s beside the side root, %d pins over %.0f um on %d leaves, %d top cells, levels %s" [$gate getName] \
     [llength $gated_sinks] $span [expr {[llength $leaf_nets] - $leaf_count}] $tops [string map {sky130_fd_sc_hd__ ""} $gated_levels]]
-  incr gate_index
+  incr gate_row
 }
 
-# Split each leaf whose sinks span more than DEMOD_CLOCK_LEAF_SPAN
+# Quarters: the register tree's cells two levels above the leaves, whose
+# output has passed four inverters and carries the true clock
+set quarters [lsearch -all -inline [dict get $level_cells 3] core_clk_root_*]
+
+# Quarter whose net comes nearest a point, by its cell and its loads
+proc nearest_quarter {x y} {
+  upvar 1 block block quarters quarters
+  set best ""
+  foreach name $quarters {
+    set points [list [[$block findInst $name] getLocation]]
+    foreach iterm [[$block findNet ${name}_clock] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend points [lrange [lindex [pin_points [list $iterm]] 0] 0 1]
+      }
+    }
+    foreach point $points {
+      set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $name
+        set best_distance $distance
+      }
+    }
+  }
+  return $best
+}
+
+# Registers that take a macro's read data, through the buffers at its pins
+proc read_registers {macro} {
+  set registers {}
+  foreach iterm [$macro getITerms] {
+    if {![string match dout0* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set frontier [list [$iterm getNet]]
+    for {set depth 0} {$depth < 3 && [llength $frontier]} {incr depth} {
+      set next {}
+      foreach data_net $frontier {
+        foreach load [$data_net getITerms] {
+          set inst [$load getInst]
+          if {![$load isInputSignal]} {
+            continue
+          }
+          if {[[$inst getMaster] isSequential]} {
+            lappend registers $inst
+          } elseif {[string match "sky130_fd_sc_hd__*buf_*" [[$inst getMaster] getName]]} {
+            lappend next [[$inst findITerm X] getNet]
+          }
+        }
+      }
+      set frontier $next
+    }
+  }
+  return [lsort -unique $registers]
+}
+
+# Hang each SRAM's gate beside its clk0 pin on the quarter net that comes
+# nearest, so that the gate takes the place of the sixteenth and clk0 that
+# of the leaf's registers. On the quarter of its read data registers, the
+# wire to the macro (up to 1.5 mm for a metric buffer, whose registers sit
+# at the decoder port) slowed the whole quarter, or, behind the gate, put
+# clk0 up to 0.5 ns after the registers.
+set sram_registers {}
+foreach gate $sram_gates {
+  set macro [[lindex [dict get $gate_sinks $gate] 0] getInst]
+  set registers [read_registers $macro]
+  if {![llength $registers]} {
+    utl::error FLW 947 "clock_trees: no register takes the read data of [$macro getName]"
+  }
+  dict set sram_registers $gate $registers
+  lassign [lindex [pin_points [list [$macro findITerm clk0]]] 0] pin_x pin_y
+  set quarter [nearest_quarter $pin_x $pin_y]
+  $gate swapMaster $gate_master
+  lassign [row_point $pin_x $pin_y] gate_x gate_y
+  $gate setLocation $gate_x $gate_y
+  [$gate findITerm CLK] disconnect
+  [$gate findITerm CLK] connect [$block findNet ${quarter}_clock]
+  lappend leaf_nets [[$gate findITerm GCLK] getNet]
+
+  # Count the read data registers below that quarter
+  set shared 0
+  foreach register $registers {
+    set net [[$register findITerm CLK] getNet]
+    for {set depth 0} {$depth < 2 && [$net getFirstOutput] ne "NULL"} {incr depth} {
+      set net [[[[$net getFirstOutput] getInst] findITerm A] getNet]
+    }
+    incr shared [expr {[$net getName] eq "${quarter}_clock"}]
+  }
+  puts "clock_trees: [$gate getName] on $quarter, [llength $registers] read data registers, $shared of them below it"
+}
+
+# Split each leaf whose sinks span more than DEMOD_CLOCK_LEAF_SPAN. Splitting
+# the halves again while they did took 100 leaves apart instead of 36, and
+# the extra leaves on the sixteenths put the latest register 0.28 ns later
+# (runs hook-place-5 and hook-place-6).
 set leaf_limit [expr {$::env(DEMOD_CLOCK_LEAF_SPAN) * $dbu}]
 set split_leaves 0
 foreach name [dict get $level_cells 1] {
@@ -434,58 +557,187 @@ puts "clock_trees: rx_fclk capture branch $capture_reached flops ([llength $capt
 # Legalize the new buffers
 detailed_placement
 
+# Earliest, latest and mean rising arrival over clock pins
+proc arrival_range {iterms} {
+  set times [lmap iterm $iterms {get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise}]
+  return [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] \
+    [expr {[::tcl::mathop::+ {*}$times] / [llength $times]}]]
+}
+
+# Put a gate at step k of DEMOD_GATE_STEPS, 0 being the gate alone: the
+# step's gate cell, and its delay cell between the clock net and the gate
+proc set_gate_step {gate k} {
+  upvar 1 block block db db core core site_height site_height gate_steps gate_steps gate_master gate_master
+  set name [gate_tag $gate]_delay
+  set delay [$block findInst $name]
+  set step [expr {$k ? [lrange $gate_steps [expr {2 * $k - 2}] [expr {2 * $k - 1}]] : [list [$gate_master getName] none]}]
+  lassign $step gate_cell delay_cell
+  $gate swapMaster [$db findMaster $gate_cell]
+  if {$delay_cell eq "none" && $delay ne "NULL"} {
+    set clock_net [[$delay findITerm A] getNet]
+    set delay_net [[$gate findITerm CLK] getNet]
+    [$gate findITerm CLK] disconnect
+    odb::dbInst_destroy $delay
+    odb::dbNet_destroy $delay_net
+    [$gate findITerm CLK] connect $clock_net
+  } elseif {$delay_cell ne "none" && $delay eq "NULL"} {
+    lassign [$gate getLocation] x y
+    set delay_net [add_buffer $name $delay_cell $x [expr {$y + $site_height}] [[$gate findITerm CLK] getNet]]
+    [$gate findITerm CLK] disconnect
+    [$gate findITerm CLK] connect $delay_net
+  } elseif {$delay_cell ne "none"} {
+    $delay swapMaster [$db findMaster $delay_cell]
+  }
+  return [string map {sky130_fd_sc_hd__ ""} $step]
+}
+
+# Put a tree cell at step k of a list of slower cells
+proc set_cell_step {name cells k} {
+  upvar 1 block block db db levels levels
+  set cell [expr {$k ? [lindex $cells [expr {$k - 1}]] : [lindex $levels 0]}]
+  [$block findInst $name] swapMaster [$db findMaster $cell]
+}
+
+# Branches to balance: each quarter of the register tree, each inverter two
+# levels above the leaves (the sixteenths and the gated trees' levels), with
+# the registers below them, and each gate with its group
+set sixteenths [lmap name [dict get $level_cells 2] {
+  expr {[string match "*clkinv*" [[[$block findInst $name] getMaster] getName]] ? $name : [continue]}
+}]
+set branch_sinks {}
+set ungated_pins {}
+foreach leaf_net $leaf_nets {
+  set leaf [$block findInst [regsub {_clock$} [$leaf_net getName] ""]]
+  if {$leaf eq "NULL"} {
+    continue
+  }
+  set sinks [net_sinks $leaf_net]
+  set level [[[[$leaf findITerm A] getNet] getFirstOutput] getInst]
+  if {[$level getName] in $sixteenths} {
+    dict lappend branch_sinks [$level getName] {*}$sinks
+  }
+  if {[string match core_clk_root_* [$leaf getName]]} {
+    set quarter [[[[$level findITerm A] getNet] getFirstOutput] getInst]
+    dict lappend branch_sinks [$quarter getName] {*}$sinks
+    lappend ungated_pins {*}$sinks
+  }
+}
+foreach gate $clock_gates {
+  dict set branch_sinks $gate [dict get $gate_sinks $gate]
+}
+
+# Clock pins of the read data registers of each SRAM gate
+set read_clocks {}
+foreach gate $sram_gates {
+  dict set read_clocks $gate [lmap register [dict get $sram_registers $gate] {$register findITerm CLK}]
+}
+
 # Time the trees with wires estimated from the legal placement, which
 # differed by up to 0.28 ns from the estimate before it on a tree with 20
 # gates. The estimate gives a clock net no wire while its clock is ideal.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-proc latest_sink {name} {
-  upvar 1 block block
-  set latest 0.0
-  foreach leaf [[$block findNet ${name}_clock] getITerms] {
-    if {![$leaf isInputSignal]} {
-      continue
-    }
-    foreach sink [[$block findNet [[$leaf getInst] getName]_clock] getITerms] {
-      if {[is_clock_sink $sink]} {
-        set pin [get_pins [[$sink getInst] getName]/[[$sink getMTerm] getName]]
-        set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+lassign [arrival_range $ungated_pins] ungated_first latest
+set floor [expr {$latest - $::env(DEMOD_CLOCK_BALANCE)}]
+puts [format "clock_trees: registers %.3f to %.3f ns by the estimate, balance floor %.3f ns" $ungated_first $latest $floor]
+
+# Slow each branch whose earliest sink comes more than DEMOD_CLOCK_BALANCE
+# before the latest register, one step a round, the quarters first, then
+# the cells two levels above the leaves, then the gates: a quarter or level
+# takes the next of DEMOD_CLOCK_EARLY_CELLS, a gate the next row of
+# DEMOD_GATE_STEPS. A
+# step that takes the branch past the latest register is taken back, and
+# the branch stays there. The phases run twice, since a slower cell has a
+# smaller input and speeds up the cells beside it. An SRAM gate aims at the mean
+# clock of its read data registers instead, within
+# DEMOD_SRAM_CLOCK_TOLERANCE, and takes a step back that passed it by more
+# than it fell short. Quarters and sixteenths over dense parts of the
+# band carry less wire and reach their registers early, and the gates'
+# groups pass lighter stages than the registers.
+set early_cells $::env(DEMOD_CLOCK_EARLY_CELLS)
+set gate_steps $::env(DEMOD_GATE_STEPS)
+set tolerance $::env(DEMOD_SRAM_CLOCK_TOLERANCE)
+set branch_step {}
+set branch_miss {}
+set settled {}
+set phases [list quarters $quarters levels $sixteenths gates $clock_gates]
+foreach {phase branches} [concat $phases $phases] {
+  set moves {}
+
+  # Hold the gates to the registers as the cells above left them
+  if {$phase eq "gates"} {
+    set latest [lindex [arrival_range $ungated_pins] 1]
+  }
+  for {set round 1} {$round == 1 || [dict size $moves]} {incr round} {
+
+    # Decide every step on one timing, since an edit leaves its net without
+    # wire until the next estimate, and the side root's 0.35 pF of wire then
+    # went missing for every group timed after it
+    set moves {}
+    foreach branch $branches {
+      if {$branch in $settled} {
+        continue
+      }
+      lassign [arrival_range [dict get $branch_sinks $branch]] first last mean
+      set k [expr {[dict exists $branch_step $branch] ? [dict get $branch_step $branch] : 0}]
+      set last_step [expr {$phase eq "gates" ? [llength $gate_steps] / 2 : [llength $early_cells]}]
+      if {$branch in $sram_gates} {
+        set target [lindex [arrival_range [dict get $read_clocks $branch]] 2]
+        set early [expr {$mean < $target - $tolerance}]
+        set past [expr {$mean > $target + $tolerance}]
+        set miss [expr {abs($mean - $target)}]
+      } else {
+        set early [expr {$first < $floor}]
+        set past [expr {$last > $latest}]
+        set miss 0.0
+      }
+      if {$k && $past && $miss >= [dict get $branch_miss $branch]} {
+        dict set moves $branch [expr {$k - 1}]
+        lappend settled $branch
+      } elseif {$early && $k < $last_step} {
+        dict set moves $branch [expr {$k + 1}]
+        dict set branch_miss $branch $miss
       }
     }
-  }
-  return $latest
-}
 
-# Give the slower cell to each clkinv_16 above the leaves, gated or not,
-# whose latest sink is more than DEMOD_CLOCK_BALANCE ns before the latest
-# sink of the register tree. The dense middle of the band reaches its
-# registers early, since an even sink count there puts less wire on each
-# cell than in the sparse corners.
-set balance_cells {}
-set latest 0.0
-foreach name [dict get $level_cells 2] {
-  set inst [$block findInst $name]
-  if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__clkinv_16"} {
-    set sink_time [latest_sink $name]
-    lappend balance_cells [list $inst $sink_time]
-    if {[string match core_clk_root_* $name]} {
-      set latest [expr {max($latest, $sink_time)}]
+    # Apply the steps and time again
+    dict for {branch k} $moves {
+      if {$phase eq "gates"} {
+        set_gate_step $branch $k
+      } else {
+        set_cell_step $branch $early_cells $k
+      }
+      dict set branch_step $branch $k
     }
-  }
-}
-set early_cell [lindex [get_lib_cells */$::env(DEMOD_CLOCK_EARLY_CELL)] 0]
-set slowed {}
-foreach entry $balance_cells {
-  lassign $entry inst sink_time
-  if {$sink_time < $latest - $::env(DEMOD_CLOCK_BALANCE)} {
-    replace_cell [get_cells [$inst getName]] $early_cell
-    lappend slowed $inst
+    estimate_parasitics -placement
+    puts "clock_trees: balance of the $phase, round $round, [dict size $moves] of [llength $branches] stepped"
   }
 }
 
+# Report the steps, and each gated group against the registers
+lassign [arrival_range $ungated_pins] ungated_first ungated_last
+puts [format "clock_trees: registers %.3f to %.3f ns after the balance" $ungated_first $ungated_last]
+foreach {phase branches} [list quarters $quarters levels $sixteenths] {
+  set slowed [lmap name $branches {expr {[dict exists $branch_step $name] && [dict get $branch_step $name] ? $name : [continue]}}]
+  puts "clock_trees: [llength $slowed] of [llength $branches] $phase slowed"
+}
+foreach gate $clock_gates {
+  lassign [arrival_range [dict get $gate_sinks $gate]] first last mean
+  set k [expr {[dict exists $branch_step $gate] ? [dict get $branch_step $gate] : 0}]
+  set step [expr {$k ? [string map {sky130_fd_sc_hd__ ""} [lrange $gate_steps [expr {2 * $k - 2}] [expr {2 * $k - 1}]]] : "none"}]
+  if {$gate in $sram_gates} {
+    set target [lindex [arrival_range [dict get $read_clocks $gate]] 2]
+    puts [format "clock_trees: %s clk0 %.3f ns, read data registers %.3f ns (%+.3f), step %s" \
+      [$gate getName] $mean $target [expr {$mean - $target}] $step]
+  } else {
+    puts [format "clock_trees: %s %.3f to %.3f ns%s, step %s" [$gate getName] $first $last \
+      [expr {$first < $ungated_first || $last > $ungated_last ? " (outside)" : ""}] $step]
+  }
+}
 unset_propagated_clock [all_clocks]
-puts [format "clock_trees: latest register %.3f ns by the estimate, %d of %d cells above the leaves slowed to %s" \
-  $latest [llength $slowed] [llength $balance_cells] [string map {sky130_fd_sc_hd__ ""} $::env(DEMOD_CLOCK_EARLY_CELL)]]
+
+# Legalize the delay cells
+detailed_placement
 
 # Mark the tree do-not-touch, or the tree step clones each clock inverter beside its loads
 foreach inst [$block getInsts] {
@@ -515,7 +767,15 @@ for {set i 0} {$i < [llength $cts_nets]} {incr i} {
     }
   }
 }
-set tree_nets [concat $leaf_nets [list $root_net $side_net $capture_net] $cts_nets]
+set quarter_nets [lmap name $quarters {$block findNet ${name}_clock}]
+set delay_nets {}
+foreach gate $clock_gates {
+  set delay [$block findInst [gate_tag $gate]_delay]
+  if {$delay ne "NULL"} {
+    lappend delay_nets [[$gate findITerm CLK] getNet]
+  }
+}
+set tree_nets [concat $leaf_nets $quarter_nets $delay_nets [list $root_net $side_net $mux_net $capture_net] $cts_nets]
 set orphans 0
 foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
@@ -540,9 +800,11 @@ if {$orphans} {
 set tree_names [lmap tree_net $cts_nets {$tree_net getName}]
 # Clusters of at most DEMOD_CTS_CLUSTER sinks within DEMOD_CTS_DIAMETER um,
 # for sign-off's 150 ps clock-pin slew at the typical corner: the tool's own
-# leaves of 14 hclk registers over 292 um read 216 ps in signoff-006567c
+# leaves of 14 hclk registers over 292 um read 216 ps in signoff-006567c.
+# The net names go as one string, since the tool splits it at spaces and
+# kept the braces of a Tcl list around the FIFO gates' names (CTS-0056).
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
   -sink_clustering_size $::env(DEMOD_CTS_CLUSTER) -sink_clustering_max_diameter $::env(DEMOD_CTS_DIAMETER) \
   -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
-  -clk_nets $tree_names]
-puts "clock_trees: trees on $tree_names"
+  -clk_nets [join $tree_names]]
+puts "clock_trees: trees on [join $tree_names]"

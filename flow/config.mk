@@ -185,27 +185,32 @@ export POST_REPAIR_TIMING_POST_PLACE_TCL = flow/report_placed.tcl
 # below it. The tree step builds the hclk and rx_fclk FIFO trees.
 export PRE_CTS_TCL = flow/clock_trees.tcl
 export DEMOD_CLOCK_TRUNK = sky130_fd_sc_hd__clkinv_16
-# The leaves hold 16 or 17 registers (256 leaves) on clkinv_16: a
-# clkbuf_16 reaches sign-off's 150 ps clock-pin slew at the typical corner at
-# about 0.13 pF and a clkinv_16 at about 0.2 pF. Leaves of 33 registers on
-# clkbuf_16 (about 0.2 pF with their wire) read up to 237 ps in
-# signoff-006567c, and leaves of 16 or 17 on clkbuf_16 up to 167 ps with
-# wires estimated from the placement (run cts-clock-4)
+# The leaves hold 16 or 17 registers on clkinv_16: a clkbuf_16 reaches
+# sign-off's 150 ps clock-pin slew at the typical corner at about 0.13 pF and
+# a clkinv_16 at about 0.2 pF, and leaves of 33 registers on clkbuf_16 read up
+# to 237 ps in signoff-006567c. Release 2.1 leaves 1,091 registers ungated,
+# so each sixteenth drives two leaves (64 in all): with eight, a leaf held
+# four registers and the ungated registers spread over 2.73 to 3.76 ns, against
+# 2.64 to 3.46 ns with two (runs hook-gp-2 and hook-gp-3).
 export DEMOD_CLOCK_LEVELS = \
   sky130_fd_sc_hd__clkinv_16 1 \
   sky130_fd_sc_hd__clkinv_16 2 \
   sky130_fd_sc_hd__clkinv_16 2 \
-  sky130_fd_sc_hd__clkinv_16 3 \
+  sky130_fd_sc_hd__clkinv_16 1 \
   sky130_fd_sc_hd__clkinv_16 0
 # A leaf whose registers span more than this (um, width plus height of their
 # box) is split in two: the four leaves over 140 ps of estimated clock-pin
 # slew at the typical corner in run cts-clock-5 spanned 326 to 511 um
 export DEMOD_CLOCK_LEAF_SPAN = 300
-# A cell above the leaves whose latest register is more than this (ns) before
-# the latest one of the register tree, by the placement estimate at the slow
-# corner, becomes the smaller inverter
+# A branch whose earliest sink comes more than this (ns) before the latest
+# register, by the placement estimate at the slow corner, is slowed a step a
+# round
 export DEMOD_CLOCK_BALANCE = 0.3
-export DEMOD_CLOCK_EARLY_CELL = sky130_fd_sc_hd__clkinv_8
+# Slower cells for a quarter or a level above the leaves, in turn. The
+# leaves keep clkinv_16: slowing them too sped up their neighbours on the
+# same sixteenth and left the earliest register 0.19 ns earlier (run
+# hook-place-9).
+export DEMOD_CLOCK_EARLY_CELLS = sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_2 sky130_fd_sc_hd__clkinv_1
 # Levels below each clock gate, as rows of least sink count, least span (um,
 # width plus height of the box of the sinks and the root), top cells beside
 # the gate and the levels below each; a gate takes the first row that its
@@ -217,9 +222,23 @@ export DEMOD_GATED_TREES = \
   640 0 2 {sky130_fd_sc_hd__clkinv_16 2 sky130_fd_sc_hd__clkinv_16 4 sky130_fd_sc_hd__clkbuf_16 0} \
   200 0 2 {sky130_fd_sc_hd__clkinv_16 2 sky130_fd_sc_hd__clkinv_16 3 sky130_fd_sc_hd__clkbuf_16 0} \
   96 0 1 {sky130_fd_sc_hd__clkinv_16 2 sky130_fd_sc_hd__clkinv_16 2 sky130_fd_sc_hd__clkbuf_16 0} \
-  24 0 1 {sky130_fd_sc_hd__clkbuf_16 1 sky130_fd_sc_hd__clkbuf_16 2 sky130_fd_sc_hd__clkbuf_16 0} \
+  24 0 1 {sky130_fd_sc_hd__clkinv_16 1 sky130_fd_sc_hd__clkinv_16 2 sky130_fd_sc_hd__clkbuf_16 0} \
   0 0 1 {sky130_fd_sc_hd__clkbuf_16 0 sky130_fd_sc_hd__clkbuf_16 0 sky130_fd_sc_hd__clkbuf_16 0 sky130_fd_sc_hd__clkbuf_16 0}
 export DEMOD_CLOCK_GATE = sky130_fd_sc_hd__sdlclkp_4
+# Steps that slow an early gated group, as rows of gate cell and the delay
+# cell in front of it (none for the gate alone), in rising delay at the slow
+# corner; the balance takes a group one row further a round
+export DEMOD_GATE_STEPS = \
+  sky130_fd_sc_hd__sdlclkp_2 none \
+  sky130_fd_sc_hd__sdlclkp_4 sky130_fd_sc_hd__clkbuf_2 \
+  sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__clkbuf_2 \
+  sky130_fd_sc_hd__sdlclkp_4 sky130_fd_sc_hd__clkdlybuf4s15_1 \
+  sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__clkdlybuf4s15_1 \
+  sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__clkdlybuf4s25_1 \
+  sky130_fd_sc_hd__sdlclkp_4 sky130_fd_sc_hd__clkdlybuf4s50_1 \
+  sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__clkdlybuf4s50_1
+# An SRAM's clk0 against the mean clock of its read data registers (ns)
+export DEMOD_SRAM_CLOCK_TOLERANCE = 0.05
 # The tree step's clusters for hclk and the rx_fclk FIFO branch
 export DEMOD_CTS_CLUSTER = 10
 export DEMOD_CTS_DIAMETER = 80
