@@ -216,12 +216,13 @@ export DEMOD_CLOCK_EARLY_CELLS = sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clki
 # the gate and the levels below each; a gate takes the first row that its
 # group reaches. Two top cells halve the wire of the widest groups for
 # about 0.05 ns more on the gate. The gated leaves stay clkbuf_16, which
-# keeps each branch's inverters even, and the small groups pass buffers
-# only, which at light loads take about as long as a level of the tree.
+# keeps each branch's inverters even. Groups of 24 to 149 sinks get eight
+# leaves: on sixteen leaves of six registers, tap 8's products came 0.10 ns
+# before the ungated registers even with clkinv_1 levels (run cts-gates-1).
 export DEMOD_GATED_TREES = \
   640 0 2 {sky130_fd_sc_hd__clkinv_16 2 sky130_fd_sc_hd__clkinv_16 4 sky130_fd_sc_hd__clkbuf_16 0} \
   200 0 2 {sky130_fd_sc_hd__clkinv_16 2 sky130_fd_sc_hd__clkinv_16 3 sky130_fd_sc_hd__clkbuf_16 0} \
-  96 0 1 {sky130_fd_sc_hd__clkinv_16 2 sky130_fd_sc_hd__clkinv_16 2 sky130_fd_sc_hd__clkbuf_16 0} \
+  150 0 1 {sky130_fd_sc_hd__clkinv_16 2 sky130_fd_sc_hd__clkinv_16 2 sky130_fd_sc_hd__clkbuf_16 0} \
   24 0 1 {sky130_fd_sc_hd__clkinv_16 1 sky130_fd_sc_hd__clkinv_16 2 sky130_fd_sc_hd__clkbuf_16 0} \
   0 0 1 {sky130_fd_sc_hd__clkbuf_16 0 sky130_fd_sc_hd__clkbuf_16 0 sky130_fd_sc_hd__clkbuf_16 0 sky130_fd_sc_hd__clkbuf_16 0}
 export DEMOD_CLOCK_GATE = sky130_fd_sc_hd__sdlclkp_4
