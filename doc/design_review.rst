@@ -551,7 +551,11 @@ clock tree work are for the tree step of release 2.1, which is not built yet.
      - Clock tree work. Each gate sits in its SRAM wrapper
        (``u_macro_gate``), so that the tree step can place it next to the
        macro on the branch of the leaf that clocks the ``dout0`` register.
-     - Not yet run: setup and hold of the macro paths on the tree database
+     - Run ``cts-gates-2`` (``runs/clock_tree.rst``): each ``clk0`` within
+       0.080 ns of the mean clock of its read data registers at the slow
+       corner and 0.086 ns at the fast one. Metric buffers 0 to 2 hang on the
+       quarter nearest the macro, not on their registers' quarter. Setup and
+       hold of the macro paths at sign-off not yet run
    * - PR-3
      - medium
      - About 29 gates on the root net push the latest ungated sink past the
@@ -561,7 +565,9 @@ clock tree work are for the tree step of release 2.1, which is not built yet.
        slice (at most 108 flops). The largest gated group is the Booth
        encodings (300 flops), under the delay line's tree. Where each gate
        hangs and the stage budget are clock tree work.
-     - Not yet run: clock targets report on the tree database
+     - Run ``cts-gates-2``: 3.193 ns of insertion and 0.379 ns of skew at
+       the slow corner, every gated group inside the ungated registers' range
+       at that corner (Clock trees)
    * - PR-4
      - medium
      - A skew target of 0.55 ns is below release 2.0's 0.590 ns, and
@@ -577,7 +583,10 @@ clock tree work are for the tree step of release 2.1, which is not built yet.
      - The entries keep their write multiplexer (see PR-7), so a cell stays
        on the path. Taking a level's place on the FIFO branch, stitching
        and hold repair in both modes are clock tree work.
-     - Not yet run: hold at the fast corner in both modes
+     - Run ``cts-gates-2``: the tree step builds the FIFO branch with the
+       entry gates and a tree below each, and the stage's repair ends at
+       +0.051 ns of hold with its flow constraints. Hold in ``shift`` at
+       sign-off not yet run
    * - PR-6
      - medium
      - An update gate enabled from the D input of the ``LMS_ENABLE`` flop
@@ -615,6 +624,6 @@ clock tree work are for the tree step of release 2.1, which is not built yet.
        bubble, that the SRAM ``clk0`` pins are leaf sinks, and that a gated
        leaf stops only in bubbles.
      - Symbol slot and adaptation loop, Memories, Clock trees and Using a
-       spare are updated. Leaf names for each gated tree are clock tree
-       work.
+       spare are updated. Each gated tree's cells and nets carry its gate's
+       path (``core_clk_<gate path>_*``).
      - Specification

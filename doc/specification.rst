@@ -1141,39 +1141,64 @@ Clock trees
 
 The ``core_clk`` tree is built by the flow's own hook, not by the tree step.
 A trunk inverter at the south ``core_clk`` pin drives one wire up the
-channel between the tap SRAM and ``u_metric_buf2`` to the root, which sits
-at the middle of the sinks near the band centre. Below the root, each level
-splits its sinks at the median across the longer side of their box, so
-every branch carries the same number of sinks and the buffers sit at the
-mean of what they drive. The root splits the band into an east and a west
-half, the next two levels each have a fan-out of four and the sixteenths a
-fan-out of eight. The 256 leaves each drive 16 or 17 sinks, and a leaf whose
-sinks span more than 300 um (width plus height of their box) is split in two
-at the median, each half on a cell of its own on the same input net: 270
-leaves on run ``cts-clock-6``. The leaf size follows sign-off's 150 ps bar on
-register clock pins at the typical corner, which a ``clkinv_16`` meets up to
-about 0.2 pF and a ``clkbuf_16`` up to about 0.13 pF.
+channel between the tap SRAM and ``u_metric_buf2`` to three cells beside each
+other near the band centre: the root of the ungated registers, the side root
+of the clock gates, and a cell of its own for the test clock mux, whose
+1.1 mm of wire to the capture cluster would otherwise load one of the other
+two. Below the root, each level splits its sinks at the median across the
+longer side of their box, so every branch carries the same number of sinks
+and the cells sit at the mean of what they drive. The root splits the band
+into an east and a west half, the halves and the quarters each have a
+fan-out of four, and each of the 32 sixteenths drives two leaves. Release 2.1
+leaves 1,091 registers ungated, so the 64 leaves hold 16 or 17 registers,
+and a leaf whose registers span more than 300 um (width plus height of their
+box) is split in two at the median, each half on a cell of its own on the
+same input net: 81 leaves on run ``cts-gates-2``. The leaf size follows
+sign-off's 150 ps bar on register clock pins at the typical corner, which a
+``clkinv_16`` meets up to about 0.2 pF and a ``clkbuf_16`` up to about
+0.13 pF.
 
-The figures of this section are those of release 2.0, which has one clock
-gate. Its seven SRAM ``clk0`` pins were sinks of the leaf nearest them, so
-they were clocked by the same level as the registers around them. From release
-2.1 each ``clk0`` pin is driven by the macro's own clock gate, and the gates
-of Clock gating need branches of their own within the same insertion and skew
-limits. The line clock gate (``u_line_gate``, an ``sdlclkp_4``) hangs on the
-root net beside the root and takes the place of the first level below it. Its
-320 registers hang on a tree of their own that is one level shallower, with
-leaves of about 10 registers on ``clkbuf_16``, so that the gated branch also
-passes an even number of inverters. The test clock mux takes ``core_clk`` (its
-``shift`` input) from the root net.
+Each register group of Clock gating hangs on the side root, in the place of
+a half, with a tree of its own one level shallower than the register tree:
+an ``sdlclkp_4`` gate, its top inverter (two for 200 sinks or more) beside
+it, a level of inverters and ``clkbuf_16`` leaves of about 12 registers.
+Every gated branch passes four inverters, as the register branches pass six.
+Each SRAM gate sits beside its macro's ``clk0`` pin on the quarter net that
+comes nearest, so that the gate takes the place of a sixteenth and ``clk0``
+that of a leaf's registers. For the sample buffers, the tap store and metric
+buffer 3 that quarter also clocks the registers at the macro's ``dout0``
+pins. The registers that take the other metric buffers' read data sit at the
+decoder port, up to 1.5 mm from the macro, and a gate on their quarter
+either slowed that quarter with the wire to the macro or put ``clk0`` up to
+0.5 ns after them. The tree cells of a gate are named after it, for example
+``core_clk_u_equalizer_u_ffe_g_tap_3_u_update_gate`` (top),
+``..._gate_0`` (level), ``..._gate_0_1`` (leaf) and ``..._gate_delay``, each
+driving a net of the same name with ``_clock`` appended.
+
+Gated groups pass lighter stages than the registers, and sixteenths over
+dense parts of the band carry less wire, so they reach their sinks early.
+After the tree is built and legalized, a balance step times it with wires
+estimated from the placement and slows, one step a round, each branch whose
+earliest sink comes more than 0.3 ns before the latest register: first the
+quarters, then the inverters two levels above the leaves (the sixteenths and
+the gated levels) take the next of ``clkinv_8``, ``clkinv_4``, ``clkinv_2``
+and ``clkinv_1``, then the gates take the next row of ``DEMOD_GATE_STEPS`` (a
+smaller gate, then a delay cell in front of it). A step that takes a branch
+past the latest register is taken back. An SRAM gate aims at the mean clock
+of its read data registers instead, within 0.05 ns. The phases run twice,
+because a smaller cell has a smaller input and speeds up its neighbours. The
+step decides every branch on one timing and estimates the wires again after
+each round, since an edit leaves its net without wire until then.
 
 ``core_clk`` stage budget
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Delays are at the slow corner (``sky130_fd_sc_hd`` ``ss_100C_1v60``), and
 they are measured from one cell input to the latest input that the cell
-drives on run ``cts-clock-6``, with wires estimated from the placement; the
-port row is from run ``cts-clock-3``. The span is width plus height of the
-box of the pins that the cell drives.
+drives on run ``cts-gates-2`` (release 2.1, trial placement ``trial-a``),
+with wires estimated from the placement. The span is width plus height of
+the box of the pins that the cell drives. Where the balance slowed some
+cells of a stage, the count of each cell is given.
 
 .. list-table::
    :header-rows: 1
@@ -1188,73 +1213,98 @@ box of the pins that the cell drives.
      - port driver (``buf_4`` in the constraints)
      - 1
      - 1
-     - 31
+     - 11
      - 0.17
    * - Trunk
      - ``clkinv_16``
      - 1
-     - 1
-     - 1,084
-     - 0.30
+     - 3, the root, the side root and the mux's cell
+     - 11
+     - 0.46
    * - Root
      - ``clkinv_16``
      - 1
-     - 2, the clock gate and the test clock mux
-     - 1,849
-     - 0.56
+     - 2
+     - 959
+     - 0.45
    * - Half
      - ``clkinv_16``
      - 2
      - 4
-     - 1,084 to 1,247
-     - 0.64 to 0.67
+     - 1,196 to 1,862
+     - 0.45 to 0.59
    * - Quarter
-     - ``clkinv_16``
+     - ``clkinv_16`` (3), ``clkinv_8`` (2), ``clkinv_4`` (3)
      - 8
-     - 4
-     - 453 to 988
-     - 0.49 to 0.62
+     - 4 to 7
+     - 229 to 1,398
+     - 0.41 to 0.84
    * - Sixteenth
-     - ``clkinv_16``
+     - ``clkinv_16`` (6), ``clkinv_8`` (5), ``clkinv_4`` (8), ``clkinv_2`` (13)
      - 32
-     - 8 to 10 leaves
-     - 279 to 724
-     - 0.49 to 0.72
+     - 2 to 4 leaves
+     - 49 to 793
+     - 0.36 to 0.78
    * - Leaf
      - ``clkinv_16``
-     - 270
-     - 8 to 17 sinks
-     - 47 to 480
-     - 0.22 to 0.37
+     - 81
+     - 8 to 18 registers
+     - 55 to 1,084
+     - 0.17 to 0.45
+   * - Side root, in place of the root
+     - ``clkinv_16``
+     - 1
+     - 51 gates and delay cells
+     - 155
+     - 0.42
+   * - Delay cell in front of a gate
+     - ``clkbuf_2`` (7), ``clkdlybuf4s15_1`` (2), ``clkdlybuf4s25_1`` (3)
+     - 12
+     - 1
+     - 0
+     - 0.29 to 0.65
    * - Gate, in place of the half
-     - ``sdlclkp_4``
-     - 1
-     - 1
-     - 7
-     - 0.62
+     - ``sdlclkp_4`` (35), ``sdlclkp_2`` (16)
+     - 51
+     - 1 or 2 top cells
+     - 0 to 13
+     - 0.45 to 0.68
    * - Gated top, in place of the quarter
      - ``clkinv_16``
-     - 1
-     - 4
-     - 1,458
-     - 0.46
+     - 53
+     - 2 to 4
+     - 73 to 634
+     - 0.21 to 0.50
    * - Gated level, in place of the sixteenth
-     - ``clkinv_16``
-     - 4
-     - 8 to 11 leaves
-     - 502 to 870
-     - 0.41 to 0.52
+     - ``clkinv_1`` (72), ``clkinv_2`` (23), ``clkinv_4`` (6), ``clkinv_8`` (4), ``clkinv_16`` (3)
+     - 108
+     - 4 to 13 leaves
+     - 67 to 1,100
+     - 0.40 to 0.74
    * - Gated leaf
      - ``clkbuf_16``
-     - 36
-     - 5 to 10 sinks
-     - 35 to 347
-     - 0.38 to 0.47
+     - 485
+     - 3 to 14 registers
+     - 10 to 586
+     - 0.34 to 0.61
+   * - SRAM gate, in place of the sixteenth and the leaf
+     - ``sdlclkp_4`` (3), ``sdlclkp_2`` (4), 5 with a delay cell in front
+     - 7
+     - 1, the macro's ``clk0``
+     - 0
+     - 0.32 to 0.55
 
-The clock targets report gives an insertion delay from 2.93 to 3.44 ns
-across the sinks on that run, so the latest sink is 0.06 ns inside the 3.5 ns
-limit and the skew of 0.51 ns is 0.09 ns inside the 0.6 ns limit. The worst
-register clock pin reads 142 ps at the typical corner by the same estimate.
+The clock targets report gives an insertion delay from 2.814 to 3.193 ns
+across the sinks on that run at the slow corner, so the latest sink is
+0.26 ns inside release 2.1's 3.45 ns and the skew of 0.379 ns is 0.17 ns
+inside its 0.55 ns; release 2.0's routed skew came out about 0.1 ns above its
+tree-stage figure. Every gated group lies inside the ungated registers'
+range at the slow corner, and each SRAM's ``clk0`` lies within 0.08 ns of
+the mean clock of its read data registers (within 0.09 ns at the fast
+corner). At the fast corner the insertion is 1.385 ns and the skew
+0.262 ns, and twelve gated groups and the tap store's ``clk0`` start up to
+0.05 ns before the earliest ungated register, since the ``clkinv_1`` levels
+and delay cells that slow them at the slow corner scale differently.
 
 ``core_clk`` useful skew
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1307,20 +1357,28 @@ The tree is set in the ``Clock tree`` section of ``flow/config.mk``:
    * - ``DEMOD_CLOCK_TRUNK``
      - ``sky130_fd_sc_hd__clkinv_16``
    * - ``DEMOD_CLOCK_LEVELS``
-     - root, half, quarter and sixteenth ``clkinv_16`` with 1, 2, 2 and 3
+     - root, half, quarter and sixteenth ``clkinv_16`` with 1, 2, 2 and 1
        rounds, then the ``clkinv_16`` leaf
    * - ``DEMOD_CLOCK_LEAF_SPAN``
      - 300 um
-   * - ``DEMOD_CLOCK_BALANCE``, ``DEMOD_CLOCK_EARLY_CELL``
-     - a ``clkinv_16`` above the leaves whose registers are more than
-       0.3 ns early becomes a ``clkinv_8``
+   * - ``DEMOD_CLOCK_BALANCE``, ``DEMOD_CLOCK_EARLY_CELLS``
+     - a quarter or level whose earliest register is more than 0.3 ns before
+       the latest one takes ``clkinv_8``, ``clkinv_4``, ``clkinv_2`` and
+       ``clkinv_1`` in turn
    * - ``DEMOD_GATED_TREES``
      - from 640 sinks two top cells, ``clkinv_16`` with 2 and 4 rounds;
-       from 200, two top cells, 2 and 3 rounds; from 96, 2 and 2 rounds;
-       each then the ``clkbuf_16`` leaf. From 24 sinks ``clkbuf_16`` with 1
-       and 2 rounds and the leaf; below, four ``clkbuf_16`` in a chain
+       from 200, two top cells, 2 and 3 rounds; from 150, 2 and 2 rounds;
+       from 24, 1 and 2 rounds; each then the ``clkbuf_16`` leaf. Below,
+       four ``clkbuf_16`` in a chain
    * - ``DEMOD_CLOCK_GATE``
      - ``sky130_fd_sc_hd__sdlclkp_4``
+   * - ``DEMOD_GATE_STEPS``
+     - an early gate becomes an ``sdlclkp_2``, then gets a ``clkbuf_2``, a
+       ``clkdlybuf4s15_1``, a ``clkdlybuf4s25_1`` or a ``clkdlybuf4s50_1`` in
+       front of it, as an ``sdlclkp_4`` or an ``sdlclkp_2``
+   * - ``DEMOD_SRAM_CLOCK_TOLERANCE``
+     - 0.05 ns between an SRAM's ``clk0`` and the mean clock of its read data
+       registers
    * - ``DEMOD_CTS_CLUSTER``, ``DEMOD_CTS_DIAMETER``
      - 10 sinks within 80 um, for the tree step's ``hclk`` and FIFO trees
 
@@ -1357,8 +1415,9 @@ The 20 capture flops are placed in one cluster on the keep-out's east side,
 lane 0 in the south row, with the mux beside them. One ``clkbuf_8`` drives
 the ten rising-edge flops and the inverters of the ten falling-edge ones, and
 no tree is built below it, which keeps the capture branch near 2.0 ns at the
-slow corner. The FIFO write side hangs on a ``clkbuf_16`` of its own with its
-own tree. Each lane's input buffer sits at its pin, and the lane nets and
+slow corner. The FIFO write side hangs on a ``clkbuf_16`` of its own, and the
+tree step builds its tree with the eight entry gates (``u_entry_gate``) among
+its sinks and a tree below each gate. Each lane's input buffer sits at its pin, and the lane nets and
 buffers are marked don't-touch, so that no repair step buffers one lane alone.
 
 Spare cells
@@ -1496,8 +1555,10 @@ To use spares in an ECO, you change only the wiring of their pins:
 
 You clock a spare flip-flop from the nearest leaf net of its domain's tree
 that has slew margin for the added wire. For ``core_clk`` this is an ungated
-leaf (a net ``core_clk_root_*_clock``). A gated leaf (``core_clk_gated_*``)
-belongs to one of the gates of Clock gating and pulses only while that gate's
+leaf (a net ``core_clk_root_*_clock``). A gated leaf, named after its gate
+(``core_clk_<gate path>_*``, for example
+``core_clk_u_equalizer_u_ffe_g_tap_3_u_update_gate_0_1_clock``), belongs to
+one of the gates of Clock gating and pulses only while that gate's
 enable is high, which for the update and accumulator gates is never while LMS
 is off, so it serves only logic that must hold with that gate's registers.
 ``RESET_B`` goes to the reset net of the logic that the flip-flop joins:

@@ -296,3 +296,344 @@ on the final database with sign-off's parasitics::
 Before the ECO, the routed tree read with the ECO's extraction of the
 kit's maximum RC and the typical Liberty (a bound above sign-off's nominal
 RC) had its worst register clock pin at 149.8 ps.
+
+Release 2.1: trees for the clock gates
+--------------------------------------
+
+Release 2.1 adds 57 ``core_clk`` clock gates and leaves 1,091 of the 5,344
+flops ungated. The trial build ``trial-a`` (the merged RTL and this flow)
+stopped at the tree step with ``CTS-0056``, because the FIFO gates' net
+names reached it inside the braces of a Tcl list. Every run below starts
+from that build's ``3_place.odb``. The ``hook`` runs time the tree hook alone,
+on the global placement (``hook-gp``) or the placed database
+(``hook-place``), with wires estimated from the placement at the slow
+corner. The ``cts-gates`` runs are the flow's tree stage (``make cts``) with
+its repair, and their figures come from the clock targets report at both
+corners. Logs and databases are in ``/var/cache/r21-flow/build/runs``.
+
+Where the gates hang
+~~~~~~~~~~~~~~~~~~~~
+
+``hook-gp-3`` hung each local gate (at most 120 sinks within 800 um) on the
+quarter net that holds most of its sinks, its ``clkbuf_16`` leaves beside
+it, in place of the sixteenth and the leaf. An ``sdlclkp_4`` takes 0.39 ns
+unloaded and 0.57 ns at 60 fF at the slow corner, and a ``clkbuf_16`` leaf
+0.37 to 0.42 ns, against 0.13 to 0.23 ns for a ``clkinv_16``, so the gated
+groups came 0.3 to 0.4 ns after the ungated registers (3.0 to 3.8 ns against
+2.64 to 3.46 ns). Slowing the ungated tree to match would have put the
+insertion near 3.6 ns. On the side root, in place of the half, the gate and
+three light stages come early instead (``hook-gp-a1``: groups from 2.45 ns),
+and early branches can be slowed. Every register group therefore hangs on
+the side root, and the SRAM gates, with one sink each, on the quarter net
+nearest their ``clk0`` pins.
+
+Balance
+~~~~~~~
+
+The balance step slows early quarters, levels and gates one step a round
+while no branch passes the latest register. Two findings shaped it:
+
+* Editing a net leaves it without wire until the next estimate. Deciding
+  each branch right after the previous one's edit timed every later gate
+  without the side root's 0.35 pF of wire, and the gates were stepped to
+  the end of their list (``hook-gp-4``, skew 1.85 ns). The step now decides
+  every branch on one timing.
+* A smaller cell has a smaller input, so slowing a branch speeds up its
+  neighbours. Slowing register leaves as well left the earliest register
+  0.19 ns earlier (``hook-place-9``), and the phases run twice.
+
+Splitting sparse leaves again until each half spans 300 um split 100 leaves
+instead of 36 and put the latest register at 3.53 ns instead of 3.25 ns
+(``hook-place-6`` against ``hook-place-5``), so each leaf is split once.
+
+Runs of the tree stage
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``cts-gates-1`` (46c91e1)
+     - ``cts-gates-2`` (0ac664f)
+   * - ``core_clk`` insertion / skew, slow (targets 3.35 / 0.45 ns)
+     - 3.193 / 0.481
+     - 3.193 / 0.379
+   * - earliest sink, slow
+     - 2.713 ns, tap 8's products
+     - 2.814 ns, ungated (``u_sample_store.buffer_din1[8]``)
+   * - latest sink, slow
+     - 3.193 ns, ungated (``u_sample_fifo.read_binary[0]``)
+     - 3.193 ns, ungated (``u_sample_fifo.read_binary[0]``)
+   * - ``core_clk`` insertion / skew, fast
+     - 1.385 / 0.288
+     - 1.385 / 0.262
+   * - gated groups outside the ungated range, slow
+     - 1 (tap 8's products from 2.713 ns)
+     - none
+   * - SRAM ``clk0`` against its read data registers, slow / fast
+     - -0.080 to +0.015 / not read
+     - -0.080 to +0.015 / -0.086 to -0.058
+   * - ``rx_fclk`` capture insertion / skew, slow
+     - 1.608 / 0.086
+     - 1.608 / 0.086
+   * - setup / hold after the stage's repair (ns)
+     - +0.141 / +0.050, 29 hold buffers
+     - +0.140 / +0.051, 26 hold buffers
+   * - gated leaves (``clkbuf_16``)
+     - 580
+     - 486
+
+In ``cts-gates-1`` tap 8's products sat on sixteen leaves of six registers,
+and even with ``clkinv_1`` levels their earliest leaf came 0.10 ns before
+the ungated registers. ``cts-gates-2`` gives groups of 24 to 149 sinks eight
+leaves. Its per-group ranges at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Sinks
+     - Range (ns)
+   * - ungated registers
+     - 1,091
+     - 2.814 to 3.193
+   * - ``u_decoder_port.g_skid[0].u_skid_gate``
+     - 33
+     - 3.110 to 3.192
+   * - ``u_decoder_port.g_skid[1].u_skid_gate``
+     - 33
+     - 3.107 to 3.135
+   * - ``u_decoder_port.g_skid[2].u_skid_gate``
+     - 33
+     - 3.095 to 3.123
+   * - ``u_decoder_port.g_skid[3].u_skid_gate``
+     - 33
+     - 3.135 to 3.178
+   * - ``u_decoder_port.u_data_gate``
+     - 32
+     - 3.045 to 3.089
+   * - ``u_equalizer.u_demapper.u_lookup_gate``
+     - 106
+     - 3.070 to 3.092
+   * - ``u_equalizer.u_demapper.u_metric_gate``
+     - 32
+     - 2.871 to 3.107
+   * - ``u_equalizer.u_ffe.g_tap[0].u_slice.u_lms.u_accumulator_gate``
+     - 48
+     - 2.923 to 3.045
+   * - ``u_equalizer.u_ffe.g_tap[0].u_slice.u_product_gate``
+     - 98
+     - 2.971 to 3.017
+   * - ``u_equalizer.u_ffe.g_tap[0].u_update_gate``
+     - 56
+     - 2.883 to 3.134
+   * - ``u_equalizer.u_ffe.g_tap[1].u_slice.u_lms.u_accumulator_gate``
+     - 48
+     - 3.022 to 3.130
+   * - ``u_equalizer.u_ffe.g_tap[1].u_slice.u_product_gate``
+     - 98
+     - 3.055 to 3.175
+   * - ``u_equalizer.u_ffe.g_tap[1].u_update_gate``
+     - 56
+     - 2.997 to 3.129
+   * - ``u_equalizer.u_ffe.g_tap[2].u_slice.u_lms.u_accumulator_gate``
+     - 48
+     - 2.897 to 3.156
+   * - ``u_equalizer.u_ffe.g_tap[2].u_slice.u_product_gate``
+     - 98
+     - 2.987 to 3.165
+   * - ``u_equalizer.u_ffe.g_tap[2].u_update_gate``
+     - 56
+     - 2.984 to 3.085
+   * - ``u_equalizer.u_ffe.g_tap[3].u_slice.u_lms.u_accumulator_gate``
+     - 48
+     - 3.019 to 3.080
+   * - ``u_equalizer.u_ffe.g_tap[3].u_slice.u_product_gate``
+     - 98
+     - 2.861 to 3.074
+   * - ``u_equalizer.u_ffe.g_tap[3].u_update_gate``
+     - 56
+     - 2.824 to 3.118
+   * - ``u_equalizer.u_ffe.g_tap[4].u_slice.u_lms.u_accumulator_gate``
+     - 48
+     - 3.069 to 3.132
+   * - ``u_equalizer.u_ffe.g_tap[4].u_slice.u_product_gate``
+     - 98
+     - 3.073 to 3.148
+   * - ``u_equalizer.u_ffe.g_tap[4].u_update_gate``
+     - 56
+     - 3.019 to 3.145
+   * - ``u_equalizer.u_ffe.g_tap[5].u_slice.u_lms.u_accumulator_gate``
+     - 48
+     - 3.040 to 3.150
+   * - ``u_equalizer.u_ffe.g_tap[5].u_slice.u_product_gate``
+     - 98
+     - 2.870 to 3.163
+   * - ``u_equalizer.u_ffe.g_tap[5].u_update_gate``
+     - 56
+     - 2.879 to 3.182
+   * - ``u_equalizer.u_ffe.g_tap[6].u_slice.u_lms.u_accumulator_gate``
+     - 48
+     - 2.899 to 3.119
+   * - ``u_equalizer.u_ffe.g_tap[6].u_slice.u_product_gate``
+     - 98
+     - 2.965 to 3.112
+   * - ``u_equalizer.u_ffe.g_tap[6].u_update_gate``
+     - 56
+     - 2.916 to 3.124
+   * - ``u_equalizer.u_ffe.g_tap[7].u_slice.u_lms.u_accumulator_gate``
+     - 48
+     - 3.022 to 3.071
+   * - ``u_equalizer.u_ffe.g_tap[7].u_slice.u_product_gate``
+     - 98
+     - 2.855 to 3.166
+   * - ``u_equalizer.u_ffe.g_tap[7].u_update_gate``
+     - 56
+     - 2.990 to 3.114
+   * - ``u_equalizer.u_ffe.g_tap[8].u_slice.u_lms.u_accumulator_gate``
+     - 48
+     - 3.012 to 3.048
+   * - ``u_equalizer.u_ffe.g_tap[8].u_slice.u_product_gate``
+     - 98
+     - 2.854 to 3.121
+   * - ``u_equalizer.u_ffe.g_tap[8].u_update_gate``
+     - 56
+     - 2.836 to 3.046
+   * - ``u_equalizer.u_ffe.g_tap[9].u_slice.u_lms.u_accumulator_gate``
+     - 48
+     - 3.027 to 3.117
+   * - ``u_equalizer.u_ffe.g_tap[9].u_slice.u_product_gate``
+     - 98
+     - 2.874 to 3.115
+   * - ``u_equalizer.u_ffe.g_tap[9].u_update_gate``
+     - 56
+     - 3.025 to 3.080
+   * - ``u_equalizer.u_ffe.u_encode_gate``
+     - 300
+     - 3.003 to 3.162
+   * - ``u_equalizer.u_ffe.u_line_gate``
+     - 320
+     - 2.936 to 3.146
+   * - ``u_equalizer.u_ffe.u_output_gate``
+     - 32
+     - 2.911 to 3.179
+   * - ``u_equalizer.u_ffe.u_tree_gate``
+     - 108
+     - 2.918 to 3.153
+   * - ``u_equalizer.u_power.u_square_gate``
+     - 33
+     - 2.993 to 3.133
+   * - ``u_equalizer.u_rotator.u_back_gate``
+     - 70
+     - 3.025 to 3.120
+   * - ``u_equalizer.u_rotator.u_gain_gate``
+     - 41
+     - 3.058 to 3.104
+   * - ``u_equalizer.u_rotator.u_result_gate``
+     - 46
+     - 3.019 to 3.106
+   * - ``u_equalizer.u_rotator.u_rotation_gate``
+     - 192
+     - 3.001 to 3.152
+   * - ``u_equalizer.u_slicer.u_decision_gate``
+     - 41
+     - 2.892 to 3.089
+   * - ``u_metric_buffer.g_din[0].u_din_gate``
+     - 32
+     - 2.983 to 3.011
+   * - ``u_metric_buffer.g_din[1].u_din_gate``
+     - 32
+     - 3.008 to 3.013
+   * - ``u_metric_buffer.g_din[2].u_din_gate``
+     - 32
+     - 3.001 to 3.019
+   * - ``u_metric_buffer.g_din[3].u_din_gate``
+     - 32
+     - 3.015 to 3.035
+   * - ``u_metric_buffer.u_metric_buf0.u_macro_gate``
+     - 1
+     - 3.036 to 3.036
+   * - ``u_metric_buffer.u_metric_buf1.u_macro_gate``
+     - 1
+     - 2.937 to 2.937
+   * - ``u_metric_buffer.u_metric_buf2.u_macro_gate``
+     - 1
+     - 3.011 to 3.011
+   * - ``u_metric_buffer.u_metric_buf3.u_macro_gate``
+     - 1
+     - 2.908 to 2.908
+   * - ``u_sample_store.u_sample_buf0.u_macro_gate``
+     - 1
+     - 3.001 to 3.001
+   * - ``u_sample_store.u_sample_buf1.u_macro_gate``
+     - 1
+     - 3.010 to 3.010
+   * - ``u_tap_store.u_tap_ram.u_macro_gate``
+     - 1
+     - 2.876 to 2.876
+
+SRAM ``clk0`` against the mean clock of the registers at its ``dout0`` pins
+on ``cts-gates-2`` (ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - ``clk0``, slow
+     - registers, slow
+     - difference, slow
+     - difference, fast
+   * - ``u_metric_buffer.u_metric_buf0``
+     - 3.036
+     - 3.021
+     - +0.015
+     - -0.084
+   * - ``u_metric_buffer.u_metric_buf1``
+     - 2.937
+     - 2.973
+     - -0.036
+     - -0.086
+   * - ``u_metric_buffer.u_metric_buf2``
+     - 3.011
+     - 3.000
+     - +0.010
+     - -0.078
+   * - ``u_metric_buffer.u_metric_buf3``
+     - 2.908
+     - 2.989
+     - -0.080
+     - -0.081
+   * - ``u_sample_store.u_sample_buf0``
+     - 3.001
+     - 3.049
+     - -0.048
+     - -0.058
+   * - ``u_sample_store.u_sample_buf1``
+     - 3.010
+     - 3.014
+     - -0.004
+     - -0.066
+   * - ``u_tap_store.u_tap_ram``
+     - 2.876
+     - 2.906
+     - -0.030
+     - -0.073
+
+What is left
+~~~~~~~~~~~~
+
+* No tree of release 2.1 has been routed. Release 2.0's routed skew came
+  out about 0.1 ns above its tree-stage figure, which ``cts-gates-2`` leaves
+  room for (0.379 ns against 0.55 ns).
+* At the fast corner twelve gated groups and the tap store's ``clk0`` start
+  up to 0.05 ns before the earliest ungated register; the balance works at
+  the slow corner only.
+* The balance slowed 72 gated levels to ``clkinv_1`` and put delay cells in
+  front of 12 gates. The ``clkinv_1`` outputs have edges of up to 1.38 ns at
+  the slow corner, and their on-chip variation at sign-off is not known yet.
+* 19 of the 81 ungated leaves still span more than 300 um after one split
+  (up to 1,084 um, eight or nine registers each), and no clock-pin slew was
+  read at the typical corner on these runs.
+* Metric buffers 0 to 2 hang on a quarter that does not clock their read
+  data registers, so their ``clk0`` shares at most the trunk, the root and a
+  half with those registers (design review PR-2).
