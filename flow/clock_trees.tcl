@@ -588,7 +588,6 @@ proc set_gate_step {gate k} {
   } elseif {$delay_cell ne "none"} {
     $delay swapMaster [$db findMaster $delay_cell]
   }
-  return [string map {sky130_fd_sc_hd__ ""} $step]
 }
 
 # Put a tree cell at step k of a list of slower cells
@@ -642,18 +641,17 @@ set floor [expr {$latest - $::env(DEMOD_CLOCK_BALANCE)}]
 puts [format "clock_trees: registers %.3f to %.3f ns by the estimate, balance floor %.3f ns" $ungated_first $latest $floor]
 
 # Slow each branch whose earliest sink comes more than DEMOD_CLOCK_BALANCE
-# before the latest register, one step a round, the quarters first, then
-# the cells two levels above the leaves, then the gates: a quarter or level
-# takes the next of DEMOD_CLOCK_EARLY_CELLS, a gate the next row of
-# DEMOD_GATE_STEPS. A
-# step that takes the branch past the latest register is taken back, and
-# the branch stays there. The phases run twice, since a slower cell has a
-# smaller input and speeds up the cells beside it. An SRAM gate aims at the mean
-# clock of its read data registers instead, within
-# DEMOD_SRAM_CLOCK_TOLERANCE, and takes a step back that passed it by more
-# than it fell short. Quarters and sixteenths over dense parts of the
-# band carry less wire and reach their registers early, and the gates'
-# groups pass lighter stages than the registers.
+# before the latest register, one step a round: the quarters first, then the
+# cells two levels above the leaves, each taking the next of
+# DEMOD_CLOCK_EARLY_CELLS, then the gates, each taking the next row of
+# DEMOD_GATE_STEPS. Quarters and sixteenths over dense parts of the band
+# carry less wire, and the gates' groups pass lighter stages than the
+# registers. A step that takes a branch past the latest register is taken
+# back, and the branch stays there. An SRAM gate aims at the mean clock of
+# its read data registers instead, within DEMOD_SRAM_CLOCK_TOLERANCE, and
+# takes back a step that passed it by more than it fell short. The phases
+# run twice, since a slower cell has a smaller input and speeds up the cells
+# beside it.
 set early_cells $::env(DEMOD_CLOCK_EARLY_CELLS)
 set gate_steps $::env(DEMOD_GATE_STEPS)
 set tolerance $::env(DEMOD_SRAM_CLOCK_TOLERANCE)
