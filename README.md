@@ -23,6 +23,7 @@ them, routed on met1 to met4.
 | 1.0 | 049132b | the block as first signed off | SIGNOFF PASS, `--release` PASS (`signoff-release-049132b`) |
 | 1.1 | 72c0e05 | release 1.0 with the replay-lost flag (`STATUS` bit 4) added by a functional ECO on its final database | SIGNOFF PASS, `--release` PASS (`signoff-release-72c0e05`) |
 | 2.0 | 4a154c5 | a full-layer respin: release 1.1's flag in the RTL with the answer-mark rules of the interface specification, a copy of the update error in each tap slice, spare cells, every register on the scan chains | SIGNOFF PASS (`signoff-4a154c5`), `--release` PASS (`signoff-release-4a154c5`) |
+| 2.1 | not yet | release 2.0 with clock gates on the SRAMs, the equalizer's stages and update path, the accumulators, the FIFO entries and the decoder and metric registers, for lower workload power at the same function | in progress: RTL and flow on main, rebuild and sign-off not run |
 
 To rebuild a release, check out its commit and run `make signoff` from an
 empty `build/` (about 3 h at eight threads to the GDS, then about 50 minutes
@@ -30,6 +31,27 @@ of sign-off and the project's scripts). For release 1.1, run
 `make release-1.1` on commit 72c0e05, which builds release 1.0 and then
 applies the ECO. The figures of releases 1.0 and 1.1 and their rebuild notes
 are in `runs/releases.rst`.
+
+## Release 2.1, in progress
+
+Release 2.1 lowers the workload power by clock gating at the same function,
+outline, pins and targets (`doc/specification.rst`, Release 2.1 and Clock
+gating; review rows PR-1 to PR-9 in `doc/design_review.rst`). The power of
+release 2.0 is broken down in `runs/power.rst`, and the tree in
+`runs/clock_tree.rst`. Until its own rebuild is signed off, release 2.0
+below is the released design.
+
+| Target | Limit | Result so far | Run, commit |
+|---|---|---|---|
+| Workload power | at most 88.0 mW (goal in `signoff/demod.toml`) | 70.82 mW by the estimate at the tree stage, against 97.81 mW for release 2.0 on the same basis | `trial-a`, 1a32fdd with the first gated tree |
+| Same function | every port and bus read as release 2.0 | 12 of 12 bench runs equal to release 2.0 at every edge (lockstep test) | `make lockstep`, 1a32fdd |
+| Bench, coverage, mutants | as release 2.0 | 12 of 12 runs, 99.80% of lines, 99.10% of branches, mutants 27 of 30 and 18 of 20 | `rtl-signoff-mut`, 1a32fdd |
+| `core_clk` skew and insertion, slow corner | 0.55 ns and 3.45 ns | 0.379 ns and 3.193 ns at the tree stage (estimate) | `cts-gates-2`, 0ac664f |
+
+What is open: the rebuild from an empty `build/` and the whole sign-off
+run, the project's scripts on the final database, and the routed clock
+figures. Two mutants of the new gating logic survive the locked bench,
+because they change only clock activity (`runs/mutants.rst`).
 
 ## Release 2.0
 
@@ -105,12 +127,15 @@ and four-state check on its netlist. Each step prints its time
 |---|---|
 | `make synth`, `make floorplan`, `make place`, `make placed` | the flow stages into `build/flow/`, each redone when its inputs' content changes; each stage prints and keeps the SHA-256 of the databases it writes |
 | `make cts`, `make grt`, `make route`, `make eco`, `make fix`, `make gds` | clock trees, global and detailed routing, the timing ECO on the routed database, the fix stage on its output, fill, final reports and GDS |
-| `make signoff` | the block from a clean checkout to GDS, the whole sign-off run, the scan flush and four-state check on the final netlist, the lane and clock reports, the spare report, the hand-off views and the lane table |
+| `make signoff` | the block from a clean checkout to GDS, the whole sign-off run, the scan flush and four-state check on the final netlist, the lane and clock reports, the spare report, the hand-off views, the lane table and the power breakdown |
 | `make handoff`, `make lane-table` | the views for chip integration in `build/handoff/` (`doc/integration.rst`), and `runs/lane_report.rst` |
 | `make early`, `make check-floorplan` | early sign-off on the repaired placement, and the floorplan and scan targets on the global placement |
 | `make scan-flush`, `make four-state` | on `CHECK_ODB` (default: the placed database) |
 | `make lane-report`, `make clock-targets`, `make spare-report`, `make sram-pins` | on `REPORT_ODB` (default: the final database) |
 | `make picture-placed`, `make picture-routed` | the layout pictures in `runs/pictures/` |
+| `make lockstep` | the twelve bench runs with the RTL beside release 2.0's, every output compared at every edge (about 5 minutes a run) |
+| `make power-estimate` | the workload power of `ESTIMATE_ODB` (default: the tree-stage database) by a gate-level run of the bench and OpenSTA, for trials before routing (`runs/power.rst`) |
+| `make power-breakdown` | the power of a whole sign-off run by class, cell role and unit |
 
 `python3 model/gen_cases.py --taps 10` regenerates `tests/cases/`, and
 `python3 -m pytest tests` runs the model's checks.
