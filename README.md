@@ -133,7 +133,7 @@ and four-state check on its netlist. Each step prints its time
 | `make scan-flush`, `make four-state` | on `CHECK_ODB` (default: the placed database) |
 | `make lane-report`, `make clock-targets`, `make spare-report`, `make sram-pins` | on `REPORT_ODB` (default: the final database) |
 | `make picture-placed`, `make picture-routed` | the layout pictures in `runs/pictures/` |
-| `make lockstep` | the twelve bench runs with the RTL beside release 2.0's, every output compared at every edge (about 5 minutes a run) |
+| `make lockstep` | the twelve bench runs with the RTL beside release 2.0's, every output compared at every edge (about 5 minutes in all) |
 | `make power-estimate` | the workload power of `ESTIMATE_ODB` (default: the tree-stage database) by a gate-level run of the bench and OpenSTA, for trials before routing (`runs/power.rst`) |
 | `make power-breakdown` | the power of a whole sign-off run by class, cell role and unit |
 
