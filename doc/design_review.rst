@@ -548,9 +548,9 @@ clock tree work are for the tree step of release 2.1, which is not built yet.
        tree's insertion range, while the register at its ``dout0`` pins stays
        on its own leaf, so the half-cycle read path or the setup at the
        macro's inputs can lose the whole skew.
-     - Clock tree work. Each gate sits in its SRAM wrapper
-       (``u_macro_gate``), so that the tree step can place it next to the
-       macro on the branch of the leaf that clocks the ``dout0`` register.
+     - Each gate sits in its SRAM wrapper (``u_macro_gate``). The tree hook
+       places it beside the macro's ``clk0`` on the nearest quarter net, and
+       the balance step slows it where it is early.
      - Run ``cts-gates-2`` (``runs/clock_tree.rst``): each ``clk0`` within
        0.080 ns of the mean clock of its read data registers at the slow
        corner and 0.086 ns at the fast one. Metric buffers 0 to 2 hang on the
@@ -562,9 +562,10 @@ clock tree work are for the tree step of release 2.1, which is not built yet.
        insertion limit, and 980 product or 560 update registers behind one
        gate need a deeper tree than the delay line's.
      - The product, update and accumulator groups have one gate in each tap
-       slice (at most 108 flops). The largest gated group is the Booth
-       encodings (300 flops), under the delay line's tree. Where each gate
-       hangs and the stage budget are clock tree work.
+       slice (at most 108 flops). Every register group's gate hangs on a
+       side root beside the root, not on the root net, with levels chosen by
+       its size, and the test clock mux has a root of its own. The stage
+       budget is in Clock trees.
      - Run ``cts-gates-2``: 3.193 ns of insertion and 0.379 ns of skew at
        the slow corner, every gated group inside the ungated registers' range
        at that corner (Clock trees)
@@ -572,8 +573,13 @@ clock tree work are for the tree step of release 2.1, which is not built yet.
      - medium
      - A skew target of 0.55 ns is below release 2.0's 0.590 ns, and
        nothing narrows the ungated tree.
-     - Clock tree work: the specification's 0.6 ns limit stands.
-     - Not yet run
+     - The ungated tree now serves 1,091 registers, with sixteenths of two
+       leaves, and a balance step times the tree after legalization and
+       slows every early branch (smaller inverters, then a smaller gate or
+       a delay cell) while no branch passes the latest register.
+     - Run ``cts-gates-2``: 0.379 ns of skew and 3.193 ns of insertion at
+       the slow corner at the tree stage. The routed figure comes from the
+       rebuild of release 2.1, not yet run
    * - PR-5
      - medium
      - A gate on each FIFO entry clocks the entries later than the write
