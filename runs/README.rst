@@ -512,3 +512,21 @@ means the run did not reach that stage.
      - -
      - -
      - -
+   * - ``rtl-signoff-mut`` (`mutants.rst`)
+     - 1a32fdd
+     - release 2.1's RTL with the clock gates under the locked bench: 12 of 12 runs, 99.80% of lines, 99.10% of branches, mutants 27 of 30 and 18 of 20; lockstep test against release 2.0 passes all 12 runs
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 90,671 synthesized cells, 66 clock gates
+   * - ``trial-a`` (`power.rst`)
+     - 1a32fdd with the first gated tree (7a244c4)
+     - tree stage; power estimate 70.82 mW against 97.81 mW for release 2.0 at the same stage; core_clk skew 0.921 ns and insertion 3.514 ns at the slow corner
+     - -0.38 (flow report after the stage's repair)
+     - -
+     - -
+     - -
+     - -
+     - 48.62% utilization at the tree stage
