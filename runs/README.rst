@@ -530,3 +530,21 @@ means the run did not reach that stage.
      - -
      - -
      - 48.62% utilization at the tree stage
+   * - ``cts-gates-1`` (`clock_tree.rst`)
+     - 46c91e1
+     - tree stage on ``trial-a``'s placement with every register group's gate on a side root and a measured balance: core_clk 3.193 ns insertion and 0.481 ns skew at the slow corner
+     - +0.141 (stage repair)
+     - -
+     - +0.050
+     - -
+     - -
+     - -
+   * - ``cts-gates-2`` (`clock_tree.rst`)
+     - 0ac664f
+     - as ``cts-gates-1`` with eight leaves for groups of 24 to 149 sinks: core_clk 3.193 ns and 0.379 ns at the slow corner, 1.385 ns and 0.262 ns at the fast one, every gated group inside the ungated range at the slow corner
+     - +0.140 (stage repair)
+     - -
+     - +0.051
+     - -
+     - -
+     - 785 core_clk tree cells, 486 gated leaves
