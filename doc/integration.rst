@@ -209,9 +209,10 @@ mean and maximum the FIFO write side. With the SRAM clock pins and the late
 derate counted, as the clock report counts them, ``core_clk`` reaches
 2.841 to 3.430 ns at the slow corner. The insertion meets the
 specification's 3.5 ns, and the skew of 0.590 ns stays under its 0.6 ns by
-only 0.010 ns. In ``shift`` the test clock mux takes ``core_clk`` from the
-tree's root net, so the ``rx_fclk`` registers are clocked from ``core_clk``
-through a short path (``runs/clock_tree.rst``).
+only 0.010 ns. These figures are release 2.0's. In ``shift`` the test clock
+mux takes ``core_clk`` from a root cell of its own on the trunk in release
+2.1 (from the root net in release 2.0), so the ``rx_fclk`` registers are
+clocked from ``core_clk`` through a short path (``runs/clock_tree.rst``).
 
 The budgets of the decoder, AHB and scan ports are counted from the mean
 arrival of the port's clock at the block's registers, not from the clock
