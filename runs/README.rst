@@ -548,3 +548,12 @@ means the run did not reach that stage.
      - -
      - -
      - 785 core_clk tree cells, 486 gated leaves
+   * - ``ci-ebe1aca`` (`ci.rst`)
+     - ebe1aca
+     - ``.ci/run`` from a clean clone with an empty ``HOME``: passed in 10 min 23 s, beside the rebuild ``clean-ebe1aca``
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

@@ -89,3 +89,11 @@ scan flush, the hand-off views and the lane table) and passed in
 11 min 29 s: the RTL checks 316 s, the flow through global placement 440 s,
 then the floorplan and scan targets 58 s, early sign-off 118 s and the scan
 flush and four-state check 249 s beside each other.
+
+Run ``ci-ebe1aca``, the first commit with release 2.1's clock gates and
+tree, ran ``.ci/run`` in a fresh clone with an empty ``HOME`` and an empty
+``build/``, beside the synthesis and placement of the rebuild
+``clean-ebe1aca``, and passed in 10 min 23 s: the RTL checks 254 s, the flow
+through global placement 400 s, then the floorplan and scan targets 18 s,
+early sign-off 107 s and the scan flush and four-state check 223 s beside
+each other. The lock folder was beside the clone, and the lock check passed.
