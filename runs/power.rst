@@ -283,3 +283,44 @@ update multipliers, whose copies of ``u`` no longer change while LMS is off.
 The clock class stays where it was: the gated trees stop in most cycles, but
 this first tree has 857 leaves against release 2.0's 270, and its 85
 ``clkinv_8`` cells above the leaves were slowed for balance.
+
+The same estimate on the tree stage of run ``cts-gates-2`` (commit 0ac664f,
+the tree of release 2.1 on ``trial-a``'s placement, inside the clock targets
+at the tree stage) reads 66.46 mW:
+
+.. list-table:: Tree-stage estimates with release 2.1's tree (mW)
+   :header-rows: 1
+
+   * - Class
+     - Release 2.0
+     - ``trial-a``
+     - ``cts-gates-2``
+   * - clock
+     - 13.64
+     - 13.85
+     - 9.56
+   * - sequential
+     - 19.73
+     - 10.20
+     - 10.20
+   * - combinational
+     - 22.45
+     - 15.36
+     - 15.29
+   * - macro, Liberty
+     - 14.00
+     - 3.42
+     - 3.42
+   * - SRAM allowance
+     - 28.00
+     - 28.00
+     - 28.00
+   * - total
+     - 97.81
+     - 70.82
+     - 66.46
+
+The clock class falls by 4.1 mW against release 2.0. The ungated tree now
+drives 1,091 registers from 81 leaves instead of 270 leaves of ``clkinv_16``
+(38 fF of input each), and the 486 gated leaves switch only when their gate
+passes an edge.

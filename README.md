@@ -43,7 +43,7 @@ below is the released design.
 
 | Target | Limit | Result so far | Run, commit |
 |---|---|---|---|
-| Workload power | at most 88.0 mW (goal in `signoff/demod.toml`) | 70.82 mW by the estimate at the tree stage, against 97.81 mW for release 2.0 on the same basis | `trial-a`, 1a32fdd with the first gated tree |
+| Workload power | at most 88.0 mW (goal in `signoff/demod.toml`) | 66.46 mW by the estimate at the tree stage, against 97.81 mW for release 2.0 on the same basis | `cts-gates-2`, 0ac664f (`runs/power.rst`) |
 | Same function | every port and bus read as release 2.0 | 12 of 12 bench runs equal to release 2.0 at every edge (lockstep test) | `make lockstep`, 1a32fdd |
 | Bench, coverage, mutants | as release 2.0 | 12 of 12 runs, 99.80% of lines, 99.10% of branches, mutants 27 of 30 and 18 of 20 | `rtl-signoff-mut`, 1a32fdd |
 | `core_clk` skew and insertion, slow corner | 0.55 ns and 3.45 ns | 0.379 ns and 3.193 ns at the tree stage (estimate) | `cts-gates-2`, 0ac664f |
