@@ -1,0 +1,103 @@
+Release 2.1: the power respin
+=============================
+
+Release 2.1 is release 2.0 with clock gates (specification, Clock gating)
+and a clock tree that serves them (specification, Clock trees), built in the
+outline, pins, macro places, grid and spare clusters of release 2.0. The
+power of release 2.0 and what could be recovered are in ``power.rst``, the
+tree trials in ``clock_tree.rst`` and the mutant draws in ``mutants.rst``.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - What it decided
+   * - ``rtl-signoff-mut``
+     - 1a32fdd
+     - the gated RTL passes the locked bench (12 of 12 runs), coverage and
+       the mutant bars; the lockstep test shows every output equal to
+       release 2.0's at every edge of the twelve runs
+   * - ``trial-a``
+     - 1a32fdd with the first gated tree
+     - 70.82 mW by the estimate at the tree stage, so the gates alone meet
+       the 88.0 mW goal; the first tree of the gates missed the clock
+       targets (0.921 ns of skew), and its tree step first stopped with
+       ``CTS-0056`` on the FIFO gates' net names
+   * - ``cts-gates-1``, ``cts-gates-2``
+     - 46c91e1, 0ac664f
+     - the tree of release 2.1: 0.379 ns of skew and 3.193 ns of insertion
+       at the slow corner at the tree stage, 66.46 mW by the estimate
+   * - ``ci-ebe1aca``
+     - ebe1aca
+     - CI passes with the gates, in 10 min 23 s
+   * - ``clean-ebe1aca``
+     - ebe1aca
+     - ``make signoff`` in a fresh clone from an empty ``build/``, started
+       on this commit; not finished in the session that started it
+
+Against release 2.0
+-------------------
+
+Release 2.0's figures are from ``signoff-4a154c5`` and ``clean-4a154c5``.
+The figures of release 2.1 so far come from the runs named; the rows marked
+"not yet run" wait for the whole sign-off of the rebuild.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0
+     - Release 2.1
+   * - workload power, sign-off
+     - 97.75 mW
+     - not yet run
+   * - workload power, estimate at the tree stage
+     - 97.81 mW
+     - 66.46 mW (``cts-gates-2``)
+   * - clock, sequential, combinational, SRAM Liberty (estimate at the tree
+       stage)
+     - 13.64, 19.73, 22.45, 14.00 mW
+     - 9.56, 10.20, 15.29, 3.42 mW
+   * - synthesized cells, without buffers and ties
+     - 90,323, 87,085
+     - 90,671, 87,433
+   * - flops, and flops behind a clock gate
+     - 5,346, 320
+     - 5,344, 3,953
+   * - clock gates
+     - 1
+     - 66 (58 on ``core_clk``, 8 on ``rx_fclk``)
+   * - spare cells
+     - 88 clusters, 1,056 cells, 184.0 to 188.4 um
+     - the same clusters on the same sites (``DEMOD_SPARE_CENTRES``)
+   * - utilization at the floorplan
+     - 45.02%
+     - 45.04% (``clean-ebe1aca``)
+   * - ``core_clk`` insertion and skew, slow corner, tree stage
+     - 3.454 and 0.540 ns (estimate on ``4_cts.odb``)
+     - 3.193 and 0.379 ns (``cts-gates-2``)
+   * - ``core_clk`` insertion and skew, slow corner, final
+     - 3.430 and 0.590 ns
+     - not yet run
+   * - setup and hold after the tree stage's repair
+     - +0.184 ns, 19 hold buffers
+     - +0.140 ns and +0.051 ns, 26 hold buffers (``cts-gates-2``)
+   * - setup and hold by mode and corner, worst ``core_clk`` path, lanes,
+       static drop
+     - ``signoff-4a154c5`` (README, Release 2.0)
+     - not yet run
+   * - CI
+     - 11 min 29 s (``ci-4a154c5``)
+     - 10 min 23 s (``ci-ebe1aca``)
+
+What was not run
+----------------
+
+The routed and signed-off figures of release 2.1, the project's scripts on
+its final database and the release run wait for ``clean-ebe1aca`` to end.
+The power figures of release 2.1 above are estimates of a tree-stage
+database, which on release 2.0 came within 0.1 mW of sign-off.
