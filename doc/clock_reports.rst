@@ -170,6 +170,11 @@ Latency here is the late arrival of a sink's active edge at its clock pin.
      - 0.5 ns
      - ``RX_SKEW_LIMIT``
 
+The script's defaults are the specification's limits. ``make clock-targets``
+passes the tighter limits of release 2.1, 3.45 ns of insertion and 0.55 ns
+of skew for ``core_clk``, which leave room for a spare flip-flop that a
+metal-only ECO clocks from a leaf.
+
 The SRAM ``clk1`` pins are tied low and are left out. Any other SRAM clock pin
 that ``core_clk`` does not reach fails the check. A database without a clock
 tree fails, since it has no insertion delay to measure.
