@@ -80,6 +80,11 @@ The figures of release 2.1 so far come from the runs named; the rows marked
    * - ``core_clk`` insertion and skew, slow corner, tree stage
      - 3.454 and 0.540 ns (estimate on ``4_cts.odb``)
      - 3.193 and 0.379 ns (``cts-gates-2``)
+   * - global route, overflow and slack after its repair (flow's
+       report)
+     - none, +0.049 ns (``flow-5ad3ab8``)
+     - none on met1 to met4, -0.01 ns (``clean-ebe1aca``; the same figures
+       in a build of the same commit a stage ahead)
    * - ``core_clk`` insertion and skew, slow corner, final
      - 3.430 and 0.590 ns
      - not yet run
