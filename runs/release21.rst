@@ -85,6 +85,9 @@ The figures of release 2.1 so far come from the runs named; the rows marked
      - none, +0.049 ns (``flow-5ad3ab8``)
      - none on met1 to met4, -0.01 ns (``clean-ebe1aca``; the same figures
        in a build of the same commit a stage ahead)
+   * - detailed routing
+     - 0 markers after nine iterations in 1,593 s
+     - 0 markers, route stage in 2,124 s (``clean-ebe1aca``)
    * - ``core_clk`` insertion and skew, slow corner, final
      - 3.430 and 0.590 ns
      - not yet run
