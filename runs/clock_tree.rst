@@ -637,3 +637,28 @@ What is left
 * Metric buffers 0 to 2 hang on a quarter that does not clock their read
   data registers, so their ``clk0`` shares at most the trunk, the root and a
   half with those registers (design review PR-2).
+
+Routed: ``clean-ebe1aca``
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The rebuild ``clean-ebe1aca`` wrote the same tree-stage database as the
+build of ``cts-gates-2``'s commit, and routed it with 0 markers. The clock
+report on its routed database before the ECO, with the ECO's extraction of
+the kit's maximum and minimum RC, misses the targets at the slow corner::
+
+   clock_targets: core_clk: earliest 2.630 ns at u_metric_buffer.read_data[76]$_DFF_P_/CLK
+   clock_targets: core_clk: latest 3.588 ns at u_equalizer.u_ffe.g_tap[4].u_slice.product_i[38]$_DFF_P_/CLK
+   clock_targets: core_clk insertion       3.588 ns   3.450 ns  FAIL
+   clock_targets: core_clk skew            0.958 ns   0.550 ns  FAIL
+
+At the fast corner it passes (1.309 ns and 0.304 ns). By group at the slow
+corner, the ungated registers moved from 2.814 to 3.193 ns at the tree stage
+to 2.630 to 3.106 ns, and 13 gated groups now fall outside that range, the
+latest tap 4's products (3.237 to 3.588 ns) and tap 1's (3.276 to 3.317 ns).
+Each SRAM ``clk0`` lies from 0.031 ns before to 0.167 ns after the mean of
+its read data registers. The balance step matched the branches on the
+placement estimate by slowing them with small inverters (72 ``clkinv_1``
+levels) and delay cells, whose delay grows with the real wire load far more
+than a ``clkinv_16``'s, so the match does not survive routing. The ECO's
+first timing of the same database read +0.279 ns of setup and +0.031 ns of
+hold, so the skew costs no slack yet, but the clock targets fail.

@@ -88,9 +88,10 @@ The figures of release 2.1 so far come from the runs named; the rows marked
    * - detailed routing
      - 0 markers after nine iterations in 1,593 s
      - 0 markers, route stage in 2,124 s (``clean-ebe1aca``)
-   * - ``core_clk`` insertion and skew, slow corner, final
-     - 3.430 and 0.590 ns
-     - not yet run
+   * - ``core_clk`` insertion and skew, slow corner, routed
+     - 3.430 and 0.590 ns (final)
+     - 3.588 and 0.958 ns before the ECO, with the ECO's extraction
+       (``clean-ebe1aca``): the targets fail
    * - setup and hold after the tree stage's repair
      - +0.184 ns, 19 hold buffers
      - +0.140 ns and +0.051 ns, 26 hold buffers (``cts-gates-2``)
