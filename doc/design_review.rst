@@ -578,8 +578,9 @@ clock tree work are for the tree step of release 2.1, which is not built yet.
        slows every early branch (smaller inverters, then a smaller gate or
        a delay cell) while no branch passes the latest register.
      - Run ``cts-gates-2``: 0.379 ns of skew and 3.193 ns of insertion at
-       the slow corner at the tree stage. The routed figure comes from the
-       rebuild of release 2.1, not yet run
+       the slow corner at the tree stage. Routed, the same tree reads
+       0.958 ns and 3.588 ns (``clean-ebe1aca``), so the finding is open
+       (``signoff/pending``)
    * - PR-5
      - medium
      - A gate on each FIFO entry clocks the entries later than the write

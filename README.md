@@ -46,12 +46,15 @@ below is the released design.
 | Workload power | at most 88.0 mW (goal in `signoff/demod.toml`) | 66.46 mW by the estimate at the tree stage, against 97.81 mW for release 2.0 on the same basis | `cts-gates-2`, 0ac664f (`runs/power.rst`) |
 | Same function | every port and bus read as release 2.0 | 12 of 12 bench runs equal to release 2.0 at every edge (lockstep test) | `make lockstep`, 1a32fdd |
 | Bench, coverage, mutants | as release 2.0 | 12 of 12 runs, 99.80% of lines, 99.10% of branches, mutants 27 of 30 and 18 of 20 | `rtl-signoff-mut`, 1a32fdd |
-| `core_clk` skew and insertion, slow corner | 0.55 ns and 3.45 ns | 0.379 ns and 3.193 ns at the tree stage (estimate) | `cts-gates-2`, 0ac664f |
+| `core_clk` skew and insertion, slow corner | 0.55 ns and 3.45 ns | **0.958 ns and 3.588 ns after routing (fail)**, against 0.379 ns and 3.193 ns at the tree stage | `clean-ebe1aca` before its ECO, and `cts-gates-2`; ebe1aca (`runs/clock_tree.rst`) |
 
-What is open: the rebuild from an empty `build/` and the whole sign-off
-run, the project's scripts on the final database, and the routed clock
-figures. Two mutants of the new gating logic survive the locked bench,
-because they change only clock activity (`runs/mutants.rst`).
+What is open: the clock tree, whose gated branches were matched on the
+placement estimate with small cells that come up to 0.4 ns late once routed
+(`signoff/pending`); then the rebuild from an empty `build/` (started as
+`clean-ebe1aca`, routed with 0 markers), the whole sign-off run and the
+project's scripts on the final database. Two mutants of the new gating
+logic survive the locked bench, because they change only clock activity
+(`runs/mutants.rst`).
 
 ## Release 2.0
 
