@@ -309,7 +309,7 @@ on the global placement (``hook-gp``) or the placed database
 (``hook-place``), with wires estimated from the placement at the slow
 corner. The ``cts-gates`` runs are the flow's tree stage (``make cts``) with
 its repair, and their figures come from the clock targets report at both
-corners. Logs and databases are in ``/var/cache/r21-flow/build/runs``.
+corners. The logs and databases of these runs were kept outside the repository.
 
 Where the gates hang
 ~~~~~~~~~~~~~~~~~~~~
