@@ -557,3 +557,21 @@ means the run did not reach that stage.
      - -
      - -
      - -
+   * - ``clean-ebe1aca`` (`release21.rst`, `clock_tree.rst`)
+     - ebe1aca
+     - ``make signoff`` from an empty ``build/`` in a fresh clone, stopped in the ECO stage: global route without overflow, 0 markers after routing; routed core_clk 3.588 ns and 0.958 ns at the slow corner with the ECO's extraction, over the targets
+     - +0.279 (ECO's extraction, before its repair)
+     - -
+     - +0.031
+     - none
+     - 0 markers
+     - 45.04% utilization at the floorplan
+   * - ``ci-1a71c08`` (`ci.rst`)
+     - 1a71c08
+     - ``.ci/run`` from a clean clone with an empty ``HOME``: passed in 12 min 10 s, beside the ECO stage of ``clean-ebe1aca``
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

@@ -97,3 +97,9 @@ tree, ran ``.ci/run`` in a fresh clone with an empty ``HOME`` and an empty
 through global placement 400 s, then the floorplan and scan targets 18 s,
 early sign-off 107 s and the scan flush and four-state check 223 s beside
 each other. The lock folder was beside the clone, and the lock check passed.
+
+Run ``ci-1a71c08`` ran ``.ci/run`` the same way on the commit that records
+the routed clock figures, beside the ECO stage of ``clean-ebe1aca``, and
+passed in 12 min 10 s: the RTL checks 323 s, the flow through global
+placement 469 s, then the floorplan and scan targets 21 s, early sign-off
+132 s and the scan flush and four-state check 260 s beside each other.
