@@ -600,8 +600,15 @@ proc set_cell_step {name cells k} {
 # Branches to balance: each quarter of the register tree, each inverter two
 # levels above the leaves (the sixteenths and the gated trees' levels), with
 # the registers below them, and each gate with its group
+# Only the register tree's levels are slowed by smaller cells; a gated group
+# is slowed at its gate, whose nets are short. Small inverters on the gated
+# trees' levels drive wires of up to 0.8 mm, whose delay the placement
+# estimate cannot foresee: after routing, with part of those wires on met1
+# and met2, the groups so slowed came up to 0.44 ns later than the estimate
+# (tap 4's products, run clean-ebe1aca).
 set sixteenths [lmap name [dict get $level_cells 2] {
-  expr {[string match "*clkinv*" [[[$block findInst $name] getMaster] getName]] ? $name : [continue]}
+  expr {[string match core_clk_root_* $name]
+        && [string match "*clkinv*" [[[$block findInst $name] getMaster] getName]] ? $name : [continue]}
 }]
 set branch_sinks {}
 set ungated_pins {}

@@ -228,16 +228,22 @@ export DEMOD_GATED_TREES = \
 export DEMOD_CLOCK_GATE = sky130_fd_sc_hd__sdlclkp_4
 # Steps that slow an early gated group, as rows of gate cell and the delay
 # cell in front of it (none for the gate alone), in rising delay at the slow
-# corner; the balance takes a group one row further a round
+# corner; the balance takes a group one row further a round. The delays over
+# an sdlclkp_4 alone that drives two clkinv_16, from a clkbuf_16, by OpenSTA
+# on the slow Liberty: +0.16, +0.31, +0.37, +0.47, +0.52, +0.63, +0.81,
+# +0.87, +0.98 and +1.03 ns (scripts/gate_steps.py). Only clock cells
+# stand in the tree.
 export DEMOD_GATE_STEPS = \
   sky130_fd_sc_hd__sdlclkp_2 none \
-  sky130_fd_sc_hd__sdlclkp_4 sky130_fd_sc_hd__clkbuf_2 \
-  sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__clkbuf_2 \
-  sky130_fd_sc_hd__sdlclkp_4 sky130_fd_sc_hd__clkdlybuf4s15_1 \
-  sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__clkdlybuf4s15_1 \
-  sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__clkdlybuf4s25_1 \
+  sky130_fd_sc_hd__sdlclkp_4 sky130_fd_sc_hd__clkdlybuf4s18_2 \
+  sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__clkbuf_4 \
+  sky130_fd_sc_hd__sdlclkp_4 sky130_fd_sc_hd__clkdlybuf4s25_2 \
+  sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__clkdlybuf4s18_1 \
+  sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__clkdlybuf4s25_2 \
   sky130_fd_sc_hd__sdlclkp_4 sky130_fd_sc_hd__clkdlybuf4s50_1 \
-  sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__clkdlybuf4s50_1
+  sky130_fd_sc_hd__sdlclkp_4 sky130_fd_sc_hd__clkdlybuf4s50_2 \
+  sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__clkdlybuf4s50_1 \
+  sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__clkdlybuf4s50_2
 # An SRAM's clk0 against the mean clock of its read data registers (ns)
 export DEMOD_SRAM_CLOCK_TOLERANCE = 0.05
 # The tree step's clusters for hclk and the rx_fclk FIFO branch
