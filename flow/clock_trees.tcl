@@ -654,8 +654,11 @@ puts [format "clock_trees: registers %.3f to %.3f ns by the estimate, balance fl
 # DEMOD_GATE_STEPS. Quarters and sixteenths over dense parts of the band
 # carry less wire, and the gates' groups pass lighter stages than the
 # registers. A step that takes a branch past the latest register is taken
-# back, and the branch stays there. An SRAM gate aims at the mean clock of
-# its read data registers instead, within DEMOD_SRAM_CLOCK_TOLERANCE, and
+# back, and the branch stays there for the rest of the pass; the second pass
+# tries again (in run tree-r22a, where a branch stayed for good, the encode
+# gate's group ended with no step 0.16 ns before the earliest register,
+# though one step would have kept it inside). An SRAM gate aims at the mean
+# clock of its read data registers instead, within DEMOD_SRAM_CLOCK_TOLERANCE, and
 # takes back a step that passed it by more than it fell short. The phases
 # run twice, since a slower cell has a smaller input and speeds up the cells
 # beside it.
@@ -668,6 +671,7 @@ set settled {}
 set phases [list quarters $quarters levels $sixteenths gates $clock_gates]
 foreach {phase branches} [concat $phases $phases] {
   set moves {}
+  set settled {}
 
   # Hold the gates to the registers as the cells above left them
   if {$phase eq "gates"} {
