@@ -565,28 +565,40 @@ proc arrival_range {iterms} {
 }
 
 # Put a gate at step k of DEMOD_GATE_STEPS, 0 being the gate alone: the
-# step's gate cell, and its delay cell between the clock net and the gate
+# step's gate cell, and its delay cells (a chain joined by +, the first on
+# the clock net) between the clock net and the gate
 proc set_gate_step {gate k} {
   upvar 1 block block db db core core site_height site_height gate_steps gate_steps gate_master gate_master
   set name [gate_tag $gate]_delay
-  set delay [$block findInst $name]
   set step [expr {$k ? [lrange $gate_steps [expr {2 * $k - 2}] [expr {2 * $k - 1}]] : [list [$gate_master getName] none]}]
-  lassign $step gate_cell delay_cell
+  lassign $step gate_cell delay_cells
   $gate swapMaster [$db findMaster $gate_cell]
-  if {$delay_cell eq "none" && $delay ne "NULL"} {
-    set clock_net [[$delay findITerm A] getNet]
-    set delay_net [[$gate findITerm CLK] getNet]
-    [$gate findITerm CLK] disconnect
-    odb::dbInst_destroy $delay
+
+  # Take the old chain out, from the gate up
+  set clock_pin [$gate findITerm CLK]
+  while {1} {
+    set delay_net [$clock_pin getNet]
+    set driver [$delay_net getFirstOutput]
+    if {$driver eq "NULL" || ![string match ${name}* [[$driver getInst] getName]]} {
+      break
+    }
+    set clock_net [[[$driver getInst] findITerm A] getNet]
+    $clock_pin disconnect
+    odb::dbInst_destroy [$driver getInst]
     odb::dbNet_destroy $delay_net
-    [$gate findITerm CLK] connect $clock_net
-  } elseif {$delay_cell ne "none" && $delay eq "NULL"} {
+    $clock_pin connect $clock_net
+  }
+
+  # Put the new one in, each cell in front of the gate
+  if {$delay_cells ne "none"} {
     lassign [$gate getLocation] x y
-    set delay_net [add_buffer $name $delay_cell $x [expr {$y + $site_height}] [[$gate findITerm CLK] getNet]]
-    [$gate findITerm CLK] disconnect
-    [$gate findITerm CLK] connect $delay_net
-  } elseif {$delay_cell ne "none"} {
-    $delay swapMaster [$db findMaster $delay_cell]
+    set index 0
+    foreach cell [split $delay_cells +] {
+      set delay_net [add_buffer [expr {$index ? "${name}_$index" : $name}] $cell $x [expr {$y + $site_height}] [$clock_pin getNet]]
+      $clock_pin disconnect
+      $clock_pin connect $delay_net
+      incr index
+    }
   }
 }
 

@@ -227,23 +227,23 @@ export DEMOD_GATED_TREES = \
   0 0 1 {sky130_fd_sc_hd__clkbuf_16 0 sky130_fd_sc_hd__clkbuf_16 0 sky130_fd_sc_hd__clkbuf_16 0 sky130_fd_sc_hd__clkbuf_16 0}
 export DEMOD_CLOCK_GATE = sky130_fd_sc_hd__sdlclkp_4
 # Steps that slow an early gated group, as rows of gate cell and the delay
-# cell in front of it (none for the gate alone), in rising delay at the slow
-# corner; the balance takes a group one row further a round. The delays over
-# an sdlclkp_4 alone that drives two clkinv_16, from a clkbuf_16, by OpenSTA
-# on the slow Liberty: +0.16, +0.31, +0.37, +0.47, +0.52, +0.63, +0.81,
-# +0.87, +0.98 and +1.03 ns (scripts/gate_steps.py). Only clock cells
-# stand in the tree.
+# cells in front of it (none for the gate alone; a chain joined by +, the
+# first on the clock net), in rising delay at the slow corner; the balance
+# takes a group one row further a round. The gate stays an sdlclkp_4, since
+# an sdlclkp_2's delay follows its load: it added 0.33 ns to the encode
+# gate's group, with two top cells, against 0.16 ns in the table below
+# (run tree-r22a). Over an sdlclkp_4 alone that drives two clkinv_16, from a
+# clkbuf_16, by OpenSTA on the slow Liberty (scripts/gate_steps.py): +0.17,
+# +0.31, +0.47, +0.62, +0.77, +0.96, +1.11 and +1.26 ns.
 export DEMOD_GATE_STEPS = \
-  sky130_fd_sc_hd__sdlclkp_2 none \
+  sky130_fd_sc_hd__sdlclkp_4 sky130_fd_sc_hd__clkbuf_2 \
   sky130_fd_sc_hd__sdlclkp_4 sky130_fd_sc_hd__clkdlybuf4s18_2 \
-  sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__clkbuf_4 \
   sky130_fd_sc_hd__sdlclkp_4 sky130_fd_sc_hd__clkdlybuf4s25_2 \
-  sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__clkdlybuf4s18_1 \
-  sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__clkdlybuf4s25_2 \
-  sky130_fd_sc_hd__sdlclkp_4 sky130_fd_sc_hd__clkdlybuf4s50_1 \
-  sky130_fd_sc_hd__sdlclkp_4 sky130_fd_sc_hd__clkdlybuf4s50_2 \
-  sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__clkdlybuf4s50_1 \
-  sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__clkdlybuf4s50_2
+  sky130_fd_sc_hd__sdlclkp_4 sky130_fd_sc_hd__clkbuf_2+sky130_fd_sc_hd__clkdlybuf4s25_2 \
+  sky130_fd_sc_hd__sdlclkp_4 sky130_fd_sc_hd__clkdlybuf4s18_2+sky130_fd_sc_hd__clkdlybuf4s25_2 \
+  sky130_fd_sc_hd__sdlclkp_4 sky130_fd_sc_hd__clkbuf_2+sky130_fd_sc_hd__clkdlybuf4s50_1 \
+  sky130_fd_sc_hd__sdlclkp_4 sky130_fd_sc_hd__clkdlybuf4s18_2+sky130_fd_sc_hd__clkdlybuf4s50_1 \
+  sky130_fd_sc_hd__sdlclkp_4 sky130_fd_sc_hd__clkdlybuf4s25_2+sky130_fd_sc_hd__clkdlybuf4s50_1
 # An SRAM's clk0 against the mean clock of its read data registers (ns)
 export DEMOD_SRAM_CLOCK_TOLERANCE = 0.05
 # The tree step's clusters for hclk and the rx_fclk FIFO branch

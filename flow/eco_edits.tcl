@@ -221,3 +221,262 @@ proc eco_useful_skew {buffer_cell below out_min hold_min buffer_delay latest} {
   puts "eco: useful skew, [llength $ends] endpoints under $below ns, $moved flops behind $added buffers, $skipped left"
   return $added
 }
+
+# 5. Clock trim on the extraction. The tree step balances each gated group
+#    at its gate on the placement estimate; after routing, wires that the
+#    router put on met1 and met2 moved groups by up to 0.44 ns against that
+#    estimate (run clean-ebe1aca). Here each core_clk gate moves along the
+#    same ladder of gate cells and delay cells (DEMOD_GATE_STEPS) on the
+#    extracted wires: a group whose latest sink lies more than the tolerance
+#    after the latest ungated register takes a step back, and one whose
+#    earliest sink lies more than the balance before it takes a step on. A
+#    step that overshoots is taken back and the gate stays. An SRAM gate
+#    moves only when its clk0 lies outside that window. The edits stand
+#    beside the gates, so the wires that decide the groups' timing keep
+#    their extraction.
+
+# Clock pins below a net, through the tree's buffers and inverters
+proc eco_tree_sinks {net depth} {
+  set sinks {}
+  if {$net eq "NULL" || $depth > 12} {
+    return $sinks
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock] || ([$master isSequential] && ![string match *lclkp* [$master getName]])} {
+      if {[[$iterm getMTerm] getName] in {CLK clk0}} {
+        lappend sinks $iterm
+      }
+      continue
+    }
+    if {[string match "sky130_fd_sc_hd__clk*" [$master getName]]} {
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal]} {
+          lappend sinks {*}[eco_tree_sinks [$out getNet] [expr {$depth + 1}]]
+        }
+      }
+    }
+  }
+  return $sinks
+}
+
+# Earliest and latest rising arrival over clock pins (ns)
+proc eco_arrivals {iterms} {
+  set times [lmap iterm $iterms {
+    get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise
+  }]
+  return [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+}
+
+# The tree step's name for a gate's cells
+proc eco_gate_tag {gate} {
+  set path [regsub {\.u_cell$} [string map {\\ ""} [$gate getName]] ""]
+  return core_clk_[string trim [regsub -all {[^A-Za-z0-9]+} $path _] _]
+}
+
+# Delay cells in front of a gate, from the clock net to the gate
+proc eco_gate_chain {gate} {
+  set tag [eco_gate_tag $gate]_delay
+  set chain {}
+  set net [[$gate findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match ${tag}* [[$driver getInst] getName]]} {
+      break
+    }
+    set chain [linsert $chain 0 [$driver getInst]]
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $chain
+}
+
+# Row of DEMOD_GATE_STEPS that a gate stands at, 0 for an sdlclkp_4 alone,
+# or -1 when its cells match no row
+proc eco_gate_row {gate steps} {
+  set chain [lmap inst [eco_gate_chain $gate] {[$inst getMaster] getName}]
+  set now [list [[$gate getMaster] getName] [expr {[llength $chain] ? [join $chain +] : "none"}]]
+  if {$now eq [list sky130_fd_sc_hd__sdlclkp_4 none]} {
+    return 0
+  }
+  for {set k 1} {2 * $k <= [llength $steps]} {incr k} {
+    if {[lrange $steps [expr {2 * $k - 2}] [expr {2 * $k - 1}]] eq $now} {
+      return $k
+    }
+  }
+  return -1
+}
+
+# Put a gate at row k: its chain comes out and the row's goes in, the cells
+# beside the gate; returns the nets whose pins changed
+proc eco_set_gate_row {gate k steps} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set name [eco_gate_tag $gate]_delay
+  lassign [expr {$k ? [lrange $steps [expr {2 * $k - 2}] [expr {2 * $k - 1}]] : {sky130_fd_sc_hd__sdlclkp_4 none}}] gate_cell delay_cells
+  set changed {}
+  # The tree's cells are do-not-touch, which the database's edits refuse
+  set gate_marked [$gate isDoNotTouch]
+  $gate setDoNotTouch 0
+  if {[[$gate getMaster] getName] ne $gate_cell} {
+    $gate swapMaster [$db findMaster $gate_cell]
+    foreach iterm [$gate getITerms] {
+      if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+        lappend changed [$iterm getNet]
+      }
+    }
+  }
+  set clock_pin [$gate findITerm CLK]
+  foreach delay [lreverse [eco_gate_chain $gate]] {
+    set delay_net [$clock_pin getNet]
+    set clock_net [[$delay findITerm A] getNet]
+    $delay setDoNotTouch 0
+    $clock_pin disconnect
+    odb::dbInst_destroy $delay
+    odb::dbNet_destroy $delay_net
+    $clock_pin connect $clock_net
+  }
+  lappend changed [$clock_pin getNet]
+  if {$delay_cells ne "none"} {
+    lassign [$gate getLocation] x y
+    set site_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set core [$block getCoreArea]
+    set y [expr {$y + $site_height <= [$core yMax] - $site_height ? $y + $site_height : $y - $site_height}]
+    set index 0
+    foreach cell [split $delay_cells +] {
+      set delay [odb::dbInst_create $block [$db findMaster $cell] [expr {$index ? "${name}_$index" : $name}]]
+      $delay setLocation $x $y
+      $delay setPlacementStatus PLACED
+      [$delay findITerm A] connect [$clock_pin getNet]
+      set delay_net [odb::dbNet_create $block [$delay getName]_clock]
+      $delay_net setSigType CLOCK
+      [$delay findITerm X] connect $delay_net
+      $clock_pin disconnect
+      $clock_pin connect $delay_net
+      $delay setDoNotTouch 1
+      lappend changed $delay_net
+      incr index
+    }
+  }
+  $gate setDoNotTouch $gate_marked
+  return $changed
+}
+
+proc eco_clock_trim {steps balance tolerance max_rounds} {
+  set block [ord::get_db_block]
+
+  # Ungated core_clk registers: the clock pins on the register tree's leaves
+  set ungated {}
+  foreach inst [$block getInsts] {
+    if {![string match core_clk_root_* [$inst getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$iterm getNet] getITerms] {
+        set master [[$load getInst] getMaster]
+        if {[$load isInputSignal] && [[$load getMTerm] getName] eq "CLK"
+            && [$master isSequential] && ![string match *lclkp* [$master getName]]} {
+          lappend ungated $load
+        }
+      }
+    }
+  }
+  if {![llength $ungated]} {
+    utl::error FLW 951 "eco: clock trim found no register on the register tree's leaves"
+  }
+
+  # core_clk gates: those fed by a core_clk tree cell, directly or through their delay cell
+  set gates {}
+  set sinks {}
+  set sram {}
+  foreach inst [$block getInsts] {
+    if {![string match *lclkp* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match core_clk_* [[$driver getInst] getName]]} {
+      continue
+    }
+    set below [eco_tree_sinks [[$inst findITerm GCLK] getNet] 0]
+    if {![llength $below]} {
+      continue
+    }
+    if {[eco_gate_row $inst $steps] < 0} {
+      utl::error FLW 952 "eco: clock gate [$inst getName] stands at no row of DEMOD_GATE_STEPS"
+    }
+    lappend gates $inst
+    dict set sinks [$inst getName] $below
+    dict set sram [$inst getName] [[[[lindex $below 0] getInst] getMaster] isBlock]
+  }
+  puts "eco: clock trim over [llength $gates] core_clk gates and [llength $ungated] ungated registers"
+
+  set last_step [expr {[llength $steps] / 2}]
+  set settled {}
+  set direction {}
+  set touched {}
+  for {set round 1} {$round <= $max_rounds} {incr round} {
+    lassign [eco_arrivals $ungated] first_register ceiling
+    set floor [expr {$ceiling - $balance}]
+    set moves {}
+    foreach gate $gates {
+      set name [$gate getName]
+      if {$name in $settled} {
+        continue
+      }
+      lassign [eco_arrivals [dict get $sinks $name]] first last
+      if {[dict get $sram $name]} {
+        set late [expr {$last > $ceiling}]
+        set early [expr {$first < $floor}]
+      } else {
+        set late [expr {$last > $ceiling + $tolerance}]
+        set early [expr {$first < $floor}]
+      }
+      set k [eco_gate_row $gate $steps]
+      set was [expr {[dict exists $direction $name] ? [dict get $direction $name] : 0}]
+      if {$late && $k > 0} {
+        dict set moves $name [list $gate [expr {$k - 1}] -1]
+        if {$was > 0} {
+          lappend settled $name
+        }
+      } elseif {$early && $k < $last_step && $was >= 0} {
+        dict set moves $name [list $gate [expr {$k + 1}] 1]
+      }
+    }
+    puts [format "eco: clock trim round %d, registers %.3f to %.3f ns, %d gates stepped" \
+      $round $first_register $ceiling [dict size $moves]]
+    if {![dict size $moves]} {
+      break
+    }
+    dict for {name move} $moves {
+      lassign $move gate k step
+      foreach net [eco_set_gate_row $gate $k $steps] {
+        dict set touched [$net getName] 1
+      }
+      dict set direction $name $step
+    }
+  }
+
+  # Report each group, and drop the wires of the nets whose pins changed
+  lassign [eco_arrivals $ungated] first_register ceiling
+  set overall [list $first_register $ceiling]
+  foreach gate $gates {
+    lassign [eco_arrivals [dict get $sinks [$gate getName]]] first last
+    set overall [list [expr {min([lindex $overall 0], $first)}] [expr {max([lindex $overall 1], $last)}]]
+    puts [format "eco: clock trim %s %.3f to %.3f ns, row %d" [$gate getName] $first $last [eco_gate_row $gate $steps]]
+  }
+  puts [format "eco: clock trim, registers %.3f to %.3f ns, all core_clk sinks %.3f to %.3f ns" \
+    $first_register $ceiling {*}$overall]
+  foreach net_name [dict keys $touched] {
+    set net [$block findNet $net_name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  return [dict size $touched]
+}
