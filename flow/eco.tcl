@@ -60,6 +60,11 @@ if {$::env(DEMOD_ECO_REPAIR)} {
   source flow/global_route.tcl
   global_route -start_incremental
   source flow/eco_edits.tcl
+  if {$::env(DEMOD_ECO_CLOCK_TRIM)} {
+    eco_clock_trim $::env(DEMOD_GATE_STEPS) $::env(DEMOD_CLOCK_BALANCE) $::env(DEMOD_ECO_CLOCK_TOLERANCE) \
+      $::env(DEMOD_ECO_CLOCK_ROUNDS)
+    eco_slack "clock trim"
+  }
   eco_port_buffers $::env(DEMOD_ECO_PORT_BUFFER)
   eco_sram_clocks $::env(DEMOD_ECO_CLOCK_BUFFER) $::env(DEMOD_ECO_CLOCK_DISTANCE)
   eco_clock_mux u_rx_clock_mux.u_mux $::env(DEMOD_ECO_CLOCK_MUX)
