@@ -292,12 +292,17 @@ export DEMOD_ECO_CLOCK_BUFFER = sky130_fd_sc_hd__clkbuf_16
 export DEMOD_ECO_CLOCK_DISTANCE = 500
 # The test clock mux, which drives both rx_fclk branch roots
 export DEMOD_ECO_CLOCK_MUX = sky130_fd_sc_hd__mux2_8
-# Clock trim on the extraction (flow/eco_edits.tcl): each core_clk gate moves
-# along DEMOD_GATE_STEPS until its group lies between DEMOD_CLOCK_BALANCE
-# before the latest ungated register and TOLERANCE (ns) after it, in at most
-# ROUNDS rounds
+# Clock trim on the extraction (flow/eco_edits.tcl): each leaf of the
+# register tree whose earliest register lies more than LEAF_BALANCE (ns)
+# before the latest takes the next chain of LEAF_STEPS in front of it; each
+# core_clk gate moves along DEMOD_GATE_STEPS until its group lies between the
+# earliest ungated register (or DEMOD_CLOCK_BALANCE before the latest, if
+# later) and TOLERANCE (ns) after the latest; then the gated trees' leaves
+# as the register tree's. ROUNDS rounds at most a phase.
 export DEMOD_ECO_CLOCK_TRIM = 1
-export DEMOD_ECO_CLOCK_TOLERANCE = 0.05
+export DEMOD_ECO_LEAF_STEPS = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkdlybuf4s18_2 sky130_fd_sc_hd__clkdlybuf4s25_2
+export DEMOD_ECO_LEAF_BALANCE = 0.25
+export DEMOD_ECO_CLOCK_TOLERANCE = 0.02
 export DEMOD_ECO_CLOCK_ROUNDS = 12
 # Useful skew ahead of the timing repair (flow/eco_edits.tcl): flops whose
 # setup slack is under BELOW (ns, a margin for sign-off's extraction), with at least OUT_MIN of setup slack out

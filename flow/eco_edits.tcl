@@ -225,15 +225,22 @@ proc eco_useful_skew {buffer_cell below out_min hold_min buffer_delay latest} {
 # 5. Clock trim on the extraction. The tree step balances each gated group
 #    at its gate on the placement estimate; after routing, wires that the
 #    router put on met1 and met2 moved groups by up to 0.44 ns against that
-#    estimate (run clean-ebe1aca). Here each core_clk gate moves along the
-#    same ladder of gate cells and delay cells (DEMOD_GATE_STEPS) on the
-#    extracted wires: a group whose latest sink lies more than the tolerance
-#    after the latest ungated register takes a step back, and one whose
-#    earliest sink lies more than the balance before it takes a step on. A
-#    step that overshoots is taken back and the gate stays. An SRAM gate
-#    moves only when its clk0 lies outside that window. The edits stand
-#    beside the gates, so the wires that decide the groups' timing keep
-#    their extraction.
+#    estimate (run clean-ebe1aca). Here, on the extracted wires, each
+#    core_clk gate moves along DEMOD_GATE_STEPS until its group lies between
+#    the earliest ungated register (or the balance before the latest, if
+#    that is later) and the tolerance after the latest. A step that
+#    overshoots is taken back and the gate stays. An SRAM gate moves only
+#    when its clk0 lies outside that window. The delay cells stand beside
+#    the gate and load the clock net about as the gate's own pin did, so the
+#    wires that decide the timing keep their extraction. Before the gates,
+#    each leaf of the register tree whose earliest register lies more than
+#    the leaf balance before the latest takes a chain of the leaf steps in
+#    front of it, and after them each leaf of a gated tree likewise, since
+#    a gate moves its whole group and the largest groups' leaves spread
+#    over up to 0.34 ns. On the tree stage's database of run tree-r22b, by
+#    its placement estimate, the trim took all core_clk sinks from 2.733 to
+#    3.193 ns to 2.941 to 3.210 ns (scratch trial; the estimate made again
+#    after each round, since a net whose pins change loses its wires).
 
 # Clock pins below a net, through the tree's buffers and inverters
 proc eco_tree_sinks {net depth} {
@@ -278,11 +285,10 @@ proc eco_gate_tag {gate} {
   return core_clk_[string trim [regsub -all {[^A-Za-z0-9]+} $path _] _]
 }
 
-# Delay cells in front of a gate, from the clock net to the gate
-proc eco_gate_chain {gate} {
-  set tag [eco_gate_tag $gate]_delay
+# Delay cells named after tag in front of an input pin, from the clock net on
+proc eco_chain {pin tag} {
   set chain {}
-  set net [[$gate findITerm CLK] getNet]
+  set net [$pin getNet]
   while {$net ne "NULL"} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || ![string match ${tag}* [[$driver getInst] getName]]} {
@@ -294,10 +300,50 @@ proc eco_gate_chain {gate} {
   return $chain
 }
 
+# Replace the chain in front of an input pin with a list of cells (none for
+# no chain), each named after tag and placed beside the pin's cell; returns
+# the nets whose pins changed
+proc eco_put_chain {pin tag cells} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  foreach delay [lreverse [eco_chain $pin $tag]] {
+    set delay_net [$pin getNet]
+    set clock_net [[$delay findITerm A] getNet]
+    $delay setDoNotTouch 0
+    $pin disconnect
+    odb::dbInst_destroy $delay
+    odb::dbNet_destroy $delay_net
+    $pin connect $clock_net
+  }
+  set changed [list [$pin getNet]]
+  if {$cells ne "none"} {
+    lassign [[$pin getInst] getLocation] x y
+    set site_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set core [$block getCoreArea]
+    set y [expr {$y + $site_height <= [$core yMax] - $site_height ? $y + $site_height : $y - $site_height}]
+    set index 0
+    foreach cell [split $cells +] {
+      set delay [odb::dbInst_create $block [$db findMaster $cell] [expr {$index ? "${tag}_$index" : $tag}]]
+      $delay setLocation $x $y
+      $delay setPlacementStatus PLACED
+      [$delay findITerm A] connect [$pin getNet]
+      set delay_net [odb::dbNet_create $block [$delay getName]_clock]
+      $delay_net setSigType CLOCK
+      [$delay findITerm X] connect $delay_net
+      $pin disconnect
+      $pin connect $delay_net
+      $delay setDoNotTouch 1
+      lappend changed $delay_net
+      incr index
+    }
+  }
+  return $changed
+}
+
 # Row of DEMOD_GATE_STEPS that a gate stands at, 0 for an sdlclkp_4 alone,
 # or -1 when its cells match no row
 proc eco_gate_row {gate steps} {
-  set chain [lmap inst [eco_gate_chain $gate] {[$inst getMaster] getName}]
+  set chain [lmap inst [eco_chain [$gate findITerm CLK] [eco_gate_tag $gate]_delay] {[$inst getMaster] getName}]
   set now [list [[$gate getMaster] getName] [expr {[llength $chain] ? [join $chain +] : "none"}]]
   if {$now eq [list sky130_fd_sc_hd__sdlclkp_4 none]} {
     return 0
@@ -310,66 +356,116 @@ proc eco_gate_row {gate steps} {
   return -1
 }
 
-# Put a gate at row k: its chain comes out and the row's goes in, the cells
-# beside the gate; returns the nets whose pins changed
+# Put a gate at row k; returns the nets whose pins changed
 proc eco_set_gate_row {gate k steps} {
-  set block [ord::get_db_block]
-  set db [ord::get_db]
-  set name [eco_gate_tag $gate]_delay
   lassign [expr {$k ? [lrange $steps [expr {2 * $k - 2}] [expr {2 * $k - 1}]] : {sky130_fd_sc_hd__sdlclkp_4 none}}] gate_cell delay_cells
-  set changed {}
   # The tree's cells are do-not-touch, which the database's edits refuse
-  set gate_marked [$gate isDoNotTouch]
+  set marked [$gate isDoNotTouch]
   $gate setDoNotTouch 0
+  set changed {}
   if {[[$gate getMaster] getName] ne $gate_cell} {
-    $gate swapMaster [$db findMaster $gate_cell]
+    $gate swapMaster [[ord::get_db] findMaster $gate_cell]
     foreach iterm [$gate getITerms] {
       if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
         lappend changed [$iterm getNet]
       }
     }
   }
-  set clock_pin [$gate findITerm CLK]
-  foreach delay [lreverse [eco_gate_chain $gate]] {
-    set delay_net [$clock_pin getNet]
-    set clock_net [[$delay findITerm A] getNet]
-    $delay setDoNotTouch 0
-    $clock_pin disconnect
-    odb::dbInst_destroy $delay
-    odb::dbNet_destroy $delay_net
-    $clock_pin connect $clock_net
-  }
-  lappend changed [$clock_pin getNet]
-  if {$delay_cells ne "none"} {
-    lassign [$gate getLocation] x y
-    set site_height [[[lindex [$block getRows] 0] getSite] getHeight]
-    set core [$block getCoreArea]
-    set y [expr {$y + $site_height <= [$core yMax] - $site_height ? $y + $site_height : $y - $site_height}]
-    set index 0
-    foreach cell [split $delay_cells +] {
-      set delay [odb::dbInst_create $block [$db findMaster $cell] [expr {$index ? "${name}_$index" : $name}]]
-      $delay setLocation $x $y
-      $delay setPlacementStatus PLACED
-      [$delay findITerm A] connect [$clock_pin getNet]
-      set delay_net [odb::dbNet_create $block [$delay getName]_clock]
-      $delay_net setSigType CLOCK
-      [$delay findITerm X] connect $delay_net
-      $clock_pin disconnect
-      $clock_pin connect $delay_net
-      $delay setDoNotTouch 1
-      lappend changed $delay_net
-      incr index
-    }
-  }
-  $gate setDoNotTouch $gate_marked
+  lappend changed {*}[eco_put_chain [$gate findITerm CLK] [eco_gate_tag $gate]_delay $delay_cells]
+  $gate setDoNotTouch $marked
   return $changed
 }
 
-proc eco_clock_trim {steps balance tolerance max_rounds} {
+# Row of the leaf steps that a register tree leaf stands at, 0 for none,
+# -1 for no row; the steps come in pairs as the gates' do, the first of each
+# pair unused
+proc eco_leaf_row {leaf steps} {
+  set chain [lmap inst [eco_chain [$leaf findITerm A] [$leaf getName]_delay] {[$inst getMaster] getName}]
+  if {![llength $chain]} {
+    return 0
+  }
+  for {set k 1} {2 * $k <= [llength $steps]} {incr k} {
+    if {[lindex $steps [expr {2 * $k - 1}]] eq [join $chain +]} {
+      return $k
+    }
+  }
+  return -1
+}
+
+proc eco_set_leaf_row {leaf k steps} {
+  set marked [$leaf isDoNotTouch]
+  $leaf setDoNotTouch 0
+  set changed [eco_put_chain [$leaf findITerm A] [$leaf getName]_delay [expr {$k ? [lindex $steps [expr {2 * $k - 1}]] : "none"}]]
+  $leaf setDoNotTouch $marked
+  return $changed
+}
+
+# Step branches towards a window, one row a round. Each branch is a list of
+# name, cell, row procedure, setter, steps, sinks and whether the tolerance
+# is left out (an SRAM gate); window is a command that returns
+# {floor ceiling tolerance} for the current timing, and refresh a command
+# that gives the timer its wires again after each round's edits: a net whose
+# pins change loses its parasitics, and with the side root or a quarter
+# bare, the groups below it read up to 0.4 ns early. Returns the nets whose
+# pins changed.
+proc eco_trim_phase {label branches window refresh max_rounds} {
+  set settled {}
+  set direction {}
+  set touched {}
+  for {set round 1} {$round <= $max_rounds} {incr round} {
+    lassign [{*}$window] floor ceiling tolerance
+    set moves {}
+    foreach branch $branches {
+      lassign $branch name cell row_proc set_proc steps sinks strict
+      if {$name in $settled} {
+        continue
+      }
+      lassign [eco_arrivals $sinks] first last
+      set late [expr {$last > $ceiling + ($strict ? 0.0 : $tolerance)}]
+      set early [expr {$first < $floor}]
+      set k [$row_proc $cell $steps]
+      set last_row [expr {[llength $steps] / 2}]
+      set was [expr {[dict exists $direction $name] ? [dict get $direction $name] : 0}]
+      if {$late && $k > 0} {
+        dict set moves $name [list $branch [expr {$k - 1}] -1]
+        if {$was > 0} {
+          lappend settled $name
+        }
+      } elseif {$early && $k < $last_row && $was >= 0} {
+        dict set moves $name [list $branch [expr {$k + 1}] 1]
+      }
+    }
+    puts [format "eco: clock trim of the %s, round %d, window %.3f to %.3f ns, %d stepped" \
+      $label $round $floor $ceiling [dict size $moves]]
+    if {![dict size $moves]} {
+      break
+    }
+    dict for {name move} $moves {
+      lassign $move branch k step
+      lassign $branch name cell row_proc set_proc steps
+      foreach net [$set_proc $cell $k $steps] {
+        dict set touched [$net getName] 1
+      }
+      dict set direction $name $step
+    }
+    {*}$refresh
+  }
+  return [dict keys $touched]
+}
+
+# Window of the gates: from the earliest ungated register, or the gate
+# balance before the latest if that is later, to the tolerance after the latest
+proc eco_gate_window {ungated balance tolerance} {
+  lassign [eco_arrivals $ungated] first last
+  return [list [expr {max($first, $last - $balance)}] $last $tolerance]
+}
+
+proc eco_clock_trim {gate_steps balance tolerance max_rounds refresh {leaf_steps {}} {leaf_balance 0.0}} {
   set block [ord::get_db_block]
 
-  # Ungated core_clk registers: the clock pins on the register tree's leaves
+  # Ungated registers: the clock pins on the register tree's leaves
   set ungated {}
+  set leaf_registers {}
   foreach inst [$block getInsts] {
     if {![string match core_clk_root_* [$inst getName]]} {
       continue
@@ -383,18 +479,27 @@ proc eco_clock_trim {steps balance tolerance max_rounds} {
         if {[$load isInputSignal] && [[$load getMTerm] getName] eq "CLK"
             && [$master isSequential] && ![string match *lclkp* [$master getName]]} {
           lappend ungated $load
+          dict lappend leaf_registers [$inst getName] $load
         }
       }
+    }
+  }
+  set leaves {}
+  if {[llength $leaf_steps]} {
+    dict for {name registers} $leaf_registers {
+      set leaf [$block findInst $name]
+      if {[eco_leaf_row $leaf $leaf_steps] < 0} {
+        utl::error FLW 953 "eco: clock leaf $name stands at no row of the leaf steps"
+      }
+      lappend leaves [list $name $leaf eco_leaf_row eco_set_leaf_row $leaf_steps $registers 1]
     }
   }
   if {![llength $ungated]} {
     utl::error FLW 951 "eco: clock trim found no register on the register tree's leaves"
   }
 
-  # core_clk gates: those fed by a core_clk tree cell, directly or through their delay cell
+  # core_clk gates: those fed by a core_clk tree cell, directly or through their delay cells
   set gates {}
-  set sinks {}
-  set sram {}
   foreach inst [$block getInsts] {
     if {![string match *lclkp* [[$inst getMaster] getName]]} {
       continue
@@ -407,76 +512,75 @@ proc eco_clock_trim {steps balance tolerance max_rounds} {
     if {![llength $below]} {
       continue
     }
-    if {[eco_gate_row $inst $steps] < 0} {
+    if {[eco_gate_row $inst $gate_steps] < 0} {
       utl::error FLW 952 "eco: clock gate [$inst getName] stands at no row of DEMOD_GATE_STEPS"
     }
-    lappend gates $inst
-    dict set sinks [$inst getName] $below
-    dict set sram [$inst getName] [[[[lindex $below 0] getInst] getMaster] isBlock]
+    lappend gates [list [$inst getName] $inst eco_gate_row eco_set_gate_row $gate_steps $below \
+      [[[[lindex $below 0] getInst] getMaster] isBlock]]
   }
-  puts "eco: clock trim over [llength $gates] core_clk gates and [llength $ungated] ungated registers"
-
-  set last_step [expr {[llength $steps] / 2}]
-  set settled {}
-  set direction {}
+  lassign [eco_arrivals $ungated] first last
+  puts [format "eco: clock trim over %d ungated registers (%.3f to %.3f ns) and %d core_clk gates" \
+    [llength $ungated] $first $last [llength $gates]]
   set touched {}
-  for {set round 1} {$round <= $max_rounds} {incr round} {
-    lassign [eco_arrivals $ungated] first_register ceiling
-    set floor [expr {$ceiling - $balance}]
-    set moves {}
-    foreach gate $gates {
-      set name [$gate getName]
-      if {$name in $settled} {
+  if {[llength $leaves]} {
+    # The leaves aim at the latest register as it was before the trim, since
+    # a leaf that one step took past it would raise the window for the rest
+    lassign [eco_arrivals $ungated] first last
+    set touched [eco_trim_phase leaves $leaves [list list [expr {$last - $leaf_balance}] $last 0.0] $refresh $max_rounds]
+  }
+  lappend touched {*}[eco_trim_phase gates $gates [list eco_gate_window $ungated $balance $tolerance] $refresh $max_rounds]
+
+  # Then the leaves of the gated trees, which the gate moves as one: the
+  # largest groups' leaves spread over up to 0.34 ns by the estimate
+  if {[llength $leaf_steps]} {
+    set gated_leaves {}
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {![string match core_clk_* $name] || [string match core_clk_root_* $name] || [string match *_delay* $name]
+          || [$inst findITerm A] eq "NULL"} {
         continue
       }
-      lassign [eco_arrivals [dict get $sinks $name]] first last
-      if {[dict get $sram $name]} {
-        set late [expr {$last > $ceiling}]
-        set early [expr {$first < $floor}]
-      } else {
-        set late [expr {$last > $ceiling + $tolerance}]
-        set early [expr {$first < $floor}]
-      }
-      set k [eco_gate_row $gate $steps]
-      set was [expr {[dict exists $direction $name] ? [dict get $direction $name] : 0}]
-      if {$late && $k > 0} {
-        dict set moves $name [list $gate [expr {$k - 1}] -1]
-        if {$was > 0} {
-          lappend settled $name
+      set registers {}
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          foreach load [[$iterm getNet] getITerms] {
+            set master [[$load getInst] getMaster]
+            if {[$load isInputSignal] && [[$load getMTerm] getName] eq "CLK"
+                && [$master isSequential] && ![string match *lclkp* [$master getName]]} {
+              lappend registers $load
+            }
+          }
         }
-      } elseif {$early && $k < $last_step && $was >= 0} {
-        dict set moves $name [list $gate [expr {$k + 1}] 1]
       }
-    }
-    puts [format "eco: clock trim round %d, registers %.3f to %.3f ns, %d gates stepped" \
-      $round $first_register $ceiling [dict size $moves]]
-    if {![dict size $moves]} {
-      break
-    }
-    dict for {name move} $moves {
-      lassign $move gate k step
-      foreach net [eco_set_gate_row $gate $k $steps] {
-        dict set touched [$net getName] 1
+      if {![llength $registers]} {
+        continue
       }
-      dict set direction $name $step
+      if {[eco_leaf_row $inst $leaf_steps] < 0} {
+        utl::error FLW 953 "eco: clock leaf $name stands at no row of the leaf steps"
+      }
+      lappend gated_leaves [list $name $inst eco_leaf_row eco_set_leaf_row $leaf_steps $registers 1]
     }
+    lassign [eco_arrivals $ungated] first last
+    lappend touched {*}[eco_trim_phase "gated leaves" $gated_leaves [list list [expr {$last - $leaf_balance}] $last 0.0] \
+      $refresh $max_rounds]
   }
 
-  # Report each group, and drop the wires of the nets whose pins changed
-  lassign [eco_arrivals $ungated] first_register ceiling
-  set overall [list $first_register $ceiling]
+  # Report each branch that stepped and each group, then drop the wires of the nets whose pins changed
+  lassign [eco_arrivals $ungated] first last
+  set overall [list $first $last]
   foreach gate $gates {
-    lassign [eco_arrivals [dict get $sinks [$gate getName]]] first last
-    set overall [list [expr {min([lindex $overall 0], $first)}] [expr {max([lindex $overall 1], $last)}]]
-    puts [format "eco: clock trim %s %.3f to %.3f ns, row %d" [$gate getName] $first $last [eco_gate_row $gate $steps]]
+    lassign $gate name inst row_proc set_proc steps sinks
+    lassign [eco_arrivals $sinks] first_sink last_sink
+    set overall [list [expr {min([lindex $overall 0], $first_sink)}] [expr {max([lindex $overall 1], $last_sink)}]]
+    puts [format "eco: clock trim %s %.3f to %.3f ns, row %d" $name $first_sink $last_sink [eco_gate_row $inst $steps]]
   }
   puts [format "eco: clock trim, registers %.3f to %.3f ns, all core_clk sinks %.3f to %.3f ns" \
-    $first_register $ceiling {*}$overall]
-  foreach net_name [dict keys $touched] {
+    $first $last {*}$overall]
+  foreach net_name [lsort -unique $touched] {
     set net [$block findNet $net_name]
     if {$net ne "NULL" && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  return [dict size $touched]
+  return [llength [lsort -unique $touched]]
 }
