@@ -61,19 +61,21 @@ if {$::env(DEMOD_ECO_REPAIR)} {
   global_route -start_incremental
   source flow/eco_edits.tcl
   if {$::env(DEMOD_ECO_CLOCK_TRIM)} {
-    # After each round the timer takes the extraction again, over a new
-    # placement estimate for the nets that the round made
-    proc eco_reload_parasitics {} {
+    # After each round the timer takes the slow corner's extraction again,
+    # over a new placement estimate for the nets that the round made; both
+    # corners' once the trim ends
+    proc eco_reload_parasitics {corners} {
       global spef
       estimate_parasitics -placement
-      foreach corner $::env(CORNERS) {
+      foreach corner $corners {
         read_spef -corner $corner $spef($corner)
       }
     }
     # The leaf steps go to the trim as rows of a placeholder and the chain
     set leaf_steps [concat {*}[lmap chain $::env(DEMOD_ECO_LEAF_STEPS) {list leaf $chain}]]
     eco_clock_trim $::env(DEMOD_GATE_STEPS) $::env(DEMOD_CLOCK_BALANCE) $::env(DEMOD_ECO_CLOCK_TOLERANCE) \
-      $::env(DEMOD_ECO_CLOCK_ROUNDS) eco_reload_parasitics $leaf_steps $::env(DEMOD_ECO_LEAF_BALANCE)
+      $::env(DEMOD_ECO_CLOCK_ROUNDS) {eco_reload_parasitics slow} $leaf_steps $::env(DEMOD_ECO_LEAF_BALANCE)
+    eco_reload_parasitics $::env(CORNERS)
     eco_slack "clock trim"
   }
   eco_port_buffers $::env(DEMOD_ECO_PORT_BUFFER)

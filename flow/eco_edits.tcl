@@ -563,6 +563,12 @@ proc eco_clock_trim {gate_steps balance tolerance max_rounds refresh {leaf_steps
     lassign [eco_arrivals $ungated] first last
     lappend touched {*}[eco_trim_phase "gated leaves" $gated_leaves [list list [expr {$last - $leaf_balance}] $last 0.0] \
       $refresh $max_rounds]
+
+    # The register tree's leaves once more, since in a scratch trial on the
+    # routed database of run clean-ebe1aca the earliest register moved from
+    # 2.806 to 2.687 ns during the gated leaves' phase
+    lappend touched {*}[eco_trim_phase "leaves, again" $leaves [list list [expr {$last - $leaf_balance}] $last 0.0] \
+      $refresh $max_rounds]
   }
 
   # Report each branch that stepped and each group, then drop the wires of the nets whose pins changed
