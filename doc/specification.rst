@@ -1180,15 +1180,35 @@ dense parts of the band carry less wire, so they reach their sinks early.
 After the tree is built and legalized, a balance step times it with wires
 estimated from the placement and slows, one step a round, each branch whose
 earliest sink comes more than 0.3 ns before the latest register: first the
-quarters, then the inverters two levels above the leaves (the sixteenths and
-the gated levels) take the next of ``clkinv_8``, ``clkinv_4``, ``clkinv_2``
-and ``clkinv_1``, then the gates take the next row of ``DEMOD_GATE_STEPS`` (a
-smaller gate, then a delay cell in front of it). A step that takes a branch
-past the latest register is taken back. An SRAM gate aims at the mean clock
-of its read data registers instead, within 0.05 ns. The phases run twice,
-because a smaller cell has a smaller input and speeds up its neighbours. The
-step decides every branch on one timing and estimates the wires again after
-each round, since an edit leaves its net without wire until then.
+quarters, then the register tree's inverters two levels above the leaves
+(the sixteenths) take the next of ``clkinv_8``, ``clkinv_4``, ``clkinv_2``
+and ``clkinv_1``, then the gates take the next row of ``DEMOD_GATE_STEPS``:
+the ``sdlclkp_4`` stays, and a chain of one or two clock delay cells
+(``clkbuf_2``, ``clkdlybuf4s18_2``, ``clkdlybuf4s25_2``, ``clkdlybuf4s50_1``)
+stands in front of it, in eight steps of 0.15 to 0.17 ns up to 1.26 ns
+(``scripts/gate_steps.py``). A gated tree's own levels keep their
+``clkinv_16``: slowed with smaller inverters, they drove wires of up to
+0.8 mm whose routed delay the estimate could not foresee (run
+``clean-ebe1aca``, ``runs/clock_tree.rst``), while a gate's delay cells
+drive a net of a few microns. A step that takes a branch past the latest
+register is taken back, and the branch stays there for the rest of the
+pass. An SRAM gate aims at the mean clock of its read data registers
+instead, within 0.05 ns. The phases run twice, because a smaller cell has a
+smaller input and speeds up its neighbours. The step decides every branch
+on one timing and estimates the wires again after each round, since an edit
+leaves its net without wire until then.
+
+The ECO stage trims the tree again on its own extraction of the routed
+wires, at the slow corner (``DEMOD_ECO_CLOCK_TRIM``): each leaf of the
+register tree whose earliest register comes more than 0.25 ns before the
+latest register takes the next chain of ``clkbuf_4``, ``clkdlybuf4s18_2``
+and ``clkdlybuf4s25_2`` in front of it (cells named after the leaf with
+``_delay``); each gate moves along ``DEMOD_GATE_STEPS``, back where its
+group ends more than 0.02 ns after the latest register, on where it starts
+before the earliest register (or 0.3 ns before the latest, if later); then
+the leaves of the gated trees are trimmed as the register tree's, and the
+register tree's leaves once more. The extraction is read again after each
+round, since a net whose pins change loses its wires in the timer.
 
 ``core_clk`` stage budget
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -662,3 +662,77 @@ levels) and delay cells, whose delay grows with the real wire load far more
 than a ``clkinv_16``'s, so the match does not survive routing. The ECO's
 first timing of the same database read +0.279 ns of setup and +0.031 ns of
 hold, so the skew costs no slack yet, but the clock targets fail.
+
+Why the routed tree moved: scratch reads of ``clean-ebe1aca``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Scratch scripts timed every ``core_clk`` tree cell and every group on three
+databases of ``clean-ebe1aca`` at the slow corner: the tree stage's with the
+placement estimate, the global route's with the global-route estimate, and
+the routed one before the ECO with the ECO's extraction.
+
+* Wire layers. ``report_wire_length`` on the routed database put 57% of the
+  gated trees' wire and 53% of the register tree's on met1 and met2. Most
+  of that is on the leaves, which the global router keeps off the clock
+  layers (met3 and met4) by design, but some nets above the leaves went low
+  too: the net from tap 1's product gate to its two level cells, 1,315 um,
+  lay 74% on met1 and met2 (its guides are a met1 and met2 staircase in a
+  scratch global route of the same tree-stage database), and tap 4's 67%.
+  Such a net's wire delay read 0.227 ns routed against 0.025 ns estimated.
+* Small cells on those wires. Tap 4's products came 0.44 ns later than the
+  estimate, most of it in a ``clkinv_2`` level whose delay rose from 0.58 to
+  0.91 ns.
+* The global-route estimate foresaw the routed groups far better: their
+  earliest and latest sinks moved by -0.05 ns on average (standard
+  deviation 0.08 ns, from -0.17 to +0.17 ns) from the global route to the
+  routed database, and it already showed the skew (2.656 to 3.439 ns).
+
+Gates carry the balance: ``tree-r22a`` and ``tree-r22b``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two changes followed. The balance slows only the register tree's levels
+with smaller inverters; a gated group is slowed at its gate, by delay cells
+in front of the gate, on nets of a few microns. And the gate steps became a
+finer ladder (``scripts/gate_steps.py`` gives each step's delay).
+
+* ``tree-r22a`` (commit c676bdf, the first ladder, with ``sdlclkp_2``
+  rows): at the tree stage two groups stayed outside the registers' 2.814
+  to 3.193 ns (the line gate's, 2.744 to 3.086 ns, whose own leaves spread
+  over 0.34 ns, and the encode gate's, 2.658 to 2.876 ns). An ``sdlclkp_2``
+  in place of the ``sdlclkp_4`` added 0.33 ns to the encode gate's group,
+  whose gate drives two top cells, against 0.16 ns in the table, and took
+  it past the latest register. Global route (``make grt``, 1,200 s, no
+  overflow, -0.002 ns after repair): all sinks 2.623 to 3.215 ns by the
+  global-route estimate (0.592 ns), against 2.656 to 3.439 ns for
+  ``clean-ebe1aca``.
+* ``tree-r22b`` (commit a3652fb): the gate stays an ``sdlclkp_4`` and the
+  steps are chains of one or two clock delay cells. At the tree stage the
+  registers read 2.814 to 3.193 ns, and two groups lie outside: the line
+  gate's (2.733 to 3.075 ns) and tap 0's update (2.788 to 3.069 ns). Global
+  route (1,063 s, no overflow, +0.111 ns of setup and +0.051 ns of hold
+  after its repair): all sinks 2.619 to 3.300 ns by the global-route
+  estimate, the registers 2.619 to 3.131 ns, and tap 1's products again the
+  latest group (3.267 to 3.300 ns). The tree stage's balance alone does not
+  hold the routed skew, on either ladder.
+
+The ECO then trims the tree on its extraction (``flow/eco_edits.tcl``, item
+5): leaves of the register tree that start more than 0.25 ns before the
+latest register take a delay cell, the gates move along the same ladder,
+then the gated trees' leaves are trimmed as the register tree's. Scratch
+trials of the procedure:
+
+* on ``tree-r22b``'s tree-stage database with the placement estimate: all
+  ``core_clk`` sinks from 2.733 to 3.193 ns to 2.941 to 3.210 ns;
+* on the routed database of ``clean-ebe1aca`` with its extraction (its tree
+  on the old ladder): registers from 2.630 to 3.106 ns to 2.687 to 3.106 ns,
+  all sinks to 2.687 to 3.433 ns, since tap 4's products had no step to
+  give back. The earliest register moved from 2.806 to 2.687 ns during the
+  gated leaves' phase, so the register tree's leaves now get a second pass.
+* A net whose pins change loses its parasitics in the timer: without taking
+  the extraction again after each round, the trial read the registers 0.4 ns
+  early under each edited quarter. The trim reads the slow corner's
+  extraction again after every round.
+* Delay cells in front of the leaves of the register tree load their
+  drivers with a twentieth of a ``clkinv_16``'s input, which speeds the
+  driver's other leaves; the trim measures that, and no figure above is from
+  a trial without the extraction read again.
