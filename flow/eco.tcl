@@ -96,7 +96,7 @@ if {$::env(DEMOD_ECO_REPAIR)} {
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[info exists before($name)] && [lindex $before($name) 0] eq [[$inst getMaster] getName]
+    if {[info exists before($name)] && ![info exists ::eco_trim_cells($name)] && [lindex $before($name) 0] eq [[$inst getMaster] getName]
         && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
@@ -112,7 +112,8 @@ if {$::env(DEMOD_ECO_REPAIR)} {
   set touched {}
   foreach inst [$block getInsts] {
     set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-    if {[info exists before([$inst getName])] && $before([$inst getName]) eq $now} {
+    if {[info exists before([$inst getName])] && ![info exists ::eco_trim_cells([$inst getName])]
+        && $before([$inst getName]) eq $now} {
       continue
     }
     foreach iterm [$inst getITerms] {

@@ -324,6 +324,11 @@ proc eco_put_chain {pin tag cells} {
     set index 0
     foreach cell [split $cells +] {
       set delay [odb::dbInst_create $block [$db findMaster $cell] [expr {$index ? "${tag}_$index" : $tag}]]
+      # A new cell may take the name, cell and place of one that the tree
+      # stage made and legalized elsewhere; the caller neither locks nor
+      # keeps the wires of a cell listed here (in run tree-r22b, five such
+      # cells were locked on top of others and failed the placement check)
+      set ::eco_trim_cells([$delay getName]) 1
       $delay setLocation $x $y
       $delay setPlacementStatus PLACED
       [$delay findITerm A] connect [$pin getNet]
