@@ -103,3 +103,10 @@ the routed clock figures, beside the ECO stage of ``clean-ebe1aca``, and
 passed in 12 min 10 s: the RTL checks 323 s, the flow through global
 placement 469 s, then the floorplan and scan targets 21 s, early sign-off
 132 s and the scan flush and four-state check 260 s beside each other.
+
+Run ``ci-5b7e03a`` ran ``.ci/run`` the same way on the commit with the gate
+ladder and the ECO's clock trim, beside the ECO stage of the rebuild
+``tree-r22b``, and passed in 14 min 6 s: the RTL checks 315 s, the flow
+through global placement 566 s, then the floorplan and scan targets 24 s,
+early sign-off 138 s and the scan flush and four-state check 279 s beside
+each other. The lock folder was beside the clone, and the lock check passed.
