@@ -180,7 +180,40 @@ foreach inst [$block getInsts] {
     lappend changed $inst
   }
 }
-puts "fix: [llength $changed] cells added or changed"
+# Cells that abut a tie cell against its padding go to the legaliser too:
+# in run tree-r22b the ECO's antenna repair put a diode against the right
+# side of an SRAM's conb_1, and every later placement check failed on it
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set ties {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__conb_1"} {
+    lassign [$inst getLocation] x y
+    dict lappend ties $y [list $x [expr {$x + [[$inst getMaster] getWidth]}]]
+  }
+}
+set padded 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getName] eq "sky130_fd_sc_hd__conb_1" || [$inst getPlacementStatus] ne "PLACED"
+      || ![string match CORE* [$master getType]] || [$master getType] eq "CORE_SPACER" || [lsearch -exact $changed $inst] >= 0} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  if {![dict exists $ties $y]} {
+    continue
+  }
+  set right [expr {$x + [$master getWidth]}]
+  foreach tie [dict get $ties $y] {
+    lassign $tie left_tie right_tie
+    if {$right > $left_tie - $site_width && $x < $right_tie + $site_width} {
+      lappend changed $inst
+      incr padded
+      puts "fix: [$inst getName] ([$master getName]) within a site of a tie cell, legalised again"
+      break
+    }
+  }
+}
+puts "fix: [llength $changed] cells added or changed, $padded of them beside a tie cell"
 if {[llength $changed]} {
   set locked {}
   foreach inst [$block getInsts] {
