@@ -579,8 +579,10 @@ clock tree work are for the tree step of release 2.1, which is not built yet.
        a delay cell) while no branch passes the latest register.
      - Run ``cts-gates-2``: 0.379 ns of skew and 3.193 ns of insertion at
        the slow corner at the tree stage. Routed, the same tree reads
-       0.958 ns and 3.588 ns (``clean-ebe1aca``), so the finding is open
-       (``signoff/pending``)
+       0.958 ns and 3.588 ns (``clean-ebe1aca``). With the gates carrying
+       the balance and the ECO's clock trim, 0.760 ns and 3.270 ns on the
+       ECO's output (``tree-r22b``), the register tree alone spreading over
+       0.643 ns once routed. The finding is open (``signoff/pending``)
    * - PR-5
      - medium
      - A gate on each FIFO entry clocks the entries later than the write

@@ -1199,16 +1199,17 @@ on one timing and estimates the wires again after each round, since an edit
 leaves its net without wire until then.
 
 The ECO stage trims the tree again on its own extraction of the routed
-wires, at the slow corner (``DEMOD_ECO_CLOCK_TRIM``): each leaf of the
-register tree whose earliest register comes more than 0.25 ns before the
-latest register takes the next chain of ``clkbuf_4``, ``clkdlybuf4s18_2``
-and ``clkdlybuf4s25_2`` in front of it (cells named after the leaf with
-``_delay``); each gate moves along ``DEMOD_GATE_STEPS``, back where its
-group ends more than 0.02 ns after the latest register, on where it starts
-before the earliest register (or 0.3 ns before the latest, if later); then
-the leaves of the gated trees are trimmed as the register tree's, and the
-register tree's leaves once more. The extraction is read again after each
-round, since a net whose pins change loses its wires in the timer.
+wires, at the slow corner (``DEMOD_ECO_CLOCK_TRIM``): each gate moves along
+``DEMOD_GATE_STEPS``, back where its group ends more than 0.02 ns after the
+latest ungated register, on where it starts before the earliest (or 0.3 ns
+before the latest, if later). The slow corner's extraction is read again
+after each round, since a net whose pins change loses its wires in the
+timer. The trim can also put chains of delay cells in front of early leaves
+(``DEMOD_ECO_LEAF_STEPS``, cells named after the leaf with ``_delay``), but
+that is off: a delay cell's input is a twentieth of a ``clkinv_16``'s, so
+it speeds the other leaves of its sixteenth, and the trim, timing its edits
+on the extraction from before them, did not see it (run ``tree-r22b``,
+``runs/clock_tree.rst``).
 
 ``core_clk`` stage budget
 ~~~~~~~~~~~~~~~~~~~~~~~~~

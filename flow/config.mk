@@ -292,15 +292,19 @@ export DEMOD_ECO_CLOCK_BUFFER = sky130_fd_sc_hd__clkbuf_16
 export DEMOD_ECO_CLOCK_DISTANCE = 500
 # The test clock mux, which drives both rx_fclk branch roots
 export DEMOD_ECO_CLOCK_MUX = sky130_fd_sc_hd__mux2_8
-# Clock trim on the extraction (flow/eco_edits.tcl): each leaf of the
-# register tree whose earliest register lies more than LEAF_BALANCE (ns)
-# before the latest takes the next chain of LEAF_STEPS in front of it; each
-# core_clk gate moves along DEMOD_GATE_STEPS until its group lies between the
-# earliest ungated register (or DEMOD_CLOCK_BALANCE before the latest, if
-# later) and TOLERANCE (ns) after the latest; then the gated trees' leaves
-# as the register tree's. ROUNDS rounds at most a phase.
+# Clock trim on the extraction (flow/eco_edits.tcl): each core_clk gate
+# moves along DEMOD_GATE_STEPS until its group lies between the earliest
+# ungated register (or DEMOD_CLOCK_BALANCE before the latest, if later) and
+# TOLERANCE (ns) after the latest, in at most ROUNDS rounds a phase.
+# LEAF_STEPS, when given, are chains put in front of the register tree's and
+# the gated trees' leaves that start more than LEAF_BALANCE (ns) before the
+# latest register. They are off: in run tree-r22b a clkbuf_4 in front of
+# both leaves of a clkinv_2 sixteenth cut its load from 0.077 to 0.004 pF,
+# and those registers came out at 2.510 ns, the earliest of the block,
+# where the trim, which timed the edits on the extraction from before them,
+# had put every register at 2.820 ns or later.
 export DEMOD_ECO_CLOCK_TRIM = 1
-export DEMOD_ECO_LEAF_STEPS = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkdlybuf4s18_2 sky130_fd_sc_hd__clkdlybuf4s25_2
+export DEMOD_ECO_LEAF_STEPS =
 export DEMOD_ECO_LEAF_BALANCE = 0.25
 export DEMOD_ECO_CLOCK_TOLERANCE = 0.02
 export DEMOD_ECO_CLOCK_ROUNDS = 12

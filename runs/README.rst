@@ -575,3 +575,30 @@ means the run did not reach that stage.
      - -
      - -
      - -
+   * - ``tree-r22a`` (`clock_tree.rst`)
+     - c676bdf
+     - tree stage and global route in the build of ``clean-ebe1aca``: gated groups slowed at their gates only, first ladder; all core_clk sinks 2.623 to 3.215 ns by the global-route estimate
+     - -0.002 (global route, after repair)
+     - -
+     - -
+     - none
+     - -
+     - -
+   * - ``tree-r22b`` (`clock_tree.rst`, `release21.rst`)
+     - a3652fb (tree), 5b7e03a (ECO)
+     - tree stage to ECO with the gate ladder of delay-cell chains and the ECO's clock trim; 0 markers after routing and after the ECO; core_clk 0.760 ns of skew and 3.270 ns of insertion at the slow corner on the ECO's output, over the skew target
+     - +0.111 (global route), +0.233 (ECO's extraction, before its repair)
+     - -
+     - +0.051 (global route), +0.065 (ECO)
+     - none
+     - 0 markers
+     - 165 cells added by the ECO
+   * - ``ci-5b7e03a`` (`ci.rst`)
+     - 5b7e03a
+     - ``.ci/run`` from a clean clone with an empty ``HOME``: passed in 14 min 6 s, beside the ECO stage of ``tree-r22b``
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

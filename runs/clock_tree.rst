@@ -734,5 +734,58 @@ trials of the procedure:
   extraction again after every round.
 * Delay cells in front of the leaves of the register tree load their
   drivers with a twentieth of a ``clkinv_16``'s input, which speeds the
-  driver's other leaves; the trim measures that, and no figure above is from
-  a trial without the extraction read again.
+  driver's other leaves. In these trials the timer showed that only as far
+  as the estimate or extraction read again after each round could: a net
+  whose pins moved keeps the wires that the extraction gave its old pins.
+
+Routed: ``tree-r22b`` with the trim
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tree-r22b`` went on in the same build (``make signoff
+SIGNOFF_FLAGS=--record``; build folder taken over from ``clean-ebe1aca``
+with the stages through placement unchanged by their stamps). Route:
+0 markers, 2,045 s. The ECO (commit 5b7e03a, 3,496 s):
+
+* first timing on its extraction: +0.233 ns setup, +0.025 ns hold; the
+  registers 2.582 to 3.225 ns before the trim (0.643 ns);
+* the trim: 68 and 35 leaves stepped, then 18 gates, 78 gated leaves and 34
+  leaves again; its own reading at the end, on the extraction from before
+  the edits: registers 2.820 to 3.225 ns, all ``core_clk`` sinks 2.820 to
+  3.236 ns; hold -0.035 ns, which the ECO's repair took to +0.065 ns;
+* 165 cells added and 1,729 nets routed again, 0 markers; a first try
+  (commit c13e3f1) stopped at the placement check, since five delay cells
+  that took the name, cell and place of tree-stage cells were locked on top
+  of others (mended: the trim's cells are neither locked nor kept);
+* the antenna rounds failed their placement check on a diode that the
+  antenna repair put against an SRAM tie cell's padding, so the ECO kept
+  its database from before them (5 antenna violations on its final route;
+  the fix stage now legalises such cells again, commit 3e72f55).
+
+The project's clock report on the ECO's output with the fix stage's
+extraction (the kit's maximum RC), slow corner::
+
+   clock_targets: core_clk: earliest 2.510 ns at u_core_control.run_state[1]$_SDFFE_PN0P_/CLK
+   clock_targets: core_clk: latest 3.270 ns at u_equalizer.u_ffe.line_q[50]$_DFF_P_/CLK
+   clock_targets: core_clk insertion       3.270 ns   3.450 ns  ok
+   clock_targets: core_clk skew            0.760 ns   0.550 ns  FAIL
+
+The twelve earliest leaves (2.510 to 2.629 ns) all sit under ``clkinv_2``
+sixteenths of quarters 0_2 and 0_3 whose two leaves both took a
+``clkbuf_4``: the sixteenth's load fell from 0.077 to 0.004 pF, and it sped
+up by more than the delay cells added. The trim did not see this, since it
+timed its edits on the extraction from before them, where the moved pins
+have no wire. The latest sinks are the line gate's (3.270 ns). The leaf
+phases are now off (``DEMOD_ECO_LEAF_STEPS`` empty); the gate phase stays,
+since a gate's delay cells take the place of the gate's own pin on a short
+net.
+
+What the routed figures say for the next tree:
+
+* The register tree alone spread over 0.643 ns once routed (0.379 ns by the
+  estimate at the tree stage, 0.512 ns by the global-route estimate), so
+  no trim of the gates alone can reach 0.55 ns.
+* An edit after routing that keeps each net's load and pins, such as a
+  change of master in place on the sixteenths (whose nets the extraction
+  then still describes), or a delay chain whose first cell has a
+  ``clkinv_16``'s input, would keep the trim's timing true. Neither has
+  been run.

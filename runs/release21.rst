@@ -37,7 +37,19 @@ Runs
    * - ``clean-ebe1aca``
      - ebe1aca
      - ``make signoff`` in a fresh clone from an empty ``build/``, started
-       on this commit; not finished in the session that started it
+       on this commit; routed with 0 markers, stopped in its ECO stage with
+       the session; its routed tree missed the clock targets (0.958 ns)
+   * - ``tree-r22a``, ``tree-r22b``
+     - c676bdf, a3652fb to 3e72f55
+     - gated groups slowed at their gates only, on a ladder of delay-cell
+       chains, and a clock trim in the ECO on its extraction; built on in
+       ``clean-ebe1aca``'s folder from the tree stage on (the stages before
+       it unchanged by their stamps). ``tree-r22b`` routed with 0 markers,
+       its ECO ended with 0 markers, and its tree reads 0.760 ns of skew and
+       3.270 ns of insertion on the ECO's output: the skew target fails
+   * - ``ci-5b7e03a``
+     - 5b7e03a
+     - CI passes with the ladder and the trim, in 14 min 6 s
 
 Against release 2.0
 -------------------
@@ -91,7 +103,14 @@ The figures of release 2.1 so far come from the runs named; the rows marked
    * - ``core_clk`` insertion and skew, slow corner, routed
      - 3.430 and 0.590 ns (final)
      - 3.588 and 0.958 ns before the ECO, with the ECO's extraction
-       (``clean-ebe1aca``): the targets fail
+       (``clean-ebe1aca``); 3.270 and 0.760 ns on the ECO's output with the
+       fix stage's extraction (``tree-r22b``): the skew target fails
+   * - detailed routing and ECO, ``tree-r22b``
+     - as above
+     - route 0 markers in 2,045 s; ECO 0 markers in 3,496 s, 165 cells
+       added, +0.233 ns setup on its extraction before its repair, hold
+       +0.065 ns after it; its antenna rounds stopped at a placement check
+       and left 5 antenna violations for the fix stage
    * - setup and hold after the tree stage's repair
      - +0.184 ns, 19 hold buffers
      - +0.140 ns and +0.051 ns, 26 hold buffers (``cts-gates-2``)
@@ -101,7 +120,8 @@ The figures of release 2.1 so far come from the runs named; the rows marked
      - not yet run
    * - CI
      - 11 min 29 s (``ci-4a154c5``)
-     - 10 min 23 s (``ci-ebe1aca``)
+     - 10 min 23 s (``ci-ebe1aca``), 14 min 6 s beside an ECO stage
+       (``ci-5b7e03a``)
 
 What was not run
 ----------------
