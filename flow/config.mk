@@ -304,7 +304,8 @@ export DEMOD_ECO_CLOCK_MUX = sky130_fd_sc_hd__mux2_8
 # where the trim, which timed the edits on the extraction from before them,
 # had put every register at 2.820 ns or later.
 export DEMOD_ECO_CLOCK_TRIM = 1
-export DEMOD_ECO_LEAF_STEPS =
+export DEMOD_ECO_LEAF_STEPS = sky130_fd_sc_hd__clkinv_16+sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16+sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_16+sky130_fd_sc_hd__clkinv_2
+export DEMOD_ECO_GATED_LEAF_STEPS = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkdlybuf4s18_2 sky130_fd_sc_hd__clkdlybuf4s25_2
 export DEMOD_ECO_LEAF_BALANCE = 0.25
 export DEMOD_ECO_CLOCK_TOLERANCE = 0.02
 export DEMOD_ECO_CLOCK_ROUNDS = 12

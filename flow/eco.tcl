@@ -74,7 +74,8 @@ if {$::env(DEMOD_ECO_REPAIR)} {
     # The leaf steps go to the trim as rows of a placeholder and the chain
     set leaf_steps [concat {*}[lmap chain [expr {[info exists ::env(DEMOD_ECO_LEAF_STEPS)] ? $::env(DEMOD_ECO_LEAF_STEPS) : ""}] {list leaf $chain}]]
     eco_clock_trim $::env(DEMOD_GATE_STEPS) $::env(DEMOD_CLOCK_BALANCE) $::env(DEMOD_ECO_CLOCK_TOLERANCE) \
-      $::env(DEMOD_ECO_CLOCK_ROUNDS) {eco_reload_parasitics slow} $leaf_steps $::env(DEMOD_ECO_LEAF_BALANCE)
+      $::env(DEMOD_ECO_CLOCK_ROUNDS) {eco_reload_parasitics slow} $leaf_steps $::env(DEMOD_ECO_LEAF_BALANCE) \
+      [concat {*}[lmap chain [expr {[info exists ::env(DEMOD_ECO_GATED_LEAF_STEPS)] ? $::env(DEMOD_ECO_GATED_LEAF_STEPS) : ""}] {list leaf $chain}]]
     eco_reload_parasitics $::env(CORNERS)
     eco_slack "clock trim"
   }

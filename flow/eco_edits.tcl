@@ -335,7 +335,11 @@ proc eco_put_chain {pin tag cells} {
       [$delay findITerm A] connect [$pin getNet]
       set delay_net [odb::dbNet_create $block [$delay getName]_clock]
       $delay_net setSigType CLOCK
-      [$delay findITerm X] connect $delay_net
+      foreach iterm [$delay getITerms] {
+        if {[$iterm isOutputSignal]} {
+          $iterm connect $delay_net
+        }
+      }
       $pin disconnect
       $pin connect $delay_net
       $delay setDoNotTouch 1
@@ -466,7 +470,7 @@ proc eco_gate_window {ungated balance tolerance} {
   return [list [expr {max($first, $last - $balance)}] $last $tolerance]
 }
 
-proc eco_clock_trim {gate_steps balance tolerance max_rounds refresh {leaf_steps {}} {leaf_balance 0.0}} {
+proc eco_clock_trim {gate_steps balance tolerance max_rounds refresh {leaf_steps {}} {leaf_balance 0.0} {gated_leaf_steps {}}} {
   set block [ord::get_db_block]
 
   # Ungated registers: the clock pins on the register tree's leaves
@@ -537,8 +541,13 @@ proc eco_clock_trim {gate_steps balance tolerance max_rounds refresh {leaf_steps
   lappend touched {*}[eco_trim_phase gates $gates [list eco_gate_window $ungated $balance $tolerance] $refresh $max_rounds]
 
   # Then the leaves of the gated trees, which the gate moves as one: the
-  # largest groups' leaves spread over up to 0.34 ns by the estimate
+  # largest groups' leaves spread over up to 0.34 ns by the estimate. Their
+  # chains are steps of their own, since a gated leaf is a clkbuf_16.
   if {[llength $leaf_steps]} {
+    set leaf_steps_kept $leaf_steps
+    if {[llength $gated_leaf_steps]} {
+      set leaf_steps $gated_leaf_steps
+    }
     set gated_leaves {}
     foreach inst [$block getInsts] {
       set name [$inst getName]
@@ -569,6 +578,7 @@ proc eco_clock_trim {gate_steps balance tolerance max_rounds refresh {leaf_steps
     lassign [eco_arrivals $ungated] first last
     lappend touched {*}[eco_trim_phase "gated leaves" $gated_leaves [list list [expr {$last - $leaf_balance}] $last 0.0] \
       $refresh $max_rounds]
+    set leaf_steps $leaf_steps_kept
 
     # The register tree's leaves once more, since in a scratch trial on the
     # routed database of run clean-ebe1aca the earliest register moved from
