@@ -1204,12 +1204,19 @@ wires, at the slow corner (``DEMOD_ECO_CLOCK_TRIM``): each gate moves along
 latest ungated register, on where it starts before the earliest (or 0.3 ns
 before the latest, if later). The slow corner's extraction is read again
 after each round, since a net whose pins change loses its wires in the
-timer. The trim can also put chains of delay cells in front of early leaves
-(``DEMOD_ECO_LEAF_STEPS``, cells named after the leaf with ``_delay``), but
-that is off: a delay cell's input is a twentieth of a ``clkinv_16``'s, so
-it speeds the other leaves of its sixteenth, and the trim, timing its edits
-on the extraction from before them, did not see it (run ``tree-r22b``,
-``runs/clock_tree.rst``).
+timer. Before the gates, each leaf of the register tree whose earliest
+register comes more than 0.25 ns before the latest register takes the next
+of three chains in front of it, a ``clkinv_16`` and then a ``clkinv_8``,
+``clkinv_4`` or ``clkinv_2`` (cells named after the leaf with ``_delay``):
+the ``clkinv_16``'s input is the leaf's own, so the sixteenth above keeps
+its load, and the pair keeps the clock's sense. After the gates, the gated
+trees' leaves (``clkbuf_16``) are trimmed alike with a ``clkbuf_4``,
+``clkdlybuf4s18_2`` or ``clkdlybuf4s25_2``, and the register tree's leaves
+once more. Chains of a single small delay cell in front of the register
+tree's leaves cut the load of their ``clkinv_2`` sixteenths to a
+twentieth, which the trim, timing its edits on the extraction from before
+them, did not see (run ``tree-r22b``: 0.760 ns of skew against the trim's
+own 0.416 ns; ``runs/clock_tree.rst``).
 
 ``core_clk`` stage budget
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -292,17 +292,20 @@ export DEMOD_ECO_CLOCK_BUFFER = sky130_fd_sc_hd__clkbuf_16
 export DEMOD_ECO_CLOCK_DISTANCE = 500
 # The test clock mux, which drives both rx_fclk branch roots
 export DEMOD_ECO_CLOCK_MUX = sky130_fd_sc_hd__mux2_8
-# Clock trim on the extraction (flow/eco_edits.tcl): each core_clk gate
-# moves along DEMOD_GATE_STEPS until its group lies between the earliest
-# ungated register (or DEMOD_CLOCK_BALANCE before the latest, if later) and
-# TOLERANCE (ns) after the latest, in at most ROUNDS rounds a phase.
-# LEAF_STEPS, when given, are chains put in front of the register tree's and
-# the gated trees' leaves that start more than LEAF_BALANCE (ns) before the
-# latest register. They are off: in run tree-r22b a clkbuf_4 in front of
-# both leaves of a clkinv_2 sixteenth cut its load from 0.077 to 0.004 pF,
-# and those registers came out at 2.510 ns, the earliest of the block,
-# where the trim, which timed the edits on the extraction from before them,
-# had put every register at 2.820 ns or later.
+# Clock trim on the extraction (flow/eco_edits.tcl): each leaf of the
+# register tree whose earliest register lies more than LEAF_BALANCE (ns)
+# before the latest takes the next chain of LEAF_STEPS in front of it; each
+# core_clk gate moves along DEMOD_GATE_STEPS until its group lies between the
+# earliest ungated register (or DEMOD_CLOCK_BALANCE before the latest, if
+# later) and TOLERANCE (ns) after the latest; then the gated trees' leaves
+# take chains of GATED_LEAF_STEPS, and the register tree's leaves are trimmed
+# once more; ROUNDS rounds at most a phase. A register tree leaf's chain
+# starts with a clkinv_16, whose input is the leaf's own, so that the leaf's
+# driver keeps its load: in run tree-r22b, chains that started with a
+# clkbuf_4 cut a clkinv_2 sixteenth's load from 0.077 to 0.004 pF, and its
+# registers came out at 2.510 ns where the trim had put every register at
+# 2.820 ns or later (0.760 ns of skew); with these chains, run tree-r22c
+# read 0.350 ns of skew after the ECO's edits were routed.
 export DEMOD_ECO_CLOCK_TRIM = 1
 export DEMOD_ECO_LEAF_STEPS = sky130_fd_sc_hd__clkinv_16+sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16+sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_16+sky130_fd_sc_hd__clkinv_2
 export DEMOD_ECO_GATED_LEAF_STEPS = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkdlybuf4s18_2 sky130_fd_sc_hd__clkdlybuf4s25_2

@@ -233,8 +233,8 @@ proc eco_useful_skew {buffer_cell below out_min hold_min buffer_delay latest} {
 #    when its clk0 lies outside that window. The delay cells stand beside
 #    the gate and load the clock net about as the gate's own pin did, so the
 #    wires that decide the timing keep their extraction. When leaf steps
-#    are given (they are off: flow/config.mk, DEMOD_ECO_LEAF_STEPS), before
-#    the gates each leaf of the register tree whose earliest register lies more than
+#    are given (flow/config.mk, DEMOD_ECO_LEAF_STEPS), before the gates
+#    each leaf of the register tree whose earliest register lies more than
 #    the leaf balance before the latest takes a chain of the leaf steps in
 #    front of it, and after them each leaf of a gated tree likewise, since
 #    a gate moves its whole group and the largest groups' leaves spread

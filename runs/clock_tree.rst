@@ -789,3 +789,28 @@ What the routed figures say for the next tree:
   then still describes), or a delay chain whose first cell has a
   ``clkinv_16``'s input, would keep the trim's timing true. Neither has
   been run.
+
+Leaf chains that keep the load: ``tree-r22c``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tree-r22c`` (commit b77641c) ran the ECO stage again on ``tree-r22b``'s
+routed database (a copy of its build folder, the stages through routing
+unchanged by their stamps), with the register tree's leaf chains starting
+with a ``clkinv_16`` (then a ``clkinv_8``, ``clkinv_4`` or ``clkinv_2``),
+and the gated leaves' chains as before. The trim stepped 68, 31 and 20
+leaves, 18, 5 and 1 gates and 78 and 6 gated leaves, and read all
+``core_clk`` sinks at 2.905 to 3.236 ns at its end; the ECO added 259 cells
+and routed 1,827 nets again (+0.166 ns setup on its extraction after its
+repair). The project's clock report on the ECO's routed edits
+(``5_4_eco_repaired.odb``, before its antenna rounds, which leave the tree
+alone) with a fresh extraction of the kit's maximum RC::
+
+   clock_targets: core_clk: earliest 2.915 ns at u_sample_store.u_sample_buf0.u_macro/clk0
+   clock_targets: core_clk: latest 3.265 ns at u_equalizer.u_ffe.line_q[50]$_DFF_P_/CLK
+   clock_targets: core_clk insertion       3.265 ns   3.450 ns  ok
+   clock_targets: core_clk skew            0.350 ns   0.550 ns  ok
+
+So the trim's own reading (0.331 ns) held through routing within 0.02 ns
+once the edits kept each driver's load. The fix stage, the GDS, sign-off
+and the report on a final database of this configuration have not been
+run.
