@@ -602,3 +602,12 @@ means the run did not reach that stage.
      - -
      - -
      - -
+   * - ``tree-r22c`` (`clock_tree.rst`, `release21.rst`)
+     - b77641c
+     - the ECO stage on ``tree-r22b``'s routed database with leaf chains that keep their driver's load: core_clk 0.350 ns of skew and 3.265 ns of insertion at the slow corner on the routed ECO edits
+     - +0.166 (ECO's extraction, after its repair)
+     - -
+     - -
+     - -
+     - 0 markers
+     - 259 cells added by the ECO

@@ -50,6 +50,12 @@ Runs
    * - ``ci-5b7e03a``
      - 5b7e03a
      - CI passes with the ladder and the trim, in 14 min 6 s
+   * - ``tree-r22c``
+     - b77641c
+     - the ECO stage again on ``tree-r22b``'s routed database, with leaf
+       chains that start with a ``clkinv_16``: 0.350 ns of skew and 3.265 ns
+       of insertion on the ECO's routed edits; its fix stage, GDS and
+       sign-off not run
 
 Against release 2.0
 -------------------
@@ -104,7 +110,9 @@ The figures of release 2.1 so far come from the runs named; the rows marked
      - 3.430 and 0.590 ns (final)
      - 3.588 and 0.958 ns before the ECO, with the ECO's extraction
        (``clean-ebe1aca``); 3.270 and 0.760 ns on the ECO's output with the
-       fix stage's extraction (``tree-r22b``): the skew target fails
+       fix stage's extraction (``tree-r22b``): the skew target fails;
+       3.265 and 0.350 ns on the routed ECO edits of ``tree-r22c``, with a
+       fresh extraction: the targets met before the fix stage
    * - detailed routing and ECO, ``tree-r22b``
      - as above
      - route 0 markers in 2,045 s; ECO 0 markers in 3,496 s, 165 cells

@@ -23,7 +23,7 @@ them, routed on met1 to met4.
 | 1.0 | 049132b | the block as first signed off | SIGNOFF PASS, `--release` PASS (`signoff-release-049132b`) |
 | 1.1 | 72c0e05 | release 1.0 with the replay-lost flag (`STATUS` bit 4) added by a functional ECO on its final database | SIGNOFF PASS, `--release` PASS (`signoff-release-72c0e05`) |
 | 2.0 | 4a154c5 | a full-layer respin: release 1.1's flag in the RTL with the answer-mark rules of the interface specification, a copy of the update error in each tap slice, spare cells, every register on the scan chains | SIGNOFF PASS (`signoff-4a154c5`), `--release` PASS (`signoff-release-4a154c5`) |
-| 2.1 | not yet | release 2.0 with clock gates on the SRAMs, the equalizer's stages and update path, the accumulators, the FIFO entries and the decoder and metric registers, for lower workload power at the same function | not signed off: `core_clk` skew 0.760 ns after routing against 0.55 ns (`signoff/pending`) |
+| 2.1 | not yet | release 2.0 with clock gates on the SRAMs, the equalizer's stages and update path, the accumulators, the FIFO entries and the decoder and metric registers, for lower workload power at the same function | not signed off: the clock tree meets its targets on the ECO's routed edits (`tree-r22c`), and the rebuild and sign-off are open (`signoff/pending`) |
 
 To rebuild a release, check out its commit and run `make signoff` from an
 empty `build/` (about 3 h at eight threads to the GDS, then about 50 minutes
@@ -46,17 +46,18 @@ below is the released design.
 | Workload power | at most 88.0 mW (goal in `signoff/demod.toml`) | 66.46 mW by the estimate at the tree stage, against 97.81 mW for release 2.0 on the same basis | `cts-gates-2`, 0ac664f (`runs/power.rst`) |
 | Same function | every port and bus read as release 2.0 | 12 of 12 bench runs equal to release 2.0 at every edge (lockstep test) | `make lockstep`, 1a32fdd |
 | Bench, coverage, mutants | as release 2.0 | 12 of 12 runs, 99.80% of lines, 99.10% of branches, mutants 27 of 30 and 18 of 20 | `rtl-signoff-mut`, 1a32fdd |
-| `core_clk` skew and insertion, slow corner | 0.55 ns and 3.45 ns | **0.760 ns (fail) and 3.270 ns** on the ECO's output, with the gates carrying the balance and the ECO's clock trim; 0.958 ns and 3.588 ns for the first tree | `tree-r22b`, 5b7e03a, and `clean-ebe1aca`, ebe1aca (`runs/clock_tree.rst`) |
+| `core_clk` skew and insertion, slow corner | 0.55 ns and 3.45 ns | 0.350 ns and 3.265 ns on the routed ECO edits, with the ECO's clock trim; not yet on a final database | `tree-r22c`, b77641c (`runs/clock_tree.rst`) |
 
-Release 2.1 is not signed off: its `core_clk` skew misses 0.55 ns (and the
-specification's 0.6 ns) after routing in three attempts, the best at
-0.760 ns (`signoff/pending`). The register tree alone spreads over 0.643 ns
-once routed, against 0.379 ns by the placement estimate, and the ECO's trim
-of early leaves misjudged its own edits, so it is off. Still open: a tree
-whose balance holds through routing, then the rebuild from an empty
-`build/`, the whole sign-off run, `--release` and the project's scripts on
-the final database. Two mutants of the new gating logic survive the locked
-bench, because they change only clock activity (`runs/mutants.rst`).
+Release 2.1 is not signed off. The tree-stage balance does not hold through
+routing (0.958 ns of skew in `clean-ebe1aca`), so the ECO now trims the
+tree on its own extraction: gates along a ladder of delay cells, and early
+leaves behind chains that keep their driver's load. That met the target on
+the ECO's routed edits (`tree-r22c`); a first form of the leaf chains did
+not (0.760 ns, `tree-r22b`). Still open (`signoff/pending`): the rebuild
+from an empty `build/` with this flow, the whole sign-off run, `--release`
+and the project's scripts on the final database. Two mutants of the new
+gating logic survive the locked bench, because they change only clock
+activity (`runs/mutants.rst`).
 
 ## Release 2.0
 
