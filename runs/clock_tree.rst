@@ -810,7 +810,9 @@ alone) with a fresh extraction of the kit's maximum RC::
    clock_targets: core_clk insertion       3.265 ns   3.450 ns  ok
    clock_targets: core_clk skew            0.350 ns   0.550 ns  ok
 
-So the trim's own reading (0.331 ns) held through routing within 0.02 ns
+At the fast corner, with the kit's minimum RC: 0.188 ns of skew and
+1.259 ns of insertion (rx_fclk 0.365 to 0.444 ns). So the trim's own
+reading (0.331 ns) held through routing within 0.02 ns
 once the edits kept each driver's load. The fix stage, the GDS, sign-off
 and the report on a final database of this configuration have not been
 run.
