@@ -134,7 +134,13 @@ The figures of release 2.1 so far come from the runs named; the rows marked
 What was not run
 ----------------
 
-The routed and signed-off figures of release 2.1, the project's scripts on
-its final database and the release run wait for ``clean-ebe1aca`` to end.
-The power figures of release 2.1 above are estimates of a tree-stage
-database, which on release 2.0 came within 0.1 mW of sign-off.
+No database of the flow on main has been built to the end: ``tree-r22c``
+met the clock targets on its ECO's routed edits, but its fix stage, GDS and
+sign-off were not run to the end in the session that ran it, and the
+rebuild from an empty ``build/``, ``--release`` and the project's scripts
+on a final database wait for the next one. The ECO's antenna rounds of
+``tree-r22b`` and ``tree-r22c`` stopped at a placement check (a diode
+against an SRAM tie cell's padding) and left their nets to the fix stage,
+which in ``tree-r22b`` ended with 0 antenna violations. The power figures
+of release 2.1 above are estimates of a tree-stage database, which on
+release 2.0 came within 0.1 mW of sign-off.
