@@ -611,3 +611,12 @@ means the run did not reach that stage.
      - -
      - 0 markers
      - 259 cells added by the ECO
+   * - ``signoff-tree-r22b`` (`release21.rst`)
+     - 3e72f55
+     - whole sign-off of ``tree-r22b``'s final database: SIGNOFF FAIL on clocks (clock-pin slew at the typical corner) and electrical (20 pins over 1.0 ns at the slow corner); power 67.50 mW
+     - +0.491 (func, slow)
+     - -
+     - +0.003 (fast)
+     - -
+     - 0 DRC
+     - 98,098 cells, 48.64% utilization

@@ -50,6 +50,17 @@ Runs
    * - ``ci-5b7e03a``
      - 5b7e03a
      - CI passes with the ladder and the trim, in 14 min 6 s
+   * - ``signoff-tree-r22b``
+     - 3e72f55
+     - the whole sign-off of ``tree-r22b``'s final database (fix stage
+       2,207 s with 0 antenna violations on its final route, GDS 476 s):
+       SIGNOFF FAIL, 26 checks passed, ``clocks`` failed (18 register clock
+       pins over 150 ps of slew at the typical corner, worst 187.88 ps at
+       ``u_equalizer.valid_stage[2]``) and ``electrical`` failed (20 pins
+       over 1.0 ns of slew at the slow corner, worst 1.128 ns at
+       ``_164214_/Y``); the power goal passed at 67.50 mW. Its
+       ``--record`` figures were not committed, since the run failed and
+       its tree is not main's
    * - ``tree-r22c``
      - b77641c
      - the ECO stage again on ``tree-r22b``'s routed database, with leaf
@@ -72,7 +83,23 @@ The figures of release 2.1 so far come from the runs named; the rows marked
      - Release 2.1
    * - workload power, sign-off
      - 97.75 mW
-     - not yet run
+     - 67.50 mW (``signoff-tree-r22b``, a failed sign-off of a tree that
+       is not main's; the goal is 88.0 mW)
+   * - clock, sequential, combinational, macro power at sign-off
+       (macro includes the 28.0 mW allowance)
+     - 12.78, 19.76, 23.21, 41.99 mW
+     - 9.87, 10.18, 16.03, 31.42 mW (``signoff-tree-r22b``)
+   * - setup and hold, ``func``, slow, typical and fast corners
+     - +0.628 / +0.178, +1.330 / +0.088, +1.297 / +0.064 ns
+     - +0.491 / +0.257, +1.304 / +0.077, +1.280 / +0.003 ns
+       (``signoff-tree-r22b``)
+   * - setup and hold, ``shift``, slow, typical and fast corners
+     - +7.018 / +0.178, +8.135 / +0.088, +8.591 / +0.064 ns
+     - +6.862 / +0.146, +8.086 / +0.059, +8.572 / +0.003 ns
+       (``signoff-tree-r22b``)
+   * - placed cells, cell area, utilization, static drop (sign-off)
+     - 97,128, 696,185 um2, 48.34%, 0.243%
+     - 98,098, 712,274 um2, 48.64%, 0.173% (``signoff-tree-r22b``)
    * - workload power, estimate at the tree stage
      - 97.81 mW
      - 66.46 mW (``cts-gates-2``)
