@@ -58,7 +58,10 @@ Runs
        pins over 150 ps of slew at the typical corner, worst 187.88 ps at
        ``u_equalizer.valid_stage[2]``) and ``electrical`` failed (20 pins
        over 1.0 ns of slew at the slow corner, worst 1.128 ns at
-       ``_164214_/Y``); the power goal passed at 67.50 mW. Its
+       ``_164214_/Y``); the power goal passed at 67.50 mW. The worst clock
+       pin hangs on leaf ``core_clk_root_1_2_0_0``, which has no trim chain
+       and whose registers span more than the 300 um split limit after one
+       split (release 2.0's worst clock pin read 148.56 ps). Its
        ``--record`` figures were not committed, since the run failed and
        its tree is not main's
    * - ``tree-r22c``
