@@ -55,7 +55,11 @@ leaves behind chains that keep their driver's load. That met the target on
 the ECO's routed edits (`tree-r22c`); a first form of the leaf chains did
 not (0.760 ns, `tree-r22b`). Still open (`signoff/pending`): the rebuild
 from an empty `build/` with this flow, the whole sign-off run, `--release`
-and the project's scripts on the final database. Two mutants of the new
+and the project's scripts on the final database. The last whole sign-off,
+of `tree-r22b`'s final database, failed on clock-pin slew at the typical
+corner (187.88 ps on a long register tree leaf, against 150 ps) and on 20
+pins over 1.0 ns of slew at the slow corner, and read 67.50 mW against the
+88.0 mW goal (`runs/release21.rst`). Two mutants of the new
 gating logic survive the locked bench, because they change only clock
 activity (`runs/mutants.rst`).
 
