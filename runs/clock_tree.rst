@@ -812,7 +812,13 @@ alone) with a fresh extraction of the kit's maximum RC::
 
 At the fast corner, with the kit's minimum RC: 0.188 ns of skew and
 1.259 ns of insertion (rx_fclk 0.365 to 0.444 ns). So the trim's own
-reading (0.331 ns) held through routing within 0.02 ns
-once the edits kept each driver's load. The fix stage, the GDS, sign-off
-and the report on a final database of this configuration have not been
-run.
+reading (0.331 ns) held through routing within 0.02 ns once the edits kept
+each driver's load. The fix stage then ran on it (1,699 s; 4 nets over the
+antenna limit at its first round, 0 on its final route), and the clock
+report on its output (``5_route.odb``) with a fresh extraction of the
+kit's maximum RC read 0.363 ns of skew and 3.262 ns of insertion at the
+slow corner (earliest 2.899 ns at metric buffer 3's ``clk0``, latest
+3.262 ns in the line gate's group). The GDS, sign-off and the project's
+other scripts on this configuration have not been run, and its clock-pin
+slew at the typical corner has not been read.
+

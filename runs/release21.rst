@@ -68,8 +68,8 @@ Runs
      - b77641c
      - the ECO stage again on ``tree-r22b``'s routed database, with leaf
        chains that start with a ``clkinv_16``: 0.350 ns of skew and 3.265 ns
-       of insertion on the ECO's routed edits; its fix stage, GDS and
-       sign-off not run
+       of insertion on the ECO's routed edits, 0.363 ns and 3.262 ns after
+       its fix stage (0 antenna violations); its GDS and sign-off not run
 
 Against release 2.0
 -------------------
@@ -165,8 +165,8 @@ What was not run
 ----------------
 
 No database of the flow on main has been built to the end: ``tree-r22c``
-met the clock targets on its ECO's routed edits, but its fix stage, GDS and
-sign-off were not run to the end in the session that ran it, and the
+met the clock targets on its ECO's routed edits and after its fix stage,
+but its GDS and sign-off were not run, and the
 rebuild from an empty ``build/``, ``--release`` and the project's scripts
 on a final database wait for the next one. The ECO's antenna rounds of
 ``tree-r22b`` and ``tree-r22c`` stopped at a placement check (a diode
