@@ -80,11 +80,16 @@ set_output_delay {*}$ahb_outside -max 10.0 $ahb_outputs
 set_output_delay {*}$ahb_outside -min 0.0 $ahb_outputs
 
 # Resets
-set resets [get_ports {core_rst_n rx_rst_n hresetn}]
-# Resets assert asynchronously and release through reset_sync: reach every register within one core_clk period.
+set resets [get_ports {core_rst_n rx_rst_n}]
+# core_rst_n and rx_rst_n assert asynchronously and release through reset_sync: reach every register within one core_clk period.
 set_max_delay 13.333 -ignore_clock_latency -from $resets
-# Resets release through reset_sync, so their arrival has no hold requirement.
+# core_rst_n and rx_rst_n release through reset_sync, so their arrival has no hold requirement.
 set_false_path -hold -from $resets
+# The system releases hresetn synchronously to hclk, and the slave's address-phase and response flops take it directly (design
+# review DR-14): time it against hclk at the AHB budget, for recovery and removal at those flops and at its reset_sync.
+set bus_reset [get_ports hresetn]
+set_input_delay {*}$ahb_outside -max 10.0 $bus_reset
+set_input_delay {*}$ahb_outside -min 0.0 $bus_reset
 
 # Crossings
 # Gray pointers, handshakes and FIFO words pass from rx_fclk through sync_2ff: bound their skew to one core_clk period.

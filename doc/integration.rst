@@ -282,7 +282,9 @@ The three resets are active low and asserted asynchronously. ``core_rst_n``
 and ``rx_rst_n`` are released through a two-flop synchronizer in their own
 domain, so the top can release them at any time. ``hresetn`` must be released
 synchronously to ``hclk``, as AHB-Lite prescribes, because the address-phase
-and response flops of the slave take it directly.
+and response flops of the slave take it directly. Its budget is that of the
+other AHB inputs: it arrives 0 to 10 ns after the mean ``hclk`` arrival at
+the block's registers, and the sign-off times its recovery and removal there.
 
 .. list-table::
    :header-rows: 1

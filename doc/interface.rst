@@ -280,7 +280,9 @@ Configuration transfer
 the complete configuration to the core through a four-phase handshake after
 every write to one of them and after either domain leaves reset.
 ``CONFIG_PENDING`` is set until the core holds the values that the registers
-show. After a core reset the core does not adapt, run the phase loop or accept
+show. The configuration word, like the command word, is held from request to
+acknowledge, also through an ``hresetn`` reset, so the core never takes a
+cleared or partly cleared word. After a core reset the core does not adapt, run the phase loop or accept
 a command until the first configuration has arrived.
 
 Status snapshot
@@ -290,7 +292,8 @@ The slave requests a snapshot of the core's counters and levels through a
 second four-phase handshake whenever the previous one has ended, about every
 8 ``hclk`` cycles. The read-only registers and the level bits of ``STATUS``
 show the last snapshot. The acknowledge of a command carries the level bits
-that the command leaves. A snapshot whose request overlaps a command in
+that the command leaves and the core's replay loss bit (Replay loss flag),
+which the slave takes as from a snapshot. A snapshot whose request overlaps a command in
 flight to the core may show the core before or after the command, so it does
 not update them. ``REPLAY_BUSY`` therefore reads 1 from the end of an
 accepted ``REPLAY`` transfer, and not before.
@@ -331,8 +334,9 @@ sees the ``rx_fclk`` domain in reset, which is the same condition that sets
 snapshot one ``core_clk`` cycle after its last cycle, and the core reports
 the replay as running until then. The slave sets ``REPLAY_LOST`` when a
 snapshot shows that bit changed, under the same first-snapshot rule as the
-other sticky bits. The snapshot that first shows ``REPLAY_BUSY`` at 0 after a
-lost replay therefore also sets ``REPLAY_LOST``.
+other sticky bits, and also when the acknowledge of a command shows it
+changed. The snapshot or acknowledge that first shows ``REPLAY_BUSY`` at 0
+after a lost replay therefore also sets ``REPLAY_LOST``.
 
 The core takes a drop or a reset about three ``core_clk`` cycles after it
 happens at the FIFO or at ``rx_rst_n``, and the replay starts and ends a few

@@ -104,13 +104,24 @@ A reset of one domain alone has these effects:
   has seen the replay start (interface specification, Replay loss flag).
 * ``rx_rst_n`` alone: the sample pairing restarts at an arbitrary sample, so
   the core sets the sticky ``TIMING_LOST`` status bit and its interrupt. The
-  taps are then invalid until a profile load and a replay (see Recovery). A
-  replay that is running when the reset starts, or that the reset overlaps,
-  ends with ``REPLAY_LOST`` set.
+  new pairing may be one sample off the taps. If advance valid is set (a
+  block of phase steps has completed since the core reset, Phase advance),
+  then from the cycle in which the core sees the domain enter reset until the
+  next tap load write the core holds adaptation (the timing hold): no symbol
+  writes a tap update, and each loop update advances ``theta`` by the
+  correction unit alone (Phase loop). Decisions, metrics and the error power
+  go on. Software finds the pairing and ends the hold with a profile load
+  (see Recovery). Before the first block a reset of ``rx_fclk`` takes no
+  hold, so a link that acquires from the centre spike adapts at once. A replay that is
+  running when the reset starts, or that the reset overlaps, ends with
+  ``REPLAY_LOST`` set.
 * ``hresetn`` alone: the registers return to their reset values and are sent
   to the core as the complete configuration once the reset ends. The core
   keeps running with its previous configuration until then. A command pending
   in the core completes in the core, and its acknowledge is discarded. The
+  configuration and command words are held from request to acknowledge
+  through the reset, so a word that the core takes is always the one that was
+  sent. The
   sticky status bits clear, and the first snapshot after the release sets
   none of them.
 
@@ -348,7 +359,9 @@ slot that finds the FIFO empty is a bubble.
 The ``SLIP`` command moves the pairing by one sample. The store keeps the later
 sample of each FIFO pair and passes ``{held s1, new s0}`` as the pair, so the
 symbol instant moves from the first to the second sample of each FIFO pair, or
-back. A slip restarts the record.
+back. A slip restarts the record. A sample held from before a reset of the
+``rx_fclk`` domain is never paired: the first FIFO pair after the reset only
+replaces it, so the first pair after the jump holds new samples only.
 
 ``REPLAY`` with a pass count P (1 to 15) freezes the record and reads it back,
 oldest pair first, one pair a slot, P times over. The FIFO is still drained in
@@ -547,7 +560,10 @@ both wrapping. For each symbol that updates the loop (cycle 9,
    f     = f + (g >> KI_SHIFT)
 
 using the old ``f`` in the phase step, and the ``KP_SHIFT`` and ``KI_SHIFT``
-of the symbol's cycle 8. A core reset sets ``KP_SHIFT`` to 6 and
+of the symbol's cycle 8. A symbol that is under the timing hold (Resets) in
+its cycle 8 takes ``g = 0`` and its correction unit ``u`` (Jump corrections)
+in place of ``f``, so ``theta = theta + u``, ``f`` keeps its value, and its
+step is not held for the phase advance. A core reset sets ``KP_SHIFT`` to 6 and
 ``KI_SHIFT`` to 12. A symbol's rotation and rotate-back use the value that the
 ``theta`` register holds during the symbol's cycle 4, plus the symbol's own
 jump correction. A jump mark also writes that correction into ``theta`` at the
@@ -799,13 +815,19 @@ Recovery after a reset of ``rx_fclk``
 -------------------------------------
 
 A pairing restarts at an arbitrary sample after ``rx_rst_n``, so the symbol
-instant may move by half a symbol against the taps of a saved profile. Recover
-the link as follows:
+instant may move by half a symbol against the taps. Once the loop has
+measured the carrier's step, the core holds adaptation from the reset until
+the next profile load (Resets), with the taps that it had before the reset
+and the NCO running on at the phase advance, so LMS and the phase loop never
+adapt on the wrong pairing. Recover the link as
+follows:
 
-1. Wait for ``RECORD_FULL``.
-2. Load the profile and read ``ERROR_POWER`` after 512 symbols.
-3. If the error power is far above its trained value, issue ``SLIP``, wait for
-   ``RECORD_FULL`` again and load the profile again.
+1. Wait for ``RECORD_FULL`` (512 live pairs after the reset) and read
+   ``ERROR_POWER``.
+2. If the error power is far above its trained value, issue ``SLIP`` and wait
+   for ``RECORD_FULL`` again.
+3. Load the profile. The load ends the hold, and LMS and the phase loop adapt
+   again.
 4. Once the loop has held lock for 1,024 live symbols, replay with at most 3
    passes.
 
@@ -821,8 +843,8 @@ procedure given with each.
    * - Case
      - Effect
      - Procedure
-   * - a block measured while the loop was not locked (fade, pull-in, taps
-       half a symbol off after a reset of ``rx_fclk``)
+   * - a block measured while the loop was not locked (fade, pull-in, a
+       profile loaded on the wrong pairing)
      - nothing checks lock during a block, so such a block writes a wrong
        ``a``, and a quadrant slip inside a block moves ``a`` by 8,192 LSB
        (about 225 degrees at the return of a 3-pass replay)

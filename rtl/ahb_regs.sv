@@ -28,7 +28,7 @@ module ahb_regs #(
     input  logic        command_acknowledge,
     input  logic        command_refused,
     input  logic [31:0] command_read_data,
-    input  logic [1:0]  command_levels,
+    input  logic [2:0]  command_levels,
     output logic        status_request,
     input  logic        status_acknowledge,
     input  demod_pkg::status_t  status_data
@@ -106,6 +106,7 @@ module ahb_regs #(
     logic [4:0]  sticky_shown;
     logic        config_dirty;
     logic        config_pending;
+    logic        config_send;
 
     core_state_t core_state;
     logic        command_valid;
@@ -308,19 +309,29 @@ module ahb_regs #(
         end
     end
 
+    assign config_send = handshake_rst_n & !config_request & !config_seen & config_dirty;
+
     always_ff @(posedge hclk or negedge handshake_rst_n) begin
         if (!handshake_rst_n) begin
             config_request <= 1'b0;
-            config_data    <= '0;
-        end else if (!config_request && !config_seen && config_dirty) begin
-            config_request          <= 1'b1;
+        end else if (config_send) begin
+            config_request <= 1'b1;
+        end else if (config_request && config_seen) begin
+            config_request <= 1'b0;
+        end
+    end
+
+    // Hold the word from request to acknowledge, through a bus reset as well
+    // The core may take a request that it saw before its copy of the bus
+    // reset clears its synchronizer, so the word has no reset and loads only
+    // while the handshake is out of reset and idle.
+    always_ff @(posedge hclk) begin
+        if (config_send) begin
             config_data.lms_enable  <= control[0];
             config_data.loop_enable <= control[1];
             config_data.mu_shift    <= mu;
             config_data.kp_shift    <= kp;
             config_data.ki_shift    <= ki;
-        end else if (config_request && config_seen) begin
-            config_request <= 1'b0;
         end
     end
 
@@ -411,12 +422,18 @@ module ahb_regs #(
     always_ff @(posedge hclk or negedge handshake_rst_n) begin
         if (!handshake_rst_n) begin
             command_request <= 1'b0;
-            command_data    <= '0;
         end else if (command_issue) begin
             command_request <= 1'b1;
-            command_data    <= command_next;
         end else if (command_seen) begin
             command_request <= 1'b0;
+        end
+    end
+
+    // Hold the command word from request to acknowledge, through a bus reset
+    // as well, like the configuration word
+    always_ff @(posedge hclk) begin
+        if (handshake_rst_n && command_issue) begin
+            command_data <= command_next;
         end
     end
 
@@ -434,7 +451,7 @@ module ahb_regs #(
     always_comb begin
         level_next = {snapshot.replay_busy, snapshot.record_full};
         if (command_complete) begin
-            level_next = command_levels;
+            level_next = command_levels[1:0];
         end else if (snapshot_load && request_fresh) begin
             level_next = {status_data.replay_busy, status_data.record_full};
         end
@@ -466,6 +483,10 @@ module ahb_regs #(
                 snapshot.replay_lost    <= status_data.replay_lost;
                 snapshot_valid          <= 1'b1;
             end
+            // A command answer carries the loss toggle with the levels
+            if (command_complete) begin
+                snapshot.replay_lost <= command_levels[2];
+            end
         end
     end
 
@@ -492,7 +513,8 @@ module ahb_regs #(
         sticky_set[STICKY_TIMING_LOST]   = snapshot_load & snapshot_valid & (status_data.timing_lost != snapshot.timing_lost);
         sticky_set[STICKY_CMD_DROPPED]   = command_dropped;
         sticky_set[STICKY_METRIC_DROP]   = snapshot_load & snapshot_valid & (status_data.metric_drops != snapshot.metric_drops);
-        sticky_set[STICKY_REPLAY_LOST]   = snapshot_load & snapshot_valid & (status_data.replay_lost != snapshot.replay_lost);
+        sticky_set[STICKY_REPLAY_LOST]   = snapshot_valid & ((snapshot_load & (status_data.replay_lost != snapshot.replay_lost))
+                                                           | (command_complete & (command_levels[2] != snapshot.replay_lost)));
     end
 
     // Show a replay ended by the core reset from the edge that clears its level

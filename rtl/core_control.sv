@@ -15,7 +15,7 @@ module core_control (
     output logic        command_acknowledge,
     output logic        command_refused,
     output logic [31:0] command_read_data,
-    output logic [1:0]  command_levels,
+    output logic [2:0]  command_levels,
     input  logic        status_request,
     output logic        status_acknowledge,
     output demod_pkg::status_t  status_data,
@@ -26,6 +26,7 @@ module core_control (
     output logic [3:0]  mu_shift,
     output logic [3:0]  kp_shift,
     output logic [3:0]  ki_shift,
+    output logic        rx_reset_seen,
 
     output logic        replay_request,
     output logic [3:0]  replay_passes,
@@ -143,11 +144,14 @@ module core_control (
             if (metric_drop) begin
                 metric_drops <= metric_drops + 16'd1;
             end
-            if (rx_was_running && !rx_running) begin
+            if (rx_reset_seen) begin
                 timing_lost <= timing_lost + 4'd1;
             end
         end
     end
+
+    // Tell the equalizer of each rx_fclk reset that the core sees while it runs
+    assign rx_reset_seen = rx_was_running & !rx_running;
 
     // Flag replays that lost pairs
     // A FIFO drop or an rx_fclk reset in any cycle of a replay marks it, and
@@ -275,10 +279,12 @@ module core_control (
     end
 
     // Return the levels and the refusal the command leaves behind
-    // Like the status answer, these hold through a core reset.
+    // Like the status answer, these hold through a core reset. The replay
+    // loss toggle goes with the levels, so that an answer that shows a
+    // replay's end also shows its loss.
     always_ff @(posedge clk) begin
         if (run_state == RUN_RESPOND) begin
-            command_levels  <= {replay_active, record_full};
+            command_levels  <= {replay_lost, replay_active, record_full};
             command_refused <= refused;
         end
     end

@@ -61,6 +61,7 @@ module demod #(
     logic         live_discard;
     logic         config_load;
     logic         lms_enable;
+    logic         rx_reset_seen;
     logic         loop_enable;
     logic [3:0]   mu_shift;
     logic [3:0]   kp_shift;
@@ -107,7 +108,7 @@ module demod #(
     logic         command_acknowledge;
     logic         command_refused;
     logic [31:0]  command_read_data;
-    logic [1:0]   command_levels;
+    logic [2:0]   command_levels;
     logic         status_request;
     logic         status_acknowledge;
     status_t      status_data;
@@ -218,6 +219,7 @@ module demod #(
         .live_discard    (live_discard),
         .config_load     (config_load),
         .lms_enable      (lms_enable),
+        .rx_reset_seen   (rx_reset_seen),
         .loop_enable     (loop_enable),
         .mu_shift        (mu_shift),
         .kp_shift        (kp_shift),
@@ -312,6 +314,7 @@ module demod #(
         .mu_shift            (mu_shift),
         .kp_shift            (kp_shift),
         .ki_shift            (ki_shift),
+        .rx_reset_seen       (rx_reset_seen),
         .replay_request      (replay_request),
         .replay_passes       (replay_passes),
         .slip_request        (slip_request),

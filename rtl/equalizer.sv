@@ -14,6 +14,7 @@ module equalizer #(
   input  logic        live_discard,
   input  logic        config_load,
   input  logic        lms_enable,
+  input  logic        rx_reset_seen,
   input  logic        loop_enable,
   input  logic [3:0]  mu_shift,
   input  logic [3:0]  kp_shift,
@@ -48,6 +49,7 @@ module equalizer #(
   logic       loop_write;
   logic       advance_write;
   logic       regressor_late;
+  logic       timing_hold;
 
   // Alternate the slot phase every cycle
   always_ff @(posedge clk or negedge rst_n) begin
@@ -125,7 +127,7 @@ module equalizer #(
   // Decide the cycle-9 writes of the symbol in stage 8
   assign pairs_in_window = 3'(slot_history[0]) + 3'(slot_history[1]) + 3'(slot_history[2]) + 3'(slot_history[3]);
   assign symbol_write = valid_stage[8] & ~suppressed_stage[8];
-  assign update_allowed = lms_enable & (pairs_in_window >= 3'd3) & ~tap_save_active & ~tap_load_we;
+  assign update_allowed = lms_enable & ~timing_hold & (pairs_in_window >= 3'd3) & ~tap_save_active & ~tap_load_we;
   assign loop_write = symbol_write & loop_enable;
   assign advance_write = loop_write & ~replay_stage[8];
 
@@ -181,6 +183,8 @@ module equalizer #(
     .error_q       (error_q),
     .mu_shift      (mu_shift),
     .loop_enable   (loop_enable),
+    .rx_reset_seen (rx_reset_seen),
+    .timing_hold   (timing_hold),
     .loop_write    (loop_write),
     .advance_write (advance_write),
     .tap_load_we   (tap_load_we),

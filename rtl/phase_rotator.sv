@@ -13,6 +13,8 @@ module phase_rotator (
   input  logic [8:0]  error_q,
   input  logic [3:0]  mu_shift,
   input  logic        loop_enable,
+  input  logic        rx_reset_seen,
+  output logic        timing_hold,
   input  logic        loop_write,
   input  logic        advance_write,
   input  logic        tap_load_we,
@@ -320,18 +322,44 @@ module phase_rotator (
     .gated_clk (gain_clk)
   );
 
-  always_ff @(posedge gain_clk) begin
-    gain_p <= signed'(gain) >>> kp_shift;
-    gain_i <= signed'(gain) >>> ki_shift;
+  // Hold adaptation from an rx_fclk reset to the next tap load write
+  // The new pairing may be one sample off the taps. Once a block has measured
+  // the carrier's step, the NCO coasts at it and the taps keep their values
+  // until software has found the pairing and loads a profile.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      timing_hold <= 1'b0;
+    end else if (tap_load_we) begin
+      timing_hold <= 1'b0;
+    end else if (rx_reset_seen && advance_valid) begin
+      timing_hold <= 1'b1;
+    end
   end
 
-  // Add theta, frequency and the proportional term in carry-save form first
+  // A symbol in cycle 8 under the timing hold takes no phase error, and in
+  // cycle 9 it advances theta by the correction unit alone.
+  logic        coast;
+  logic [23:0] theta_rate;
+
+  logic [23:0] gain_held;
+
+  assign gain_held = timing_hold ? 24'd0 : gain;
+
+  always_ff @(posedge gain_clk) begin
+    gain_p <= signed'(gain_held) >>> kp_shift;
+    gain_i <= signed'(gain_held) >>> ki_shift;
+    coast  <= timing_hold;
+  end
+
+  assign theta_rate = coast ? correction_unit : frequency;
+
+  // Add theta, the rate and the proportional term in carry-save form first
   csa_tree #(
     .ROWS     (3),
     .WIDTH    (24),
     .OUT_ROWS (2)
   ) u_theta_tree (
-    .rows ({gain_p, frequency, theta}),
+    .rows ({gain_p, theta_rate, theta}),
     .sums (theta_pair)
   );
 
@@ -370,8 +398,12 @@ module phase_rotator (
 
   assign step = frequency + gain_p;
 
+  logic        advance_take;
+
+  assign advance_take = advance_write & ~coast;
+
   always_ff @(posedge clk) begin
-    if (advance_write) begin
+    if (advance_take) begin
       step_hold <= step;
     end
   end
@@ -418,7 +450,7 @@ module phase_rotator (
       advance_sum <= 33'd0;
       advance_count <= 10'd0;
     end else begin
-      step_stage <= {step_stage[0], advance_write};
+      step_stage <= {step_stage[0], advance_take};
       if (step_stage[1]) begin
         advance_count <= block_last ? 10'd256 : advance_count + 10'd1;
         if (block_last) begin

@@ -42,6 +42,7 @@ module sample_store (
     logic        take_discard;
     logic [39:0] live_pair;
     logic [19:0] held_sample;
+    logic        held_valid;
     logic        slipped;
     logic [1:0]  jump_pending;
 
@@ -82,7 +83,7 @@ module sample_store (
     // Commands and record reads act on the edge that ends the second cycle.
     assign slot_first   = !slot_last;
     assign fifo_pop     = slot_first & !fifo_empty;
-    assign take_live    = fifo_pop & !replaying;
+    assign take_live    = fifo_pop & !replaying & (held_valid | !slipped);
     assign take_discard = fifo_pop & replaying;
 
     // Form the pair
@@ -152,16 +153,25 @@ module sample_store (
     end
 
     // Hold the later sample for slipped pairing
+    // A sample held from before an rx_fclk reset is not paired with the new
+    // segment: while the core sees the domain in reset the mark clears, and
+    // the first FIFO pair after it only loads the held sample.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             slipped     <= 1'b0;
             held_sample <= 20'd0;
+            held_valid  <= 1'b0;
         end else begin
             if (slip_accept) begin
                 slipped <= !slipped;
             end
             if (fifo_pop) begin
                 held_sample <= fifo_data[39:20];
+            end
+            if (!rx_running) begin
+                held_valid <= 1'b0;
+            end else if (fifo_pop) begin
+                held_valid <= 1'b1;
             end
         end
     end

@@ -84,7 +84,7 @@ reason = "each reset is asserted asynchronously and released through reset_sync 
 scheme = "other"
 from = ["hresetn"]
 modes = ["func"]
-reason = "AHB-Lite releases HRESETn synchronously to HCLK, so the address-phase and response flops take it directly and answer the first transfer after the release; the rest of the slave takes it through reset_sync"
+reason = "AHB-Lite releases HRESETn synchronously to HCLK, so the address-phase and response flops take it directly and answer the first transfer after the release, and the SDC times its recovery and removal against hclk at the AHB budget; the rest of the slave takes it through reset_sync"
 
 [[crossing]]
 scheme = "other"
@@ -122,7 +122,7 @@ reason = "FIFO words are read only behind the synchronized write pointer"
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb_regs.config_data", "u_ahb_regs.command_data"]
-reason = "configuration and command words are held from request to acknowledge of the four-phase handshake, and the core takes them on its synchronized request"
+reason = "configuration and command words are held from request to acknowledge of the four-phase handshake, and the core takes them on its synchronized request. They have no reset and load only while the handshake is out of reset and idle, so an hresetn that clears a request the core has already seen leaves the word that the core takes unchanged"
 
 [[crossing]]
 scheme = "qualified"
