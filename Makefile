@@ -29,7 +29,7 @@ CTS_HOOKS = flow/clock_trees.tcl flow/post_cts.tcl flow/broadcast_trees.tcl flow
 ROUTE_HOOKS = flow/global_route.tcl flow/padding.tcl
 
 .PHONY: all views synth floorplan place placed early check-floorplan power-sources cts grt route eco fix gds \
-  scan-flush four-state lane-report clock-targets spare-report lane-table handoff picture-placed picture-routed signoff ci clean-flow \
+  scan-flush four-state reset-timing lane-report clock-targets spare-report lane-table handoff picture-placed picture-routed signoff ci clean-flow \
   lockstep power-breakdown power-estimate
 
 all: place
@@ -119,6 +119,12 @@ CHECK_NAME = $(basename $(notdir $(CHECK_ODB)))
 scan-flush:
 	scripts/scan_flush.sh $(CHECK_ODB)
 
+# Recovery and removal checks against hclk at the flops that hresetn resets
+reset-timing:
+	TIMING_ODB=$(CHECK_ODB) TIMING_CORNER=slow TIMING_SDC="constraints/demod.sdc constraints/demod_scan.sdc" \
+	  TIMING_SLOW_LIBS="$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIBS)" \
+	  openroad -no_init -no_splash -threads 4 -exit scripts/reset_timing.tcl
+
 four-state: scan-flush
 	FOUR_STATE_WORK=build/fourstate/$(CHECK_NAME) scripts/four_state.sh build/scan/$(CHECK_NAME)/$(CHECK_NAME).v
 
@@ -199,7 +205,7 @@ SIGNOFF_OUT ?= build/signoff
 SIGNOFF_FLAGS ?=
 signoff: gds
 	signoff run signoff/demod.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
-	$(MAKE) --no-print-directory scan-flush four-state CHECK_ODB=$(RESULTS)/6_final.odb
+	$(MAKE) --no-print-directory scan-flush four-state reset-timing CHECK_ODB=$(RESULTS)/6_final.odb
 	$(MAKE) --no-print-directory -k lane-report clock-targets \
 	  REPORT_SPEF_slow=$(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef REPORT_SPEF_fast=$(SIGNOFF_OUT)/parasitics/ff_n40C_1v95.spef
 	$(MAKE) --no-print-directory spare-report
@@ -243,9 +249,9 @@ ci-checks:
 
 ci-flow:
 	@$(TIMED) "flow through global placement" $(MAKE) --no-print-directory place
-	@$(MAKE) --no-print-directory -j3 --output-sync=line ci-early ci-floorplan ci-scan
+	@$(MAKE) --no-print-directory -j4 --output-sync=line ci-early ci-floorplan ci-scan ci-reset
 
-.PHONY: ci-early ci-floorplan ci-scan
+.PHONY: ci-early ci-floorplan ci-scan ci-reset
 ci-early:
 	@$(TIMED) "early sign-off on the placed database" \
 	  signoff run signoff/demod.toml --early $(CI_ODB) --out build/signoff-ci-early
@@ -256,6 +262,9 @@ ci-floorplan:
 ci-scan:
 	@$(TIMED) "scan flush and four-state reset check" \
 	  $(MAKE) --no-print-directory scan-flush four-state CHECK_ODB=$(CI_ODB)
+
+ci-reset:
+	@$(TIMED) "hresetn recovery and removal checks" $(MAKE) --no-print-directory reset-timing CHECK_ODB=$(CI_ODB)
 
 clean-flow:
 	rm -rf $(FLOW_WORK)
