@@ -149,8 +149,9 @@ Decoder port
 A word moves when ``dec_valid`` and ``dec_ready`` are both high at a rising
 edge of ``core_clk``. ``dec_valid``, ``dec_data`` and ``dec_block_start`` hold
 while ``dec_ready`` is low. Each block is 1,024 words, the metrics of 1,024
-consecutive live symbols, and ``dec_block_start`` is high with its first word
-only. ``dec_ready`` may stay low for any time. Symbols that find both banks
+live symbols in order, and ``dec_block_start`` is high with its first word
+only. The symbols of a block are consecutive, except that a block that spans
+a reset of ``rx_fclk`` lacks the symbols that the jump suppression drops. ``dec_ready`` may stay low for any time. Symbols that find both banks
 full are dropped and counted in ``METRIC_DROPS``, and ``METRIC_DROP`` is set.
 
 Each word holds eight 4-bit two's-complement metrics:
@@ -173,10 +174,11 @@ AHB-Lite slave
 The slave takes 32-bit word transfers (``hsize`` = 2) with ``haddr[1:0]`` =
 0. Every other size or alignment, an address not in the table, and a write to
 a read-only register end with a two-cycle ERROR response and change nothing.
-Reads of ``CMD`` and of write-only fields return 0. An IDLE or BUSY transfer
-gets an OKAY response with no wait.
+Reads of write-only fields return 0. An IDLE or BUSY transfer gets an OKAY
+response with no wait.
 
-Transfers to ``CMD`` and to ``TAP_DATA`` go to the core. The data phase is
+Writes to ``CMD`` and every transfer to ``TAP_DATA`` go to the core. A read
+of ``CMD`` returns 0 with OKAY at once, also while the core is in reset. The data phase is
 held with ``hreadyout`` low until the core acknowledges, which takes about 6
 ``hclk`` cycles plus the command's own time, and ends with ERROR when the core
 domain is in reset or enters reset before the acknowledge, or when the core
@@ -239,7 +241,8 @@ Registers
      - WO
      -
      - bits 3:0 opcode (1 ``SAVE``, 2 ``LOAD``, 3 ``REPLAY``, 4 ``SLIP``),
-       bits 6:4 profile, bits 11:8 pass count
+       bits 6:4 profile, bits 11:8 pass count. Any other opcode ends with
+       ERROR and changes nothing
    * - 0x01C
      - ``TAP_ADDR``
      - RW
@@ -266,6 +269,8 @@ Registers
      - 0
      - bits 25:0 error power ``P``
 
+Bits that no field names read 0, and writes to them are ignored.
+
 ``irq`` is high while any bit of ``STATUS[4:0] & IRQ_ENABLE[4:0]`` is set,
 one ``hclk`` cycle after a read would show it. A sticky bit that is set in
 the same ``hclk`` cycle as a write of 1 to it stays set.
@@ -279,8 +284,10 @@ Configuration transfer
 ``CTRL``, ``MU`` and ``LOOP_GAIN`` form the configuration. The slave sends
 the complete configuration to the core through a four-phase handshake after
 every write to one of them and after either domain leaves reset.
-``CONFIG_PENDING`` is set until the core holds the values that the registers
-show. The configuration word, like the command word, is held from request to
+``CONFIG_PENDING`` reads 1 from a write to ``CTRL``, ``MU`` or ``LOOP_GAIN``,
+even of the values that the core holds, from the end of an ``hresetn`` reset,
+and while the slave sees the core in reset, until the core has taken the
+configuration that the slave sent. The configuration word, like the command word, is held from request to
 acknowledge, also through an ``hresetn`` reset, so the core never takes a
 cleared or partly cleared word. After a core reset the core does not adapt, run the phase loop or accept
 a command until the first configuration has arrived.
@@ -315,8 +322,9 @@ The slave's two-flop synchronizer passes a core reset at the second
 late, and the slave acts on it at the next edge, which is called R below
 (the third or the fourth edge after the fall). A read whose data phase ends
 at R is the first to show the reset. From R, ``CORE_IN_RESET`` reads 1 and the count registers and
-level bits read 0. ``CORE_IN_RESET`` reads 0 again from the second ``hclk``
-edge after the core's own reset synchronizer releases, which is two
+level bits read 0. ``CORE_IN_RESET`` reads 0 again from the third ``hclk``
+edge after the core's own reset synchronizer releases (the fourth when the
+slave's synchronizer resolves late), and the core's synchronizer releases two
 ``core_clk`` edges after ``core_rst_n`` rises. Because the answers that the
 slave takes in the cycles before R can be discarded, an event that the core
 counts less than 20 ``hclk`` cycles (400 ns) before ``core_rst_n`` falls may
@@ -350,8 +358,8 @@ A core reset ends a replay at once, and the replay's corrections are lost
 with the core's state. ``REPLAY_LOST`` is set at edge R when the last replay
 level that the slave took at R or before, from a snapshot or from the
 acknowledge of a command, is 1. This covers a replay that ``REPLAY_BUSY``
-shows running, and also a ``REPLAY`` that the slave answers at R, for which
-the reset clears ``REPLAY_BUSY`` before it ever reads 1. ``REPLAY_LOST``
+shows running, and also a ``REPLAY`` that the slave answers at R - 1, for
+which the reset clears ``REPLAY_BUSY`` before it ever reads 1. ``REPLAY_LOST``
 reads 1 from R, the same edge from which ``REPLAY_BUSY`` reads 0, so no read
 shows a replay that the reset ended as finished and good. "Where requests
 meet" gives the outcome of a command for each edge at which the slave can
@@ -359,8 +367,7 @@ answer it.
 
 To use the flag, clear ``REPLAY_LOST`` while no replay runs, issue
 ``REPLAY`` and wait until ``REPLAY_BUSY`` reads 0. ``REPLAY_LOST`` is then 0
-for a good replay and 1 for a lost one. Write 0 to the bits of ``IRQ_ENABLE``
-and ``STATUS`` that the table does not name.
+for a good replay and 1 for a lost one.
 
 Commands
 --------
@@ -426,30 +433,29 @@ Where requests meet
    * - a replay or slip while a metric block is partly written
      - the partial block is abandoned and the next block starts at its first
        word
-   * - a command that the slave has not answered by edge R
-     - dropped: the slave answers ERROR at edge R + 1, the transfer ends at
-       R + 3, and ``CMD_DROPPED`` reads 1 from R + 1
+   * - a command that the slave has not answered before edge R
+     - dropped: the slave answers ERROR at edge R, the transfer ends at
+       R + 2, and ``CMD_DROPPED`` reads 1 from R + 1
    * - a command pending at an ``hclk`` reset
      - completes in the core, and its acknowledge is discarded
    * - a command written after a configuration write
      - the command waits until that configuration has arrived in the core
    * - ``REPLAY_LOST`` set in the cycle of a write of 1 to it
-     - the set wins, and the bit reads 1
+     - the set wins, and the bit reads 1. A write of 1 to ``REPLAY_LOST``
+       whose data phase ends at R or later clears the bit that a core reset
+       sets at R. One that ends at R - 1 or before leaves it set
    * - a core reset while ``REPLAY_BUSY`` reads 1
      - the replay ends and ``REPLAY_LOST`` reads 1 from R
    * - an accepted ``REPLAY`` that the slave answers at edge R - 1 or before
        (the transfer ends at R or before)
-     - ``REPLAY_BUSY`` reads 1 from the answer until R, and ``REPLAY_LOST``
-       reads 1 from R
-   * - an accepted ``REPLAY`` that the slave answers at edge R (the transfer
-       ends OKAY at R + 1)
-     - ``REPLAY_BUSY`` never reads 1, and ``REPLAY_LOST`` reads 1 from R
+     - ``REPLAY_BUSY`` reads 1 from the end of the transfer until R, so never
+       for an answer at R - 1, and ``REPLAY_LOST`` reads 1 from R
    * - a core reset between the start of a replay and its acknowledge, so
-       that the slave has not answered the ``REPLAY`` by edge R
+       that the slave has not answered the ``REPLAY`` before edge R
      - the ``REPLAY`` command is dropped, so ``CMD_DROPPED`` is set and
        ``REPLAY_LOST`` is not
-   * - a refused ``REPLAY`` that the slave answers at edge R or before (the
-       transfer ends with ERROR at R + 2 or before)
+   * - a refused ``REPLAY`` that the slave answers at edge R - 1 or before
+       (the transfer ends with ERROR at R + 1 or before)
      - neither ``CMD_DROPPED`` nor ``REPLAY_LOST`` is set by it
    * - a snapshot answer without the core's mark (taken in the cycles before
        R)

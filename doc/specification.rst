@@ -103,8 +103,10 @@ A reset of one domain alone has these effects:
   arrived. A running replay ends, and ``REPLAY_LOST`` is set if the slave
   has seen the replay start (interface specification, Replay loss flag).
 * ``rx_rst_n`` alone: the sample pairing restarts at an arbitrary sample, so
-  the core sets the sticky ``TIMING_LOST`` status bit and its interrupt. The
-  new pairing may be one sample off the taps. If advance valid is set (a
+  the core sets the sticky ``TIMING_LOST`` status bit and its interrupt.
+  ``TIMING_LOST`` is set for each entry of the ``rx_fclk`` domain into reset
+  that the core sees while it runs. A domain that is still in reset when the
+  core leaves reset sets nothing. The new pairing may be one sample off the taps. If advance valid is set (a
   block of phase steps has completed since the core reset, Phase advance),
   then from the cycle in which the core sees the domain enter reset until the
   next tap load write the core holds adaptation (the timing hold): no symbol
@@ -359,7 +361,8 @@ slot that finds the FIFO empty is a bubble.
 The ``SLIP`` command moves the pairing by one sample. The store keeps the later
 sample of each FIFO pair and passes ``{held s1, new s0}`` as the pair, so the
 symbol instant moves from the first to the second sample of each FIFO pair, or
-back. A slip restarts the record. A sample held from before a reset of the
+back. A slip restarts the record. The slip is kept through a reset of
+``rx_fclk`` and through a replay, and a core reset clears it. A sample held from before a reset of the
 ``rx_fclk`` domain is never paired: the first FIFO pair after the reset only
 replaces it, so the first pair after the jump holds new samples only.
 
@@ -546,6 +549,9 @@ Tap update (cycle 9), for each tap ``k`` with regressor ``r = x[k+8]`` or
 Error power (cycle 9)::
 
    P = P - (P >> 8) + e_i * e_i + e_q * e_q         (26-bit unsigned)
+
+Every symbol that passes the jump suppression updates ``P``, live or
+replayed, whatever ``LMS_ENABLE`` and ``LOOP_ENABLE``.
 
 Phase loop
 ~~~~~~~~~~
@@ -801,7 +807,8 @@ is buffers 2 and 3. The writer fills one bank with the metrics of live symbols
 that pass the jump suppression. When a bank is full the writer hands it to the
 decoder side and moves to the other bank if that bank is free. If it is not,
 symbols are dropped and counted until it frees, and the next block starts with
-the next symbol. A replay or a slip abandons the partly written block.
+the next symbol. A replay or a slip abandons the partly written block. A reset
+of ``rx_fclk`` does not abandon it.
 
 The decoder side reads a full bank one word a cycle while ``dec_ready`` is
 high, through a skid buffer, and frees the bank after its last word. Block
