@@ -140,7 +140,9 @@ bench run is one of the ``+test=`` runs of the top-level testbench
        A profile trained on the other phase then puts every decision half a
        symbol off, and no number of replays helps.
      - ``SLIP`` command that moves the pairing by one sample and restarts the
-       record. Recovery is load, error-power check, slip if high, replay.
+       record. After the reset the core holds LMS and the phase loop, with
+       the NCO coasting at the phase advance, until a profile load. Recovery
+       is error-power check, slip if high, load, replay.
      - Bench run ``replay`` (slip in both phases, recovery sequence)
    * - DR-13
      - high
@@ -160,9 +162,11 @@ bench run is one of the ``+test=`` runs of the top-level testbench
        OKAY without effect.
      - Address-phase and response flops reset straight from ``hresetn``. A
        transfer taken early is held with ``hreadyout`` low until the slave
-       is out of reset.
+       is out of reset. The release is timed against ``hclk`` at the AHB
+       input budget, so recovery and removal are checked at those flops.
      - Bench runs ``resets`` and ``ahb`` (transfer in the first ``hclk``
-       cycle after release)
+       cycle after release); ``make reset-timing`` and the sign-off's
+       recovery and removal slack
    * - DR-15
      - medium
      - After a reset of one domain alone, the registers and the core's copy
