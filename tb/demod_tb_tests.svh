@@ -2502,11 +2502,11 @@
   endtask
 
   // Sweep core_rst_n over a REPLAY so that the slave answers it in each hclk cycle around edge R,
-  // where the slave sees the reset. STATUS is read back to back after the transfer. Edges are
+  // where the slave acts on the reset. STATUS is read back to back after the transfer. Edges are
   // counted from H0, the hclk edge 1 ns before core_rst_n falls, and a transfer or read is
   // placed at the edge where the bench samples its end, one after the answer for OKAY and two
-  // after it for ERROR. R is H0 + 2 or H0 + 3, so an OKAY ends at H0 + 4 at the latest and a
-  // dropped REPLAY, answered at R + 1, ends at H0 + 5 or H0 + 6.
+  // after it for ERROR. R is H0 + 3 or H0 + 4, so an OKAY ends at H0 + 5 at the latest and a
+  // dropped REPLAY, answered at R + 1, ends at R + 3, H0 + 6 or H0 + 7.
   task automatic replay_around_reset_edge();
     localparam int READS = 10;
     bit [31:0] status;
@@ -2585,13 +2585,13 @@
                      cycles, dropped_now ? "ERROR" : "OKAY", end_edge, first_reset_read, status));
       if (dropped_now) begin
         error_ends.push_back(end_edge);
-        if (end_edge < 5 || end_edge > 6)
-          fail($sformatf("REPLAY dropped with its transfer ending at H0 + %0d, expected R + 3 (H0 + 5 or 6)", end_edge));
+        if (end_edge < 6 || end_edge > 7)
+          fail($sformatf("REPLAY dropped with its transfer ending at H0 + %0d, expected R + 3 (H0 + 6 or 7)", end_edge));
         if (!status[CMD_DROPPED] || status[REPLAY_LOST])
           fail($sformatf("REPLAY dropped at H0 + %0d: STATUS %08h, expected CMD_DROPPED set and REPLAY_LOST clear", end_edge, status));
       end else begin
         okay_ends.push_back(end_edge);
-        if (end_edge > 4) fail($sformatf("REPLAY ended OKAY at H0 + %0d, after R", end_edge));
+        if (end_edge > 5) fail($sformatf("REPLAY ended OKAY at H0 + %0d, after R + 1", end_edge));
         if (status[CMD_DROPPED] || !status[REPLAY_LOST])
           fail($sformatf("REPLAY OKAY at H0 + %0d: STATUS %08h, expected REPLAY_LOST set and CMD_DROPPED clear", end_edge, status));
       end
@@ -2612,7 +2612,7 @@
     at_latest = 0;
     before_latest = 0;
     foreach (okay_ends[n]) begin
-      if (okay_ends[n] > latest) fail($sformatf("REPLAY around R: OKAY at H0 + %0d, after the edge of R", okay_ends[n]));
+      if (okay_ends[n] > latest) fail($sformatf("REPLAY around R: OKAY at H0 + %0d, after R + 1", okay_ends[n]));
       if (okay_ends[n] == latest) at_latest++;
       if (okay_ends[n] == latest - 1) before_latest++;
     end
