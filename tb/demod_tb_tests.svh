@@ -1588,6 +1588,7 @@
       if (good) step($sformatf("block %0d after the loads equals expect_frozen_even", block));
     end
     expect_register(FIFO_OVERFLOWS, 0, "profiles");
+    lost_replay_answers();
   endtask
 
   task automatic test_backpressure();
@@ -2619,3 +2620,5 @@
     if (at_latest == 0 || before_latest == 0)
       fail($sformatf("REPLAY around R: the sweep gave no OKAY at H0 + %0d or at H0 + %0d", latest, latest - 1));
   endtask
+
+  `include "demod_tb_handshake.svh"

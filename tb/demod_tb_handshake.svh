@@ -1,0 +1,136 @@
+// Handshake and pairing checks
+
+  // Give a sequence its own time on the watchdog
+  task automatic extend_watchdog(input real length_us);
+    if (watchdog_us < $realtime / 1000.0 + length_us) watchdog_us = $realtime / 1000.0 + length_us;
+  endtask
+
+  // Lost replay read through command answers
+  localparam int ANSWER_WORD = 3;
+  localparam int ANSWER_SCRATCH = 7;
+  localparam int ANSWER_POINTS = 6;
+  localparam int ANSWER_DELAY = 4;
+
+  // Name an answer kind
+  function automatic string answer_name(int kind);
+    return kind == 0 ? "TAP_DATA read" : kind == 1 ? "LOAD" : "SAVE";
+  endfunction
+
+  // Run one command or TAP_DATA read and one STATUS read back to back
+  task automatic answer_pair(input int kind, output bit error, output bit [31:0] data, output bit [31:0] status,
+                             output realtime command_end);
+    u_ahb.clear();
+    case (kind)
+      0: u_ahb.add(2, 1, 0, TAP_DATA, 3'd2, 0);
+      1: u_ahb.add(2, 1, 1, CMD, 3'd2, command_word(LOAD, 0, 0));
+      default: u_ahb.add(2, 1, 1, CMD, 3'd2, command_word(SAVE, ANSWER_SCRATCH, 0));
+    endcase
+    u_ahb.add(2, 1, 0, STATUS, 3'd2, 0);
+    u_ahb.start(0);
+    error = u_ahb.list_error[0] | u_ahb.list_error[1];
+    data = u_ahb.list_rdata[0];
+    status = u_ahb.list_rdata[1];
+    command_end = u_ahb.list_end[0];
+  endtask
+
+  // Lose a replay to rx_rst_n and read STATUS after each answer from 3 us before its end
+  task automatic lost_replay_point(input int kind, input int passes, input int delay, input real offset_ns,
+                                   input string what);
+    bit [31:0] status;
+    bit [31:0] data;
+    bit error;
+    realtime accepted;
+    realtime finish;
+    realtime command_end;
+    int answers;
+    real busy_us;
+
+    wait_status_bit(RECORD_FULL, 1, 25.0, {what, ": RECORD_FULL before the replay"});
+    clear_sticky();
+    write_register(TAP_ADDR, ANSWER_WORD);
+
+    // Hold the REPLAY a few hclk cycles. The read that saw RECORD_FULL came with a snapshot, so
+    // the delay moves the replay's end away from the snapshots, where a command's answer can be
+    // the first to show it.
+    repeat (delay) @(posedge hclk);
+    run_command(REPLAY, 0, passes, $sformatf("%s: REPLAY %0d", what, passes));
+    accepted = $realtime;
+    finish = accepted + passes * pass_ns();
+
+    repeat (100) @(posedge core_clk);
+    u_rx.pulse_reset_now(200.0);
+
+    // Start the answers a sweep offset into the last 3 us
+    #(finish - 3000.0 + offset_ns - $realtime);
+    answers = 0;
+    do begin
+      answer_pair(kind, error, data, status, command_end);
+      answers++;
+      if (error) fail($sformatf("%s: %s or STATUS ended with ERROR during the replay", what, answer_name(kind)));
+      if (kind == 0 && data != u_cases.profile_trained[ANSWER_WORD])
+        fail($sformatf("%s: TAP_DATA read returned %08h, the word is %08h", what, data, u_cases.profile_trained[ANSWER_WORD]));
+      if (status[REPLAY_BUSY] && status[REPLAY_LOST])
+        step($sformatf("%s: STATUS %08h after the %s, REPLAY_LOST already set while REPLAY_BUSY reads 1", what, status,
+                       answer_name(kind)));
+    end while (status[REPLAY_BUSY] && $realtime < finish + 5000.0);
+    if (status[REPLAY_BUSY]) begin
+      fail($sformatf("%s: replay still busy %0.1f us after its end", what, ($realtime - finish) / 1000.0));
+      return;
+    end
+
+    busy_us = (command_end - accepted) / 1000.0;
+    step($sformatf("%s: STATUS %08h in the read right after the %s whose transfer ended %0.3f us after the REPLAY, answer %0d",
+                   what, status, answer_name(kind), busy_us, answers));
+    if (!status[REPLAY_LOST])
+      fail($sformatf("%s: STATUS %08h in the read right after the %s, REPLAY_BUSY 0 and REPLAY_LOST 0 after a lost replay",
+                     what, status, answer_name(kind)));
+    if (busy_us < (passes * pass_ns() - 1000.0) / 1000.0 || busy_us > (passes * pass_ns() + 1500.0) / 1000.0)
+      fail($sformatf("%s: replay of %0d passes busy for %0.2f us", what, passes, busy_us));
+
+    // Check that the flag stays with back-to-back reads
+    u_ahb.clear();
+    for (int n = 0; n < 6; n++) u_ahb.add(2, 1, 0, STATUS, 3'd2, 0);
+    u_ahb.start(0);
+    for (int n = 0; n < 6; n++)
+      if (u_ahb.list_rdata[n][REPLAY_BUSY] || !u_ahb.list_rdata[n][REPLAY_LOST])
+        fail($sformatf("%s: STATUS read %0d after the end reads %08h, expected REPLAY_LOST 1 and REPLAY_BUSY 0", what,
+                       n + 1, u_ahb.list_rdata[n]));
+  endtask
+
+  // Sweep the answers of TAP_DATA read, LOAD and SAVE across the end of a lost replay
+  task automatic lost_replay_answers();
+    word_list taps;
+    bit [31:0] status;
+    bit [31:0] data;
+    bit error;
+    realtime command_end;
+    extend_watchdog(1500.0);
+    step("lost replay: a TAP_DATA read, LOAD or SAVE and one STATUS read back to back across the end of a replay lost to rx_rst_n");
+    run_command(LOAD, 0, 0, "lost replay: LOAD 0");
+    for (int kind = 0; kind < 3; kind++) begin
+      realtime start;
+      real period;
+      real spacing;
+
+      // Measure one answer pair outside a replay
+      write_register(TAP_ADDR, ANSWER_WORD);
+      start = $realtime;
+      answer_pair(kind, error, data, status, command_end);
+      period = $realtime - start;
+      spacing = period / ANSWER_POINTS;
+      step($sformatf("lost replay: %s and STATUS take %0.0f ns, swept in %0d steps of %0.1f ns", answer_name(kind),
+                     period, ANSWER_POINTS, spacing));
+
+      for (int point = 0; point < ANSWER_POINTS; point++) begin
+        int passes;
+        passes = point == ANSWER_POINTS - 1 ? 2 : 1;
+        lost_replay_point(kind, passes, ANSWER_DELAY, point * spacing,
+                          $sformatf("lost replay, %s at %0.0f ns, REPLAY %0d", answer_name(kind), point * spacing, passes));
+      end
+    end
+
+    // Check the saves made during the replays
+    read_profile(ANSWER_SCRATCH, taps);
+    if (taps != u_cases.profile_trained)
+      fail($sformatf("lost replay: profile %0d after SAVE during the replays holds%s", ANSWER_SCRATCH, words_text(taps)));
+  endtask
