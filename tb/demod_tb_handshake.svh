@@ -1,5 +1,13 @@
 // Handshake and pairing checks
 
+  // Name a pairing
+  function automatic string pairing_name(bit odd);
+    string name;
+    if (odd) name = "odd";
+    else name = "even";
+    return name;
+  endfunction
+
   // Give a sequence its own time on the watchdog
   task automatic extend_watchdog(input real length_us);
     if (watchdog_us < $realtime / 1000.0 + length_us) watchdog_us = $realtime / 1000.0 + length_us;
@@ -133,4 +141,97 @@
     read_profile(ANSWER_SCRATCH, taps);
     if (taps != u_cases.profile_trained)
       fail($sformatf("lost replay: profile %0d after SAVE during the replays holds%s", ANSWER_SCRATCH, words_text(taps)));
+  endtask
+
+  // Slipped pairing through an rx_fclk reset
+
+  // Check that a block follows a pairing from one of its words to its end
+  function automatic bit follows(int block, int index, bit odd, longint pair);
+    bit [31:0] expected;
+    for (int j = index; j < BLOCK; j++)
+      if (u_cases.frozen_word(odd, pair + j - index, expected) && expected != u_sink.word(block, j)) return 0;
+    return 1;
+  endfunction
+
+  // Check the block that holds the jump. It must hold words of the old pairing and then the new
+  // pairing from its first word after the suppressed symbols, with no word between.
+  task automatic slipped_jump_block(input int first, input longint old_pair, input bit odd, input longint new_pair,
+                                    input string what);
+    bit [31:0] expected;
+    bit [31:0] old_word;
+    int block;
+    int prefix;
+    int length;
+    block = first;
+    forever begin
+      wait_block(block, 150.0, what);
+      if (!u_sink.complete(block)) return;
+      if (!block_matches(block, link_odd, old_pair)) break;
+      old_pair += BLOCK;
+      block++;
+    end
+
+    if (!u_cases.frozen_word(odd, new_pair, expected))
+      fail($sformatf("%s: bench: pair %0d has no reference word, so the first word after the jump is not checked", what,
+                     new_pair));
+    prefix = 0;
+    while (prefix < BLOCK && (!u_cases.frozen_word(link_odd, old_pair + prefix, old_word)
+                              || old_word == u_sink.word(block, prefix))) prefix++;
+    length = -1;
+    for (int l = prefix; l >= 0 && length < 0; l--) if (follows(block, l, odd, new_pair)) length = l;
+
+    if (length < 0) begin
+      link_pair = new_pair + BLOCK - prefix;
+      if (prefix + 1 < BLOCK && follows(block, prefix + 1, odd, new_pair)) begin
+        fail($sformatf("%s: block %0d holds %0d words of the old pairing, then %08h, then the %s pairing from pair %0d. The extra word's window mixes a sample from before the reset with new ones",
+                       what, block, prefix, u_sink.word(block, prefix), pairing_name(odd), new_pair));
+        link_pair = new_pair + BLOCK - prefix - 1;
+      end else if (prefix + 1 < BLOCK && follows(block, prefix + 1, odd, new_pair + 1))
+        fail($sformatf("%s: block %0d holds %0d words of the old pairing, then %08h where the %s pairing has %08h at pair %0d, then the new pairing",
+                       what, block, prefix, u_sink.word(block, prefix), pairing_name(odd), expected, new_pair));
+      else
+        fail($sformatf("%s: block %0d holds %0d words of the old pairing and then words unlike the %s pairing from pair %0d",
+                       what, block, prefix, pairing_name(odd), new_pair));
+      link_odd = odd;
+      link_block = block + 1;
+      return;
+    end
+    step($sformatf("%s: block %0d holds %0d words of the old pairing, then the %s pairing from pair %0d, first word %08h",
+                   what, block, length, pairing_name(odd), new_pair, u_sink.word(block, length)));
+    link_odd = odd;
+    link_pair = new_pair + BLOCK - length;
+    link_block = block + 1;
+  endtask
+
+  // Reset rx_fclk while slipped, with the first FIFO pair starting on a sample of the given parity
+  task automatic slipped_rx_reset(input bit fifo_odd);
+    bit [31:0] status;
+    string what;
+    int first;
+    longint sample;
+    longint old_pair;
+    what = $sformatf("slipped, rx_rst_n with FIFO pairs from %s samples", pairing_name(fifo_odd));
+    clear_sticky();
+    capture_alignment(what, first, old_pair);
+
+    u_rx.pulse_reset(RX_RESET_NS, fifo_odd, 0.0);
+    sample = u_rx.first_paired_sample();
+    if (sample_parity(sample) != fifo_odd) fail("bench: rx reset released on the wrong sample parity");
+    step($sformatf("%s: the first FIFO pair starts at sample %0d, so the first slipped pair starts at sample %0d", what,
+                   sample, sample + 1));
+
+    #2000;
+    read_status(status);
+    if (!status[TIMING_LOST]) fail($sformatf("%s: TIMING_LOST not set after rx_rst_n", what));
+    slipped_jump_block(first, old_pair, !fifo_odd, sample_pair(sample + 1) + HEAD, what);
+  endtask
+
+  // Slip, then reset rx_fclk on each FIFO pairing and slip back
+  task automatic slipped_rx_resets();
+    step("SLIP, then rx_rst_n for 128 ns on each FIFO pairing: every word after the jump on the frozen-tap reference");
+    extend_watchdog(1000.0);
+    slip_and_check("slipped pairing");
+    slipped_rx_reset(0);
+    slipped_rx_reset(1);
+    slip_and_check("SLIP back after the slipped rx_rst_n");
   endtask

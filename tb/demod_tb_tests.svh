@@ -2122,6 +2122,7 @@
     step("rx_rst_n alone for 128 ns in mid-traffic");
     write_register(IRQ_ENABLE, $urandom_range(31) | 32'h2);
     rx_reset_to_phase(1'($urandom), "rx_rst_n alone");
+    slipped_rx_resets();
 
     // Reset hclk alone
     step("hresetn alone for 160 ns in mid-traffic, from random registers");
