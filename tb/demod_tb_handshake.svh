@@ -235,3 +235,137 @@
     slipped_rx_reset(1);
     slip_and_check("SLIP back after the slipped rx_rst_n");
   endtask
+
+  // Tap store reads
+  typedef int int_list [$];
+
+  // Read tap store words with TAP_ADDR writes and TAP_DATA reads back to back, eight to a list
+  task automatic read_words(input int_list addresses, output word_list words);
+    words = {};
+    for (int first = 0; first < addresses.size(); first += 8) begin
+      int count;
+      count = addresses.size() - first < 8 ? addresses.size() - first : 8;
+      u_ahb.clear();
+      for (int n = 0; n < count; n++) begin
+        u_ahb.add(2, 1, 1, TAP_ADDR, 3'd2, addresses[first + n]);
+        u_ahb.add(2, 1, 0, TAP_DATA, 3'd2, 0);
+      end
+      u_ahb.start(0);
+      for (int n = 0; n < count; n++) begin
+        if (u_ahb.list_error[2 * n] || u_ahb.list_error[2 * n + 1])
+          fail($sformatf("TAP_DATA read at word %0d ended with ERROR", addresses[first + n]));
+        words.push_back(u_ahb.list_rdata[2 * n + 1]);
+      end
+    end
+  endtask
+
+  // List the words of a profile
+  function automatic int_list profile_addresses(int profile);
+    int_list addresses;
+    for (int k = 0; k < TAPS; k++) addresses.push_back(32 * profile + k);
+    return addresses;
+  endfunction
+
+  // Configuration transfer through hresetn
+  localparam int CONFIG_OFFSETS = 12;
+  localparam real CONFIG_FIRST_NS = 3.0;
+  localparam real CONFIG_STEP_NS = 7.5;
+
+  // Let a number of pairs through from a release of rx_rst_n, with rx_fclk locked to core_clk
+  task automatic flow_pairs(input int pairs);
+    u_rx.assert_reset();
+    u_rx.running = 1;
+    #(RX_RESET_NS + 40.0);
+    start_converter(u_cases.stream_static, 0);
+    u_rx.stop_after(2 * pairs);
+    wait (!u_rx.running);
+    #2000;
+  endtask
+
+  // Load the trained taps, set LMS on and send MU again, and save the taps after the pairs.
+  // With offset_ns at 0 or more, hresetn falls that long after the data phase of the second
+  // MU write ends and rises after the pairs.
+  task automatic configuration_case(input int shift, input int pairs, input real offset_ns, output word_list taps);
+    bit [31:0] rdata;
+    bit error;
+    int waits;
+    run_command(LOAD, 0, 0, "configuration through hresetn: LOAD 0");
+    write_register(CTRL, 1);
+    write_register(MU, shift);
+    wait_config();
+    bus(1, MU, 3'd2, shift, rdata, error, waits);
+    if (error) fail("configuration through hresetn: MU write ended with ERROR");
+
+    if (offset_ns >= 0.0) begin
+      #(u_ahb.list_end[0] + offset_ns - $realtime);
+      hresetn = 0;
+    end
+    flow_pairs(pairs);
+    if (offset_ns >= 0.0) begin
+      @(posedge hclk);
+      #1;
+      hresetn = 1;
+    end
+
+    wait_config();
+    run_command(SAVE, 7, 0, "configuration through hresetn: SAVE 7");
+    read_words(profile_addresses(7), taps);
+    write_register(CTRL, 0);
+    wait_config();
+  endtask
+
+  // Sweep hresetn over a configuration transfer with LMS on
+  task automatic configuration_through_hresetn();
+    word_list loaded;
+    word_list reference [3];
+    word_list again;
+    word_list taps;
+    int pairs [3];
+    int stopped;
+    pairs = '{200, 250, 300};
+    extend_watchdog(1000.0);
+    step("hresetn across a configuration transfer with LMS on: samples at 75 MS/s while hresetn is low");
+    u_rx.assert_reset();
+    pulse_core_reset(CORE_RESET_NS);
+    write_register(CTRL, 0);
+    wait_config();
+
+    // Stop the converter, so that each flow starts locked to core_clk
+    u_rx.set_locked(core_high_ps, core_low_ps, (core_high_ps + core_low_ps) / 4);
+    u_rx.stop_after(u_rx.sample_index(u_rx.rising_edges) + 2);
+    wait (!u_rx.running);
+    read_profile(0, loaded);
+
+    // Take the reference from the same stimulus without the bus reset
+    for (int shift = 1; shift <= 3; shift++) begin
+      configuration_case(shift, pairs[shift - 1], -1.0, reference[shift - 1]);
+      step($sformatf("configuration through hresetn: LMS at MU_SHIFT %0d over %0d pairs gives%s", shift, pairs[shift - 1],
+                     words_text(reference[shift - 1])));
+      if (reference[shift - 1] == loaded)
+        fail($sformatf("configuration through hresetn: bench: LMS at MU_SHIFT %0d left the loaded taps unchanged", shift));
+    end
+    configuration_case(1, pairs[0], -1.0, again);
+    if (again != reference[0])
+      fail($sformatf("configuration through hresetn: bench: the same stimulus gave%s, then%s", words_text(reference[0]),
+                     words_text(again)));
+
+    // Sweep the fall of hresetn over the transfer of the second MU write
+    stopped = 0;
+    for (int n = 0; n < CONFIG_OFFSETS; n++) begin
+      real offset;
+      int shift;
+      string what;
+      offset = CONFIG_FIRST_NS + CONFIG_STEP_NS * n;
+      shift = n % 3 + 1;
+      what = $sformatf("hresetn %0.1f ns after the MU write, MU_SHIFT %0d, %0d pairs", offset, shift, pairs[shift - 1]);
+      configuration_case(shift, pairs[shift - 1], offset, taps);
+      if (taps == reference[shift - 1]) step($sformatf("%s: taps equal LMS without the reset", what));
+      else if (taps == loaded) begin
+        stopped++;
+        fail($sformatf("%s: taps are those loaded before the reset, so LMS stopped while the core kept CTRL 1", what));
+      end else
+        fail($sformatf("%s: taps%s, LMS without the reset gives%s", what, words_text(taps), words_text(reference[shift - 1])));
+    end
+    step($sformatf("configuration through hresetn: %0d of %0d offsets left the loaded taps", stopped, CONFIG_OFFSETS));
+    u_rx.set_free(16.0, 0.5);
+  endtask

@@ -2258,6 +2258,7 @@
     expect_pairing_after_load(link_odd, "end of the resets");
 
     gains_through_hresetn();
+    configuration_through_hresetn();
   endtask
 
   // With the centre spike, the constant sample (4, 29) leaves e = (-193, 207) and a phase error
