@@ -369,3 +369,205 @@
     step($sformatf("configuration through hresetn: %0d of %0d offsets left the loaded taps", stopped, CONFIG_OFFSETS));
     u_rx.set_free(16.0, 0.5);
   endtask
+
+  // Commands through hresetn
+  localparam int HRESET_WORD = 32 * 4 + 1;
+
+  // Take a profile from the expected tap store
+  function automatic word_list stored_profile(int profile);
+    word_list words;
+    for (int k = 0; k < TAPS; k++) words.push_back(store[32 * profile + k]);
+    return words;
+  endfunction
+
+  // Issue one command with hresetn falling a time after its address phase, then find what the core did
+  task automatic command_hresetn_case(input int kind, input real offset_ns, input int trial, input string name,
+                                      output bit done, output bit acknowledged);
+    word_list source;
+    word_list loaded;
+    word_list taps;
+    word_list words;
+    bit [31:0] wdata;
+    bit [31:0] rdata;
+    bit [31:0] status;
+    bit [31:0] data;
+    bit [11:0] address;
+    bit error;
+    int waits;
+    int profile;
+    int_list addresses;
+    string what;
+    what = $sformatf("%s, hresetn %0.0f ns after the address phase", name, offset_ns);
+    done = 0;
+
+    // Set a state in which each operation shows. A SAVE takes profile 0 and 1 in turn, and
+    // profile 3 starts unlike either.
+    profile = kind == SAVE ? trial % 2 : 0;
+    source = stored_profile(profile);
+    loaded = stored_profile(2);
+    run_command(LOAD, profile, 0, {what, ": LOAD before"});
+    if (kind == SAVE && stored_profile(3) == source) store_write(96, ~source[0]);
+    wait_status_bit(RECORD_FULL, 1, 25.0, {what, ": RECORD_FULL before"});
+    write_register(TAP_ADDR, HRESET_WORD);
+    clear_sticky();
+    address = kind <= SLIP ? CMD : TAP_DATA;
+    wdata = kind == SAVE ? command_word(SAVE, 3, 0) : kind == LOAD ? command_word(LOAD, 2, 0)
+          : kind == REPLAY ? command_word(REPLAY, 0, 1) : kind == SLIP ? command_word(SLIP, 0, 0) : $urandom;
+    if (kind == 5) while (wdata == store[HRESET_WORD]) wdata = $urandom;
+
+    fork
+      u_ahb.single(kind == 6 ? 0 : 1, address, 3'd2, wdata, 0, rdata, error, waits);
+      begin
+        @(u_ahb.address_taken);
+        #(offset_ns);
+        hresetn = 0;
+        #(H_RESET_NS);
+        @(posedge hclk);
+        #1;
+        hresetn = 1;
+      end
+    join
+    acknowledged = !u_ahb.aborted && !error;
+    if (!u_ahb.aborted && error) fail($sformatf("%s: ended with ERROR before the reset", what));
+    if (kind == 6 && acknowledged && rdata != store[HRESET_WORD])
+      fail($sformatf("%s: OKAY with %08h, the word is %08h", what, rdata, store[HRESET_WORD]));
+
+    // Read the levels once a snapshot has followed the configuration
+    wait_status_bit(CONFIG_PENDING, 0, 5.0, {what, ": configuration after hresetn"});
+    repeat (20) @(posedge hclk);
+    read_status(status);
+    if (status[CMD_DROPPED]) fail($sformatf("%s: CMD_DROPPED set after hresetn", what));
+    case (kind)
+      REPLAY: begin
+        done = status[REPLAY_BUSY];
+        if (!done && !status[RECORD_FULL]) fail($sformatf("%s: record restarted with no replay, STATUS %08h", what, status));
+      end
+      SLIP: begin
+        done = !status[RECORD_FULL];
+        if (status[REPLAY_BUSY]) fail($sformatf("%s: a replay runs, STATUS %08h", what, status));
+      end
+      default:
+        if (status[REPLAY_BUSY] || !status[RECORD_FULL])
+          fail($sformatf("%s: STATUS %08h, a replay runs or the record restarted", what, status));
+    endcase
+
+    // Save the live taps, and read them whole after a LOAD and two words otherwise
+    run_command(SAVE, 7, 0, {what, ": SAVE 7"});
+    if (kind == LOAD) addresses = profile_addresses(7);
+    else addresses = {224, 224 + CENTRE};
+    read_words(addresses, words);
+    foreach (addresses[n]) store[addresses[n]] = words[n];
+    taps = stored_profile(7);
+    if (kind == LOAD && taps == loaded) done = 1;
+    else if (kind == LOAD && taps != source)
+      fail($sformatf("%s: live taps%s, neither profile 2 nor the taps before", what, words_text(taps)));
+    else if (kind != LOAD && (taps[0] != source[0] || taps[CENTRE] != source[CENTRE]))
+      fail($sformatf("%s: live taps start %08h with %08h at the centre, expected %08h and %08h", what, taps[0],
+                     taps[CENTRE], source[0], source[CENTRE]));
+    if (kind != LOAD) for (int k = 0; k < TAPS; k++) store[224 + k] = source[k];
+
+    // Read the first word of each other profile, profile 3 whole after a SAVE, and the TAP_DATA word
+    if (kind == SAVE) addresses = profile_addresses(3);
+    else addresses = {96};
+    for (int p = 0; p < 7; p++) if (p != 3) addresses.push_back(32 * p);
+    addresses.push_back(HRESET_WORD);
+    read_words(addresses, words);
+    if (kind == SAVE) begin
+      word_list saved;
+      saved = words[0:TAPS - 1];
+      if (saved == source) done = 1;
+      else if (saved != stored_profile(3))
+        fail($sformatf("%s: profile 3 holds%s, neither the live taps nor its words before", what, words_text(saved)));
+      for (int k = 0; k < TAPS; k++) store[96 + k] = saved[k];
+    end
+    for (int n = kind == SAVE ? TAPS : 0; n < addresses.size() - 1; n++)
+      if (words[n] != store[addresses[n]])
+        fail($sformatf("%s: word %0d is %08h, expected %08h", what, addresses[n], words[n], store[addresses[n]]));
+    data = words[addresses.size() - 1];
+    if (kind == 5 && data == wdata) done = 1;
+    else if (data != store[HRESET_WORD])
+      fail($sformatf("%s: word %0d is %08h, expected %08h%s", what, HRESET_WORD, data, store[HRESET_WORD],
+                     kind == 5 ? $sformatf(" or %08h", wdata) : ""));
+    store[HRESET_WORD] = data;
+    if (kind == 6) done = acknowledged;
+
+    if (acknowledged && !done) fail($sformatf("%s: acknowledged before the reset but not done", what));
+    if (kind == REPLAY && done) wait_status_bit(REPLAY_BUSY, 0, 20.0, {what, ": end of the replay"});
+  endtask
+
+  // Sweep hresetn over each command
+  task automatic commands_through_hresetn();
+    string names [7];
+    int kinds [6];
+    int slips;
+    names = '{"", "SAVE", "LOAD", "REPLAY", "SLIP", "TAP_DATA write", "TAP_DATA read"};
+    kinds = '{SAVE, LOAD, SLIP, REPLAY, 5, 6};
+    extend_watchdog(2000.0);
+    step("hresetn across each command: done in the core as issued or not at all, never as another operation");
+    wait_config();
+    run_command(LOAD, 0, 0, "LOAD 0 before the hresetn sweep");
+    slips = 0;
+    foreach (kinds[n]) begin
+      int kind;
+      int length;
+      real offsets [$];
+      string done_at;
+      string missed_at;
+      kind = kinds[n];
+
+      // Measure the command without a reset
+      wait_status_bit(RECORD_FULL, 1, 25.0, {names[kind], ": RECORD_FULL"});
+      write_register(TAP_ADDR, HRESET_WORD);
+      u_ahb.clear();
+      u_ahb.add(2, 1, kind != 6, kind <= SLIP ? CMD : TAP_DATA, 3'd2,
+                kind == SAVE ? command_word(SAVE, 7, 0) : kind == LOAD ? command_word(LOAD, 0, 0)
+                : kind == REPLAY ? command_word(REPLAY, 0, 1) : kind == SLIP ? command_word(SLIP, 0, 0) : store[HRESET_WORD]);
+      u_ahb.start(0);
+      length = int'((u_ahb.list_end[0] - u_ahb.list_taken[0]) / 20.0 + 0.5);
+      if (kind == SLIP) slips++;
+      if (kind == REPLAY) wait_status_bit(REPLAY_BUSY, 0, 20.0, "REPLAY before the hresetn sweep");
+      if (kind == SAVE) for (int k = 0; k < TAPS; k++) store[224 + k] = u_cases.profile_trained[k];
+
+      // Step 10 ns over the request's crossing, then take both sides of the end, and the middle
+      // of a SAVE or LOAD, which spends most of its time in the core
+      offsets = {1.0, 11.0, 21.0, 31.0, 41.0};
+      if (kind == SAVE || kind == LOAD) offsets.push_back(20.0 * (length / 2) + 1.0);
+      offsets.push_back(20.0 * (length - 1) + 1.0);
+      offsets.push_back(20.0 * (length + 1) + 1.0);
+      done_at = "";
+      missed_at = "";
+      foreach (offsets[m]) begin
+        bit done;
+        bit acknowledged;
+        command_hresetn_case(kind, offsets[m], m, names[kind], done, acknowledged);
+        if (done && kind == SLIP) slips++;
+        if (done) done_at = {done_at, $sformatf(" %0.0f", offsets[m])};
+        else missed_at = {missed_at, $sformatf(" %0.0f", offsets[m])};
+      end
+      if (kind == 6)
+        step($sformatf("%s takes %0d hclk cycles. It ended OKAY before hresetn fell at%s ns after its address phase, and was cut off at%s ns",
+                       names[kind], length, done_at, missed_at));
+      else
+        step($sformatf("%s takes %0d hclk cycles. It was done with hresetn falling at%s ns after its address phase, and not at all at%s ns",
+                       names[kind], length, done_at, missed_at));
+
+      // Check the pairing after the slips. Nothing in this run moved it before them, and a slip
+      // abandons the partial block, so the first block that starts after the sweep is on the last
+      // pairing.
+      if (kind == SLIP) begin
+        int block;
+        bit odd;
+        longint pair;
+        run_command(LOAD, 0, 0, "LOAD 0 after the SLIP sweep");
+        wait_block_after($realtime + 1000.0, 120.0, "after the SLIP sweep", block);
+        if (block >= 0) begin
+          locate_block(block, "after the SLIP sweep", odd, pair);
+          step($sformatf("SLIP sweep: %0d slips in all, block %0d on the %s pairing", slips, block, pairing_name(odd)));
+          if (pair >= 0 && odd != (link_odd ^ slips[0]))
+            fail($sformatf("SLIP sweep: block %0d on the %s pairing after %0d slips from the %s pairing", block,
+                           pairing_name(odd), slips, pairing_name(link_odd)));
+        end
+      end
+    end
+    expect_store("hresetn sweep");
+  endtask

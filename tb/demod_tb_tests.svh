@@ -2502,6 +2502,7 @@
     end
 
     replay_around_reset_edge();
+    commands_through_hresetn();
   endtask
 
   // Sweep core_rst_n over a REPLAY so that the slave answers it in each hclk cycle around edge R,
