@@ -649,6 +649,7 @@ module demod_tb;
       "duty45": test_duty(0.45, 0);
       "duty55": test_duty(0.55, 1);
       "latency": test_latency();
+      "recovery": test_recovery();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

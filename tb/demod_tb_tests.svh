@@ -785,6 +785,7 @@
     expect_converged(power, "end of stream_offset at 75 MS/s");
     read_status(status);
     if (status[FIFO_OVERFLOW]) fail("FIFO_OVERFLOW set with rx_fclk at 13.340 ns");
+    recovery_sweep();
   endtask
 
   // Replay loss flag
@@ -2619,3 +2620,5 @@
     if (at_latest == 0 || before_latest == 0)
       fail($sformatf("REPLAY around R: the sweep gave no OKAY at H0 + %0d or at H0 + %0d", latest, latest - 1));
   endtask
+
+  `include "demod_tb_recovery.svh"
