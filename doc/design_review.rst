@@ -143,7 +143,10 @@ bench run is one of the ``+test=`` runs of the top-level testbench
        record. After the reset the core holds LMS and the phase loop, with
        the NCO coasting at the phase advance, until a profile load. Recovery
        is error-power check, slip if high, load, replay.
-     - Bench run ``replay`` (slip in both phases, recovery sequence)
+     - Bench runs ``replay`` (slip in both phases, recovery with frozen
+       taps), ``latency`` (the ``recovery`` sequence in service, both
+       pairings, with and without a carrier offset) and ``resets`` (slipped
+       pairing through ``rx_rst_n``)
    * - DR-13
      - high
      - A replay jumps back 512 symbols while the NCO phase carries on, so a

@@ -229,3 +229,76 @@ The two lines and four branches left are those of commit 4c511fe: the tie
 arm of ``table_entry`` in ``demapper.sv`` and ``live_discard`` in the cycle
 of the return mark in ``phase_rotator.sv``. The mutant draws and their survivors
 are recorded in ``runs/mutants.rst``. Gate-level simulation was not run.
+
+Sequences for the repairs of release 2.1
+----------------------------------------
+
+Five faults found at the ports of release 2.0's design were mended in the
+RTL at commit 82f2748 (timing hold after an ``rx_fclk`` reset, the replay
+loss toggle on command answers, no held sample across an ``rx_fclk`` reset,
+handshake words held through ``hresetn``) and in the constraints (``hresetn``
+timed against ``hclk``). Each bench sequence below was run on the RTL of
+commit 0560e71, before the mends, and on that of 82f2748, with the bench of
+the merge that brought them in.
+
+The sequences at the ends of ``profiles``, ``resets`` and ``cmdreset`` add
+0.58, 0.42 and 0.53 ms of simulation on the RTL of commit 82f2748, and 0.8,
+1.0 and 0.8 s of processor time, the medians of three runs of each on a
+shared machine. On the RTL of commit 0560e71 they fail as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sequence
+     - Result on commit 0560e71
+   * - ``profiles``, lost replay answers
+     - 4 of 18 points fail, the ``TAP_DATA`` read at 0 and 47 ns, ``LOAD``
+       at 280 ns and ``SAVE`` at 63 ns. The read right after the answer shows
+       ``STATUS`` 0x002, ``REPLAY_BUSY`` and ``REPLAY_LOST`` both 0.
+   * - ``resets``, slipped pairing
+     - Both resets fail. In each, one word whose window holds a sample from
+       before the reset stands between the old pairing and the new one.
+   * - ``resets``, configuration through ``hresetn``
+     - 4 of 12 falls fail, at 25.5 to 48 ns after the ``MU`` write. The taps
+       are those loaded before the reset, so LMS stopped at the fall.
+   * - ``cmdreset``, commands through ``hresetn``
+     - Passes. Commands that the later RTL completes with ``hresetn`` at 31
+       and 41 ns are not done there, which the ports cannot tell from a
+       command that never reached the core.
+
+``recovery`` was run alone with ``+test=recovery`` on the RTL of commit
+82f2748, which holds adaptation after an ``rx_fclk`` reset, and on the RTL
+before it (commit 0560e71). On the older RTL, LMS and the phase loop adapt on
+the wrong pairing until the slip. The recovery from the wrong pairing on
+``stream_static`` then fails, while the one on ``stream_offset`` recovers,
+and the taps saved under the hold differ in all 10 words. Inside
+``latency``, where the restarts fall at other phases of the free
+``rx_fclk``, both recoveries from the wrong pairing fail on the older RTL,
+with 1,014 and 1,017 of 1,024 decisions wrong after the return. On commit
+82f2748 all four recoveries pass in both runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Recovery
+     - Before: ``ERROR_POWER`` after the return, times before the reset, wrong decisions
+     - After: ``ERROR_POWER`` after the return, times before the reset, wrong decisions
+   * - ``stream_static``, right pairing, 2 passes
+     - 1.01, 0 of 1,024
+     - 0.75, 0 of 1,024
+   * - ``stream_static``, wrong pairing, 1 pass
+     - 13.92, 909 of 1,024
+     - 1.10, 0 of 1,024
+   * - ``stream_offset``, right pairing, 3 passes
+     - 1.15, 0 of 1,024
+     - 1.16, 0 of 1,024
+   * - ``stream_offset``, wrong pairing, 1 pass
+     - 1.07, 0 of 1,024
+     - 1.09, 0 of 1,024
+   * - taps saved twice under the hold
+     - 10 of 10 words differ
+     - equal
+
+The run adds 0.75 ms of simulation to ``latency``. At the 690 us a second
+at which ``latency`` ran with it (1.55 s of wall time), that is about 1.1 s.
+

@@ -785,6 +785,7 @@
     expect_converged(power, "end of stream_offset at 75 MS/s");
     read_status(status);
     if (status[FIFO_OVERFLOW]) fail("FIFO_OVERFLOW set with rx_fclk at 13.340 ns");
+    recovery_sweep();
   endtask
 
   // Replay loss flag
@@ -2625,3 +2626,4 @@
   endtask
 
   `include "demod_tb_handshake.svh"
+  `include "demod_tb_recovery.svh"
