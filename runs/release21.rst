@@ -161,6 +161,53 @@ The figures of release 2.1 so far come from the runs named; the rows marked
      - 10 min 23 s (``ci-ebe1aca``), 14 min 6 s beside an ECO stage
        (``ci-5b7e03a``)
 
+Repairs carried by the rebuild
+------------------------------
+
+Five faults of release 2.0's design, found by driving the block at its
+ports, were mended before the rebuild (commit 82f2748). Each has a bench
+sequence or a check that fails on the RTL or constraints before the mend and
+passes after it (``bench.rst``, Sequences for the repairs of release 2.1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Cause
+     - Mend
+   * - the recovery after an ``rx_fclk`` reset left the link down, with
+       about 90% of decisions wrong after the replay
+     - LMS and the phase loop ran some 1,500 symbols on the wrong pairing
+       before the second load, and a load restores only the taps: ``theta``
+       and ``f`` kept what the loop had integrated (28.6 degrees and a step
+       of about 4.4 kHz in one run)
+     - the timing hold: once advance valid is set, an ``rx_fclk`` reset
+       holds LMS and the loop until the next tap load write, with ``theta``
+       coasting at the correction unit; the recovery checks the pairing
+       under the hold and loads the profile last
+   * - a read right after a command's answer could show ``REPLAY_BUSY`` 0
+       and ``REPLAY_LOST`` 0 after a lost replay
+     - the answer carried the level bits but not the loss toggle, which
+       reached the slave only with the next snapshot
+     - the answer carries ``replay_lost`` with the levels, and the slave
+       sets ``REPLAY_LOST`` from it at the same edge
+   * - a slipped pairing took one sample from before an ``rx_fclk`` reset
+     - ``sample_store`` kept its held sample through the reset
+     - a valid mark on the held sample clears while the core sees the
+       domain in reset, so the first FIFO pair only loads it
+   * - ``hresetn`` cleared the configuration and command words while the
+       core could still take them (LMS stopped, or a command refused)
+     - both words were cleared with the handshake's asynchronous reset,
+       two core edges before the core's request synchronizer cleared
+     - the words have no reset and load only while the handshake is out of
+       reset and idle
+   * - the release of ``hresetn`` was not timed against ``hclk``
+     - the SDC bounded ``hresetn`` as an asynchronous reset only, with a hold
+       false path, though nine slave flops take it directly
+     - ``hresetn`` has the AHB input budget (10 ns and 0 ns from the mean
+       ``hclk`` arrival), so recovery and removal are timed; ``make
+       reset-timing`` checks that every flop it resets has both checks
+
 What was not run
 ----------------
 
