@@ -95,8 +95,8 @@ reason = "test_mode bypasses reset_sync so that the tester drives every reset di
 # Crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_sample_fifo.write_gray", "u_sample_fifo.read_gray", "u_sample_fifo.read_binary[3]"]
-reason = "Gray-coded FIFO pointers, of which one bit changes for each pair, through sync_2ff. The top bit of the Gray read pointer equals the binary one, and synthesis keeps one register for both."
+from = ["u_sample_fifo.write_gray", "u_sample_fifo.read_gray", "u_sample_fifo.read_binary[3]", "u_sample_fifo.write_binary[3]"]
+reason = "Gray-coded FIFO pointers, of which one bit changes for each pair, through sync_2ff. The top bit of each Gray pointer equals the binary one, and synthesis keeps one register for both, under either name."
 
 [[crossing]]
 scheme = "synchroniser"
