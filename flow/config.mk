@@ -359,3 +359,6 @@ export ADDITIONAL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SR
 # function leaves its net over DEMOD_ECO_SLEW_TARGET
 export DEMOD_FIX_MOVES = sizeup,swap
 export DEMOD_FIX_SLEW_BUFFER = sky130_fd_sc_hd__buf_16
+# Register clock-pin slew (ns) at the slow corner above which a clock leaf is
+# split: about 135 ps at the typical corner, under sign-off's 150 ps
+export DEMOD_FIX_CLOCK_SLEW = 0.22

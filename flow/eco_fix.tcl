@@ -47,6 +47,94 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [eco_cell_state $inst]
 }
 
+# 1a. Clock-pin slew. A clock leaf on a clkinv_16 or clkbuf_16 whose
+# registers see more than DEMOD_FIX_CLOCK_SLEW at the slow corner is split:
+# a copy of its driver on the same input net takes the half of the sinks
+# across the median of the longer side of their box. Sign-off's bar is
+# 150 ps at the typical corner, and on the final database of clean-82f2748
+# the two leaves over it (163 ps and 154 ps, ten pins) read 0.277 ns and
+# 0.269 ns at the slow corner, where the worst leaf under it read 0.232 ns.
+set clock_target $::env(DEMOD_FIX_CLOCK_SLEW)
+set split_drivers {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![regexp {__clk(inv|buf)_16$} [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set sinks {}
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
+      lappend sinks $iterm
+      set worst [expr {max($worst, [get_property [get_pins [$iterm getName]] slew_max])}]
+    }
+  }
+  if {$worst > $clock_target && [llength $sinks] > 1} {
+    lappend split_drivers [list [$driver getInst] $sinks $worst]
+  }
+}
+puts "fix: [llength $split_drivers] clock leaves with register clock pins over $clock_target ns at the slow corner"
+set split_cells {}
+foreach entry $split_drivers {
+  lassign $entry inst sinks worst
+  set points {}
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] found x y
+    lappend points [list $x $y $iterm]
+  }
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set points [lsort -integer -index $axis $points]
+  set moved [lrange $points [expr {[llength $points] / 2}] end]
+  set copy_name [$inst getName]_fix_split
+  set copy [odb::dbInst_create $block [$inst getMaster] $copy_name]
+  set mean_x [expr {round([tcl::mathfunc::double [expr [join [lmap point $moved {lindex $point 0}] +]]] / [llength $moved])}]
+  set mean_y [expr {round([tcl::mathfunc::double [expr [join [lmap point $moved {lindex $point 1}] +]]] / [llength $moved])}]
+  $copy setLocation $mean_x $mean_y
+  $copy setPlacementStatus PLACED
+  [$copy findITerm A] connect [[$inst findITerm A] getNet]
+  set copy_net [odb::dbNet_create $block ${copy_name}_clock]
+  $copy_net setSigType CLOCK
+  foreach iterm [$copy getITerms] {
+    if {[$iterm isOutputSignal]} {
+      $iterm connect $copy_net
+    }
+  }
+  foreach point $moved {
+    set iterm [lindex $point 2]
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  lappend split_cells $inst
+  puts [format "fix: clock leaf of %s at %.3f ns, %d of %d sinks moved to %s" [$inst getName] $worst [llength $moved] [llength $sinks] $copy_name]
+}
+if {[llength $split_cells]} {
+  estimate_parasitics -placement
+  read_spef -corner slow $spef
+  puts "fix: [llength $split_cells] clock leaves split, extraction read again, worst setup [setup_ns] ns, hold [format %.3f [expr {1e9 * [sta::worst_slack_cmd min]}]] ns"
+}
+
+# 1b. Capacitance at macro outputs. Sign-off read 60.62 fF on an SRAM's
+# dout0 pin (limit 27.56 fF) on the final database of clean-82f2748; the
+# macro can't be sized, so such a net gets a driver buffer in step 2.
+set macro_over {}
+sta::redirect_string_begin
+report_check_types -max_capacitance -violators
+set capacitance_report [sta::redirect_string_end]
+foreach line [split $capacitance_report "\n"] {
+  if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_name]} {
+    set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
+    if {$iterm ne "NULL" && [[[$iterm getInst] getMaster] isBlock] && [$iterm isOutputSignal]} {
+      lappend macro_over [[$iterm getNet] getName]
+      puts "fix: $pin_name over its capacitance limit, a buffer goes beside it"
+    }
+  }
+}
+
 # 1. Slew, first by sizing. A driver that its strongest cell does not mend
 # is put on a list for a buffer in step 2.
 set target $::env(DEMOD_ECO_SLEW_TARGET)
@@ -68,7 +156,7 @@ foreach net [$block getNets] {
 puts "fix: [llength $over] nets over $target ns of slew at the slow corner"
 set left 0
 set sized 0
-set to_buffer {}
+set to_buffer $macro_over
 foreach entry [lsort -real -decreasing -index 2 $over] {
   lassign $entry net driver slew
   set inst [$driver getInst]
@@ -174,9 +262,10 @@ puts "fix: worst setup [setup_ns] ns after the repair (edited nets estimated)"
 
 # 4. Legalise the changed cells with every other cell locked, and route the
 # nets of their pins again
-set changed {}
+set changed $split_cells
 foreach inst [$block getInsts] {
-  if {![dict exists $before [$inst getName]] || [dict get $before [$inst getName]] ne [eco_cell_state $inst]} {
+  if {[lsearch -exact $split_cells $inst] < 0
+      && (![dict exists $before [$inst getName]] || [dict get $before [$inst getName]] ne [eco_cell_state $inst])} {
     lappend changed $inst
   }
 }
