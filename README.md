@@ -23,7 +23,7 @@ them, routed on met1 to met4.
 | 1.0 | 049132b | the block as first signed off | SIGNOFF PASS, `--release` PASS (`signoff-release-049132b`) |
 | 1.1 | 72c0e05 | release 1.0 with the replay-lost flag (`STATUS` bit 4) added by a functional ECO on its final database | SIGNOFF PASS, `--release` PASS (`signoff-release-72c0e05`) |
 | 2.0 | 4a154c5 | a full-layer respin: release 1.1's flag in the RTL with the answer-mark rules of the interface specification, a copy of the update error in each tap slice, spare cells, every register on the scan chains | SIGNOFF PASS (`signoff-4a154c5`), `--release` PASS (`signoff-release-4a154c5`) |
-| 2.1 | not yet | release 2.0 with clock gates on the SRAMs, the equalizer's stages and update path, the accumulators, the FIFO entries and the decoder and metric registers, for lower workload power at the same function | not signed off: the clock tree meets its targets on the ECO's routed edits (`tree-r22c`), and the rebuild and sign-off are open (`signoff/pending`) |
+| 2.1 | not yet | release 2.0 with clock gates on the SRAMs, the equalizer's stages and update path, the accumulators, the FIFO entries and the decoder and metric registers, for lower workload power, and with five repairs (below) | not signed off: the rebuild `clean-82f2748` is in sign-off (`signoff/pending`) |
 
 To rebuild a release, check out its commit and run `make signoff` from an
 empty `build/` (about 3 h at eight threads to the GDS, then about 50 minutes
@@ -47,6 +47,14 @@ below is the released design.
 | Same function | every port and bus read as release 2.0 | 12 of 12 bench runs equal to release 2.0 at every edge (lockstep test) | `make lockstep`, 1a32fdd |
 | Bench, coverage, mutants | as release 2.0 | 12 of 12 runs, 99.80% of lines, 99.10% of branches, mutants 27 of 30 and 18 of 20 | `rtl-signoff-mut`, 1a32fdd |
 | `core_clk` skew and insertion, slow corner | 0.55 ns and 3.45 ns | 0.350 ns and 3.265 ns on the routed ECO edits, with the ECO's clock trim; not yet on a final database | `tree-r22c`, b77641c (`runs/clock_tree.rst`) |
+
+Release 2.1 also carries five repairs of release 2.0's design, each with a
+bench sequence or check that fails before it (`runs/release21.rst`, Repairs
+carried by the rebuild): the timing hold after an `rx_fclk` reset, with
+the recovery that the specification now gives; the replay loss bit on every
+command answer; no held sample across an `rx_fclk` reset; the handshake
+words held through `hresetn`; and `hresetn` timed against `hclk` at the AHB
+budget (`make reset-timing`).
 
 Release 2.1 is not signed off. The tree-stage balance does not hold through
 routing (0.958 ns of skew in `clean-ebe1aca`), so the ECO now trims the
@@ -111,9 +119,8 @@ What is open for release 2.0:
 * The two builds of release 2.0 on this machine wrote different global
   route databases with the same design in them; every later stage wrote
   the same bytes (`runs/release2.rst`, Stage databases).
-* `CONFIG_PENDING` while `core_rst_n` is held is not specified, and the bench
-  does not check it there (`tb/README.rst`). Mutant survivors without a test
-  are listed with their reasons in `runs/mutants.rst`.
+* Mutant survivors without a test are listed with their reasons in
+  `runs/mutants.rst`.
 
 ## Tools
 
@@ -140,7 +147,7 @@ and four-state check on its netlist. Each step prints its time
 | `make signoff` | the block from a clean checkout to GDS, the whole sign-off run, the scan flush and four-state check on the final netlist, the lane and clock reports, the spare report, the hand-off views, the lane table and the power breakdown |
 | `make handoff`, `make lane-table` | the views for chip integration in `build/handoff/` (`doc/integration.rst`), and `runs/lane_report.rst` |
 | `make early`, `make check-floorplan` | early sign-off on the repaired placement, and the floorplan and scan targets on the global placement |
-| `make scan-flush`, `make four-state` | on `CHECK_ODB` (default: the placed database) |
+| `make scan-flush`, `make four-state`, `make reset-timing` | on `CHECK_ODB` (default: the placed database); `reset-timing` checks that every flop that `hresetn` resets has recovery and removal checks against `hclk` |
 | `make lane-report`, `make clock-targets`, `make spare-report`, `make sram-pins` | on `REPORT_ODB` (default: the final database) |
 | `make picture-placed`, `make picture-routed` | the layout pictures in `runs/pictures/` |
 | `make lockstep` | the twelve bench runs with the RTL beside release 2.0's, every output compared at every edge (about 5 minutes in all) |
