@@ -48,7 +48,8 @@ foreach inst [$block getInsts] {
 }
 
 # 1a. Clock-pin slew. A clock leaf on a clkinv_16 or clkbuf_16 whose
-# registers see more than DEMOD_FIX_CLOCK_SLEW at the slow corner is split:
+# registers see more than DEMOD_FIX_CLOCK_SLEW at the slow corner is split
+# (clock gates do not count, as sign-off's bar holds register clock pins):
 # a copy of its driver on the same input net takes the half of the sinks
 # across the median of the longer side of their box. Sign-off's bar is
 # 150 ps at the typical corner, and on the final database of clean-82f2748
@@ -67,7 +68,8 @@ foreach net [$block getNets] {
   set sinks {}
   set worst 0.0
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
+    set sink_master [[[$iterm getInst] getMaster] getName]
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential] && ![string match *dlclkp* $sink_master]} {
       lappend sinks $iterm
       set worst [expr {max($worst, [get_property [get_pins [$iterm getName]] slew_max])}]
     }
