@@ -70,6 +70,42 @@ Runs
        chains that start with a ``clkinv_16``: 0.350 ns of skew and 3.265 ns
        of insertion on the ECO's routed edits, 0.363 ns and 3.262 ns after
        its fix stage (0 antenna violations); its GDS and sign-off not run
+   * - ``clean-82f2748``
+     - 82f2748
+     - ``make gds`` from an empty ``build/`` with the repaired RTL and
+       constraints and main's flow (eight threads): placed stage 1,455 s,
+       tree 582 s, global route
+       965 s (no overflow, +0.051 ns after its repair), route 2,020 s with
+       0 markers, ECO 2,947 s (+0.420 ns setup and +0.046 ns hold on its
+       extraction, the clock trim spread the registers over 2.815 to
+       3.159 ns), fix stage, GDS 293 s
+   * - ``signoff-clean-82f2748``
+     - 82f2748 to f9836c8 (the bench and the documents of the later
+       commits, on the same database)
+     - SIGNOFF FAIL, 26 checks passed: ``clocks`` (ten register clock pins
+       on two long leaves over 150 ps at the typical corner, worst 163.01 ps
+       at ``u_metric_buffer.buffer_address[2][1]``), ``electrical``
+       (``dout0[3]`` of metric buffer 3 at 60.62 fF against the SRAM's
+       27.56 fF) and ``crossings`` (the write pointer's top bit kept the
+       binary register's name, which the synchroniser entry did not list);
+       power 68.45 mW against the 88.0 mW goal, setup +0.425 ns, hold
+       +0.055 ns
+   * - ``trial-ecc4801``
+     - ecc4801 (branch of 82f2748)
+     - leaf halves over 300 um split once more at the tree stage (30 more
+       leaves) and a slew target of 0.75 ns, built beside ``clean-82f2748``
+       from its placed database: its sign-off, stopped after its timing
+       checks, read the sixteenths ``core_clk_root_0_2`` and ``_0_3`` over
+       their capacitance limit (237.2 fF against 217 fF) with 1.501 ns of
+       slew at their leaves, and a worst clock pin of 180.31 ps. The extra
+       leaves load the sixteenths, so the trial was dropped
+   * - ``fix-c01d9c4``
+     - c01d9c4
+     - the fix stage again on ``clean-82f2748``'s ECO output, with the split
+       of the clock leaves over 0.22 ns at the slow corner (three leaves) and
+       a driver buffer on the SRAM pin over its capacitance limit; hold at
+       the fast corner +0.055 ns on a fresh extraction of its output, as
+       before; GDS 286 s
 
 Against release 2.0
 -------------------
