@@ -250,3 +250,12 @@ release whose bench is open. The other survivors are in release 2.0 logic:
 default 10, 22, 97 and 104, seed 2 9 and 92, and seed 3 0, 15, 30 and 94.
 Seed 3 mutant 15 holds the shift input of the test clock mux at 1, which
 matters only in the ``shift`` mode that the bench does not run.
+
+With the repairs of release 2.1 and the bench sequences that test them
+(``signoff-clean-82f2748``), the default draw keeps the same survivors: 10,
+22 and 27 of all (27 of 30) and 97 and 104 of control (18 of 20). Survivor
+22 holds the core's copy of the bus reset at 1. Since the configuration and
+command words are no longer cleared by ``hresetn``, the core's side of the
+handshakes then still completes a command pending at a bus reset and drops
+only its acknowledge, which the slave discards after the reset either way,
+so no port shows it. The survivors' reasons above are otherwise unchanged.
