@@ -257,5 +257,7 @@ With the repairs of release 2.1 and the bench sequences that test them
 22 holds the core's copy of the bus reset at 1. Since the configuration and
 command words are no longer cleared by ``hresetn``, the core's side of the
 handshakes then still completes a command pending at a bus reset and drops
-only its acknowledge, which the slave discards after the reset either way,
-so no port shows it. The survivors' reasons above are otherwise unchanged.
+only its acknowledge, which the slave discards after the reset either way.
+That is a reading of the RTL, not a run. Survivor 27 changes only clock
+activity, which no port shows, so an open bench does not help it either.
+No new test was written for these survivors in this release.
