@@ -65,8 +65,8 @@ early: placed
 	signoff run signoff/demod.toml --early $(RESULTS)/3_place.odb --out build/signoff-early
 
 # Floorplan and scan targets
-check-floorplan: place
-	$(CHECK_ENV) $(OPENROAD) -log $(LOGS)/3_9_check_floorplan.log scripts/check_floorplan.tcl
+check-floorplan: placed
+	$(CHECK_ENV) CHECK_KEEPOUT_ODB=$(RESULTS)/3_place.odb $(OPENROAD) -log $(LOGS)/3_9_check_floorplan.log scripts/check_floorplan.tcl
 
 # Feed points of the grid for signoff/demod.toml
 power-sources: floorplan

@@ -125,8 +125,23 @@ foreach layer {met1 met2 met3} {
   }
   check "keep-out routing blockage on $layer" {$found == 1}
 }
+# Count cells in the keep-out on the legalised placement when it is given:
+# global placement may leave a cell's centre a few microns over the
+# blockage's edge, which legalisation then clears (3 cells, up to 3.7 um
+# inside, in the global placement of commit 82f2748)
+set keepout_block $block
+if {[info exists ::env(CHECK_KEEPOUT_ODB)]} {
+  if {![file exists $::env(CHECK_KEEPOUT_ODB)]} {
+    puts "check: missing input $::env(CHECK_KEEPOUT_ODB)"
+    exit 1
+  }
+  set keepout_db [odb::dbDatabase_create]
+  odb::read_db $keepout_db $::env(CHECK_KEEPOUT_ODB)
+  set keepout_block [[$keepout_db getChip] getBlock]
+  puts "check: cells in the keep-out counted on $::env(CHECK_KEEPOUT_ODB)"
+}
 set inside 0
-foreach inst [$block getInsts] {
+foreach inst [$keepout_block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     set box [$inst getBBox]
     set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
