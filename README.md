@@ -12,7 +12,7 @@ SRAM macros, built with OpenROAD-flow-scripts at 75 MHz at the slow corner.
 
 ![Routed layout](runs/pictures/routed.png)
 
-The picture is the final database of release 2.0 (run `clean-4a154c5`):
+The picture is the final database of release 2.1 (run `flow-c01d9c4`):
 seven SRAMs along the north and south edges, the logic in the band between
 them, routed on met1 to met4.
 
@@ -23,7 +23,7 @@ them, routed on met1 to met4.
 | 1.0 | 049132b | the block as first signed off | SIGNOFF PASS, `--release` PASS (`signoff-release-049132b`) |
 | 1.1 | 72c0e05 | release 1.0 with the replay-lost flag (`STATUS` bit 4) added by a functional ECO on its final database | SIGNOFF PASS, `--release` PASS (`signoff-release-72c0e05`) |
 | 2.0 | 4a154c5 | a full-layer respin: release 1.1's flag in the RTL with the answer-mark rules of the interface specification, a copy of the update error in each tap slice, spare cells, every register on the scan chains | SIGNOFF PASS (`signoff-4a154c5`), `--release` PASS (`signoff-release-4a154c5`) |
-| 2.1 | not yet | release 2.0 with clock gates on the SRAMs, the equalizer's stages and update path, the accumulators, the FIFO entries and the decoder and metric registers, for lower workload power, and with five repairs (below) | not signed off: the rebuild `clean-82f2748` is in sign-off (`signoff/pending`) |
+| 2.1 | 519a3f9 | release 2.0 with clock gates on the SRAMs, the equalizer's stages and update path, the accumulators, the FIFO entries and the decoder and metric registers, for lower workload power, and with five repairs (below) | SIGNOFF PASS (`signoff-c01d9c4`), `--release` RELEASEPLACEHOLDER |
 
 To rebuild a release, check out its commit and run `make signoff` from an
 empty `build/` (about 3 h at eight threads to the GDS, then about 50 minutes
@@ -32,44 +32,61 @@ of sign-off and the project's scripts). For release 1.1, run
 applies the ECO. The figures of releases 1.0 and 1.1 and their rebuild notes
 are in `runs/releases.rst`.
 
-## Release 2.1, in progress
+## Release 2.1
 
-Release 2.1 lowers the workload power by clock gating at the same function,
-outline, pins and targets (`doc/specification.rst`, Release 2.1 and Clock
-gating; review rows PR-1 to PR-9 in `doc/design_review.rst`). The power of
-release 2.0 is broken down in `runs/power.rst`, and the tree in
-`runs/clock_tree.rst`. Until its own rebuild is signed off, release 2.0
-below is the released design.
+Release 2.1 is release 2.0 with clock gating, for lower workload power at the
+same function, outline, pins and targets (`doc/specification.rst`, Release
+2.1 and Clock gating; review rows PR-1 to PR-9 in `doc/design_review.rst`),
+and with five repairs of release 2.0's design, each with a bench sequence or
+check that fails before it (`runs/release21.rst`, Repairs carried by the
+rebuild):
 
-| Target | Limit | Result so far | Run, commit |
+* the timing hold after an `rx_fclk` reset, with the recovery that the
+  specification now gives (check the pairing under the hold, slip if
+  needed, then load the profile)
+* the replay loss bit on every command answer, so no read shows a lost
+  replay as finished and good
+* no held sample across an `rx_fclk` reset on the slipped pairing
+* the configuration and command words held through `hresetn`
+* `hresetn` timed against `hclk` at the AHB budget, so sign-off checks its
+  recovery and removal (`make reset-timing`)
+
+The final database was built with `make gds` from an empty `build/` at
+82f2748 through the ECO stage (`clean-82f2748`), whose sign-off failed on
+clock-pin slew and one SRAM output's load; the fix stage of c01d9c4 splits
+the long clock leaves and buffers that output (`fix-c01d9c4`). The stage
+inputs through the ECO are the same on both commits. The run record is
+`runs/release21.rst`, the power in `runs/power.rst` and the tree in
+`runs/clock_tree.rst`.
+
+| Target | Limit | Result | Run, commit |
 |---|---|---|---|
-| Workload power | at most 88.0 mW (goal in `signoff/demod.toml`) | 66.46 mW by the estimate at the tree stage, against 97.81 mW for release 2.0 on the same basis | `cts-gates-2`, 0ac664f (`runs/power.rst`) |
-| Same function | every port and bus read as release 2.0 | 12 of 12 bench runs equal to release 2.0 at every edge (lockstep test) | `make lockstep`, 1a32fdd |
-| Bench, coverage, mutants | as release 2.0 | 12 of 12 runs, 99.80% of lines, 99.10% of branches, mutants 27 of 30 and 18 of 20 | `rtl-signoff-mut`, 1a32fdd |
-| `core_clk` skew and insertion, slow corner | 0.55 ns and 3.45 ns | 0.350 ns and 3.265 ns on the routed ECO edits, with the ECO's clock trim; not yet on a final database | `tree-r22c`, b77641c (`runs/clock_tree.rst`) |
+| Whole sign-off run | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks passed, none open | `signoff-c01d9c4`, c01d9c4 |
+| Workload power | at most 88.0 mW (goal in `signoff/demod.toml`) | 68.50 mW (release 2.0: 97.75 mW): clock 10.91, sequential 10.25, combinational 15.92, macro 31.42 mW | `signoff-c01d9c4`, c01d9c4 |
+| Bench runs | all pass | 12 of 12 runs, bench check 17 of 17 items, with the new sequences in `profiles`, `resets`, `cmdreset` and `latency` | `signoff-c01d9c4`, c01d9c4 |
+| Coverage | 90% of lines and branches | 99.51% of lines, 98.92% of branches | `signoff-c01d9c4`, c01d9c4 |
+| Mutants, default draw | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 | `signoff-c01d9c4`, c01d9c4 |
+| Cells | ceiling 114,000 without buffers and ties | 90,282 synthesized cells, 87,053 without buffers and ties; 98,597 placed | `signoff-c01d9c4`, c01d9c4 |
+| Slack, both modes, three corners | not negative | setup +0.423 ns in `func` at the slow corner, hold +0.055 ns at the fast corner | `signoff-c01d9c4`, c01d9c4 |
+| Register clock-pin slew, typical | 150 ps | 147.2 ps | `signoff-c01d9c4`, c01d9c4 |
+| `core_clk` insertion and skew | 3.45 ns and 0.55 ns (release 2.1's targets) | 3.278 ns and 0.481 ns at the slow corner, 1.259 ns and 0.216 ns at the fast corner, with sign-off's parasitics | `make clock-targets`, `flow-c01d9c4` |
+| Lane arrival against the ten-lane mean | within 0.5 ns | within 0.024 ns at the slow corner (`runs/lane_report.rst`) | `flow-c01d9c4` |
+| `hresetn` recovery and removal | checked against `hclk` at the 16 flops that it resets in `func` | both checks at every one of them | `make reset-timing`, `flow-c01d9c4` |
+| Scan flush, control outputs after reset | every chain, none unknown | 8 of 8 chains, none unknown | `flow-c01d9c4` |
+| Spare cells, hand-off views | as release 2.0 | 88 clusters, every point within 188.4 um; views within 0.005 ns of the routed database | `flow-c01d9c4` |
+| Utilization, static IR drop | 3% per rail | 48.74% final, 0.171% | `signoff-c01d9c4`, c01d9c4 |
 
-Release 2.1 also carries five repairs of release 2.0's design, each with a
-bench sequence or check that fails before it (`runs/release21.rst`, Repairs
-carried by the rebuild): the timing hold after an `rx_fclk` reset, with
-the recovery that the specification now gives; the replay loss bit on every
-command answer; no held sample across an `rx_fclk` reset; the handshake
-words held through `hresetn`; and `hresetn` timed against `hclk` at the AHB
-budget (`make reset-timing`).
+What is open for release 2.1:
 
-Release 2.1 is not signed off. The tree-stage balance does not hold through
-routing (0.958 ns of skew in `clean-ebe1aca`), so the ECO now trims the
-tree on its own extraction: gates along a ladder of delay cells, and early
-leaves behind chains that keep their driver's load. That met the target on
-the ECO's routed edits (`tree-r22c`); a first form of the leaf chains did
-not (0.760 ns, `tree-r22b`). Still open (`signoff/pending`): the rebuild
-from an empty `build/` with this flow, the whole sign-off run, `--release`
-and the project's scripts on the final database. The last whole sign-off,
-of `tree-r22b`'s final database, failed on clock-pin slew at the typical
-corner (187.88 ps on a long register tree leaf, against 150 ps) and on 20
-pins over 1.0 ns of slew at the slow corner, and read 67.50 mW against the
-88.0 mW goal (`runs/release21.rst`). Two mutants of the new
-gating logic survive the locked bench, because they change only clock
-activity (`runs/mutants.rst`).
+* The register clock-pin slew at the typical corner is 147.2 ps against
+  150 ps, after the fix stage split three long leaves.
+* Hold at the fast corner is +0.055 ns.
+* A mutant of the gating logic survives the default draw (another one the
+  draw of seed 2), because it changes only clock activity, which no port
+  shows (`runs/mutants.rst`).
+* The recovery sequence catches the old behaviour reliably only through its
+  tap check under the hold; its runs of the procedure alone fail on the old
+  RTL in some starting phases and not in others (`tb/README.rst`).
 
 ## Release 2.0
 
