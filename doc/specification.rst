@@ -1247,6 +1247,15 @@ twentieth, which the trim, timing its edits on the extraction from before
 them, did not see (run ``tree-r22b``: 0.760 ns of skew against the trim's
 own 0.416 ns; ``runs/clock_tree.rst``).
 
+The fix stage splits each clock leaf on a ``clkinv_16`` or ``clkbuf_16``
+whose register clock pins see more than ``DEMOD_FIX_CLOCK_SLEW`` (0.22 ns)
+at the slow corner, about 135 ps at the typical corner against sign-off's
+150 ps: a copy of the driver on the same input net takes the half of the
+registers across the median of the longer side of their box. Long leaves of
+few registers that one split at the tree stage leaves over 300 um reach
+this, and splitting every such half at the tree stage instead overloads the
+sixteenths (run ``trial-ecc4801``).
+
 ``core_clk`` stage budget
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
