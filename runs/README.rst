@@ -620,3 +620,48 @@ means the run did not reach that stage.
      - -
      - 0 DRC
      - 98,098 cells, 48.64% utilization
+   * - ``clean-82f2748`` (`release21.rst`)
+     - 82f2748
+     - ``make gds`` from an empty ``build/`` with the repaired RTL and constraints
+     - +0.420 (ECO's extraction)
+     - -
+     - +0.046 (ECO's extraction)
+     - none
+     - 0 markers
+     - 90,282 synthesized cells
+   * - ``signoff-clean-82f2748`` (`release21.rst`)
+     - 82f2748 to f9836c8
+     - whole sign-off: SIGNOFF FAIL on clocks (163.01 ps of clock-pin slew at the typical corner), electrical (an SRAM output at 60.62 fF) and crossings (a register name); power 68.45 mW
+     - +0.425 (func, slow)
+     - -
+     - +0.055 (fast)
+     - -
+     - 0 DRC
+     - -
+   * - ``trial-ecc4801`` (`release21.rst`)
+     - ecc4801
+     - leaf halves split again at the tree stage: sixteenths over their capacitance limit at sign-off, dropped
+     - +0.231 (ECO's extraction)
+     - -
+     - +0.050 (ECO's extraction)
+     - none
+     - 0 markers
+     - -
+   * - ``flow-c01d9c4`` (`release21.rst`)
+     - c01d9c4
+     - fix stage and GDS again on ``clean-82f2748``'s ECO output, with three clock leaves split and one SRAM output buffered: release 2.1's final database
+     - +0.420 (fix stage, estimated edits)
+     - -
+     - +0.055 (fresh extraction, fast)
+     - -
+     - 0 markers
+     - 98,597 cells
+   * - ``signoff-c01d9c4`` (`release21.rst`)
+     - c01d9c4
+     - whole sign-off of ``flow-c01d9c4``: **SIGNOFF PASS**, 29 checks; power 68.50 mW
+     - +0.423 (func, slow)
+     - 0
+     - +0.055 (fast)
+     - -
+     - 0 DRC
+     - 98,597 cells, 48.74% utilization

@@ -99,20 +99,30 @@ Runs
        their capacitance limit (237.2 fF against 217 fF) with 1.501 ns of
        slew at their leaves, and a worst clock pin of 180.31 ps. The extra
        leaves load the sixteenths, so the trial was dropped
-   * - ``fix-c01d9c4``
+   * - ``flow-c01d9c4``
      - c01d9c4
      - the fix stage again on ``clean-82f2748``'s ECO output, with the split
        of the clock leaves over 0.22 ns at the slow corner (three leaves) and
        a driver buffer on the SRAM pin over its capacitance limit; hold at
        the fast corner +0.055 ns on a fresh extraction of its output, as
-       before; GDS 286 s
+       before; GDS 286 s. This is release 2.1's final database
+   * - ``signoff-c01d9c4``
+     - c01d9c4
+     - **SIGNOFF PASS**, 29 checks passed: power 68.50 mW, setup +0.423 ns
+       and hold +0.055 ns, register clock-pin slew 147.2 ps at the typical
+       corner; then the project's scripts on the final database (scan flush
+       8 of 8 chains, none unknown, ``hresetn`` checks at 16 flops, lanes
+       within 0.024 ns, clock targets 0.481 ns and 3.278 ns at the slow
+       corner, spares, hand-off views). The power breakdown stopped on 42
+       broadcast-tree buffers that it had no role for, and passed once
+       they counted as repair buffers (519a3f9)
 
 Against release 2.0
 -------------------
 
 Release 2.0's figures are from ``signoff-4a154c5`` and ``clean-4a154c5``.
-The figures of release 2.1 so far come from the runs named; the rows marked
-"not yet run" wait for the whole sign-off of the rebuild.
+Release 2.1's sign-off figures are from ``signoff-c01d9c4``; earlier rows
+name their runs.
 
 .. list-table::
    :header-rows: 1
@@ -122,23 +132,20 @@ The figures of release 2.1 so far come from the runs named; the rows marked
      - Release 2.1
    * - workload power, sign-off
      - 97.75 mW
-     - 67.50 mW (``signoff-tree-r22b``, a failed sign-off of a tree that
-       is not main's; the goal is 88.0 mW)
+     - 68.50 mW (``signoff-c01d9c4``; the goal is 88.0 mW)
    * - clock, sequential, combinational, macro power at sign-off
        (macro includes the 28.0 mW allowance)
      - 12.78, 19.76, 23.21, 41.99 mW
-     - 9.87, 10.18, 16.03, 31.42 mW (``signoff-tree-r22b``)
+     - 10.91, 10.25, 15.92, 31.42 mW
    * - setup and hold, ``func``, slow, typical and fast corners
      - +0.628 / +0.178, +1.330 / +0.088, +1.297 / +0.064 ns
-     - +0.491 / +0.257, +1.304 / +0.077, +1.280 / +0.003 ns
-       (``signoff-tree-r22b``)
+     - +0.423 / +0.345, +1.410 / +0.145, +1.345 / +0.055 ns
    * - setup and hold, ``shift``, slow, typical and fast corners
      - +7.018 / +0.178, +8.135 / +0.088, +8.591 / +0.064 ns
-     - +6.862 / +0.146, +8.086 / +0.059, +8.572 / +0.003 ns
-       (``signoff-tree-r22b``)
+     - +7.011 / +0.388, +8.185 / +0.145, +8.645 / +0.055 ns
    * - placed cells, cell area, utilization, static drop (sign-off)
      - 97,128, 696,185 um2, 48.34%, 0.243%
-     - 98,098, 712,274 um2, 48.64%, 0.173% (``signoff-tree-r22b``)
+     - 98,597, 718,085 um2, 48.74%, 0.171%
    * - workload power, estimate at the tree stage
      - 97.81 mW
      - 66.46 mW (``cts-gates-2``)
@@ -148,7 +155,8 @@ The figures of release 2.1 so far come from the runs named; the rows marked
      - 9.56, 10.20, 15.29, 3.42 mW
    * - synthesized cells, without buffers and ties
      - 90,323, 87,085
-     - 90,671, 87,433
+     - 90,671, 87,433 before the repairs; 90,282, 87,053 with them
+       (``signoff-c01d9c4``)
    * - flops, and flops behind a clock gate
      - 5,346, 320
      - 5,344, 3,953
@@ -247,13 +255,11 @@ passes after it (``bench.rst``, Sequences for the repairs of release 2.1).
 What was not run
 ----------------
 
-No database of the flow on main has been built to the end: ``tree-r22c``
-met the clock targets on its ECO's routed edits and after its fix stage,
-but its GDS and sign-off were not run, and the
-rebuild from an empty ``build/``, ``--release`` and the project's scripts
-on a final database wait for the next one. The ECO's antenna rounds of
-``tree-r22b`` and ``tree-r22c`` stopped at a placement check (a diode
-against an SRAM tie cell's padding) and left their nets to the fix stage,
-which in ``tree-r22b`` ended with 0 antenna violations. The power figures
-of release 2.1 above are estimates of a tree-stage database, which on
-release 2.0 came within 0.1 mW of sign-off.
+The rebuild ran from an empty ``build/`` at 82f2748 through its ECO stage.
+The fix stage and the GDS ran again at c01d9c4 on copies of that folder,
+whose stage inputs through the ECO are the same, so a ``make signoff`` on
+the release commit from an empty ``build/`` has not run end to end in one
+go. The ``trial-ecc4801`` sign-off was stopped after its timing checks. The
+recovery sequence's runs of the procedure alone do not fail on the old RTL
+in every starting phase (``tb/README.rst``); its tap check under the hold
+does.
