@@ -822,3 +822,40 @@ slow corner (earliest 2.899 ns at metric buffer 3's ``clk0``, latest
 other scripts on this configuration have not been run, and its clock-pin
 slew at the typical corner has not been read.
 
+
+Release 2.1's final database
+----------------------------
+
+``clean-82f2748`` built main's flow from an empty ``build/``. Its ECO
+trim spread the registers over 2.815 to 3.159 ns and every ``core_clk``
+sink over 2.815 to 3.267 ns on its own extraction. Sign-off of that
+database found ten register clock pins over 150 ps at the typical corner
+on two long leaves::
+
+   fail slew/func/tt_025C_1v80: 163.01 ps (at most 150), u_metric_buffer.buffer_address[2][1]$_SDFFCE_PN0P_/CLK; 10 of 5348 pins over
+
+Read with sign-off's parasitics, the two leaves (``core_clk_root_1_2_0_0``
+and ``core_clk_root_1_0_0_0_split``, eight and nine registers) read 0.277
+and 0.269 ns at the slow corner, and the worst leaf under the bar 0.232 ns.
+Splitting every leaf half over 300 um at the tree stage (``trial-ecc4801``,
+30 more leaves) put two sixteenths over their capacitance limit (237.2 fF
+against 217 fF) with 1.501 ns of slew at their leaves. The fix stage now
+splits the few leaves over 0.22 ns at the slow corner on the routed
+database (three in ``flow-c01d9c4``), which kept hold at the fast corner at
++0.055 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``signoff-clean-82f2748``
+     - ``signoff-c01d9c4``
+   * - worst register clock-pin slew, typical (limit 150 ps)
+     - 163.01 ps, 10 pins over
+     - 147.2 ps
+   * - ``core_clk`` insertion / skew, slow, sign-off's parasitics
+     - not read
+     - 3.278 / 0.481 ns
+   * - ``core_clk`` insertion / skew, fast
+     - not read
+     - 1.259 / 0.216 ns
