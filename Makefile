@@ -65,8 +65,14 @@ early: placed
 	signoff run signoff/demod.toml --early $(RESULTS)/3_place.odb --out build/signoff-early
 
 # Floorplan and scan targets
-check-floorplan: placed
-	$(CHECK_ENV) CHECK_KEEPOUT_ODB=$(RESULTS)/3_place.odb $(OPENROAD) -log $(LOGS)/3_9_check_floorplan.log scripts/check_floorplan.tcl
+# The keep-out holds cells off legal sites, so its count reads a legalised
+# copy of the global placement
+check-floorplan: place
+	@mkdir -p $(FLOW_WORK)/check
+	LEGAL_INPUT=$(RESULTS)/3_3_place_gp.odb LEGAL_OUTPUT=$(FLOW_WORK)/check/3_3_place_gp_legal.odb \
+	  $(OPENROAD) scripts/legal_copy.tcl
+	$(CHECK_ENV) CHECK_KEEPOUT_ODB=$(FLOW_WORK)/check/3_3_place_gp_legal.odb \
+	  $(OPENROAD) -log $(LOGS)/3_9_check_floorplan.log scripts/check_floorplan.tcl
 
 # Feed points of the grid for signoff/demod.toml
 power-sources: floorplan

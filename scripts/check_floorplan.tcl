@@ -125,10 +125,11 @@ foreach layer {met1 met2 met3} {
   }
   check "keep-out routing blockage on $layer" {$found == 1}
 }
-# Count cells in the keep-out on the legalised placement when it is given:
+# Count cells in the keep-out on a legalised placement when one is given:
 # global placement may leave a cell's centre a few microns over the
 # blockage's edge, which legalisation then clears (3 cells, up to 3.7 um
-# inside, in the global placement of commit 82f2748)
+# inside, in the global placement of commit 82f2748, and none once it was
+# legalised)
 set keepout_block $block
 if {[info exists ::env(CHECK_KEEPOUT_ODB)]} {
   if {![file exists $::env(CHECK_KEEPOUT_ODB)]} {

@@ -154,7 +154,7 @@ The test command is `make ci`, which `.ci/run` calls. It runs
 `signoff run signoff/demod.toml --only lock,design,bench,coverage,mutants`
 beside the flow through global placement, then `signoff run --early` on the
 globally placed database, the floorplan and scan check (its keep-out count
-on the legalised placement, so CI also runs the placed stage), the scan
+on a legalised copy of the global placement), the scan
 flush and four-state check on its netlist, and the `hresetn` reset timing
 check. Each step prints its time
 (`runs/ci.rst`). Other targets:
