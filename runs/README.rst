@@ -665,3 +665,21 @@ means the run did not reach that stage.
      - -
      - 0 DRC
      - 98,597 cells, 48.74% utilization
+   * - ``signoff-release-6d5281f`` (`release21.rst`)
+     - 6d5281f
+     - ``--release`` run on ``flow-c01d9c4``'s database: **SIGNOFF PASS**, 30 checks, the record within 2%
+     - +0.423 (func, slow)
+     - 0
+     - +0.055 (fast)
+     - -
+     - 0 DRC
+     - 98,597 cells
+   * - ``ci-1fbfb8c`` (`ci.rst`)
+     - 1fbfb8c
+     - ``.ci/run`` from a clean clone with an empty ``HOME``: passed in 5 min 39 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

@@ -110,3 +110,16 @@ ladder and the ECO's clock trim, beside the ECO stage of the rebuild
 through global placement 566 s, then the floorplan and scan targets 24 s,
 early sign-off 138 s and the scan flush and four-state check 279 s beside
 each other. The lock folder was beside the clone, and the lock check passed.
+
+Run ``ci-cd3c69e`` ran ``.ci/run`` on the repaired RTL and failed in the
+floorplan and scan targets: three cells of the global placement lay up to
+3.7 um inside the keep-out's east edge (``no cells in the keep-out ... FAIL
+(3)``), which legalisation clears. The keep-out count now reads a legalised
+copy of the global placement, which the check makes in seconds. Run
+``ci-1fbfb8c`` then passed in 5 min 39 s from a clean clone with an empty
+``HOME``: the RTL checks 231 s beside the flow through global placement
+248 s, then the floorplan and scan targets 15 s, the ``hresetn`` reset
+timing check 10 s, early sign-off 83 s and the scan flush and four-state
+check 91 s beside each other. The machine was otherwise idle but for a
+sign-off run; the lock folder was beside the clone, and the lock check
+passed.

@@ -116,6 +116,10 @@ Runs
        corner, spares, hand-off views). The power breakdown stopped on 42
        broadcast-tree buffers that it had no role for, and passed once
        they counted as repair buffers (519a3f9)
+   * - ``signoff-release-6d5281f``
+     - 6d5281f
+     - ``--release`` on the same database with the record committed:
+       **SIGNOFF PASS**, 30 checks passed, the record among them
 
 Against release 2.0
 -------------------
