@@ -23,7 +23,7 @@ them, routed on met1 to met4.
 | 1.0 | 049132b | the block as first signed off | SIGNOFF PASS, `--release` PASS (`signoff-release-049132b`) |
 | 1.1 | 72c0e05 | release 1.0 with the replay-lost flag (`STATUS` bit 4) added by a functional ECO on its final database | SIGNOFF PASS, `--release` PASS (`signoff-release-72c0e05`) |
 | 2.0 | 4a154c5 | a full-layer respin: release 1.1's flag in the RTL with the answer-mark rules of the interface specification, a copy of the update error in each tap slice, spare cells, every register on the scan chains | SIGNOFF PASS (`signoff-4a154c5`), `--release` PASS (`signoff-release-4a154c5`) |
-| 2.1 | 519a3f9 | release 2.0 with clock gates on the SRAMs, the equalizer's stages and update path, the accumulators, the FIFO entries and the decoder and metric registers, for lower workload power, and with five repairs (below) | SIGNOFF PASS (`signoff-c01d9c4`), `--release` PASS (`signoff-release-6d5281f`) |
+| 2.1 | 1fbfb8c | release 2.0 with clock gates on the SRAMs, the equalizer's stages and update path, the accumulators, the FIFO entries and the decoder and metric registers, for lower workload power, and with five repairs (below) | SIGNOFF PASS (`signoff-c01d9c4`), `--release` PASS (`signoff-release-6d5281f`) |
 
 To rebuild a release, check out its commit and run `make signoff` from an
 empty `build/` (about 3 h at eight threads to the GDS, then about 50 minutes
