@@ -324,8 +324,10 @@ module phase_rotator (
 
   // Hold adaptation from an rx_fclk reset to the next tap load write
   // The new pairing may be one sample off the taps. Once a block has measured
-  // the carrier's step, the NCO coasts at it and the taps keep their values
-  // until software has found the pairing and loads a profile.
+  // the carrier's step, the taps and f keep their values until software has
+  // found the pairing and loads a profile. theta runs on at the carrier's
+  // step, and the proportional path at half its gain follows the carrier's
+  // phase on the right pairing and wanders less on the wrong one.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       timing_hold <= 1'b0;
@@ -336,17 +338,20 @@ module phase_rotator (
     end
   end
 
-  // A symbol in cycle 8 under the timing hold takes no phase error, and in
-  // cycle 9 it advances theta by the correction unit alone.
+  // A symbol in cycle 8 under the timing hold adds no phase error to f, and
+  // in cycle 9 it advances theta by the correction unit and half its
+  // proportional term.
   logic        coast;
   logic [23:0] theta_rate;
 
   logic [23:0] gain_held;
+  logic [23:0] gain_half;
 
   assign gain_held = timing_hold ? 24'd0 : gain;
+  assign gain_half = timing_hold ? {gain[23], gain[23:1]} : gain;
 
   always_ff @(posedge gain_clk) begin
-    gain_p <= signed'(gain_held) >>> kp_shift;
+    gain_p <= signed'(gain_half) >>> kp_shift;
     gain_i <= signed'(gain_held) >>> ki_shift;
     coast  <= timing_hold;
   end
