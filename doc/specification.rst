@@ -110,8 +110,9 @@ A reset of one domain alone has these effects:
   block of phase steps has completed since the core reset, Phase advance),
   then from the cycle in which the core sees the domain enter reset until the
   next tap load write the core holds adaptation (the timing hold): no symbol
-  writes a tap update, and each loop update advances ``theta`` by the
-  correction unit alone (Phase loop). Decisions, metrics and the error power
+  writes a tap update, ``f`` keeps its value, and each loop update advances
+  ``theta`` by the correction unit and half its proportional term (Phase
+  loop). Decisions, metrics and the error power
   go on. Software finds the pairing and ends the hold with a profile load
   (see Recovery). Before the first block a reset of ``rx_fclk`` takes no
   hold, so a link that acquires from the centre spike adapts at once. A replay that is
@@ -281,6 +282,17 @@ around a ``demod`` that runs this RTL and the RTL of release 2.0 (commit
 twelve runs of the testbench and stops at the first output that differs at
 an edge of any clock or 1 ps after it. ``tests/lockstep/broken.sh`` shows it
 failing on a copy with one gate enable inverted.
+
+Release 2.2
+-----------
+
+Release 2.2 is release 2.1 with one change to the phase loop. Under the
+timing hold after an ``rx_fclk`` reset, each loop update adds half its
+proportional term to ``theta`` as well as the correction unit (Phase loop),
+where release 2.1 added the correction unit alone. The recovery procedure
+gives its factor and time limit (Recovery after a reset of ``rx_fclk``).
+Every port and every register that the bus reads behaves as in release 2.1
+outside the hold.
 
 Data flow
 ---------
@@ -567,9 +579,17 @@ both wrapping. For each symbol that updates the loop (cycle 9,
 
 using the old ``f`` in the phase step, and the ``KP_SHIFT`` and ``KI_SHIFT``
 of the symbol's cycle 8. A symbol that is under the timing hold (Resets) in
-its cycle 8 takes ``g = 0`` and its correction unit ``u`` (Jump corrections)
-in place of ``f``, so ``theta = theta + u``, ``f`` keeps its value, and its
-step is not held for the phase advance. A core reset sets ``KP_SHIFT`` to 6 and
+its cycle 8 updates the loop as::
+
+   theta = theta + u + (g >> (KP_SHIFT + 1))
+
+with its correction unit ``u`` (Jump corrections) in place of ``f``. ``f``
+keeps its value, and the step is not held for the phase advance. On the
+right pairing the proportional path keeps ``theta`` on the carrier's phase,
+which open-loop steps of ``u`` would leave behind by the error of ``u`` and
+by the phase that the carrier advances over the pairs lost to the reset. On
+a wrong pairing the phase error is mostly noise, and the half gain slows the
+random walk of ``theta``. A core reset sets ``KP_SHIFT`` to 6 and
 ``KI_SHIFT`` to 12. A symbol's rotation and rotate-back use the value that the
 ``theta`` register holds during the symbol's cycle 4, plus the symbol's own
 jump correction. A jump mark also writes that correction into ``theta`` at the
@@ -819,24 +839,42 @@ last block start of at least three consecutive blocks, divided by the symbols
 in between. At 75 MS/s with ``dec_ready`` high it is 2.0.
 
 Recovery after a reset of ``rx_fclk``
--------------------------------------
+--------------------------------------
 
 A pairing restarts at an arbitrary sample after ``rx_rst_n``, so the symbol
 instant may move by half a symbol against the taps. Once the loop has
 measured the carrier's step, the core holds adaptation from the reset until
-the next profile load (Resets), with the taps that it had before the reset
-and the NCO running on at the phase advance, so LMS and the phase loop never
-adapt on the wrong pairing. Recover the link as
-follows:
+the next profile load (Resets). The taps and ``f`` keep their values, and
+``theta`` runs on at the phase advance with the proportional path at half
+gain. On the right pairing the error power therefore stays near its value in
+service, and on the wrong pairing it is many times higher.
 
-1. Wait for ``RECORD_FULL`` (512 live pairs after the reset) and read
-   ``ERROR_POWER``.
-2. If the error power is far above its trained value, issue ``SLIP`` and wait
-   for ``RECORD_FULL`` again.
+Keep the ``ERROR_POWER`` read in service as the trained value ``P0``, for
+example when the profile is saved. Recover the link as follows:
+
+1. Wait for ``RECORD_FULL`` to clear and set again (512 live pairs after the
+   reset) and read ``ERROR_POWER``.
+2. If it is more than 4 ``P0``, issue ``SLIP`` within 1,000 live pairs of
+   ``RECORD_FULL`` setting (32 us at 62.5 MS/s). Wait for ``RECORD_FULL``
+   again and read ``ERROR_POWER``. If it is still more than 4 ``P0``, the
+   recovery has failed, and the link must be acquired again.
 3. Load the profile. The load ends the hold, and LMS and the phase loop adapt
-   again.
+   again. The load needs no time limit.
 4. Once the loop has held lock for 1,024 live symbols, replay with at most 3
    passes.
+
+The factor and the time limit come from the recovery trial
+(``tests/recovery_trial``), which runs the recovery sequence of the
+testbench on the channels and offsets below. Every run of the trial
+recovered, with every decision right after the replay. The error power was
+read at ``RECORD_FULL``, in multiples of ``P0``.
+
+TRIAL_TABLE
+
+Under the hold the error power of the right pairing stays flat (TRIAL_FLAT).
+On a wrong pairing ``theta`` wanders with the noise of the phase error, and
+a slip after it has left its quadrant locks the loop a quadrant off, so every
+decision is wrong. TRIAL_WANDER
 
 Limitations of the replay correction
 ------------------------------------
