@@ -855,13 +855,18 @@ example when the profile is saved. Recover the link as follows:
 1. Wait for ``RECORD_FULL`` to clear and set again (512 live pairs after the
    reset) and read ``ERROR_POWER``.
 2. If it is more than 4 ``P0``, issue ``SLIP`` within 1,000 live pairs of
-   ``RECORD_FULL`` setting (32 us at 62.5 MS/s). Wait for ``RECORD_FULL``
-   again and read ``ERROR_POWER``. If it is still more than 4 ``P0``, the
-   recovery has failed, and the link must be acquired again.
+   ``RECORD_FULL`` setting (32 us at 62.5 MS/s), and wait for ``RECORD_FULL``
+   again.
 3. Load the profile. The load ends the hold, and LMS and the phase loop adapt
    again. The load needs no time limit.
-4. Once the loop has held lock for 1,024 live symbols, replay with at most 3
-   passes.
+4. Read ``ERROR_POWER`` 1,024 live symbols after the load. If it is at most
+   2 ``P0``, replay with at most 3 passes. If it is higher, the recovery has
+   failed. Do not replay, and acquire the link again as after a core reset.
+
+``ERROR_POWER`` follows ``|e|^2`` with a time constant of 256 symbols
+(``P``, Arithmetic), so a read soon after the slip still holds part of the
+wrong pairing's error power. The read of step 4 comes late
+enough to show only the pairing that was loaded.
 
 The factor and the time limit come from the recovery trial
 (``tests/recovery_trial``), which runs the recovery sequence of the
