@@ -854,8 +854,8 @@ example when the profile is saved. Recover the link as follows:
 
 1. Wait for ``RECORD_FULL`` to clear and set again (512 live pairs after the
    reset) and read ``ERROR_POWER``.
-2. If it is more than 4 ``P0``, issue ``SLIP`` within 1,000 live pairs of
-   ``RECORD_FULL`` setting (32 us at 62.5 MS/s), and wait for ``RECORD_FULL``
+2. If it is more than 4 ``P0``, issue ``SLIP`` within 500 live pairs of
+   ``RECORD_FULL`` setting (16 us at 62.5 MS/s), and wait for ``RECORD_FULL``
    again.
 3. Load the profile. The load ends the hold, and LMS and the phase loop adapt
    again. The load needs no time limit.
