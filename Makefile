@@ -110,7 +110,7 @@ eco: route
 # The last violations by ECO on the ECO's final database, which writes
 # 5_route.odb again (flow/fix.tcl)
 fix: eco
-	@$(STAGE) fix $(STAMPS)/fix.sha256 $(STAMPS)/eco.sha256 'flow/config.mk@ECO,Fix' flow/fix.tcl flow/eco_fix.tcl flow/eco_cells.tcl flow/eco_common.tcl flow/eco_antenna.tcl flow/eco_extract.tcl flow/global_route.tcl flow/padding.tcl $(SDC_FILES) -- \
+	@$(STAGE) fix $(STAMPS)/fix.sha256 $(STAMPS)/eco.sha256 'flow/config.mk@ECO,Fix' flow/fix.tcl flow/eco_fix.tcl flow/fix_antenna_gates.tcl flow/eco_cells.tcl flow/eco_common.tcl flow/eco_antenna.tcl flow/eco_extract.tcl flow/global_route.tcl flow/padding.tcl $(SDC_FILES) -- \
 	  env DEMOD_ECO_STAMP=$(STAMPS)/eco.sha256 $(ORFS) run RUN_SCRIPT=flow/fix.tcl RUN_LOG_NAME_STEM=5_5_fix
 
 # Fill, final reports and GDS

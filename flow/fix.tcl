@@ -4,8 +4,9 @@
 # database as 5_4_eco_out.odb, tagged with the ECO stage's stamp, so that a
 # rerun of this stage alone starts again from the ECO's output and never from
 # its own; then an edit session (flow/eco_fix.tcl), antenna rounds as in the
-# ECO (flow/eco_antenna.tcl), and the ECO's finish step, which writes
-# 5_route.odb again.
+# ECO (flow/eco_antenna.tcl), larger gates where the rounds leave a pin over
+# the limit (flow/fix_antenna_gates.tcl), and the ECO's finish step, which
+# writes 5_route.odb again.
 #
 # Environment: DEMOD_ECO_STAMP, the ECO stage's stamp file
 
@@ -61,6 +62,13 @@ for {set round 1} {$round <= $::env(DEMOD_ANTENNA_ROUNDS)} {incr round} {
   if {$step eq "repair" && $count == 0} {
     break
   }
+}
+
+# Larger gates at pins that the rounds leave over the limit
+if {[catch {eco_session flow/fix_antenna_gates.tcl ECO_INPUT=$current ECO_OUTPUT=5_5_fix_gates.odb} message]} {
+  puts "fix: gate sizes failed ($message); $current kept"
+} else {
+  set current 5_5_fix_gates.odb
 }
 
 # Fill, supplies, the last reports and 5_route.odb
