@@ -140,13 +140,16 @@ bench run is one of the ``+test=`` runs of the top-level testbench
        A profile trained on the other phase then puts every decision half a
        symbol off, and no number of replays helps.
      - ``SLIP`` command that moves the pairing by one sample and restarts the
-       record. After the reset the core holds LMS and the phase loop, with
-       the NCO coasting at the phase advance, until a profile load. Recovery
-       is error-power check, slip if high, load, replay.
+       record. After the reset the core holds LMS and ``f`` until a profile
+       load, while the NCO runs at the phase advance with the proportional
+       path at half gain. Recovery is an error-power check at 4 times the
+       trained value, a slip within 500 live pairs if it is higher, the
+       load, and a replay once the error power is back within 2 times.
      - Bench runs ``replay`` (slip in both phases, recovery with frozen
        taps), ``latency`` (the ``recovery`` sequence in service, both
-       pairings, with and without a carrier offset) and ``resets`` (slipped
-       pairing through ``rx_rst_n``)
+       pairings, at 1 and 10 kHz with noise 0.04 and 0.1) and ``resets``
+       (slipped pairing through ``rx_rst_n``); the recovery trial
+       (``tests/recovery_trial``) for the factor and the time limit
    * - DR-13
      - high
      - A replay jumps back 512 symbols while the NCO phase carries on, so a
