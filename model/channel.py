@@ -19,10 +19,15 @@ ROLL_OFF = 0.35
 PULSE_SPAN = 4
 GUARD = 8
 
-# Carrier and noise of the two case streams, noise in symbol units a dimension
+# Carrier and noise of the case streams, noise in symbol units a dimension
 CASES = {
     "static": {"seed": 1, "phase_deg": 3.0, "offset_per_symbol": 0.0, "noise": 0.1},
     "offset": {"seed": 2, "phase_deg": 2.0, "offset_per_symbol": 3e-5, "noise": 0.1},
+    "offset_quiet": {"seed": 3, "phase_deg": 2.0, "offset_per_symbol": 3e-5, "noise": 0.04},
+    "plus10k": {"seed": 4, "phase_deg": 2.0, "offset_per_symbol": 3.2e-4, "noise": 0.1},
+    "plus10k_quiet": {"seed": 5, "phase_deg": 2.0, "offset_per_symbol": 3.2e-4, "noise": 0.04},
+    "minus10k": {"seed": 6, "phase_deg": 2.0, "offset_per_symbol": -3.2e-4, "noise": 0.1},
+    "minus10k_quiet": {"seed": 7, "phase_deg": 2.0, "offset_per_symbol": -3.2e-4, "noise": 0.04},
 }
 
 
@@ -121,5 +126,5 @@ def make_stream(seed, taps=12, phase_deg=0.0, offset_per_symbol=0.0, noise=0.0,
     return Stream(samples_i, samples_q, point_i + 1j * point_q, labels, parity, clipped)
 
 
-def case_stream(name, taps=12):
-    return make_stream(taps=taps, **CASES[name])
+def case_stream(name, taps=12, symbols=SYMBOLS):
+    return make_stream(taps=taps, symbols=symbols, **CASES[name])

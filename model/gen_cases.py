@@ -17,6 +17,11 @@ LAST_BLOCK = 1024
 FAST_GAINS = {"mu_shift": 3, "kp_shift": 5, "ki_shift": 11}
 SATURATING_TAP = 32700
 
+# Recovery streams and the loop gains that pull in 10 kHz from the trained profile
+RECOVERY_STREAMS = ("offset_quiet", "plus10k", "plus10k_quiet", "minus10k", "minus10k_quiet")
+RECOVERY_GAINS = {"kp_shift": 5, "ki_shift": 10}
+PULL_IN = 256
+
 
 def write_lines(path, taps, lines):
     with open(path, "w") as handle:
@@ -24,6 +29,10 @@ def write_lines(path, taps, lines):
         for line in lines:
             handle.write(line + "\n")
     print(f"  wrote {path} ({len(lines)} lines)")
+
+
+def recovery_gains(name):
+    return RECOVERY_GAINS if abs(channel.CASES[name]["offset_per_symbol"]) > 1e-4 else {}
 
 
 def sample_lines(stream):
@@ -105,6 +114,19 @@ def main():
           f" / {decision_errors(training, static, taps, len(even_static) - LAST_BLOCK)}")
     write_lines(out / "profile_trained.hex", taps, [f"{word:08x}" for word in profile])
 
+    # Write the recovery streams and run each from the trained profile at its gains
+    for name in RECOVERY_STREAMS:
+        stream = channel.case_stream(name, taps)
+        gains = recovery_gains(name)
+        trace = demod_model.run(demod_model.pairs_from_samples(stream.samples_i, stream.samples_q, 0),
+                                taps=taps, lms_enable=True, loop_enable=True, profile=profile, **gains)
+        print(f"  stream {name}: clipped: {stream.clipped}, decision errors before / after pair "
+              f"{PULL_IN}: {decision_errors(trace, stream, taps) - decision_errors(trace, stream, taps, PULL_IN)}"
+              f" / {decision_errors(trace, stream, taps, PULL_IN)}")
+        write_lines(out / f"stream_{name}.hex", taps, sample_lines(stream))
+        write_lines(out / f"tx_labels_{name}.hex", taps,
+                    [f"{label:02x}" for label in stream.labels.tolist()])
+
     # Run the frozen cases at both pairings
     counts = {}
     for name, pairs in (("even", even_static), ("odd", odd_static)):
@@ -169,6 +191,8 @@ def main():
         f"localparam int CASE_FAST_KI_SHIFT = {FAST_GAINS['ki_shift']};",
         f"localparam int CASE_FIRST_WORD_PAIR = {taps // 2 - 1};",
         f"localparam int CASE_LABEL_DELAY = {label_delay(taps, static.parity)};",
+        f"localparam int CASE_RECOVERY_KP_SHIFT = {RECOVERY_GAINS['kp_shift']};",
+        f"localparam int CASE_RECOVERY_KI_SHIFT = {RECOVERY_GAINS['ki_shift']};",
     ])
     print(f"gen_cases: done in {time.time() - started:.1f} s")
     return 0

@@ -12,6 +12,8 @@ module case_data;
   word_list  stream_offset;
   word_list  labels_static;
   word_list  labels_offset;
+  word_list  recovery_streams [string];
+  word_list  recovery_labels [string];
   word_list  profile_trained;
   word_list  frozen_even;
   word_list  frozen_odd;
@@ -121,11 +123,22 @@ module case_data;
     fast = read_hex("expect_fast.hex", 8, CASE_FAST_WORDS);
     profile_saturating = read_hex("profile_saturating.hex", 8, CASE_PROFILE_WORDS);
     saturating = read_hex("expect_saturating.hex", 8, CASE_SATURATING_WORDS);
+    read_stream("offset_quiet");
+    read_stream("plus10k");
+    read_stream("plus10k_quiet");
+    read_stream("minus10k");
+    read_stream("minus10k_quiet");
     read_power("expect_power.txt");
     $display("case files: %0d samples, %0d taps, %0d + %0d frozen words, %0d adapt words, float LMS error power %0.1f",
              stream_static.size(), profile_trained.size(), frozen_even.size(), frozen_odd.size(), adapt.size(),
              float_lms_error_power);
   endtask
+
+  // Read a stream and its labels by name
+  function automatic void read_stream(string name);
+    recovery_streams[name] = read_hex({"stream_", name, ".hex"}, 5, CASE_SAMPLES);
+    recovery_labels[name] = read_hex({"tx_labels_", name, ".hex"}, 2, PAIRS);
+  endfunction
 
   // Look up the frozen-tap word of a pair, counted round the stream from the first pair of the
   // pairing. Pairs whose window wraps round the stream end have no reference word.

@@ -1,149 +1,246 @@
 // Recovery after an rx_fclk reset in service
 
   localparam int  RECOVERY_PROFILE = 3;
-  localparam int  RECOVERY_LIVE_PAIRS = 1000;
+  localparam real RECOVERY_FACTOR = 4.0;
+  localparam int  RECOVERY_SLIP_LIMIT = 1000;
   localparam int  RECOVERY_LOCK_SYMBOLS = 1024;
+  localparam int  RECOVERY_PULL_IN = 256;
+  localparam int  RECOVERY_SERVICE_END = 1000;
+  localparam int  RECOVERY_AFTER_RETURN = 700;
   localparam real RECOVERY_PAIR_NS = 32.0;
-  localparam real RECOVERY_FAR = 6.0;
+  localparam bit [31:0] RESET_GAINS = 32'h0C06;
+  localparam bit [31:0] TRACKING_GAINS = {20'b0, 4'(CASE_RECOVERY_KI_SHIFT), 4'b0, 4'(CASE_RECOVERY_KP_SHIFT)};
+
+  typedef struct {
+    string     name;
+    bit        odd;
+    bit [31:0] gain;
+    int        service;
+    int        passes;
+  } recovery_plan;
+
+  typedef struct {
+    longint reset_pair;
+    longint full_pair;
+    longint slip_pairs;
+    real    trained;
+    real    first;
+    real    second;
+    real    locked;
+    real    after;
+    int     service_wrong;
+    int     service_compared;
+    bit     slipped;
+    bit     lost;
+    bit     replayed;
+    int     wrong;
+    int     compared;
+  } recovery_result;
 
   int    recovery_failures = 0;
   string recovery_table [$];
 
-  // Count the wrong decisions of a block that starts at pair HEAD of the pairing from sample 0,
-  // up to a pair
-  function automatic int decisions_from_start(int block, word_list labels, longint last_pair, output int compared);
-    int wrong;
-    wrong = 0;
-    compared = 0;
-    for (int j = 0; j < BLOCK && HEAD + j < last_pair; j++) begin
-      compared++;
-      if (hard_label(u_sink.word(block, j)) != label_of_pair(labels, HEAD + j)) wrong++;
-    end
-    return wrong;
-  endfunction
+  // Poll with a delay rather than wait on the pair count. Verilator evaluates every wait
+  // expression at each time step, and the task is inlined at each call.
+  task automatic wait_live_pair(input longint pair);
+    while (live_pair() < pair) #(RECOVERY_PAIR_NS / 4);
+  endtask
 
   task automatic wait_record_restart(input string what);
     wait_status_bit(RECORD_FULL, 0, 2.0, {what, ": RECORD_FULL cleared"});
     wait_status_bit(RECORD_FULL, 1, 25.0, {what, ": RECORD_FULL"});
   endtask
 
-  // Restart from the trained profile with LMS and loop on
-  task automatic recovery_start(input word_list stream, input string what);
+  // Count the wrong decisions in service of the block that starts at pair HEAD, from the end of
+  // the pull-in. The reset clears the pairs still in the FIFO, so the count stops 16 pairs short of it.
+  function automatic int decisions_in_service(int block, word_list labels, longint reset_pair, output int compared);
+    longint last;
+    int wrong;
+    wrong = 0;
+    compared = 0;
+    last = reset_pair - 16;
+    if (last > HEAD + BLOCK) last = HEAD + BLOCK;
+    for (longint pair = RECOVERY_PULL_IN; pair < last; pair++) begin
+      compared++;
+      if (hard_label(u_sink.word(block, int'(pair - HEAD))) != label_of_pair(labels, pair)) wrong++;
+    end
+    return wrong;
+  endfunction
+
+  // Restart from a profile with LMS and loop on at the given gains
+  task automatic recovery_start(input word_list stream, input word_list profile, input bit [31:0] gain,
+                                input string what);
     u_rx.assert_reset();
+    write_register(LOOP_GAIN, gain);
     pulse_core_reset(CORE_RESET_NS);
     wait_config();
-    write_profile(RECOVERY_PROFILE, u_cases.profile_trained);
-    run_command(LOAD, RECOVERY_PROFILE, 0, {what, ": LOAD of the trained profile"});
+    write_profile(RECOVERY_PROFILE, profile);
+    run_command(LOAD, RECOVERY_PROFILE, 0, {what, ": LOAD of the profile"});
     clear_sticky();
     start_converter(stream, 0);
   endtask
 
-  task automatic recovery_case(input string name, input word_list stream, input word_list labels, input bit odd,
-                               input int passes);
+  // Run the recovery procedure of the specification once and measure it. The caller judges the
+  // outcome.
+  task automatic recovery_run(input recovery_plan plan, input word_list stream, input word_list labels,
+                              input word_list profile, output recovery_result result);
     string what;
-    real trained;
-    real first_power;
-    real locked_power;
-    real after;
-    real peak;
+    bit [31:0] status;
     realtime done;
-    longint reset_pair;
+    longint sample;
+    longint load_pair;
     longint return_pair;
     longint first_pair;
-    longint sample;
-    bit [31:0] status;
-    bit slipped;
+    real peak;
     int first;
     int block;
-    int wrong;
-    int compared;
-    int errors_before;
-    errors_before = errors;
-    what = $sformatf("%s, %s pairing, %0d passes", name, odd ? "wrong" : "right", passes);
-    if (passes == 1) what = $sformatf("%s, %s pairing, 1 pass", name, odd ? "wrong" : "right");
-    first_power = 0.0;
-    locked_power = 0.0;
-    after = 0.0;
-    wrong = 0;
-    compared = 0;
-    slipped = 0;
+    what = plan.name;
+    result.reset_pair = 0;
+    result.full_pair = 0;
+    result.slip_pairs = 0;
+    result.trained = 0.0;
+    result.first = 0.0;
+    result.second = 0.0;
+    result.locked = 0.0;
+    result.after = 0.0;
+    result.service_wrong = 0;
+    result.service_compared = 0;
+    result.slipped = 0;
+    result.lost = 0;
+    result.replayed = 0;
+    result.wrong = 0;
+    result.compared = 0;
     first = u_sink.blocks();
-    recovery_start(stream, what);
+    recovery_start(stream, profile, plan.gain, what);
 
-    // Run in service past the first phase advance block, save the taps and reset rx_fclk
-    #(RECOVERY_LIVE_PAIRS * RECOVERY_PAIR_NS);
-    read_error_power(trained);
+    // Keep the error power in service as P0 and save the taps
+    wait_live_pair(plan.service - 32);
+    read_error_power(result.trained);
     run_command(SAVE, RECOVERY_PROFILE, 0, {what, ": SAVE"});
     clear_sticky();
-    reset_pair = live_pair();
-    u_rx.pulse_reset(RX_RESET_NS, odd, 0.0);
+
+    // Reset rx_fclk after the live pairs in service
+    wait_live_pair(plan.service);
+    u_rx.pulse_reset(RX_RESET_NS, plan.odd, 0.0);
+    result.reset_pair = live_pair();
     sample = u_rx.first_paired_sample();
-    if (sample_parity(sample) != odd) fail("bench: rx reset released on the wrong sample parity");
+    if (sample_parity(sample) != plan.odd) fail("bench: rx reset released on the wrong sample parity");
+    result.full_pair = sample_pair(sample) + 512;
     step($sformatf("%s: ERROR_POWER %0d in service, rx_rst_n pulsed at pair %0d, pairing restarts at sample %0d",
-                   what, longint'(trained), reset_pair, sample));
+                   what, longint'(result.trained), result.reset_pair, sample));
 
     // Wait for the record and read the error power (step 1)
     wait_record_restart({what, ": after rx_rst_n"});
-    read_error_power(first_power);
+    read_error_power(result.first);
     read_status(status);
     if (!status[TIMING_LOST]) fail($sformatf("%s: TIMING_LOST not set after rx_rst_n", what));
-    step($sformatf("%s: RECORD_FULL, ERROR_POWER %0d, %0.2f times its value in service", what, longint'(first_power),
-                   first_power / trained));
+    step($sformatf("%s: RECORD_FULL at pair %0d, ERROR_POWER %0d, %0.2f P0", what, live_pair(),
+                   longint'(result.first), result.first / result.trained));
 
-    // Check the decisions before the reset
+    // Check the decisions in service after the pull-in
     wait_block(first, 5.0, what);
     if (u_sink.complete(first)) begin
-      int early;
-      int checked;
-      early = decisions_from_start(first, labels, reset_pair - 8, checked);
-      step($sformatf("%s: block %0d, %0d of %0d decisions before the reset differ from the labels", what, first, early,
-                     checked));
-      if (early > 0) fail($sformatf("%s: %0d decision errors in service before the reset", what, early));
+      result.service_wrong = decisions_in_service(first, labels, result.reset_pair, result.service_compared);
+      step($sformatf("%s: block %0d, %0d of %0d decisions in service from pair %0d differ from the labels", what, first,
+                     result.service_wrong, result.service_compared, RECOVERY_PULL_IN));
     end
 
-    // Slip when the error power is far above its value in service (step 2)
-    slipped = first_power > RECOVERY_FAR * trained;
-    if (slipped) begin
+    // Slip when the error power is more than the factor above P0, and read it again (step 2)
+    result.slipped = result.first > RECOVERY_FACTOR * result.trained;
+    if (result.slipped) begin
       run_command(SLIP, 0, 0, {what, ": SLIP"});
+      result.slip_pairs = live_pair() - result.full_pair;
       wait_record_restart({what, ": after SLIP"});
-      step($sformatf("%s: SLIP, RECORD_FULL again", what));
+      read_error_power(result.second);
+      result.lost = result.second > RECOVERY_FACTOR * result.trained;
+      step($sformatf("%s: SLIP %0d pairs after RECORD_FULL set, then ERROR_POWER %0.2f P0", what, result.slip_pairs,
+                     result.second / result.trained));
+      if (result.lost) return;
     end
-    if (slipped != odd)
-      fail($sformatf("%s: ERROR_POWER %0.2f times its value in service %s the slip on the %s pairing", what,
-                     first_power / trained, slipped ? "takes" : "misses", odd ? "wrong" : "right"));
 
     // Load the profile, which ends the timing hold (step 3)
     run_command(LOAD, RECOVERY_PROFILE, 0, {what, ": LOAD"});
+    load_pair = live_pair();
 
     // Replay once the loop has held lock for 1,024 live symbols (step 4)
-    #(RECOVERY_LOCK_SYMBOLS * RECOVERY_PAIR_NS);
-    expect_power_near(trained, 0.5, 2.0, {what, ": 1,024 symbols after the load"}, locked_power);
-    write_register(STATUS, 1 << REPLAY_LOST);
-    run_command(REPLAY, 0, passes, $sformatf("%s: REPLAY %0d", what, passes));
-    watch_replay(passes, what, peak);
+    wait_live_pair(load_pair + RECOVERY_LOCK_SYMBOLS);
+    read_error_power(result.locked);
+    step($sformatf("%s: LOAD at pair %0d, ERROR_POWER %0.2f P0 %0d symbols later", what, load_pair,
+                   result.locked / result.trained, RECOVERY_LOCK_SYMBOLS));
     done = $realtime;
+    if (plan.passes > 0) begin
+      write_register(STATUS, 1 << REPLAY_LOST);
+      run_command(REPLAY, 0, plan.passes, $sformatf("%s: REPLAY %0d", what, plan.passes));
+      watch_replay(plan.passes, what, peak);
+      done = $realtime;
+      expect_replay_lost(0, what);
+      result.replayed = 1;
+    end
     return_pair = live_pair();
-    expect_replay_lost(0, what);
 
-    // Check the error power and every decision of the block after the return
-    #(done + 700 * RECOVERY_PAIR_NS - $realtime);
-    expect_power_near(trained, 0.5, 2.0, {what, ": 700 symbols after the return"}, after);
+    // Read the error power and compare the decisions of the first block after the return
+    #(done + RECOVERY_AFTER_RETURN * RECOVERY_PAIR_NS - $realtime);
+    read_error_power(result.after);
     wait_block_after(done, 120.0, what, block);
     if (block >= 0 && u_sink.complete(block)) begin
-      wrong = decisions_before_wrap(block, labels, return_pair, compared, first_pair);
-      step($sformatf("%s: block %0d from pair %0d, %0d of %0d decisions differ from the labels", what, block,
-                     first_pair, wrong, compared));
-      if (compared < BLOCK) fail($sformatf("%s: the stream wraps %0d decisions into the block after the return", what,
-                                          compared));
-      if (wrong > 0) fail($sformatf("%s: %0d decision errors after the recovery", what, wrong));
+      result.wrong = decisions_before_wrap(block, labels, return_pair, result.compared, first_pair);
+      step($sformatf("%s: ERROR_POWER %0.2f P0 %0d symbols after the return, block %0d from pair %0d, %0d of %0d decisions differ from the labels",
+                     what, result.after / result.trained, RECOVERY_AFTER_RETURN, block, first_pair, result.wrong,
+                     result.compared));
+    end
+  endtask
+
+  // Recover once and hold the result to the bars of the bench
+  task automatic recovery_case(input string name, input word_list stream, input word_list labels,
+                               input bit [31:0] gain, input bit odd, input int passes);
+    recovery_plan plan;
+    recovery_result result;
+    string what;
+    int errors_before;
+    errors_before = errors;
+    what = $sformatf("%s, %s pairing, %0d pass%s", name, odd ? "wrong" : "right", passes, passes == 1 ? "" : "es");
+    plan.name = what;
+    plan.odd = odd;
+    plan.gain = gain;
+    plan.service = RECOVERY_SERVICE_END;
+    plan.passes = passes;
+    recovery_run(plan, stream, labels, u_cases.profile_trained, result);
+
+    if (result.service_wrong > 0)
+      fail($sformatf("%s: %0d decision errors in service before the reset", what, result.service_wrong));
+    if (result.slipped != odd)
+      fail($sformatf("%s: ERROR_POWER %0.2f P0 at RECORD_FULL %s the slip on the %s pairing", what,
+                     result.first / result.trained, result.slipped ? "takes" : "misses", odd ? "wrong" : "right"));
+    if (result.slipped && result.slip_pairs > RECOVERY_SLIP_LIMIT)
+      fail($sformatf("%s: SLIP %0d pairs after RECORD_FULL set", what, result.slip_pairs));
+    if (result.lost)
+      fail($sformatf("%s: ERROR_POWER %0.2f P0 after the slip, the recovery failed", what,
+                     result.second / result.trained));
+    else begin
+      if (result.locked < 0.5 * result.trained || result.locked > 2.0 * result.trained)
+        fail($sformatf("%s: ERROR_POWER %0.2f P0 %0d symbols after the load, outside 0.5 to 2.0", what,
+                       result.locked / result.trained, RECOVERY_LOCK_SYMBOLS));
+      if (result.after < 0.5 * result.trained || result.after > 2.0 * result.trained)
+        fail($sformatf("%s: ERROR_POWER %0.2f P0 %0d symbols after the return, outside 0.5 to 2.0", what,
+                       result.after / result.trained, RECOVERY_AFTER_RETURN));
+      if (result.compared < BLOCK)
+        fail($sformatf("%s: only %0d decisions of the block after the return come before the stream wraps", what,
+                       result.compared));
+      if (result.wrong > 0) fail($sformatf("%s: %0d decision errors after the recovery", what, result.wrong));
     end
 
     // Add the summary row
     if (errors != errors_before) recovery_failures++;
-    recovery_table.push_back($sformatf("%-13s  %-5s  %0d  %6.2f  %-3s  %5.2f  %5.2f  %4d of %4d  %s", name,
-                                       odd ? "wrong" : "right", passes, first_power / trained, slipped ? "yes" : "no",
-                                       locked_power / trained, after / trained, wrong, compared,
-                                       errors == errors_before ? "pass" : "fail"));
+    recovery_table.push_back($sformatf("%-14s  %-5s  %04h  %0d  %6.2f  %-9s  %6s  %5.2f  %5.2f  %4d of %4d  %s",
+                                       name, odd ? "wrong" : "right", gain[15:0], passes, result.first / result.trained,
+                                       result.slipped ? $sformatf("at %0d", result.slip_pairs) : "no",
+                                       result.slipped ? $sformatf("%0.2f", result.second / result.trained) : "-",
+                                       result.locked / result.trained, result.after / result.trained, result.wrong,
+                                       result.compared, errors == errors_before ? "pass" : "fail"));
+  endtask
+
+  task automatic recovery_named(input string name, input bit [31:0] gain, input bit odd, input int passes);
+    recovery_case(name, u_cases.recovery_streams[name], u_cases.recovery_labels[name], gain, odd, passes);
   endtask
 
   // Save the taps twice under the timing hold, then once after the load that ends it
@@ -153,8 +250,8 @@
     word_list late;
     int changed;
     what = "timing hold";
-    recovery_start(u_cases.stream_offset, what);
-    #(RECOVERY_LIVE_PAIRS * RECOVERY_PAIR_NS);
+    recovery_start(u_cases.stream_offset, u_cases.profile_trained, RESET_GAINS, what);
+    #(RECOVERY_SERVICE_END * RECOVERY_PAIR_NS);
     u_rx.pulse_reset(RX_RESET_NS, 1, 0.0);
     wait_record_restart({what, ": after rx_rst_n"});
     run_command(SAVE, 4, 0, {what, ": first SAVE"});
@@ -182,22 +279,28 @@
 
   task automatic recovery_sweep();
     test_name = "recovery";
-    watchdog_us = $realtime / 1000.0 + 1000.0;
+    watchdog_us = $realtime / 1000.0 + 2500.0;
     u_sink.ready_percent = 100;
     u_rx.set_free(16.0, 0.5);
     write_register(CTRL, 3);
     write_register(MU, 6);
-    write_register(LOOP_GAIN, 32'h0C06);
     wait_config();
     step("62.5 MS/s, LMS and loop on from profile_trained, rx_rst_n after 1,000 pairs, recovery as specified");
-    recovery_case("stream_static", u_cases.stream_static, u_cases.labels_static, 0, 2);
-    recovery_case("stream_static", u_cases.stream_static, u_cases.labels_static, 1, 1);
-    recovery_case("stream_offset", u_cases.stream_offset, u_cases.labels_offset, 0, 3);
-    recovery_case("stream_offset", u_cases.stream_offset, u_cases.labels_offset, 1, 1);
+    for (int odd = 0; odd < 2; odd++) begin
+      int passes;
+      passes = odd ? 2 : 3;
+      recovery_case("offset", u_cases.stream_offset, u_cases.labels_offset, RESET_GAINS, odd, passes);
+      recovery_named("offset_quiet", RESET_GAINS, odd, passes);
+      recovery_named("plus10k", TRACKING_GAINS, odd, passes);
+      recovery_named("plus10k_quiet", TRACKING_GAINS, odd, passes);
+      recovery_named("minus10k", TRACKING_GAINS, odd, passes);
+      recovery_named("minus10k_quiet", TRACKING_GAINS, odd, passes);
+    end
 
     // Print the summary
-    step({"stream, pairing, passes, ERROR_POWER against its value in service at step 1, slip, ",
-          "1,024 symbols after the load and 700 after the return, wrong decisions after the return, result"});
+    step({"stream, pairing, LOOP_GAIN, passes, ERROR_POWER in multiples of P0 at RECORD_FULL, slip (pairs after ",
+          "RECORD_FULL set), ERROR_POWER after the slip, 1,024 symbols after the load and 700 after the return, ",
+          "wrong decisions after the return, result"});
     foreach (recovery_table[n]) step(recovery_table[n]);
     step($sformatf("%0d of %0d recoveries failed", recovery_failures, recovery_table.size()));
 

@@ -12,3 +12,5 @@ localparam int CASE_FAST_KP_SHIFT = 5;
 localparam int CASE_FAST_KI_SHIFT = 11;
 localparam int CASE_FIRST_WORD_PAIR = 4;
 localparam int CASE_LABEL_DELAY = 2;
+localparam int CASE_RECOVERY_KP_SHIFT = 5;
+localparam int CASE_RECOVERY_KI_SHIFT = 10;
