@@ -23,12 +23,17 @@ RECOVERY_GAINS = {"kp_shift": 5, "ki_shift": 10}
 PULL_IN = 256
 
 
-def write_lines(path, taps, lines):
+def write_lines(path, title, lines):
     with open(path, "w") as handle:
-        handle.write(HEADER.format(taps=taps) + "\n")
+        handle.write(title + "\n")
         for line in lines:
             handle.write(line + "\n")
     print(f"  wrote {path} ({len(lines)} lines)")
+
+
+def header(taps, symbols):
+    options = f"{taps}" if symbols == channel.SYMBOLS else f"{taps} --symbols {symbols}"
+    return HEADER.format(taps=options)
 
 
 def recovery_gains(name):
@@ -84,23 +89,29 @@ def main():
     parser = argparse.ArgumentParser(description="Write the equalizer test cases.")
     parser.add_argument("--taps", type=int, default=12, choices=range(10, 15), metavar="N",
                         help="FFE taps, 10 to 14 (default 12)")
+    parser.add_argument("--symbols", type=int, default=channel.SYMBOLS,
+                        help=f"symbols a stream (default {channel.SYMBOLS}, at most 8,192)")
     parser.add_argument("--out", type=Path,
                         default=Path(__file__).resolve().parent.parent / "tests" / "cases")
     args = parser.parse_args()
+    if not 2048 <= args.symbols <= 8192:
+        parser.error("--symbols must be 2,048 to 8,192, the converter model holds 16,384 samples")
     taps = args.taps
+    symbols = args.symbols
+    title = header(taps, symbols)
     out = args.out
     out.mkdir(parents=True, exist_ok=True)
     started = time.time()
 
     # Build both streams
     print(f"gen_cases: TAPS={taps}")
-    static = channel.case_stream("static", taps)
-    offset = channel.case_stream("offset", taps)
+    static = channel.case_stream("static", taps, symbols)
+    offset = channel.case_stream("offset", taps, symbols)
     for name, stream in (("static", static), ("offset", offset)):
         print(f"  stream {name}: {stream.samples_i.size} samples, "
               f"symbol instant at odd samples: {bool(stream.parity)}, clipped: {stream.clipped}")
-        write_lines(out / f"stream_{name}.hex", taps, sample_lines(stream))
-        write_lines(out / f"tx_labels_{name}.hex", taps,
+        write_lines(out / f"stream_{name}.hex", title, sample_lines(stream))
+        write_lines(out / f"tx_labels_{name}.hex", title,
                     [f"{label:02x}" for label in stream.labels.tolist()])
     even_static = demod_model.pairs_from_samples(static.samples_i, static.samples_q, 0)
     odd_static = demod_model.pairs_from_samples(static.samples_i, static.samples_q, 1)
@@ -112,19 +123,19 @@ def main():
     profile = training["final_profile"]
     print(f"    decision errors, all / last block: {decision_errors(training, static, taps)}"
           f" / {decision_errors(training, static, taps, len(even_static) - LAST_BLOCK)}")
-    write_lines(out / "profile_trained.hex", taps, [f"{word:08x}" for word in profile])
+    write_lines(out / "profile_trained.hex", title, [f"{word:08x}" for word in profile])
 
     # Write the recovery streams and run each from the trained profile at its gains
     for name in RECOVERY_STREAMS:
-        stream = channel.case_stream(name, taps)
+        stream = channel.case_stream(name, taps, symbols)
         gains = recovery_gains(name)
         trace = demod_model.run(demod_model.pairs_from_samples(stream.samples_i, stream.samples_q, 0),
                                 taps=taps, lms_enable=True, loop_enable=True, profile=profile, **gains)
         print(f"  stream {name}: clipped: {stream.clipped}, decision errors before / after pair "
               f"{PULL_IN}: {decision_errors(trace, stream, taps) - decision_errors(trace, stream, taps, PULL_IN)}"
               f" / {decision_errors(trace, stream, taps, PULL_IN)}")
-        write_lines(out / f"stream_{name}.hex", taps, sample_lines(stream))
-        write_lines(out / f"tx_labels_{name}.hex", taps,
+        write_lines(out / f"stream_{name}.hex", title, sample_lines(stream))
+        write_lines(out / f"tx_labels_{name}.hex", title,
                     [f"{label:02x}" for label in stream.labels.tolist()])
 
     # Run the frozen cases at both pairings
@@ -138,7 +149,7 @@ def main():
               f" P {trace['final_power']}")
         if name == "even":
             print(f"    decision errors: {decision_errors(trace, static, taps, taps // 2 - 1)}")
-        write_lines(out / f"expect_frozen_{name}.hex", taps, words)
+        write_lines(out / f"expect_frozen_{name}.hex", title, words)
 
     # Run the adapt case and its floating-point reference
     adapt = demod_model.run(even_offset, taps=taps, lms_enable=True, loop_enable=True)
@@ -148,7 +159,7 @@ def main():
     print(f"  adapt: {len(words)} words, decision errors all / last block: "
           f"{decision_errors(adapt, offset, taps, taps // 2 - 1)}"
           f" / {decision_errors(adapt, offset, taps, len(even_offset) - LAST_BLOCK)}")
-    write_lines(out / "expect_adapt.hex", taps, words)
+    write_lines(out / "expect_adapt.hex", title, words)
     reference = float_lms.run(offset.samples_i, offset.samples_q, taps=taps)
     float_power = float_lms.error_power(reference, LAST_BLOCK)
     print(f"  error power: float {float_power:.1f}, model mean {model_mean:.1f}, "
@@ -160,24 +171,24 @@ def main():
     words = delivered_words(fast)
     counts["fast"] = len(words)
     print(f"  fast ({gains}): {len(words)} words, mean |e|^2 last block {mean_error_power(fast):.0f}")
-    write_lines(out / "expect_fast.hex", taps, words)
+    write_lines(out / "expect_fast.hex", title, words)
     saturating = saturating_profile(taps)
-    write_lines(out / "profile_saturating.hex", taps, [f"{word:08x}" for word in saturating])
+    write_lines(out / "profile_saturating.hex", title, [f"{word:08x}" for word in saturating])
     trace = demod_model.run(even_offset, taps=taps, lms_enable=True, loop_enable=True,
                             profile=saturating, **FAST_GAINS)
     words = delivered_words(trace)
     counts["saturating"] = len(words)
     print(f"  saturating: {len(words)} words, saturated in the first block: {saturation_counts(trace)}")
-    write_lines(out / "expect_saturating.hex", taps, words)
+    write_lines(out / "expect_saturating.hex", title, words)
 
-    write_lines(out / "expect_power.txt", taps, [
+    write_lines(out / "expect_power.txt", title, [
         f"float_lms_error_power {float_power:.1f}",
         f"model_error_power_P {adapt['final_power']}",
         f"model_mean_e2_last_block {model_mean:.1f}",
     ])
 
     # Write the bench parameters
-    write_lines(out / "cases.svh", taps, [
+    write_lines(out / "cases.svh", title, [
         f"localparam int CASE_TAPS = {taps};",
         f"localparam int CASE_SAMPLES = {static.samples_i.size};",
         f"localparam int CASE_PROFILE_WORDS = {len(profile)};",

@@ -3,7 +3,6 @@
 module case_data;
   `include "cases.svh"
 
-  localparam string FOLDER = "tests/cases/";
   localparam int PAIRS = CASE_SAMPLES / 2;
 
   typedef bit [31:0] word_list [$];
@@ -25,6 +24,7 @@ module case_data;
   real       model_error_power = 0;
   real       model_mean_e2 = 0;
   int        errors = 0;
+  string     folder = "tests/cases/";
 
   function automatic void fail(string message);
     errors++;
@@ -44,9 +44,9 @@ module case_data;
     string line;
     int handle;
     int number;
-    handle = $fopen({FOLDER, name}, "r");
+    handle = $fopen({folder, name}, "r");
     if (handle == 0) begin
-      fail($sformatf("cannot open %s%s", FOLDER, name));
+      fail($sformatf("cannot open %s%s", folder, name));
       return words;
     end
     number = 0;
@@ -87,9 +87,9 @@ module case_data;
     real value;
     int handle;
     int found;
-    handle = $fopen({FOLDER, name}, "r");
+    handle = $fopen({folder, name}, "r");
     if (handle == 0) begin
-      fail($sformatf("cannot open %s%s", FOLDER, name));
+      fail($sformatf("cannot open %s%s", folder, name));
       return;
     end
     found = 0;
@@ -112,6 +112,8 @@ module case_data;
   endfunction
 
   task automatic load();
+    if ($value$plusargs("cases=%s", folder) && folder.len() > 0 && folder[folder.len() - 1] != "/")
+      folder = {folder, "/"};
     stream_static = read_hex("stream_static.hex", 5, CASE_SAMPLES);
     stream_offset = read_hex("stream_offset.hex", 5, CASE_SAMPLES);
     labels_static = read_hex("tx_labels_static.hex", 2, PAIRS);

@@ -650,6 +650,7 @@ module demod_tb;
       "duty55": test_duty(0.55, 1);
       "latency": test_latency();
       "recovery": test_recovery();
+      "recovery_trial": test_recovery_trial();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

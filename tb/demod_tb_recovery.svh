@@ -6,6 +6,7 @@
   localparam int  RECOVERY_LOCK_SYMBOLS = 1024;
   localparam int  RECOVERY_PULL_IN = 256;
   localparam int  RECOVERY_SERVICE_END = 1000;
+  localparam int  RECOVERY_SERIES_PAIRS = 256;
   localparam int  RECOVERY_AFTER_RETURN = 700;
   localparam real RECOVERY_PAIR_NS = 32.0;
   localparam bit [31:0] RESET_GAINS = 32'h0C06;
@@ -16,6 +17,9 @@
     bit        odd;
     bit [31:0] gain;
     int        service;
+    int        delay;
+    int        settle;
+    int        series;
     int        passes;
   } recovery_plan;
 
@@ -28,6 +32,8 @@
     real    second;
     real    locked;
     real    after;
+    real    series_low;
+    real    series_high;
     int     service_wrong;
     int     service_compared;
     bit     slipped;
@@ -81,7 +87,7 @@
   endtask
 
   // Run the recovery procedure of the specification once and measure it. The caller judges the
-  // outcome.
+  // outcome, so that the trial can run the same sequence past the bars of the bench.
   task automatic recovery_run(input recovery_plan plan, input word_list stream, input word_list labels,
                               input word_list profile, output recovery_result result);
     string what;
@@ -92,6 +98,7 @@
     longint return_pair;
     longint first_pair;
     real peak;
+    real power;
     int first;
     int block;
     what = plan.name;
@@ -103,6 +110,8 @@
     result.second = 0.0;
     result.locked = 0.0;
     result.after = 0.0;
+    result.series_low = 0.0;
+    result.series_high = 0.0;
     result.service_wrong = 0;
     result.service_compared = 0;
     result.slipped = 0;
@@ -145,12 +154,30 @@
                      result.service_wrong, result.service_compared, RECOVERY_PULL_IN));
     end
 
+    // Follow the error power under the hold instead of recovering
+    if (plan.series > 0) begin
+      result.series_low = result.first;
+      result.series_high = result.first;
+      for (int n = 1; n <= plan.series; n++) begin
+        wait_live_pair(result.full_pair + n * RECOVERY_SERIES_PAIRS);
+        read_error_power(power);
+        if (power < result.series_low) result.series_low = power;
+        if (power > result.series_high) result.series_high = power;
+      end
+      step($sformatf("%s: ERROR_POWER %0.2f to %0.2f P0 over %0d reads %0d pairs apart under the hold", what,
+                     result.series_low / result.trained, result.series_high / result.trained, plan.series + 1,
+                     RECOVERY_SERIES_PAIRS));
+      return;
+    end
+
     // Slip when the error power is more than the factor above P0, and read it again (step 2)
     result.slipped = result.first > RECOVERY_FACTOR * result.trained;
+    if (plan.delay > 0) wait_live_pair(result.full_pair + plan.delay);
     if (result.slipped) begin
       run_command(SLIP, 0, 0, {what, ": SLIP"});
       result.slip_pairs = live_pair() - result.full_pair;
       wait_record_restart({what, ": after SLIP"});
+      if (plan.settle > 0) wait_live_pair(live_pair() + plan.settle);
       read_error_power(result.second);
       result.lost = result.second > RECOVERY_FACTOR * result.trained;
       step($sformatf("%s: SLIP %0d pairs after RECORD_FULL set, then ERROR_POWER %0.2f P0", what, result.slip_pairs,
@@ -203,6 +230,9 @@
     plan.odd = odd;
     plan.gain = gain;
     plan.service = RECOVERY_SERVICE_END;
+    plan.delay = 0;
+    plan.settle = 0;
+    plan.series = 0;
     plan.passes = passes;
     recovery_run(plan, stream, labels, u_cases.profile_trained, result);
 
@@ -312,4 +342,71 @@
     step("nominal clocks");
     start_domains();
     recovery_sweep();
+  endtask
+
+  // One recovery of the trial, its case from plusargs, with one result line
+  task automatic test_recovery_trial();
+    recovery_plan plan;
+    recovery_result result;
+    word_list profile;
+    string stream_name;
+    string profile_name;
+    bit [31:0] gain;
+    int odd;
+    int service;
+    int delay;
+    int settle;
+    int series;
+    int passes;
+    watchdog_us = 700.0;
+    if (!$value$plusargs("stream=%s", stream_name)) fail("+stream=NAME missing");
+    if (!$value$plusargs("profile=%s", profile_name)) fail("+profile=NAME missing");
+    if (!$value$plusargs("gain=%h", gain)) fail("+gain=HEX missing");
+    if (!$value$plusargs("odd=%d", odd)) fail("+odd=0 or +odd=1 missing");
+    if (!$value$plusargs("service=%d", service)) fail("+service=PAIRS missing");
+    if (!$value$plusargs("wait=%d", delay)) delay = 0;
+    if (!$value$plusargs("settle=%d", settle)) settle = 0;
+    if (!$value$plusargs("series=%d", series)) series = 0;
+    if (!$value$plusargs("passes=%d", passes)) fail("+passes=N missing");
+    if (errors != 0) return;
+    if (service < RECOVERY_SERVICE_END || delay < 0 || settle < 0 || series < 0 || passes < 0 || passes > 15
+        || odd < 0 || odd > 1)
+    begin
+      fail("plusargs out of range");
+      return;
+    end
+    plan.name = stream_name;
+    plan.odd = odd[0];
+    plan.gain = gain;
+    plan.service = service;
+    plan.delay = delay;
+    plan.settle = settle;
+    plan.series = series;
+    plan.passes = passes;
+    u_cases.read_stream(stream_name);
+    profile = u_cases.read_hex({"profile_", profile_name, ".hex"}, 8, CASE_PROFILE_WORDS);
+    if (u_cases.errors != 0) return;
+
+    step($sformatf("%s from profile_%s, LOOP_GAIN %04h, %s pairing, rx_rst_n after %0d pairs", stream_name,
+                   profile_name, plan.gain[15:0], plan.odd ? "wrong" : "right", plan.service));
+    u_sink.ready_percent = 100;
+    u_rx.set_free(16.0, 0.5);
+    start_domains();
+    write_register(CTRL, 3);
+    write_register(MU, 6);
+    wait_config();
+    recovery_run(plan, u_cases.recovery_streams[stream_name], u_cases.recovery_labels[stream_name], profile, result);
+    $display("%s", {$sformatf("TRIAL stream=%s profile=%s gain=%04h odd=%0d service=%0d wait=%0d settle=%0d ",
+                              stream_name, profile_name, plan.gain[15:0], plan.odd, plan.service, plan.delay,
+                              plan.settle),
+                    $sformatf("series=%0d passes=%0d reset_pair=%0d p0=%0d service_wrong=%0d service_compared=%0d ",
+                              plan.series, plan.passes, result.reset_pair, longint'(result.trained),
+                              result.service_wrong, result.service_compared),
+                    $sformatf("first=%0.4f slip=%0d slip_pairs=%0d second=%0.4f lost=%0d locked=%0.4f replayed=%0d ",
+                              result.first / result.trained, result.slipped, result.slip_pairs,
+                              result.second / result.trained, result.lost, result.locked / result.trained,
+                              result.replayed),
+                    $sformatf("after=%0.4f wrong=%0d compared=%0d series_low=%0.4f series_high=%0.4f",
+                              result.after / result.trained, result.wrong, result.compared,
+                              result.series_low / result.trained, result.series_high / result.trained)});
   endtask
