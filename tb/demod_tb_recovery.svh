@@ -2,7 +2,9 @@
 
   localparam int  RECOVERY_PROFILE = 3;
   localparam real RECOVERY_FACTOR = 4.0;
-  localparam int  RECOVERY_SLIP_LIMIT = 1000;
+  localparam real RECOVERY_LOCK_FACTOR = 2.0;
+  localparam int  RECOVERY_SLIP_LIMIT = 500;
+  localparam int  RECOVERY_SLIP_LEAD = 8;
   localparam int  RECOVERY_LOCK_SYMBOLS = 1024;
   localparam int  RECOVERY_PULL_IN = 256;
   localparam int  RECOVERY_SERVICE_END = 1000;
@@ -18,7 +20,6 @@
     bit [31:0] gain;
     int        service;
     int        delay;
-    int        settle;
     int        series;
     int        passes;
   } recovery_plan;
@@ -29,7 +30,6 @@
     longint slip_pairs;
     real    trained;
     real    first;
-    real    second;
     real    locked;
     real    after;
     real    series_low;
@@ -107,7 +107,6 @@
     result.slip_pairs = 0;
     result.trained = 0.0;
     result.first = 0.0;
-    result.second = 0.0;
     result.locked = 0.0;
     result.after = 0.0;
     result.series_low = 0.0;
@@ -170,30 +169,31 @@
       return;
     end
 
-    // Slip when the error power is more than the factor above P0, and read it again (step 2)
+    // Slip when the error power is more than the factor above P0 (step 2)
     result.slipped = result.first > RECOVERY_FACTOR * result.trained;
-    if (plan.delay > 0) wait_live_pair(result.full_pair + plan.delay);
+    // Start the write early, because a command write takes about 7 live pairs to complete
+    if (plan.delay > 0) wait_live_pair(result.full_pair + plan.delay - RECOVERY_SLIP_LEAD);
     if (result.slipped) begin
       run_command(SLIP, 0, 0, {what, ": SLIP"});
       result.slip_pairs = live_pair() - result.full_pair;
+      step($sformatf("%s: SLIP %0d pairs after RECORD_FULL set", what, result.slip_pairs));
       wait_record_restart({what, ": after SLIP"});
-      if (plan.settle > 0) wait_live_pair(live_pair() + plan.settle);
-      read_error_power(result.second);
-      result.lost = result.second > RECOVERY_FACTOR * result.trained;
-      step($sformatf("%s: SLIP %0d pairs after RECORD_FULL set, then ERROR_POWER %0.2f P0", what, result.slip_pairs,
-                     result.second / result.trained));
-      if (result.lost) return;
     end
 
     // Load the profile, which ends the timing hold (step 3)
     run_command(LOAD, RECOVERY_PROFILE, 0, {what, ": LOAD"});
     load_pair = live_pair();
 
-    // Replay once the loop has held lock for 1,024 live symbols (step 4)
+    // Read the error power 1,024 live symbols after the load and replay only below the bar (step 4)
     wait_live_pair(load_pair + RECOVERY_LOCK_SYMBOLS);
     read_error_power(result.locked);
+    result.lost = result.locked > RECOVERY_LOCK_FACTOR * result.trained;
     step($sformatf("%s: LOAD at pair %0d, ERROR_POWER %0.2f P0 %0d symbols later", what, load_pair,
                    result.locked / result.trained, RECOVERY_LOCK_SYMBOLS));
+    if (result.lost) begin
+      step($sformatf("%s: above %0.1f P0, so no replay", what, RECOVERY_LOCK_FACTOR));
+      return;
+    end
     done = $realtime;
     if (plan.passes > 0) begin
       write_register(STATUS, 1 << REPLAY_LOST);
@@ -231,7 +231,6 @@
     plan.gain = gain;
     plan.service = RECOVERY_SERVICE_END;
     plan.delay = 0;
-    plan.settle = 0;
     plan.series = 0;
     plan.passes = passes;
     recovery_run(plan, stream, labels, u_cases.profile_trained, result);
@@ -244,11 +243,11 @@
     if (result.slipped && result.slip_pairs > RECOVERY_SLIP_LIMIT)
       fail($sformatf("%s: SLIP %0d pairs after RECORD_FULL set", what, result.slip_pairs));
     if (result.lost)
-      fail($sformatf("%s: ERROR_POWER %0.2f P0 after the slip, the recovery failed", what,
-                     result.second / result.trained));
+      fail($sformatf("%s: ERROR_POWER %0.2f P0 %0d symbols after the load, above %0.1f P0, the recovery failed",
+                     what, result.locked / result.trained, RECOVERY_LOCK_SYMBOLS, RECOVERY_LOCK_FACTOR));
     else begin
-      if (result.locked < 0.5 * result.trained || result.locked > 2.0 * result.trained)
-        fail($sformatf("%s: ERROR_POWER %0.2f P0 %0d symbols after the load, outside 0.5 to 2.0", what,
+      if (result.locked < 0.5 * result.trained)
+        fail($sformatf("%s: ERROR_POWER %0.2f P0 %0d symbols after the load, below 0.5", what,
                        result.locked / result.trained, RECOVERY_LOCK_SYMBOLS));
       if (result.after < 0.5 * result.trained || result.after > 2.0 * result.trained)
         fail($sformatf("%s: ERROR_POWER %0.2f P0 %0d symbols after the return, outside 0.5 to 2.0", what,
@@ -261,12 +260,12 @@
 
     // Add the summary row
     if (errors != errors_before) recovery_failures++;
-    recovery_table.push_back($sformatf("%-14s  %-5s  %04h  %0d  %6.2f  %-9s  %6s  %5.2f  %5.2f  %4d of %4d  %s",
+    recovery_table.push_back($sformatf("%-14s  %-5s  %04h  %0d  %6.2f  %-6s  %5.2f  %5s  %4d of %4d  %s",
                                        name, odd ? "wrong" : "right", gain[15:0], passes, result.first / result.trained,
                                        result.slipped ? $sformatf("at %0d", result.slip_pairs) : "no",
-                                       result.slipped ? $sformatf("%0.2f", result.second / result.trained) : "-",
-                                       result.locked / result.trained, result.after / result.trained, result.wrong,
-                                       result.compared, errors == errors_before ? "pass" : "fail"));
+                                       result.locked / result.trained,
+                                       result.replayed ? $sformatf("%0.2f", result.after / result.trained) : "-",
+                                       result.wrong, result.compared, errors == errors_before ? "pass" : "fail"));
   endtask
 
   task automatic recovery_named(input string name, input bit [31:0] gain, input bit odd, input int passes);
@@ -329,7 +328,7 @@
 
     // Print the summary
     step({"stream, pairing, LOOP_GAIN, passes, ERROR_POWER in multiples of P0 at RECORD_FULL, slip (pairs after ",
-          "RECORD_FULL set), ERROR_POWER after the slip, 1,024 symbols after the load and 700 after the return, ",
+          "RECORD_FULL set), ERROR_POWER 1,024 symbols after the load and 700 after the return, ",
           "wrong decisions after the return, result"});
     foreach (recovery_table[n]) step(recovery_table[n]);
     step($sformatf("%0d of %0d recoveries failed", recovery_failures, recovery_table.size()));
@@ -355,7 +354,6 @@
     int odd;
     int service;
     int delay;
-    int settle;
     int series;
     int passes;
     watchdog_us = 700.0;
@@ -365,11 +363,10 @@
     if (!$value$plusargs("odd=%d", odd)) fail("+odd=0 or +odd=1 missing");
     if (!$value$plusargs("service=%d", service)) fail("+service=PAIRS missing");
     if (!$value$plusargs("wait=%d", delay)) delay = 0;
-    if (!$value$plusargs("settle=%d", settle)) settle = 0;
     if (!$value$plusargs("series=%d", series)) series = 0;
     if (!$value$plusargs("passes=%d", passes)) fail("+passes=N missing");
     if (errors != 0) return;
-    if (service < RECOVERY_SERVICE_END || delay < 0 || settle < 0 || series < 0 || passes < 0 || passes > 15
+    if (service < RECOVERY_SERVICE_END || delay < 0 || series < 0 || passes < 0 || passes > 15
         || odd < 0 || odd > 1)
     begin
       fail("plusargs out of range");
@@ -380,7 +377,6 @@
     plan.gain = gain;
     plan.service = service;
     plan.delay = delay;
-    plan.settle = settle;
     plan.series = series;
     plan.passes = passes;
     u_cases.read_stream(stream_name);
@@ -396,16 +392,14 @@
     write_register(MU, 6);
     wait_config();
     recovery_run(plan, u_cases.recovery_streams[stream_name], u_cases.recovery_labels[stream_name], profile, result);
-    $display("%s", {$sformatf("TRIAL stream=%s profile=%s gain=%04h odd=%0d service=%0d wait=%0d settle=%0d ",
-                              stream_name, profile_name, plan.gain[15:0], plan.odd, plan.service, plan.delay,
-                              plan.settle),
+    $display("%s", {$sformatf("TRIAL stream=%s profile=%s gain=%04h odd=%0d service=%0d wait=%0d ",
+                              stream_name, profile_name, plan.gain[15:0], plan.odd, plan.service, plan.delay),
                     $sformatf("series=%0d passes=%0d reset_pair=%0d p0=%0d service_wrong=%0d service_compared=%0d ",
                               plan.series, plan.passes, result.reset_pair, longint'(result.trained),
                               result.service_wrong, result.service_compared),
-                    $sformatf("first=%0.4f slip=%0d slip_pairs=%0d second=%0.4f lost=%0d locked=%0.4f replayed=%0d ",
+                    $sformatf("first=%0.4f slip=%0d slip_pairs=%0d locked=%0.4f lost=%0d replayed=%0d ",
                               result.first / result.trained, result.slipped, result.slip_pairs,
-                              result.second / result.trained, result.lost, result.locked / result.trained,
-                              result.replayed),
+                              result.locked / result.trained, result.lost, result.replayed),
                     $sformatf("after=%0.4f wrong=%0d compared=%0d series_low=%0.4f series_high=%0.4f",
                               result.after / result.trained, result.wrong, result.compared,
                               result.series_low / result.trained, result.series_high / result.trained)});
