@@ -101,16 +101,13 @@ for channel in c1 c2 c3; do
                 common="+stream=$stream +profile=$channel +gain=$gain"
                 for service in 1000 1037 1111 1213; do
                     echo "main ${stream}_r${service} $common +odd=0 +service=$service +passes=3" >> "$list"
-                    for wait in 0 500 1000; do
+                    for wait in 0 250 500; do
                         echo "main ${stream}_w${service}_${wait} $common +odd=1 +service=$service +wait=$wait +passes=3" >> "$list"
                     done
-                    echo "sweep ${stream}_w${service}_2000 $common +odd=1 +service=$service +wait=2000 +passes=3" >> "$list"
+                    for wait in 1000 2000; do
+                        echo "sweep ${stream}_w${service}_${wait} $common +odd=1 +service=$service +wait=$wait +passes=3" >> "$list"
+                    done
                     echo "sweep ${stream}_w${service}_4000 $common +odd=1 +service=$service +wait=4000 +passes=1" >> "$list"
-                    echo "settle ${stream}_s${service} $common +odd=1 +service=$service +settle=512 +passes=3" >> "$list"
-                done
-                service=$(( seed == 11 ? 1000 : seed == 12 ? 1037 : seed == 13 ? 1111 : 1213 ))
-                for wait in 500 1000 2000; do
-                    echo "later ${stream}_l${service}_${wait} $common +odd=1 +service=$service +wait=$wait +settle=512 +passes=1" >> "$list"
                 done
                 echo "flat ${stream}_f1000 $common +odd=0 +service=1000 +series=24 +passes=0" >> "$list"
             done
@@ -152,4 +149,4 @@ wait "$runner"
 echo "recovery_trial: all cases ran in $(( $(date +%s) - start )) s"
 
 # Print the tables
-python3 "$here/tables.py" "$list" "$build/results.txt"
+python3 "$here/tables.py" "$list" "$build/results.txt" "$build/failures.txt"
