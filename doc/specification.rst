@@ -865,21 +865,50 @@ example when the profile is saved. Recover the link as follows:
 
 ``ERROR_POWER`` follows ``|e|^2`` with a time constant of 256 symbols
 (``P``, Arithmetic), so a read soon after the slip still holds part of the
-wrong pairing's error power. The read of step 4 comes late
-enough to show only the pairing that was loaded.
+wrong pairing's error power. The read of step 4 comes late enough to show
+only the pairing that was loaded.
 
 The factor and the time limit come from the recovery trial
-(``tests/recovery_trial``), which runs the recovery sequence of the
-testbench on the channels and offsets below. Every run of the trial
-recovered, with every decision right after the replay. The error power was
-read at ``RECORD_FULL``, in multiples of ``P0``.
+(``tests/recovery_trial``, run ``recovery-trial-6152226``), which runs the
+recovery sequence of the testbench on three channels (the model's, and two
+with postcursors of about 0.1 and 0.4), at +1 and -1 kHz with the reset
+gains and at +10 and -10 kHz with ``KP_SHIFT`` 5 and ``KI_SHIFT`` 10, with
+noise of 0.04 and 0.1 symbol units rms, four seeds and four reset points,
+and with the slip 0, 250 or 500 live pairs after ``RECORD_FULL``. 16 of the
+1,536 recoveries are left out, because their link (the channel with the 0.4
+postcursor at -10 kHz and noise 0.1, one seed) does not decide right in
+service. The release 2.1 column is the same trial on the RTL of release
+2.1, whose ``theta`` ran open loop under the hold (run
+``recovery-trial-6152226-r21``).
 
-TRIAL_TABLE
+.. list-table::
+   :header-rows: 1
 
-Under the hold the error power of the right pairing stays flat (TRIAL_FLAT).
-On a wrong pairing ``theta`` wanders with the noise of the phase error, and
-a slip after it has left its quadrant locks the loop a quadrant off, so every
-decision is wrong. TRIAL_WANDER
+   * - Figure, in multiples of ``P0``
+     - Release 2.2
+     - Release 2.1
+   * - right pairing at ``RECORD_FULL``
+     - 0.78 to 1.38
+     - 0.85 to 11.28
+   * - wrong pairing at ``RECORD_FULL``
+     - 13.6 to 46.9
+     - 13.7 to 45.8
+   * - read of step 4
+     - 0.71 to 1.46
+     - 0.72 to 50.1
+   * - right pairing under the hold, every 256 live pairs for 6,144
+     - 0.60 to 1.53
+     - 0.72 to 53.2
+   * - failed recoveries
+     - 0 of 1,520
+     - 96 of 1,520: 89 right pairings slipped at 10 kHz, 7 wrong pairings
+       with 1 to 6 decision errors after the replay
+
+On a wrong pairing the phase error is noise, so ``theta`` wanders, and
+after a late slip the loop may not pull back to the carrier's phase. With
+the slip 1,000 live pairs after ``RECORD_FULL``, 2 of 380 wrong pairings
+failed the read of step 4 (38 ``P0``), and with the slip 2,000 pairs after,
+8 did. The limit of 500 live pairs therefore has a margin of about 2.
 
 Limitations of the replay correction
 ------------------------------------
