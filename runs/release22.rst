@@ -1,0 +1,114 @@
+Release 2.2: the phase loop under the timing hold
+=================================================
+
+Release 2.1 held LMS and the phase loop from an ``rx_fclk`` reset to the next
+profile load, with ``theta`` running open loop at the correction unit ``u``.
+The recovery procedure then decided the pairing from the error power at
+``RECORD_FULL``, and no factor worked. On the right pairing ``theta`` was off
+by the carrier phase lost over the reset (about 0.9 degrees at 10 kHz) and
+drifted by the error of ``u`` (up to about 80 LSB a symbol), so the error
+power rose with the time under the hold towards that of the wrong pairing.
+At 10 kHz with ``KP_SHIFT`` 5 and noise 0.04 a right pairing read up to
+11.3 times its trained value, and a wrong one from 13.7 times.
+
+Under the hold each loop update now adds ``u`` and ``g >> (KP_SHIFT + 1)``
+to ``theta`` (specification, Phase loop), and ``f``, the phase advance
+block and the taps keep their values. The proportional path keeps ``theta``
+on the carrier's phase on the right pairing. At its full gain it also moved
+``theta`` so far on some wrong pairings at 10 kHz that the loop did not
+pull back after the slip (13 of 272 wrong-pairing recoveries, slipped at
+once, in a trial bench that is not in the repository). At half gain the
+trial of the repository saw no such loss within the waits that the
+procedure allows. The procedure now states its figures: a slip above 4
+``P0`` within 500 live pairs of ``RECORD_FULL``, and a read 1,024 symbols
+after the load that allows the replay at 2 ``P0`` or less. A read after the
+slip, which an earlier text of the procedure had, still holds about 0.14 of
+the wrong pairing's error power and was dropped.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - What it decided
+   * - ``recovery-trial-6152226``
+     - 6152226
+     - ``tests/recovery_trial/run.sh`` on release 2.2's RTL: 0 of 1,520
+       recoveries failed (2,784 cases in 390 s on four cores); with the slip
+       1,000 live pairs after ``RECORD_FULL`` 2 of 380 wrong pairings failed
+       the read of step 4, with 2,000 pairs 8
+   * - ``recovery-trial-6152226-r21``
+     - 6152226, ``RTL_DIR`` with release 2.1's RTL (0298fd8)
+     - the same trial exits 1: 96 of 1,520 recoveries failed, 89 of them
+       right pairings at 10 kHz that read 4.0 to 11.3 ``P0`` and were
+       slipped, and 7 wrong pairings on the 0.4 postcursor channel at 1 kHz
+       with 1 to 6 decision errors after the replay
+   * - ``bench-4b61cda``
+     - 4b61cda
+     - ``+test=recovery`` passes its 12 recoveries on release 2.2's RTL and
+       fails on release 2.1's: the right pairing of ``plus10k_quiet`` reads
+       6.06 ``P0``, is slipped, and reads 38.6 ``P0`` after the load
+   * - ``clean-94b2ef6``
+     - 94b2ef6
+     - ``make gds`` from an empty ``build/`` in a fresh clone (eight
+       threads): synthesis 74 s, placement 83 s, placed stage 886 s, tree
+       350 s, global route 493 s (no overflow, +0.08 ns after its repair),
+       route 1,035 s with 0 markers, ECO 1,873 s (+0.145 ns setup and
+       +0.060 ns hold on its extraction), fix stage 1,740 s, GDS 231 s. Its
+       fix stage ended with one antenna violation (below)
+   * - ``flow-a219187``
+     - a219187
+     - the fix stage and GDS again on ``clean-94b2ef6``'s ECO output, with
+       the gate step: FIXFIGURES
+   * - ``signoff-SIGNOFFCOMMIT``
+     - SIGNOFFCOMMIT
+     - SIGNOFFFIGURES
+
+Antenna violation of the fix stage
+----------------------------------
+
+The fix stage of ``clean-94b2ef6`` ended with one net over the antenna
+limit::
+
+   Net: u_equalizer.u_ffe.g_tap\[0\].u_slice.product_i\[51\]
+     Pin:   _136582_/B (sky130_fd_sc_hd__or2_2)
+       Layer: met1
+         Partial area ratio:  512.44
+         Required ratio:  400.00 (Side area) (VIOLATED)
+
+Its second diode round had added seven diodes beside the pin, which the
+router reached on met2, so the met1 run at the gate kept its ratio. A jumper
+repair (``repair_antennas -jumper_only``) on the same database left the net
+as it was. ``flow/fix_antenna_gates.tcl`` now swaps such a cell for the
+smallest larger size with enough gate area on the pin: the or2_4 has 0.2475
+um2 on B against 0.126 um2, which brings the ratio to about 261::
+
+   fix_antenna_gates: 1 pins over the limit
+   fix_antenna_gates: _136582_/B sky130_fd_sc_hd__or2_2 to sky130_fd_sc_hd__or2_4, gate area 0.1260 to 0.2475 um2 for 1.28 times the limit
+   eco: 0 markers after the router
+   fix_antenna_gates: 0 nets over the limit after 1 swaps
+
+Against release 2.1
+-------------------
+
+AGAINSTTABLE
+
+What was not run
+----------------
+
+* The trial covers three channels, four seeds and four reset points for
+  each condition. Its 16 recoveries on one stream of the 0.4 postcursor
+  channel at -10 kHz with noise 0.1 are left out, because that link makes
+  decision errors in service.
+* The limit of 500 live pairs has a margin of about 2 in the trial. Slips
+  between 500 and 1,000 pairs were not run.
+* The bench slips 16 to 19 live pairs after ``RECORD_FULL``. Later slips are
+  run only in the trial.
+* The read of step 4 passed, on release 2.1's RTL, seven recoveries that
+  then made a few decision errors. No such recovery was seen on release
+  2.2's RTL, but the read alone would not catch it.
+* The lockstep test against release 2.0 was not run. It cannot pass under
+  the hold, which release 2.0 does not have.
