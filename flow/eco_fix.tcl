@@ -49,13 +49,19 @@ foreach inst [$block getInsts] {
 
 # 1a. Clock-pin slew. A clock leaf on a clkinv_16 or clkbuf_16 whose
 # registers see more than DEMOD_FIX_CLOCK_SLEW at the slow corner is split
-# (clock gates do not count, as sign-off's bar holds register clock pins):
-# a copy of its driver on the same input net takes the half of the sinks
-# across the median of the longer side of their box. Sign-off's bar is
-# 150 ps at the typical corner, and on the final database of clean-82f2748
-# the two leaves over it (163 ps and 154 ps, ten pins) read 0.277 ns and
-# 0.269 ns at the slow corner, where the worst leaf under it read 0.232 ns.
+# (clock gates do not count, as sign-off's bar holds register clock pins).
+# Its sinks are cut into groups, each within DEMOD_FIX_CLOCK_RADIUS of its
+# first sink along the longer side of their box. The driver moves to the
+# centroid of the first group, and a copy of it on the same input net goes to
+# the centroid of each other group. Sign-off's bar is 150 ps at the typical
+# corner. On the final database of clean-82f2748 the two leaves over it
+# (163 ps and 154 ps, ten pins) read 0.277 ns and 0.269 ns at the slow
+# corner, where the worst leaf under it read 0.232 ns. A split into halves,
+# with the copy at the centroid of its half and the driver left in place,
+# still left six pins over the bar on the final database of clean-94b2ef6,
+# where one leaf's eight registers spread over 700 um.
 set clock_target $::env(DEMOD_FIX_CLOCK_SLEW)
+set radius [expr {round($::env(DEMOD_FIX_CLOCK_RADIUS) * [$block getDbUnitsPerMicron])}]
 set split_drivers {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
@@ -79,6 +85,12 @@ foreach net [$block getNets] {
   }
 }
 puts "fix: [llength $split_drivers] clock leaves with register clock pins over $clock_target ns at the slow corner"
+proc centroid {points} {
+  set count [llength $points]
+  set x [expr {round([tcl::mathfunc::double [expr [join [lmap point $points {lindex $point 0}] +]]] / $count)}]
+  set y [expr {round([tcl::mathfunc::double [expr [join [lmap point $points {lindex $point 1}] +]]] / $count)}]
+  return [list $x $y]
+}
 set split_cells {}
 foreach entry $split_drivers {
   lassign $entry inst sinks worst
@@ -90,29 +102,54 @@ foreach entry $split_drivers {
   set xs [lmap point $points {lindex $point 0}]
   set ys [lmap point $points {lindex $point 1}]
   set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-  set points [lsort -integer -index $axis $points]
-  set moved [lrange $points [expr {[llength $points] / 2}] end]
-  set copy_name [$inst getName]_fix_split
-  set copy [odb::dbInst_create $block [$inst getMaster] $copy_name]
-  set mean_x [expr {round([tcl::mathfunc::double [expr [join [lmap point $moved {lindex $point 0}] +]]] / [llength $moved])}]
-  set mean_y [expr {round([tcl::mathfunc::double [expr [join [lmap point $moved {lindex $point 1}] +]]] / [llength $moved])}]
-  $copy setLocation $mean_x $mean_y
-  $copy setPlacementStatus PLACED
-  [$copy findITerm A] connect [[$inst findITerm A] getNet]
-  set copy_net [odb::dbNet_create $block ${copy_name}_clock]
-  $copy_net setSigType CLOCK
-  foreach iterm [$copy getITerms] {
-    if {[$iterm isOutputSignal]} {
+
+  # Group the sinks along the longer side
+  set groups {}
+  set rest [lsort -integer -index $axis $points]
+  while {[llength $rest]} {
+    lassign [lindex $rest 0] seed_x seed_y
+    set group {}
+    set others {}
+    foreach point $rest {
+      if {abs([lindex $point 0] - $seed_x) + abs([lindex $point 1] - $seed_y) <= $radius} {
+        lappend group $point
+      } else {
+        lappend others $point
+      }
+    }
+    lappend groups $group
+    set rest $others
+  }
+
+  # Move the driver to the first group, and give every other group a copy
+  $inst setLocation {*}[centroid [lindex $groups 0]]
+  $inst setPlacementStatus PLACED
+  lappend split_cells $inst
+  set input_net [[$inst findITerm A] getNet]
+  set index 0
+  foreach group [lrange $groups 1 end] {
+    set copy_name [$inst getName]_fix_split[expr {$index ? "_$index" : ""}]
+    incr index
+    set copy [odb::dbInst_create $block [$inst getMaster] $copy_name]
+    $copy setLocation {*}[centroid $group]
+    $copy setPlacementStatus PLACED
+    [$copy findITerm A] connect $input_net
+    set copy_net [odb::dbNet_create $block ${copy_name}_clock]
+    $copy_net setSigType CLOCK
+    foreach iterm [$copy getITerms] {
+      if {[$iterm isOutputSignal]} {
+        $iterm connect $copy_net
+      }
+    }
+    foreach point $group {
+      set iterm [lindex $point 2]
+      $iterm disconnect
       $iterm connect $copy_net
     }
+    lappend split_cells $copy
   }
-  foreach point $moved {
-    set iterm [lindex $point 2]
-    $iterm disconnect
-    $iterm connect $copy_net
-  }
-  lappend split_cells $inst
-  puts [format "fix: clock leaf of %s at %.3f ns, %d of %d sinks moved to %s" [$inst getName] $worst [llength $moved] [llength $sinks] $copy_name]
+  puts [format "fix: clock leaf of %s at %.3f ns, %d sinks in %d groups, %d copies" [$inst getName] $worst \
+    [llength $sinks] [llength $groups] $index]
 }
 if {[llength $split_cells]} {
   estimate_parasitics -placement
@@ -158,11 +195,16 @@ foreach net [$block getNets] {
 puts "fix: [llength $over] nets over $target ns of slew at the slow corner"
 set left 0
 set sized 0
+set clock_repeat {}
 set to_buffer $macro_over
 foreach entry [lsort -real -decreasing -index 2 $over] {
   lassign $entry net driver slew
   set inst [$driver getInst]
   set old [[$inst getMaster] getName]
+  if {[$net getSigType] eq "CLOCK" && [regexp {__clk(inv|buf)_16$} $old]} {
+    lappend clock_repeat [list $net $inst $slew]
+    continue
+  }
   if {[[$inst getMaster] isBlock] || [$inst isDoNotTouch]} {
     puts [format "fix: slew %.3f ns on %s, driven by %s (%s), which stays" $slew [$net getName] [$inst getName] $old]
     incr left
@@ -196,6 +238,47 @@ if {$sized} {
   estimate_parasitics -placement
   read_spef -corner slow $spef
   puts "fix: $sized cells replaced, extraction read again, worst setup [setup_ns] ns"
+}
+
+# 1c. A clock net of the tree over the slew target gets a repeater halfway
+# between its driver and the centroid of its loads, which takes every load.
+# On clean-94b2ef6 the decoder port's data gate drove its two leaf
+# inverters over 1.5 mm from one clkinv_16, at 1.24 ns.
+set repeaters 0
+foreach entry $clock_repeat {
+  lassign $entry net inst slew
+  lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
+  set loads {}
+  set points {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend points [list $x $y]
+      lappend loads $iterm
+    }
+  }
+  lassign [centroid $points] load_x load_y
+  set name [$inst getName]_fix_repeat
+  set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $::env(DEMOD_FIX_CLOCK_REPEATER)] $name]
+  $repeater setLocation [expr {($driver_x + $load_x) / 2}] [expr {($driver_y + $load_y) / 2}]
+  $repeater setPlacementStatus PLACED
+  set repeater_net [odb::dbNet_create $block ${name}_clock]
+  $repeater_net setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $repeater_net
+  }
+  [$repeater findITerm A] connect $net
+  [$repeater findITerm X] connect $repeater_net
+  lappend split_cells $repeater
+  incr repeaters
+  puts [format "fix: slew %.3f ns on %s, driven by %s, %d loads behind %s halfway to them" $slew [$net getName] \
+    [$inst getName] [llength $loads] $name]
+}
+if {$repeaters} {
+  estimate_parasitics -placement
+  read_spef -corner slow $spef
+  puts "fix: $repeaters clock repeaters, extraction read again, worst setup [setup_ns] ns"
 }
 
 # 2. Slew, by a buffer beside each driver on the list, which takes every
