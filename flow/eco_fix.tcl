@@ -122,8 +122,9 @@ foreach entry $split_drivers {
   }
 
   # Move the driver to the first group, and give every other group a copy
-  $inst setLocation {*}[centroid [lindex $groups 0]]
+  # The tree's cells are FIRM, which forbids a move
   $inst setPlacementStatus PLACED
+  $inst setLocation {*}[centroid [lindex $groups 0]]
   lappend split_cells $inst
   set input_net [[$inst findITerm A] getNet]
   set index 0
