@@ -265,12 +265,24 @@ foreach entry $clock_repeat {
   $repeater setPlacementStatus PLACED
   set repeater_net [odb::dbNet_create $block ${name}_clock]
   $repeater_net setSigType CLOCK
+
+  # The tree's cells and nets are dont_touch, which forbids the new
+  # connections, so the mark is lifted around them
+  set marked [$net isDoNotTouch]
+  $net setDoNotTouch 0
   foreach iterm $loads {
+    set load [$iterm getInst]
+    set load_marked [$load isDoNotTouch]
+    $load setDoNotTouch 0
     $iterm disconnect
     $iterm connect $repeater_net
+    $load setDoNotTouch $load_marked
   }
   [$repeater findITerm A] connect $net
   [$repeater findITerm X] connect $repeater_net
+  $net setDoNotTouch $marked
+  $repeater_net setDoNotTouch $marked
+  $repeater setDoNotTouch [$inst isDoNotTouch]
   lappend split_cells $repeater
   incr repeaters
   puts [format "fix: slew %.3f ns on %s, driven by %s, %d loads behind %s halfway to them" $slew [$net getName] \
