@@ -683,3 +683,39 @@ means the run did not reach that stage.
      - -
      - -
      - -
+   * - ``recovery-trial-6152226`` (`release22.rst`)
+     - 6152226
+     - the recovery trial on release 2.2's RTL: 0 of 1,520 recoveries failed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - ``recovery-trial-6152226-r21`` (`release22.rst`)
+     - 6152226, release 2.1's RTL
+     - the recovery trial on release 2.1's RTL: 96 of 1,520 recoveries failed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - ``clean-94b2ef6`` (`release22.rst`)
+     - 94b2ef6
+     - ``make gds`` from an empty ``build/`` with release 2.2's RTL; its fix stage left one antenna violation
+     - +0.145 (ECO's extraction)
+     - -
+     - +0.060 (ECO's extraction)
+     - none
+     - 0 markers
+     - -
+   * - ``signoff-b63eed6`` (`release22.rst`)
+     - b63eed6
+     - whole sign-off of ``flow-a219187``: SIGNOFF FAIL, 27 checks passed, ``clocks`` and ``electrical`` failed
+     - -
+     - -
+     - -
+     - -
+     - 0 DRC
+     - -

@@ -62,7 +62,19 @@ Runs
    * - ``flow-a219187``
      - a219187
      - the fix stage and GDS again on ``clean-94b2ef6``'s ECO output, with
-       the gate step: FIXFIGURES
+       the gate step: 0 antenna violations and 0 markers, +0.268 ns setup
+       and +0.061 ns hold on the fix stage's extraction
+   * - ``signoff-b63eed6``
+     - b63eed6
+     - the whole sign-off of ``flow-a219187``: SIGNOFF FAIL, 27 checks
+       passed, ``clocks`` (six register clock pins over 150 ps at the
+       typical corner, worst 245.6 ps at ``u_ffe.update_armed[4]``) and
+       ``electrical`` (1.243 ns of slew at the two leaf inverters of the
+       decoder port's data gate) failed (below)
+   * - ``flow-95170cc``
+     - 95170cc
+     - the fix stage and GDS again on ``clean-94b2ef6``'s ECO output, with
+       the leaf groups and the clock repeater: FIXFIGURES
    * - ``signoff-SIGNOFFCOMMIT``
      - SIGNOFFCOMMIT
      - SIGNOFFFIGURES
@@ -90,6 +102,30 @@ um2 on B against 0.126 um2, which brings the ratio to about 261::
    fix_antenna_gates: _136582_/B sky130_fd_sc_hd__or2_2 to sky130_fd_sc_hd__or2_4, gate area 0.1260 to 0.2475 um2 for 1.28 times the limit
    eco: 0 markers after the router
    fix_antenna_gates: 0 nets over the limit after 1 swaps
+
+Clock leaves and the decoder port's gate
+----------------------------------------
+
+The sign-off of ``flow-a219187`` failed on two clock nets that the fix stage
+had read and left. One leaf (``core_clk_root_1_2_0_0``) held eight registers
+of the equalizer and the metric buffer spread over 700 um. The fix stage
+split it in halves, but its driver stayed where it was, and four
+``update_armed`` registers read 230 to 246 ps at the typical corner. The
+decoder port's data gate drives its two leaf inverters through one
+``clkinv_16`` 1.5 mm away, at 1.243 ns at the slow corner, and the slew step
+leaves tree cells alone::
+
+   fix: slew 1.242 ns on core_clk_u_decoder_port_u_data_gate_clock, driven by core_clk_u_decoder_port_u_data_gate (sky130_fd_sc_hd__clkinv_16), which stays
+
+The fix stage now cuts a leaf over its target into groups within 200 um of
+their first sink, moves the driver to the first group and puts a copy at
+each other group, and gives a tree net over the slew target a
+``clkbuf_16`` halfway to its loads::
+
+   fix: clock leaf of core_clk_root_1_2_0_0 at 0.393 ns, 8 sinks in 4 groups, 3 copies
+   fix: clock leaf of core_clk_u_equalizer_u_ffe_g_tap_4_u_update_gate_0_2 at 0.234 ns, 3 sinks in 2 groups, 1 copies
+   fix: clock leaf of core_clk_root_0_0_1_1_split at 0.237 ns, 9 sinks in 4 groups, 3 copies
+   fix: slew 1.242 ns on core_clk_u_decoder_port_u_data_gate_clock, driven by core_clk_u_decoder_port_u_data_gate, 2 loads behind core_clk_u_decoder_port_u_data_gate_fix_repeat halfway to them
 
 Against release 2.1
 -------------------

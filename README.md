@@ -12,7 +12,7 @@ SRAM macros, built with OpenROAD-flow-scripts at 75 MHz at the slow corner.
 
 ![Routed layout](runs/pictures/routed.png)
 
-The picture is the final database of release 2.1 (run `flow-c01d9c4`):
+The picture is the final database of release 2.2 (run `flow-FIXCOMMIT`):
 seven SRAMs along the north and south edges, the logic in the band between
 them, routed on met1 to met4.
 
@@ -24,6 +24,7 @@ them, routed on met1 to met4.
 | 1.1 | 72c0e05 | release 1.0 with the replay-lost flag (`STATUS` bit 4) added by a functional ECO on its final database | SIGNOFF PASS, `--release` PASS (`signoff-release-72c0e05`) |
 | 2.0 | 4a154c5 | a full-layer respin: release 1.1's flag in the RTL with the answer-mark rules of the interface specification, a copy of the update error in each tap slice, spare cells, every register on the scan chains | SIGNOFF PASS (`signoff-4a154c5`), `--release` PASS (`signoff-release-4a154c5`) |
 | 2.1 | 1fbfb8c | release 2.0 with clock gates on the SRAMs, the equalizer's stages and update path, the accumulators, the FIFO entries and the decoder and metric registers, for lower workload power, and with five repairs (below) | SIGNOFF PASS (`signoff-c01d9c4`), `--release` PASS (`signoff-release-6d5281f`) |
+| 2.2 | RELCOMMIT | release 2.1 with the phase loop's proportional path at half gain under the timing hold after an `rx_fclk` reset, and a recovery procedure with its factor and time limit (below) | RELSTATUS |
 
 To rebuild a release, check out its commit and run `make signoff` from an
 empty `build/` (about 3 h at eight threads to the GDS, then about 50 minutes
@@ -31,6 +32,33 @@ of sign-off and the project's scripts). For release 1.1, run
 `make release-1.1` on commit 72c0e05, which builds release 1.0 and then
 applies the ECO. The figures of releases 1.0 and 1.1 and their rebuild notes
 are in `runs/releases.rst`.
+
+## Release 2.2
+
+Release 2.2 is release 2.1 with one change to the phase loop and a new
+layout (`doc/specification.rst`, Release 2.2, Phase loop and Recovery after
+a reset of `rx_fclk`). Under the timing hold after an `rx_fclk` reset,
+`theta` now follows the carrier's phase with the proportional path at half
+gain, where it ran open loop, so the error power tells the two pairings
+apart. The recovery procedure slips above 4 times the trained error power,
+within 500 live pairs of `RECORD_FULL`, and replays only if the error power
+is back within 2 times 1,024 symbols after the load. The bench's `recovery`
+sequence runs the procedure at 1 and 10 kHz with noise 0.04 and 0.1 and
+fails on release 2.1's RTL, and the recovery trial (`tests/recovery_trial`)
+gives the figures behind the factor and the limit. The run record is
+`runs/release22.rst`.
+
+The final database was built with `make gds` from an empty `build/` at
+94b2ef6 through the ECO stage (`clean-94b2ef6`); the fix stage and GDS were
+built again at FIXCOMMIT (`flow-FIXCOMMIT`), whose fix stage adds a gate
+size step for antenna ratios and splits long clock leaves into groups. The
+stage inputs through the ECO are the same on both commits.
+
+RELTABLE
+
+What is open for release 2.2:
+
+OPENLIST
 
 ## Release 2.1
 
@@ -176,7 +204,8 @@ check. Each step prints its time
 | `make power-breakdown` | the power of a whole sign-off run by class, cell role and unit |
 
 `python3 model/gen_cases.py --taps 10` regenerates `tests/cases/`, and
-`python3 -m pytest tests` runs the model's checks.
+`python3 -m pytest tests` runs the model's checks. `tests/recovery_trial/run.sh`
+runs the recovery trial (about 8 minutes on four cores).
 
 ## Layout of the repository
 
