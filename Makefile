@@ -28,7 +28,7 @@ PLACED_HOOKS = flow/sram_drivers.tcl flow/spare_cells.tcl flow/padding.tcl flow/
 CTS_HOOKS = flow/clock_trees.tcl flow/post_cts.tcl flow/broadcast_trees.tcl flow/padding.tcl
 ROUTE_HOOKS = flow/global_route.tcl flow/padding.tcl
 
-.PHONY: all views synth floorplan place placed early check-floorplan power-sources cts grt route eco fix gds \
+.PHONY: all views synth floorplan place placed early check-floorplan power-sources cts grt route eco fix hold gds \
   scan-flush four-state reset-timing lane-report clock-targets spare-report lane-table handoff picture-placed picture-routed signoff ci clean-flow \
   lockstep power-breakdown power-estimate
 
@@ -113,9 +113,15 @@ fix: eco
 	@$(STAGE) fix $(STAMPS)/fix.sha256 $(STAMPS)/eco.sha256 'flow/config.mk@ECO,Fix' flow/fix.tcl flow/eco_fix.tcl flow/fix_antenna_gates.tcl flow/eco_cells.tcl flow/eco_common.tcl flow/eco_antenna.tcl flow/eco_extract.tcl flow/global_route.tcl flow/padding.tcl $(SDC_FILES) -- \
 	  env DEMOD_ECO_STAMP=$(STAMPS)/eco.sha256 $(ORFS) run RUN_SCRIPT=flow/fix.tcl RUN_LOG_NAME_STEM=5_5_fix
 
+# Delay cells at scan inputs that the fix stage leaves short of hold, then
+# fill, which writes 5_route.odb again (flow/fix_hold.tcl)
+hold: fix
+	@$(STAGE) hold $(STAMPS)/hold.sha256 $(STAMPS)/fix.sha256 'flow/config.mk@Hold' flow/fix_hold.tcl flow/eco_common.tcl flow/eco_antenna.tcl flow/eco_extract.tcl flow/global_route.tcl flow/padding.tcl $(SDC_FILES) -- \
+	  $(ORFS) run RUN_SCRIPT=flow/fix_hold.tcl RUN_LOG_NAME_STEM=5_6_hold
+
 # Fill, final reports and GDS
-gds: fix
-	@$(STAGE) gds $(STAMPS)/gds.sha256 $(STAMPS)/fix.sha256 flow/config.mk@GDS -- \
+gds: hold
+	@$(STAGE) gds $(STAMPS)/gds.sha256 $(STAMPS)/hold.sha256 flow/config.mk@GDS -- \
 	  $(ORFS) do-finish do-gds
 
 # Scan flush and four-state reset check on a netlist written from a database

@@ -366,3 +366,8 @@ export DEMOD_FIX_CLOCK_SLEW = 0.22
 # the repeater of a long clock net between tree cells
 export DEMOD_FIX_CLOCK_RADIUS = 200
 export DEMOD_FIX_CLOCK_REPEATER = sky130_fd_sc_hd__clkbuf_16
+# Hold
+# Hold slack (ns) at the fast corner under which a scan input gets a delay
+# cell after the fix stage (flow/fix_hold.tcl)
+export DEMOD_FIX_HOLD_MARGIN = 0.03
+export DEMOD_FIX_HOLD_CELL = sky130_fd_sc_hd__dlygate4sd1_1

@@ -37,7 +37,7 @@ content() {
   local sections=${1#*@}
   awk -v sections="$sections" '
     BEGIN { n = split(sections, wanted, ","); for (i = 1; i <= n; i++) keep["# " wanted[i]] = 1 }
-    /^# (Design|Views|Synthesis|Floorplan|Placement|Clock tree|Routing|Detailed routing|ECO|GDS|Fix)$/ { inside = ($0 in keep); found += inside }
+    /^# (Design|Views|Synthesis|Floorplan|Placement|Clock tree|Routing|Detailed routing|ECO|GDS|Fix|Hold)$/ { inside = ($0 in keep); found += inside }
     inside { print }
     END { if (found != n) { print "run_stage: sections missing in " FILENAME > "/dev/stderr"; exit 1 } }
   ' "$file"
