@@ -21,7 +21,9 @@ exec env ECO_EXTRACT_ODB=$::env(RESULTS_DIR)/5_route.odb ECO_EXTRACT_SPEF=$spef 
   openroad -no_init -no_splash -threads $::env(NUM_CORES) -exit flow/eco_extract.tcl >@ stdout 2>@ stderr
 estimate_parasitics -placement
 read_spef -corner fast $spef
-puts [format "hold: worst hold %.3f ns at the fast corner" [expr {1e9 * [sta::worst_slack_cmd min]}]]
+set worst [lindex [find_timing_paths -path_delay min -corner fast -sort_by_slack -group_path_count 1] 0]
+puts [format "hold: worst hold %.3f ns at the fast corner, at %s" [get_property $worst slack] \
+  [get_full_name [get_property $worst endpoint]]]
 
 # Collect the scan inputs under the margin
 set margin [expr {$::env(DEMOD_FIX_HOLD_MARGIN) * 1e-9}]
@@ -70,7 +72,7 @@ dict for {name slack} $pins {
     odb::dbWire_destroy [$net getWire]
   }
   lappend added $cell
-  puts [format "hold: %s at %.3f ns behind %s" $name [expr {1e9 * $slack}] [$cell getName]]
+  puts [format "hold: %s at %.3f ns behind %s" $name $slack [$cell getName]]
 }
 
 # Legalise the new cells with every other cell locked, and route their nets
