@@ -362,9 +362,11 @@ export DEMOD_FIX_SLEW_BUFFER = sky130_fd_sc_hd__buf_16
 # Register clock-pin slew (ns) at the slow corner above which a clock leaf is
 # split: about 135 ps at the typical corner, under sign-off's 150 ps
 export DEMOD_FIX_CLOCK_SLEW = 0.22
-# Largest distance (um) from the first sink of a group of a split leaf, and
-# the repeater of a long clock net between tree cells
+# Largest distance (um) from the first sink of a group of a split leaf, the
+# farthest (um) that a copy goes from the parent driver, and the repeater of
+# a long clock net between tree cells
 export DEMOD_FIX_CLOCK_RADIUS = 200
+export DEMOD_FIX_CLOCK_REACH = 400
 export DEMOD_FIX_CLOCK_REPEATER = sky130_fd_sc_hd__clkbuf_16
 # Hold
 # Hold slack (ns) at the fast corner under which a scan input gets a delay

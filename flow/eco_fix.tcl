@@ -51,9 +51,10 @@ foreach inst [$block getInsts] {
 # registers see more than DEMOD_FIX_CLOCK_SLEW at the slow corner is split
 # (clock gates do not count, as sign-off's bar holds register clock pins).
 # Its sinks are cut into groups, each within DEMOD_FIX_CLOCK_RADIUS of its
-# first sink along the longer side of their box. The driver moves to the
-# centroid of the first group, and a copy of it on the same input net goes to
-# the centroid of each other group. Sign-off's bar is 150 ps at the typical
+# first sink along the longer side of their box. The driver keeps the group
+# nearest it, and a copy of it on the same input net takes each other group.
+# Moving the driver to a far group instead put a 1 mm wire on the parent net
+# on flow-95170cc, whose other leaf then read 159 ps. Sign-off's bar is 150 ps at the typical
 # corner. On the final database of clean-82f2748 the two leaves over it
 # (163 ps and 154 ps, ten pins) read 0.277 ns and 0.269 ns at the slow
 # corner, where the worst leaf under it read 0.232 ns. A split into halves,
@@ -121,18 +122,52 @@ foreach entry $split_drivers {
     set rest $others
   }
 
-  # Move the driver to the first group, and give every other group a copy
-  # The tree's cells are FIRM, which forbids a move
-  $inst setPlacementStatus PLACED
-  $inst setLocation {*}[centroid [lindex $groups 0]]
-  lappend split_cells $inst
-  set input_net [[$inst findITerm A] getNet]
+  # Drop the leaf's antenna diodes, which sat at the old wires of every
+  # group; the antenna rounds add what the new wires need
+  set net [[$inst findITerm Y] getNet]
+  foreach iterm [$net getITerms] {
+    if {[string match "sky130_fd_sc_hd__diode_*" [[[$iterm getInst] getMaster] getName]]} {
+      odb::dbInst_destroy [$iterm getInst]
+    }
+  }
+
+  # Keep the group nearest the driver on it, and give every other group a
+  # copy at its centroid, or at most DEMOD_FIX_CLOCK_REACH from the parent
+  # driver towards it, so that the parent net does not take the long wires
+  lassign [$inst getLocation] driver_x driver_y
+  set nearest 0
+  set best -1
   set index 0
-  foreach group [lrange $groups 1 end] {
+  foreach group $groups {
+    lassign [centroid $group] x y
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {$best < 0 || $distance < $best} {
+      set best $distance
+      set nearest $index
+    }
+    incr index
+  }
+  set input_net [[$inst findITerm A] getNet]
+  lassign [[$input_net getFirstOutput] getAvgXY] found parent_x parent_y
+  set reach [expr {round($::env(DEMOD_FIX_CLOCK_REACH) * [$block getDbUnitsPerMicron])}]
+  set index 0
+  set group_index 0
+  foreach group $groups {
+    if {$group_index == $nearest} {
+      incr group_index
+      continue
+    }
+    incr group_index
+    lassign [centroid $group] x y
+    set distance [expr {abs($x - $parent_x) + abs($y - $parent_y)}]
+    if {$distance > $reach} {
+      set x [expr {$parent_x + round(($x - $parent_x) * double($reach) / $distance)}]
+      set y [expr {$parent_y + round(($y - $parent_y) * double($reach) / $distance)}]
+    }
     set copy_name [$inst getName]_fix_split[expr {$index ? "_$index" : ""}]
     incr index
     set copy [odb::dbInst_create $block [$inst getMaster] $copy_name]
-    $copy setLocation {*}[centroid $group]
+    $copy setLocation $x $y
     $copy setPlacementStatus PLACED
     [$copy findITerm A] connect $input_net
     set copy_net [odb::dbNet_create $block ${copy_name}_clock]
@@ -149,6 +184,7 @@ foreach entry $split_drivers {
     }
     lappend split_cells $copy
   }
+  lappend split_cells $inst
   puts [format "fix: clock leaf of %s at %.3f ns, %d sinks in %d groups, %d copies" [$inst getName] $worst \
     [llength $sinks] [llength $groups] $index]
 }
