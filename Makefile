@@ -117,7 +117,7 @@ fix: eco
 # fill, which writes 5_route.odb again (flow/fix_hold.tcl)
 hold: fix
 	@$(STAGE) hold $(STAMPS)/hold.sha256 $(STAMPS)/fix.sha256 'flow/config.mk@Hold' flow/fix_hold.tcl flow/eco_common.tcl flow/eco_antenna.tcl flow/eco_extract.tcl flow/global_route.tcl flow/padding.tcl $(SDC_FILES) -- \
-	  $(ORFS) run RUN_SCRIPT=flow/fix_hold.tcl RUN_LOG_NAME_STEM=5_6_hold
+	  env DEMOD_FIX_STAMP=$(STAMPS)/fix.sha256 $(ORFS) run RUN_SCRIPT=flow/fix_hold.tcl RUN_LOG_NAME_STEM=5_6_hold
 
 # Fill, final reports and GDS
 gds: hold

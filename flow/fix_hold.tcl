@@ -10,13 +10,37 @@
 # the func mode. Then the ECO's finish step fills the rows again and writes
 # 5_route.odb.
 
-set eco_input 5_route.odb
+# Keep the fix stage's output, tagged with its stamp, so that a rerun of
+# this stage alone starts again from it and never from its own
+set results $::env(RESULTS_DIR)
+set saved $results/5_5_fix_out.odb
+set file [open $::env(DEMOD_FIX_STAMP)]
+set fix_hash [string trim [read $file]]
+close $file
+set tagged ""
+if {[file exists $saved.stamp]} {
+  set file [open $saved.stamp]
+  set tagged [string trim [read $file]]
+  close $file
+}
+if {$tagged ne $fix_hash || ![file exists $saved]} {
+  file delete -force $saved.stamp
+  file copy -force $results/5_route.odb $saved
+  set file [open $saved.stamp w]
+  puts $file $fix_hash
+  close $file
+  puts "hold: the fix stage's output kept as 5_5_fix_out.odb"
+} else {
+  puts "hold: starting again from the kept fix output 5_5_fix_out.odb"
+}
+
+set eco_input 5_5_fix_out.odb
 source flow/eco_common.tcl
 remove_fillers
 
 # Wires of the input at the fast corner, extracted in a session of their own
 set spef $::env(RESULTS_DIR)/5_6_hold_fast.spef
-exec env ECO_EXTRACT_ODB=$::env(RESULTS_DIR)/5_route.odb ECO_EXTRACT_SPEF=$spef \
+exec env ECO_EXTRACT_ODB=$saved ECO_EXTRACT_SPEF=$spef \
   ECO_EXTRACT_RULES=$::env(DEMOD_ECO_RCX_FAST) \
   openroad -no_init -no_splash -threads $::env(NUM_CORES) -exit flow/eco_extract.tcl >@ stdout 2>@ stderr
 estimate_parasitics -placement

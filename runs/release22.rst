@@ -74,10 +74,26 @@ Runs
    * - ``flow-95170cc``
      - 95170cc
      - the fix stage and GDS again on ``clean-94b2ef6``'s ECO output, with
-       the leaf groups and the clock repeater: FIXFIGURES
-   * - ``signoff-SIGNOFFCOMMIT``
-     - SIGNOFFCOMMIT
-     - SIGNOFFFIGURES
+       the leaf groups (the driver moved to the first group) and the clock
+       repeater: 0 antenna violations and 0 markers, +0.264 ns setup and
+       -0.017 ns hold on the fix stage's extraction with the flow's SDC
+   * - ``signoff-cb18b7c``
+     - cb18b7c
+     - the sign-off of ``flow-95170cc``, stopped after its timing checks:
+       ``electrical`` passed, ``slack`` failed on one endpoint (hold in the
+       ``shift`` mode at the fast corner, -0.014 ns from ``scan_in[1]`` to
+       the SCD pin of ``u_tap_store.read_data[31]``, whose leaf the fix
+       stage had split), and ``clocks`` failed on ten register clock pins
+       (worst 242.8 ps at ``update_armed[9]``, on the leaf driver that the
+       split had moved to it with the leaf's seven diodes, and 158 to
+       159 ps on the sibling leaf ``core_clk_root_1_2_0_0_split``, whose
+       input slew the moved driver's 1 mm wire had raised to 0.39 ns)
+   * - ``flow-5ea4c89``
+     - 5ea4c89
+     - the fix stage, the new hold stage and GDS again on
+       ``clean-94b2ef6``'s ECO output: the leaf driver keeps its nearest
+       group, copies stay within 400 um of the parent driver and the leaf's
+       diodes are dropped. FLOWFIGURES
 
 Antenna violation of the fix stage
 ----------------------------------
@@ -118,14 +134,40 @@ leaves tree cells alone::
    fix: slew 1.242 ns on core_clk_u_decoder_port_u_data_gate_clock, driven by core_clk_u_decoder_port_u_data_gate (sky130_fd_sc_hd__clkinv_16), which stays
 
 The fix stage now cuts a leaf over its target into groups within 200 um of
-their first sink, moves the driver to the first group and puts a copy at
-each other group, and gives a tree net over the slew target a
-``clkbuf_16`` halfway to its loads::
+their first sink and gives each group but one a copy of the driver, and it
+gives a tree net over the slew target a ``clkbuf_16`` halfway to its loads.
+In ``flow-95170cc`` the driver moved to the first group, which for
+``core_clk_root_1_2_0_0`` was a single register 1 mm from the parent
+driver, and the leaf's seven antenna diodes stayed on its net. That pin
+read 242.8 ps and the parent's extra wire slowed a sibling leaf to 159 ps
+(``signoff-cb18b7c``). In ``flow-5ea4c89`` the driver keeps the group
+nearest it, a copy goes no farther than 400 um from the parent driver, and
+the leaf's diodes are dropped before the antenna rounds::
 
    fix: clock leaf of core_clk_root_1_2_0_0 at 0.393 ns, 8 sinks in 4 groups, 3 copies
    fix: clock leaf of core_clk_u_equalizer_u_ffe_g_tap_4_u_update_gate_0_2 at 0.234 ns, 3 sinks in 2 groups, 1 copies
    fix: clock leaf of core_clk_root_0_0_1_1_split at 0.237 ns, 9 sinks in 4 groups, 3 copies
    fix: slew 1.242 ns on core_clk_u_decoder_port_u_data_gate_clock, driven by core_clk_u_decoder_port_u_data_gate, 2 loads behind core_clk_u_decoder_port_u_data_gate_fix_repeat halfway to them
+
+Hold stage
+----------
+
+The leaf groups move some clock arrivals. ``signoff-cb18b7c`` read one hold
+miss, in the ``shift`` mode at the fast corner, from ``scan_in[1]`` to the
+SCD pin of ``u_tap_store.read_data[31]`` (-0.014 ns). The fix stage repairs
+setup only, so a stage of its own (``make hold``, ``flow/fix_hold.tcl``)
+now follows it on its output. It puts a ``dlygate4sd1_1`` in front of each
+scan input under 0.03 ns of hold at the fast corner, routes the two nets
+and fills the rows again with the ECO's finish step. The scan path has
+several nanoseconds of setup slack in ``shift`` and is off in ``func``.
+On ``flow-95170cc``'s output it found two such pins::
+
+   hold: worst hold -0.017 ns at the fast corner, at u_tap_store.read_data[31]$_DFF_P_/SCD
+   hold: u_tap_store.read_data[31]$_DFF_P_/SCD at -0.017 ns behind hold_delay_0
+   hold: u_metric_buffer.write_word[6]$_SDFF_PN0_/SCD at 0.029 ns behind hold_delay_1
+
+The stage keeps the fix stage's output as ``5_5_fix_out.odb``, tagged with
+the fix stage's stamp, so that a rerun of it alone starts from there.
 
 Against release 2.1
 -------------------
