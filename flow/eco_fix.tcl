@@ -82,7 +82,7 @@ foreach net [$block getNets] {
     }
   }
   if {$worst > $clock_target && [llength $sinks] > 1} {
-    lappend split_drivers [list [$driver getInst] $sinks $worst]
+    lappend split_drivers [list [$driver getInst] $sinks $worst $driver]
   }
 }
 puts "fix: [llength $split_drivers] clock leaves with register clock pins over $clock_target ns at the slow corner"
@@ -94,7 +94,7 @@ proc centroid {points} {
 }
 set split_cells {}
 foreach entry $split_drivers {
-  lassign $entry inst sinks worst
+  lassign $entry inst sinks worst entry_driver
   set points {}
   foreach iterm $sinks {
     lassign [$iterm getAvgXY] found x y
@@ -124,7 +124,8 @@ foreach entry $split_drivers {
 
   # Drop the leaf's antenna diodes, which sat at the old wires of every
   # group; the antenna rounds add what the new wires need
-  set net [[$inst findITerm Y] getNet]
+  set net [[$entry_driver getNet] getName]
+  set net [$block findNet $net]
   foreach iterm [$net getITerms] {
     if {[string match "sky130_fd_sc_hd__diode_*" [[[$iterm getInst] getMaster] getName]]} {
       odb::dbInst_destroy [$iterm getInst]
