@@ -123,3 +123,11 @@ timing check 10 s, early sign-off 83 s and the scan flush and four-state
 check 91 s beside each other. The machine was otherwise idle but for a
 sign-off run; the lock folder was beside the clone, and the lock check
 passed.
+
+Run ``ci-0e7213b`` ran ``.ci/run`` from a clean clone with an empty
+``HOME`` on the commit with the new recovery sequence, its five case
+streams and the hold stage, beside the fix stage of ``flow-0e7213b``, and
+passed in 6 min 33 s: the RTL checks 290 s beside the flow through global
+placement 308 s, then the ``hresetn`` reset timing check 10 s, the floorplan
+and scan targets 16 s, the scan flush and four-state check 80 s and early
+sign-off 85 s beside each other.
