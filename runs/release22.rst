@@ -88,8 +88,8 @@ Runs
        split had moved to it with the leaf's seven diodes, and 158 to
        159 ps on the sibling leaf ``core_clk_root_1_2_0_0_split``, whose
        input slew the moved driver's 1 mm wire had raised to 0.39 ns)
-   * - ``flow-5ea4c89``
-     - 5ea4c89
+   * - ``flow-0e7213b``
+     - 0e7213b
      - the fix stage, the new hold stage and GDS again on
        ``clean-94b2ef6``'s ECO output: the leaf driver keeps its nearest
        group, copies stay within 400 um of the parent driver and the leaf's
@@ -140,7 +140,7 @@ In ``flow-95170cc`` the driver moved to the first group, which for
 ``core_clk_root_1_2_0_0`` was a single register 1 mm from the parent
 driver, and the leaf's seven antenna diodes stayed on its net. That pin
 read 242.8 ps and the parent's extra wire slowed a sibling leaf to 159 ps
-(``signoff-cb18b7c``). In ``flow-5ea4c89`` the driver keeps the group
+(``signoff-cb18b7c``). In ``flow-0e7213b`` the driver keeps the group
 nearest it, a copy goes no farther than 400 um from the parent driver, and
 the leaf's diodes are dropped before the antenna rounds::
 
