@@ -719,3 +719,48 @@ means the run did not reach that stage.
      - -
      - 0 DRC
      - -
+   * - ``flow-95170cc`` (`release22.rst`)
+     - 95170cc
+     - fix stage and GDS again with the first leaf groups and the clock repeater
+     - +0.264 (fix stage's extraction)
+     - -
+     - -0.017 (fix stage's extraction, flow SDC)
+     - -
+     - 0 markers
+     - -
+   * - ``signoff-cb18b7c`` (`release22.rst`)
+     - cb18b7c
+     - sign-off of ``flow-95170cc``, stopped after its timing checks: ``slack`` (one scan input, -0.014 ns hold in ``shift``) and ``clocks`` failed
+     - -
+     - -
+     - -0.014 (shift, fast)
+     - -
+     - -
+     - -
+   * - ``flow-0e7213b`` (`release22.rst`)
+     - 0e7213b
+     - fix stage, hold stage and GDS again on ``clean-94b2ef6``'s ECO output: release 2.2's final database
+     - +0.269 (fix stage's extraction)
+     - -
+     - +0.038 (fast)
+     - -
+     - 0 markers
+     - -
+   * - ``signoff-cc34402`` (`release22.rst`)
+     - cc34402
+     - whole sign-off of ``flow-0e7213b``: **SIGNOFF PASS**, 29 checks; power 68.65 mW
+     - +0.426 (slow)
+     - 0
+     - +0.044 (fast)
+     - -
+     - 0 DRC
+     - 90,884 synthesized cells
+   * - ``ci-0e7213b`` (`ci.rst`)
+     - 0e7213b
+     - ``.ci/run`` from a clean clone with an empty ``HOME``: passed in 6 min 33 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

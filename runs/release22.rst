@@ -93,7 +93,9 @@ Runs
      - the fix stage, the new hold stage and GDS again on
        ``clean-94b2ef6``'s ECO output: the leaf driver keeps its nearest
        group, copies stay within 400 um of the parent driver and the leaf's
-       diodes are dropped. FLOWFIGURES
+       diodes are dropped: 0 antenna violations and 0 markers, +0.269 ns setup
+       and +0.038 ns hold on the fix stage's extraction; the hold stage found
+       no scan input under 0.03 ns. This is release 2.2's final database
 
 Antenna violation of the fix stage
 ----------------------------------
@@ -172,7 +174,36 @@ the fix stage's stamp, so that a rerun of it alone starts from there.
 Against release 2.1
 -------------------
 
-AGAINSTTABLE
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.1 (``signoff-c01d9c4``)
+     - Release 2.2 (``signoff-cc34402``)
+   * - workload power
+     - 68.50 mW
+     - 68.65 mW
+   * - setup and hold, worst over modes and corners
+     - +0.423 / +0.055 ns
+     - +0.426 / +0.044 ns
+   * - register clock-pin slew, typical corner
+     - 147.2 ps
+     - 146.6 ps
+   * - synthesized cells, without buffers and ties
+     - 90,282, 87,053
+     - 90,884, 87,622
+   * - cell area, wire length
+     - 718,085 um2, 4.088 m
+     - 717,626 um2, 4.146 m
+   * - static IR drop
+     - 0.171%
+     - 0.174%
+   * - coverage, lines and branches
+     - 99.51%, 98.92%
+     - 99.52%, 98.92%
+   * - mutants, default draw
+     - 27 of 30, 18 of 20
+     - 27 of 30, 18 of 20, the same survivors
 
 What was not run
 ----------------
@@ -190,3 +221,8 @@ What was not run
   2.2's RTL, but the read alone would not catch it.
 * The lockstep test against release 2.0 was not run. It cannot pass under
   the hold, which release 2.0 does not have.
+* The ``--release`` run was not made for release 2.2.
+* The final database was not built in one run from an empty ``build/``:
+  the stages through the ECO come from ``clean-94b2ef6``, and the fix,
+  hold and GDS stages from ``flow-0e7213b``, whose inputs through the ECO
+  are the same.

@@ -12,7 +12,7 @@ SRAM macros, built with OpenROAD-flow-scripts at 75 MHz at the slow corner.
 
 ![Routed layout](runs/pictures/routed.png)
 
-The picture is the final database of release 2.2 (run `flow-FIXCOMMIT`):
+The picture is the final database of release 2.2 (run `flow-0e7213b`):
 seven SRAMs along the north and south edges, the logic in the band between
 them, routed on met1 to met4.
 
@@ -24,7 +24,7 @@ them, routed on met1 to met4.
 | 1.1 | 72c0e05 | release 1.0 with the replay-lost flag (`STATUS` bit 4) added by a functional ECO on its final database | SIGNOFF PASS, `--release` PASS (`signoff-release-72c0e05`) |
 | 2.0 | 4a154c5 | a full-layer respin: release 1.1's flag in the RTL with the answer-mark rules of the interface specification, a copy of the update error in each tap slice, spare cells, every register on the scan chains | SIGNOFF PASS (`signoff-4a154c5`), `--release` PASS (`signoff-release-4a154c5`) |
 | 2.1 | 1fbfb8c | release 2.0 with clock gates on the SRAMs, the equalizer's stages and update path, the accumulators, the FIFO entries and the decoder and metric registers, for lower workload power, and with five repairs (below) | SIGNOFF PASS (`signoff-c01d9c4`), `--release` PASS (`signoff-release-6d5281f`) |
-| 2.2 | RELCOMMIT | release 2.1 with the phase loop's proportional path at half gain under the timing hold after an `rx_fclk` reset, and a recovery procedure with its factor and time limit (below) | RELSTATUS |
+| 2.2 | 0e7213b | release 2.1 with the phase loop's proportional path at half gain under the timing hold after an `rx_fclk` reset, and a recovery procedure with its factor and time limit (below), on a new layout | SIGNOFF PASS (`signoff-cc34402`); `--release` not run |
 
 To rebuild a release, check out its commit and run `make signoff` from an
 empty `build/` (about 3 h at eight threads to the GDS, then about 50 minutes
@@ -50,15 +50,41 @@ gives the figures behind the factor and the limit. The run record is
 
 The final database was built with `make gds` from an empty `build/` at
 94b2ef6 through the ECO stage (`clean-94b2ef6`); the fix stage and GDS were
-built again at FIXCOMMIT (`flow-FIXCOMMIT`), whose fix stage adds a gate
-size step for antenna ratios and splits long clock leaves into groups. The
-stage inputs through the ECO are the same on both commits.
+built again at 0e7213b (`flow-0e7213b`), whose fix stage adds a gate size
+step for antenna ratios, splits long clock leaves into groups and repeats a
+long tree net, and whose new hold stage (`make hold`) found nothing to mend.
+The stage inputs through the ECO are the same on both commits.
 
-RELTABLE
+| Target | Limit | Result | Run, commit |
+|---|---|---|---|
+| Whole sign-off run | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks passed, none open | `signoff-cc34402`, cc34402 |
+| Recovery sequence of the bench | fails on release 2.1's RTL, passes on release 2.2's | 12 of 12 recoveries pass; release 2.1's RTL slips the right pairing of `plus10k_quiet` (6.06 P0) and fails | `bench-4b61cda` |
+| Recovery trial | every recovery with the slip within 500 live pairs | 0 of 1,520 failed (release 2.1's RTL: 96) | `recovery-trial-6152226`, `recovery-trial-6152226-r21` |
+| Workload power | at most 88.0 mW (goal in `signoff/demod.toml`) | 68.65 mW (release 2.1: 68.50 mW) | `signoff-cc34402`, cc34402 |
+| Bench runs | all pass | 12 of 12 runs, bench check 17 of 17 items | `signoff-cc34402`, cc34402 |
+| Coverage | 90% of lines and branches | 99.52% of lines, 98.92% of branches | `signoff-cc34402`, cc34402 |
+| Mutants, default draw | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 | `signoff-cc34402`, cc34402 |
+| Cells | ceiling 114,000 without buffers and ties | 90,884 synthesized cells, 87,622 without buffers and ties | `signoff-cc34402`, cc34402 |
+| Slack, both modes, three corners | not negative | setup +0.426 ns, hold +0.044 ns | `signoff-cc34402`, cc34402 |
+| Register clock-pin slew, typical | 150 ps | 146.6 ps | `signoff-cc34402`, cc34402 |
+| Static IR drop | 3% per rail | 0.174% | `signoff-cc34402`, cc34402 |
+| CI | about 20 minutes | 6 min 33 s from a clean clone with an empty `HOME` | `ci-0e7213b`, 0e7213b |
 
 What is open for release 2.2:
 
-OPENLIST
+* Hold at the fast corner is +0.044 ns, and the register clock-pin slew
+  146.6 ps against 150 ps.
+* The 500-pair limit of the recovery's slip has a margin of about 2 in the
+  trial: with the slip 1,000 pairs after `RECORD_FULL`, 2 of 380 wrong
+  pairings failed (`runs/release22.rst`).
+* The read of step 4 passed seven recoveries on release 2.1's RTL that then
+  made a few decision errors. None was seen on release 2.2's RTL, but the
+  read alone would not catch one.
+* The `--release` run and the project's scripts' figures of release 2.1's
+  table (lane arrivals, clock targets, spares, hand-off views) are not
+  repeated here; `runs/release22.rst` says which of them ran.
+* The lockstep test against release 2.0 was not run. It cannot pass under
+  the hold, which release 2.0 does not have.
 
 ## Release 2.1
 
