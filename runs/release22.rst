@@ -222,6 +222,12 @@ What was not run
 * The lockstep test against release 2.0 was not run. It cannot pass under
   the hold, which release 2.0 does not have.
 * The ``--release`` run was not made for release 2.2.
+* Of the project's scripts that ``make signoff`` runs after the sign-off
+  tool, only the scan flush ran to its end on the final database (8 of 8
+  chains, ``SCAN FLUSH PASS``). The four-state check, the ``hresetn`` reset
+  timing, the lane and clock reports, the clock targets, the spare report,
+  the hand-off views, the lane table and the power breakdown were not run
+  to their end, so ``runs/lane_report.rst`` is still release 2.1's.
 * The final database was not built in one run from an empty ``build/``:
   the stages through the ECO come from ``clean-94b2ef6``, and the fix,
   hold and GDS stages from ``flow-0e7213b``, whose inputs through the ECO

@@ -80,9 +80,11 @@ What is open for release 2.2:
 * The read of step 4 passed seven recoveries on release 2.1's RTL that then
   made a few decision errors. None was seen on release 2.2's RTL, but the
   read alone would not catch one.
-* The `--release` run and the project's scripts' figures of release 2.1's
-  table (lane arrivals, clock targets, spares, hand-off views) are not
-  repeated here; `runs/release22.rst` says which of them ran.
+* The `--release` run was not made. Of the project's scripts after the
+  sign-off tool, only the scan flush ran on the final database (8 of 8
+  chains). The four-state check, the `hresetn` reset timing, the lane,
+  clock-target and spare reports, the hand-off views and the power
+  breakdown were not run on it (`runs/release22.rst`).
 * The lockstep test against release 2.0 was not run. It cannot pass under
   the hold, which release 2.0 does not have.
 
