@@ -22,8 +22,11 @@ ADVANCE_DELAY = 2
 # Settings that a schedule may change during a run
 LOOP_SETTINGS = ("loop_enable", "kp_shift", "ki_shift")
 
-COS_TABLE = [math.floor(511 * math.cos(2 * math.pi * t / 256) + 0.5) for t in range(256)]
-SIN_TABLE = [math.floor(511 * math.sin(2 * math.pi * t / 256) + 0.5) for t in range(256)]
+# Rotation table of 2,048 steps a turn, each entry at the middle of its step
+TABLE_STEPS = 2048
+TABLE_SHIFT = 13
+COS_TABLE = [math.floor(511 * math.cos(2 * math.pi * (t + 0.5) / TABLE_STEPS) + 0.5) for t in range(TABLE_STEPS)]
+SIN_TABLE = [math.floor(511 * math.sin(2 * math.pi * (t + 0.5) / TABLE_STEPS) + 0.5) for t in range(TABLE_STEPS)]
 
 
 def sat(bits, value):
@@ -327,7 +330,7 @@ class Equalizer:
         theta = self.theta
         if correction is not None:
             theta = (theta + correction) & PHASE_MASK
-        index = theta >> 16
+        index = theta >> TABLE_SHIFT
         cosine = COS_TABLE[index]
         sine = SIN_TABLE[index]
 

@@ -48,9 +48,11 @@ module phase_rotator (
   logic [23:0] live_phase;
   logic [23:0] symbol_phase;
   logic        correction_write;
-  logic [7:0]  table_index;
-  logic [9:0]  cosine;
-  logic [9:0]  sine;
+  logic [8:0]  table_index;
+  logic        cosine_negative;
+  logic        sine_negative;
+  logic [8:0]  cosine;
+  logic [8:0]  sine;
 
   // Correct by the frequency until the first block of phase steps completes
   assign correction_unit = advance_valid ? advance : frequency;
@@ -69,8 +71,14 @@ module phase_rotator (
 
   assign correction_write = loop_enable && (rotation_jump == JUMP_PASS || rotation_jump == JUMP_LIVE);
 
+  // Fold the phase into the first quadrant of the table
+  // Bits 23:22 are the quadrant. In odd quadrants the index runs backwards,
+  // which the inverted bits give because the entries sit at the middle of
+  // their steps.
   always_ff @(posedge clk) begin
-    table_index <= symbol_phase[23:16];
+    table_index <= symbol_phase[21:13] ^ {9{symbol_phase[22]}};
+    sine_negative <= symbol_phase[23];
+    cosine_negative <= symbol_phase[23] ^ symbol_phase[22];
   end
 
   // Look up the table and form the rotation rows in cycle 5
@@ -80,12 +88,16 @@ module phase_rotator (
   logic [4:0] sine_one;
   logic [4:0] sine_two;
   logic [4:0] sine_neg;
+  logic [4:0] cosine_sign;
+  logic [4:0] sine_sign;
   logic [4*ROTATION_WIDTH-1:0] rotation_partial_i;
   logic [4*ROTATION_WIDTH-1:0] rotation_partial_q;
   logic [4*ROTATION_WIDTH-1:0] rotation_stage_i;
   logic [4*ROTATION_WIDTH-1:0] rotation_stage_q;
-  logic [9:0] stage_cosine;
-  logic [9:0] stage_sine;
+  logic [8:0] stage_cosine;
+  logic [8:0] stage_sine;
+  logic       stage_cosine_negative;
+  logic       stage_sine_negative;
   logic       rotation_clk;
 
   sincos_table u_table (
@@ -97,7 +109,7 @@ module phase_rotator (
   booth_encoder #(
     .WIDTH (10)
   ) u_encode_cosine (
-    .value (cosine),
+    .value ({1'b0, cosine}),
     .one   (cosine_one),
     .two   (cosine_two),
     .neg   (cosine_neg)
@@ -106,11 +118,15 @@ module phase_rotator (
   booth_encoder #(
     .WIDTH (10)
   ) u_encode_sine (
-    .value (sine),
+    .value ({1'b0, sine}),
     .one   (sine_one),
     .two   (sine_two),
     .neg   (sine_neg)
   );
+
+  // Negate a product by the sign of every Booth digit
+  assign cosine_sign = cosine_neg ^ {5{cosine_negative}};
+  assign sine_sign = sine_neg ^ {5{sine_negative}};
 
   // Form y_i COS + y_q SIN, stopping at four rows
   booth_sum #(
@@ -122,11 +138,11 @@ module phase_rotator (
   ) u_rotation_i (
     .one_a          (cosine_one),
     .two_a          (cosine_two),
-    .neg_a          (cosine_neg),
+    .neg_a          (cosine_sign),
     .multiplicand_a (y_i),
     .one_b          (sine_one),
     .two_b          (sine_two),
-    .neg_b          (sine_neg),
+    .neg_b          (sine_sign),
     .multiplicand_b (y_q),
     .extra          ('0),
     .sums           (rotation_partial_i)
@@ -142,11 +158,11 @@ module phase_rotator (
   ) u_rotation_q (
     .one_a          (cosine_one),
     .two_a          (cosine_two),
-    .neg_a          (cosine_neg),
+    .neg_a          (cosine_sign),
     .multiplicand_a (y_q),
     .one_b          (sine_one),
     .two_b          (sine_two),
-    .neg_b          (~sine_neg),
+    .neg_b          (~sine_sign),
     .multiplicand_b (y_i),
     .extra          ('0),
     .sums           (rotation_partial_q)
@@ -164,6 +180,8 @@ module phase_rotator (
     rotation_stage_q <= rotation_partial_q;
     stage_cosine <= cosine;
     stage_sine <= sine;
+    stage_cosine_negative <= cosine_negative;
+    stage_sine_negative <= sine_negative;
   end
 
   // Finish the rotation, scale by 2^-9 and saturate in cycle 6
@@ -171,8 +189,10 @@ module phase_rotator (
   logic [2*ROTATION_WIDTH-1:0] rotation_pair_q;
   logic [ROTATION_WIDTH-1:0]   rotation_sum_i;
   logic [ROTATION_WIDTH-1:0]   rotation_sum_q;
-  logic [9:0] back_cosine;
-  logic [9:0] back_sine;
+  logic [8:0] back_cosine;
+  logic [8:0] back_sine;
+  logic       back_cosine_negative;
+  logic       back_sine_negative;
   logic       result_clk;
 
   csa_tree #(
@@ -208,6 +228,8 @@ module phase_rotator (
     z_q <= (rotation_sum_q[26:24] == {3{rotation_sum_q[24]}}) ? rotation_sum_q[24:9] : {rotation_sum_q[26], {15{~rotation_sum_q[26]}}};
     back_cosine <= stage_cosine;
     back_sine <= stage_sine;
+    back_cosine_negative <= stage_cosine_negative;
+    back_sine_negative <= stage_sine_negative;
   end
 
   // Start the rotate-back in cycle 7, negated and rounded up by 511
@@ -217,6 +239,8 @@ module phase_rotator (
   logic [4:0] back_sine_one;
   logic [4:0] back_sine_two;
   logic [4:0] back_sine_neg;
+  logic [4:0] back_cosine_sign;
+  logic [4:0] back_sine_sign;
   logic [2*BACK_WIDTH-1:0] back_partial_i;
   logic [2*BACK_WIDTH-1:0] back_partial_q;
   logic [2*BACK_WIDTH-1:0] back_stage_i;
@@ -226,7 +250,7 @@ module phase_rotator (
   booth_encoder #(
     .WIDTH (10)
   ) u_encode_back_cosine (
-    .value (back_cosine),
+    .value ({1'b0, back_cosine}),
     .one   (back_cosine_one),
     .two   (back_cosine_two),
     .neg   (back_cosine_neg)
@@ -235,11 +259,14 @@ module phase_rotator (
   booth_encoder #(
     .WIDTH (10)
   ) u_encode_back_sine (
-    .value (back_sine),
+    .value ({1'b0, back_sine}),
     .one   (back_sine_one),
     .two   (back_sine_two),
     .neg   (back_sine_neg)
   );
+
+  assign back_cosine_sign = back_cosine_neg ^ {5{back_cosine_negative}};
+  assign back_sine_sign = back_sine_neg ^ {5{back_sine_negative}};
 
   // Form -(e_i COS - e_q SIN) + 511
   booth_sum #(
@@ -250,11 +277,11 @@ module phase_rotator (
   ) u_back_i (
     .one_a          (back_cosine_one),
     .two_a          (back_cosine_two),
-    .neg_a          (~back_cosine_neg),
+    .neg_a          (~back_cosine_sign),
     .multiplicand_a (error_i),
     .one_b          (back_sine_one),
     .two_b          (back_sine_two),
-    .neg_b          (back_sine_neg),
+    .neg_b          (back_sine_sign),
     .multiplicand_b (error_q),
     .extra          ('0),
     .sums           (back_partial_i)
@@ -269,11 +296,11 @@ module phase_rotator (
   ) u_back_q (
     .one_a          (back_cosine_one),
     .two_a          (back_cosine_two),
-    .neg_a          (~back_cosine_neg),
+    .neg_a          (~back_cosine_sign),
     .multiplicand_a (error_q),
     .one_b          (back_sine_one),
     .two_b          (back_sine_two),
-    .neg_b          (~back_sine_neg),
+    .neg_b          (~back_sine_sign),
     .multiplicand_b (error_i),
     .extra          ('0),
     .sums           (back_partial_q)
