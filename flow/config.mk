@@ -41,6 +41,10 @@ export ABC_AREA = 1
 export ADDER_MAP_FILE =
 export SYNTH_HIERARCHICAL = 0
 
+# The rotation table's two quarter-wave ROMs (512 entries of 9 bits) are
+# constants that map to logic, above the stock guard of 4,096 bits.
+export SYNTH_MEMORY_MAX_BITS = 4608
+
 # Floorplan
 export PRE_FLOORPLAN_TCL = flow/outline.tcl
 export FOOTPRINT_TCL = flow/floorplan.tcl
