@@ -294,6 +294,18 @@ gives its factor and time limit (Recovery after a reset of ``rx_fclk``).
 Every port and every register that the bus reads behaves as in release 2.1
 outside the hold.
 
+Release 2.3
+-----------
+
+Release 2.3 is release 2.2 with a rotation table of 2,048 steps a turn in
+place of 256 (Arithmetic), so that the error power in service does not
+depend on where the carrier's phase falls between two entries. The recovery
+procedure compares each of its reads with one read in service and needs this
+at every carrier offset, a static carrier included (Recovery after a reset
+of ``rx_fclk``). Every port and register behaves as in release 2.2, except
+that the values that follow the rotation (metric words, ``ERROR_POWER`` and
+the taps) follow the finer table.
+
 Data flow
 ---------
 
@@ -505,7 +517,7 @@ Number formats
      - 1.0 is 512
    * - NCO phase
      - 24-bit unsigned
-     - 2^24 is one turn, the top 8 bits index the table
+     - 2^24 is one turn, the top 11 bits index the table
    * - error ``e``
      - 9-bit signed
      - one symbol unit is 256 LSB
@@ -528,13 +540,22 @@ FFE output (cycles 1 to 4)::
 
 computed for I and Q as a complex product without conjugate.
 
-Rotation (cycles 5 and 6), with ``t`` the table index (bits 23:16 of the
-phase) of the symbol's NCO phase::
+Rotation (cycles 5 and 6), with ``t`` the table index (bits 23:13) of the
+symbol's NCO phase::
 
-   COS[t] = floor(511 * cos(2 pi t / 256) + 0.5)
-   SIN[t] = floor(511 * sin(2 pi t / 256) + 0.5)
+   COS[t] = floor(511 * cos(2 pi (t + 1/2) / 2048) + 0.5)
+   SIN[t] = floor(511 * sin(2 pi (t + 1/2) / 2048) + 0.5)
    z_i = sat(16, (y_i * COS[t] + y_q * SIN[t]) >> 9)
    z_q = sat(16, (y_q * COS[t] - y_i * SIN[t]) >> 9)
+
+The table has 2,048 steps a turn, each entry at the middle of its step, so
+the phase error that it leaves is at most 0.09 degrees. At the mean ``|d|^2``
+of 170 symbol units squared that adds at most 26 LSB squared to ``|e|^2``,
+wherever the carrier's phase falls between two entries, so the error power
+in service does not depend on the carrier's phase. The core keeps the first
+quadrant as 512 magnitudes of 9 bits. Bits 23:22 give the signs, and in
+quadrants 1 and 3 the index is bits 21:13 inverted, because the entries sit
+at the middle of their steps.
 
 Fold, decision and error (cycle 7) are bit selects. The fold keeps bits 12:0
 of ``z`` as a signed 13-bit value ``f``, in the range -16 to +16 symbol units.
