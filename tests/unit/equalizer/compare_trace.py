@@ -5,9 +5,9 @@ import argparse
 import json
 import sys
 
-SCALAR_FIELDS = (
-    "entry", "jump", "replay", "suppressed", "bubbles", "theta", "table_index", "y_i", "y_q",
-    "z_i", "z_q", "d_i", "d_q", "e_i", "e_q", "f_i", "f_q", "p", "u_i", "u_q",
+TABLE_FIELDS = ("table_index", "sine_negative", "cosine_negative")
+SCALAR_FIELDS = ("entry", "jump", "replay", "suppressed", "bubbles", "theta") + TABLE_FIELDS + (
+    "y_i", "y_q", "z_i", "z_q", "d_i", "d_q", "e_i", "e_q", "f_i", "f_q", "p", "u_i", "u_q",
     "tap_written", "loop_written", "metric_valid", "metric", "power", "freq", "advance",
 )
 
@@ -34,6 +34,17 @@ def read_rtl(path):
     return symbols
 
 
+def fold_table_steps(model):
+    """Replace the model's table step t by the fields that the RTL registers for it."""
+    steps = model["table_index"]
+    bad = [t for t in steps if not 0 <= t < 2048]
+    if bad:
+        raise ValueError(f"model table step {bad[0]} is not an 11-bit step")
+    model["table_index"] = [(t & 511) ^ (511 if t >> 9 & 1 else 0) for t in steps]
+    model["sine_negative"] = [t >> 10 & 1 for t in steps]
+    model["cosine_negative"] = [(t >> 10 ^ t >> 9) & 1 for t in steps]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("model")
@@ -44,6 +55,7 @@ def main():
 
     with open(args.model) as handle:
         model = json.load(handle)
+    fold_table_steps(model)
     rtl = read_rtl(args.rtl)
     count = len(model["entry"])
     if count == 0:
@@ -57,8 +69,8 @@ def main():
     # datapath of the first symbols, whose windows reach before the first pair,
     # is left out.
     first_full = args.taps // 2 - 1
-    control = ("entry", "jump", "replay", "suppressed", "bubbles", "theta", "table_index",
-               "tap_written", "loop_written", "metric_valid", "power", "freq", "advance")
+    control = ("entry", "jump", "replay", "suppressed", "bubbles", "theta") + TABLE_FIELDS + (
+        "tap_written", "loop_written", "metric_valid", "power", "freq", "advance")
     mismatches = {}
     shown = 0
     compared = 0

@@ -74,8 +74,11 @@ module equalizer_tb;
   end
 
   // Arithmetic of the specification
-  int cosine_table [256];
-  int sine_table [256];
+  localparam int TABLE_STEPS = 2048;
+  localparam int TABLE_SHIFT = 13;
+
+  int cosine_table [TABLE_STEPS];
+  int sine_table [TABLE_STEPS];
 
   function automatic longint sat(input int bits, input longint value);
     longint high;
@@ -425,8 +428,8 @@ module equalizer_tb;
           if (correction_write) begin
             next_theta = symbols[n].phase;
           end
-          cosine = cosine_table[symbols[n].phase >> 16];
-          sine = sine_table[symbols[n].phase >> 16];
+          cosine = cosine_table[symbols[n].phase >> TABLE_SHIFT];
+          sine = sine_table[symbols[n].phase >> TABLE_SHIFT];
           symbols[n].z_i = sat(16, (symbols[n].y_i * cosine + symbols[n].y_q * sine) >>> 9);
           symbols[n].z_q = sat(16, (symbols[n].y_q * cosine - symbols[n].y_i * sine) >>> 9);
           symbols[n].f_i = wrap(13, symbols[n].z_i);
@@ -458,8 +461,17 @@ module equalizer_tb;
             fail($sformatf("y %0d,%0d expected %0d,%0d", signed'(dut.u_ffe.y_i), signed'(dut.u_ffe.y_q), symbols[n].y_i, symbols[n].y_q));
           end
         end
-        if (k == 5 && dut.u_rotator.table_index != 8'(symbols[n].phase >> 16)) begin
-          fail("table index");
+        if (k == 5) begin
+          int t;
+          bit [8:0] folded_index;
+          t = int'(symbols[n].phase >> TABLE_SHIFT);
+          folded_index = 9'(t) ^ {9{t[9]}};
+          if (dut.u_rotator.table_index != folded_index || dut.u_rotator.sine_negative != t[10]
+              || dut.u_rotator.cosine_negative != (t[10] ^ t[9])) begin
+            fail($sformatf("table fields %0d,%0d,%0d expected %0d,%0d,%0d for t %0d", dut.u_rotator.table_index,
+                           dut.u_rotator.sine_negative, dut.u_rotator.cosine_negative, folded_index, t[10],
+                           t[10] ^ t[9], t));
+          end
         end
         if (k == 7 && symbols[n].known) begin
           if (longint'(signed'(dut.u_rotator.z_i)) != symbols[n].z_i || longint'(signed'(dut.u_rotator.z_q)) != symbols[n].z_q) begin
@@ -643,9 +655,9 @@ module equalizer_tb;
     quiet = $test$plusargs("quiet");
     changes = $test$plusargs("changes");
     void'($urandom(seed));
-    for (int t = 0; t < 256; t++) begin
-      cosine_table[t] = int'($floor(511.0 * $cos(2.0 * PI * t / 256.0) + 0.5));
-      sine_table[t] = int'($floor(511.0 * $sin(2.0 * PI * t / 256.0) + 0.5));
+    for (int t = 0; t < TABLE_STEPS; t++) begin
+      cosine_table[t] = int'($floor(511.0 * $cos(2.0 * PI * (t + 0.5) / TABLE_STEPS) + 0.5));
+      sine_table[t] = int'($floor(511.0 * $sin(2.0 * PI * (t + 0.5) / TABLE_STEPS) + 0.5));
     end
     for (int k = 0; k < TAPS; k++) begin
       acc_i[k] = (k == TAPS / 2) ? (longint'(1) <<< 22) : 0;

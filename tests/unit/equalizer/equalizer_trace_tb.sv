@@ -122,7 +122,7 @@ module equalizer_trace_tb;
         k = cycle - symbols[n].entry;
         case (k)
           4: symbols[n].text = {symbols[n].text, $sformatf(" theta=%0d", dut.u_rotator.symbol_phase)};
-          5: symbols[n].text = {symbols[n].text, $sformatf(" y_i=%0d y_q=%0d table_index=%0d", signed'(dut.u_ffe.y_i), signed'(dut.u_ffe.y_q), dut.u_rotator.table_index)};
+          5: symbols[n].text = {symbols[n].text, $sformatf(" y_i=%0d y_q=%0d table_index=%0d sine_negative=%0d cosine_negative=%0d", signed'(dut.u_ffe.y_i), signed'(dut.u_ffe.y_q), dut.u_rotator.table_index, dut.u_rotator.sine_negative, dut.u_rotator.cosine_negative)};
           7: symbols[n].text = {symbols[n].text, $sformatf(" z_i=%0d z_q=%0d d_i=%0d d_q=%0d e_i=%0d e_q=%0d", signed'(dut.u_rotator.z_i), signed'(dut.u_rotator.z_q), 2 * signed'(dut.u_rotator.z_i[12:9]) + 1, 2 * signed'(dut.u_rotator.z_q[12:9]) + 1, signed'(dut.error_i), signed'(dut.error_q))};
           8: symbols[n].text = {symbols[n].text, $sformatf(" f_i=%0d f_q=%0d p=%0d u_i=%0d u_q=%0d", signed'(dut.folded_i), signed'(dut.folded_q), signed'(dut.u_slicer.phase_error), signed'(dut.update_i), signed'(dut.update_q))};
           9: symbols[n].text = {symbols[n].text, $sformatf(" suppressed=%0d bubbles=%0d tap_written=%0d loop_written=%0d", dut.suppressed_stage[8], 4 - dut.pairs_in_window, dut.u_ffe.update_write[0], dut.loop_write)};

@@ -82,16 +82,28 @@ if [ -f "$dir/stimulus.hex" ]; then
   fi
 fi
 
-# The comparison must reject a trace with one value changed
+# The comparison must reject a trace with one value changed, in the datapath and in the table fields
 dir="$OUT/case_full"
 if [ -f "$dir/rtl_trace.txt" ]; then
-  sed '2000s/ p=\(-\?[0-9]*\)/ p=1\1/' "$dir/rtl_trace.txt" > "$dir/rtl_trace_bad.txt"
-  if python3 "$HERE/compare_trace.py" --taps $TAPS "$dir/model_trace.json" "$dir/rtl_trace_bad.txt" > "$dir/compare_bad.log" 2>&1; then
-    echo "run: the comparison accepted a changed trace"
-    FAILED=1
-  else
-    echo "run: changed trace rejected as expected: $(tail -1 "$dir/compare_bad.log" | sed 's/compare_trace: //')"
-  fi
+  while read -r name edit; do
+    sed "$edit" "$dir/rtl_trace.txt" > "$dir/rtl_trace_bad_$name.txt"
+    if cmp -s "$dir/rtl_trace.txt" "$dir/rtl_trace_bad_$name.txt"; then
+      echo "run: the change of $name left the trace as it was"
+      FAILED=1
+    elif python3 "$HERE/compare_trace.py" --taps $TAPS "$dir/model_trace.json" "$dir/rtl_trace_bad_$name.txt" > "$dir/compare_bad_$name.log" 2>&1; then
+      echo "run: the comparison accepted a changed $name"
+      FAILED=1
+    else
+      echo "run: changed $name rejected as expected: $(tail -1 "$dir/compare_bad_$name.log" | sed 's/compare_trace: //')"
+    fi
+  done <<'EDITS'
+p 2000s/ p=\(-\?[0-9]*\)/ p=1\1/
+table_index 2000s/ table_index=\([0-9]*\)/ table_index=1\1/
+cosine_negative 2000s/ cosine_negative=0/ cosine_negative=x/;2000s/ cosine_negative=1/ cosine_negative=0/;2000s/ cosine_negative=x/ cosine_negative=1/
+EDITS
+else
+  echo "run: $dir/rtl_trace.txt missing, the rejection of a changed trace cannot run"
+  FAILED=1
 fi
 
 if [ $FAILED -ne 0 ]; then
