@@ -408,13 +408,18 @@
   endtask
 
   // Rotating stream against the arithmetic of the specification
+  // The stream turns by 2/3 of a table step a symbol and the comparison spans 4/3 of a turn,
+  // so the predicted symbols meet every one of the 2,048 entries.
   localparam int ROTATION_SAMPLES = 6144;
-  localparam int ROTATION_PAIRS_PER_TURN = 1536;
+  localparam int ROTATION_PAIRS_PER_TURN = 3072;
+  localparam int ROTATION_BLOCKS = 4;
   localparam int ROTATION_KP = 4;
   localparam int ROTATION_KI = 9;
+  localparam int TABLE_STEPS = 2048;
+  localparam int TABLE_SHIFT = 13;
 
-  int cosine_table [256];
-  int sine_table [256];
+  int cosine_table [TABLE_STEPS];
+  int sine_table [TABLE_STEPS];
 
   function automatic int floor_shift(longint value, int shift);
     return int'(value >>> shift);
@@ -501,7 +506,7 @@
   task automatic predict_rotation(input word_list samples, input int count, output word_list words,
                                   output int indices);
     int theta_after [$];
-    bit used [256];
+    bit used [TABLE_STEPS];
     int theta;
     int frequency;
     words = {};
@@ -527,7 +532,7 @@
       rotation = j - 3 >= HEAD ? theta_after[j - 3 - HEAD] : 0;
       sample_i = j >= 2 ? signed_bits(samples[(2 * (j - 2)) % samples.size()][9:0], 10) : 0;
       sample_q = j >= 2 ? signed_bits(samples[(2 * (j - 2)) % samples.size()][19:10], 10) : 0;
-      table_index = (rotation >> 16) & 255;
+      table_index = (rotation >> TABLE_SHIFT) & (TABLE_STEPS - 1);
       z_i = saturate(floor_shift(longint'(16 * sample_i) * cosine_table[table_index]
                                  + longint'(16 * sample_q) * sine_table[table_index], 9), 16);
       z_q = saturate(floor_shift(longint'(16 * sample_q) * cosine_table[table_index]
@@ -562,14 +567,15 @@
     int indices;
     step($sformatf("rotating stream, one turn in %0d pairs, centre spike, LMS off, loop on at KP_SHIFT %0d and KI_SHIFT %0d",
                    ROTATION_PAIRS_PER_TURN, ROTATION_KP, ROTATION_KI));
-    for (int t = 0; t < 256; t++) begin
-      cosine_table[t] = $floor(511.0 * $cos(2.0 * 3.141592653589793 * t / 256.0) + 0.5);
-      sine_table[t] = $floor(511.0 * $sin(2.0 * 3.141592653589793 * t / 256.0) + 0.5);
+    for (int t = 0; t < TABLE_STEPS; t++) begin
+      cosine_table[t] = $floor(511.0 * $cos(2.0 * 3.141592653589793 * (t + 0.5) / TABLE_STEPS) + 0.5);
+      sine_table[t] = $floor(511.0 * $sin(2.0 * 3.141592653589793 * (t + 0.5) / TABLE_STEPS) + 0.5);
     end
     samples = rotating_samples();
-    predict_rotation(samples, 2 * BLOCK, expected, indices);
-    step($sformatf("rotating stream: the predicted symbols use %0d of the 256 table entries", indices));
-    if (indices != 256) fail($sformatf("rotating stream: the prediction reaches only %0d table entries", indices));
+    predict_rotation(samples, ROTATION_BLOCKS * BLOCK, expected, indices);
+    step($sformatf("rotating stream: the predicted symbols use %0d of the %0d table entries", indices, TABLE_STEPS));
+    if (indices != TABLE_STEPS)
+      fail($sformatf("rotating stream: the prediction reaches only %0d of %0d table entries", indices, TABLE_STEPS));
 
     u_rx.set_locked(core_high_ps, core_low_ps, (core_high_ps + core_low_ps) / 4);
     #100;
@@ -582,10 +588,10 @@
     start_converter(samples, 0);
     wait_block_after($realtime, 150.0, "rotating stream", block);
     if (block < 0) return;
-    wait_block(block + 1, 150.0, "rotating stream");
-    if (!u_sink.complete(block + 1)) return;
+    wait_block(block + ROTATION_BLOCKS - 1, 300.0, "rotating stream");
+    if (!u_sink.complete(block + ROTATION_BLOCKS - 1)) return;
     wrong = 0;
-    for (int j = 0; j < 2 * BLOCK; j++) begin
+    for (int j = 0; j < ROTATION_BLOCKS * BLOCK; j++) begin
       bit [31:0] word;
       word = u_sink.word(block + j / BLOCK, j % BLOCK);
       if (word != expected[j]) begin
@@ -593,7 +599,7 @@
         if (wrong <= 3) fail($sformatf("rotating stream: word %0d is %08h, predicted %08h", j, word, expected[j]));
       end
     end
-    step($sformatf("rotating stream: %0d of %0d words differ from the prediction", wrong, 2 * BLOCK));
+    step($sformatf("rotating stream: %0d of %0d words differ from the prediction", wrong, ROTATION_BLOCKS * BLOCK));
     if (wrong > 0) fail($sformatf("rotating stream: %0d words differ from the prediction", wrong));
   endtask
 
