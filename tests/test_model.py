@@ -1,5 +1,6 @@
 """Equalizer model checks"""
 
+import math
 import re
 import sys
 from fractions import Fraction
@@ -18,11 +19,12 @@ import float_lms  # noqa: E402
 CASES = ROOT / "tests" / "cases"
 LAST_BLOCK = 1024
 
-# The 256-entry table truncates the NCO phase to 2*pi/256 steps. On the offset
-# stream that adds E|v|^2 * (2*pi/256)^2 / 12, about 600 LSB^2, to the 1,440
-# LSB^2 of the float LMS (ratio 1.42). 1.75 leaves about 20% for the spread of
-# a 1,024-symbol mean and of P.
-POWER_FACTOR = 1.75
+# The table of 2,048 steps, each entry at the middle of its step, adds about
+# E|v|^2 * (2*pi/2048)^2 / 12, some 9 LSB^2, to the 1,421 LSB^2 of the float
+# LMS, and the 8-bit update error and the quantized taps a few percent more
+# (ratio 1.06 at 10 taps). 1.3 leaves about 20% for the spread of a
+# 1,024-symbol mean and of P.
+POWER_FACTOR = 1.3
 
 
 # Case file readers
@@ -79,6 +81,33 @@ def check_slicer(fold=dm.fold, decide=dm.decide):
         assert -256 <= e <= 255, f"error {e} for f={f}"
         assert d == dm.wrap(5, (((f >> 9) & 0xF) << 1) | 1), f"decision bits for f={f}"
         assert e == dm.wrap(9, (f & 0x1FF) ^ 0x100), f"error bits for f={f}"
+
+
+def quarter_table(name):
+    """Entries of one array of the RTL's first-quadrant table."""
+    text = (ROOT / "rtl" / "sincos_table.sv").read_text()
+    match = re.search(rf"localparam logic \[8:0\] {name} \[512\] = '{{(.*?)}};", text, re.S)
+    assert match, f"sincos_table.sv has no 512-entry {name} array"
+    return [int(value, 16) for value in re.findall(r"9'h([0-9a-fA-F]+)", match.group(1))]
+
+
+def test_rotation_table():
+    """The model's table follows the specification, and the RTL's quadrant folds into it."""
+    assert dm.TABLE_STEPS == 2048 and dm.TABLE_SHIFT == 13, "the table index is not bits 23:13"
+    cosines = quarter_table("COSINE")
+    sines = quarter_table("SINE")
+    assert len(cosines) == len(sines) == 512
+    for t in range(dm.TABLE_STEPS):
+        angle = 2 * math.pi * (t + 0.5) / dm.TABLE_STEPS
+        assert dm.COS_TABLE[t] == math.floor(511 * math.cos(angle) + 0.5), f"COS[{t}]"
+        assert dm.SIN_TABLE[t] == math.floor(511 * math.sin(angle) + 0.5), f"SIN[{t}]"
+
+        # Fold as the rotator does: invert the index in odd quadrants, signs from bits 10 and 9
+        index = (t & 511) ^ (511 if t >> 9 & 1 else 0)
+        sine_negative = t >> 10 & 1
+        cosine_negative = (t >> 10 ^ t >> 9) & 1
+        assert (-1) ** cosine_negative * cosines[index] == dm.COS_TABLE[t], f"folded COS[{t}]"
+        assert (-1) ** sine_negative * sines[index] == dm.SIN_TABLE[t], f"folded SIN[{t}]"
 
 
 def test_slicer_identities():
