@@ -20,6 +20,8 @@ PULSE_SPAN = 4
 GUARD = 8
 
 # Carrier and noise of the case streams, noise in symbol units a dimension
+# The streams under 200 Hz start at the phase that puts a low of the error power
+# of the 256-step table at the bench's P0 read, so release 2.2 fails on them.
 CASES = {
     "static": {"seed": 1, "phase_deg": 3.0, "offset_per_symbol": 0.0, "noise": 0.1},
     "offset": {"seed": 2, "phase_deg": 2.0, "offset_per_symbol": 3e-5, "noise": 0.1},
@@ -28,6 +30,13 @@ CASES = {
     "plus10k_quiet": {"seed": 5, "phase_deg": 2.0, "offset_per_symbol": 3.2e-4, "noise": 0.04},
     "minus10k": {"seed": 6, "phase_deg": 2.0, "offset_per_symbol": -3.2e-4, "noise": 0.1},
     "minus10k_quiet": {"seed": 7, "phase_deg": 2.0, "offset_per_symbol": -3.2e-4, "noise": 0.04},
+    "zero": {"seed": 9, "phase_deg": 0.4, "offset_per_symbol": 0.0, "noise": 0.1},
+    "zero_quiet": {"seed": 9, "phase_deg": 0.4, "offset_per_symbol": 0.0, "noise": 0.04},
+    "plus44_quiet": {"seed": 8, "phase_deg": 2.8, "offset_per_symbol": 1.408e-6, "noise": 0.04},
+    "plus64": {"seed": 9, "phase_deg": 2.8, "offset_per_symbol": 2.048e-6, "noise": 0.1},
+    "plus64_quiet": {"seed": 9, "phase_deg": 2.8, "offset_per_symbol": 2.048e-6, "noise": 0.04},
+    "minus150": {"seed": 8, "phase_deg": 1.6, "offset_per_symbol": -4.8e-6, "noise": 0.1},
+    "minus150_quiet": {"seed": 8, "phase_deg": 1.6, "offset_per_symbol": -4.8e-6, "noise": 0.04},
 }
 
 

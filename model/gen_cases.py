@@ -18,7 +18,8 @@ FAST_GAINS = {"mu_shift": 3, "kp_shift": 5, "ki_shift": 11}
 SATURATING_TAP = 32700
 
 # Recovery streams and the loop gains that pull in 10 kHz from the trained profile
-RECOVERY_STREAMS = ("offset_quiet", "plus10k", "plus10k_quiet", "minus10k", "minus10k_quiet")
+RECOVERY_STREAMS = ("offset_quiet", "plus10k", "plus10k_quiet", "minus10k", "minus10k_quiet",
+                    "zero", "zero_quiet", "plus44_quiet", "plus64", "plus64_quiet", "minus150", "minus150_quiet")
 RECOVERY_GAINS = {"kp_shift": 5, "ki_shift": 10}
 PULL_IN = 256
 

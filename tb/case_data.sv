@@ -130,6 +130,13 @@ module case_data;
     read_stream("plus10k_quiet");
     read_stream("minus10k");
     read_stream("minus10k_quiet");
+    read_stream("zero");
+    read_stream("zero_quiet");
+    read_stream("plus44_quiet");
+    read_stream("plus64");
+    read_stream("plus64_quiet");
+    read_stream("minus150");
+    read_stream("minus150_quiet");
     read_power("expect_power.txt");
     $display("case files: %0d samples, %0d taps, %0d + %0d frozen words, %0d adapt words, float LMS error power %0.1f",
              stream_static.size(), profile_trained.size(), frozen_even.size(), frozen_odd.size(), adapt.size(),

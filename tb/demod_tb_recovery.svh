@@ -13,6 +13,8 @@
   localparam real RECOVERY_PAIR_NS = 32.0;
   localparam bit [31:0] RESET_GAINS = 32'h0C06;
   localparam bit [31:0] TRACKING_GAINS = {20'b0, 4'(CASE_RECOVERY_KI_SHIFT), 4'b0, 4'(CASE_RECOVERY_KP_SHIFT)};
+  localparam string LOW_OFFSET_STREAMS [7] = '{"zero_quiet", "plus44_quiet", "plus64_quiet", "minus150_quiet",
+                                              "zero", "plus64", "minus150"};
 
   typedef struct {
     string     name;
@@ -260,8 +262,9 @@
 
     // Add the summary row
     if (errors != errors_before) recovery_failures++;
-    recovery_table.push_back($sformatf("%-14s  %-5s  %04h  %0d  %6.2f  %-6s  %5.2f  %5s  %4d of %4d  %s",
-                                       name, odd ? "wrong" : "right", gain[15:0], passes, result.first / result.trained,
+    recovery_table.push_back($sformatf("%-14s  %-5s  %04h  %0d  %7d  %6.2f  %-6s  %5.2f  %5s  %4d of %4d  %s",
+                                       name, odd ? "wrong" : "right", gain[15:0], passes, longint'(result.trained),
+                                       result.first / result.trained,
                                        result.slipped ? $sformatf("at %0d", result.slip_pairs) : "no",
                                        result.locked / result.trained,
                                        result.replayed ? $sformatf("%0.2f", result.after / result.trained) : "-",
@@ -308,7 +311,7 @@
 
   task automatic recovery_sweep();
     test_name = "recovery";
-    watchdog_us = $realtime / 1000.0 + 2500.0;
+    watchdog_us = $realtime / 1000.0 + 5500.0;
     u_sink.ready_percent = 100;
     u_rx.set_free(16.0, 0.5);
     write_register(CTRL, 3);
@@ -326,8 +329,16 @@
       recovery_named("minus10k_quiet", TRACKING_GAINS, odd, passes);
     end
 
+    // Recover at carrier offsets under 200 Hz
+    step("offsets under 200 Hz at the reset gains, noise 0.04 and 0.1");
+    for (int odd = 0; odd < 2; odd++) begin
+      int passes;
+      passes = odd ? 2 : 3;
+      foreach (LOW_OFFSET_STREAMS[n]) recovery_named(LOW_OFFSET_STREAMS[n], RESET_GAINS, odd, passes);
+    end
+
     // Print the summary
-    step({"stream, pairing, LOOP_GAIN, passes, ERROR_POWER in multiples of P0 at RECORD_FULL, slip (pairs after ",
+    step({"stream, pairing, LOOP_GAIN, passes, P0, ERROR_POWER in multiples of P0 at RECORD_FULL, slip (pairs after ",
           "RECORD_FULL set), ERROR_POWER 1,024 symbols after the load and 700 after the return, ",
           "wrong decisions after the return, result"});
     foreach (recovery_table[n]) step(recovery_table[n]);
