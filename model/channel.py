@@ -20,8 +20,9 @@ PULSE_SPAN = 4
 GUARD = 8
 
 # Carrier and noise of the case streams, noise in symbol units a dimension
-# The streams under 200 Hz start at the phase that puts a low of the error power
-# of the 256-step table at the bench's P0 read, so release 2.2 fails on them.
+# Start the streams under 200 Hz at phases where the 256-step table of release
+# 2.2 reads P0 low in its swing of error power, so that the recovery sequence
+# fails on that release.
 CASES = {
     "static": {"seed": 1, "phase_deg": 3.0, "offset_per_symbol": 0.0, "noise": 0.1},
     "offset": {"seed": 2, "phase_deg": 2.0, "offset_per_symbol": 3e-5, "noise": 0.1},

@@ -13,7 +13,9 @@
   localparam real RECOVERY_PAIR_NS = 32.0;
   localparam bit [31:0] RESET_GAINS = 32'h0C06;
   localparam bit [31:0] TRACKING_GAINS = {20'b0, 4'(CASE_RECOVERY_KI_SHIFT), 4'b0, 4'(CASE_RECOVERY_KP_SHIFT)};
-  localparam string LOW_OFFSET_STREAMS [7] = '{"zero_quiet", "plus44_quiet", "plus64_quiet", "minus150_quiet",
+  // Keep plus44_quiet first. On release 2.2 its right pairing reads above 4 P0 and slips only at this
+  // time in the run, because the bubble pattern of the free rx_fclk depends on when a restart falls.
+  localparam string LOW_OFFSET_STREAMS [7] = '{"plus44_quiet", "zero_quiet", "plus64_quiet", "minus150_quiet",
                                               "zero", "plus64", "minus150"};
 
   typedef struct {
