@@ -1207,8 +1207,11 @@
 
   // Replay a record whose oldest pair is the first after a slip. Taps 8 and 9 at 0.5 sum the two
   // samples of the oldest pair in the window, and every two neighbouring samples of the stream
-  // sum to (-32, -32), which rotates onto (-1, -1) with no error. A record pair made of any
-  // other two samples gives an error, so ERROR_POWER must stay 0.
+  // sum to (-32, -32), which rotates onto (-1, -1) with the error (0, 1), because SIN at table
+  // step 0 is 1. ERROR_POWER therefore climbs from 0 to exactly 256 and stays there. A record
+  // pair made of any other two samples gives an error of about (-256, -256) and raises it.
+  localparam real SLIP_RECORD_POWER = 256.0;
+
   task automatic slip_record_replay();
     word_list stream;
     word_list taps;
@@ -1256,7 +1259,9 @@
     step($sformatf("slip record: RECORD_FULL after 990 samples and %0d more pairs", tries));
     if (!status[RECORD_FULL]) fail("slip record: RECORD_FULL not set after the slip");
     read_error_power(power);
-    if (power != 0.0) fail($sformatf("slip record: ERROR_POWER %0d before the replay", longint'(power)));
+    if (power != SLIP_RECORD_POWER)
+      fail($sformatf("slip record: ERROR_POWER %0d before the replay, %0.0f expected", longint'(power),
+                     SLIP_RECORD_POWER));
 
     // Replay with the converter stopped, so that no pair can overwrite the oldest one
     run_command(REPLAY, 0, 1, "slip record: REPLAY 1");
@@ -1272,8 +1277,9 @@
     read_error_power(power);
     if (power > highest) highest = power;
     step($sformatf("slip record: highest ERROR_POWER %0d through the replay", longint'(highest)));
-    if (highest != 0.0) fail($sformatf("slip record: ERROR_POWER rose to %0d, so the oldest record pair is not the first pair after the slip",
-                                       longint'(highest)));
+    if (highest != SLIP_RECORD_POWER)
+      fail($sformatf("slip record: ERROR_POWER rose to %0d, so the oldest record pair is not the first pair after the slip",
+                     longint'(highest)));
 
     // Clear the overflow that the 12 ns clock set on purpose
     clear_sticky();
@@ -2268,12 +2274,12 @@
     configuration_through_hresetn();
   endtask
 
-  // With the centre spike, the constant sample (4, 29) leaves e = (-193, 207) and a phase error
-  // of 400 at table index 0. That moves the NCO by nothing at KP_SHIFT and KI_SHIFT 15, but by
-  // 25,600 a symbol at KP_SHIFT 0. ERROR_POWER settles at 256 times 80,098 plus at most 255, and
-  // any later change of the table index moves it.
+  // With the centre spike, the constant sample (4, 29) leaves e = (-192, 206) and a phase error
+  // of 398 at table step 0 (COS 511, SIN 1). That moves the NCO by nothing at KP_SHIFT and
+  // KI_SHIFT 15, but by 25,472 a symbol at KP_SHIFT 0. ERROR_POWER settles at 256 times 79,300
+  // plus at most 255, and any later change of the table step moves it.
   task automatic gains_through_hresetn();
-    localparam real SETTLED = 256.0 * 80098.0;
+    localparam real SETTLED = 256.0 * 79300.0;
     word_list samples;
     real settled_power;
     real later_power;
