@@ -85,7 +85,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 14,
+    "seconds": 20,
     "plusargs": [
       "+test=workload",
       "+test=throughput",
