@@ -23,7 +23,7 @@ set stages {
   {2 "tap products" {*product_i* *product_q*}}
   {3 "adder tree" {*tree_i* *tree_q*}}
   {4 "FFE output" {*u_ffe?y_i* *u_ffe?y_q*}}
-  {4 "symbol phase" {*table_index*}}
+  {4 "symbol phase" {*table_index* *u_rotator?sine_negative* *u_rotator?cosine_negative*}}
   {5 "table, rotation rows" {*rotation_stage* *stage_cosine* *stage_sine*}}
   {6 "rotation" {*z_i* *z_q* *back_cosine* *back_sine*}}
   {7 "rotate-back rows" {*back_stage*}}
