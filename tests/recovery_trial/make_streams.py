@@ -20,7 +20,8 @@ CHANNELS = {
 }
 
 # Carrier offsets in cycles a symbol at 31.25 MBd
-OFFSETS = {"p1k": 3.2e-5, "m1k": -3.2e-5, "p10k": 3.2e-4, "m10k": -3.2e-4}
+OFFSETS = {"0hz": 0.0, "p6hz": 2.0e-7, "m6hz": -2.0e-7, "p64hz": 2.048e-6, "m64hz": -2.048e-6,
+           "p150hz": 4.8e-6, "m150hz": -4.8e-6, "p1k": 3.2e-5, "m1k": -3.2e-5, "p10k": 3.2e-4, "m10k": -3.2e-4}
 NOISES = {"n04": 0.04, "n10": 0.1}
 SEEDS = {11: 1.5, 12: 2.0, 13: 2.5, 14: 3.0}
 

@@ -92,7 +92,7 @@ fi
 list="$build/cases.txt"
 : > "$list"
 for channel in c1 c2 c3; do
-    for offset in p1k m1k p10k m10k; do
+    for offset in 0hz p6hz m6hz p64hz m64hz p150hz m150hz p1k m1k p10k m10k; do
         gain=0c06
         case $offset in *10k) gain=0a05 ;; esac
         for noise in n04 n10; do
@@ -104,6 +104,9 @@ for channel in c1 c2 c3; do
                     for wait in 0 250 500; do
                         echo "main ${stream}_w${service}_${wait} $common +odd=1 +service=$service +wait=$wait +passes=3" >> "$list"
                     done
+
+                    # Sweep the offsets under 200 Hz from the first reset point only, to keep the trial short
+                    case $offset in *hz) [ "$service" -ne 1000 ] && continue ;; esac
                     for wait in 1000 2000; do
                         echo "sweep ${stream}_w${service}_${wait} $common +odd=1 +service=$service +wait=$wait +passes=3" >> "$list"
                     done

@@ -4,7 +4,9 @@
 import sys
 from collections import defaultdict
 
-OFFSETS = {"p1k": "+1 kHz", "m1k": "-1 kHz", "p10k": "+10 kHz", "m10k": "-10 kHz"}
+OFFSETS = {"0hz": "0 Hz", "p6hz": "+6.25 Hz", "m6hz": "-6.25 Hz", "p64hz": "+64 Hz", "m64hz": "-64 Hz",
+           "p150hz": "+150 Hz", "m150hz": "-150 Hz", "p1k": "+1 kHz", "m1k": "-1 kHz", "p10k": "+10 kHz",
+           "m10k": "-10 kHz"}
 NOISES = {"n04": "0.04", "n10": "0.10"}
 GAINS = {"0c06": "0x0C06", "0a05": "0x0A05"}
 MAIN_WAITS = (0, 250, 500)
