@@ -48,7 +48,7 @@ for macro in sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
     } > "$build/models/$macro.v"
 done
 
-# Build the bench against the RTL with the trial's cases.svh
+# Check the RTL files
 design_files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 sources=()
 for file in $design_files; do
@@ -59,34 +59,44 @@ for file in $design_files; do
     fi
     sources+=("$source")
 done
-bench_files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-echo "recovery_trial: verilating the bench against $rtl"
-if ! verilator --cc --exe --main --timing --timescale 1ns/1ps -j 4 \
-        -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-UNOPTFLAT \
-        --output-split 20000 --output-split-cfuncs 1000 \
-        --top-module demod_tb --Mdir "$build/obj" -o bench -I"$build/cases" -Itb \
-        "$build"/models/*.v tests/unit/control/kit_cells.sv "${sources[@]}" $bench_files > "$build/build.log" 2>&1; then
-    grep -m5 '%Error' "$build/build.log"
-    echo "recovery_trial: FAIL, the bench does not verilate, see $build/build.log"
-    exit 1
-fi
 
-# Compile the test program unoptimized, because the optimizer takes minutes over its one large function
-for file in "$build"/obj/Vdemod_tb___024root__*.cpp; do
-    if [ "$(stat -c %s "$file")" -gt 4000000 ]; then
-        class=$(basename "$file" .cpp)
-        {
-            echo "VM_CLASSES_FAST := \$(filter-out $class,\$(VM_CLASSES_FAST))"
-            echo "VM_CLASSES_SLOW += $class"
-        } >> "$build/obj/Vdemod_tb_classes.mk"
+# Build a bench from the bench files in one folder against the RTL with the trial's cases.svh
+build_bench() {
+    local bench_dir=$1 obj=$2 bench_files=()
+    for file in $(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))'); do
+        bench_files+=("$bench_dir/$(basename "$file")")
+    done
+    echo "recovery_trial: verilating the bench from $bench_dir against $rtl"
+    if ! verilator --cc --exe --main --timing --timescale 1ns/1ps -j 4 \
+            -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-UNOPTFLAT \
+            --output-split 20000 --output-split-cfuncs 1000 \
+            --top-module demod_tb --Mdir "$obj" -o bench -I"$build/cases" -I"$bench_dir" \
+            "$build"/models/*.v tests/unit/control/kit_cells.sv "${sources[@]}" "${bench_files[@]}" \
+            >> "$build/build.log" 2>&1; then
+        grep -m5 '%Error' "$build/build.log"
+        echo "recovery_trial: FAIL, the bench does not verilate, see $build/build.log"
+        exit 1
     fi
-done
-echo "recovery_trial: compiling the bench"
-if ! make -C "$build/obj" -f Vdemod_tb.mk -j 4 OPT_FAST=-O1 OPT_GLOBAL=-O1 >> "$build/build.log" 2>&1; then
-    grep -m5 -i 'error' "$build/build.log"
-    echo "recovery_trial: FAIL, the bench does not compile, see $build/build.log"
-    exit 1
-fi
+
+    # Compile the test program unoptimized, because the optimizer takes minutes over its one large function
+    for file in "$obj"/Vdemod_tb___024root__*.cpp; do
+        if [ "$(stat -c %s "$file")" -gt 4000000 ]; then
+            class=$(basename "$file" .cpp)
+            {
+                echo "VM_CLASSES_FAST := \$(filter-out $class,\$(VM_CLASSES_FAST))"
+                echo "VM_CLASSES_SLOW += $class"
+            } >> "$obj/Vdemod_tb_classes.mk"
+        fi
+    done
+    echo "recovery_trial: compiling the bench in $obj"
+    if ! make -C "$obj" -f Vdemod_tb.mk -j 4 OPT_FAST=-O1 OPT_GLOBAL=-O1 >> "$build/build.log" 2>&1; then
+        grep -m5 -i 'error' "$build/build.log"
+        echo "recovery_trial: FAIL, the bench does not compile, see $build/build.log"
+        exit 1
+    fi
+}
+: > "$build/build.log"
+build_bench tb "$build/obj"
 
 # List the cases, one a line: kind, name and plusargs
 list="$build/cases.txt"
@@ -123,33 +133,65 @@ total=$(wc -l < "$list")
 run_case() {
     local kind=$1 name=$2
     shift 2
-    local log="$build/runs/$name.log"
-    timeout 300 "$build/obj/bench" +test=recovery_trial +cases="$build/cases" "$@" +period_ns=$period > "$log" 2>&1
+    local log="$logs/$name.log"
+    timeout 300 "$bench" +test=recovery_trial +cases="$build/cases" "$@" +period_ns=$period > "$log" 2>&1
     local status=$?
     local line
     line=$(grep -m1 '^TRIAL ' "$log")
     if [ $status -eq 0 ] && [ -n "$line" ] && grep -q '^BENCH PASS' "$log" \
             && ! grep -qE 'BENCH FAIL|%Error|%Fatal|Assertion failed' "$log"; then
-        echo "$kind $name ok $line" >> "$build/results.txt"
+        echo "$kind $name ok $line" >> "$results"
     else
-        echo "$kind $name error exit=$status log=$log" >> "$build/results.txt"
+        echo "$kind $name error exit=$status log=$log" >> "$results"
     fi
 }
 export -f run_case
 export build period
 
-# Run the cases, at most four at a time
-echo "recovery_trial: running $total cases, $jobs at a time"
-: > "$build/results.txt"
-start=$(date +%s)
-xargs -P "$jobs" -L 1 bash -c 'run_case "$@"' _ < "$list" &
-runner=$!
-while kill -0 "$runner" 2> /dev/null; do
-    sleep 30
-    echo "recovery_trial: $(wc -l < "$build/results.txt") of $total cases done after $(( $(date +%s) - start )) s"
-done
-wait "$runner"
-echo "recovery_trial: all cases ran in $(( $(date +%s) - start )) s"
+# Run the cases of a list on a bench, at most four at a time
+run_list() {
+    local cases=$1 count
+    count=$(wc -l < "$cases")
+    export bench=$2 results=$3 logs=$4
+    mkdir -p "$logs"
+    : > "$results"
+    echo "recovery_trial: running $count cases on $bench, $jobs at a time"
+    local start
+    start=$(date +%s)
+    xargs -P "$jobs" -L 1 bash -c 'run_case "$@"' _ < "$cases" &
+    local runner=$! ticks=0
+    while kill -0 "$runner" 2> /dev/null; do
+        sleep 5
+        ticks=$(( ticks + 1 ))
+        if [ $(( ticks % 6 )) -eq 0 ]; then
+            echo "recovery_trial: $(wc -l < "$results") of $count cases done after $(( $(date +%s) - start )) s"
+        fi
+    done
+    wait "$runner"
+    echo "recovery_trial: $count cases ran in $(( $(date +%s) - start )) s"
+}
+run_list "$list" "$build/obj/bench" "$build/results.txt" "$build/runs"
+
+# Run again the recoveries that step 4 stopped, on a bench copy that replays whatever step 4 reads.
+# The copy differs only in the factor of step 4, so each run repeats its reads up to step 4 and
+# then shows whether the link decided right after all.
+stopped="$build/past_bar_cases.txt"
+awk 'NR == FNR { if ($3 == "ok" && / lost=1 /) stop[$2] = 1; next } $2 in stop' \
+    "$build/results.txt" "$list" > "$stopped"
+: > "$build/past_bar.txt"
+if [ -s "$stopped" ]; then
+    mkdir -p "$build/past_bar_tb"
+    cp tb/*.sv tb/*.svh "$build/past_bar_tb/"
+    sed -i 's/^\(  localparam real RECOVERY_LOCK_FACTOR = \)2\.0;$/\11.0e6;/' "$build/past_bar_tb/demod_tb_recovery.svh"
+    if ! grep -q '^  localparam real RECOVERY_LOCK_FACTOR = 1\.0e6;$' "$build/past_bar_tb/demod_tb_recovery.svh"; then
+        echo "recovery_trial: FAIL, cannot raise RECOVERY_LOCK_FACTOR in the bench copy"
+        exit 1
+    fi
+    build_bench "$build/past_bar_tb" "$build/obj_past_bar"
+    run_list "$stopped" "$build/obj_past_bar/bench" "$build/past_bar.txt" "$build/runs_past_bar"
+else
+    echo "recovery_trial: step 4 stopped no recovery, so nothing runs past it"
+fi
 
 # Print the tables
-python3 "$here/tables.py" "$list" "$build/results.txt" "$build/failures.txt"
+python3 "$here/tables.py" "$list" "$build/results.txt" "$build/past_bar.txt" "$build/failures.txt"
