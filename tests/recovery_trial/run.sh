@@ -127,7 +127,6 @@ for channel in c1 c2 c3; do
         done
     done
 done
-total=$(wc -l < "$list")
 
 # Run one case and append its result line, or an error line when it cannot run
 run_case() {
