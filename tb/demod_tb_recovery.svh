@@ -3,7 +3,7 @@
   localparam int  RECOVERY_PROFILE = 3;
   localparam real RECOVERY_FACTOR = 4.0;
   localparam real RECOVERY_LOCK_FACTOR = 2.0;
-  localparam int  RECOVERY_SLIP_LIMIT = 500;
+  localparam int  RECOVERY_SLIP_LIMIT = 250;
   localparam int  RECOVERY_SLIP_LEAD = 8;
   localparam int  RECOVERY_LOCK_SYMBOLS = 1024;
   localparam int  RECOVERY_PULL_IN = 256;

@@ -111,9 +111,10 @@ for channel in c1 c2 c3; do
                 common="+stream=$stream +profile=$channel +gain=$gain"
                 for service in 1000 1037 1111 1213; do
                     echo "main ${stream}_r${service} $common +odd=0 +service=$service +passes=3" >> "$list"
-                    for wait in 0 250 500; do
+                    for wait in 0 250; do
                         echo "main ${stream}_w${service}_${wait} $common +odd=1 +service=$service +wait=$wait +passes=3" >> "$list"
                     done
+                    echo "sweep ${stream}_w${service}_500 $common +odd=1 +service=$service +wait=500 +passes=3" >> "$list"
 
                     # Sweep the offsets under 200 Hz from the first reset point only, to keep the trial short
                     case $offset in *hz) [ "$service" -ne 1000 ] && continue ;; esac

@@ -12,9 +12,9 @@ GROUPS = {"low": "0 to 150 Hz", "1k": "1 kHz", "10k": "10 kHz"}
 NOISES = {"n04": "0.04", "n10": "0.10"}
 GAINS = {"0c06": "0x0C06", "0a05": "0x0A05"}
 CHANNELS = ("c1", "c2", "c3")
-MAIN_WAITS = (0, 250, 500)
-SWEEP_WAITS = (1000, 2000, 4000)
-SLIP_LIMIT = 500
+MAIN_WAITS = (0, 250)
+SWEEP_WAITS = (500, 1000, 2000, 4000)
+SLIP_LIMIT = 250
 WHOLE_BLOCK = 1024
 FEWEST_COMPARED = 200
 LISTED_SWEEP_FAILURES = 40
@@ -219,7 +219,7 @@ def main():
     row("Right pairing under the hold, 6,144 live pairs (P0)",
         lambda group: span([run["series_low"] for run in holds[group]]
                            + [run["series_high"] for run in holds[group]]))
-    table("Recoveries with the slip 0, 250 and 500 live pairs after RECORD_FULL, by offset group "
+    table("Recoveries with the slip 0 and 250 live pairs after RECORD_FULL, by offset group "
           "(ERROR_POWER in multiples of P0)", ["Figure"] + list(GROUPS.values()), rows)
 
     # Count the kinds of failure in each group
@@ -287,7 +287,7 @@ def main():
                                  span([run["locked"] for run in group]),
                                  count(group, lambda run: run["lost"]), count(group, good_called_failed),
                                  count(group, decided_wrong), count(group, failed)])
-    table("Recoveries with the slip 0, 250 and 500 live pairs after RECORD_FULL (ERROR_POWER in multiples of P0)",
+    table("Recoveries with the slip 0 and 250 live pairs after RECORD_FULL (ERROR_POWER in multiples of P0)",
           ["Channel", "Offset", "Noise", "Pairing", "Runs", "Left out", "At RECORD_FULL", "Slip right",
            "Step 4", "Above 2 P0 at step 4", "Of them good", "Decision errors", "Failed"], rows)
 
