@@ -552,7 +552,11 @@ The table has 2,048 steps a turn, each entry at the middle of its step, so
 the phase error that it leaves is at most 0.09 degrees. At the mean ``|d|^2``
 of 170 symbol units squared that adds at most 26 LSB squared to ``|e|^2``,
 wherever the carrier's phase falls between two entries, so the error power
-in service does not depend on the carrier's phase. The core keeps the first
+in service does not depend on the carrier's phase. In the model at noise
+0.04 and the reset gains, the highest of 64 reads of ``P`` taken 128 symbols
+apart is at most 1.34 times the lowest at every carrier offset from 0 to
+1 kHz (model check ``test_error_power_steady``, which fails on a table of
+256 steps). The core keeps the first
 quadrant as 512 magnitudes of 9 bits. Bits 23:22 give the signs, and in
 quadrants 1 and 3 the index is bits 21:13 inverted, because the entries sit
 at the middle of their steps.

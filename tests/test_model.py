@@ -110,6 +110,43 @@ def test_rotation_table():
         assert (-1) ** sine_negative * sines[index] == dm.SIN_TABLE[t], f"folded SIN[{t}]"
 
 
+# In-service error power at noise 0.04, the reset gains and 10 taps: carrier
+# offsets in cycles a symbol at 31.25 MBd (0, 6.25 Hz, -64 and +64 Hz,
+# 150 Hz, 1 kHz), and the highest of 64 reads 128 symbols apart over the
+# lowest. The 2,048-step table gave 1.22 to 1.34 over three seeds, the
+# 256-step table 2.2 to 5.1 under 200 Hz.
+STEADY_OFFSETS = (0.0, 2.0e-7, -2.048e-6, 2.048e-6, 4.8e-6, 3.2e-5)
+STEADY_LIMIT = 1.6
+
+
+def power_swing(offset, seed):
+    stream = channel.make_stream(seed, taps=10, phase_deg=2.0, offset_per_symbol=offset, noise=0.04,
+                                 symbols=12000)
+    trace = dm.run(dm.pairs_from_samples(stream.samples_i, stream.samples_q, 0), taps=10)
+    reads = trace["power"][4000::128][:64]
+    return float(reads.max() / reads.min())
+
+
+@pytest.mark.parametrize("offset", STEADY_OFFSETS)
+def test_error_power_steady(offset):
+    """The error power in service does not follow the carrier's phase against the table."""
+    swings = [power_swing(offset, seed) for seed in (1, 2)]
+    print(f"  offset {offset:.3g} cycles a symbol: highest read over lowest {swings}")
+    assert max(swings) <= STEADY_LIMIT, f"reads swing by {max(swings):.2f} times at offset {offset}"
+
+
+def test_error_power_steady_rejects_coarse_table(monkeypatch):
+    """The same check fails on a table of 256 steps a turn."""
+    monkeypatch.setattr(dm, "COS_TABLE", [math.floor(511 * math.cos(2 * math.pi * t / 256) + 0.5)
+                                          for t in range(256)])
+    monkeypatch.setattr(dm, "SIN_TABLE", [math.floor(511 * math.sin(2 * math.pi * t / 256) + 0.5)
+                                          for t in range(256)])
+    monkeypatch.setattr(dm, "TABLE_SHIFT", 16)
+    swing = max(power_swing(offset, 1) for offset in (0.0, 2.048e-6))
+    print(f"  256-step table: highest read over lowest {swing:.2f}")
+    assert swing > STEADY_LIMIT
+
+
 def test_slicer_identities():
     print("slicer: checking fold, decision and error over every folded value")
     check_slicer()
