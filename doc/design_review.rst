@@ -143,13 +143,17 @@ bench run is one of the ``+test=`` runs of the top-level testbench
        record. After the reset the core holds LMS and ``f`` until a profile
        load, while the NCO runs at the phase advance with the proportional
        path at half gain. Recovery is an error-power check at 4 times the
-       trained value, a slip within 500 live pairs if it is higher, the
-       load, and a replay once the error power is back within 2 times.
+       trained value, a slip within 250 live pairs if it is higher, the
+       load, and a replay once the error power is back within 2 times. The
+       rotation table has 2,048 steps a turn, so that the trained value does
+       not depend on where the carrier's phase falls between two entries.
      - Bench runs ``replay`` (slip in both phases, recovery with frozen
        taps), ``latency`` (the ``recovery`` sequence in service, both
-       pairings, at 1 and 10 kHz with noise 0.04 and 0.1) and ``resets``
+       pairings, from a static carrier to 150 Hz and at 1 kHz at the reset
+       gains and at 10 kHz, with noise 0.04 and 0.1) and ``resets``
        (slipped pairing through ``rx_rst_n``); the recovery trial
-       (``tests/recovery_trial``) for the factor and the time limit
+       (``tests/recovery_trial``) for the factors and the time limit; model
+       check ``test_error_power_steady``
    * - DR-13
      - high
      - A replay jumps back 512 symbols while the NCO phase carries on, so a
