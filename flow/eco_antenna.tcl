@@ -134,7 +134,32 @@ switch $::env(ECO_STEP) {
     # broke the rule on a net that had met it (flow-5ad3ab8's fix stage:
     # the round started with 0 nets, 58 diodes went in, and the final
     # report read one violation, on the met3 side area of an SRAM output)
-    if {$count > 0 && [repair_antennas -ratio_margin $::env(DEMOD_ANTENNA_MARGIN)]} {
+    # repair_antennas stops at the first do-not-touch net that its estimate
+    # flags (ODB-0373 on a converter lane in clean-53dda59), and then adds no
+    # diode anywhere. The flag is lifted for the repair, the diodes that land
+    # on those nets are taken off again, and the flag is set back. The
+    # router's own antenna check still reads those nets afterwards.
+    set held {}
+    foreach net [$block getNets] {
+      if {[$net isDoNotTouch]} {
+        $net setDoNotTouch 0
+        lappend held $net
+      }
+    }
+    set repaired [expr {$count > 0 && [repair_antennas -ratio_margin $::env(DEMOD_ANTENNA_MARGIN)]}]
+    set dropped 0
+    foreach net $held {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[regexp {^ANTENNA_\d+$} [$inst getName]]} {
+          odb::dbInst_destroy $inst
+          incr dropped
+        }
+      }
+      $net setDoNotTouch 1
+    }
+    puts "eco: $dropped diodes taken off [llength $held] do-not-touch nets"
+    if {$repaired} {
       eco_route
     }
     orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
@@ -247,6 +272,14 @@ switch $::env(ECO_STEP) {
           }
         }
         set far [lrange [lsort -integer -decreasing -index 0 $loads] 0 [expr {max(0, [llength $loads] / 2 - 1)}]]
+        # insert_buffer ignores -net for a single load pin and then stopped
+        # with EST-0104 (clean-53dda59): the fix stage puts a buffer beside
+        # such a driver instead
+        if {[llength $far] < 2} {
+          puts [format "eco: %s has %d loads, too few to split, left at %.3f ns" [$net getName] [llength $loads] $now]
+          incr left
+          continue
+        }
         set sx 0
         set sy 0
         foreach load $far {

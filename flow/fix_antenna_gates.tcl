@@ -80,6 +80,11 @@ dict for {pin_name factor} $pins {
     error "fix_antenna_gates: no instance for $pin_name"
   }
   set master [$inst getMaster]
+  # Clock tree cells are do-not-touch, and swapMaster refuses them (ODB-0368)
+  if {[$inst isDoNotTouch]} {
+    puts "fix_antenna_gates: $pin_name ([$master getName]) is do-not-touch, left"
+    continue
+  }
   set area [gate_area $master $pin]
   if {$area <= 0.0 || ![regexp {^(.*_)(\d+)$} [$master getName] -> base size]} {
     puts "fix_antenna_gates: $pin_name ([$master getName]) has no larger size, left"
