@@ -879,8 +879,8 @@ example when the profile is saved. Recover the link as follows:
 
 1. Wait for ``RECORD_FULL`` to clear and set again (512 live pairs after the
    reset) and read ``ERROR_POWER``.
-2. If it is more than 4 ``P0``, issue ``SLIP`` within 500 live pairs of
-   ``RECORD_FULL`` setting (16 us at 62.5 MS/s), and wait for ``RECORD_FULL``
+2. If it is more than 4 ``P0``, issue ``SLIP`` within 250 live pairs of
+   ``RECORD_FULL`` setting (8 us at 62.5 MS/s), and wait for ``RECORD_FULL``
    again.
 3. Load the profile. The load ends the hold, and LMS and the phase loop adapt
    again. The load needs no time limit.
@@ -893,47 +893,61 @@ example when the profile is saved. Recover the link as follows:
 wrong pairing's error power. The read of step 4 comes late enough to show
 only the pairing that was loaded.
 
-The factor and the time limit come from the recovery trial
-(``tests/recovery_trial``, run ``recovery-trial-6152226``), which runs the
+The factors and the time limit come from the recovery trial
+(``tests/recovery_trial``, run ``recovery-trial-12572ed``). It runs the
 recovery sequence of the testbench on three channels (the model's, and two
-with postcursors of about 0.1 and 0.4), at +1 and -1 kHz with the reset
-gains and at +10 and -10 kHz with ``KP_SHIFT`` 5 and ``KI_SHIFT`` 10, with
-noise of 0.04 and 0.1 symbol units rms, four seeds and four reset points,
-and with the slip 0, 250 or 500 live pairs after ``RECORD_FULL``. 16 of the
-1,536 recoveries are left out, because their link (the channel with the 0.4
-postcursor at -10 kHz and noise 0.1, one seed) does not decide right in
-service. The release 2.1 column is the same trial on the RTL of release
-2.1, whose ``theta`` ran open loop under the hold (run
-``recovery-trial-6152226-r21``).
+with postcursors of about 0.1 and 0.4), with a static carrier and at
+offsets of 6.25, 64 and 150 Hz and 1 kHz either way with the reset gains,
+and at +10 and -10 kHz with ``KP_SHIFT`` 5 and ``KI_SHIFT`` 10, with noise of 0.04 and 0.1 symbol units rms, four seeds and
+four reset points, and with the slip 0 or 250 live pairs after
+``RECORD_FULL``. The release 2.2 column is the same trial on the RTL of
+release 2.2, whose table had 256 steps a turn (run
+``recovery-trial-12572ed-r22``).
 
 .. list-table::
    :header-rows: 1
 
    * - Figure, in multiples of ``P0``
-     - Release 2.2
-     - Release 2.1
+     - Release 2.3, 0 to 150 Hz
+     - Release 2.3, 1 and 10 kHz
+     - Release 2.2, 0 to 150 Hz
    * - right pairing at ``RECORD_FULL``
-     - 0.78 to 1.38
-     - 0.85 to 11.28
+     - 0.72 to 1.80
+     - 0.77 to 2.06
+     - 0.31 to 5.85
    * - wrong pairing at ``RECORD_FULL``
-     - 13.6 to 46.9
-     - 13.7 to 45.8
-   * - read of step 4
-     - 0.71 to 1.46
-     - 0.72 to 50.1
+     - 21.4 to 131.4
+     - 19.3 to 126.8
+     - 9.35 to 128.6
+   * - read of step 4 after a right slip decision
+     - 0.75 to 1.60
+     - 0.44 to 1.58
+     - 0.17 to 4.98
    * - right pairing under the hold, every 256 live pairs for 6,144
-     - 0.60 to 1.53
-     - 0.72 to 53.2
+     - 0.76 to 2.35
+     - 0.39 to 2.41
+     - 0.18 to 8.11
    * - failed recoveries
-     - 0 of 1,520
-     - 96 of 1,520: 89 right pairings slipped at 10 kHz, 7 wrong pairings
-       with 1 to 6 decision errors after the replay
+     - 0 of 2,016
+     - 0 of 1,152
+     - 197 of 2,016: 166 good recoveries above 2 ``P0`` at step 4, 6
+       right pairings slipped, 25 with decision errors after the replay
 
-On a wrong pairing the phase error is noise, so ``theta`` wanders, and
-after a late slip the loop may not pull back to the carrier's phase. With
-the slip 1,000 live pairs after ``RECORD_FULL``, 2 of 380 wrong pairings
-failed the read of step 4 (38 ``P0``), and with the slip 2,000 pairs after,
-8 did. The limit of 500 live pairs therefore has a margin of about 2.
+The right pairing reads at most 2.06 ``P0`` at ``RECORD_FULL`` and the wrong
+pairing at least 19.3 ``P0``, so the factor 4 has a margin of about 2 on
+each side. Every recovery read at most 1.60 ``P0`` at step 4, a margin of
+1.25 below the factor 2.
+
+On a wrong pairing the phase error is noise, so ``theta`` wanders under the
+hold, and after a late slip the loop may not pull back to the carrier's
+phase. At 10 kHz, with the slip 500 live pairs after ``RECORD_FULL``, 1 of
+192 wrong pairings failed the read of step 4 (92 ``P0``), 2 did at 1,000
+pairs and 13 at 2,000. None failed at lower offsets up to 2,000 pairs. The
+limit of 250 live pairs therefore has a margin of about 2. On release 2.2's
+RTL, whose loop under the hold is the same, one wrong pairing at 10 kHz and
+noise 0.1 was slipped 248 live pairs after ``RECORD_FULL`` and did not pull back
+(21.2 ``P0`` at step 4), so such a failure within the limit is rare but not
+ruled out. Step 4 then calls the recovery failed.
 
 Limitations of the replay correction
 ------------------------------------
