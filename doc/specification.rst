@@ -301,8 +301,9 @@ Release 2.3 is release 2.2 with a rotation table of 2,048 steps a turn in
 place of 256 (Arithmetic), so that the error power in service does not
 depend on where the carrier's phase falls between two entries. The recovery
 procedure compares each of its reads with one read in service and needs this
-at every carrier offset, a static carrier included (Recovery after a reset
-of ``rx_fclk``). Every port and register behaves as in release 2.2, except
+at every carrier offset, a static carrier included. The procedure now issues
+the slip within 250 live pairs of ``RECORD_FULL`` (Recovery after a reset of
+``rx_fclk``). Every port and register behaves as in release 2.2, except
 that the values that follow the rotation (metric words, ``ERROR_POWER`` and
 the taps) follow the finer table.
 
