@@ -235,8 +235,15 @@ set left 0
 set sized 0
 set clock_repeat {}
 set to_buffer $macro_over
-foreach entry [lsort -real -decreasing -index 2 $over] {
+set pending [lsort -real -decreasing -index 2 $over]
+set seen {}
+while {[llength $pending]} {
+  set pending [lassign $pending entry]
   lassign $entry net driver slew
+  if {[dict exists $seen [$net getName]]} {
+    continue
+  }
+  dict set seen [$net getName] 1
   set inst [$driver getInst]
   set old [[$inst getMaster] getName]
   if {[$net getSigType] eq "CLOCK" && [regexp {__clk(inv|buf)_16$} $old]} {
@@ -261,6 +268,28 @@ foreach entry [lsort -real -decreasing -index 2 $over] {
   puts [format "fix: slew %.3f ns on %s: %s from %s to %s, now %.3f ns" $slew [$net getName] [$inst getName] $old $new $now]
   if {$now > $target} {
     lappend to_buffer [$net getName]
+  }
+
+  # Check the nets into a stronger cell, whose larger pins load them more.
+  # In flow-433874e a nor2_8 in place of a nor2_4 put its input net at
+  # 1.004 ns, over sign-off's limit of 1 ns, and no step read that net again.
+  if {$new ne $old} {
+    foreach iterm [$inst getITerms] {
+      set input [$iterm getNet]
+      if {![$iterm isInputSignal] || $input eq "NULL" || [$input isSpecial]
+          || [$input getSigType] ni {SIGNAL CLOCK} || [dict exists $seen [$input getName]]} {
+        continue
+      }
+      set input_driver [$input getFirstOutput]
+      if {$input_driver eq "NULL"} {
+        continue
+      }
+      set input_slew [net_slew $input]
+      if {$input_slew > $target} {
+        puts [format "fix: %s into %s at %.3f ns after the new size" [$input getName] [$inst getName] $input_slew]
+        lappend pending [list $input $input_driver $input_slew]
+      }
+    }
   }
 }
 

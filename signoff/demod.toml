@@ -95,8 +95,8 @@ reason = "test_mode bypasses reset_sync so that the tester drives every reset di
 # Crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_sample_fifo.write_gray", "u_sample_fifo.read_gray", "u_sample_fifo.read_binary[3]", "u_sample_fifo.write_binary[3]"]
-reason = "Gray-coded FIFO pointers, of which one bit changes for each pair, through sync_2ff. The top bit of each Gray pointer equals the binary one, and synthesis keeps one register for both, under either name."
+from = ["u_sample_fifo.write_gray", "u_sample_fifo.read_gray", "u_sample_fifo.read_*[3]", "u_sample_fifo.write_*[3]"]
+reason = "Gray-coded FIFO pointers, of which one bit changes for each pair, through sync_2ff. The top bit of each Gray pointer equals the binary one, and synthesis keeps one register for both under either name (binary in release 2.2, Gray in release 2.3), so bit 3 is named with a wildcard."
 
 [[crossing]]
 scheme = "synchroniser"
