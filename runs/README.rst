@@ -764,3 +764,39 @@ means the run did not reach that stage.
      - -
      - -
      - -
+   * - ``recovery-trial-12572ed`` (`release23.rst`)
+     - 12572ed
+     - recovery trial from a static carrier to 10 kHz, slip within 250 live pairs: 0 of 3,168 failed (release 2.2's RTL: 197 of 2,016 under 200 Hz)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - ``clean-53dda59`` (`release23.rst`)
+     - 53dda59, 0aea7bb
+     - ``make gds`` from an empty ``build/`` with the 2,048-step table: route with 0 violations; antenna repair of the ECO and fix stages stopped at a do-not-touch net; stopped in the hold stage
+     - -0.017 placed (ideal clocks), +0.069 after global route
+     - -
+     - -
+     - 0
+     - 0 markers
+     - 90,983 synthesized cells
+   * - ``flow-433874e`` (`release23.rst`)
+     - 433874e
+     - ECO, fix, hold and GDS again on ``clean-53dda59``'s routed database
+     - +0.189 (fix stage's extraction)
+     - -
+     - +0.017 (fix stage's extraction, flow SDC)
+     - -
+     - 0 markers, 0 antenna violations
+     - -
+   * - ``signoff-8aba3a0`` (`release23.rst`)
+     - 8aba3a0
+     - whole sign-off of ``flow-433874e``: SIGNOFF FAIL, ``crossings`` and ``electrical`` (1.004 ns of slew on one net) failed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

@@ -31,3 +31,114 @@ pairing at +10 kHz, slipped 499 live pairs after ``RECORD_FULL``, whose
 loop did not pull back to the carrier (``recovery-trial-963b3d5``). The
 procedure now slips within 250 live pairs, and the slip at 500 pairs joins
 the sweep.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - What it decided
+   * - ``recovery-bench-b641b35``
+     - b641b35
+     - ``tests/recovery_bench/run.sh`` (``+test=recovery``) passes its 26
+       recoveries on the new RTL, 14 of them under 200 Hz
+   * - ``recovery-bench-b641b35-r22``
+     - b641b35, ``RTL_DIR`` with release 2.2's RTL
+     - the same sequence fails 8 of 26, every restart under 200 Hz at noise
+       0.04 on both pairings: the right pairing of ``plus44_quiet`` reads
+       5.94 ``P0`` and is slipped, six recoveries read 2.42 to 7.11 ``P0``
+       at step 4 and are called failed, and the wrong pairing of
+       ``plus64_quiet`` reads 2.64 ``P0`` 700 symbols after the return
+   * - ``recovery-trial-963b3d5``
+     - 963b3d5
+     - the trial with offsets under 200 Hz on the new RTL: none of 2,688
+       recoveries under 200 Hz failed, but one wrong pairing at +10 kHz
+       slipped 499 live pairs after ``RECORD_FULL`` read 92.3 ``P0`` at
+       step 4, so the slip limit went from 500 to 250 live pairs
+   * - ``recovery-trial-963b3d5-r22``
+     - 963b3d5, release 2.2's RTL
+     - 281 of 4,208 recoveries failed, 277 of them under 200 Hz
+   * - ``recovery-trial-12572ed``
+     - 12572ed
+     - the trial with the slip within 250 live pairs: 0 of 3,168
+       recoveries of the main kind failed (6,144 cases in 1,020 s on four
+       cores); the script passes
+   * - ``recovery-trial-12572ed-r22``
+     - 12572ed, release 2.2's RTL
+     - the script exits 1: 197 of 2,016 recoveries under 200 Hz failed, 166
+       of them good recoveries above 2 ``P0`` at step 4, and one wrong
+       pairing at 10 kHz slipped 248 live pairs after ``RECORD_FULL``
+   * - ``clean-53dda59``
+     - 53dda59, then 0aea7bb
+     - ``make gds`` from an empty ``build/`` in a fresh clone (eight
+       threads). Synthesis stopped at the stock guard of 4,096 memory bits
+       on the two 512 x 9 ROMs, which 0aea7bb raises to 4,608. Then:
+       synthesis 73 s (90,983 cells), placement 79 s, placed stage 874 s
+       (-0.017 ns with ideal clocks), tree 367 s, global route 492 s (no
+       overflow, +0.069 ns after its repair), route 1,007 s with 0
+       violations, ECO 1,438 s and fix stage 720 s, both with their antenna
+       repair stopped (below); stopped in the hold stage
+   * - ``flow-433874e``
+     - 433874e
+     - the ECO, fix, hold and GDS stages again on ``clean-53dda59``'s
+       routed database: ECO 2,258 s (0 antenna violations, 0 markers,
+       +0.081 ns setup and +0.053 ns hold on its extraction), fix stage
+       933 s (16 clock leaves split, 10 driver buffers, 0 antenna
+       violations, +0.189 ns setup and +0.017 ns hold), hold stage 427 s
+       (one delay cell at ``u_tap_store.current_address[7]``), GDS 229 s.
+   * - ``signoff-8aba3a0``
+     - 8aba3a0
+     - the whole sign-off of ``flow-433874e``: SIGNOFF FAIL, ``crossings``
+       (a listed name of the FIFO pointers matched nothing) and
+       ``electrical`` (one net at 1.004 ns of slew) failed, every timing,
+       layout and function check that had finished passed (below)
+
+Antenna repair at a do-not-touch net
+------------------------------------
+
+In ``clean-53dda59`` every antenna round of the ECO and of the fix stage
+stopped at once::
+
+   [INFO GRT-0012] Found 417 antenna violations.
+   [ERROR ODB-0373] Attempt to connect iterm to dont_touch net net201
+   eco: antenna round 1, step repair failed (child process exited abnormally); 5_4_eco_repaired.odb kept
+
+``net201`` joins the input buffer of ``rx_data[5]`` to its two capture
+flops, one of the 450 do-not-touch nets (the lanes and the SRAM input
+drivers). The estimate of global routing, with its margin, flagged it,
+although the routed net met the rule, and ``repair_antennas`` then added no
+diode anywhere, so 36 nets stayed over the limit. The repair step now lifts
+the flag for the repair, takes off any diode that lands on such a net, and
+sets the flag again; in ``flow-433874e`` it took off one diode. The
+gate-size step had stopped the same way at a clock tree delay buffer
+(ODB-0368) and now leaves do-not-touch cells. The ECO's slew step stopped
+with EST-0104 where the farther half of a net's loads was a single pin,
+and now leaves such a net to the fix stage, which put a buffer beside each
+of the five drivers.
+
+Sign-off of flow-433874e
+------------------------
+
+Two checks of ``signoff-8aba3a0`` failed::
+
+   FAIL  crossings    11 of 12 items passed
+         fail synchroniser/u_sample_fifo.write_gray: u_sample_fifo.write_binary[3]: matches no crossing that an earlier entry has not taken
+   FAIL  electrical   17 of 19 items passed
+         fail slew/func/ss_100C_1v60: 4 pins over; worst _167440_/A 1.004 ns (at most 1), _166727_/A 1.004 ns (at most 1)
+
+The top bit of each FIFO pointer is the same in Gray and binary code, and
+synthesis keeps one register for both. Release 2.2's netlist named it after
+the binary count and this one after the Gray count, so the crossing entry,
+which listed the binary names, now names bit 3 with a wildcard
+(``write_*[3]``, ``read_*[3]``). A crossings-only run on the same netlist
+then passed 12 of 12.
+
+The four pins are the loads of one net, driven by ``_166538_``. Its load
+``_166539_`` had been made a nor2_8 in place of a nor2_4 by the fix stage's
+slew step, for its own output net (0.901 to 0.551 ns), and the larger input
+pin put the net in front of it over the limit, which no later step read. The
+slew step now checks the nets into every cell that it makes stronger and
+sizes their drivers in the same way.
