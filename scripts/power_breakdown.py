@@ -24,7 +24,8 @@ SPEF = "parasitics/tt_025C_1v80.spef"
 
 PHYSICAL = re.compile(r"sky130_fd_sc_hd__(tapvpwrvgnd|tap|fill|decap|diode)")
 CLOCK_NAME = re.compile(r"core_clk_\w+|clkbuf_\w+|u_rx_clock_mux\.\w+")
-REPAIR = re.compile(r"(wire|load_slew|max_cap|rebuffer|split|input|output)\d+|sram_(input_driver|output_buffer)_\d+"
+# The resizer numbers its split buffers from the second on: flow-93f5066 has one named "split"
+REPAIR = re.compile(r"(wire|load_slew|max_cap|rebuffer|input|output)\d+|split\d*|sram_(input_driver|output_buffer)_\d+"
                     r"|eco_slew_split_\d+|eco_port_\w+|fix_driver_\d+|scan_out_driver_\d+|broadcast(_\d+)+")
 HOLD = re.compile(r"hold\d+")
 ANONYMOUS = re.compile(r"_\d+_(_\d+)?|clone\d+")
