@@ -800,3 +800,21 @@ means the run did not reach that stage.
      - -
      - -
      - -
+   * - ``flow-93f5066`` (`release23.rst`)
+     - 93f5066
+     - fix, hold and GDS stages again on ``flow-433874e``'s ECO output: release 2.3's final database
+     - +0.189 (fix stage's extraction)
+     - -
+     - +0.017 (fix stage's extraction, flow SDC)
+     - -
+     - 0 markers, 0 antenna violations
+     - -
+   * - ``signoff-cbbccbb`` (`release23.rst`)
+     - cbbccbb
+     - whole sign-off of ``flow-93f5066``: **SIGNOFF PASS**, 28 checks; power 68.41 mW; the project's scripts passed (the power breakdown after c0b4df1)
+     - +0.499 (slow)
+     - 0
+     - +0.046 (fast)
+     - -
+     - 0 DRC
+     - 90,976 synthesized cells

@@ -89,6 +89,21 @@ Runs
        933 s (16 clock leaves split, 10 driver buffers, 0 antenna
        violations, +0.189 ns setup and +0.017 ns hold), hold stage 427 s
        (one delay cell at ``u_tap_store.current_address[7]``), GDS 229 s.
+   * - ``flow-93f5066``
+     - 93f5066
+     - the fix, hold and GDS stages again on ``flow-433874e``'s ECO output,
+       with the slew step reading the nets into the cells that it makes
+       stronger (one such net, at 0.964 ns, was sized): fix stage 943 s
+       (0 antenna violations, 0 markers, +0.189 ns setup and +0.017 ns hold
+       on its extraction), hold stage (the same delay cell), GDS 239 s. This
+       is release 2.3's final database
+   * - ``signoff-cbbccbb``
+     - cbbccbb
+     - the whole sign-off of ``flow-93f5066``: **SIGNOFF PASS**, 28 checks;
+       then the scan flush, four-state, reset-timing, lane, clock-target,
+       spare, hand-off and lane-table scripts passed on the final database,
+       and the power breakdown stopped on a buffer named ``split``, which
+       c0b4df1 mends (the breakdown alone then passed on the same output)
    * - ``signoff-8aba3a0``
      - 8aba3a0
      - the whole sign-off of ``flow-433874e``: SIGNOFF FAIL, ``crossings``
@@ -142,3 +157,41 @@ slew step, for its own output net (0.901 to 0.551 ns), and the larger input
 pin put the net in front of it over the limit, which no later step read. The
 slew step now checks the nets into every cell that it makes stronger and
 sizes their drivers in the same way.
+
+Against release 2.2
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.2 (``signoff-cc34402``)
+     - Release 2.3 (``signoff-cbbccbb``)
+   * - highest of 64 reads of ``P`` in service over the lowest, noise 0.04,
+       0 to 150 Hz (model)
+     - 2.2 to 5.1
+     - 1.22 to 1.34
+   * - failed recoveries in the trial under 200 Hz (``recovery-trial-12572ed``)
+     - 197 of 2,016
+     - 0 of 2,016
+   * - workload power
+     - 68.65 mW
+     - 68.41 mW
+   * - setup and hold, worst over modes and corners
+     - +0.426 / +0.044 ns
+     - +0.499 / +0.046 ns
+   * - register clock-pin slew, typical corner
+     - 146.6 ps
+     - 121.1 ps
+   * - synthesized cells, without buffers and ties
+     - 90,884, 87,622
+     - 90,976, 87,733
+   * - cell area, wire length
+     - 717,626 um2, 4.146 m
+     - 716,846 um2, 4.053 m
+   * - static IR drop
+     - 0.174%
+     - 0.171%
+
+Not run: the ``--release`` run, and the lockstep test against release 2.0,
+which cannot pass under the hold or with the new table.

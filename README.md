@@ -12,7 +12,7 @@ SRAM macros, built with OpenROAD-flow-scripts at 75 MHz at the slow corner.
 
 ![Routed layout](runs/pictures/routed.png)
 
-The picture is the final database of release 2.2 (run `flow-0e7213b`):
+The picture is the final database of release 2.3 (run `flow-93f5066`):
 seven SRAMs along the north and south edges, the logic in the band between
 them, routed on met1 to met4.
 
@@ -25,6 +25,7 @@ them, routed on met1 to met4.
 | 2.0 | 4a154c5 | a full-layer respin: release 1.1's flag in the RTL with the answer-mark rules of the interface specification, a copy of the update error in each tap slice, spare cells, every register on the scan chains | SIGNOFF PASS (`signoff-4a154c5`), `--release` PASS (`signoff-release-4a154c5`) |
 | 2.1 | 1fbfb8c | release 2.0 with clock gates on the SRAMs, the equalizer's stages and update path, the accumulators, the FIFO entries and the decoder and metric registers, for lower workload power, and with five repairs (below) | SIGNOFF PASS (`signoff-c01d9c4`), `--release` PASS (`signoff-release-6d5281f`) |
 | 2.2 | 0e7213b | release 2.1 with the phase loop's proportional path at half gain under the timing hold after an `rx_fclk` reset, and a recovery procedure with its factor and time limit (below), on a new layout | SIGNOFF PASS (`signoff-cc34402`); `--release` not run |
+| 2.3 | c0b4df1 | release 2.2 with a rotation table of 2,048 steps a turn, so that the error power in service does not depend on the carrier's phase, and the recovery's slip within 250 live pairs (below), on a new layout | SIGNOFF PASS (`signoff-cbbccbb`); `--release` not run |
 
 To rebuild a release, check out its commit and run `make signoff` from an
 empty `build/` (about 3 h at eight threads to the GDS, then about 50 minutes
@@ -32,6 +33,73 @@ of sign-off and the project's scripts). For release 1.1, run
 `make release-1.1` on commit 72c0e05, which builds release 1.0 and then
 applies the ECO. The figures of releases 1.0 and 1.1 and their rebuild notes
 are in `runs/releases.rst`.
+
+## Release 2.3
+
+Release 2.3 is release 2.2 with a finer rotation table and a new layout
+(`doc/specification.rst`, Release 2.3, Arithmetic and Recovery after a
+reset of `rx_fclk`). The table has 2,048 steps a turn in place of 256, each
+entry at the middle of its step. With 256 steps the loop held the carrier
+between two entries, and at noise 0.04 the error power in service swung by
+up to 5.6 times at carrier offsets under 200 Hz, so the recovery procedure,
+which measures its reads against one read in service, slipped right
+pairings and called good recoveries failed. The recovery procedure now
+slips within 250 live pairs of `RECORD_FULL`, because the trial lost one
+wrong pairing at 10 kHz slipped after 499 pairs. The bench's `recovery`
+sequence adds 14 restarts from a static carrier to 150 Hz and fails on
+release 2.2's RTL, and the recovery trial (`tests/recovery_trial`) now runs
+from a static carrier to 10 kHz. The run record is `runs/release23.rst`.
+
+The final database was built with `make gds` from an empty `build/` at
+53dda59 and 0aea7bb through detailed routing (`clean-53dda59`); the ECO,
+fix, hold and GDS stages were built again at 433874e and the fix, hold and
+GDS stages at 93f5066 (`flow-93f5066`), whose antenna repair passes the
+do-not-touch lane nets and whose slew step reads the nets into the cells
+that it makes stronger. The stage inputs through detailed routing are the
+same on all three commits.
+
+| Target | Limit | Result | Run, commit |
+|---|---|---|---|
+| Whole sign-off run | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks passed, none open | `signoff-cbbccbb`, cbbccbb |
+| Error power in service, model | no swing with the carrier's phase | highest of 64 reads 128 symbols apart 1.22 to 1.34 times the lowest from 0 to 1 kHz (256-step table: 3.61) | model check `test_error_power_steady` |
+| Recovery sequence of the bench | fails on release 2.2's RTL, passes on release 2.3's | 26 of 26 recoveries pass; release 2.2's RTL fails 8, every restart under 200 Hz at noise 0.04 | `recovery-bench-b641b35`, `recovery-bench-b641b35-r22` |
+| Recovery trial | every recovery with the slip within 250 live pairs, from a static carrier to 10 kHz | 0 of 3,168 failed (release 2.2's RTL: 197 of 2,016 under 200 Hz) | `recovery-trial-12572ed`, `recovery-trial-12572ed-r22` |
+| Workload power | at most 88.0 mW (goal in `signoff/demod.toml`) | 68.41 mW (release 2.2: 68.65 mW) | `signoff-cbbccbb`, cbbccbb |
+| Bench runs | all pass | 12 of 12 runs, bench check 17 of 17 items | `signoff-cbbccbb`, cbbccbb |
+| Coverage | 90% of lines and branches | 99.52% of lines, 98.92% of branches | `signoff-cbbccbb`, cbbccbb |
+| Mutants, default draw | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 | `signoff-cbbccbb`, cbbccbb |
+| Cells | ceiling 114,000 without buffers and ties | 90,976 synthesized cells, 87,733 without buffers and ties; 98,376 placed | `signoff-cbbccbb`, cbbccbb |
+| Slack, both modes, three corners | not negative | setup +0.499 ns in `func` at the slow corner, hold +0.046 ns at the fast corner | `signoff-cbbccbb`, cbbccbb |
+| Register clock-pin slew, typical | 150 ps | 121.1 ps | `signoff-cbbccbb`, cbbccbb |
+| `core_clk` insertion and skew | 3.45 ns and 0.55 ns (release 2.1's targets) | 3.173 ns and 0.465 ns at the slow corner, 1.219 ns and 0.190 ns at the fast corner, with sign-off's parasitics | `make clock-targets`, `flow-93f5066` |
+| Lane arrival against the ten-lane mean | within 0.5 ns | within 0.017 ns at the slow corner and 0.006 ns at the fast corner (`runs/lane_report.rst`) | `flow-93f5066` |
+| `hresetn` recovery and removal | checked against `hclk` at the 16 flops that it resets in `func` | both checks at every one of them | `make reset-timing`, `flow-93f5066` |
+| Scan flush, control outputs after reset | every chain, none unknown | 8 of 8 chains, none unknown | `flow-93f5066` |
+| Spare cells, hand-off views | as release 2.0 | 88 clusters, every point within 188.4 um; views within 0.005 ns of the routed database | `flow-93f5066` |
+| Power breakdown | every instance in a role | 98,383 instances classified, 68.409 mW in all | `make power-breakdown`, `flow-93f5066` |
+| Utilization, static IR drop | 3% per rail | 48.72% final, 0.171% | `signoff-cbbccbb`, cbbccbb |
+| CI | about 20 minutes | CI_RESULT | CI_RUN |
+
+What is open for release 2.3:
+
+* The recovery's slip limit of 250 live pairs has a margin of about 2 in
+  the trial: with the slip 500 pairs after `RECORD_FULL`, 1 of 192 wrong
+  pairings at 10 kHz did not pull back, and on release 2.2's RTL, whose loop
+  under the hold is the same, one did at 248 pairs (`runs/release23.rst`).
+  Step 4 calls such a recovery failed.
+* Hold at the fast corner is +0.046 ns.
+* The trial leaves out offsets under 200 Hz at `LOOP_GAIN` 0x0A05 and
+  offsets from 150 Hz to 1 kHz, and its profiles are trained by the model,
+  for release 2.2's RTL too.
+* The read of step 4 alone would not catch a recovery that makes a few
+  decision errors. None was seen on release 2.3's RTL.
+* `make signoff` of cbbccbb stopped at the power breakdown, whose pattern of
+  repair buffers missed one named `split`. The pattern was mended at
+  c0b4df1 and the breakdown run alone on the same sign-off output; every other
+  script ran within `make signoff`.
+* The `--release` run was not made. The lockstep test against release 2.0
+  was not run; it cannot pass under the hold or with the new table.
+* Mutant survivors 10, 22, 27, 97 and 104 are unchanged (`runs/mutants.rst`).
 
 ## Release 2.2
 
