@@ -818,3 +818,12 @@ means the run did not reach that stage.
      - -
      - 0 DRC
      - 90,976 synthesized cells
+   * - ``ci-4c8e826`` (`ci.rst`)
+     - 4c8e826
+     - ``.ci/run`` from a clean clone with an empty ``HOME``: passed in 8 min 24 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

@@ -131,3 +131,12 @@ passed in 6 min 33 s: the RTL checks 290 s beside the flow through global
 placement 308 s, then the ``hresetn`` reset timing check 10 s, the floorplan
 and scan targets 16 s, the scan flush and four-state check 80 s and early
 sign-off 85 s beside each other.
+
+Run ``ci-4c8e826`` ran ``.ci/run`` from a clean clone with an empty
+``HOME`` on the commit of release 2.3's records, beside the ``--release``
+sign-off of ``flow-93f5066``, and passed in 8 min 24 s: the RTL checks
+389 s beside the flow through global placement 418 s, then the ``hresetn``
+reset timing check 12 s, the floorplan and scan targets 18 s, the scan
+flush and four-state check 84 s and early sign-off 86 s beside each other.
+No lock folder was beside the clone, so the lock check had nothing to
+compare.

@@ -78,7 +78,7 @@ same on all three commits.
 | Spare cells, hand-off views | as release 2.0 | 88 clusters, every point within 188.4 um; views within 0.005 ns of the routed database | `flow-93f5066` |
 | Power breakdown | every instance in a role | 98,383 instances classified, 68.409 mW in all | `make power-breakdown`, `flow-93f5066` |
 | Utilization, static IR drop | 3% per rail | 48.72% final, 0.171% | `signoff-cbbccbb`, cbbccbb |
-| CI | about 20 minutes | CI_RESULT | CI_RUN |
+| CI | about 20 minutes | 8 min 24 s from a clean clone with an empty `HOME` | `ci-4c8e826`, 4c8e826 |
 
 What is open for release 2.3:
 
