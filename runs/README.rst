@@ -827,3 +827,12 @@ means the run did not reach that stage.
      - -
      - -
      - -
+   * - ``signoff-release-4c8e826`` (`release23.rst`)
+     - 4c8e826
+     - ``make signoff`` with ``--release`` on ``flow-93f5066``: **SIGNOFF PASS**, 29 checks with the record; every project script passed
+     - +0.499 (slow)
+     - 0
+     - +0.046 (fast)
+     - -
+     - 0 DRC
+     - -

@@ -104,6 +104,11 @@ Runs
        spare, hand-off and lane-table scripts passed on the final database,
        and the power breakdown stopped on a buffer named ``split``, which
        c0b4df1 mends (the breakdown alone then passed on the same output)
+   * - ``signoff-release-4c8e826``
+     - 4c8e826
+     - ``make signoff SIGNOFF_FLAGS=--release`` on the same final database:
+       **SIGNOFF PASS**, 29 checks with the record (16 of 16 figures), and
+       every script of the project passed, the power breakdown among them
    * - ``signoff-8aba3a0``
      - 8aba3a0
      - the whole sign-off of ``flow-433874e``: SIGNOFF FAIL, ``crossings``
@@ -193,5 +198,5 @@ Against release 2.2
      - 0.174%
      - 0.171%
 
-Not run: the ``--release`` run, and the lockstep test against release 2.0,
-which cannot pass under the hold or with the new table.
+Not run: the lockstep test against release 2.0, which cannot pass under the
+hold or with the new table.

@@ -25,7 +25,7 @@ them, routed on met1 to met4.
 | 2.0 | 4a154c5 | a full-layer respin: release 1.1's flag in the RTL with the answer-mark rules of the interface specification, a copy of the update error in each tap slice, spare cells, every register on the scan chains | SIGNOFF PASS (`signoff-4a154c5`), `--release` PASS (`signoff-release-4a154c5`) |
 | 2.1 | 1fbfb8c | release 2.0 with clock gates on the SRAMs, the equalizer's stages and update path, the accumulators, the FIFO entries and the decoder and metric registers, for lower workload power, and with five repairs (below) | SIGNOFF PASS (`signoff-c01d9c4`), `--release` PASS (`signoff-release-6d5281f`) |
 | 2.2 | 0e7213b | release 2.1 with the phase loop's proportional path at half gain under the timing hold after an `rx_fclk` reset, and a recovery procedure with its factor and time limit (below), on a new layout | SIGNOFF PASS (`signoff-cc34402`); `--release` not run |
-| 2.3 | c0b4df1 | release 2.2 with a rotation table of 2,048 steps a turn, so that the error power in service does not depend on the carrier's phase, and the recovery's slip within 250 live pairs (below), on a new layout | SIGNOFF PASS (`signoff-cbbccbb`); `--release` not run |
+| 2.3 | c0b4df1 | release 2.2 with a rotation table of 2,048 steps a turn, so that the error power in service does not depend on the carrier's phase, and the recovery's slip within 250 live pairs (below), on a new layout | SIGNOFF PASS (`signoff-cbbccbb`), `--release` PASS (`signoff-release-4c8e826`) |
 
 To rebuild a release, check out its commit and run `make signoff` from an
 empty `build/` (about 3 h at eight threads to the GDS, then about 50 minutes
@@ -78,6 +78,7 @@ same on all three commits.
 | Spare cells, hand-off views | as release 2.0 | 88 clusters, every point within 188.4 um; views within 0.005 ns of the routed database | `flow-93f5066` |
 | Power breakdown | every instance in a role | 98,383 instances classified, 68.409 mW in all | `make power-breakdown`, `flow-93f5066` |
 | Utilization, static IR drop | 3% per rail | 48.72% final, 0.171% | `signoff-cbbccbb`, cbbccbb |
+| Release run | SIGNOFF PASS with `--release` | **SIGNOFF PASS**, 29 checks passed, the record among them; `make signoff` then ran every script of the project to its end | `signoff-release-4c8e826`, 4c8e826 |
 | CI | about 20 minutes | 8 min 24 s from a clean clone with an empty `HOME` | `ci-4c8e826`, 4c8e826 |
 
 What is open for release 2.3:
@@ -94,11 +95,11 @@ What is open for release 2.3:
 * The read of step 4 alone would not catch a recovery that makes a few
   decision errors. None was seen on release 2.3's RTL.
 * `make signoff` of cbbccbb stopped at the power breakdown, whose pattern of
-  repair buffers missed one named `split`. The pattern was mended at
-  c0b4df1 and the breakdown run alone on the same sign-off output; every other
-  script ran within `make signoff`.
-* The `--release` run was not made. The lockstep test against release 2.0
-  was not run; it cannot pass under the hold or with the new table.
+  repair buffers missed one named `split`. The pattern was mended at c0b4df1,
+  and `make signoff SIGNOFF_FLAGS=--release` of 4c8e826 ran every script to
+  its end.
+* The lockstep test against release 2.0 was not run; it cannot pass under
+  the hold or with the new table.
 * Mutant survivors 10, 22, 27, 97 and 104 are unchanged (`runs/mutants.rst`).
 
 ## Release 2.2
